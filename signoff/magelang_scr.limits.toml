@@ -12,19 +12,19 @@ top_supply_layer = "TopMetal2"      # grid on Metal5, TopMetal1 and TopMetal2
 
 # CLOCKS, FUNCTIONAL MODE
 [[timing.clock]]
-name = ["clk_hist", "clk_hist_*"]
+name = ["clk_hist"]
 modes = ["func"]
 period_ns = 9.708                   # 103 MHz
 uncertainty_ns = [0.05, 0.292]      # 50 ps hold, 3% setup
 
 [[timing.clock]]
-name = ["clk_ro", "clk_ro_*"]
+name = ["clk_ro"]
 modes = ["func"]
 period_ns = 13.333                  # 75 MHz
 uncertainty_ns = [0.05, 0.4]
 
 [[timing.clock]]
-name = ["clk_ahb", "clk_ahb_*"]
+name = ["clk_ahb"]
 modes = ["func"]
 period_ns = 20.0                    # 50 MHz
 uncertainty_ns = [0.05, 0.6]
@@ -73,3 +73,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_shots_per_second"   # FIGURE shots_per_second of the workload run
 min = 1600000
+
+# OUTLINE
+# Fixed at RTL freeze: die 2,364.00 x 1,697.22 um, 1.39:1, 53 % of the frozen netlist's instances.
+[[goal]]
+figure = "die_area_um2"
+max = 4012229
