@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  clock-check own-checks signoff ci clean FORCE
+  clock-check own-checks drc-extra signoff ci clean FORCE
 all: finish views
 
 # STAMPS
@@ -181,6 +181,16 @@ own-checks: reset-x floorplan-check clock-check
 signoff: finish views equiv
 	$(MAKE) own-checks
 	signoff run signoff/$(DESIGN).toml
+
+# DRC WITH THE KIT'S EXTRA RULES
+# The sign-off configuration leaves the extra rules out, as a release of this
+# size does. This run takes them in, on the final GDS, outside CI (over an hour).
+DRC_EXTRA_DIR = build/drc_extra
+drc-extra: finish
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(DRC_EXTRA_DIR)/$(DESIGN).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(DESIGN).toml
+	signoff run $(DRC_EXTRA_DIR)/$(DESIGN).toml --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
 
 # CONTINUOUS INTEGRATION
 # Bench, coverage and mutants on the RTL, the flow through global placement with its checks,
