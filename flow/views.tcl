@@ -33,6 +33,23 @@ if {![info exists ::env(VIEW_CORNER)]} {
   close $handle
   set ::clock_tree_built 1
   read_sdc $view_sdc
+
+  # The database keeps setRC.tcl's estimate figures on its layers, with cuts at a
+  # tenth of their resistance. The extraction takes the technology LEF's
+  # resistances instead, as the ECO stage does.
+  set tech [ord::get_db_tech]
+  set stream [open $tech_lef]
+  set layer NULL
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^END\s} $line]} {
+      set layer NULL
+    } elseif {$layer ne "NULL" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+    }
+  }
+  close $stream
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views_dir/$design.$corner.spef
   read_spef $views_dir/$design.$corner.spef
