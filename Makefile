@@ -65,7 +65,7 @@ CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
 ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
 ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
 FINISH_INPUTS = $(BUILD)/eco.odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/gds_merge.py
-VIEWS_INPUTS  = $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/views.tcl
+VIEWS_INPUTS  = $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl flow/setup.tcl flow/views.tcl
 
 $(eval $(call stamp,floorplan,$$(FLOOR_INPUTS),threads=$(THREADS),$(BUILD)/synth.v))
 $(eval $(call stamp,place,$$(PLACE_INPUTS),threads=$(THREADS),$(BUILD)/floorplan.odb))
@@ -111,11 +111,10 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 # HAND-OFF VIEWS
 # LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha256
-	@mkdir -p $(VIEWS)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	VIEWS_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views.log)
-	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN).func.sdc
-	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN).shift.sdc
+	@grep -h '^VIEWS' $(LOGS)/views_func.log $(LOGS)/views_shift.log
 
 # EQUIVALENCE
 # A netlist of the build against the RTL, with scan held off: the synthesized
