@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  clock-check own-checks drc-extra signoff ci clean FORCE
+  clock-check own-checks drc-extra signoff ci clean sdc-check FORCE
 all: finish views
 
 # STAMPS
@@ -115,6 +115,13 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha256
 	VIEWS_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views.log)
 	@grep -h '^VIEWS' $(LOGS)/views_func.log $(LOGS)/views_shift.log
+
+# Each mode's SDC in a plain timer session on the views alone, at both corners, against
+# the router's slack on the same layout; SDC_CASE checks one other file instead.
+sdc-check: views
+	VIEWS_DIR=$(VIEWS) ROUTER_LOGS="$(LOGS)/views_func.log $(LOGS)/views_shift.log" $(if $(SDC_CASE),SDC_CASE=$(SDC_CASE)) \
+	  sta -no_init -exit scripts/sdc_check.tcl > $(LOGS)/sdc_check.log 2>&1; \
+	  status=$$?; grep -h -e '^SDC' -e ': Warning' -e ': Error' $(LOGS)/sdc_check.log; exit $$status
 
 # EQUIVALENCE
 # A netlist of the build against the RTL, with scan held off: the synthesized
