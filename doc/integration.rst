@@ -3,18 +3,69 @@ Magelang-SCR integration notes
 
 Four placements of ``magelang_scr`` serve the sensor's 256 columns. Each placement owns one 64-column stripe
 of 64 rows, with its own front-end bus, readout stream, register port, clocks, resets and stop handshakes.
-The placements share no signal inside the block, so each can be stopped or reset alone. The same views serve
-all four.
+The placements share no signal inside the block, so each can be stopped or reset alone, and no timing path
+runs from one copy to another. The same views serve all four.
 
 Ports, registers, the frame format and the reset and stop rules are given in Magelang-SCR interface. The
-block's internal structure and budgets are in Magelang-SCR specification.
+block's internal structure and budgets are in Magelang-SCR specification. Figures below name the run that
+made them. Figures that rest on the kit's SRAM models are estimates and say so.
+
+Placement of the four copies
+----------------------------
+
+The copies stand in one row along x, all in orientation R0 and at the same y, with copy k serving sensor
+columns 64k to 64k + 63. At R0 every copy has clk_hist at its own southwest corner, nearest the clock
+generator, as the clock plan assumes, and the supply straps of all four copies line up.
+
+- North edge. The front end delivers the stripe's columns on the ``fe_`` bus, one column of 64 rows in every
+  clk_hist cycle. Each copy therefore takes 450 wires, not 64 column lines.
+- South edge. The readout stream (``ro_``) and clk_ro leave toward the output packer.
+- West edge. The register port, stop handshakes, resets, scan pins, clk_ahb and clk_hist.
+- East edge. No pins.
+
+No edge abuts another copy. The block obstructs every layer from Metal1 to TopMetal2 over its whole outline
+and has its west pins at x 0. Each copy therefore needs a routing channel on its west side for its 114
+west-edge nets. On Metal2 and Metal4 at 0.48 um pitch those nets alone take 114 / 2 x 0.48 = 27.4 um of
+vertical tracks. The positions below assume a 50 um channel, which also leaves room for the chip's supply
+straps. The chip may widen it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Sensor columns
+     - Orientation
+     - Lower-left x from copy 0 (um)
+   * - 0
+     - 0 to 63
+     - R0
+     - 0
+   * - 1
+     - 64 to 127
+     - R0
+     - 2,414
+   * - 2
+     - 128 to 191
+     - R0
+     - 4,828
+   * - 3
+     - 192 to 255
+     - R0
+     - 7,242
+
+With a channel west of copy 0 as well, the row is 9,656 um wide.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 2,364.00 x 1,697.22 um (LEF class BLOCK), with its core inset by 10.08 um east and
 west and 11.34 um north and south. The outline was fixed at RTL freeze, at 53% starting utilization of the
-frozen netlist, and does not move with later netlists. Routing over the block is blocked on every layer from Metal1 to TopMetal2.
+frozen netlist, and does not move with later netlists.
+
+The edges and allowed ranges are set in flow/pins.tcl, and the pin placer chooses the positions within them,
+so the placed ranges can move slightly with a new layout. Placed ranges below are the pin shapes in the LEF of
+a rebuild of the S3 layout. Every signal pin is a 0.20 x 0.72 um shape at the edge, and the LEF gives each
+pin's antenna areas for the chip's own antenna check.
 
 .. list-table::
    :header-rows: 1
@@ -29,57 +80,123 @@ frozen netlist, and does not move with later netlists. Routing over the block is
      - 450
      - north
      - x 60 to 860
-     - x 181 to 860
-     - Metal2, Metal4
+     - x 185.66 to 859.78
+     - Metal2 (380), Metal4 (70)
    * - ``ro_`` stream
      - 69
      - south
      - x 300 to 850
-     - x 427 to 850
-     - Metal2, Metal4
+     - x 443.90 to 636.58
+     - Metal2 (48), Metal4 (21)
    * - clk_ro
      - 1
      - south
      - fixed at x 575
-     - x 575
+     - x 574.94 to 575.14
      - Metal2
    * - clk_hist
      - 1
      - west
      - fixed at y 20
-     - y 20
+     - y 20.06 to 20.26
      - Metal3
    * - clk_ahb, ``ahb_``, ``ctl_``, ``rst_``, ``scan_``
      - 113
      - west
-     - y 60 to 60 um below the top
      - y 60 to 1,637
+     - y 59.96 to 1,636.84
      - Metal3
-
-The edges and ranges are set in flow/pins.tcl, and the pin placer chooses the positions within them. Exact
-positions are those of the LEF.
-
-Supply pins. VDD and VSS are horizontal TopMetal2 straps across the whole width of the block, 6 um wide, 22
-of each net at a pitch of 75.6 um, with the two nets alternating (the lowest VSS strap at y 28.34 um, the
-lowest VDD strap at y 66.14 um). The LEF gives each strap as a pin over its whole length, so the chip grid can
-join it on TopMetal2 at either edge or along it.
+   * - VDD, VSS
+     - 22 straps each
+     - full width
+     -
+     - see Supply and static drop
+     - TopMetal2
 
 Clocks
 ------
 
-- clk_hist comes from the sensor clock generator, which sits by the laser driver, so it enters on the west edge
-  20 um above the southwest corner. The root gate, the stop controller and the reset synchronizers are placed
-  next to the pin, because the 6-cycle restart bound fixes the path from the stop controller to the root gate.
-  The insertion limit of 2.7 ns is measured from this pin (2.09 ns mean arrival at the registers in the
-  sign-off of layout L8), so the chip's clk_hist route should end at the corner.
-- clk_ro comes from the output packer and enters at x 575 um on the south edge, among the ``ro_`` pins.
-- clk_ahb is the fabric clock and enters on the west edge. It must always run, since it carries the stop and
-  reset control.
-- Port budgets count from the mean clock arrival at the block's registers. The Liberty models carry the
-  block's insertion delay, so chip-level timing sees it.
-- In shift all three clock pins run at 25 MHz. The eight chains are 0 to 5 on clk_hist, 6 on clk_ro and 7 on
-  clk_ahb. scan_mode is held static, and scan_mode, scan_en and scan_in are 0 in functional operation, where
-  every scan_out reads 0.
+The three clocks are asynchronous to each other, and each has its own pin on every copy.
+
+- clk_hist (103 MHz) comes from the sensor clock generator, which sits by the laser driver, so it enters on the
+  west edge at (0, 20.16) um, next to the southwest corner. The root gate, the stop controller and the reset
+  synchronizers are placed next to the pin, because the 6-cycle restart bound fixes the path from the stop
+  controller to the root gate.
+- clk_ro (75 MHz) comes from the output packer and enters the south edge at (575.04, 0) um, among the ``ro_``
+  pins.
+- clk_ahb (50 MHz) is the fabric clock and enters the west edge at (0, 714.84) um. It must always run, since it
+  carries the stop and reset control.
+
+Insertion delay is the latest clock arrival at a register or SRAM clock pin, measured from the domain's clock
+pin with the 5% late derate on extracted parasitics, and skew is the latest less the earliest arrival. The
+figures come from ``make clock-check`` on a rebuild of the S3 layout (same RTL and flow, and the same clk_hist
+figures as the S3 record). Both modes give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Sinks
+     - Slow insertion (ns)
+     - Slow skew (ns)
+     - Fast insertion (ns)
+     - Fast skew (ns)
+   * - clk_hist
+     - 6,946
+     - 2.088
+     - 0.175
+     - 1.086
+     - 0.241
+   * - clk_ro
+     - 119
+     - 0.946
+     - 0.016
+     - 0.426
+     - 0.018
+   * - clk_ahb
+     - 146
+     - 0.436
+     - 0.008
+     - 0.198
+     - 0.005
+   * - limit
+     -
+     - 2.7
+     - 0.6
+     - 2.7
+     - 0.6
+
+The slow corner is 1.08 V, 125 C and the fast one 1.32 V, -40 C. The Liberty views carry each tree as min and
+max clock-tree-path arcs, which the chip's clock tree builder and timer use.
+
+Balancing across the copies. The block balances its own trees, and all four copies have the same trees.
+Nothing inside a copy needs balancing. The chip must deliver each clock to the four pins with matched delay
+against the logic on the other side of the ports: the front end for clk_hist, the output packer for clk_ro
+and the fabric for clk_ahb. Port budgets count from the clock pin of the register nearest the domain's mean
+clock arrival, which each port delay of the hand-off SDC names. Any difference between the chip's launching
+clock and a copy's register clock is thus spent from that copy's external budget. clk_hist is the tightest,
+with 4.3 ns for the front end's clock to output, its wires and that difference. In a row about 9.7 mm long,
+a clk_hist route that simply runs along the row from the generator would give the copies different arrivals.
+That route must be balanced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, max / min (ns)
+   * - ``fe_`` inputs
+     - clk_hist
+     - 4.3 / 0
+   * - ro_tready in, ``ro_`` outputs
+     - clk_ro
+     - 6.0 / 0
+   * - ``ahb_``, ``ctl_``, ``rst_`` inputs and outputs
+     - clk_ahb
+     - 10.0 / 0
+
+The stop controllers and the synchronizers run on the raw clocks. A stop and start of clk_hist or clk_ro at its
+source must therefore give no pulse shorter than the Liberty's minimum pulse width for that pin.
 
 Stops and resets
 ----------------
@@ -95,7 +212,7 @@ The stop pins are four-phase handshakes on clk_ahb timing. A typical sweep bound
 The integration must keep these rules:
 
 - The stop requests go straight into the block's synchronizers, so each must be driven glitch-free from a
-  clk_ahb flop, with at most 10 ns of external delay.
+  clk_ahb flop, with at most 10 ns of external delay and no further register stage.
 - clk_hist and clk_ro may be stopped only while their acknowledge is high, and must run again before the
   request falls. The acknowledge falls only once the clock runs.
 - Each request should be held until its acknowledge rises. One that falls earlier still completes the stop,
@@ -108,68 +225,224 @@ ORed, and the clock restarts only when both are low. clk_ro can be stopped at an
 on ctl_ro_stop_req, and the stream resumes where it stopped. A frame in accumulation stays open across a
 stop.
 
-Each reset (rst_hist_n, rst_ro_n, ahb_hresetn) can be asserted alone or with others, in any order, with any
-clock stopped, for at least 60 ns. The reset pins are timed as clk_ahb inputs with 10 ns of external delay.
-A reset of one domain leaves the others running.
+Restart bound. From the fall of ctl_hist_stop_req at the pin to the first accepted column, at most 6 clk_hist
+cycles are allowed, and a column with fe_first at the sixth rising edge is accepted. The block needs 5 edges in
+the worst case (Magelang-SCR specification, section Clocks, resets and stops), and the gate opens at the
+fourth edge in simulation. The bound is checked in two ways:
 
-- After rst_hist_n rises, the block clears its memories, and a column presented 1,040 or more clk_hist cycles
-  later is not discarded for the clear. Hist-domain registers answer ERROR until the third clk_ahb edge
-  after the release.
+- the stop_restart run of the testbench presents a fe_first column at exactly the sixth edge after every
+  request falls, over at least 40 stops, and fails if that column is not counted. Sign-off runs it on the RTL
+  and on the synthesized and final netlists (run S3).
+- the path from the ctl_hist_stop_req pin to the first synchronizer stage is bounded at 19.708 ns (the 10 ns
+  of external delay plus one clk_hist period) in both modes, and sign-off timed it at every corner (run S3).
+
+A soft stop counts from the edge of the CTRL flop, whose path to the synchronizer is bounded at one clk_hist
+period.
+
+Resets. Each reset asserts asynchronously and releases through its own synchronizer on its own clock, so the
+domain's clock must run for the release. The reset pins are timed as clk_ahb inputs with 10 ns of external
+delay. A reset of one domain leaves the others running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After the release
+   * - rst_hist_n
+     - 60 ns
+     - memories are cleared, and a column presented 1,040 or more clk_hist cycles after rst_hist_n rises is
+       not discarded for the clear. A hist-domain register access sampled at the third clk_ahb edge after
+       the release, or later, is accepted.
+   * - rst_ro_n
+     - 60 ns
+     - the frame in readout is dropped, and the stream waits for a new info beat
+   * - ahb_hresetn
+     - 60 ns
+     - the bus interface and IRQ registers are cleared, and the stop bits of CTRL keep their value
+   * - CTRL soft reset (HIST_RESET, RO_RESET)
+     - 4 clk_ahb cycles (80 ns)
+     - as for the pin of that domain
+
+The resets can be asserted alone or together, in any order, with any clock stopped. At power-up, all three
+are held low for at least 60 ns, and each domain's clock must run for its release.
+
 - After a hist reset the stream ends the frame in progress with an abort beat, so the packer must accept a
   short frame flagged in ro_tuser.
-- An AHB reset never releases a stop and never cuts a soft reset short, so CTRL's stop bits keep their
-  values through it.
+- An AHB reset never releases a stop and never cuts a soft reset short.
 
 Register map
 ------------
 
 Each placement decodes a 12-bit byte address (4 KiB) on its own AHB-Lite port. The base address of each
-placement in the chip's map is chosen by the integrator. ID reports the block's version and WINDOW_ROWS.
+placement in the chip's map is chosen by the integrator. ID reports the block's version and WINDOW_ROWS
+(0x53430106 for this build). ctl_irq is a level, active high, on clk_ahb timing.
+
+Supply and static drop
+----------------------
+
+The block has one supply pair, VDD and VSS. The SRAMs' VDD! and VDDARRAY! pins are joined to VDD inside the
+block. The supply pins are 22 horizontal TopMetal2 straps of each net across the whole width of the block,
+6 um wide at a pitch of 75.6 um, with the two nets alternating (the lowest VSS strap at y 28.34 um, the lowest
+VDD strap at y 66.14 um). The LEF gives each strap as a pin over its whole length. TopMetal2 is the top layer
+and is obstructed over the block, so the chip grid joins the straps at the east and west edges. With all four
+copies at the same y, their straps line up across the channels.
+
+Inside the block the grid uses Metal1 followpins, TopMetal1 straps and TopMetal2 straps, with Metal5 over the
+SRAMs. Signals use Metal1 to Metal5.
+
+The 3% static drop allowed on each rail is split between the block and the chip, since their drops add. The
+block's own drop is measured from its TopMetal2 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - block drop, worst rail
+     - 0.05% (0.55 mV), estimate
+     - sign-off run S3, at the workload power below
+   * - limit per rail, block and chip together
+     - 3%
+     - Magelang-SCR specification
+   * - left for the chip grid, per rail
+     - 2.95%
+     - 3% less the block's drop
+
+The chip's share runs from the chip's supply to the block's TopMetal2 pins, with all four copies drawing
+current. Note that an earlier estimate on layout L4, at the slow corner and the timer's default activity
+(57 mW), gave 0.69% on VDD and 0.87% on VSS (runs/layout_l4_grid.rst). The two analyses have not been
+reconciled, and with the L4 figure the chip's share would be 2.13%.
 
 Power
 -----
 
-The block's grid uses Metal1, Metal5 over the SRAMs, TopMetal1 and TopMetal2, and its supply pins are on
-TopMetal2. Signals use Metal1 to Metal5. The block's 3% static IR-drop limit is measured from its own supply
-pins, and the chip's grid drop adds to it. The estimate for layout L4, at the timer's default activity, is
-0.69% on VDD and 0.87% on VSS.
+.. list-table::
+   :header-rows: 1
 
-Views
------
+   * - Figure
+     - Value
+     - Source
+   * - power of one copy
+     - 89.3 mW, estimate
+     - sign-off run S3, typical corner (1.20 V, 25 C), functional mode
+   * - supply current of one copy
+     - 74 mA at 1.20 V
+     - from the power of one copy
+   * - four copies running together
+     - 357 mW
+     - four times the power of one copy
 
-Every view comes from one clean build by make, under build/magelang_scr.
+The activity is that of the testbench's workload run (sustained 24-shot frames with ro_tready high, at the
+signed-off clock periods, 1.609 M shots/s in S3), simulated on the final netlist with extracted parasitics.
+The SRAM share rests on the kit's Liberty views, whose internal power is given as single values per pin, so
+the figure is an estimate. Power at the slow and fast corners was not computed.
+
+Scan
+----
+
+The chains are stitched in the layout, each within one clock domain, and contain no lockup latch. A chip
+that joins chains of different domains or copies must add its own. The stitching writes the order of every
+chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Shift clock pin
+     - Flops
+   * - 0 to 5
+     - scan_in[0] to [5], scan_out[0] to [5]
+     - clk_hist
+     - 1,155 each
+   * - 6
+     - scan_in[6], scan_out[6]
+     - clk_ro
+     - 119
+   * - 7
+     - scan_in[7], scan_out[7]
+     - clk_ahb
+     - 146
+
+The chains hold all 7,195 flops. Shift runs at 25 MHz on all three clock pins, and loading the longest chain
+takes 1,155 cycles (46.2 us).
+
+- scan_mode is held high for the whole test. It opens every clock gate, holds the domain resets released,
+  keeps the soft resets away from the synchronizers and disables the SRAMs.
+- scan_en is high to shift and low to capture.
+- In functional operation scan_mode, scan_en and scan_in are held at 0, and every scan_out reads 0, since
+  each is gated with scan_mode next to its chain's last flop.
+
+The shift constraints (views/magelang_scr.shift.sdc) set scan_mode and scan_en to 1, give the three clocks a
+40 ns period with 1.2 ns setup and 50 ps hold uncertainty, and give every port 10 ns / 0 ns of external delay
+against the clock of its domain. Capture has no constraint set of its own and was not timed. The SRAMs' BIST
+pins are tied off in their wrappers, and the block offers no memory test at its pins.
+
+Fill, DRC and LVS
+-----------------
+
+The block contains no metal fill. Its GDS holds filler cells in the standard-cell rows only. Metal fill over
+the block and the kit's density rules are left to the chip. The handed-over SPEF and Liberty do not include
+the capacitance of fill. Timing with fill is the chip's to check.
+
+In sign-off run S3 the kit's DRC deck found no marker with its main rules, and LVS was clean. The SRAM macros
+are black boxes in both checks, and their insides were not checked. Eight bit-cell kit cells inside the SRAM
+layouts (RM_IHPSG13_2P_BITKIT_16x2 CORNER, EDGE_TB, TAP, TAP_LR, POWER_ramtap, LE_con_corner, LE_con_edge_lr
+and LE_con_tap_lr) are empty in the kit's GDS and so in the block's. Their layout must be supplied from a
+complete release of the memories before tape-out.
+
+The kit's extra rules were left out of sign-off and run separately, by ``make drc-extra``, on the final GDS.
+**Result of make drc-extra on the release commit: [to be entered from that run].**
+
+Hand-off views
+--------------
+
+Every view is built in one clean checkout of the release commit named in the release note, by ``make
+signoff``, which runs ``make all`` before the sign-off run. The views and the sign-off figures then come from
+the same layout. Files are under build/magelang_scr.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-     - Target
      - File
+     - Built by
+     - Content
    * - GDS
-     - merged layout of the block
-     - ``make finish``
      - final.gds
+     - ``make finish``, finishing stage (flow/finish.tcl)
+     - fill cells placed, then the layout merged with the cells' and SRAMs' GDS
    * - LEF
-     - abstract with pins, blockages and supply pins
-     - ``make views``
      - views/magelang_scr.lef
-   * - Liberty
-     - timing model, slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+     - ``make views`` (flow/views.tcl), from the final database
+     - outline, pins with antenna data, supply pins, obstruction on every layer
+   * - Liberty, slow
+     - views/magelang_scr_slow.lib
      - ``make views``
-     - views/magelang_scr_slow.lib, views/magelang_scr_fast.lib
+     - timing model at 1.08 V, 125 C, from the functional constraints
+   * - Liberty, fast
+     - views/magelang_scr_fast.lib
+     - ``make views``
+     - timing model at 1.32 V, -40 C (SRAMs at their kit corner of -55 C), from the functional constraints
    * - netlist
-     - final Verilog netlist
-     - ``make views``
      - views/magelang_scr.v
+     - ``make views``
+     - Verilog of the final layout, with the scan chains and the eight SRAM instances
    * - SPEF
-     - extracted parasitics of the routed block, at each corner
-     - ``make views``
      - views/magelang_scr.slow.spef, views/magelang_scr.fast.spef
-   * - SDC
-     - constraints for func and shift
      - ``make views``
+     - parasitics extracted from the final layout with the technology LEF's resistances, one file per corner
+   * - SDC
      - views/magelang_scr.func.sdc, views/magelang_scr.shift.sdc
+     - ``make views``, checked by ``make sdc-check``
+     - constraints/func.sdc and constraints/shift.sdc read by the timer on the final layout and written out in
+       full, with every port delay naming its reference pin and no file sourced
 
-``make views`` runs the flow up to the finished layout first if it is out of date. Timing figures are those of
-the sign-off run record of the build.
+``make views`` is the last stage of the flow. It reads the final database, and runs the flow up to it first
+if that is out of date. The kit's extraction rules hold one model, so the two SPEF files are the same
+extraction and the corners differ only in their cell and SRAM libraries. ``make sdc-check`` times each mode's
+SDC at both corners in a plain timer session on the views alone, and fails where its worst slack differs
+from the router's on the same layout by more than 5 ps. SRAM timing in the Liberty views and
+in sign-off comes from the kit's SRAM Liberty views, which were taken as given.
