@@ -72,6 +72,8 @@ module magelang_scr #(
   logic        clk_hist_g;
   logic        clk_ro_g;
   logic        hist_accept_en;
+  logic        hist_restart_hold;
+  logic        ro_restart_hold;
   logic        ro_beat_enable;
   logic        hist_stop;
   logic        ro_stop;
@@ -192,8 +194,9 @@ module magelang_scr #(
     .soft_stop (hist_stop),
     .idle      (1'b1),
     .gated_clk (clk_hist_g),
-    .accept_en (hist_accept_en),
-    .stop_ack  (hist_stop_ack)
+    .accept_en    (hist_accept_en),
+    .stop_ack     (hist_stop_ack),
+    .restart_hold (hist_restart_hold)
   );
 
   scr_clock_ctrl #(
@@ -208,8 +211,9 @@ module magelang_scr #(
     .soft_stop (ro_stop),
     .idle      (~beat_pending),
     .gated_clk (clk_ro_g),
-    .accept_en (ro_beat_enable),
-    .stop_ack  (ro_stop_ack)
+    .accept_en    (ro_beat_enable),
+    .stop_ack     (ro_stop_ack),
+    .restart_hold (ro_restart_hold)
   );
 
   // COLUMN PATH
@@ -282,6 +286,7 @@ module magelang_scr #(
   scr_ro_fifo u_ro_fifo (
     .write_clk   (clk_hist_g),
     .write_rst_n (hist_rst_n),
+    .write_hold  (hist_restart_hold),
     .push_valid  (push_valid),
     .push_data   (push_data),
     .push_sof    (push_sof),
@@ -289,6 +294,7 @@ module magelang_scr #(
     .push_ready  (push_ready),
     .read_clk    (clk_ro_g),
     .read_rst_n  (ro_rst_n),
+    .read_hold   (ro_restart_hold),
     .pop         (pop),
     .pop_valid   (pop_valid),
     .pop_data    (pop_data),

@@ -12,7 +12,8 @@ module scr_clock_ctrl #(
   input  logic idle,                     // nothing left in flight
   output logic gated_clk,
   output logic accept_en,
-  output logic stop_ack
+  output logic stop_ack,
+  output logic restart_hold              // gated clock's first two edges after the gate opens
 );
 
   typedef enum logic [1:0] {
@@ -24,6 +25,7 @@ module scr_clock_ctrl #(
 
   state_t                 state;
   logic                   gate_closed;           // resets open, so the domain sees its clock in reset
+  logic                   closed_delay;
   logic                   pin_stop;
   logic                   soft_stop_sync;
   logic                   stop_seen;
@@ -113,6 +115,20 @@ module scr_clock_ctrl #(
           state <= START;
         end
       endcase
+    end
+  end
+
+  // RESTART HOLD
+  // While the gate is closed, the domain's synchronizers keep the values that they sampled before the stop,
+  // so in the first two gated edges after a restart a crossing can still act on a stale copy. The hold
+  // covers those two edges, after which every synchronizer output has been sampled since the restart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_delay <= 1'b0;
+      restart_hold <= 1'b0;
+    end else begin
+      closed_delay <= gate_closed;
+      restart_hold <= closed_delay;
     end
   end
 

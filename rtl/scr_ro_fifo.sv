@@ -3,6 +3,7 @@ module scr_ro_fifo (
   // write side, clk_hist_g
   input  logic        write_clk,
   input  logic        write_rst_n,
+  input  logic        write_hold,           // restart after a stop of clk_hist
   input  logic        push_valid,
   input  logic [63:0] push_data,
   input  logic        push_sof,
@@ -12,6 +13,7 @@ module scr_ro_fifo (
   // read side, clk_ro_g
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        read_hold,            // restart after a stop of clk_ro
   input  logic        pop,
   output logic        pop_valid,
   output logic [63:0] pop_data,
@@ -126,7 +128,7 @@ module scr_ro_fifo (
 
   assign write_link = read_up & read_confirm_seen;
   assign full = write_gray == {~read_gray_seen[4:3], read_gray_seen[2:0]};
-  assign push_ready = write_link & ~full;
+  assign push_ready = write_link & ~write_hold & ~full;
   assign push_fire = push_valid & push_ready;
   assign write_bin_next = write_bin + 5'd1;
 
@@ -208,7 +210,7 @@ module scr_ro_fifo (
 
   assign read_link = write_up & write_confirm_seen;
   assign empty = read_gray == write_gray_seen;
-  assign pop_valid = read_link & ~empty;
+  assign pop_valid = read_link & ~read_hold & ~empty;
   assign pop_fire = pop & pop_valid;
   assign read_bin_next = read_bin + 5'd1;
 
