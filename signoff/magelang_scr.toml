@@ -19,9 +19,11 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = "tb/models/scr_sram_2p.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/models/scr_sram_2p.sv"
 
 # SCAN
 [[inserted]]
