@@ -250,6 +250,54 @@ The three clocks are asynchronous to each other. Inner clock gates (scr_icg arou
 PROF and HIST macro clocks and the register banks of the profile and histogram paths. In shift, scan_mode
 holds every gate open.
 
+Inner clock gates. Every inner gate sits on clk_hist behind the root gate. Its enable is settled before the
+clock rises, and the cell's latch holds it through the high phase, so a gate passes whole pulses only. Outside
+scan, a gate passes a rising edge exactly in the cycles given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Instances
+     - A rising edge passes in a cycle in which
+   * - HIST macro clock (A_CLK and B_CLK)
+     - scr_sram_hist, 4
+     - A_MEN or B_MEN of that macro is high: a count or readout read on port A, a count write, readout zero
+       write or clear write on port B
+   * - PROF macro clock (A_CLK and B_CLK)
+     - scr_sram_prof, 4
+     - A_MEN (span read) or B_MEN (write-back or clear) of that macro is high
+   * - ingress column data
+     - scr_ingress, 1
+     - fe_valid is high at the pin, whether or not the column is accepted
+   * - shifter stages
+     - scr_window_shift, 4
+     - an accepted column enters that stage
+   * - PROF read capture
+     - scr_trk_prof_lane, 4
+     - a span's read data is captured for its update
+   * - window file entry
+     - scr_trk_window_file, 64
+     - that column's start row is written when its update retires, or the profile clear runs
+   * - header buffer word
+     - scr_header_buf, 64
+     - the buffer is cleared, or that word is written
+   * - readout beat buffer entry
+     - scr_hist_readout, 5
+     - a beat is written into that entry
+
+A macro ignores a clock edge without an access, so a macro gate that opens too often changes no data and
+shows only at the macro's pins. In scan mode the gates are open and the wrappers hold both MEN pins low, so the
+macro clocks run without an access and the arrays keep their contents.
+
+The testbench simulates both macros with its own model (tb/models/scr_sram_2p.sv), which the sign-off
+configuration names for the bench, gate-level and mutant runs. It behaves as the kit's model at the pins and
+raises an error at a rising clock pin with neither MEN high, at an access with an unknown MEN, WEN, REN or
+address, at a write with unknown mask or written data bits, and at an edge with DLY not at 1 or BIST_EN not
+at 0. The unknown-value checks act only in a four-state simulator, since Verilator has two states. The other
+gates are checked only through what they capture: a gate that misses an edge loses a column, an update or a
+beat, which the scoreboard sees, and a gate that opens too often goes unseen.
+
 Resets. Each domain's reset asserts asynchronously and is released by a two-flop scr_sync on the domain's
 ungated clock. The synchronizer's last stage is a balanced sink of its clock tree, and its output is buffered
 to every flop of the domain, so that recovery is met within one cycle at the slow corner.
