@@ -184,9 +184,11 @@ own-checks: reset-x floorplan-check clock-check
 	$(MAKE) scan-shift SCAN_NETLIST=final.v
 
 # SIGN-OFF
+# SIGNOFF_ARGS passes options such as --record or --release.
+SIGNOFF_ARGS ?=
 signoff: finish views equiv
 	$(MAKE) own-checks
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The sign-off configuration leaves the extra rules out, as a release of this
