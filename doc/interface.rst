@@ -272,7 +272,7 @@ except after a reset (below).
 Abort beat. When a hist reset asserts while a frame is in progress on the stream (its info beat has left and
 its last beat has not), the stream ends that frame with one beat that has ro_tdata 0, ro_tlast 1 and ro_tuser
 10, after completing a beat that was already presented. After an abort beat, and after a ro reset, the stream
-sends nothing until the info beat of a new frame.
+sends nothing until the info beat of a frame written after the flush (see Resets).
 
 Registers
 ---------
@@ -405,7 +405,7 @@ domain reset is the pin ANDed with the CTRL soft reset.
    * - rst_ro_n
      - 60 ns
      - stream output, FIFO read side, the RO_STOP bit, both FIFO pointers
-     - the frame in readout is dropped; the stream waits for a new info beat
+     - a frame whose info beat was written before the flush is lost; the stream waits for the next info beat
    * - ahb_hresetn
      - 60 ns
      - the bus interface, IRQ_STATUS, IRQ_ENABLE
@@ -418,8 +418,20 @@ resolution. The resets can be asserted alone or together, in any order, with any
 Either domain's reset flushes both FIFO pointers. Pushes and pops are then blocked until both sides have left
 reset and have seen each other do so through synchronizers, so a reset while the other clock is stopped never
 lets the pointers disagree. Words already in the FIFO are not cleared by the hist reset, so a pop never reads
-a word while it changes. After a ro reset or a FIFO flush, the stream discards words until a start-of-frame
-word. A frame cut by either reset is lost, and its bank is still cleared.
+a word while it changes. A frame cut by either reset is lost, and its bank is still cleared.
+
+Each side of the FIFO sees the flush at the second edge of its own gated clock after the other domain's reset
+asserts. When that clock is stopped, or its root gate closed, the side sees the flush at the second gated edge
+after the gate opens again. Neither side pushes or pops in the first two gated edges after any restart, so no
+word written before a flush leaves the block after it.
+
+- After a ro reset, the stream's first beat is the info beat of the first frame whose info beat is written into
+  the FIFO after the hist side has seen the flush. A frame whose info beat was written earlier is lost: the
+  frame on the stream, and a frame with words already in the FIFO. A frame whose info beat is still to be
+  written is delivered whole, also when clk_hist was stopped between its frame boundary and its info beat.
+- After a hist reset, a frame in progress on the stream ends with the abort beat once the ro side has seen the
+  flush, so with clk_ro stopped the abort beat is the first beat after the restart unless a beat was being
+  presented. The stream then discards words until the info beat of the first frame after the hist reset.
 
 A hist reset does not stop the AHB port or the stream. A ro reset does not stop columns or tracking. An AHB
 reset touches neither.
@@ -446,6 +458,9 @@ Where requests meet
    * - Early or repeated fe_first
      - each fe_first starts a shot at column 0; counts and tracker follow the rules above, so nothing is lost
        or counted twice
+   * - ro reset while a frame is in readout
+     - the frame is lost if its info beat was written into the FIFO before the hist side saw the flush, and is
+       delivered whole otherwise
    * - Frame boundary with the readout bank busy
      - the frame is extended to the next boundary and FRAME_EXTENDED is set
    * - IRQ_STATUS bit set and cleared in one cycle

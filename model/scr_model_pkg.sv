@@ -54,6 +54,12 @@ package scr_model_pkg;
            a.search == b.search && a.min_sum == b.min_sum;
   endfunction
 
+  // First shot of the first frame that the stream sends after a ro reset. The frame in readout is lost only
+  // when its info beat was written into the FIFO before the hist side saw the flush.
+  function automatic int ro_reset_next_first(int readout_first, bit info_written, int open_first);
+    return info_written ? open_first : readout_first;
+  endfunction
+
   typedef struct {
     longint      cycle;
     int          segment;                  // stops seen before this column

@@ -407,6 +407,7 @@ module magelang_scr_tb;
   logic        held_last;
   longint      ro_ready_edges;
   longint      stall_exempt_until;         // clk_ro edge up to which a soft ro reset may drop a beat
+  bit          abort_next;                 // the next beat to move must be the abort beat
   realtime     frame_end_time[$];
   int          frame_end_shots[$];
   int          frames_seen;
@@ -433,6 +434,9 @@ module magelang_scr_tb;
         if (ro_tvalid && ro_tready) begin
           if (ro_gate == GATE_CLOSED)
             fail("a beat moved while the clk_ro stop was acknowledged");
+          if (abort_next)
+            check(ro_tuser === 2'b10, $sformatf("a beat with tuser %b moved ahead of the abort beat", ro_tuser));
+          abort_next = 0;
           frames_before = sb.frames_checked;
           aborts_before = sb.frames_aborted;
           sb.beat(ro_tdata, ro_tuser, ro_tlast);
@@ -557,6 +561,7 @@ module magelang_scr_tb;
     held_last = 1'b0;
     ro_ready_edges = 0;
     stall_exempt_until = 0;
+    abort_next = 0;
     frames_seen = 0;
     window_rows = 6;
     feed_drift = 8;

@@ -14,6 +14,8 @@ package scr_scoreboard_pkg;
     int          next_frame;
     int          last_generation;
     bit          gap;                      // a ro reset may have dropped frames since the last one
+    int          expect_first;             // first shot of the next frame, where the bench knows it
+    int          expect_frame;
     int          grace;                    // -1 while the epoch is the newest
     bit          closed;
     int          floor_shot[$];
@@ -28,6 +30,8 @@ package scr_scoreboard_pkg;
       next_frame = 0;
       last_generation = 0;
       gap = 0;
+      expect_first = -1;
+      expect_frame = -1;
       grace = -1;
       closed = 0;
     endfunction
@@ -136,6 +140,15 @@ package scr_scoreboard_pkg;
       foreach (epochs[i])
         if (!epochs[i].closed)
           epochs[i].gap = 1;
+    endfunction
+
+    // Where the bench knows whether the info beat of the frame in readout was written before a ro reset's
+    // flush, the next frame is named exactly.
+    function void expect_after_ro_reset(int readout_first, bit info_written, int open_first);
+      scr_epoch epoch;
+      epoch = newest();
+      epoch.expect_first = ro_reset_next_first(readout_first, info_written, open_first);
+      epoch.expect_frame = epoch.next_frame + ((epoch.expect_first == epoch.next_first) ? 0 : 1);
     endfunction
 
     // One clk_ro edge at which the stream could move a beat.
@@ -254,6 +267,9 @@ package scr_scoreboard_pkg;
         text = $sformatf("frame %0d starts at shot %0d, expected frame %0d at shot %0d (epoch %0d)",
                          data[63:48], data[47:32], epoch.next_frame % 65536, epoch.next_first % 65536,
                          epoch.index);
+      if (text == "" && epoch.expect_first >= 0 && (first != epoch.expect_first || frame_number != epoch.expect_frame))
+        text = $sformatf("frame %0d from shot %0d is the first after the ro reset, frame %0d from shot %0d expected",
+                         data[63:48], data[47:32], epoch.expect_frame % 65536, epoch.expect_first % 65536);
       if (text == "") begin
         settings = epoch.config_of[generation];
         length = frame_length(settings);
@@ -352,6 +368,7 @@ package scr_scoreboard_pkg;
       epoch.next_frame = frame_number + 1;
       epoch.last_generation = generation;
       epoch.gap = 0;
+      epoch.expect_first = -1;
       last_extended = data[0];
       shots_checked += shots;
       if (data[0])

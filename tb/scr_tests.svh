@@ -306,6 +306,57 @@
     end
   endtask
 
+  static task wait_stream_quiet();
+    int quiet;
+    realtime deadline;
+    quiet = 0;
+    deadline = $realtime + 100000.0;
+    while ((quiet < 200 || sb.in_frame) && $realtime < deadline) begin
+      @(posedge clk_ro);
+      quiet = (ro_tvalid === 1'b1) ? 0 : quiet + 1;
+    end
+    check(quiet >= 200 && !sb.in_frame, "the stream did not go quiet");
+  endtask
+
+  // A whole shot that opens no frame leaves the open frame's positions written, so the one-column shot
+  // after it is a frame boundary with nothing in flight. The stop request follows at once, and the gate
+  // closes while the readout waits 32 cycles for the frame's last fits, before its info beat is written.
+  static task ro_reset_before_info(scr_scene scene);
+    int readout_first;
+    int open_first;
+    bit quiet_shot;
+    wait_beat($urandom_range(100, 900));
+    stop_feed();
+    wait_stream_quiet();
+    quiet_shot = 0;
+    for (int tries = 0; tries < 3 && !quiet_shot; tries++) begin
+      queue_shot(scene);
+      wait_columns_sent();
+      hist_cycles(120);
+      quiet_shot = !sb.in_frame;
+      if (!quiet_shot)
+        wait_stream_quiet();
+    end
+    check(quiet_shot, "bench: every whole shot opened a frame");
+    readout_first = sb.newest().next_first;
+    open_first = sb.shots_accepted();
+    note($sformatf("frame from shot %0d goes to readout at shot %0d", readout_first, open_first));
+    columns.push_back(scene_column(scene, 0, 1));
+    hist_stop(0);
+    stop_hist_clock();
+    repeat (20) begin
+      @(posedge clk_ro);
+      check(ro_tvalid !== 1'b1, "a beat left after the stop, ahead of the info beat");
+    end
+    pulse_resets(0, 1, 0);
+    sb.expect_after_ro_reset(readout_first, 0, open_first);
+    wait_us(real'($urandom_range(100, 2000)) / 1000.0);
+    queue_shot(scene);
+    hist_restart(0);
+    start_feed(scene);
+    wait_frames(frames_seen + 2);
+  endtask
+
   static task test_resets();
     scr_scene scene;
     longint start_edge;
@@ -382,6 +433,7 @@
     ro_stop(0);
     stop_ro_clock();
     pulse_resets(1, 0, 0);
+    abort_next = sb.in_frame;
     access_after_hist_reset("hist reset with clk_ro stopped");
     configure(16'd1, TRK_CTRL_RESET);
     wait_cleared();
@@ -557,6 +609,11 @@
       @(posedge clk_hist);
     start_feed(scene);
     wait_next_frame();
+
+    // A ro reset while clk_hist is stopped after a frame boundary, before the frame's info beat is written.
+    note("A ro reset while clk_hist is stopped after a frame boundary, before the frame's info beat is written.");
+    for (int i = 0; i < 3; i++)
+      ro_reset_before_info(scene);
     finish_run();
   endtask
 
