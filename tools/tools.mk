@@ -13,6 +13,10 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl out=$(1) netlist=$(2) files=$(RTL_
 # $(1) stage script, $(2) log
 run_layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
+# VIEWS
+# Timer settings that the hand-off views' sessions source
+VIEWS_TIMER := tools/views_timer.tcl
+
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its own folder,
 # so it runs in the real build folder with its inputs one level below.
