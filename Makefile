@@ -65,7 +65,7 @@ CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
 ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
 ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
 FINISH_INPUTS = $(BUILD)/eco.odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/gds_merge.py
-VIEWS_INPUTS  = $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl flow/setup.tcl flow/views.tcl
+VIEWS_INPUTS  = $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(VIEWS_TIMER) flow/setup.tcl flow/views.tcl
 
 $(eval $(call stamp,floorplan,$$(FLOOR_INPUTS),threads=$(THREADS),$(BUILD)/synth.v))
 $(eval $(call stamp,place,$$(PLACE_INPUTS),threads=$(THREADS),$(BUILD)/floorplan.odb))
@@ -112,7 +112,7 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 # LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha256
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	VIEWS_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	VIEWS_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) VIEWS_TIMER=$(VIEWS_TIMER) \
 	  $(call run_layout,flow/views.tcl,$(LOGS)/views.log)
 	@grep -h '^VIEWS' $(LOGS)/views_func.log $(LOGS)/views_shift.log
 

@@ -9,6 +9,14 @@ proc view_session {name args} {
     -log $::results_dir/logs/views_$name.log $::views_script > /dev/null 2>@ stderr
 }
 
+# The router's own timer settings, which the make include names, so that the
+# views are timed as sign-off times them
+proc source_timer_settings {} {
+  if {[setting VIEWS_TIMER ""] ne ""} {
+    source $::env(VIEWS_TIMER)
+  }
+}
+
 switch [setting VIEW_STEP layout] {
   layout {
     # PHYSICAL VIEWS
@@ -59,6 +67,7 @@ switch [setting VIEW_STEP layout] {
     foreach corner $corners {
       read_spef -corner $corner $views_dir/$design.$corner.spef
     }
+    source_timer_settings
     set ::clock_tree_built 1
     read_sdc [dict get $modes $mode]
     set_propagated_clock [all_clocks]
@@ -83,7 +92,8 @@ switch [setting VIEW_STEP layout] {
   model {
     # TIMING VIEW OF ONE CORNER
     # The model is written from the functional hand-off constraints without their
-    # driving cells, which would otherwise count the port driver into every arc.
+    # driving cells, which some model writers count into every arc. The router's
+    # model comes out the same with them or without.
     set corner $::env(VIEW_CORNER)
     read_db $results_dir/final.odb
     read_spef $views_dir/$design.$corner.spef
@@ -98,6 +108,7 @@ switch [setting VIEW_STEP layout] {
       }
     }
     close $handle
+    source_timer_settings
     read_sdc $model_sdc
     write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
   }
