@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  clock-check own-checks drc-extra signoff ci clean sdc-check FORCE
+  clock-check own-checks drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
 # STAMPS
@@ -122,6 +122,13 @@ sdc-check: views
 	VIEWS_DIR=$(VIEWS) ROUTER_LOGS="$(LOGS)/views_func.log $(LOGS)/views_shift.log" $(if $(SDC_CASE),SDC_CASE=$(SDC_CASE)) \
 	  sta -no_init -exit scripts/sdc_check.tcl > $(LOGS)/sdc_check.log 2>&1; \
 	  status=$$?; grep -h -e '^SDC' -e ': Warning' -e ': Error' $(LOGS)/sdc_check.log; exit $$status
+
+# The timing model in four placements against the flat block at both corners, by port
+# group and clock; MODEL_DIR names another folder of models to check.
+model-check: views
+	VIEWS_DIR=$(VIEWS) WORK_DIR=$(BUILD)/model_check $(if $(MODEL_DIR),MODEL_DIR=$(MODEL_DIR)) \
+	  sta -no_init -exit scripts/model_check.tcl > $(LOGS)/model_check.log 2>&1; \
+	  status=$$?; grep -h -e 'MODEL' -e 'Error' $(LOGS)/model_check.log; exit $$status
 
 # EQUIVALENCE
 # A netlist of the build against the RTL, with scan held off: the synthesized
