@@ -100,8 +100,9 @@ module scr_sram_2p #(
 
   // PIN CHECKS
   // Only a clean 0 to 1 change counts as an edge, so an unknown clock before the first reset is not judged.
-  bit a_clk_low;
-  bit b_clk_low;
+  // The clock pins start low, which makes the first rise count too.
+  bit a_clk_low = 1'b1;
+  bit b_clk_low = 1'b1;
 
   always @(A_CLK) begin
     if (A_CLK === 1'b1 && a_clk_low)
