@@ -316,12 +316,21 @@ FIFO flush. Either domain's reset flushes both FIFO pointers. Each side sees the
 synchronizer and a sticky flag, which the reset clears asynchronously and a stopped side reads when its clock
 returns. Pushes and pops stay blocked until both sides are out of reset and each has confirmed its own flush
 to the other. The pointer copies have one flop more than the flag copies, so the link flag blocks transfers
-before a sampled pointer jump is used. A reset while the other clock is stopped therefore never lets the
-pointers disagree. Columns are still accumulated meanwhile, and the frame is extended as for a full FIFO.
+before a sampled pointer jump is used. Columns are still accumulated meanwhile, and the frame is extended as
+for a full FIFO.
+
+While its root gate is closed, a FIFO side keeps the link flags that its synchronizers sampled before the stop.
+If the other domain is reset during the stop, those copies are stale at the first two gated edges after the
+restart. Each scr_clock_ctrl therefore raises restart_hold from the gate's closing until the second gated edge
+after it opens, and the FIFO masks push_ready and pop_valid with it. Without the hold, a push at those edges
+went into a FIFO that was about to flush and was lost, and a pop read a word from before the reset. With the
+clock running, a side sees the other domain's reset at its second edge after the reset asserts. A word pushed
+in those two edges is lost with the flush, and a word popped in them was pushed before the reset. The formal
+check of the link protocol (Verification) covers these rules.
 
 After a hist reset the ro side ends a frame that is on the stream with one abort beat, then discards words
-until a start-of-frame word. After a ro reset the frame in readout is dropped, and the hist side still clears
-its bank.
+until a start-of-frame word. After a ro reset the stream starts with the first frame whose info beat was
+written after the hist side saw the flush. Earlier frames are lost, and the hist side still clears their banks.
 
 Stops. A stop request goes straight into a two-flop synchronizer on the raw clock. On clk_hist,
 scr_clock_ctrl then blocks new columns and counts a drain of 25 edges (HIST_DRAIN_CYCLES), in which every
