@@ -815,7 +815,9 @@ interface leaves acceptance open. Each run is selected with ``+test=NAME``.
      - each reset alone and all together at the minimum length, in mid-traffic, across the cycles of a FIFO
        transfer and with the other clock stopped. It also covers soft resets, an AHB reset during a soft stop
        and during a soft reset, a reset during a stop, a stop requested during a reset, and a hist-domain access
-       at the third clk_ahb edge after rst_hist_n rises.
+       at the third clk_ahb edge after rst_hist_n rises. A ro reset while clk_hist is stopped before a frame's
+       info beat is written checks that this frame is the first on the stream, and a hist reset while clk_ro
+       is stopped checks that the abort beat is the first beat after the restart.
    * - registers
      - reset values, access types, wrong sizes, unmapped addresses, ERROR during a hist reset, IRQ set and
        clear in one cycle
@@ -835,6 +837,11 @@ interface leaves acceptance open. Each run is selected with ``+test=NAME``.
        stopped, and a frame length of 0
    * - random
      - all of the above mixed at random, with random inputs under the start-up resets
+
+Every run uses our own simulation model of the two SRAM macros (tb/models/), named as their model in the
+sign-off configuration, so that gate-level runs use it too. It returns the same read data as the kit's model
+and raises an error at a macro clock edge with no access, which holds the gating rule above in every run.
+Checks of unknown controls in that model fire only in a four-state simulator.
 
 Our own checks run from make. ``make own-checks`` runs the first four below on the final layout, and
 ``make ci`` runs the placement and floorplan checks after global placement.
@@ -859,5 +866,21 @@ Our own checks run from make. ``make own-checks`` runs the first four below on t
    * - place-check
      - on the placed layout in both modes, no unconstrained endpoint, no constraint that matches nothing,
        legal macros and every supply pin on its net
+
+Targets outside ``make own-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - sdc-check
+     - each mode's hand-off SDC in a plain timer session with only the views, with no warning allowed, and its
+       worst slack within 5 ps of the flow's on the same layout
+   * - model-check
+     - the timing model in four placements against flat timing of the block, per port group and clock, at
+       both corners (runs/model_validation.rst)
+   * - drc-extra
+     - DRC with the kit's extra rules on the final GDS, which sign-off leaves out at this size (runs/drc_extra.rst)
 
 ``make equiv`` proves the synthesized and the placed netlists against the RTL with scan_en held at 0.
