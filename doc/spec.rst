@@ -19,7 +19,9 @@ does not depend on it. Sizes below that depend on W say so.
 
 The RTL is frozen at commit 4c2e8ea, after the first whole sign-off run and the bench, coverage and mutant
 runs that followed it left no RTL cause open. A later RTL change needs a reason from a report, a review or a
-failing test, and its commit message gives it.
+failing test, and its commit message gives it. Two have been made: bf7ec1c packs the tracker's register
+arrays so that the RTL comparison pairs every register, and 8c3881d adds the FIFO's restart hold after the
+formal check of the link protocol found stale link flags behind a closed gate. Neither moved the outline.
 
 Column path
 -----------
