@@ -421,7 +421,8 @@ lets the pointers disagree. Words already in the FIFO are not cleared by the his
 a word while it changes. A frame cut by either reset is lost, and its bank is still cleared.
 
 Each side of the FIFO sees the flush at the second edge of its own gated clock after the other domain's reset
-asserts. When that clock is stopped, or its root gate closed, the side sees the flush at the second gated edge
+asserts, or at the third when the reset asserts so close to an edge that the first synchronizer stage keeps
+the old value. When that clock is stopped, or its root gate closed, the side sees the flush at the second gated edge
 after the gate opens again. Neither side pushes or pops in the first two gated edges after any restart, so no
 word written before a flush leaves the block after it.
 

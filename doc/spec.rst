@@ -326,8 +326,9 @@ If the other domain is reset during the stop, those copies are stale at the firs
 restart. Each scr_clock_ctrl therefore raises restart_hold from the gate's closing until the second gated edge
 after it opens, and the FIFO masks push_ready and pop_valid with it. Without the hold, a push at those edges
 went into a FIFO that was about to flush and was lost, and a pop read a word from before the reset. With the
-clock running, a side sees the other domain's reset at its second edge after the reset asserts. A word pushed
-in those two edges is lost with the flush, and a word popped in them was pushed before the reset. The formal
+clock running, a side sees the other domain's reset at its second edge after the reset asserts, or at its
+third when the reset asserts within the synchronizer's resolution window of an edge. A word pushed in those
+edges is lost with the flush, and a word popped in them was pushed before the reset. The formal
 check of the link protocol (Verification) covers these rules.
 
 After a hist reset the ro side ends a frame that is on the stream with one abort beat, then discards words
