@@ -161,3 +161,57 @@ run records.
      - settled in Magelang-SCR interface, Registers: the soft-reset counter is cleared only while ahb_hresetn
        and the domain's own reset pin are both low
      - resets, with an AHB reset during a soft reset
+
+After the whole sign-off run S3 the open items and weak points of its record were worked through in the same
+way. Each row below names the check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - The limits named clock patterns clk_hist_*, clk_ro_* and clk_ahb_* for generated clocks. The block has
+       none, since the root gates pass their clocks unchanged, so the sdc check found entries that bind nothing
+       and S3 stayed open.
+     - moderate
+     - the limits name each functional clock by its base name alone; the outline is a locked goal, and the
+       project's own area goal was removed
+     - sign-off sdc and goals, S4 (SIGNOFF PASS)
+   * - R2-2
+     - Three mutants survived: the HIST macro clock enable stuck at 1, the FIFO flush flag forced set, and a
+       window-file entry without reset. The gating rule was not specified, so no test could fail on the first.
+       The outcome of a ro reset while clk_hist is stopped before a frame's info beat was not specified, and the
+       interface's two rules disagreed in that case.
+     - moderate
+     - the gating rule is stated per gate in Magelang-SCR specification, and our SRAM model checks it at every
+       macro clock edge; the ro-reset outcome is settled in Magelang-SCR interface, Resets (the RTL's behaviour,
+       the frame is delivered whole); the window-file entry is held equivalent at the ports by the clear
+       sequence (runs/signoff_s4.rst)
+     - mutants: 29 of 30 and 20 of 20 in S4; resets run (two new directed cases); one survivor left
+   * - R2-3
+     - The FIFO's link flags were a crossing of scheme "other", argued in writing only. A formal check found a
+       fault: a ro reset while clk_hist is stopped leaves the write side's synchronized flags stale behind the
+       closed gate, and the first push after the restart is accepted and lost (and symmetrically a stale pop
+       after a hist reset with clk_ro stopped).
+     - serious
+     - restart_hold from each stop controller masks push_ready and pop_valid until the second gated edge
+       after a restart (RTL 8c3881d); the latency of a side that sees the other's reset while running is
+       stated in Magelang-SCR specification, Clocks, resets and stops
+     - make formal (the link protocol proof, see Verification); resets run
+   * - R2-4
+     - DRC ran with the kit's main rules only, since sign-off leaves the extra rules out at this size.
+     - moderate
+     - make drc-extra runs them on the final GDS outside CI
+     - runs X1 and X2, 0 markers in 862 rules (runs/drc_extra.rst)
+   * - R2-5
+     - The hand-off SDC files were copies of constraints/, which source the sign-off command's helper file, so
+       a chip team could not read them. The timing model had not been compared with the block.
+     - serious
+     - each mode's SDC is written by the timer on the final layout, with every port delay naming its
+       reference pin; the model is written from that SDC with gate inputs timed one by one
+     - make sdc-check and make model-check (runs/model_validation.rst)
