@@ -64,7 +64,7 @@ frozen netlist, and does not move with later netlists.
 
 The edges and allowed ranges are set in flow/pins.tcl, and the pin placer chooses the positions within them,
 so the placed ranges can move slightly with a new layout. Placed ranges below are the pin shapes in the LEF of
-a rebuild of the S3 layout. Every signal pin is a 0.20 x 0.72 um shape at the edge, and the LEF gives each
+the S4 layout. Every signal pin is a 0.20 x 0.72 um shape at the edge, and the LEF gives each
 pin's antenna areas for the chip's own antenna check.
 
 .. list-table::
@@ -80,14 +80,14 @@ pin's antenna areas for the chip's own antenna check.
      - 450
      - north
      - x 60 to 860
-     - x 185.66 to 859.78
-     - Metal2 (380), Metal4 (70)
+     - x 191.90 to 859.78
+     - Metal2 (229), Metal4 (221)
    * - ``ro_`` stream
      - 69
      - south
      - x 300 to 850
-     - x 443.90 to 636.58
-     - Metal2 (48), Metal4 (21)
+     - x 439.58 to 662.50
+     - Metal2 (57), Metal4 (12)
    * - clk_ro
      - 1
      - south
@@ -124,13 +124,13 @@ The three clocks are asynchronous to each other, and each has its own pin on eve
   controller to the root gate.
 - clk_ro (75 MHz) comes from the output packer and enters the south edge at (575.04, 0) um, among the ``ro_``
   pins.
-- clk_ahb (50 MHz) is the fabric clock and enters the west edge at (0, 714.84) um. It must always run, since it
+- clk_ahb (50 MHz) is the fabric clock and enters the west edge at (0, 691.32) um. It must always run, since it
   carries the stop and reset control.
 
 Insertion delay is the latest clock arrival at a register or SRAM clock pin, measured from the domain's clock
 pin with the 5% late derate on extracted parasitics, and skew is the latest less the earliest arrival. The
-figures come from ``make clock-check`` on a rebuild of the S3 layout (same RTL and flow, and the same clk_hist
-figures as the S3 record). Both modes give the same figures.
+figures come from ``make clock-check`` on the S4 layout, in the clean build of that sign-off run. Both modes
+give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -142,22 +142,22 @@ figures as the S3 record). Both modes give the same figures.
      - Fast insertion (ns)
      - Fast skew (ns)
    * - clk_hist
-     - 6,946
-     - 2.088
-     - 0.175
-     - 1.086
-     - 0.241
+     - 6,948
+     - 2.016
+     - 0.189
+     - 0.995
+     - 0.200
    * - clk_ro
-     - 119
-     - 0.946
-     - 0.016
-     - 0.426
-     - 0.018
+     - 121
+     - 0.921
+     - 0.010
+     - 0.419
+     - 0.012
    * - clk_ahb
      - 146
-     - 0.436
+     - 0.415
      - 0.008
-     - 0.198
+     - 0.191
      - 0.005
    * - limit
      -
@@ -232,9 +232,9 @@ fourth edge in simulation. The bound is checked in two ways:
 
 - the stop_restart run of the testbench presents a fe_first column at exactly the sixth edge after every
   request falls, over at least 40 stops, and fails if that column is not counted. Sign-off runs it on the RTL
-  and on the synthesized and final netlists (run S3).
+  and on the synthesized and final netlists (run S4).
 - the path from the ctl_hist_stop_req pin to the first synchronizer stage is bounded at 19.708 ns (the 10 ns
-  of external delay plus one clk_hist period) in both modes, and sign-off timed it at every corner (run S3).
+  of external delay plus one clk_hist period) in both modes, and sign-off timed it at every corner (run S4).
 
 A soft stop counts from the edge of the CTRL flop, whose path to the synchronizer is bounded at one clk_hist
 period.
@@ -301,13 +301,13 @@ block's own drop is measured from its TopMetal2 pins.
      - Value
      - Source
    * - block drop, worst rail
-     - 0.05% (0.55 mV), estimate
-     - sign-off run S3, at the workload power below
+     - 0.067% (0.80 mV, VSS), estimate
+     - sign-off run S4, at the workload power below
    * - limit per rail, block and chip together
      - 3%
      - Magelang-SCR specification
    * - left for the chip grid, per rail
-     - 2.95%
+     - 2.93%
      - 3% less the block's drop
 
 The chip's share runs from the chip's supply to the block's TopMetal2 pins, with all four copies drawing
@@ -326,7 +326,7 @@ Power
      - Source
    * - power of one copy
      - 89.3 mW, estimate
-     - sign-off run S3, typical corner (1.20 V, 25 C), functional mode
+     - sign-off run S4, typical corner (1.20 V, 25 C), functional mode
    * - supply current of one copy
      - 74 mA at 1.20 V
      - from the power of one copy
@@ -335,7 +335,7 @@ Power
      - four times the power of one copy
 
 The activity is that of the testbench's workload run (sustained 24-shot frames with ro_tready high, at the
-signed-off clock periods, 1.609 M shots/s in S3), simulated on the final netlist with extracted parasitics.
+signed-off clock periods, 1.609 M shots/s in S4), simulated on the final netlist with extracted parasitics.
 The SRAM share rests on the kit's Liberty views, whose internal power is given as single values per pin, so
 the figure is an estimate. Power at the slow and fast corners was not computed.
 
@@ -356,18 +356,18 @@ chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt.
    * - 0 to 5
      - scan_in[0] to [5], scan_out[0] to [5]
      - clk_hist
-     - 1,155 each
+     - 1,155 or 1,156 each
    * - 6
      - scan_in[6], scan_out[6]
      - clk_ro
-     - 119
+     - 121
    * - 7
      - scan_in[7], scan_out[7]
      - clk_ahb
      - 146
 
-The chains hold all 7,195 flops. Shift runs at 25 MHz on all three clock pins, and loading the longest chain
-takes 1,155 cycles (46.2 us).
+The chains hold all 7,199 flops. Shift runs at 25 MHz on all three clock pins, and loading the longest chain
+takes 1,156 cycles (46.2 us).
 
 - scan_mode is held high for the whole test. It opens every clock gate, holds the domain resets released,
   keeps the soft resets away from the synchronizers and disables the SRAMs.
@@ -387,14 +387,15 @@ The block contains no metal fill. Its GDS holds filler cells in the standard-cel
 the block and the kit's density rules are left to the chip. The handed-over SPEF and Liberty do not include
 the capacitance of fill. Timing with fill is the chip's to check.
 
-In sign-off run S3 the kit's DRC deck found no marker with its main rules, and LVS was clean. The SRAM macros
+In sign-off run S4 the kit's DRC deck found no marker with its main rules (590), and LVS was clean. The SRAM macros
 are black boxes in both checks, and their insides were not checked. Eight bit-cell kit cells inside the SRAM
 layouts (RM_IHPSG13_2P_BITKIT_16x2 CORNER, EDGE_TB, TAP, TAP_LR, POWER_ramtap, LE_con_corner, LE_con_edge_lr
 and LE_con_tap_lr) are empty in the kit's GDS and so in the block's. Their layout must be supplied from a
 complete release of the memories before tape-out.
 
 The kit's extra rules were left out of sign-off and run separately, by ``make drc-extra``, on the final GDS.
-**Result of make drc-extra on the release commit: [to be entered from that run].**
+Run X2 (runs/drc_extra.rst) checked the S4 layout with all 862 rules, the extra ones included, and found no
+marker. Density was not checked, since the block carries no fill.
 
 Hand-off views
 --------------
