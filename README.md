@@ -6,7 +6,7 @@ follows the laser line's row in every column to 1/16 row and steers a window of 
 histogram (64 columns x 64 bins x 16 bits, double-buffered in four SRAM macros). Finished frames stream out on
 a 64-bit AXI4-Stream at 75 MHz, and an AHB-Lite port at 50 MHz holds the tracker, reset and clock-stop
 controls. Four placements of the block serve the sensor's 256 columns. It is one flat level, `magelang_scr`,
-of about 31,800 placed cells and eight SRAM macros.
+of about 31,600 placed cells and eight SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
@@ -16,51 +16,59 @@ and stop control at the southwest corner.
 
 ## Targets and results
 
-Figures from the whole sign-off run S3, whose layout was built by commit 3d88421 (runs/signoff_s3.rst), and
-from the own checks on that layout. Setup is at the slow corner (1.08 V, 125 C) and hold at every corner, in
-both modes, with extracted parasitics and 5% OCV.
+Figures from the whole sign-off run S4, which ended **SIGNOFF PASS** on the layout built by commit 10aa85d in a
+clean checkout (runs/signoff_s4.rst), and from the own checks on that layout. Setup is at the slow corner
+(1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_hist, clk_ro, clk_ahb periods, both modes | 9.708, 13.333, 20.0 ns | met, worst setup slack +0.881 ns (clk_hist) | sign-off slack |
-| hold, slow and fast corners | >= 0 | +0.057 ns (func, fast) | sign-off slack |
+| clk_hist, clk_ro, clk_ahb periods, both modes | 9.708, 13.333, 20.0 ns | met, worst setup slack +1.166 ns (clk_hist) | sign-off slack |
+| hold, slow and fast corners | >= 0 | +0.053 ns (func, fast) | sign-off slack |
 | recovery and removal, every async reset flop | >= 0 | met | sign-off slack |
 | throughput | 1.6 M shots/s | 1,609,458 shots/s | bench workload |
-| clock skew per domain | 0.6 ns | 0.241 ns worst (clk_hist, fast) | make clock-check |
-| insertion delay per domain, clk_hist from its pin | 2.7 ns | 2.088 ns worst (clk_hist, slow) | make clock-check |
+| clock skew per domain | 0.6 ns | 0.200 ns worst (clk_hist, fast) | make clock-check |
+| insertion delay per domain, clk_hist from its pin | 2.7 ns | 2.016 ns worst (clk_hist, slow) | make clock-check |
 | restart, request to first accepted column | 6 cycles | a fe_first column at the 6th edge is counted in every restart; the gate opens at the 4th | bench stop_restart |
-| static IR drop per rail | 3 % | 0.05 % (block grid, fed at its TopMetal2 pins) | sign-off ir |
-| outline | about 1.4:1 at 53 % | 1.400, 53.0 % at the floorplan | make floorplan-check |
-| placed instances | about 30,000 | 31,809 | sign-off placement |
-| DRC, LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | sign-off drc, lvs |
+| static IR drop per rail | 3 % | 0.067 % (block grid, fed at its TopMetal2 pins) | sign-off ir |
+| outline | about 1.4:1 at 53 % | core 1.400:1, 52.99 % at the floorplan | make floorplan-check |
+| placed instances | about 30,000 | 31,596 | flow ECO stage |
+| DRC, LVS | clean | 0 markers (main rules in sign-off, extra rules in make drc-extra), LVS clean, SRAMs as black boxes | sign-off drc, lvs; runs/drc_extra.rst |
 
 ## What is closed and what is open
 
-The block is **not signed off**. The whole sign-off run S3 ends `SIGNOFF OPEN` with 28 checks passed and one
-open: the locked limits also name clock patterns (clk_hist_*, clk_ro_*, clk_ahb_*) for generated clocks,
-which this block does not have, so the sdc check reports them as binding nothing. That item is on
-signoff/pending with its reason.
+The block is **signed off**: run S4 ended `SIGNOFF PASS magelang_scr: 28 passed`, and the own checks passed on
+the same build. signoff/pending is empty.
 
 Closed:
 
-- RTL at full size and frozen at commit 4c2e8ea, WINDOW_ROWS = 6 (runs/synthesis_trials.rst).
-- Testbench of ten runs on RTL, synthesized and final netlists (stop/restart included), 100% line and branch
-  coverage, mutants 28 of 30 and 19 of 20 in control logic.
+- RTL at full size, WINDOW_ROWS = 6, frozen at commit 4c2e8ea with two later changes that have their reasons
+  (doc/spec.rst): packed tracker arrays, and the FIFO's restart hold after the formal link check found stale
+  link flags behind a closed clock gate.
+- Testbench of ten runs on RTL, synthesized and final netlists (stop_restart and resets included), 100% line
+  and branch coverage, mutants 29 of 30 and 20 of 20 in control logic. An own model of the SRAM macros checks
+  the clock-gating rule at every macro clock edge.
 - Equivalence (make equiv) and the sign-off equiv, rtl, structure and crossings checks.
 - Setup, hold, recovery and removal in both modes at the slow, typical and fast corners; electrical limits;
   port budgets; clocks; skew and insertion per domain by make clock-check.
-- Placement, routing, antennas, grid, static drop, DRC and LVS.
+- Placement, routing, antennas, grid, static drop, DRC (main rules in sign-off, extra rules by make drc-extra)
+  and LVS.
 - Scan shift through all eight chains, the four-state reset run, floorplan and scan targets.
+- Hand-off views: each mode's SDC written by the timer with no sourced file (make sdc-check), and the timing
+  model checked in four placements against the flat block within 5 ps (make model-check).
 
 Open or unchecked:
 
-- The sdc item above, until the locked clock entries allow for a design without generated clocks.
-- DRC ran without the kit's extra rules and without density checks, since no metal fill is inserted.
-- Ten bits of the tracker's weighted sum rest on the rtl check's random runs instead of its proof, because
+- One mutant survives: a window-file entry without reset. It is argued equivalent at the ports (the profile
+  clear loads every entry before any column is accepted), not proved.
+- The FIFO link-flag crossing is entered as scheme "other", which the sign-off command does not verify; make
+  formal checks the link protocol instead (doc/spec.rst, Verification).
+- Nine bits of the tracker's weighted sum rest on the rtl check's random runs instead of its proof, because
   synthesis builds that sum as one carry network; make equiv proves them.
-- Three mutants survive: a HIST macro clock enable stuck at 1, a window-file entry without reset and a FIFO
-  flush flag forced set. runs/signoff_s2.rst says why the ports cannot show them.
+- No metal fill and no density check; both are left to the chip. The SRAMs are black boxes in DRC and LVS, and
+  several of their bit-cell kit cells are empty in the kit's GDS.
 - The static drop is the block's own; a chip grid adds to it. Power and drop rest on the kit's SRAM views.
+- The timing model cannot hold the set_max_delay bounds on the stop requests and resets; the chip must bound
+  those paths (runs/model_validation.rst). Both SPEF views come from the kit's one nominal extraction model.
 
 ## Building
 
@@ -73,7 +81,9 @@ The flow runs from a clean checkout; `build/` holds every result and is never co
 | `make views` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode, under build/magelang_scr/views |
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make own-checks` | four-state reset run, floorplan, clock skew and insertion, scan shift through every chain |
-| `make signoff` | everything above, then the whole sign-off run |
+| `make sdc-check`, `make model-check` | hand-off SDC in a plain timer session; timing model in four placements against the flat block |
+| `make drc-extra` | DRC with the kit's extra rules on the final GDS (over 20 minutes) |
+| `make signoff` | the flow, views, equivalence and own checks, then the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `.ci/run` (`make ci`) | the test command: bench and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off |
 
 The project needs the sign-off command `signoff` on the path, the tools listed in tools/README.rst, OpenROAD,
@@ -84,7 +94,7 @@ KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, rtl/files.f in order |
-| model/, tb/ | reference model and self-checking testbench (ten runs) |
+| model/, tb/ | reference model, self-checking testbench (ten runs) and its SRAM model |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, scan, grid, placement, clock tree, routing, finishing and view scripts |
 | scripts/ | own checks: placement, floorplan targets, clock skew and insertion, picture |
