@@ -2,7 +2,7 @@ Own checks seen to fail
 =======================
 
 Each check that the project writes was run once on an input that must fail, and failed. The passing runs
-are those of the sign-off record S2.
+are those of the sign-off record S4.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +30,16 @@ are those of the sign-off record S2.
      - a scratch wrapper around the top that corrupts one port at a time (count bit, position bit, flags,
        tlast, abort, acknowledge timing, hresp, ctl_irq, beat stability, generation, frame number)
      - every corruption failed its run; the wrapper is not kept
+   * - make sdc-check
+     - tests/cases/sdc_missing_port.sdc, an SDC that names a port the block does not have
+     - ``Warning 366 ... port 'fe_strobe' not found``, and the check fails
+   * - make model-check
+     - a copy of the slow timing model with 20 ps added to ro_tready's hold arc (tests/cases/model_arc_edit.tcl)
+     - ro_tready hold -16.7 ps from flat timing, ``OVER``, and the check fails
+   * - SRAM model's gating check
+     - an error planted in a scratch copy of the model, and in a four-state fixture a clock edge with no
+       access, unknown MEN, address and written data, DLY low and BIST_EN high
+     - every run failed on both netlists and on the RTL; each fixture case raised its error
 
 The equivalence run was seen to fail on a copy of the synthesized netlist with one NAND2 turned into a NOR2
 (runs/equivalence.rst).
