@@ -292,7 +292,9 @@ Inside the block the grid uses Metal1 followpins, TopMetal1 straps and TopMetal2
 SRAMs. Signals use Metal1 to Metal5.
 
 The 3% static drop allowed on each rail is split between the block and the chip, since their drops add. The
-block's own drop is measured from its TopMetal2 pins.
+block's own drop is measured from its TopMetal2 straps. Sign-off holds every strap at the rail voltage over its
+whole length, which the chip does not do, so the share given to the block is taken with sources only on the
+strap ends at the east and west edges, where the chip grid joins them (runs/ir_reconcile.rst, run D7).
 
 .. list-table::
    :header-rows: 1
@@ -300,20 +302,24 @@ block's own drop is measured from its TopMetal2 pins.
    * - Figure
      - Value
      - Source
-   * - block drop, worst rail
+   * - block drop, straps fed at their ends, worst rail
+     - 0.21% (2.50 mV, VSS), estimate
+     - run D7 on the S4 layout, typical corner, workload activity (89.4 mW)
+   * - block drop, every strap held at the rail
      - 0.067% (0.80 mV, VSS), estimate
      - sign-off run S4, at the workload power below
    * - limit per rail, block and chip together
      - 3%
      - Magelang-SCR specification
    * - left for the chip grid, per rail
-     - 2.93%
-     - 3% less the block's drop
+     - 2.79%
+     - 3% less the block's drop with the straps fed at their ends
 
-The chip's share runs from the chip's supply to the block's TopMetal2 pins, with all four copies drawing
-current. Note that an earlier estimate on layout L4, at the slow corner and the timer's default activity
-(57 mW), gave 0.69% on VDD and 0.87% on VSS (runs/layout_l4_grid.rst). The two analyses have not been
-reconciled, and with the L4 figure the chip's share would be 2.13%.
+The chip's share runs from the chip's supply to the ends of the block's TopMetal2 straps, with all four copies
+drawing current. With the timer's default activity in place of the workload (94 mW at the slow corner) the
+block's drop is 0.42% (run D9), which leaves 2.58% if the chip budget must cover more activity than the
+workload. The drop inside the SRAMs and dynamic drop were not analysed. An older figure of 0.69% and 0.87%
+(runs/layout_l4_grid.rst) came from the flow's estimate resistances and is superseded.
 
 Power
 -----

@@ -29,7 +29,7 @@ clean checkout (runs/signoff_s4.rst), and from the own checks on that layout. Se
 | clock skew per domain | 0.6 ns | 0.200 ns worst (clk_hist, fast) | make clock-check |
 | insertion delay per domain, clk_hist from its pin | 2.7 ns | 2.016 ns worst (clk_hist, slow) | make clock-check |
 | restart, request to first accepted column | 6 cycles | a fe_first column at the 6th edge is counted in every restart; the gate opens at the 4th | bench stop_restart |
-| static IR drop per rail | 3 % | 0.067 % (block grid, fed at its TopMetal2 pins) | sign-off ir |
+| static IR drop per rail | 3 % | 0.067 % with every TopMetal2 strap held at the rail; 0.21 % with the straps fed only at their ends | sign-off ir; runs/ir_reconcile.rst (estimate) |
 | outline | about 1.4:1 at 53 % | core 1.400:1, 52.99 % at the floorplan | make floorplan-check |
 | placed instances | about 30,000 | 31,596 | flow ECO stage |
 | DRC, LVS | clean | 0 markers (main rules in sign-off, extra rules in make drc-extra), LVS clean, SRAMs as black boxes | sign-off drc, lvs; runs/drc_extra.rst |
