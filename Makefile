@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  clock-check own-checks drc-extra signoff ci clean sdc-check model-check FORCE
+  clock-check own-checks formal formal-broken formal-words formal-link formal-cover formal-flush drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
 # STAMPS
@@ -189,6 +189,27 @@ clock-check: $(BUILD)/final.odb
 
 own-checks: reset-x floorplan-check clock-check
 	$(MAKE) scan-shift SCAN_NETLIST=final.v
+
+# FORMAL LINK CHECK
+# The readout FIFO's link protocol under free clocks, resets, stops and synchronizer
+# resolution: the word and link rules, their reachability covers and the flush rule,
+# each decided on its own; then a copy with one handshake term removed, which must
+# fail. Outside CI (several minutes each).
+FORMAL_DIR = build/formal
+FORMAL_TASKS = formal-words formal-link formal-cover formal-flush
+formal: $(FORMAL_TASKS)
+$(FORMAL_TASKS): formal-%:
+	@mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f -d ../$(FORMAL_DIR)/$* scr_ro_fifo.sby $* > ../$(FORMAL_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/$*.log; exit $$status
+
+formal-broken:
+	rm -rf $(FORMAL_DIR)/broken && mkdir -p $(FORMAL_DIR)/broken
+	cp rtl/scr_ro_fifo.sv $(FORMAL_DIR)/broken/scr_ro_fifo.sv
+	patch -p1 -d $(FORMAL_DIR)/broken < tests/cases/formal/read_link_without_confirm.patch
+	cd formal && sby -f -d ../$(FORMAL_DIR)/broken_prove scr_ro_fifo.sby broken_prove > ../$(FORMAL_DIR)/broken_prove.log 2>&1; \
+	  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/broken_prove.log; test $$status -eq 2
+	grep -q 'failed assertion' $(FORMAL_DIR)/broken_prove.log
 
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release.

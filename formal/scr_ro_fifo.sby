@@ -1,0 +1,74 @@
+[tasks]
+flush rtl proof plain flush_only
+strict rtl proof flush_only
+words rtl proof plain
+link rtl proof plain
+cover rtl plain
+stopped_read rtl proof scenario flush_only
+stopped_write rtl proof scenario flush_only
+running_read rtl search scenario
+running_write rtl search scenario
+broken_prove broken proof plain
+
+[options]
+proof: mode prove
+search: mode bmc
+search: depth 40
+cover: mode cover
+cover: depth 60
+multiclock on
+proof: aigsmt z3
+proof: timeout 1800
+
+[engines]
+proof: abc pdr
+search: smtbmc z3
+cover: smtbmc z3
+
+[script]
+plain: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props
+strict: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH
+stopped_read: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_READ_RESET -D SCENARIO_STOPPED
+stopped_write: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_STOPPED
+running_read: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_READ_RESET
+running_write: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO
+hierarchy -top scr_ro_fifo_props
+flatten
+
+# registers on the global clock step once a global step
+select -assert-min 30 a:gclk %co1 t:$dff %i
+formalff -clk2ff a:gclk %co1 t:$dff %i
+setattr -unset replaced_by_gclk a:gclk
+
+# free choices: one $anyseq behind every net marked anyseq
+select -assert-count 11 a:anyseq %ci1:+$buf[Y] t:$buf %i
+setundef -anyseq a:anyseq %ci1:+$buf[Y] t:$buf %i
+
+# foreign clears move onto the harness nets that may miss a coincident edge
+cd scr_ro_fifo_props
+connect -port $driver$u_fifo.read_alive ALOAD read_alive_clear_n
+connect -port $driver$u_fifo.write_flushed ALOAD write_flushed_clear_n
+connect -port $driver$u_fifo.write_confirm ALOAD write_confirm_clear_n
+connect -port $driver$u_fifo.write_alive ALOAD write_alive_clear_n
+connect -port $driver$u_fifo.read_flushed ALOAD read_flushed_clear_n
+connect -port $driver$u_fifo.read_confirm ALOAD read_confirm_clear_n
+cd ..
+prep -top scr_ro_fifo_props
+
+# the flush, word and link rules are proved apart, so that a failure of one leaves the others decided
+flush_only: chformal -assert -remove t:$check c:push_after_flush c:pop_after_flush %u %d
+words: chformal -assert -remove c:push_after_flush c:pop_after_flush c:link_up
+link: chformal -assert -remove t:$check c:link_up %d
+
+# only the logic in the cone of a property stays, so the data bits that no property reads drop out
+memory_map
+simplemap
+select -set cone t:$check %ci*
+delete t:* @cone %d
+opt_clean
+
+[files]
+scr_sync_meta.sv
+scr_ro_fifo_props.sv
+rtl: ../rtl/scr_ro_fifo.sv
+broken: ../build/formal/broken/scr_ro_fifo.sv

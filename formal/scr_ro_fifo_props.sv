@@ -1,0 +1,509 @@
+// Link protocol of the readout FIFO under free clocks, resets, stops and synchronizer resolution.
+module scr_ro_fifo_props #(
+  parameter int LINK_ROUNDS = 9,
+  parameter int WINDOW_EDGES = 2,
+  parameter int RESET_EDGES = 2
+) (
+  input logic        write_clk,
+  input logic        read_clk,
+  input logic        write_rst_n,
+  input logic        read_rst_n,
+  input logic        push_valid,
+  input logic [63:0] push_data,
+  input logic        push_sof,
+  input logic        push_last,
+  input logic        pop
+);
+
+  (* gclk *) logic global_clock;
+
+  (* anyseq *) logic       mark;          // the pushed word is the watched one
+  (* anyseq *) logic [5:0] late_release;  // a foreign release misses the coincident edge
+  (* anyseq *) logic       long_gap;      // more than the resolution window passes after this step
+  (* anyseq *) logic       write_stop;    // root gate of clk_hist closed
+  (* anyseq *) logic       read_stop;     // root gate of clk_ro closed
+
+  logic        write_hold;
+  logic        read_hold;
+  logic        push_ready;
+  logic        pop_valid;
+  logic [63:0] pop_data;
+  logic        pop_sof;
+  logic        pop_last;
+  logic        read_flush;
+
+  scr_ro_fifo u_fifo (
+    .write_clk   (write_clk),
+    .write_rst_n (write_rst_n),
+    .write_hold  (write_hold),
+    .push_valid  (push_valid),
+    .push_data   ({push_data[63:1], mark}),
+    .push_sof    (push_sof),
+    .push_last   (push_last),
+    .push_ready  (push_ready),
+    .read_clk    (read_clk),
+    .read_rst_n  (read_rst_n),
+    .read_hold   (read_hold),
+    .pop         (pop),
+    .pop_valid   (pop_valid),
+    .pop_data    (pop_data),
+    .pop_sof     (pop_sof),
+    .pop_last    (pop_last),
+    .read_flush  (read_flush)
+  );
+
+  // PREVIOUS GLOBAL STEP
+  logic       first_step = 1'b1;
+  logic       write_clk_past;
+  logic       read_clk_past;
+  logic       write_rst_n_past;
+  logic       read_rst_n_past;
+  logic       push_valid_past;
+  logic       push_ready_past;
+  logic       push_sof_past;
+  logic       mark_past;
+  logic [3:0] write_slot_past;
+  logic       pop_past;
+  logic       pop_valid_past;
+  logic       pop_mark_past;
+  logic       pop_sof_past;
+
+  always_ff @(posedge global_clock) begin
+    first_step <= 1'b0;
+    write_clk_past <= write_clk;
+    read_clk_past <= read_clk;
+    write_rst_n_past <= write_rst_n;
+    read_rst_n_past <= read_rst_n;
+    push_valid_past <= push_valid;
+    push_ready_past <= push_ready;
+    push_sof_past <= push_sof;
+    mark_past <= mark;
+    write_slot_past <= u_fifo.write_bin[3:0];
+    pop_past <= pop;
+    pop_valid_past <= pop_valid;
+    pop_mark_past <= pop_data[0];
+    pop_sof_past <= pop_sof;
+  end
+
+  // EVENTS OF THIS STEP
+  // A flop samples the values of the step before its edge, so a transfer is decided there.
+  logic write_edge;
+  logic read_edge;
+  logic push_event;
+  logic pop_event;
+  logic link_reset;
+
+  assign write_edge = write_clk & ~write_clk_past;
+  assign read_edge = read_clk & ~read_clk_past;
+  assign push_event = write_edge & push_valid_past & push_ready_past;
+  assign pop_event = read_edge & pop_past & pop_valid_past;
+  assign link_reset = ~write_rst_n | ~read_rst_n;
+
+  // FOREIGN RESET RECOVERY
+  // The flops that the other side's reset clears take each release either at the edge that coincides with it
+  // or one edge later, chosen flop by flop. The script moves their clears onto these nets.
+  logic link_clear_n;
+  logic link_clear_n_past;
+
+  (* keep *) logic read_alive_clear_n;
+  (* keep *) logic write_flushed_clear_n;
+  (* keep *) logic write_confirm_clear_n;
+  (* keep *) logic write_alive_clear_n;
+  (* keep *) logic read_flushed_clear_n;
+  (* keep *) logic read_confirm_clear_n;
+
+  assign link_clear_n = write_rst_n & read_rst_n;
+  assign link_clear_n_past = write_rst_n_past & read_rst_n_past;
+
+  assign read_alive_clear_n = read_rst_n & (read_rst_n_past | ~late_release[0]);
+  assign write_flushed_clear_n = link_clear_n & (link_clear_n_past | ~late_release[1]);
+  assign write_confirm_clear_n = link_clear_n & (link_clear_n_past | ~late_release[2]);
+  assign write_alive_clear_n = write_rst_n & (write_rst_n_past | ~late_release[3]);
+  assign read_flushed_clear_n = link_clear_n & (link_clear_n_past | ~late_release[4]);
+  assign read_confirm_clear_n = link_clear_n & (link_clear_n_past | ~late_release[5]);
+
+  // STOPS AND RESTART HOLDS
+  // A closed gate gives no edge. The hold rises while the gate is closed, which takes two ungated cycles
+  // at least, and masks the first two gated edges after the gate opens. The own reset opens the gate and
+  // clears the hold.
+  logic [1:0] write_restart_edges = 2'd2;
+  logic [1:0] read_restart_edges = 2'd2;
+
+  always_ff @(posedge global_clock) begin
+    if (!write_rst_n) begin
+      write_restart_edges <= 2'd2;
+    end else if (write_stop) begin
+      write_restart_edges <= 2'd0;
+    end else if (write_edge && write_restart_edges != 2'd2) begin
+      write_restart_edges <= write_restart_edges + 2'd1;
+    end
+    if (!read_rst_n) begin
+      read_restart_edges <= 2'd2;
+    end else if (read_stop) begin
+      read_restart_edges <= 2'd0;
+    end else if (read_edge && read_restart_edges != 2'd2) begin
+      read_restart_edges <= read_restart_edges + 2'd1;
+    end
+  end
+
+  assign write_hold = write_rst_n && (write_stop || write_restart_edges != 2'd2);
+  assign read_hold = read_rst_n && (read_stop || read_restart_edges != 2'd2);
+
+  // FLUSH AND CONFIRM SINCE THE LAST RESET
+  logic write_flush_done;
+  logic read_flush_done;
+  logic write_confirm_done;
+  logic read_confirm_done;
+  logic push_linked;
+  logic pop_linked;
+
+  always_ff @(posedge global_clock) begin
+    if (link_reset) begin
+      write_flush_done <= 1'b0;
+      read_flush_done <= 1'b0;
+      write_confirm_done <= 1'b0;
+      read_confirm_done <= 1'b0;
+    end else begin
+      write_flush_done <= write_flush_done | u_fifo.write_flushed;
+      read_flush_done <= read_flush_done | u_fifo.read_flushed;
+      write_confirm_done <= write_confirm_done | u_fifo.write_confirm;
+      read_confirm_done <= read_confirm_done | u_fifo.read_confirm;
+    end
+  end
+
+  assign push_linked = write_flush_done & read_confirm_done;
+  assign pop_linked = read_flush_done & write_confirm_done;
+
+  // EDGES SINCE THE OTHER SIDE'S RESET ASSERTED
+  // An edge is exempt from the flush rule when it is one of the first WINDOW_EDGES edges after the assertion,
+  // with the gate open since then. A reset that asserts within the resolution window of an edge counts as
+  // asserted after it, so the edge after the window is exempt too when no long gap came before the first
+  // edge and the gate stayed open from that edge on. Edges behind a closed gate are the restart hold's.
+  logic [1:0] write_edges_after_read_reset = 2'd3;
+  logic       write_open_since_read_reset = 1'b0;
+  logic       write_open_since_first_edge = 1'b0;
+  logic       read_reset_near_write_edge = 1'b0;
+  logic [1:0] read_edges_after_write_reset = 2'd3;
+  logic       read_open_since_write_reset = 1'b0;
+  logic       read_open_since_first_edge = 1'b0;
+  logic       write_reset_near_read_edge = 1'b0;
+  logic       push_exempt;
+  logic       pop_exempt;
+
+  always_ff @(posedge global_clock) begin
+    if (!read_rst_n && read_rst_n_past) begin
+      write_edges_after_read_reset <= 2'd0;
+      write_open_since_read_reset <= !write_stop;
+      write_open_since_first_edge <= 1'b1;
+      read_reset_near_write_edge <= !long_gap;
+    end else begin
+      if (write_stop) begin
+        write_open_since_read_reset <= 1'b0;
+        if (write_edges_after_read_reset != 2'd0) begin
+          write_open_since_first_edge <= 1'b0;
+        end
+      end
+      if (write_edges_after_read_reset == 2'd0 && long_gap && !write_edge) begin
+        read_reset_near_write_edge <= 1'b0;
+      end
+      if (write_edge && write_edges_after_read_reset != 2'd3) begin
+        write_edges_after_read_reset <= write_edges_after_read_reset + 2'd1;
+      end
+    end
+
+    if (!write_rst_n && write_rst_n_past) begin
+      read_edges_after_write_reset <= 2'd0;
+      read_open_since_write_reset <= !read_stop;
+      read_open_since_first_edge <= 1'b1;
+      write_reset_near_read_edge <= !long_gap;
+    end else begin
+      if (read_stop) begin
+        read_open_since_write_reset <= 1'b0;
+        if (read_edges_after_write_reset != 2'd0) begin
+          read_open_since_first_edge <= 1'b0;
+        end
+      end
+      if (read_edges_after_write_reset == 2'd0 && long_gap && !read_edge) begin
+        write_reset_near_read_edge <= 1'b0;
+      end
+      if (read_edge && read_edges_after_write_reset != 2'd3) begin
+        read_edges_after_write_reset <= read_edges_after_write_reset + 2'd1;
+      end
+    end
+  end
+
+  assign push_exempt = write_edges_after_read_reset < WINDOW_EDGES && write_open_since_read_reset
+                       || write_edges_after_read_reset < WINDOW_EDGES + 1 && read_reset_near_write_edge
+                          && write_open_since_first_edge;
+  assign pop_exempt = read_edges_after_write_reset < WINDOW_EDGES && read_open_since_write_reset
+                      || read_edges_after_write_reset < WINDOW_EDGES + 1 && write_reset_near_read_edge
+                         && read_open_since_first_edge;
+
+  // WORDS SINCE THE LAST RESET
+  // Only transfers made while linked are counted. A push in the exempt edges after a ro reset is lost with
+  // the flush, and a pop in those after a hist reset reads a word from before it. Counts wrap at 32.
+  logic       push_counted;
+  logic       pop_counted;
+  logic [4:0] push_count;
+  logic [4:0] pop_count;
+  logic [4:0] outstanding;
+  logic       watching;
+  logic [4:0] watched_index;  // push count of the watched word
+  logic       watched_sof;
+  logic [3:0] watched_slot;
+  logic       watched_next;   // the next counted pop is the watched word
+
+  assign push_counted = push_event & push_linked;
+  assign pop_counted = pop_event & pop_linked;
+  assign outstanding = push_count - pop_count;
+  assign watched_next = watching && pop_count == watched_index;
+
+  always_ff @(posedge global_clock) begin
+    if (link_reset) begin
+      push_count <= '0;
+      pop_count <= '0;
+      watching <= 1'b0;
+    end else begin
+      push_count <= push_count + {4'd0, push_counted};
+      pop_count <= pop_count + {4'd0, pop_counted};
+      if (pop_counted && watched_next) begin
+        watching <= 1'b0;
+      end
+      if (push_counted && mark_past) begin
+        watching <= 1'b1;
+        watched_index <= push_count;
+        watched_sof <= push_sof_past;
+        watched_slot <= write_slot_past;
+      end
+    end
+  end
+
+  // ENVIRONMENT
+  // Both resets are asserted at the start. At most one word is watched at a time. A reset lasts at least
+  // 60 ns and a clock period at least 9.7 ns, both far longer than the resolution window, so a long gap lies
+  // between a reset's assertion and its release and between two rising edges of one clock. A clock whose
+  // gate is open runs more than four edges in 60 ns. So at the release of one side's reset, the other clock
+  // has had RESET_EDGES edges since the assertion, or since its gate last opened, unless its gate is closed
+  // at the release, it opened only after a long gap, or its own reset was asserted meanwhile.
+  logic       write_reset_gap;
+  logic       read_reset_gap;
+  logic       write_period_gap;
+  logic       read_period_gap;
+  logic       write_stop_past;
+  logic       read_stop_past;
+  logic [1:0] write_edges_in_read_reset;
+  logic [1:0] read_edges_in_write_reset;
+  logic       write_opened_late;
+  logic       read_opened_late;
+  logic       write_reset_in_read_reset;
+  logic       read_reset_in_write_reset;
+
+  always_ff @(posedge global_clock) begin
+    write_reset_gap <= !write_rst_n && (write_reset_gap || long_gap);
+    read_reset_gap <= !read_rst_n && (read_reset_gap || long_gap);
+    write_period_gap <= (write_period_gap && !write_edge) || long_gap;
+    read_period_gap <= (read_period_gap && !read_edge) || long_gap;
+    write_stop_past <= write_stop;
+    read_stop_past <= read_stop;
+
+    if (read_rst_n) begin
+      write_edges_in_read_reset <= 2'd0;
+      write_opened_late <= 1'b0;
+      write_reset_in_read_reset <= 1'b0;
+    end else begin
+      if (!write_stop && write_stop_past && !read_rst_n_past) begin
+        write_edges_in_read_reset <= {1'b0, write_edge};
+        write_opened_late <= read_reset_gap;
+      end else if (write_edge && !read_rst_n_past && write_edges_in_read_reset != 2'd3) begin
+        write_edges_in_read_reset <= write_edges_in_read_reset + 2'd1;
+      end
+      write_reset_in_read_reset <= write_reset_in_read_reset || !write_rst_n;
+    end
+
+    if (write_rst_n) begin
+      read_edges_in_write_reset <= 2'd0;
+      read_opened_late <= 1'b0;
+      read_reset_in_write_reset <= 1'b0;
+    end else begin
+      if (!read_stop && read_stop_past && !write_rst_n_past) begin
+        read_edges_in_write_reset <= {1'b0, read_edge};
+        read_opened_late <= write_reset_gap;
+      end else if (read_edge && !write_rst_n_past && read_edges_in_write_reset != 2'd3) begin
+        read_edges_in_write_reset <= read_edges_in_write_reset + 2'd1;
+      end
+      read_reset_in_write_reset <= read_reset_in_write_reset || !read_rst_n;
+    end
+  end
+
+  always_comb begin
+    if (first_step) begin
+      assume (!write_rst_n && !read_rst_n);
+      assume (!write_stop && !read_stop);
+    end else begin
+      if (write_rst_n && !write_rst_n_past) begin
+        assume (write_reset_gap);
+        assume (read_stop || read_stop_past || read_opened_late || read_reset_in_write_reset
+                || read_edges_in_write_reset >= RESET_EDGES);
+      end
+      if (read_rst_n && !read_rst_n_past) begin
+        assume (read_reset_gap);
+        assume (write_stop || write_stop_past || write_opened_late || write_reset_in_read_reset
+                || write_edges_in_read_reset >= RESET_EDGES);
+      end
+      if (write_edge) begin
+        assume (write_period_gap);
+        assume (!write_stop);
+      end
+      if (read_edge) begin
+        assume (read_period_gap);
+        assume (!read_stop);
+      end
+      if (push_event && mark_past) begin
+        assume (!watching);
+      end
+    end
+  end
+
+  // LINK UP SINCE THE LAST RESET
+  logic write_link_up;
+  logic read_link_up;
+
+  always_ff @(posedge global_clock) begin
+    if (link_reset) begin
+      write_link_up <= 1'b0;
+      read_link_up <= 1'b0;
+    end else begin
+      write_link_up <= write_link_up | (u_fifo.write_link & push_linked);
+      read_link_up <= read_link_up | (u_fifo.read_link & pop_linked);
+    end
+  end
+
+`ifdef SCENARIO
+  // SINGLE RESET SCENARIOS
+  // Diagnostic runs: after the link has come up once, exactly one reset of the chosen side follows, with the
+  // other clock's gate closed for its whole length (SCENARIO_STOPPED) or the other clock running two edges
+  // or more inside it.
+  logic       link_was_up = 1'b0;
+  logic       scenario_reset_seen = 1'b0;
+  logic       scenario_reset_n;
+  logic       scenario_reset_n_past;
+  logic       other_edge;
+  logic       other_stop;
+
+`ifdef SCENARIO_READ_RESET
+  assign scenario_reset_n = read_rst_n;
+  assign scenario_reset_n_past = read_rst_n_past;
+  assign other_edge = write_edge;
+  assign other_stop = write_stop;
+`else
+  assign scenario_reset_n = write_rst_n;
+  assign scenario_reset_n_past = write_rst_n_past;
+  assign other_edge = read_edge;
+  assign other_stop = read_stop;
+`endif
+
+  always_ff @(posedge global_clock) begin
+    if (!first_step && write_link_up && read_link_up) begin
+      link_was_up <= 1'b1;
+    end
+    if (!first_step && !scenario_reset_n) begin
+      scenario_reset_seen <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!first_step) begin
+`ifdef SCENARIO_READ_RESET
+      assume (write_rst_n);
+`else
+      assume (read_rst_n);
+`endif
+      if (!scenario_reset_n) begin
+        assume (link_was_up);
+        assume (!scenario_reset_seen || !scenario_reset_n_past);
+`ifdef SCENARIO_STOPPED
+        assume (other_stop);
+`else
+        assume (!other_stop);
+`endif
+      end
+    end
+  end
+`endif
+
+  // LINK ROUNDS
+  // A round ends once each clock has had an edge, both resets released.
+  logic       write_ticked;
+  logic       read_ticked;
+  logic [4:0] rounds;
+
+  always_ff @(posedge global_clock) begin
+    if (link_reset) begin
+      write_ticked <= 1'b0;
+      read_ticked <= 1'b0;
+      rounds <= '0;
+    end else if ((write_ticked || write_edge) && (read_ticked || read_edge)) begin
+      write_ticked <= 1'b0;
+      read_ticked <= 1'b0;
+      if (rounds != 5'd31) begin
+        rounds <= rounds + 5'd1;
+      end
+    end else begin
+      write_ticked <= write_ticked | write_edge;
+      read_ticked <= read_ticked | read_edge;
+    end
+  end
+
+  // PROPERTIES
+  always_comb begin
+    if (!first_step) begin
+      // no transfer before both sides have flushed and confirmed to each other, except at exempt edges
+      if (push_event) begin
+`ifdef STRICT_FLUSH
+        push_after_flush : assert (push_linked);
+`else
+        push_after_flush : assert (push_linked || push_exempt);
+`endif
+      end
+      if (pop_event) begin
+`ifdef STRICT_FLUSH
+        pop_after_flush : assert (pop_linked);
+`else
+        pop_after_flush : assert (pop_linked || pop_exempt);
+`endif
+      end
+
+      // every word pushed while linked is popped once, in order, and no other word is popped while linked
+      if (push_event) begin
+        push_not_full : assert (outstanding < 5'd16 || pop_counted);
+      end
+      if (pop_counted) begin
+        pop_not_empty : assert (outstanding != 5'd0);
+        pop_in_order : assert (pop_mark_past == watched_next);
+      end
+      depth_bound : assert (outstanding <= 5'd16);
+
+      // a start-of-frame word keeps its entry until it is popped
+      if (watching && watched_sof && push_event) begin
+        sof_kept : assert (write_slot_past != watched_slot);
+      end
+      if (pop_counted && watched_next) begin
+        sof_popped : assert (pop_sof_past == watched_sof);
+      end
+
+      // the link comes up within a bound
+      if (!link_reset && rounds >= LINK_ROUNDS) begin
+        link_up : assert (u_fifo.write_link && u_fifo.read_link);
+      end
+    end
+  end
+
+  // REACHABILITY
+  always_comb begin
+    if (!first_step) begin
+      cover_watched_pop : cover (pop_counted && watched_next && watched_sof);
+      cover_full : cover (outstanding == 5'd16);
+    end
+  end
+
+endmodule
