@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  clock-check own-checks formal formal-broken formal-words formal-link formal-cover formal-flush drc-extra signoff ci clean sdc-check model-check FORCE
+  clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
 # STAMPS
@@ -192,11 +192,12 @@ own-checks: reset-x floorplan-check clock-check
 
 # FORMAL LINK CHECK
 # The readout FIFO's link protocol under free clocks, resets, stops and synchronizer
-# resolution: the word and link rules, their reachability covers and the flush rule,
-# each decided on its own; then a copy with one handshake term removed, which must
-# fail. Outside CI (several minutes each).
+# resolution: the word rules without and with later resets, the link and flush rules
+# and their reachability covers, each decided on its own; then copies without a
+# handshake term and without the full check, which must fail. Outside CI (up to
+# 30 minutes a rule).
 FORMAL_DIR = build/formal
-FORMAL_TASKS = formal-words formal-link formal-cover formal-flush
+FORMAL_TASKS = formal-steady formal-link formal-flush formal-cover formal-words
 formal: $(FORMAL_TASKS)
 $(FORMAL_TASKS): formal-%:
 	@mkdir -p $(FORMAL_DIR)
@@ -210,6 +211,12 @@ formal-broken:
 	cd formal && sby -f -d ../$(FORMAL_DIR)/broken_prove scr_ro_fifo.sby broken_prove > ../$(FORMAL_DIR)/broken_prove.log 2>&1; \
 	  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/broken_prove.log; test $$status -eq 2
 	grep -q 'failed assertion' $(FORMAL_DIR)/broken_prove.log
+	rm -rf $(FORMAL_DIR)/overfull && mkdir -p $(FORMAL_DIR)/overfull
+	cp rtl/scr_ro_fifo.sv $(FORMAL_DIR)/overfull/scr_ro_fifo.sv
+	patch -p1 -d $(FORMAL_DIR)/overfull < tests/cases/formal/push_without_full.patch
+	cd formal && sby -f -d ../$(FORMAL_DIR)/broken_steady scr_ro_fifo.sby broken_steady > ../$(FORMAL_DIR)/broken_steady.log 2>&1; \
+	  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/broken_steady.log; test $$status -eq 2
+	grep -q 'failed assertion' $(FORMAL_DIR)/broken_steady.log
 
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release.

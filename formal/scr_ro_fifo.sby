@@ -2,31 +2,43 @@
 flush rtl proof plain flush_only
 strict rtl proof flush_only
 words rtl proof plain
+steady rtl induct
 link rtl proof plain
 cover rtl plain
+cover_steady rtl
 stopped_read rtl proof scenario flush_only
 stopped_write rtl proof scenario flush_only
 running_read rtl search scenario
 running_write rtl search scenario
 broken_prove broken proof plain
+broken_steady overfull proof
 
 [options]
+induct: mode prove
+induct: depth 4
 proof: mode prove
 search: mode bmc
 search: depth 40
 cover: mode cover
-cover: depth 60
+cover: depth 50
+cover_steady: mode cover
+cover_steady: depth 50
 multiclock on
 proof: aigsmt z3
 proof: timeout 1800
 
 [engines]
+induct: smtbmc z3
 proof: abc pdr
 search: smtbmc z3
 cover: smtbmc z3
+cover_steady: smtbmc z3
 
 [script]
 plain: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props
+broken_steady: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
+steady: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
+cover_steady: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
 strict: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH
 stopped_read: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_READ_RESET -D SCENARIO_STOPPED
 stopped_write: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_STOPPED
@@ -58,6 +70,8 @@ prep -top scr_ro_fifo_props
 # the flush, word and link rules are proved apart, so that a failure of one leaves the others decided
 flush_only: chformal -assert -remove t:$check c:push_after_flush c:pop_after_flush %u %d
 words: chformal -assert -remove c:push_after_flush c:pop_after_flush c:link_up
+steady: chformal -assert -remove c:push_after_flush c:pop_after_flush c:link_up
+broken_steady: chformal -assert -remove c:push_after_flush c:pop_after_flush c:link_up
 link: chformal -assert -remove t:$check c:link_up %d
 
 # only the logic in the cone of a property stays, so the data bits that no property reads drop out
@@ -72,3 +86,4 @@ scr_sync_meta.sv
 scr_ro_fifo_props.sv
 rtl: ../rtl/scr_ro_fifo.sv
 broken: ../build/formal/broken/scr_ro_fifo.sv
+overfull: ../build/formal/overfull/scr_ro_fifo.sv

@@ -364,6 +364,118 @@ module scr_ro_fifo_props #(
     end
   end
 
+
+`ifdef WORD_LEMMAS
+  // WORD LEMMAS FOR INDUCTION
+  // With no reset after the start, these relate the counts, the pointers, the entries and every copy of a
+  // pointer, so that k-induction closes on the word rules.
+  function automatic logic [4:0] gray_to_bin(input logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      value[i] = value[i + 1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  logic [4:0] push_count_next;
+  logic [4:0] pop_count_next;
+  logic       watch_start;
+  logic       watching_next;
+  logic [4:0] watched_index_next;
+  logic [3:0] watched_slot_next;
+  logic       watched_sof_next;
+  logic [4:0] write_bin;
+  logic [4:0] read_bin;
+  logic [4:0] write_copy [4];  // read side: first stage, second stage, seen, settled
+  logic [4:0] read_copy [4];   // write side: the same
+
+  assign push_count_next = push_count + {4'd0, push_counted};
+  assign pop_count_next = pop_count + {4'd0, pop_counted};
+  assign watch_start = push_counted && mark_past;
+  assign watching_next = watch_start || watching && !(pop_counted && watched_next);
+  assign watched_index_next = watch_start ? push_count : watched_index;
+  assign watched_slot_next = watch_start ? write_slot_past : watched_slot;
+  assign watched_sof_next = watch_start ? push_sof_past : watched_sof;
+  assign write_bin = u_fifo.write_bin;
+  assign read_bin = u_fifo.read_bin;
+  assign write_copy[0] = gray_to_bin(u_fifo.u_write_gray_sync.stage1) - read_bin;
+  assign write_copy[1] = gray_to_bin(u_fifo.write_gray_sync) - read_bin;
+  assign write_copy[2] = gray_to_bin(u_fifo.write_gray_seen) - read_bin;
+  assign write_copy[3] = gray_to_bin(u_fifo.u_write_gray_sync.settled) - read_bin;
+  assign read_copy[0] = gray_to_bin(u_fifo.u_read_gray_sync.stage1) - gray_to_bin(u_fifo.read_gray_seen);
+  assign read_copy[1] = gray_to_bin(u_fifo.read_gray_sync) - gray_to_bin(u_fifo.read_gray_seen);
+  assign read_copy[2] = read_bin - gray_to_bin(u_fifo.read_gray_seen);
+  assign read_copy[3] = gray_to_bin(u_fifo.u_read_gray_sync.settled) - gray_to_bin(u_fifo.read_gray_seen);
+
+  always_comb begin
+    if (!first_step) begin
+      assume (write_rst_n && read_rst_n);
+
+      // pointers and counts
+      assert (u_fifo.write_gray == (write_bin ^ (write_bin >> 1)));
+      assert (u_fifo.read_gray == (read_bin ^ (read_bin >> 1)));
+      assert (write_bin == push_count_next);
+      assert (read_bin == pop_count_next);
+      assert (push_count_next - pop_count_next <= 5'd16);
+
+      // alive flags stay up, and a side that is not up has moved no word
+      assert (!u_fifo.read_up || u_fifo.u_read_up_sync.stage1);
+      assert (!u_fifo.u_read_up_sync.stage1 || u_fifo.read_alive && u_fifo.u_read_up_sync.settled);
+      assert (!u_fifo.read_alive || write_edge || u_fifo.u_read_up_sync.settled);
+      assert (u_fifo.read_up || push_count == 5'd0);
+      assert (!u_fifo.read_up || write_flush_done);
+      assert (!u_fifo.u_read_up_sync.stage1 || u_fifo.write_flushed || write_flush_done);
+      assert (!u_fifo.write_up || u_fifo.u_write_up_sync.stage1);
+      assert (!u_fifo.u_write_up_sync.stage1 || u_fifo.write_alive && u_fifo.u_write_up_sync.settled);
+      assert (!u_fifo.write_alive || read_edge || u_fifo.u_write_up_sync.settled);
+      assert (u_fifo.write_up || pop_count == 5'd0);
+      assert (!u_fifo.write_up || read_flush_done);
+      assert (!u_fifo.u_write_up_sync.stage1 || u_fifo.read_flushed || read_flush_done);
+
+      // a confirm copy is high only after the confirm was
+      assert (!u_fifo.read_confirm_seen || read_confirm_done);
+      assert (!u_fifo.read_confirm_sync || read_confirm_done || u_fifo.read_confirm);
+      assert (!u_fifo.u_read_confirm_sync.stage1 || read_confirm_done || u_fifo.read_confirm);
+      assert (!u_fifo.u_read_confirm_sync.settled || read_confirm_done || u_fifo.read_confirm);
+      assert (!u_fifo.write_confirm_seen || write_confirm_done);
+      assert (!u_fifo.write_confirm_sync || write_confirm_done || u_fifo.write_confirm);
+      assert (!u_fifo.u_write_confirm_sync.stage1 || write_confirm_done || u_fifo.write_confirm);
+      assert (!u_fifo.u_write_confirm_sync.settled || write_confirm_done || u_fifo.write_confirm);
+
+      // the copies of a pointer trail it in order, within one step of resolution
+      assert (write_copy[2] <= write_copy[1]);
+      assert (write_copy[1] <= write_copy[0]);
+      assert (write_copy[0] <= write_copy[3] || read_edge);
+      assert (write_copy[0] <= write_bin - read_bin);
+      assert (write_copy[3] <= write_bin - read_bin);
+      assert (write_bin - gray_to_bin(u_fifo.u_write_gray_sync.settled) <= 5'd1);
+      assert (!write_period_gap || write_edge || u_fifo.u_write_gray_sync.settled == u_fifo.write_gray);
+      assert (read_copy[1] <= read_copy[0]);
+      assert (read_copy[0] <= read_copy[3] || write_edge);
+      assert (read_copy[0] <= read_copy[2]);
+      assert (read_copy[3] <= read_copy[2]);
+      assert (read_copy[2] <= write_bin - gray_to_bin(u_fifo.read_gray_seen));
+      assert (write_bin - gray_to_bin(u_fifo.read_gray_seen) <= 5'd16);
+      assert (read_bin - gray_to_bin(u_fifo.u_read_gray_sync.settled) <= 5'd1);
+      assert (!read_period_gap || read_edge || u_fifo.u_read_gray_sync.settled == u_fifo.read_gray);
+
+      // entries between the pointers hold the counted words, and only the watched one is marked
+      if (watching_next) begin
+        assert (watched_index_next - pop_count_next < push_count_next - pop_count_next);
+        assert (watched_slot_next == watched_index_next[3:0]);
+        assert (u_fifo.memory[watched_slot_next][64] == watched_sof_next);
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (5'(i) < push_count_next - pop_count_next) begin
+          assert (u_fifo.memory[4'(pop_count_next + 5'(i))][0]
+                  == (watching_next && pop_count_next + 5'(i) == watched_index_next));
+        end
+      end
+    end
+  end
+`endif
+
   // LINK UP SINCE THE LAST RESET
   logic write_link_up;
   logic read_link_up;
