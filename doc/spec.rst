@@ -885,5 +885,137 @@ Targets outside ``make own-checks``:
        both corners (runs/model_validation.rst)
    * - drc-extra
      - DRC with the kit's extra rules on the final GDS, which sign-off leaves out at this size (runs/drc_extra.rst)
+   * - formal, formal-broken
+     - the FIFO link protocol by SymbiYosys, and the same rules failing on two broken copies (below)
 
 ``make equiv`` proves the synthesized and the placed netlists against the RTL with scan_en held at 0.
+
+Formal check of the FIFO link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We prove the link protocol of scr_ro_fifo with SymbiYosys (formal/). The harness drives the FIFO alone.
+Both clocks, both resets, both root gates and the data inputs are free at every global step, and scr_sync is
+replaced by a model whose first stage may resolve late. ``make formal`` runs each rule below as a task of its
+own, so that a failure of one leaves the others decided. ``make formal-broken`` runs them on two copies of
+the RTL from tests/cases/formal, one without the confirm term of the read link and one without the full
+check, and passes only if both fail.
+
+The rules:
+
+- flush: after either reset, no push is accepted until write_flushed and read_confirm have both been set
+  since the reset, and no pop until read_flushed and write_confirm have. Exempt are the first two edges of a
+  side after the other side's reset asserts, with its gate open since then, as the FIFO flush paragraph
+  allows. A reset that asserts within the resolution window of an edge counts as asserted after that edge.
+- words: every word pushed while linked is popped exactly once and in order, a pop while linked never reads a
+  word that was not pushed, the FIFO never holds more than 16 words, and a start-of-frame word keeps its
+  entry and its sof bit until it is popped. A freely chosen word is watched through a marker in data bit 0.
+- link: once both resets are released, write_link and read_link are both up after nine rounds, where a round
+  is any stretch in which each clock has at least one edge. If each clock has an edge in every K global
+  steps, the bound is 9K steps. Eight rounds are not enough.
+
+The model rests on these assumptions:
+
+- Clocks: either clock may stop for any number of steps, with its gate closed or not. Between two rising
+  edges of one clock, more time passes than the resolution window.
+- Resets: each asserts and releases at any step, alone or with the other, and both are asserted at the first
+  step. A reset lasts longer than the resolution window. At the release of one side's reset, the other clock
+  has had at least two edges since the assertion or since its gate last opened, unless its gate is closed at
+  the release, it opened only after more than the resolution window, or its own reset was asserted meanwhile.
+  An open clk_ro gives more than four edges in the 60 ns minimum, so two is conservative.
+- Synchronizers: each bit of a first stage takes the old or the new value when it has changed since the last
+  edge of its clock and since the last gap longer than the resolution window. The second stage and the seen
+  copies are plain flops.
+- Foreign releases: each of the six flags that the other side's reset clears (read_alive, write_flushed,
+  write_confirm and their read-side twins) may take or miss the edge that coincides with the release, flag
+  by flag.
+- Restart hold: high while the gate is closed and for the first two gated edges after it opens, and cleared
+  by the own reset, as scr_clock_ctrl makes it. A gate stays closed for two ungated cycles at least.
+- Data: one marker bit stands for the data, because the FIFO never looks at it. The other data bits reach no
+  property and are left out.
+
+Yosys reads the RTL with read_slang, and multiclock mode gives every flop its own clock. Only the logic in the
+cone of a property is kept. The flush and link rules run on abc pdr, with counterexamples replayed on smtbmc
+with z3. The word rules run twice:
+
+- steady: with no reset after the start, by k-induction on smtbmc with z3 (depth 4). Lemmas tie the counts to
+  the pointers, each pointer copy to the pointer it trails, the alive and confirm copies to their flags, and
+  the entries between the pointers to the counted words.
+- words: with resets free, on abc pdr, limited to 30 minutes.
+
+The proof leaves out:
+
+- the reset synchronizers and the stop controllers, which appear only through the hold and reset rules above;
+- the readout engine and the stream;
+- combinational timing and the data-word crossing, which the max-delay constraints cover (Crossings);
+- a first stage that takes a new value one edge early, when its input changes just after an edge;
+- scan mode.
+
+Results, on the RTL of each commit. dbb4bba is before the restart hold, and its copy got two unused hold
+inputs so that the same harness drives it. Times are wall-clock seconds on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Rule
+     - Result
+     - Time (s)
+   * - dbb4bba
+     - flush
+     - fails. A ro reset while clk_hist is stopped leaves read_up and read_confirm_seen stale, and the first
+       clk_hist edges after the restart accept a push that the flush then drops. A hist reset while clk_ro is
+       stopped pops a word from before the reset.
+     - 1
+   * - dbb4bba
+     - flush with no exempt edges, one reset, other gate closed throughout
+     - fails in both directions (push at step 20, pop at step 26)
+     - 2
+   * - dbb4bba
+     - link
+     - proved
+     - 1
+   * - 8c3881d
+     - flush
+     - proved
+     - 4
+   * - 8c3881d
+     - flush with no exempt edges
+     - fails: with clk_hist running, the first clk_hist edges after a ro reset asserts accept a push
+     - 1
+   * - 8c3881d
+     - flush with no exempt edges, one reset, other gate closed throughout
+     - proved. With the restart hold tied low it fails in both directions.
+     - 2
+   * - 8c3881d
+     - link
+     - proved
+     - 1
+   * - 8c3881d
+     - steady
+     - proved by k-induction
+     - 115
+   * - 8c3881d
+     - words
+     - undecided: abc pdr did not converge in 30 minutes, so ``make formal`` fails on this task, a listed
+       miss. An exploratory bounded search outside make formal found no counterexample in 32 steps; it is
+       not counted.
+     - 1,800
+   * - 8c3881d
+     - covers: a watched start-of-frame word popped, a full FIFO
+     - reached at steps 22 and 46
+     - 45
+   * - 8c3881d without the read link's confirm term
+     - flush and words
+     - fails as required (a pop before the flush)
+     - 6
+   * - 8c3881d without the full check
+     - steady
+     - fails as required (a push into a full FIFO at step 47)
+     - 24
+
+With the reset counted as above, a side that sees the other domain's reset one edge late can accept a push
+at the third edge after the assertion, and after a gate opens within that window the third gated edge is past
+the restart hold. The FIFO flush paragraph (Clocks, resets and stops) states this latency.
+
+The word rules with later resets are the open item. The steady proof and the flush proof together do not
+cover a word pushed between a reset and the next link, which is where a fault of the handshake would show.

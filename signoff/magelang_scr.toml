@@ -83,5 +83,5 @@ reason = "FIFO words are written before the Gray write pointer moves and read on
 scheme = "other"
 from = ["u_hist_reset_sync.u_release.q", "u_ro_reset_sync.u_release.q"]
 to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed", "u_ro_fifo.write_flushed", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
-reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output"
+reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
 
