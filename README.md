@@ -37,7 +37,7 @@ clean checkout (runs/signoff_s4.rst), and from the own checks on that layout. Se
 ## What is closed and what is open
 
 The block is **signed off**: run S4 ended `SIGNOFF PASS magelang_scr: 28 passed`, and the own checks passed on
-the same build. signoff/pending is empty.
+the same build. signoff/pending holds no sign-off row; its one row is an own check's miss (below).
 
 Closed:
 
@@ -60,8 +60,11 @@ Open or unchecked:
 
 - One mutant survives: a window-file entry without reset. It is argued equivalent at the ports (the profile
   clear loads every entry before any column is accepted), not proved.
-- The FIFO link-flag crossing is entered as scheme "other", which the sign-off command does not verify; make
-  formal checks the link protocol instead (doc/spec.rst, Verification).
+- The FIFO link-flag crossing is entered as scheme "other", which the sign-off command does not verify.
+  make formal proves the link protocol's flush and link rules, and its word rules when no reset follows the
+  start; the word rules with resets free are undecided (abc pdr did not converge in 30 minutes), so
+  make formal fails on that task. It is listed in signoff/pending as an own item (doc/spec.rst, Formal check
+  of the FIFO link).
 - Nine bits of the tracker's weighted sum rest on the rtl check's random runs instead of its proof, because
   synthesis builds that sum as one carry network; make equiv proves them.
 - No metal fill and no density check; both are left to the chip. The SRAMs are black boxes in DRC and LVS, and
@@ -83,6 +86,7 @@ The flow runs from a clean checkout; `build/` holds every result and is never co
 | `make own-checks` | four-state reset run, floorplan, clock skew and insertion, scan shift through every chain |
 | `make sdc-check`, `make model-check` | hand-off SDC in a plain timer session; timing model in four placements against the flat block |
 | `make drc-extra` | DRC with the kit's extra rules on the final GDS (over 20 minutes) |
+| `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 35 minutes, outside CI), and the same rules failing on two broken copies |
 | `make signoff` | the flow, views, equivalence and own checks, then the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `.ci/run` (`make ci`) | the test command: bench and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off |
 
@@ -98,7 +102,8 @@ KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, scan, grid, placement, clock tree, routing, finishing and view scripts |
 | scripts/ | own checks: placement, floorplan targets, clock skew and insertion, picture |
-| tests/ | scan shift and four-state reset tests |
+| formal/ | formal check of the FIFO link protocol |
+| tests/ | scan shift and four-state reset tests, cases for the own checks |
 | tools/ | synthesis script, make include and notes for the team's tools |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review, integration notes |
