@@ -11,3 +11,4 @@ per placement, in IHP SG13G2.
    interface
    design_review
    integration
+   release

@@ -16,8 +16,10 @@ and stop control at the southwest corner.
 
 ## Targets and results
 
-Figures from the whole sign-off run S4, which ended **SIGNOFF PASS** on the layout built by commit 10aa85d in a
-clean checkout (runs/signoff_s4.rst), and from the own checks on that layout. Setup is at the slow corner
+This is **release 1.0**, commit f9813ac (doc/release.rst). Figures come from its clean build R1, which ran the
+whole sign-off with the release bars and ended **SIGNOFF PASS** (runs/release_1_0.rst), and from the own checks
+in that build. R1's layout is the same as that of sign-off run S4 (runs/signoff_s4.rst), built by commit
+10aa85d. Setup is at the slow corner
 (1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Source |
@@ -36,8 +38,9 @@ clean checkout (runs/signoff_s4.rst), and from the own checks on that layout. Se
 
 ## What is closed and what is open
 
-The block is **signed off**: run S4 ended `SIGNOFF PASS magelang_scr: 28 passed`, and the own checks passed on
-the same build. signoff/pending holds no sign-off row; its one row is an own check's miss (below).
+The block is **signed off**: the release build R1 ended `SIGNOFF PASS magelang_scr: 30 passed` with the
+release bars, as S4 did before it, and the own checks passed in the same build. Every hand-off view of
+doc/release.rst comes from that build. signoff/pending holds no sign-off row; its one row is an own check's miss (below).
 
 Closed:
 
