@@ -75,6 +75,10 @@ Open or unchecked:
 - The static drop is the block's own; a chip grid adds to it. Power and drop rest on the kit's SRAM views.
 - The timing model cannot hold the set_max_delay bounds on the stop requests and resets; the chip must bound
   those paths (runs/model_validation.rst). Both SPEF views come from the kit's one nominal extraction model.
+- The SRAM model checks that no macro clock edge comes without an access, but not that a path gate opens only
+  when the gating rule allows. Like the kit's model, it returns the old word when both ports of a macro hit
+  one address at one edge, and no check shows that the RTL never uses such a read.
+- Scan capture has no constraint set of its own and was not timed; the modes are func and shift.
 
 ## Building
 
