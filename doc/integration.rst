@@ -256,7 +256,8 @@ delay. A reset of one domain leaves the others running.
        the release, or later, is accepted.
    * - rst_ro_n
      - 60 ns
-     - the frame in readout is dropped, and the stream waits for a new info beat
+     - the frame on the stream, and any frame with words already in the FIFO, are lost; the stream starts
+       again with the info beat of the first frame written after the hist side saw the flush
    * - ahb_hresetn
      - 60 ns
      - the bus interface and IRQ registers are cleared, and the stop bits of CTRL keep their value
