@@ -476,6 +476,279 @@ module scr_ro_fifo_props #(
   end
 `endif
 
+`ifdef RESET_LEMMAS
+  // LEMMAS WITH RESETS FREE
+  // A pointer is valid once its side has flushed since the last reset. Each copy of it on the other side
+  // carries a tag that is set only when the copy was sampled from a valid pointer through a settled value,
+  // and every tag is cleared by either reset. The flag group relates transfers to tags and is decided on
+  // abc pdr. The pointer and entry groups are proved by k-induction, each with the groups before it assumed.
+  function automatic logic [4:0] gray_value(input logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      value[i] = value[i + 1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // TAGS
+  logic write_settled_valid;  // read side, settled copy of the write pointer
+  logic write_stage1_valid;
+  logic write_sync_valid;
+  logic write_seen_valid;
+  logic read_settled_valid;   // write side, settled copy of the read pointer
+  logic read_stage1_valid;
+  logic read_sync_valid;
+  logic read_seen_valid;
+
+  always_ff @(posedge global_clock) begin
+    if (link_reset) begin
+      write_settled_valid <= 1'b0;
+      read_settled_valid <= 1'b0;
+    end else begin
+      if (read_edge || long_gap) begin
+        write_settled_valid <= u_fifo.write_flushed;
+      end
+      if (write_edge || long_gap) begin
+        read_settled_valid <= u_fifo.read_flushed;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge link_clear_n) begin
+    if (!link_clear_n) begin
+      write_stage1_valid <= 1'b0;
+      write_sync_valid <= 1'b0;
+      write_seen_valid <= 1'b0;
+    end else begin
+      write_stage1_valid <= u_fifo.write_flushed & write_settled_valid;
+      write_sync_valid <= write_stage1_valid;
+      write_seen_valid <= write_sync_valid;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge link_clear_n) begin
+    if (!link_clear_n) begin
+      read_stage1_valid <= 1'b0;
+      read_sync_valid <= 1'b0;
+      read_seen_valid <= 1'b0;
+    end else begin
+      read_stage1_valid <= u_fifo.read_flushed & read_settled_valid;
+      read_sync_valid <= read_stage1_valid;
+      read_seen_valid <= read_sync_valid;
+    end
+  end
+
+  logic pushed_any;  // a counted push since the last reset
+  logic popped_any;
+
+  always_ff @(posedge global_clock) begin
+    if (link_reset) begin
+      pushed_any <= 1'b0;
+      popped_any <= 1'b0;
+    end else begin
+      pushed_any <= pushed_any | push_counted;
+      popped_any <= popped_any | pop_counted;
+    end
+  end
+
+  logic write_flushed_past;
+  logic read_flushed_past;
+  logic write_seen_valid_past;
+  logic read_seen_valid_past;
+
+  always_ff @(posedge global_clock) begin
+    write_flushed_past <= u_fifo.write_flushed;
+    read_flushed_past <= u_fifo.read_flushed;
+    write_seen_valid_past <= write_seen_valid;
+    read_seen_valid_past <= read_seen_valid;
+  end
+
+  // FLAG GROUP
+  always_comb begin
+    if (!first_step) begin
+      if (push_event && write_flushed_past) begin
+        flag_push_linked : assert (push_linked && read_seen_valid_past);
+      end
+      if (pop_event && read_flushed_past) begin
+        flag_pop_linked : assert (pop_linked && write_seen_valid_past);
+      end
+      if (push_linked) begin
+        flag_push_flushed : assert (write_flushed_past);
+      end
+      if (pop_linked) begin
+        flag_pop_flushed : assert (read_flushed_past);
+      end
+    end
+    if (!first_step && !link_reset) begin
+      flag_any_linked : assert ((!pushed_any || push_linked) && (!popped_any || pushed_any && pop_linked));
+      if (pushed_any) begin
+        flag_pushed_up : assert (u_fifo.read_up);
+      end
+      if (popped_any) begin
+        flag_popped_up : assert (u_fifo.write_up);
+      end
+      flag_write_chain : assert ((!write_seen_valid || write_sync_valid)
+                                 && (!write_sync_valid || write_stage1_valid)
+                                 && (!write_stage1_valid || write_settled_valid)
+                                 && (!write_settled_valid || u_fifo.write_flushed));
+      flag_read_chain : assert ((!read_seen_valid || read_sync_valid) && (!read_sync_valid || read_stage1_valid)
+                                && (!read_stage1_valid || read_settled_valid)
+                                && (!read_settled_valid || u_fifo.read_flushed));
+    end
+  end
+
+  // POINTER GROUP
+  // Leads of the write pointer's copies and lags of the read pointer's copies are taken from the counted
+  // pops, which stand for the read pointer once the read side has flushed.
+  logic [4:0] pushed;
+  logic [4:0] popped;
+  logic [4:0] held;
+  logic [4:0] write_settled_lead;
+  logic [4:0] write_stage1_lead;
+  logic [4:0] write_sync_lead;
+  logic [4:0] write_seen_lead;
+  logic [4:0] read_settled_lag;
+  logic [4:0] read_stage1_lag;
+  logic [4:0] read_sync_lag;
+  logic [4:0] read_seen_lag;
+
+  assign pushed = push_count + {4'd0, push_counted};
+  assign popped = pop_count + {4'd0, pop_counted};
+  assign held = pushed - popped;
+  assign write_settled_lead = gray_value(u_fifo.u_write_gray_sync.settled) - popped;
+  assign write_stage1_lead = gray_value(u_fifo.u_write_gray_sync.stage1) - popped;
+  assign write_sync_lead = gray_value(u_fifo.write_gray_sync) - popped;
+  assign write_seen_lead = gray_value(u_fifo.write_gray_seen) - popped;
+  assign read_settled_lag = popped - gray_value(u_fifo.u_read_gray_sync.settled);
+  assign read_stage1_lag = popped - gray_value(u_fifo.u_read_gray_sync.stage1);
+  assign read_sync_lag = popped - gray_value(u_fifo.read_gray_sync);
+  assign read_seen_lag = popped - gray_value(u_fifo.read_gray_seen);
+
+  always_comb begin
+    if (!first_step) begin
+      pointer_write_gray : assert (u_fifo.write_gray == (u_fifo.write_bin ^ (u_fifo.write_bin >> 1)));
+      pointer_read_gray : assert (u_fifo.read_gray == (u_fifo.read_bin ^ (u_fifo.read_bin >> 1)));
+      if (u_fifo.write_flushed) begin
+        pointer_write_count : assert (u_fifo.write_bin == pushed);
+      end
+      if (u_fifo.read_flushed) begin
+        pointer_read_count : assert (u_fifo.read_bin == popped);
+      end
+      if (!push_linked) begin
+        pointer_none_pushed : assert (push_count == 5'd0 && pop_count == 5'd0);
+      end
+      if (!pop_linked) begin
+        pointer_none_popped : assert (pop_count == 5'd0);
+      end
+      if (!pushed_any) begin
+        pointer_none_pushed_yet : assert (push_count == 5'd0 && pop_count == 5'd0);
+      end
+      if (!popped_any) begin
+        pointer_none_popped_yet : assert (pop_count == 5'd0);
+      end
+    end
+    if (!first_step && !link_reset) begin
+      pointer_held : assert (held <= 5'd16);
+
+      // copies of the write pointer on the read side
+      if (write_settled_valid) begin
+        pointer_write_settled : assert (pushed - gray_value(u_fifo.u_write_gray_sync.settled) <= 5'd1
+                                        && write_settled_lead <= held);
+        pointer_write_settled_gap : assert (!write_period_gap || write_edge
+                                            || u_fifo.u_write_gray_sync.settled == u_fifo.write_gray);
+      end
+      if (write_stage1_valid) begin
+        pointer_write_stage1 : assert (write_stage1_lead <= held
+                                       && (write_stage1_lead <= write_settled_lead || read_edge));
+      end
+      if (write_sync_valid) begin
+        pointer_write_sync : assert (write_sync_lead <= write_stage1_lead);
+      end
+      if (write_seen_valid) begin
+        pointer_write_seen : assert (write_seen_lead <= write_sync_lead);
+      end
+
+      // copies of the read pointer on the write side
+      if (read_settled_valid) begin
+        pointer_read_settled : assert (read_settled_lag <= 5'd1
+                                       && {1'b0, held} + {1'b0, read_settled_lag} <= 6'd16);
+        pointer_read_settled_gap : assert (!read_period_gap || read_edge
+                                           || u_fifo.u_read_gray_sync.settled == u_fifo.read_gray);
+      end
+      if (read_stage1_valid) begin
+        pointer_read_stage1 : assert ({1'b0, held} + {1'b0, read_stage1_lag} <= 6'd16
+                                      && (read_settled_lag <= read_stage1_lag || write_edge));
+      end
+      if (read_sync_valid) begin
+        pointer_read_sync : assert (read_stage1_lag <= read_sync_lag
+                                    && {1'b0, held} + {1'b0, read_sync_lag} <= 6'd16);
+      end
+      if (read_seen_valid) begin
+        pointer_read_seen : assert (read_sync_lag <= read_seen_lag
+                                    && {1'b0, held} + {1'b0, read_seen_lag} <= 6'd16);
+      end
+    end
+  end
+
+  // ENTRY GROUP
+  // The entries from the next counted pop up to the last counted push hold the counted words, and only the
+  // watched one is marked.
+  logic       watch_begins;
+  logic       watched_after;
+  logic [4:0] watched_index_after;
+  logic [3:0] watched_slot_after;
+  logic       watched_sof_after;
+  logic       entries_marked;
+
+  assign watch_begins = push_counted && mark_past;
+  assign watched_after = watch_begins || watching && !(pop_counted && watched_next);
+  assign watched_index_after = watch_begins ? push_count : watched_index;
+  assign watched_slot_after = watch_begins ? write_slot_past : watched_slot;
+  assign watched_sof_after = watch_begins ? push_sof_past : watched_sof;
+
+  always_comb begin
+    entries_marked = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      if (5'(i) < held && u_fifo.memory[4'(popped + 5'(i))][0]
+                          != (watched_after && popped + 5'(i) == watched_index_after)) begin
+        entries_marked = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    if (!first_step) begin
+      if (watching) begin
+        entry_watch_linked : assert (push_linked);
+      end
+      if (watched_after) begin
+        entry_watched_window : assert (watched_index_after - popped < held);
+        entry_watched_slot : assert (watched_slot_after == watched_index_after[3:0]);
+        entry_watched_sof : assert (u_fifo.memory[watched_slot_after][64] == watched_sof_after);
+      end
+      entry_marks : assert (entries_marked);
+    end
+  end
+
+  // REACHABILITY ACROSS A RESET
+  // With every group assumed, a watched start-of-frame word is still popped after a reset that dropped
+  // counted words, so the groups leave the relink reachable.
+  logic reset_with_words = 1'b0;
+
+  always_ff @(posedge global_clock) begin
+    if (!first_step && link_reset && outstanding != 5'd0) begin
+      reset_with_words <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!first_step) begin
+      cover_relink_pop : cover (reset_with_words && pop_counted && watched_next && watched_sof);
+    end
+  end
+`endif
+
   // LINK UP SINCE THE LAST RESET
   logic write_link_up;
   logic read_link_up;
