@@ -192,31 +192,43 @@ own-checks: reset-x floorplan-check clock-check
 
 # FORMAL LINK CHECK
 # The readout FIFO's link protocol under free clocks, resets, stops and synchronizer
-# resolution: the word rules without and with later resets, the link and flush rules
-# and their reachability covers, each decided on its own; then copies without a
-# handshake term and without the full check, which must fail. Outside CI (up to
-# 30 minutes a rule).
+# resolution: the flush and link rules, the word rules without later resets, the word
+# rules with resets free in three groups (flags, pointers, entries), and the
+# reachability covers, each decided on its own. formal-words runs the word rules with
+# resets free as one abc pdr problem, which has not converged in its 30 minutes, so it
+# stays outside make formal. Outside CI (about 8 minutes).
 FORMAL_DIR = build/formal
-FORMAL_TASKS = formal-steady formal-link formal-flush formal-cover formal-words
+FORMAL_TASKS = formal-steady formal-link formal-flush formal-cover formal-words_flags formal-words_pointers \
+  formal-words_entries formal-cover_reset
+.PHONY: $(FORMAL_TASKS)
 formal: $(FORMAL_TASKS)
-$(FORMAL_TASKS): formal-%:
+$(FORMAL_TASKS) formal-words: formal-%:
 	@mkdir -p $(FORMAL_DIR)
 	cd formal && sby -f -d ../$(FORMAL_DIR)/$* scr_ro_fifo.sby $* > ../$(FORMAL_DIR)/$*.log 2>&1; \
 	  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/$*.log; exit $$status
 
+# Each broken copy must end with a counterexample (sby status 2 and a failed assertion).
+define broken_copy
+rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)/$(1)
+cp rtl/scr_ro_fifo.sv $(FORMAL_DIR)/$(1)/scr_ro_fifo.sv
+patch -p1 -d $(FORMAL_DIR)/$(1) < tests/cases/formal/$(2).patch
+endef
+
+define broken_task
+cd formal && sby -f -d ../$(FORMAL_DIR)/$(1) scr_ro_fifo.sby $(1) > ../$(FORMAL_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/$(1).log; test $$status -eq 2
+grep -q 'failed assertion' $(FORMAL_DIR)/$(1).log
+endef
+
 formal-broken:
-	rm -rf $(FORMAL_DIR)/broken && mkdir -p $(FORMAL_DIR)/broken
-	cp rtl/scr_ro_fifo.sv $(FORMAL_DIR)/broken/scr_ro_fifo.sv
-	patch -p1 -d $(FORMAL_DIR)/broken < tests/cases/formal/read_link_without_confirm.patch
-	cd formal && sby -f -d ../$(FORMAL_DIR)/broken_prove scr_ro_fifo.sby broken_prove > ../$(FORMAL_DIR)/broken_prove.log 2>&1; \
-	  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/broken_prove.log; test $$status -eq 2
-	grep -q 'failed assertion' $(FORMAL_DIR)/broken_prove.log
-	rm -rf $(FORMAL_DIR)/overfull && mkdir -p $(FORMAL_DIR)/overfull
-	cp rtl/scr_ro_fifo.sv $(FORMAL_DIR)/overfull/scr_ro_fifo.sv
-	patch -p1 -d $(FORMAL_DIR)/overfull < tests/cases/formal/push_without_full.patch
-	cd formal && sby -f -d ../$(FORMAL_DIR)/broken_steady scr_ro_fifo.sby broken_steady > ../$(FORMAL_DIR)/broken_steady.log 2>&1; \
-	  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/broken_steady.log; test $$status -eq 2
-	grep -q 'failed assertion' $(FORMAL_DIR)/broken_steady.log
+	$(call broken_copy,broken,read_link_without_confirm)
+	$(call broken_task,broken_prove)
+	$(call broken_task,broken_flags)
+	$(call broken_copy,overfull,push_without_full)
+	$(call broken_task,broken_steady)
+	$(call broken_task,broken_pointers)
+	$(call broken_copy,unflushed,read_pointer_without_flush)
+	$(call broken_task,broken_reset)
 
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release.
