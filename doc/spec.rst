@@ -897,9 +897,10 @@ Formal check of the FIFO link
 We prove the link protocol of scr_ro_fifo with SymbiYosys (formal/). The harness drives the FIFO alone.
 Both clocks, both resets, both root gates and the data inputs are free at every global step, and scr_sync is
 replaced by a model whose first stage may resolve late. ``make formal`` runs each rule below as a task of its
-own, so that a failure of one leaves the others decided. ``make formal-broken`` runs them on two copies of
-the RTL from tests/cases/formal, one without the confirm term of the read link and one without the full
-check, and passes only if both fail.
+own, so that a failure of one leaves the others decided. ``make formal-broken`` runs them on three copies of
+the RTL from tests/cases/formal, one without the confirm term of the read link, one without the full check
+and one whose read pointer is not flushed when the write side's reset is seen, and passes only if all three
+fail.
 
 The rules:
 
@@ -936,12 +937,37 @@ The model rests on these assumptions:
 
 Yosys reads the RTL with read_slang, and multiclock mode gives every flop its own clock. Only the logic in the
 cone of a property is kept. The flush and link rules run on abc pdr, with counterexamples replayed on smtbmc
-with z3. The word rules run twice:
+with z3. The word rules run three ways:
 
 - steady: with no reset after the start, by k-induction on smtbmc with z3 (depth 4). Lemmas tie the counts to
   the pointers, each pointer copy to the pointer it trails, the alive and confirm copies to their flags, and
   the entries between the pointers to the counted words.
-- words: with resets free, on abc pdr, limited to 30 minutes.
+- groups: with resets free, in three groups of lemmas. Each group assumes only the groups proved before it,
+  which is sound because a proved invariant holds at every step of every trace of the same model. No
+  environment assumption is added.
+- words: the same rules with resets free as a single abc pdr problem, limited to 30 minutes. It has not
+  converged and runs only as ``make formal-words``, outside ``make formal``.
+
+The groups rest on one idea. A pointer is valid once its side has flushed since the last reset, and then it
+equals the count of its side's transfers made while linked. Each copy of a pointer in the other domain (the
+settled value of the synchronizer model, both stages and the seen register) carries a tag in the harness. The
+tag is set when the copy is sampled from a valid pointer through a settled value that was itself taken from a
+valid pointer, and either reset clears every tag.
+
+- flags (words_flags, abc pdr): a push at an edge after the write side has flushed is linked and reads a
+  tagged copy of the read pointer, and a pop after the read side has flushed likewise. Linked implies
+  flushed, and each tag implies the tag of the stage before it. After the first counted push, read_up stays
+  high until the next reset, and after the first counted pop, write_up does.
+- pointers (words_pointers, k-induction on smtbmc with z3, depth 4, flags assumed): a flushed pointer equals
+  its count, the tagged copies lie between the counted pops and the counted pushes in pipeline order, and no
+  more than 16 counted words are held. This group also proves the full, empty and depth rules.
+- entries (words_entries, k-induction as above, flags and pointers assumed): the entries between the counts
+  hold the counted words, and only the watched one is marked. This group proves the order and start-of-frame
+  rules.
+
+A cover run (cover_reset) assumes all three groups and all word rules, and still reaches a watched
+start-of-frame word that is pushed after a hist reset which dropped a counted word, and then popped. So the
+assumed groups do not exclude the relink.
 
 The proof leaves out:
 
@@ -952,7 +978,8 @@ The proof leaves out:
 - scan mode.
 
 Results, on the RTL of each commit. dbb4bba is before the restart hold, and its copy got two unused hold
-inputs so that the same harness drives it. Times are wall-clock seconds on one core.
+inputs so that the same harness drives it. Times are wall-clock seconds on one core. A counterexample from
+abc pdr can differ from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -996,27 +1023,59 @@ inputs so that the same harness drives it. Times are wall-clock seconds on one c
      - proved by k-induction
      - 115
    * - 8c3881d
-     - words
-     - undecided: abc pdr did not converge in 30 minutes, so ``make formal`` fails on this task, a listed
-       miss. An exploratory bounded search outside make formal found no counterexample in 32 steps; it is
-       not counted.
+     - words, flag group
+     - proved
+     - 2
+   * - 8c3881d
+     - words, pointer group
+     - proved by k-induction, flag group assumed
+     - 36
+   * - 8c3881d
+     - words, entry group
+     - proved by k-induction, flag and pointer groups assumed. With the three groups the word rules hold with
+       resets free.
+     - 11
+   * - 8c3881d
+     - words as one abc pdr problem
+     - undecided: abc pdr did not converge in 30 minutes. An exploratory bounded search found no
+       counterexample in 32 steps; it is not counted.
      - 1,800
    * - 8c3881d
      - covers: a watched start-of-frame word popped, a full FIFO
      - reached at steps 22 and 46
-     - 45
+     - 44
+   * - 8c3881d
+     - covers with every group and word rule assumed: the two above, and a watched start-of-frame word pushed
+       after a hist reset that dropped a counted word, then popped
+     - reached at steps 22, 46 and 34
+     - 170
    * - 8c3881d without the read link's confirm term
      - flush and words
      - fails as required (a pop before the flush)
      - 6
+   * - 8c3881d without the read link's confirm term
+     - words, flag group
+     - fails as required (a pop counted before any push)
+     - 2
    * - 8c3881d without the full check
      - steady
      - fails as required (a push into a full FIFO at step 47)
      - 24
+   * - 8c3881d without the full check
+     - words, pointer group
+     - fails as required (more than 16 counted words held)
+     - 17
+   * - 8c3881d with the read pointer not flushed when write_up falls
+     - words, pointer group
+     - fails as required. A pop in the exempt edges after a hist reset moves the read pointer, and the flush
+       leaves it there, so it no longer equals the counted pops. In one run the relink then popped a word
+       that was never pushed, and the depth rule failed too.
+     - 5
 
 With the reset counted as above, a side that sees the other domain's reset one edge late can accept a push
 at the third edge after the assertion, and after a gate opens within that window the third gated edge is past
 the restart hold. The FIFO flush paragraph (Clocks, resets and stops) states this latency.
 
-The word rules with later resets are the open item. The steady proof and the flush proof together do not
-cover a word pushed between a reset and the next link, which is where a fault of the handshake would show.
+With the three groups the word rules hold with resets free, so they also cover a word pushed between a
+reset and the next link, where a fault of the handshake would show. The FIFO check has no open item beyond
+what the proof leaves out (above).
