@@ -60,8 +60,10 @@ corners differ in their Liberty views. How each view is built and used is in Mag
 
 Known limits of this release:
 
-- The word rules of the FIFO link proof with resets free are undecided (Magelang-SCR specification, Formal
-  check of the FIFO link), and listed in signoff/pending as an own item.
+- At the release commit the word rules of the FIFO link proof with resets free were undecided, and listed in
+  signoff/pending as an own item. Commits after it prove them in three lemma groups (Magelang-SCR
+  specification, Formal check of the FIFO link) and empty the list. They change formal/ and the documents
+  only, so the release's RTL, flow and views stand.
 - One mutant survives, a window-file entry without reset, held equivalent at the ports by argument.
 - The block carries no metal fill, and density was not checked. The SRAM macros are black boxes in DRC and LVS.
 - The timing model cannot hold the max-delay bounds on the stop requests and resets, which the chip must bound.

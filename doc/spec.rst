@@ -887,7 +887,7 @@ Targets outside ``make own-checks``:
    * - drc-extra
      - DRC with the kit's extra rules on the final GDS, which sign-off leaves out at this size (runs/drc_extra.rst)
    * - formal, formal-broken
-     - the FIFO link protocol by SymbiYosys, and the same rules failing on two broken copies (below)
+     - the FIFO link protocol by SymbiYosys, and the same rules failing on three broken copies (below)
 
 ``make equiv`` proves the synthesized and the placed netlists against the RTL with scan_en held at 0.
 

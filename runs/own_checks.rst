@@ -36,6 +36,11 @@ are those of the sign-off record S4.
    * - make model-check
      - a copy of the slow timing model with 20 ps added to ro_tready's hold arc (tests/cases/model_arc_edit.tcl)
      - ro_tready hold -16.7 ps from flat timing, ``OVER``, and the check fails
+   * - make formal-broken (formal check of the FIFO link)
+     - three copies of the FIFO from tests/cases/formal: read link without its confirm term, push without the
+       full check, read pointer not flushed when write_up falls
+     - each fails with a counterexample (a pop before the flush, a push into a full FIFO at step 47, the
+       depth rule at step 39), and the target passes only then
    * - SRAM model's gating check
      - an error planted in a scratch copy of the model, and in a four-state fixture a clock edge with no
        access, unknown MEN, address and written data, DLY low and BIST_EN high

@@ -40,7 +40,7 @@ in that build. R1's layout is the same as that of sign-off run S4 (runs/signoff_
 
 The block is **signed off**: the release build R1 ended `SIGNOFF PASS magelang_scr: 30 passed` with the
 release bars, as S4 did before it, and the own checks passed in the same build. Every hand-off view of
-doc/release.rst comes from that build. signoff/pending holds no sign-off row; its one row is an own check's miss (below).
+doc/release.rst comes from that build. signoff/pending is empty.
 
 Closed:
 
@@ -64,10 +64,10 @@ Open or unchecked:
 - One mutant survives: a window-file entry without reset. It is argued equivalent at the ports (the profile
   clear loads every entry before any column is accepted), not proved.
 - The FIFO link-flag crossing is entered as scheme "other", which the sign-off command does not verify.
-  make formal proves the link protocol's flush and link rules, and its word rules when no reset follows the
-  start; the word rules with resets free are undecided (abc pdr did not converge in 30 minutes), so
-  make formal fails on that task. It is listed in signoff/pending as an own item (doc/spec.rst, Formal check
-  of the FIFO link).
+  make formal proves the link protocol's flush, link and word rules with resets and clock stops free
+  (doc/spec.rst, Formal check of the FIFO link), within the assumptions that section lists. The word rules
+  as one abc pdr problem did not converge and run apart, as make formal-words; the proof that counts is the
+  one in three lemma groups.
 - Nine bits of the tracker's weighted sum rest on the rtl check's random runs instead of its proof, because
   synthesis builds that sum as one carry network; make equiv proves them.
 - No metal fill and no density check; both are left to the chip. The SRAMs are black boxes in DRC and LVS, and
@@ -93,7 +93,7 @@ The flow runs from a clean checkout; `build/` holds every result and is never co
 | `make own-checks` | four-state reset run, floorplan, clock skew and insertion, scan shift through every chain |
 | `make sdc-check`, `make model-check` | hand-off SDC in a plain timer session; timing model in four placements against the flat block |
 | `make drc-extra` | DRC with the kit's extra rules on the final GDS (over 20 minutes) |
-| `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 35 minutes, outside CI), and the same rules failing on two broken copies |
+| `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 7 minutes, outside CI), and the same rules failing on three broken copies |
 | `make signoff` | the flow, views, equivalence and own checks, then the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `.ci/run` (`make ci`) | the test command: bench and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off |
 
