@@ -39,29 +39,25 @@ module scr_hist_rmw #(
   logic        inc_valid;
   logic [9:0]  inc_addr;
   logic        inc_half;
-  logic [1:0]  lane_half;
-  logic [1:0]  use_write;
-  logic [1:0]  use_done;
-  logic [1:0]  use_older;
+  logic [3:0]  use_write;
+  logic [3:0]  use_done;
+  logic [3:0]  use_older;
+  logic [31:0] inc_word;
   logic [15:0] inc_base;
   logic [15:0] inc_value;
+  logic [31:0] inc_result;
 
   // Write stage, at the port B pins
   logic        b_men;
   logic [9:0]  b_addr;
   logic        write_valid;
-  logic        write_half;
-  logic [15:0] write_value;
-  logic [1:0]  mask_low;
-  logic [1:0]  mask_high;
-  logic [31:0] b_bm;
+  logic [31:0] write_word;
 
   // Writes done, one and two cycles back
   logic        done_valid;
   logic [9:0]  done_addr;
-  logic        done_half;
-  logic [15:0] done_value;
-  logic [15:0] older_value;
+  logic [31:0] done_word;
+  logic [31:0] older_word;
 
   logic [31:0] a_dout;
   logic [31:0] b_dout;
@@ -86,10 +82,13 @@ module scr_hist_rmw #(
   end
 
   // DATA-OUT STAGE
-  // The three older counts still in flight are compared here, one cycle ahead of their use.
-  assign match_inc = inc_valid & (inc_addr == dout_addr) & (inc_half == dout_half);
-  assign match_write = write_valid & (b_addr == dout_addr) & (write_half == dout_half);
-  assign match_done = done_valid & (done_addr == dout_addr) & (done_half == dout_half);
+  // The three older counts still in flight are compared here, one cycle ahead of their use. They are
+  // compared by word, not by half: the macro has no conflict handling, so a read at the edge that writes
+  // the same word returns nothing usable, not even in the half that the write leaves alone. Every count
+  // therefore writes its whole word, and the bypass supplies both halves.
+  assign match_inc = inc_valid & (inc_addr == dout_addr);
+  assign match_write = write_valid & (b_addr == dout_addr);
+  assign match_done = done_valid & (done_addr == dout_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,31 +113,30 @@ module scr_hist_rmw #(
       inc_valid <= 1'b0;
       inc_addr <= 10'd0;
       inc_half <= 1'b0;
-      lane_half <= 2'b00;
-      use_write <= 2'b00;
-      use_done <= 2'b00;
-      use_older <= 2'b00;
+      use_write <= 4'b0000;
+      use_done <= 4'b0000;
+      use_older <= 4'b0000;
     end else begin
       inc_valid <= dout_valid;
       inc_addr <= dout_addr;
       inc_half <= dout_half;
-      lane_half <= {2{dout_half}};
-      use_write <= {2{match_inc}};
-      use_done <= {2{match_write}};
-      use_older <= {2{match_done}};
+      use_write <= {4{match_inc}};
+      use_done <= {4{match_write}};
+      use_older <= {4{match_done}};
     end
   end
 
   // The newest matching count in flight replaces the macro data, since it already holds the older ones.
-  for (genvar k = 0; k < 2; k++) begin : g_lane
-    assign inc_base[8*k +: 8] = use_write[k] ? write_value[8*k +: 8]
-                              : use_done[k] ? done_value[8*k +: 8]
-                              : use_older[k] ? older_value[8*k +: 8]
-                              : lane_half[k] ? rd_data[16 + 8*k +: 8]
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    assign inc_word[8*k +: 8] = use_write[k] ? write_word[8*k +: 8]
+                              : use_done[k] ? done_word[8*k +: 8]
+                              : use_older[k] ? older_word[8*k +: 8]
                               : rd_data[8*k +: 8];
   end
 
+  assign inc_base = inc_half ? inc_word[31:16] : inc_word[15:0];
   assign inc_value = (&inc_base) ? inc_base : inc_base + 16'd1;
+  assign inc_result = inc_half ? {inc_value, inc_word[15:0]} : {inc_word[31:16], inc_value};
 
   // WRITE STAGE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,37 +144,27 @@ module scr_hist_rmw #(
       b_men <= 1'b0;
       b_addr <= 10'd0;
       write_valid <= 1'b0;
-      write_half <= 1'b0;
-      write_value <= 16'd0;
-      mask_low <= 2'b00;
-      mask_high <= 2'b00;
+      write_word <= 32'd0;
     end else begin
       b_men <= inc_valid | ext_wr_en;
       b_addr <= inc_valid ? inc_addr : ext_wr_addr;
       write_valid <= inc_valid;
-      write_half <= inc_half;
-      write_value <= inc_valid ? inc_value : 16'd0;
-      mask_low <= {2{~inc_valid | ~inc_half}};
-      mask_high <= {2{~inc_valid | inc_half}};
+      write_word <= inc_valid ? inc_result : 32'd0;
     end
   end
-
-  assign b_bm = {{8{mask_high[1]}}, {8{mask_high[0]}}, {8{mask_low[1]}}, {8{mask_low[0]}}};
 
   // WRITES DONE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
       done_addr <= 10'd0;
-      done_half <= 1'b0;
-      done_value <= 16'd0;
-      older_value <= 16'd0;
+      done_word <= 32'd0;
+      older_word <= 32'd0;
     end else begin
       done_valid <= write_valid;
       done_addr <= b_addr;
-      done_half <= write_half;
-      done_value <= write_value;
-      older_value <= done_value;
+      done_word <= write_word;
+      older_word <= done_word;
     end
   end
 
@@ -196,8 +184,8 @@ module scr_hist_rmw #(
     .b_wen     (1'b1),
     .b_ren     (1'b0),
     .b_addr    (b_addr),
-    .b_din     ({write_value, write_value}),
-    .b_bm      (b_bm),
+    .b_din     (write_word),
+    .b_bm      (32'hFFFF_FFFF),
     .b_dout    (b_dout)
   );
 
