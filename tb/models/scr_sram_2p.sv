@@ -39,6 +39,38 @@ module scr_sram_2p #(
 
   logic [31:0] words [1 << ADDR_BITS];
 
+  // PORT CONFLICTS
+  // The macro has no conflict handling, so a read of the word that the other port writes at the same
+  // edge is undefined. Whichever port's block runs second at that edge replaces the read data, which is
+  // X in a four-state simulator and in Verilator differs in every byte from the old and the new word.
+  realtime              a_read_time = -1.0;
+  realtime              a_write_time = -1.0;
+  realtime              b_read_time = -1.0;
+  realtime              b_write_time = -1.0;
+  logic [ADDR_BITS-1:0] a_read_addr;
+  logic [ADDR_BITS-1:0] a_write_addr;
+  logic [ADDR_BITS-1:0] b_read_addr;
+  logic [ADDR_BITS-1:0] b_write_addr;
+  logic [31:0]          a_write_word;
+  logic [31:0]          b_write_word;
+
+  function automatic logic [31:0] conflict_word(logic [31:0] old_word, logic [31:0] new_word,
+                                                logic [ADDR_BITS-1:0] addr);
+`ifdef VERILATOR
+    logic [7:0]  pattern;
+    logic [31:0] word;
+    pattern = {1'b1, 6'(addr), 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      word[8*k +: 8] = old_word[8*k +: 8] ^ pattern;
+      if (word[8*k +: 8] == new_word[8*k +: 8])
+        word[8*k +: 8] = old_word[8*k +: 8] ^ ~pattern;
+    end
+    return word;
+`else
+    return 'x;
+`endif
+  endfunction
+
   // PORT A
   logic                 a_clk;
   logic                 a_men;
@@ -64,8 +96,17 @@ module scr_sram_2p #(
       words[a_addr] <= a_merged;
       if (a_ren)
         A_DOUT <= a_merged;
+      a_write_time = $realtime;
+      a_write_addr = a_addr;
+      a_write_word = a_merged;
+      if (b_read_time == $realtime && b_read_addr == a_addr)
+        B_DOUT <= conflict_word(words[a_addr], a_merged, a_addr);
     end else if (a_men && a_ren) begin
       A_DOUT <= words[a_addr];
+      a_read_time = $realtime;
+      a_read_addr = a_addr;
+      if (b_write_time == $realtime && b_write_addr == a_addr)
+        A_DOUT <= conflict_word(words[a_addr], b_write_word, a_addr);
     end
   end
 
@@ -93,8 +134,17 @@ module scr_sram_2p #(
       words[b_addr] <= b_merged;
       if (b_ren)
         B_DOUT <= b_merged;
+      b_write_time = $realtime;
+      b_write_addr = b_addr;
+      b_write_word = b_merged;
+      if (a_read_time == $realtime && a_read_addr == b_addr)
+        A_DOUT <= conflict_word(words[b_addr], b_merged, b_addr);
     end else if (b_men && b_ren) begin
       B_DOUT <= words[b_addr];
+      b_read_time = $realtime;
+      b_read_addr = b_addr;
+      if (a_write_time == $realtime && a_write_addr == b_addr)
+        B_DOUT <= conflict_word(words[b_addr], a_write_word, b_addr);
     end
   end
 
