@@ -19,9 +19,11 @@ does not depend on it. Sizes below that depend on W say so.
 
 The RTL is frozen at commit 4c2e8ea, after the first whole sign-off run and the bench, coverage and mutant
 runs that followed it left no RTL cause open. A later RTL change needs a reason from a report, a review or a
-failing test, and its commit message gives it. Two have been made: bf7ec1c packs the tracker's register
-arrays so that the RTL comparison pairs every register, and 8c3881d adds the FIFO's restart hold after the
-formal check of the link protocol found stale link flags behind a closed gate. Neither moved the outline.
+failing test, and its commit message gives it. Three have been made: bf7ec1c packs the tracker's register
+arrays so that the RTL comparison pairs every register, 8c3881d adds the FIFO's restart hold after the
+formal check of the link protocol found stale link flags behind a closed gate, and 7e29aac makes the histogram
+RMW write whole words after the SRAM model, made faithful to the macros' lack of conflict handling, showed a
+count taken from a colliding read. None moved the outline.
 
 Column path
 -----------
@@ -45,8 +47,8 @@ The column path never stalls. Every stage is a full clk_hist cycle.
      - smallest bin among the window rows with a hit, passed on with the column number
    * - 6 to 9
      - scr_hist_rmw
-     - read address, macro output captured at the pins, saturating 16-bit increment, masked write on the
-       other port
+     - read address, macro output captured at the pins, saturating 16-bit increment, whole-word write on
+       the other port
 
 There is one scr_hist_rmw for each HIST macro. The window register file holds each column's start row
 (64 x 6 bits) and is read one cycle ahead of stage 1. Every select and address is registered and copied so
@@ -88,8 +90,10 @@ The first-photon combiner is a minimum tree over W rows (two compare levels for 
 
 A column returns to the same histogram address only after 64 cycles in normal operation, and the
 read-to-write distance is three cycles. An early fe_first can bring a column back sooner. To avoid losing a
-count, the RMW forwards the pending count from the writes in flight, so every accepted column counts exactly
-once for any input sequence.
+count, the RMW forwards the pending word from the writes in flight, so every accepted column counts exactly
+once for any input sequence. The macros have no conflict handling, so a read at the edge that writes the same
+word returns nothing usable, in either half. Each count therefore writes its whole 32-bit word, with the other
+bin's count taken from the forwarded word, and the writes in flight are matched by word address alone.
 
 After a hist reset, and after every restart from a stop, the ingress discards columns until one arrives with
 fe_first. A shot cut by a reset or a stop would otherwise be counted under the wrong column numbers.
@@ -152,7 +156,7 @@ Memories
 Both organizations use every bit (4 x 256 x 32 = 64 x 64 x 8, and 2 x 1024 x 32 = 64 x 64 x 16 a bank).
 Every macro port runs on clk_hist.
 
-- In the accumulating bank, port A reads and port B writes three cycles later with a 16-bit mask.
+- In the accumulating bank, port A reads and port B writes the whole word three cycles later.
 - In the readout bank, port A reads both macros at one address (four bins, one beat), and port B writes zero
   behind it, so the bank is clear when its readout ends.
 - Banks swap at a frame boundary only when the readout bank is drained and cleared and the header rule above
@@ -843,8 +847,11 @@ interface leaves acceptance open. Each run is selected with ``+test=NAME``.
      - all of the above mixed at random, with random inputs under the start-up resets
 
 Every run uses our own simulation model of the two SRAM macros (tb/models/), named as their model in the
-sign-off configuration, so that gate-level runs use it too. It returns the same read data as the kit's model
-and raises an error at a macro clock edge with no access, which holds the gating rule above in every run.
+sign-off configuration, so that gate-level runs use it too. It returns the same read data as the kit's model,
+except that a read of the word that the other port writes at the same edge returns unusable data (X, or in
+Verilator a word that differs in every byte from the old and the new one), since the macros have no conflict
+handling. It raises an error at a macro clock edge with no access, which holds the gating rule above in every
+run.
 Checks of unknown controls in that model fire only in a four-state simulator.
 
 Our own checks run from make. ``make own-checks`` runs the first four below on the final layout, and
