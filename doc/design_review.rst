@@ -215,3 +215,13 @@ way. Each row below names the check that now covers it.
      - each mode's SDC is written by the timer on the final layout, with every port delay naming its
        reference pin; the model is written from that SDC with gate inputs timed one by one
      - make sdc-check and make model-check (runs/model_validation.rst)
+   * - R2-6
+     - A count issued three cycles after a count of the other half of the same HIST word reads that word at
+       the edge that writes it. The macros have no conflict handling, but the RMW took the other half from
+       the colliding read. The SRAM model returned the old word, so no run failed; with a faithful model the
+       stop_restart, saturation and shortshots runs got wrong counts (21 such reads in ten runs).
+     - serious
+     - every count writes its whole word, with the other half from the bypassed word, and the writes in
+       flight are matched by word address alone (RTL 7e29aac); the SRAM model returns unusable data for a
+       colliding read
+     - every bench run, on RTL and both netlists; the failing runs on the RTL before the fix
