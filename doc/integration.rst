@@ -64,7 +64,7 @@ frozen netlist, and does not move with later netlists.
 
 The edges and allowed ranges are set in flow/pins.tcl, and the pin placer chooses the positions within them,
 so the placed ranges can move slightly with a new layout. Placed ranges below are the pin shapes in the LEF of
-the S4 layout. Every signal pin is a 0.20 x 0.72 um shape at the edge, and the LEF gives each
+the S5 layout. Every signal pin is a 0.20 x 0.72 um shape at the edge, and the LEF gives each
 pin's antenna areas for the chip's own antenna check.
 
 .. list-table::
@@ -80,14 +80,14 @@ pin's antenna areas for the chip's own antenna check.
      - 450
      - north
      - x 60 to 860
-     - x 191.90 to 859.78
-     - Metal2 (229), Metal4 (221)
+     - x 182.78 to 859.78
+     - Metal2 (232), Metal4 (218)
    * - ``ro_`` stream
      - 69
      - south
      - x 300 to 850
-     - x 439.58 to 662.50
-     - Metal2 (57), Metal4 (12)
+     - x 426.14 to 849.70
+     - Metal2 (63), Metal4 (6)
    * - clk_ro
      - 1
      - south
@@ -124,12 +124,12 @@ The three clocks are asynchronous to each other, and each has its own pin on eve
   controller to the root gate.
 - clk_ro (75 MHz) comes from the output packer and enters the south edge at (575.04, 0) um, among the ``ro_``
   pins.
-- clk_ahb (50 MHz) is the fabric clock and enters the west edge at (0, 691.32) um. It must always run, since it
+- clk_ahb (50 MHz) is the fabric clock and enters the west edge at (0, 666.96) um. It must always run, since it
   carries the stop and reset control.
 
 Insertion delay is the latest clock arrival at a register or SRAM clock pin, measured from the domain's clock
 pin with the 5% late derate on extracted parasitics, and skew is the latest less the earliest arrival. The
-figures come from ``make clock-check`` on the S4 layout, in the clean build of that sign-off run. Both modes
+figures come from ``make clock-check`` on the S5 layout, in the clean build of that sign-off run. Both modes
 give the same figures.
 
 .. list-table::
@@ -142,23 +142,23 @@ give the same figures.
      - Fast insertion (ns)
      - Fast skew (ns)
    * - clk_hist
-     - 6,948
-     - 2.016
-     - 0.189
-     - 0.995
-     - 0.200
+     - 7,132
+     - 2.189
+     - 0.187
+     - 1.092
+     - 0.219
    * - clk_ro
      - 121
-     - 0.921
-     - 0.010
-     - 0.419
-     - 0.012
+     - 0.933
+     - 0.032
+     - 0.430
+     - 0.035
    * - clk_ahb
      - 146
-     - 0.415
-     - 0.008
-     - 0.191
-     - 0.005
+     - 0.427
+     - 0.009
+     - 0.197
+     - 0.006
    * - limit
      -
      - 2.7
@@ -232,9 +232,9 @@ fourth edge in simulation. The bound is checked in two ways:
 
 - the stop_restart run of the testbench presents a fe_first column at exactly the sixth edge after every
   request falls, over at least 40 stops, and fails if that column is not counted. Sign-off runs it on the RTL
-  and on the synthesized and final netlists (run S4).
+  and on the synthesized and final netlists (run S5).
 - the path from the ctl_hist_stop_req pin to the first synchronizer stage is bounded at 19.708 ns (the 10 ns
-  of external delay plus one clk_hist period) in both modes, and sign-off timed it at every corner (run S4).
+  of external delay plus one clk_hist period) in both modes, and sign-off timed it at every corner (run S5).
 
 A soft stop counts from the edge of the CTRL flop, whose path to the synchronizer is bounded at one clk_hist
 period.
@@ -295,7 +295,7 @@ SRAMs. Signals use Metal1 to Metal5.
 The 3% static drop allowed on each rail is split between the block and the chip, since their drops add. The
 block's own drop is measured from its TopMetal2 straps. Sign-off holds every strap at the rail voltage over its
 whole length, which the chip does not do, so the share given to the block is taken with sources only on the
-strap ends at the east and west edges, where the chip grid joins them (runs/ir_reconcile.rst, run D7).
+strap ends at the east and west edges, where the chip grid joins them (runs/ir_reconcile.rst, run D11).
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +304,11 @@ strap ends at the east and west edges, where the chip grid joins them (runs/ir_r
      - Value
      - Source
    * - block drop, straps fed at their ends, worst rail
-     - 0.21% (2.50 mV, VSS), estimate
-     - run D7 on the S4 layout, typical corner, workload activity (89.4 mW)
+     - 0.21% (2.55 mV, VSS), estimate
+     - run D11 on the S5 layout, typical corner, workload activity (90.9 mW)
    * - block drop, every strap held at the rail
-     - 0.067% (0.80 mV, VSS), estimate
-     - sign-off run S4, at the workload power below
+     - 0.054% (0.65 mV, VDD), estimate
+     - sign-off run S5, at the workload power below
    * - limit per rail, block and chip together
      - 3%
      - Magelang-SCR specification
@@ -318,9 +318,9 @@ strap ends at the east and west edges, where the chip grid joins them (runs/ir_r
 
 The chip's share runs from the chip's supply to the ends of the block's TopMetal2 straps, with all four copies
 drawing current. With the timer's default activity in place of the workload (94 mW at the slow corner) the
-block's drop is 0.42% (run D9), which leaves 2.58% if the chip budget must cover more activity than the
-workload. The drop inside the SRAMs and dynamic drop were not analysed. An older figure of 0.69% and 0.87%
-(runs/layout_l4_grid.rst) came from the flow's estimate resistances and is superseded.
+block's drop is 0.42% (run D9, on the S4 layout), which leaves 2.58% if the chip budget must cover more
+activity than the workload. The drop inside the SRAMs and dynamic drop were not analyzed. An older figure of
+0.69% and 0.87% (runs/layout_l4_grid.rst) came from the flow's estimate resistances and is superseded.
 
 Power
 -----
@@ -332,17 +332,17 @@ Power
      - Value
      - Source
    * - power of one copy
-     - 89.3 mW, estimate
-     - sign-off run S4, typical corner (1.20 V, 25 C), functional mode
+     - 90.8 mW, estimate
+     - sign-off run S5, typical corner (1.20 V, 25 C), functional mode
    * - supply current of one copy
-     - 74 mA at 1.20 V
+     - 76 mA at 1.20 V
      - from the power of one copy
    * - four copies running together
-     - 357 mW
+     - 363 mW
      - four times the power of one copy
 
 The activity is that of the testbench's workload run (sustained 24-shot frames with ro_tready high, at the
-signed-off clock periods, 1.609 M shots/s in S4), simulated on the final netlist with extracted parasitics.
+signed-off clock periods, 1.609 M shots/s in S5), simulated on the final netlist with extracted parasitics.
 The SRAM share rests on the kit's Liberty views, whose internal power is given as single values per pin, so
 the figure is an estimate. Power at the slow and fast corners was not computed.
 
@@ -363,7 +363,7 @@ chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt.
    * - 0 to 5
      - scan_in[0] to [5], scan_out[0] to [5]
      - clk_hist
-     - 1,155 or 1,156 each
+     - 1,186 each
    * - 6
      - scan_in[6], scan_out[6]
      - clk_ro
@@ -373,8 +373,8 @@ chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt.
      - clk_ahb
      - 146
 
-The chains hold all 7,199 flops. Shift runs at 25 MHz on all three clock pins, and loading the longest chain
-takes 1,156 cycles (46.2 us).
+The chains hold all 7,383 flops. Shift runs at 25 MHz on all three clock pins, and loading the longest chain
+takes 1,186 cycles (47.4 us).
 
 - scan_mode is held high for the whole test. It opens every clock gate, holds the domain resets released,
   keeps the soft resets away from the synchronizers and disables the SRAMs.
@@ -394,7 +394,7 @@ The block contains no metal fill. Its GDS holds filler cells in the standard-cel
 the block and the kit's density rules are left to the chip. The handed-over SPEF and Liberty do not include
 the capacitance of fill. Timing with fill is the chip's to check.
 
-In sign-off run S4 the kit's DRC deck found no marker with its main rules (590), and LVS was clean. The SRAM macros
+In sign-off run S5 the kit's DRC deck found no marker with its main rules (590), and LVS was clean. The SRAM macros
 are black boxes in both checks, and their insides were not checked. Eight bit-cell kit cells inside the SRAM
 layouts (RM_IHPSG13_2P_BITKIT_16x2 CORNER, EDGE_TB, TAP, TAP_LR, POWER_ramtap, LE_con_corner, LE_con_edge_lr
 and LE_con_tap_lr) are empty in the kit's GDS and so in the block's. Their layout must be supplied from a

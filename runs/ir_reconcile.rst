@@ -204,3 +204,17 @@ Not run
   its pins), electromigration and dynamic drop.
 - The sign-off configuration and its check were left as they are. The sign-off check still reports the
   ideal-strap figure.
+
+Repeat on the S5 layout
+-----------------------
+
+After the histogram RMW's whole-word writes (sign-off run S5), D7 and D1 were repeated on S5's final DEF with
+S5's own workload annotation (90.9 mW at the typical corner), with the same command and IR_DEF, IR_SPEF and
+IR_ACTIVITY pointing at that build::
+
+  IR VDD typ lef edges: 2.359 mV, 0.197 % of 1.20 V, at clkbuf_leaf_97__00656_ (894.2200, 1671.2510)   (D11)
+  IR VSS typ lef edges: 2.549 mV, 0.212 % of 1.20 V, at clkbuf_leaf_94__00656_ (859.0840, 1643.9230)  (D11)
+  IR VDD typ lef pins: 0.673 mV, 0.056 % of 1.20 V, at clkbuf_3_0_0_clk_hist (15.8200, 23.1710)       (D12)
+  IR VSS typ lef pins: 0.515 mV, 0.043 % of 1.20 V, at _29158_ (1759.6260, 230.9100)                  (D12)
+
+D12 again matches the sign-off figure of S5 (0.054 % and 0.043 %), and the edge-fed share stays at 0.21 %.

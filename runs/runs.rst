@@ -258,6 +258,15 @@ from extracted parasitics.
      - 0
      - 0.737
      - 31,596
+   * - S5 (sign-off)
+     - final
+     - +1.12
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 0.757
+     - 32,681
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -287,10 +296,12 @@ slew buffers and three resized cells raised sign-off's worst hold from 0.027 ns 
 S1 to S4 are whole sign-off runs on the final layout: S1 on the first netlist to
 reach GDS, S2 on the frozen RTL with the ECO stage, S3 after the tracker's arrays
 were packed for the RTL comparison, S4 after the FIFO's restart hold, with
-SIGNOFF PASS. R1 is the clean build of release 1.0 with the release bars, on the
-same layout as S4 (``release_1_0.rst``). Their slack is sign-off's, worst
+SIGNOFF PASS, and S5 after the histogram RMW's whole-word writes, also with SIGNOFF PASS.
+R1 is a first clean build of release 1.0 with the release bars, on the S4 layout; it
+was withdrawn before hand-off when the SRAM model showed the RMW's colliding read
+(``signoff_s5.rst``). Their slack is sign-off's, worst
 over both modes and the slow, typical and fast corners, and their DRC column is the
-kit's deck (``signoff_s1.rst`` to ``signoff_s4.rst``). The S3 and S4 layouts also
+kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3 and S4 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216
 tracks over the derated capacity on 83 edges, all within the real capacity.
 

@@ -6,7 +6,7 @@ follows the laser line's row in every column to 1/16 row and steers a window of 
 histogram (64 columns x 64 bins x 16 bits, double-buffered in four SRAM macros). Finished frames stream out on
 a 64-bit AXI4-Stream at 75 MHz, and an AHB-Lite port at 50 MHz holds the tracker, reset and clock-stop
 controls. Four placements of the block serve the sensor's 256 columns. It is one flat level, `magelang_scr`,
-of about 31,600 placed cells and eight SRAM macros.
+of about 32,700 placed cells and eight SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
@@ -24,16 +24,16 @@ in that build. R1's layout is the same as that of sign-off run S4 (runs/signoff_
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk_hist, clk_ro, clk_ahb periods, both modes | 9.708, 13.333, 20.0 ns | met, worst setup slack +1.166 ns (clk_hist) | sign-off slack |
-| hold, slow and fast corners | >= 0 | +0.053 ns (func, fast) | sign-off slack |
+| clk_hist, clk_ro, clk_ahb periods, both modes | 9.708, 13.333, 20.0 ns | met, worst setup slack +1.119 ns (clk_hist) | sign-off slack |
+| hold, slow and fast corners | >= 0 | +0.054 ns (func, fast) | sign-off slack |
 | recovery and removal, every async reset flop | >= 0 | met | sign-off slack |
 | throughput | 1.6 M shots/s | 1,609,458 shots/s | bench workload |
-| clock skew per domain | 0.6 ns | 0.200 ns worst (clk_hist, fast) | make clock-check |
-| insertion delay per domain, clk_hist from its pin | 2.7 ns | 2.016 ns worst (clk_hist, slow) | make clock-check |
+| clock skew per domain | 0.6 ns | 0.219 ns worst (clk_hist, fast) | make clock-check |
+| insertion delay per domain, clk_hist from its pin | 2.7 ns | 2.189 ns worst (clk_hist, slow) | make clock-check |
 | restart, request to first accepted column | 6 cycles | a fe_first column at the 6th edge is counted in every restart; the gate opens at the 4th | bench stop_restart |
-| static IR drop per rail | 3 % | 0.067 % with every TopMetal2 strap held at the rail; 0.21 % with the straps fed only at their ends | sign-off ir; runs/ir_reconcile.rst (estimate) |
-| outline | about 1.4:1 at 53 % | core 1.400:1, 52.99 % at the floorplan | make floorplan-check |
-| placed instances | about 30,000 | 31,596 | flow ECO stage |
+| static IR drop per rail | 3 % | 0.054 % with every TopMetal2 strap held at the rail; 0.21 % with the straps fed only at their ends | sign-off ir; runs/ir_reconcile.rst (estimate) |
+| outline | about 1.4:1 at 53 % | core 1.400:1, fixed at RTL freeze at 53.0 %; 53.48 % with the final netlist | make floorplan-check |
+| placed instances | about 30,000 | 32,681 | flow ECO stage |
 | DRC, LVS | clean | 0 markers (main rules in sign-off, extra rules in make drc-extra), LVS clean, SRAMs as black boxes | sign-off drc, lvs; runs/drc_extra.rst |
 
 ## What is closed and what is open
@@ -44,12 +44,14 @@ doc/release.rst comes from that build. signoff/pending is empty.
 
 Closed:
 
-- RTL at full size, WINDOW_ROWS = 6, frozen at commit 4c2e8ea with two later changes that have their reasons
-  (doc/spec.rst): packed tracker arrays, and the FIFO's restart hold after the formal link check found stale
-  link flags behind a closed clock gate.
+- RTL at full size, WINDOW_ROWS = 6, frozen at commit 4c2e8ea with three later changes that have their reasons
+  (doc/spec.rst): packed tracker arrays; the FIFO's restart hold after the formal link check found stale link
+  flags behind a closed clock gate; whole-word writes in the histogram RMW after the SRAM model, made faithful
+  to the macros' lack of conflict handling, showed a count taken from a colliding read.
 - Testbench of ten runs on RTL, synthesized and final netlists (stop_restart and resets included), 100% line
   and branch coverage, mutants 29 of 30 and 20 of 20 in control logic. An own model of the SRAM macros checks
-  the clock-gating rule at every macro clock edge.
+  the clock-gating rule at every macro clock edge and returns unusable data for a read that collides with a
+  write of the same word.
 - Equivalence (make equiv) and the sign-off equiv, rtl, structure and crossings checks.
 - Setup, hold, recovery and removal in both modes at the slow, typical and fast corners; electrical limits;
   port budgets; clocks; skew and insertion per domain by make clock-check.
@@ -76,8 +78,7 @@ Open or unchecked:
 - The timing model cannot hold the set_max_delay bounds on the stop requests and resets; the chip must bound
   those paths (runs/model_validation.rst). Both SPEF views come from the kit's one nominal extraction model.
 - The SRAM model checks that no macro clock edge comes without an access, but not that a path gate opens only
-  when the gating rule allows. Like the kit's model, it returns the old word when both ports of a macro hit
-  one address at one edge, and no check shows that the RTL never uses such a read.
+  when the gating rule allows.
 - Scan capture has no constraint set of its own and was not timed; the modes are func and shift.
 
 ## Building
