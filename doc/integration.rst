@@ -401,7 +401,7 @@ and LE_con_tap_lr) are empty in the kit's GDS and so in the block's. Their layou
 complete release of the memories before tape-out.
 
 The kit's extra rules were left out of sign-off and run separately, by ``make drc-extra``, on the final GDS.
-Run X2 (runs/drc_extra.rst) checked the S4 layout with all 862 rules, the extra ones included, and found no
+Run X3 (runs/drc_extra.rst) checked the S5 layout with all 862 rules, the extra ones included, and found no
 marker. Density was not checked, since the block carries no fill.
 
 Hand-off views

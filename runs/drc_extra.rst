@@ -26,8 +26,13 @@ Runs
      - 862
      - 0
      - 23 min
+   * - X3
+     - RTL 7e29aac, whole-word RMW writes (the S5 layout: same DEF)
+     - 862
+     - 0
+     - 27 min (beside a sign-off run)
 
-Both runs read the final GDS and first held it to the database (0 shapes missing, 0 cells differing). The
+Every run read the final GDS and first held it to the database (0 shapes missing, 0 cells differing). The
 extra rules come in six decks, each on one core, beside the main front-end, back-end and well decks. Every rule
 of every deck reported 0 errors, for example::
 

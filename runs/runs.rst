@@ -301,7 +301,7 @@ R1 is a first clean build of release 1.0 with the release bars, on the S4 layout
 was withdrawn before hand-off when the SRAM model showed the RMW's colliding read
 (``signoff_s5.rst``). Their slack is sign-off's, worst
 over both modes and the slow, typical and fast corners, and their DRC column is the
-kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3 and S4 layouts also
+kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3, S4 and S5 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216
 tracks over the derated capacity on 83 edges, all within the real capacity.
 
