@@ -16,11 +16,11 @@ and stop control at the southwest corner.
 
 ## Targets and results
 
-This is **release 1.0**, commit f9813ac (doc/release.rst). Figures come from its clean build R1, which ran the
+This is **release 1.0**, commit 8aac207 (doc/release.rst). Figures come from its clean build R2, which ran the
 whole sign-off with the release bars and ended **SIGNOFF PASS** (runs/release_1_0.rst), and from the own checks
-in that build. R1's layout is the same as that of sign-off run S4 (runs/signoff_s4.rst), built by commit
-10aa85d. Setup is at the slow corner
-(1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics and 5% OCV.
+in that build. R2's layout is that of sign-off run S5 (runs/signoff_s5.rst) and of the extra-rule DRC run X3.
+Setup is at the slow corner (1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics
+and 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -38,8 +38,8 @@ in that build. R1's layout is the same as that of sign-off run S4 (runs/signoff_
 
 ## What is closed and what is open
 
-The block is **signed off**: the release build R1 ended `SIGNOFF PASS magelang_scr: 30 passed` with the
-release bars, as S4 did before it, and the own checks passed in the same build. Every hand-off view of
+The block is **signed off**: the release build R2 ended `SIGNOFF PASS magelang_scr: 30 passed` with the
+release bars, as S5 did before it, and the own checks passed in the same build. Every hand-off view of
 doc/release.rst comes from that build. signoff/pending is empty.
 
 Closed:
