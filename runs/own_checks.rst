@@ -2,7 +2,7 @@ Own checks seen to fail
 =======================
 
 Each check that the project writes was run once on an input that must fail, and failed. The passing runs
-are those of the sign-off record S4.
+are those of the sign-off record S5 and the release build R2.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +41,10 @@ are those of the sign-off record S4.
        full check, read pointer not flushed when write_up falls
      - each fails with a counterexample (a pop before the flush, a push into a full FIFO at step 47, the
        depth rule at step 39), and the target passes only then
+   * - SRAM model's colliding reads
+     - the RTL before commit 7e29aac, whose histogram RMW took the other half of a word from a read that
+       collided with a write of that word
+     - stop_restart, saturation and shortshots failed on wrong counts (runs/signoff_s5.rst), a real fault
    * - SRAM model's gating check
      - an error planted in a scratch copy of the model, and in a four-state fixture a clock edge with no
        access, unknown MEN, address and written data, DLY low and BIST_EN high
