@@ -181,7 +181,7 @@ way. Each row below names the check that now covers it.
      - moderate
      - the limits name each functional clock by its base name alone; the outline is a locked goal, and the
        project's own area goal was removed
-     - sign-off sdc and goals, S4 (SIGNOFF PASS)
+     - sign-off sdc and goals, S4 and S5 (SIGNOFF PASS)
    * - R2-2
      - Three mutants survived: the HIST macro clock enable stuck at 1, the FIFO flush flag forced set, and a
        window-file entry without reset. The gating rule was not specified, so no test could fail on the first.
@@ -192,7 +192,7 @@ way. Each row below names the check that now covers it.
        macro clock edge; the ro-reset outcome is settled in Magelang-SCR interface, Resets (the RTL's behaviour,
        the frame is delivered whole); the window-file entry is held equivalent at the ports by the clear
        sequence (runs/signoff_s4.rst)
-     - mutants: 29 of 30 and 20 of 20 in S4; resets run (two new directed cases); one survivor left
+     - mutants: 29 of 30 and 20 of 20 in S4 and S5; resets run (two new directed cases); one survivor left
    * - R2-3
      - The FIFO's link flags were a crossing of scheme "other", argued in writing only. A formal check found a
        fault: a ro reset while clk_hist is stopped leaves the write side's synchronized flags stale behind the

@@ -575,8 +575,8 @@ is the period less the external delay and the 3% setup uncertainty.
      -
      -
 
-The block has 634 pins, with ahb_hresetn counted in the register port. In the S4 layout the pin placer packs
-the 450 ``fe_`` pins on Metal2 and Metal4 into x 192 to 860 um of the 60 to 860 um allowed, 1.49 um apart on
+The block has 634 pins, with ahb_hresetn counted in the register port. In the S5 layout the pin placer packs
+the 450 ``fe_`` pins on Metal2 and Metal4 into x 183 to 860 um of the 60 to 860 um allowed, 1.51 um apart on
 average.
 Magelang-SCR integration notes give the placed range of every group.
 
