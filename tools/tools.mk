@@ -5,8 +5,9 @@ EQUIV_TOOL   := eqcheck
 SIM_TOOL     := poppy
 
 # SYNTHESIS
-# $(1) report folder, $(2) netlist, $(3) log, $(4) sizing parameter (may be empty)
-run_synthesis = $(SYNTH_TOOL) tools/synth.tcl out=$(1) netlist=$(2) files=$(RTL_LIST) sdc=$(FUNC_SDC) \
+# $(1) report folder, $(2) netlist, $(3) log, $(4) sizing parameter (may be empty),
+# $(5) file list (default $(RTL_LIST))
+run_synthesis = $(SYNTH_TOOL) tools/synth.tcl out=$(1) netlist=$(2) files=$(if $(5),$(5),$(RTL_LIST)) sdc=$(FUNC_SDC) \
   threads=$(THREADS) $(if $(4),rows=$(4)) > $(3) 2>&1
 
 # LAYOUT
