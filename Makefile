@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
+  clock-check own-checks eco-src eco-synth formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
 # STAMPS
@@ -34,7 +34,7 @@ all: finish views
 # only when they change, so a stage runs again on new content, never on a new
 # date alone.
 define stamp
-$(STAMPS)/$(1).sha256: FORCE $(4)
+$(or $(5),$(STAMPS))/$(1).sha256: FORCE $(4)
 	@mkdir -p $$(@D)
 	@{ echo "$(3)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -229,6 +229,34 @@ formal-broken:
 	$(call broken_task,broken_pointers)
 	$(call broken_copy,unflushed,read_pointer_without_flush)
 	$(call broken_task,broken_reset)
+
+# RELEASE 1.1 (FUNCTIONAL ECO)
+# The 1.0 sources stay as they are. make copies rtl/, tb/, model/ and design.json
+# under $(ECO_BUILD)/src, applies the patches of eco/ and synthesizes the copy with
+# the same script. The ECO stage then edits 1.0's final database.
+ECO_NAME    := eco1
+ECO_BUILD   := build/$(DESIGN)_$(ECO_NAME)
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(RTL_LIST) $(RTL_FILES) tb/bench.f $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.sv)
+
+ECO_STAMPS  := $(ECO_BUILD)/stamps
+$(eval $(call stamp,eco_src,$$(ECO_SOURCES) $$(ECO_PATCHES) eco/copy_design.py,,,$(ECO_STAMPS)))
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/eco_src.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/copy_design.py $(ECO_SRC)
+
+ECO_RTL_INPUTS = $(RTL_LIST) $(RTL_FILES) eco/rtl.patch eco/copy_design.py $(FUNC_SDC) tools/synth.tcl
+$(eval $(call stamp,eco_synth,$$(ECO_RTL_INPUTS),rows=$(WINDOW_ROWS),$(ECO_SRC)/design.json,$(ECO_STAMPS)))
+eco-synth: $(ECO_BUILD)/synth.v
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/eco_synth.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call run_synthesis,$(ECO_BUILD)/synth,$@,$(ECO_BUILD)/logs/synth.log,$(WINDOW_ROWS),$(ECO_SRC)/rtl/files.f)
+	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(ECO_BUILD)/logs/synth.log
+
 
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release.
