@@ -88,3 +88,34 @@ from = ["u_hist_reset_sync.u_release.q", "u_ro_reset_sync.u_release.q"]
 to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed", "u_ro_fifo.write_flushed", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
 reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
 
+
+# FROZEN
+[frozen]
+start = "build/magelang_scr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # cells of the old read-data and interrupt cones that drive nothing once the new cones are in
+  "_18011_", "_18012_", "_18013_", "_18022_", "_18023_", "_18035_", "_18036_", "_18037_",
+  "_18038_", "_18039_", "_18040_", "_33057_", "_33058_", "rebuffer11760",
+  # new clk_ahb flops, each on a leaf that had a load to spare
+  "u_ahb_regs.hist_ack_delay$_DFF_PP0_", "u_ahb_regs.ro_ack_delay$_DFF_PP0_",
+  "u_ahb_regs.irq_status[2]$_DFF_PP0_", "u_ahb_regs.irq_status[3]$_DFF_PP0_",
+  "u_ahb_regs.irq_enable[2]$_DFFE_PP0P_", "u_ahb_regs.irq_enable[3]$_DFFE_PP0P_",
+]
+reason = "release 1.1 is a functional ECO on the signed-off 1.0 layout: the new logic removes the dead cells of the cones that it replaces and adds six flops to the clk_ahb tree"
+
+# ECO GOALS
+# From the cone report before the first complete run: 6 flops, 58 cone cells, one
+# scan enable buffer and up to 10 repair buffers (75 cells), and about 120 nets. The
+# bounds are twice that.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 240
