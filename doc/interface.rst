@@ -284,6 +284,9 @@ is reset by the hist reset, seen in clk_ahb through a synchronizer. While that c
 to a hist-domain register gets ERROR. An address phase sampled at the third clk_ahb rising edge after
 rst_hist_n rises, or later, is accepted. Edges one and two may still see the reset.
 
+The table gives release 1.0, and its last column what release 1.1 changes. A register with no entry there is
+the same in both releases.
+
 .. list-table::
    :header-rows: 1
 
@@ -293,54 +296,63 @@ rst_hist_n rises, or later, is accepted. Edges one and two may still see the res
      - Access
      - Reset
      - Contents
+     - Release 1.1
    * - 0x000
      - ID
      - AHB
      - RO
      - 0x534301WW
      - [31:16] 0x5343, [15:8] version 0x01, [7:0] WINDOW_ROWS
+     - reset 0x534302WW, [15:8] version 0x02
    * - 0x004
      - CTRL
      - AHB
      - RW
      - 0
      - [0] HIST_STOP, [1] RO_STOP, [4] HIST_RESET, [5] RO_RESET
+     -
    * - 0x008
      - STATUS
      - AHB
      - RO
      - see text
      - [0] HIST_STOP_ACK, [1] RO_STOP_ACK, [2] HIST_IN_RESET, [3] RO_IN_RESET, [4] COMMIT_PENDING, [15:8] GEN
+     -
    * - 0x00C
      - IRQ_STATUS
      - AHB
      - RW1C
      - 0
      - [0] FRAME_SENT, [1] FRAME_EXTENDED
+     - adds [2] HIST_STOPPED, [3] RO_STOPPED
    * - 0x010
      - IRQ_ENABLE
      - AHB
      - RW
      - 0
      - [1:0] enables for IRQ_STATUS
+     - [3:0] enables for IRQ_STATUS
    * - 0x020
      - FRAME_SHOTS
      - hist
      - RW
      - 24
      - [15:0] shots in a frame, staged
+     -
    * - 0x024
      - TRK_CTRL
      - hist
      - RW
      - 0x0080_4107
      - [0] TRK_EN (1), [3:1] TRK_LEAK (3), [11:4] TRK_INC (16), [15:12] TRK_SEARCH (4), [27:16] TRK_MIN_SUM (128)
+     -
    * - 0x028
      - COMMIT
      - hist
      - WO
      -
      - any write commits the staged configuration
+     -
 
 CTRL. HIST_STOP and RO_STOP are soft stop requests, ORed with ctl_hist_stop_req and ctl_ro_stop_req after their
 own synchronizers, with the same handshake (see Stops). HIST_STOP is cleared, and held at 0, by the hist reset,
@@ -349,12 +361,30 @@ exactly 4 clk_ahb cycles and reads 1 while it runs. Writing 0 has no effect. Onc
 full length. Its counter is cleared only while ahb_hresetn and the target domain's own reset pin are both low,
 so an AHB reset never cuts it short.
 
-STATUS. The acknowledges and reset flags are synchronized copies. COMMIT_PENDING is high from a COMMIT until the
-hist domain has taken the configuration. GEN is the generation of the last COMMIT, 0 after a hist reset.
+STATUS. The acknowledges and reset flags are synchronized copies. HIST_STOP_ACK and RO_STOP_ACK are the same
+clk_ahb signals that drive ctl_hist_stop_ack and ctl_ro_stop_ack, so a read shows the pins as they stand in
+the last cycle of its data phase. COMMIT_PENDING is high from a COMMIT until the hist domain has taken the
+configuration. GEN is the generation of the last COMMIT, 0 after a hist reset.
 
 IRQ. FRAME_SENT is set when a frame's last beat leaves the stream. FRAME_EXTENDED is set when a frame boundary
-extends a frame. Writing 1 clears a bit. Setting and clearing in the same cycle leaves it set. ctl_irq is high
-while any enabled bit is set.
+extends a frame. Writing 1 clears a bit. A bit that is set at the clk_ahb edge that ends a write-1 clear of it
+stays set. ctl_irq is registered. At every clk_ahb rising edge it takes the OR of the enabled bits as they
+stood before that edge, so it rises one cycle after an enabled bit is set and falls one cycle after the last
+enabled bit is cleared or disabled.
+
+Release 1.1 adds the stop bits:
+
+- HIST_STOPPED is set at the first clk_ahb rising edge after ctl_hist_stop_ack rises, and RO_STOPPED at the
+  first edge after ctl_ro_stop_ack rises. A stop bit therefore reads 1 from the cycle after the one in which
+  its STATUS acknowledge first reads 1, and ctl_irq, with the bit enabled, rises one cycle after that.
+- Every rise of an acknowledge sets its bit exactly once, whether the stop came from the pin or from CTRL. A
+  falling acknowledge sets nothing.
+- The stop bits follow the same clear and enable rules as bits 0 and 1.
+
+The AHB reset clears IRQ_STATUS, IRQ_ENABLE and ctl_irq. IRQ_STATUS takes events again from the third clk_ahb
+rising edge after ahb_hresetn rises, and an event at an earlier edge is lost. The AHB reset leaves the stop
+handshakes alone. In release 1.1 a stop bit is therefore set after an AHB reset only by an acknowledge that
+rises at the second clk_ahb edge after ahb_hresetn rises or later, and never by one that was already high.
 
 Configuration. FRAME_SHOTS and TRK_CTRL writes land in staging registers, which read back as written. A COMMIT,
 when no commit is pending, copies them into hold registers, increments GEN (modulo 256), and requests the hist
@@ -383,6 +413,13 @@ readout fills its FIFO and waits, and frames are extended as needed.
 
 A request that falls before its acknowledge rose completes the stop first. A stop never disturbs another
 domain, and neither gate ever produces a short pulse.
+
+In release 1.1 each acknowledged stop sets HIST_STOPPED or RO_STOPPED (see Registers). A domain reset clears
+the CTRL stop bit of its domain, so a soft stop whose handshake is met by that reset is cancelled. Its
+acknowledge never rises and no stop bit is set. Software that waits for the interrupt must therefore bound its
+wait, or watch STATUS. For clk_hist the bound is 40 clk_hist cycles from the request to the acknowledge, then
+one clk_ahb cycle to HIST_STOPPED and one more to ctl_irq. A clk_ro stop first waits for a presented beat to
+be taken, so its bound depends on ro_tready.
 
 Resets
 ------
@@ -453,9 +490,22 @@ Where requests meet
      - the staging register changes; the pending hold registers do not
    * - Stop request during a reset of the same domain
      - the stop handshake starts once the reset has released
-   * - Reset during a stop
-     - the acknowledge falls while the domain is in reset and rises again after release if the request is
-       still high
+   * - Reset of a domain while its acknowledge is high
+     - the acknowledge falls at once. With the pin request still high it rises again after the release, and in
+       1.1 that rise sets the stop bit again. A soft stop is cleared by the reset, so its acknowledge stays
+       low. A stop bit set before the reset stays set.
+   * - Reset of a domain during its stop handshake (request high, acknowledge not yet high)
+     - a soft stop is cancelled: the acknowledge does not rise and, in 1.1, no stop bit is set. With the pin
+       request still high the handshake starts again after the release, and in 1.1 its acknowledge sets the
+       stop bit once.
+   * - Request that falls before its acknowledge rose
+     - the stop completes. The acknowledge stays high for at least 4 cycles of its own clock, which the
+       clk_ahb copy always sees, then falls. In 1.1 the stop bit is set once.
+   * - AHB reset while clk_hist, clk_ro or both are stopped
+     - the stops, their acknowledges and the CTRL stop bits are kept. In 1.1 the stop bits and their enables
+       are cleared, and no stop bit is set after the release, since no acknowledge rises.
+   * - Stop acknowledge that rises while ahb_hresetn is low, or at the first clk_ahb edge after it rises
+     - no stop bit is set (1.1)
    * - Early or repeated fe_first
      - each fe_first starts a shot at column 0; counts and tracker follow the rules above, so nothing is lost
        or counted twice
@@ -465,6 +515,6 @@ Where requests meet
    * - Frame boundary with the readout bank busy
      - the frame is extended to the next boundary and FRAME_EXTENDED is set
    * - IRQ_STATUS bit set and cleared in one cycle
-     - the bit stays set
+     - the bit stays set, in 1.1 HIST_STOPPED and RO_STOPPED as well
    * - Soft stop and pin stop of one clock
      - ORed after their synchronizers; the clock restarts when both are low

@@ -1086,3 +1086,169 @@ the restart hold. The FIFO flush paragraph (Clocks, resets and stops) states thi
 With the three groups the word rules hold with resets free, so they also cover a word pushed between a
 reset and the next link, where a fault of the handshake would show. The FIFO check has no open item beyond
 what the proof leaves out (above).
+
+Release 1.1
+-----------
+
+Release 1.1 raises an interrupt when a stop is acknowledged, so that software no longer polls STATUS between
+sweeps, and sets the ID version to 0x02. Release 1.0 stays as it is, signed off at 8aac207, and the sections
+above describe it. The 1.1 changes are patches in eco/, which ``make eco-src`` applies to a copy of rtl/, tb/,
+model/ and design.json under build/:
+
+- rtl.patch changes the register unit;
+- model.patch and tb.patch change the reference model and the testbench;
+- design.patch adds the bench run stop_irq.
+
+What software sees is given in Magelang-SCR interface, sections Registers, Stops and Where requests meet.
+
+Register unit
+~~~~~~~~~~~~~
+
+The change is confined to scr_ahb_regs.
+
+- Each stop acknowledge already reaches clk_ahb through its scr_sync, whose output drives both
+  ctl_*_stop_ack and the STATUS bit. A delay flop on that output forms an edge detector. Its one-cycle event
+  (copy high, delay low) sets IRQ_STATUS[2] for clk_hist or [3] for clk_ro in the way that the frame events
+  set bits 0 and 1, so a set wins over a write-1 clear in the same cycle.
+- IRQ_STATUS, IRQ_ENABLE and their read-back widen to four bits, and ctl_irq ORs all four enabled bits.
+- Six flops are added, all on clk_ahb: two delay flops, two status bits and two enable bits. They read only
+  the synchronizers' last stages and the bus, so no crossing is added and the Crossings table is unchanged.
+
+The status and enable bits are reset by the AHB reset, with the rest of the IRQ registers. Each delay flop is
+reset by its domain's reset as seen in clk_ahb, the signal that also resets the acknowledge synchronizer that
+it follows. This choice decides two outcomes:
+
+- An AHB reset leaves the acknowledge copy and its delay flop as they are. While a domain is stopped both stay
+  high, so no edge is seen after the release. A delay flop on the AHB reset would see an edge at the third
+  clk_ahb edge after the release and report a stop that did not happen.
+- A domain reset takes the copy and the delay flop low together and makes no event. When a pin request that
+  is still high is acknowledged again after the release, that rise is a new edge and sets the bit again.
+
+A soft stop is cleared by its own domain's reset, so a domain reset during a soft stop handshake cancels the
+stop without an interrupt. The interface gives the bound that a driver must put on its wait.
+
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model package adds scr_irq_model, which steps the interrupt unit one clk_ahb edge at a time from the pins
+as they stand before the edge: both acknowledges, ahb_hresetn and the writes to IRQ_STATUS and IRQ_ENABLE. A
+monitor in the testbench follows the bus at the pins. At every clk_ahb edge it compares ctl_irq and every
+IRQ_STATUS read with the model, and the acknowledge bits of every STATUS read with the pins. FRAME_SENT and
+FRAME_EXTENDED come from the other clocks at edges that the bench cannot predict. ctl_irq is therefore
+compared exactly only while bits 1 and 0 are disabled, and otherwise it must be high whenever an enabled stop
+bit is set. The 1.0 checks of IRQ_STATUS, IRQ_ENABLE and ctl_irq take all four bits, and every run expects ID
+0x534302WW at start-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - How it is driven and checked
+   * - ID version 0x02
+     - every run, registers
+     - ID read at start-up and in every register check
+   * - timing of the stop bit and of ctl_irq
+     - stop_irq
+     - pin and CTRL stops of each clock, each once with a STATUS read and once with an IRQ_STATUS read in
+       every clk_ahb cycle. STATUS reads 1 from the edge at which the acknowledge pin is first sampled high,
+       IRQ_STATUS one edge later, and ctl_irq rises one edge after that.
+   * - every stop sets its bit once
+     - stop_restart, stop_irq
+     - in stop_restart, 44 stops of each clock with IRQ_ENABLE at 0xC. After each acknowledge the bit must
+       read 1 and then 0 once cleared, ctl_irq must match the model in every cycle, and the count of sets must
+       equal the count of stops.
+   * - enable masking
+     - stop_irq
+     - a stop with its bit disabled sets the bit and leaves ctl_irq low, and ctl_irq follows the enable
+   * - set and clear in one cycle
+     - stop_irq
+     - a write-1 clear of the stop bit in every cycle while each acknowledge rises. ctl_irq must pulse, and
+       the model confirms that the set fell in a clearing cycle.
+   * - AHB reset while both clocks are stopped
+     - stop_irq
+     - by pins and by CTRL, with both stop bits set and enabled. Afterwards the stops hold, the bits read 0
+       and ctl_irq stays low with both bits enabled again.
+   * - acknowledge that rises during an AHB reset
+     - stop_irq
+     - clk_hist, with the AHB reset held for 1 us over the acknowledge. No bit is set.
+   * - domain reset while the acknowledge is high
+     - stop_irq
+     - for each clock, a pin stop (acknowledged again, bit set once more) and a soft stop (cancelled, earlier
+       bit kept)
+   * - domain reset during the handshake
+     - stop_irq
+     - for each clock, a pin stop and a soft stop met by the domain's reset pin, and a soft stop met by its
+       soft reset. The clk_ro handshake is held open by a beat waiting on the stream with ro_tready low.
+   * - request that falls before its acknowledge rose
+     - stop_restart, stop_irq
+     - clk_hist in both runs, clk_ro in stop_irq with the handshake held open as above. The bit is set once.
+
+Results on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - bench of signoff/magelang_scr_eco1.toml (``--only design,bench``)
+     - 11 of 11 runs pass, 9.1 s of RTL simulation in all, shots_per_second 1,609,458
+   * - the same runs in the simulator (tools/sim.mk)
+     - 11 of 11 pass
+   * - coverage (``--only coverage,mutants``, 4 cores)
+     - lines 100% (788 of 788), branches 100% (325 of 325)
+   * - mutants, same run
+     - 29 of 30 caught, 20 of 20 in control logic. The survivor is the window-file entry without reset, as in
+       1.0.
+
+None of the mutants drawn lands in the new logic, so the mutant figures say nothing about it. Broken copies of
+scr_ahb_regs stand in for that. Each was run on the patched bench in a scratch folder, and each failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Run and first failing check
+   * - 1.0 register unit (ID version 0x01)
+     - every run, ID read at start-up (0x53430106)
+   * - stop bits set on the level of the acknowledge
+     - stop_irq, ctl_irq still high after the clear. stop_restart, ctl_irq against the model.
+   * - delay flops reset by the AHB reset
+     - stop_irq, ctl_irq high after an AHB reset with both clocks stopped. stop_restart, ctl_irq against the
+       model after its AHB reset met a stopped clk_hist.
+   * - clear wins over a set of bits 3 and 2
+     - stop_irq, ctl_irq against the model, and with the monitor taken out the missing ctl_irq pulse
+   * - ctl_irq without bits 3 and 2
+     - stop_irq and stop_restart, ctl_irq against the model
+   * - IRQ_ENABLE keeps only bits 1 and 0
+     - registers, IRQ_ENABLE read back as 0x3 where the model holds 0xF
+   * - event one cycle late, or on the falling acknowledge
+     - stop_irq, ctl_irq against the model, and with the monitor taken out the timed stop (ctl_irq three edges
+       after the acknowledge, or never)
+   * - bits 3 and 2 swapped
+     - stop_irq, ctl_irq still high after the clear. stop_restart, IRQ_STATUS against the model.
+   * - IRQ_STATUS read without bits 3 and 2
+     - stop_irq and stop_restart, IRQ_STATUS against the model
+   * - STATUS showing the delay flop
+     - stop_irq, STATUS against the pins, and with the monitor taken out the timed stop
+   * - HIST_STOP reset by the AHB reset instead of the hist reset
+     - stop_irq, a stop released by the AHB reset. With the AHB reset cases left out, the acknowledge rising
+       after a hist reset during a soft stop, and with those cases left out too, after a hist reset in the
+       soft stop handshake.
+   * - RO_STOP reset by the AHB reset instead of the ro reset
+     - stop_irq, a beat moved during a soft ro stop after the AHB reset. With the same cases left out, the
+       acknowledge rising after a ro reset during a soft stop, then in the soft stop handshake.
+
+The bench's own conditions (the acknowledge rose inside the reads, the set fell in a clearing cycle, the
+acknowledge rose inside the AHB reset) and the count checks were each seen to fail once with their expected
+value changed in a scratch copy.
+
+Not covered:
+
+- The bench was not run on a netlist of the patched copy here. That is the gate-level check of the ECO
+  sign-off.
+- ctl_irq is compared exactly only while FRAME_SENT and FRAME_EXTENDED are disabled.
+- An acknowledge that rises during an AHB reset is driven for clk_hist only, and one that rises at the first
+  or second clk_ahb edge after the release only where the monitor meets it by chance.
+- A domain reset while the acknowledge is high is driven by the reset pins, not by the soft resets.
+- The clk_ro wait bound depends on ro_tready and is not given as a number.
