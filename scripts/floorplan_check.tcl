@@ -380,7 +380,7 @@ foreach net [$block getNets] {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  while {[set opcode [$decoder next]] != 9} {
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       fail "net [$net getName] has wire on [$layer getName]"
