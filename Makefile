@@ -357,11 +357,14 @@ drc-extra: finish
 	signoff run $(DRC_EXTRA_DIR)/$(DESIGN).toml --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
 
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutants on the RTL, the flow through global placement with its checks,
-# the placed netlist against the RTL, and the early sign-off on the placed layout.
+# Bench, coverage and mutants on the RTL, the lock, design and bench of release 1.1's patched
+# copy, the flow through global placement with its checks, the placed netlist against the
+# RTL, and the early sign-off on the placed layout.
 CI_DIR = build/ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench --out $(CI_DIR)/eco_function
 	$(MAKE) place place-check floorplan-check
 	$(MAKE) equiv EQUIV_NETLIST=place.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early

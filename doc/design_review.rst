@@ -225,3 +225,66 @@ way. Each row below names the check that now covers it.
        flight are matched by word address alone (RTL 7e29aac); the SRAM model returns unusable data for a
        colliding read
      - every bench run, on RTL and both netlists; the failing runs on the RTL before the fix
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (stop-acknowledge interrupts and ID version 2, made as a functional ECO on the 1.0
+final database) was checked in the same way before its patches and ECO stage were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - The ID bump and the read-back of IRQ bits 3:2 change only the combinational cones of ahb_hrdata[9:8]
+       and [3:2]. An ECO that brings in the cones of the changed registers alone leaves ID at 0x01 and bits 3:2
+       reading 0.
+     - serious
+     - eco/cone_diff.py compares every register input and every output of the 1.0 and patched synthesized
+       netlists, and the ECO stage brings in the cones of all that differ: the six new flops, ctl_irq and
+       ahb_hrdata[2], [3], [8] and [9]
+     - equiv and rtl of the ECO configuration; registers run (ID 0x534302WW); run E1
+   * - E-2
+     - The six new flops share one nearest clk_ahb leaf. Leaves hold up to 8 sinks against a fanout limit of
+       8, so that leaf would reach 9 to 14 loads and break the slew and fanout limits.
+     - serious
+     - each new flop hangs on the nearest clk_ahb leaf with fewer than 8 sinks (leaves 3, 5, 12 and 13, 12 to
+       29 um from their buffers); each added sink is listed under the frozen table's except
+     - electrical and clocks of the ECO sign-off; clock check on the ECO layout (clk_ahb skew 0.011 ns)
+   * - E-3
+     - Starting from 1.0's routed database loses the hold buffers of 1.0's timing ECO stage, and the final
+       database has filler in every free site, so locked cells leave no room for new ones.
+     - serious
+     - the ECO starts from 1.0's final database, the one that the frozen table names, removes the filler,
+       locks every other cell, places and routes the new cells and fills again
+     - frozen placement and clock_tree; goal cells_moved at most 0 (0 in E1)
+   * - E-4
+     - The acknowledge copies are reset by their own domain's reset copy, not the AHB reset. An edge detector
+       reset by the AHB reset sees a rise in the first cycle after an AHB reset while a domain is stopped, and
+       sets HIST_STOPPED or RO_STOPPED with no new stop.
+     - minor
+     - each edge detector's delay flop is reset with its acknowledge copy; the outcome is stated in
+       Magelang-SCR interface, Where requests meet
+     - stop_irq run, AHB reset while each domain is stopped
+   * - E-5
+     - The scan shift check reads the chain list of the place stage, so the ECO layout would be shifted with a
+       chain 7 six flops short.
+     - minor
+     - the ECO stage writes its own chain list in shift order, with the new flops as one run in chain 7
+     - make eco-scan-shift, 152 flops in chain 7
+   * - E-6
+     - A hist reset during a soft stop clears HIST_STOP, so the acknowledge never rises and a driver that waits
+       only for the interrupt waits forever.
+     - minor
+     - Magelang-SCR interface states that a domain reset cancels a pending soft stop without an interrupt,
+       and gives software's bounded wait
+     - stop_irq run, hist and ro resets during each stop handshake
+
+The review did not check whether antenna repair moves locked 1.0 cells. In run E1 the stage found no antenna
+violation after routing, so no diode was added, and frozen placement passed.
