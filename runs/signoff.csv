@@ -13,3 +13,17 @@ magelang_scr,setup_slack_ns,1.11905
 magelang_scr,synth_cells,22657
 magelang_scr,timed_endpoints,34141
 magelang_scr,wire_length_um,2.41691e+06
+magelang_scr_eco1,bench_shots_per_second,1.60946e+06
+magelang_scr_eco1,cell_area_um2,758169
+magelang_scr_eco1,core_area_um2,3.92485e+06
+magelang_scr_eco1,die_area_um2,4.01223e+06
+magelang_scr_eco1,excepted_endpoints,844
+magelang_scr_eco1,exceptions,65
+magelang_scr_eco1,hold_slack_ns,0.05359
+magelang_scr_eco1,max_delays_ns,66.082
+magelang_scr_eco1,period_ns,9.708
+magelang_scr_eco1,power_mw,90.7759
+magelang_scr_eco1,setup_slack_ns,1.11905
+magelang_scr_eco1,synth_cells,22594
+magelang_scr_eco1,timed_endpoints,34171
+magelang_scr_eco1,wire_length_um,2.42119e+06
