@@ -277,7 +277,7 @@ Register map
 
 Each placement decodes a 12-bit byte address (4 KiB) on its own AHB-Lite port. The base address of each
 placement in the chip's map is chosen by the integrator. ID reports the block's version and WINDOW_ROWS
-(0x53430106 for this build). ctl_irq is a level, active high, on clk_ahb timing.
+(0x53430106 in release 1.0, 0x53430206 in release 1.1). ctl_irq is a level, active high, on clk_ahb timing.
 
 Supply and static drop
 ----------------------
@@ -454,3 +454,63 @@ extraction and the corners differ only in their cell and SRAM libraries. ``make 
 SDC at both corners in a plain timer session on the views alone, and fails where its worst slack differs
 from the router's on the same layout by more than 5 ps. SRAM timing in the Liberty views and
 in sign-off comes from the kit's SRAM Liberty views, which were taken as given.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the 1.0 layout (runs/eco_e1.rst). For the chip it changes the register
+map only. The outline, pins, pin order, placement of every 1.0 cell and the clock tree are those of 1.0, and
+the frozen check of sign-off holds them.
+
+- IRQ_STATUS gains HIST_STOPPED (bit 2) and RO_STOPPED (bit 3), set when the clk_ahb copy of a stop
+  acknowledge rises, and IRQ_ENABLE widens to bits 3:0. ctl_irq covers all four bits, so a driver can wait for
+  a stop on the interrupt instead of polling STATUS. After a domain reset that cancels a soft stop no
+  interrupt follows, so the driver must bound its wait (Magelang-SCR interface, Stops).
+- ID reads version 0x02.
+- The pins are unchanged. The LEF differs from 1.0's only in the antenna figures of pins whose nets were
+  rerouted.
+
+The 1.1 views are built by ``make eco-views`` under build/magelang_scr_eco1/views, with the same files as
+above, and are checked by ``make eco-sdc-check`` and ``make eco-model-check``. Against the 1.0 model
+(``scripts/liberty_diff.py``), the arcs that changed by more than 50 ps are all on the AHB port: the
+clock-to-output of ahb_hrdata[2], [3], [8] and [9] (up to 0.47 ns later at the slow corner, 0.17 ns at the
+fast one), the setup of ahb_hwdata[2] and [3] (up to 0.34 ns), and the output transition of ctl_hist_stop_ack
+(0.11 ns at the fast corner), whose net now also drives the new edge detector. Each stays within the port
+budgets of Magelang-SCR specification, which sign-off checks. The written SDC may name other flops as the
+reference pins of port delays, since the ECO adds sinks to clk_ahb.
+
+Power of release 1.1 by group, from sign-off's power report of run E1 (typical corner, 1.20 V, 25 C, workload
+activity, ``scripts/power_groups.py``). The SRAM share rests on the kit's single-valued internal power, so every
+figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power
+     - Share
+   * - SRAM macros
+     - 8
+     - 39.2 mW
+     - 43.1 %
+   * - clock network (tree buffers and clock gates)
+     - 2,304
+     - 12.3 mW
+     - 13.5 %
+   * - registers
+     - 7,389
+     - 35.4 mW
+     - 39.0 %
+   * - combinational cells
+     - 23,036
+     - 4.0 mW
+     - 4.4 %
+   * - total
+     - 32,737
+     - 90.8 mW
+     -
+
+The clock pins' internal power is counted with the registers and macros, and the clock nets' switching power
+with the tree buffers that drive them. Release 1.0 draws 90.76 mW in the same run (S5), so the ECO adds
+0.02 mW.
