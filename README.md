@@ -8,7 +8,7 @@ a 64-bit AXI4-Stream at 75 MHz, and an AHB-Lite port at 50 MHz holds the tracker
 controls. Four placements of the block serve the sensor's 256 columns. It is one flat level, `magelang_scr`,
 of about 32,700 placed cells and eight SRAM macros.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/layout_e1.png)
 
 The picture shows the routed block (die 2,364.00 x 1,697.22 um): HIST macros in the northeast and PROF macros
 in the southeast, each pair facing a 120 um channel, with the column path under the north pins and the clock
@@ -16,11 +16,12 @@ and stop control at the southwest corner.
 
 ## Targets and results
 
-This is **release 1.0**, commit 8aac207 (doc/release.rst). Figures come from its clean build R2, which ran the
-whole sign-off with the release bars and ended **SIGNOFF PASS** (runs/release_1_0.rst), and from the own checks
-in that build. R2's layout is that of sign-off run S5 (runs/signoff_s5.rst) and of the extra-rule DRC run X3.
-Setup is at the slow corner (1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics
-and 5% OCV.
+This tree holds **release 1.1**, which adds stop-acknowledge interrupts (IRQ_STATUS bits 2 and 3) and ID
+version 0x02 as a functional ECO on the signed-off layout of **release 1.0** (commit 8aac207, doc/release.rst).
+The 1.1 figures below come from sign-off run E1 of the ECO layout, built from the sources of commit 5ec1f97,
+which ended **SIGNOFF PASS** (runs/eco_e1.rst), and from the own checks in that build. 1.0's figures (clean
+build R2, runs/release_1_0.rst) are the same where the table gives one value. Setup is at the slow corner
+(1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -28,19 +29,22 @@ and 5% OCV.
 | hold, slow and fast corners | >= 0 | +0.054 ns (func, fast) | sign-off slack |
 | recovery and removal, every async reset flop | >= 0 | met | sign-off slack |
 | throughput | 1.6 M shots/s | 1,609,458 shots/s | bench workload |
-| clock skew per domain | 0.6 ns | 0.219 ns worst (clk_hist, fast) | make clock-check |
+| clock skew per domain | 0.6 ns | 0.219 ns worst (clk_hist, fast); clk_ahb 0.011 ns with its 6 new sinks | make clock-check, make eco-clock-check |
 | insertion delay per domain, clk_hist from its pin | 2.7 ns | 2.189 ns worst (clk_hist, slow) | make clock-check |
 | restart, request to first accepted column | 6 cycles | a fe_first column at the 6th edge is counted in every restart; the gate opens at the 4th | bench stop_restart |
 | static IR drop per rail | 3 % | 0.054 % with every TopMetal2 strap held at the rail; 0.21 % with the straps fed only at their ends | sign-off ir; runs/ir_reconcile.rst (estimate) |
 | outline | about 1.4:1 at 53 % | core 1.400:1, fixed at RTL freeze at 53.0 %; 53.48 % with the final netlist | make floorplan-check |
-| placed instances | about 30,000 | 32,681 | flow ECO stage |
+| placed instances | about 30,000 | 32,681 in 1.0, 32,737 in 1.1 (70 added, 14 removed, none moved) | flow ECO stage; ECO stage and sign-off frozen |
 | DRC, LVS | clean | 0 markers (main rules in sign-off, extra rules in make drc-extra), LVS clean, SRAMs as black boxes | sign-off drc, lvs; runs/drc_extra.rst |
 
 ## What is closed and what is open
 
-The block is **signed off**: the release build R2 ended `SIGNOFF PASS magelang_scr: 30 passed` with the
-release bars, as S5 did before it, and the own checks passed in the same build. Every hand-off view of
-doc/release.rst comes from that build. signoff/pending is empty.
+Release 1.0 is **signed off**: the release build R2 ended `SIGNOFF PASS magelang_scr: 30 passed` with the
+release bars, and the own checks passed in the same build. Release 1.1 is **signed off** on its ECO layout:
+run E1 ended `SIGNOFF PASS magelang_scr_eco1: 30 passed`, with the frozen check holding ports, pins, pin order,
+outline, placement and clock tree to 1.0's final layout, and its own checks and views checks passed. The
+release build of 1.1 from a clean checkout, with the release bars on both configurations, is recorded in
+doc/release.rst once it has run. signoff/pending is empty.
 
 Closed:
 
@@ -60,6 +64,10 @@ Closed:
 - Scan shift through all eight chains, the four-state reset run, floorplan and scan targets.
 - Hand-off views: each mode's SDC written by the timer with no sourced file (make sdc-check), and the timing
   model checked in four placements against the flat block within 5 ps (make model-check).
+- Release 1.1: the register patch, the model and testbench patches (a new stop_irq run, stop_restart counting
+  one interrupt per stop), the ECO stage on 1.0's final database (eco/eco1.tcl), its sign-off configuration
+  signoff/magelang_scr_eco1.toml with the frozen table and goals, own checks and views checks of the ECO
+  layout, and the design review rows E-1 to E-6.
 
 Open or unchecked:
 
@@ -80,10 +88,16 @@ Open or unchecked:
 - The SRAM model checks that no macro clock edge comes without an access, but not that a path gate opens only
   when the gating rule allows.
 - Scan capture has no constraint set of its own and was not timed; the modes are func and shift.
+- Release 1.1: the mutant draw lands in none of the new interrupt logic, so broken copies of the register unit
+  stand in for it. The cone comparison judges a register input or output unchanged from 8 x 1,024 random
+  states, and the sign-off equiv and rtl checks of the ECO layout are the proof. The kit's extra DRC rules and
+  the stricter antenna deck were not run on the ECO layout.
 
 ## Building
 
-The flow runs from a clean checkout; `build/` holds every result and is never committed.
+The flow runs from a clean checkout; `build/` holds every result and is never committed. rtl/, tb/, model/,
+constraints/ and flow/ are those of release 1.0, so `make finish views` and `signoff run
+signoff/magelang_scr.toml` still build and sign off 1.0; release 1.1 applies the patches of eco/ to a copy.
 
 | Command | Result |
 |---|---|
@@ -95,8 +109,10 @@ The flow runs from a clean checkout; `build/` holds every result and is never co
 | `make sdc-check`, `make model-check` | hand-off SDC in a plain timer session; timing model in four placements against the flat block |
 | `make drc-extra` | DRC with the kit's extra rules on the final GDS (over 20 minutes) |
 | `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 7 minutes, outside CI), and the same rules failing on three broken copies |
-| `make signoff` | the flow, views, equivalence and own checks, then the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
-| `.ci/run` (`make ci`) | the test command: bench and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off |
+| `make eco-layout` | release 1.1: the patched copy under build/magelang_scr_eco1/src, its synthesis, the cone comparison and the ECO stage on 1.0's final database |
+| `make eco-views`, `make eco-own-checks`, `make eco-sdc-check`, `make eco-model-check` | the 1.1 views and the own and views checks on the ECO layout |
+| `make signoff` | 1.0's flow, views, equivalence, own checks and sign-off, then the ECO stage, its views and own checks and the sign-off of signoff/magelang_scr_eco1.toml (`SIGNOFF_ARGS=--record` or `--release` are passed on to both) |
+| `.ci/run` (`make ci`) | the test command: bench and mutants, lock, design and bench of the 1.1 copy, the flow through placement with its checks, equivalence of the placed netlist, early sign-off |
 
 The project needs the sign-off command `signoff` on the path, the tools listed in tools/README.rst, OpenROAD,
 KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`.
@@ -106,7 +122,8 @@ KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, rtl/files.f in order |
-| model/, tb/ | reference model, self-checking testbench (ten runs) and its SRAM model |
+| model/, tb/ | reference model, self-checking testbench (ten runs) and its SRAM model, as of release 1.0 |
+| eco/ | release 1.1: patches to rtl/, model/, tb/ and design.json, the cone comparison and the ECO stage |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, scan, grid, placement, clock tree, routing, finishing and view scripts |
 | scripts/ | own checks: placement, floorplan targets, clock skew and insertion, picture |
