@@ -27,7 +27,7 @@ export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
   clock-check own-checks eco-src eco-synth eco-layout eco-views eco-sdc-check eco-model-check \
-  eco-scan-shift eco-reset-x eco-clock-check eco-floorplan-check eco-own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
+  eco-scan-shift eco-reset-x eco-clock-check eco-floorplan-check eco-own-checks eco-drc-extra formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
 # STAMPS
@@ -355,6 +355,14 @@ drc-extra: finish
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(DRC_EXTRA_DIR)/$(DESIGN).toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(DESIGN).toml
 	signoff run $(DRC_EXTRA_DIR)/$(DESIGN).toml --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
+
+# The same run on the ECO layout of release 1.1
+ECO_DRC_EXTRA_DIR = build/drc_extra_$(ECO_NAME)
+eco-drc-extra: eco-layout
+	@mkdir -p $(ECO_DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN)_$(ECO_NAME).toml > $(ECO_DRC_EXTRA_DIR)/$(DESIGN)_$(ECO_NAME).toml
+	grep -q '^extra_rules = true$$' $(ECO_DRC_EXTRA_DIR)/$(DESIGN)_$(ECO_NAME).toml
+	signoff run $(ECO_DRC_EXTRA_DIR)/$(DESIGN)_$(ECO_NAME).toml --only drc -j 4 --out $(ECO_DRC_EXTRA_DIR)/run
 
 # CONTINUOUS INTEGRATION
 # Bench, coverage and mutants on the RTL, the lock, design and bench of release 1.1's patched

@@ -1,5 +1,87 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Magelang-SCR is commit 84193de. It adds the stop-acknowledge interrupts (IRQ_STATUS bits 2 and
+3, IRQ_ENABLE bits 3:0) and reports version 0x02 in ID, made as a functional ECO on the 1.0 final layout
+(runs/eco_e1.rst). The sources of 1.0 are unchanged in that commit: the RTL, model, testbench and design
+description of 1.1 are the patches of eco/ applied to a copy under build/.
+
+One clean checkout of the commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``, which
+builds and signs off 1.0 and then runs the ECO stage and signs off 1.1, and then ``make sdc-check model-check
+eco-sdc-check eco-model-check`` (runs/release_1_1.rst, run R3, 33 minutes in all). Both sign-off runs applied
+the release bars and ended::
+
+  SIGNOFF PASS magelang_scr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS magelang_scr_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks of both layouts passed in the same build. 1.0's final DEF in R3 has the SHA-256 of release 1.0
+(e91fe9e2...), and the 1.1 final DEF that of run E1 (dce8c1f1...). Every view below comes from R3's ECO layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/magelang_scr_eco1
+     - Bytes
+     - SHA-256
+   * - GDS
+     - final.gds
+     - 54,577,224
+     - bbf844f1b7fe14da2eacc6199a7e9b44b026f5ea5873630e932d01378a187e84
+   * - LEF
+     - views/magelang_scr.lef
+     - 358,193
+     - b116cbcd59f912520bd1359201ceb5e9bf89ddd2d385846c45eb9ec549d89191
+   * - Liberty, slow (1.08 V, 125 C)
+     - views/magelang_scr_slow.lib
+     - 2,199,503
+     - 1fc957e9a0c3ac485a83745768a4ac542a44151d1770ffbb47fff5ef8271f0ad
+   * - Liberty, fast (1.32 V, -40 C)
+     - views/magelang_scr_fast.lib
+     - 2,212,128
+     - d7bd4a0f65077eb80df66dd2c61bc1cab857ee8652044d55f4bb6ce1e91e5f96
+   * - netlist
+     - views/magelang_scr.v
+     - 8,495,630
+     - e558334d1d5d71814ac62d0529029258d4c4756d0660d295c2d463a7c3aca1d9
+   * - SPEF, slow
+     - views/magelang_scr.slow.spef
+     - 59,236,276
+     - da3237fb6f848e9a7b645746d9f96e7dbfad2899d744dd0571927d4f3a4f9922
+   * - SPEF, fast
+     - views/magelang_scr.fast.spef
+     - 59,236,276
+     - da3237fb6f848e9a7b645746d9f96e7dbfad2899d744dd0571927d4f3a4f9922
+   * - SDC, func
+     - views/magelang_scr.func.sdc
+     - 434,927
+     - 27e013d861161bdff6b980f390877671a89ab02fee9119c7760314ee9081ceaf
+   * - SDC, shift
+     - views/magelang_scr.shift.sdc
+     - 438,411
+     - 4af90a3c16bad69fe28cdafef0d35565c42acd20bf3ed6f19c7957234f7ae836
+
+Changes since 1.0:
+
+- Registers: IRQ_STATUS bits 2 (HIST_STOPPED) and 3 (RO_STOPPED), IRQ_ENABLE bits 3:2, ID version 0x02
+  (Magelang-SCR interface, Registers and Where requests meet).
+- Layout: 70 cells added (six flops, 58 cells of the new cones, one scan enable buffer, five repair buffers), 14
+  cells of the old cones removed, no 1.0 cell moved, 169 nets rerouted. Pins, outline and clock tree are 1.0's,
+  with six new clk_ahb sinks, and chain 7 holds 152 flops.
+- Views: the timing model changed on the AHB port only (Magelang-SCR integration notes, Release 1.1). Setup and
+  hold slack, drop and power are those of 1.0 within 0.02 mW.
+
+Release 1.0 stays buildable from the same commit: ``make finish views`` and ``signoff run
+signoff/magelang_scr.toml`` build and sign off it alone, and its views lie under build/magelang_scr. The kit's
+extra DRC rules ran on the 1.1 layout too (``make eco-drc-extra``, run X4, 862 rules, no marker). The known
+limits of 1.0 below hold for 1.1 as well. In addition, the mutant draw touches none of the new interrupt logic,
+for which broken copies of the register unit stand in, and the stricter antenna deck was not run.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Magelang-SCR is commit 8aac207. One clean checkout of that commit, with an empty build folder,
 ran ``make signoff SIGNOFF_ARGS=--release`` and then ``make sdc-check model-check``. The sign-off run applied

@@ -31,6 +31,11 @@ Runs
      - 862
      - 0
      - 27 min (beside a sign-off run)
+   * - X4
+     - release 1.1, the E1 layout (``make eco-drc-extra``, commit 84193de's ECO stage)
+     - 862
+     - 0
+     - 25 min (beside the release build R3)
 
 Every run read the final GDS and first held it to the database (0 shapes missing, 0 cells differing). The
 extra rules come in six decks, each on one core, beside the main front-end, back-end and well decks. Every rule

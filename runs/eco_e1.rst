@@ -158,4 +158,5 @@ activity, an estimate because the SRAM views give single-valued internal power):
   combinational     23036         1.43          2.52       0.003      3.95   4.4%
   total             32737                                            90.78
 
-Not run on E1: the kit's extra DRC rules and the stricter antenna deck.
+The kit's extra DRC rules ran on the E1 layout as run X4 (runs/drc_extra.rst), with no marker. Not run on E1:
+the stricter antenna deck.

@@ -285,6 +285,15 @@ from extracted parasitics.
      - 0
      - 0.758
      - 32,737
+   * - R3 (release 1.1)
+     - final
+     - +1.12
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 0.758
+     - 32,737
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -319,7 +328,8 @@ R1 is a first clean build of release 1.0 with the release bars, on the S4 layout
 was withdrawn before hand-off when the SRAM model showed the RMW's colliding read
 (``signoff_s5.rst``). R2 is the clean build of release 1.0 on the S5 layout
 (``release_1_0.rst``). E1 is the functional ECO of release 1.1 on R2's final layout, signed off
-with its own configuration (``eco_e1.rst``). Their slack is sign-off's, worst
+with its own configuration (``eco_e1.rst``), and R3 the clean build of release 1.1, which signs off both
+layouts (``release_1_1.rst``). Their slack is sign-off's, worst
 over both modes and the slow, typical and fast corners, and their DRC column is the
 kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3, S4 and S5 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216

@@ -16,11 +16,12 @@ and stop control at the southwest corner.
 
 ## Targets and results
 
-This tree holds **release 1.1**, which adds stop-acknowledge interrupts (IRQ_STATUS bits 2 and 3) and ID
-version 0x02 as a functional ECO on the signed-off layout of **release 1.0** (commit 8aac207, doc/release.rst).
-The 1.1 figures below come from sign-off run E1 of the ECO layout, built from the sources of commit 5ec1f97,
-which ended **SIGNOFF PASS** (runs/eco_e1.rst), and from the own checks in that build. 1.0's figures (clean
-build R2, runs/release_1_0.rst) are the same where the table gives one value. Setup is at the slow corner
+This is **release 1.1**, commit 84193de (doc/release.rst). It adds stop-acknowledge interrupts (IRQ_STATUS
+bits 2 and 3) and ID version 0x02 as a functional ECO on the signed-off layout of **release 1.0** (commit
+8aac207). Figures come from the clean build R3 of commit 84193de, which built and signed off both layouts with
+the release bars and ended **SIGNOFF PASS** for each (runs/release_1_1.rst), and from the own checks in that
+build. R3's 1.1 layout is that of run E1 (runs/eco_e1.rst), and its 1.0 layout that of R2 and S5. Where the
+table gives one value, it holds for both releases. Setup is at the slow corner
 (1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Source |
@@ -39,12 +40,11 @@ build R2, runs/release_1_0.rst) are the same where the table gives one value. Se
 
 ## What is closed and what is open
 
-Release 1.0 is **signed off**: the release build R2 ended `SIGNOFF PASS magelang_scr: 30 passed` with the
-release bars, and the own checks passed in the same build. Release 1.1 is **signed off** on its ECO layout:
-run E1 ended `SIGNOFF PASS magelang_scr_eco1: 30 passed`, with the frozen check holding ports, pins, pin order,
-outline, placement and clock tree to 1.0's final layout, and its own checks and views checks passed. The
-release build of 1.1 from a clean checkout, with the release bars on both configurations, is recorded in
-doc/release.rst once it has run. signoff/pending is empty.
+Both releases are **signed off**. In the clean build R3, with the release bars, 1.0 ended `SIGNOFF PASS
+magelang_scr: 30 passed` and 1.1 ended `SIGNOFF PASS magelang_scr_eco1: 31 passed`, with the frozen check
+holding ports, pins, pin order, outline, placement and clock tree to 1.0's final layout. The own checks and
+views checks of both layouts passed in the same build, and every 1.1 hand-off view of doc/release.rst comes
+from it. signoff/pending is empty.
 
 Closed:
 
@@ -90,8 +90,8 @@ Open or unchecked:
 - Scan capture has no constraint set of its own and was not timed; the modes are func and shift.
 - Release 1.1: the mutant draw lands in none of the new interrupt logic, so broken copies of the register unit
   stand in for it. The cone comparison judges a register input or output unchanged from 8 x 1,024 random
-  states, and the sign-off equiv and rtl checks of the ECO layout are the proof. The kit's extra DRC rules and
-  the stricter antenna deck were not run on the ECO layout.
+  states, and the sign-off equiv and rtl checks of the ECO layout are the proof. The stricter antenna deck was
+  not run on either layout; the kit's extra DRC rules were (X3, X4).
 
 ## Building
 
@@ -107,7 +107,7 @@ signoff/magelang_scr.toml` still build and sign off 1.0; release 1.1 applies the
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make own-checks` | four-state reset run, floorplan, clock skew and insertion, scan shift through every chain |
 | `make sdc-check`, `make model-check` | hand-off SDC in a plain timer session; timing model in four placements against the flat block |
-| `make drc-extra` | DRC with the kit's extra rules on the final GDS (over 20 minutes) |
+| `make drc-extra`, `make eco-drc-extra` | DRC with the kit's extra rules on the 1.0 or 1.1 final GDS (over 20 minutes) |
 | `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 7 minutes, outside CI), and the same rules failing on three broken copies |
 | `make eco-layout` | release 1.1: the patched copy under build/magelang_scr_eco1/src, its synthesis, the cone comparison and the ECO stage on 1.0's final database |
 | `make eco-views`, `make eco-own-checks`, `make eco-sdc-check`, `make eco-model-check` | the 1.1 views and the own and views checks on the ECO layout |
