@@ -1245,8 +1245,9 @@ value changed in a scratch copy.
 
 Not covered:
 
-- The bench was not run on a netlist of the patched copy here. That is the gate-level check of the ECO
-  sign-off.
+- The bench was first run on RTL only. The gate-level check of the ECO sign-off then ran every run, stop_irq
+  and stop_restart among them, on the patched synthesized netlist and on the 1.1 final netlist, and passed
+  (runs E1 and R3).
 - ctl_irq is compared exactly only while FRAME_SENT and FRAME_EXTENDED are disabled.
 - An acknowledge that rises during an AHB reset is driven for clk_hist only, and one that rises at the first
   or second clk_ahb edge after the release only where the monitor meets it by chance.
