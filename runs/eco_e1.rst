@@ -144,7 +144,9 @@ Own checks and views
 
 In the same build: ``make eco-own-checks`` passed (four-state reset on the patched RTL and on the E1 netlist,
 floorplan check on the E1 placement at 56.05 % utilization, clock check, scan shift through all eight chains
-with chain 7 at 152 flops). ``make eco-views eco-sdc-check eco-model-check`` wrote the 1.1 views and passed:
+with chain 7 at 152 flops). The same shift run on the E1 netlist with 1.0's chain list, which gives chain 7
+146 flops, fails (``chain 7, cycle 146: scan_out x, expected 1``), so the check depends on the ECO's own list.
+``make eco-views eco-sdc-check eco-model-check`` wrote the 1.1 views and passed:
 the SDC in a plain timer session is within 1 ps of the router in both modes and corners, and the timing model
 is within 4.9 ps of flat timing (AHB inputs' hold at the slow corner, against the 5 ps limit; 4.8 ps in 1.0).
 
