@@ -26,8 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  clock-check own-checks eco-src eco-synth eco-layout eco-views eco-sdc-check eco-model-check \
-  eco-scan-shift eco-reset-x eco-clock-check eco-floorplan-check eco-own-checks eco-drc-extra formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
+  clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
 # STAMPS
@@ -231,120 +230,12 @@ formal-broken:
 	$(call broken_copy,unflushed,read_pointer_without_flush)
 	$(call broken_task,broken_reset)
 
-# RELEASE 1.1 (FUNCTIONAL ECO)
-# The 1.0 sources stay as they are. make copies rtl/, tb/, model/ and design.json
-# under $(ECO_BUILD)/src, applies the patches of eco/ and synthesizes the copy with
-# the same script. The ECO stage then edits 1.0's final database.
-ECO_NAME    := eco1
-ECO_BUILD   := build/$(DESIGN)_$(ECO_NAME)
-ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := design.json $(RTL_LIST) $(RTL_FILES) tb/bench.f $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.sv)
-
-ECO_STAMPS  := $(ECO_BUILD)/stamps
-$(eval $(call stamp,eco_src,$$(ECO_SOURCES) $$(ECO_PATCHES) eco/copy_design.py,,,$(ECO_STAMPS)))
-eco-src: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/eco_src.sha256
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/copy_design.py $(ECO_SRC)
-
-ECO_RTL_INPUTS = $(RTL_LIST) $(RTL_FILES) eco/rtl.patch eco/copy_design.py $(FUNC_SDC) tools/synth.tcl
-$(eval $(call stamp,eco_synth,$$(ECO_RTL_INPUTS),rows=$(WINDOW_ROWS),$(ECO_SRC)/design.json,$(ECO_STAMPS)))
-eco-synth: $(ECO_BUILD)/synth.v
-$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/eco_synth.sha256
-	@mkdir -p $(ECO_BUILD)/logs
-	$(call run_synthesis,$(ECO_BUILD)/synth,$@,$(ECO_BUILD)/logs/synth.log,$(WINDOW_ROWS),$(ECO_SRC)/rtl/files.f)
-	@grep -h -e 'FLOW-040' -e 'PROOF-001' $(ECO_BUILD)/logs/synth.log
-
-
-# The registers and outputs whose logic changed, with the cones that the layout takes
-ECO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-$(ECO_BUILD)/patch.tcl: $(BUILD)/synth.v $(ECO_BUILD)/synth.v eco/cone_diff.py
-	python3 eco/cone_diff.py --old $(BUILD)/synth.v --new $(ECO_BUILD)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
-	  --tcl $@ --report $(ECO_BUILD)/cone_diff.txt
-
-# ECO STAGE
-# 1.0's final database with its filler taken out, the new cones placed and routed
-# among its locked cells, and filled again.
-ECO_STAGE_INPUTS = $(ECO_BUILD)/patch.tcl $(BUILD)/final.odb $(BUILD)/scan_chains.txt $(FUNC_SDC) $(SHIFT_SDC) \
-  flow/setup.tcl flow/gds_merge.py eco/eco1.tcl
-$(eval $(call stamp,eco_stage,$$(ECO_STAGE_INPUTS),threads=$(THREADS),$(ECO_BUILD)/patch.tcl $(BUILD)/final.odb,$(ECO_STAMPS)))
-eco-layout: $(ECO_BUILD)/final.def
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/eco_stage.sha256
-	@mkdir -p $(ECO_BUILD)/logs
-	RESULTS_DIR=$(ECO_BUILD) START_DB=$(BUILD)/final.odb START_CHAINS=$(BUILD)/scan_chains.txt \
-	  $(call run_layout,eco/eco1.tcl,$(ECO_BUILD)/logs/eco.log)
-	@grep -h '^ECO' $(ECO_BUILD)/logs/eco.log
-
-
-# HAND-OFF VIEWS OF RELEASE 1.1
-ECO_VIEWS = $(ECO_BUILD)/views
-$(eval $(call stamp,eco_views,$(ECO_BUILD)/final.odb $$(FUNC_SDC) $$(SHIFT_SDC) /opt/signoff/sdc.tcl $$(VIEWS_TIMER) flow/setup.tcl flow/views.tcl,threads=$(THREADS),$(ECO_BUILD)/final.odb,$(ECO_STAMPS)))
-eco-views: $(ECO_VIEWS)/$(DESIGN).lef
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_STAMPS)/eco_views.sha256
-	@rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
-	RESULTS_DIR=$(ECO_BUILD) VIEWS_DIR=$(ECO_VIEWS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) VIEWS_TIMER=$(VIEWS_TIMER) \
-	  $(call run_layout,flow/views.tcl,$(ECO_BUILD)/logs/views.log)
-	@grep -h '^VIEWS' $(ECO_BUILD)/logs/views_func.log $(ECO_BUILD)/logs/views_shift.log
-
-eco-sdc-check: eco-views
-	VIEWS_DIR=$(ECO_VIEWS) ROUTER_LOGS="$(ECO_BUILD)/logs/views_func.log $(ECO_BUILD)/logs/views_shift.log" \
-	  sta -no_init -exit scripts/sdc_check.tcl > $(ECO_BUILD)/logs/sdc_check.log 2>&1; \
-	  status=$$?; grep -h -e '^SDC' -e ': Warning' -e ': Error' $(ECO_BUILD)/logs/sdc_check.log; exit $$status
-
-eco-model-check: eco-views
-	VIEWS_DIR=$(ECO_VIEWS) WORK_DIR=$(ECO_BUILD)/model_check \
-	  sta -no_init -exit scripts/model_check.tcl > $(ECO_BUILD)/logs/model_check.log 2>&1; \
-	  status=$$?; grep -h -e 'MODEL' -e 'Error' $(ECO_BUILD)/logs/model_check.log; exit $$status
-
-# OWN CHECKS OF THE ECO LAYOUT
-# Scan shift with the ECO's own chain list, four-state reset on the patched RTL and the
-# ECO netlist, skew and insertion of every domain, and the floorplan targets on the
-# ECO's placement before fill.
-$(eval $(call stamp,eco_scan,$(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt tests/scan/scan_shift_tb.sv tests/scan/sg13g2_slgcp_1.v,,$(ECO_BUILD)/final.v,$(ECO_STAMPS)))
-eco-scan-shift: $(ECO_BUILD)/scan/passed
-$(ECO_BUILD)/scan/passed: $(ECO_STAMPS)/eco_scan.sha256
-	rm -rf $(ECO_BUILD)/scan && mkdir -p $(ECO_BUILD)/scan
-	$(call run_scan_shift,$(ECO_BUILD)/final.v,$(ECO_BUILD)/scan_chains.txt,$(ECO_BUILD)/scan)
-	touch $@
-
-$(eval $(call stamp,eco_reset_rtl,$(ECO_SRC)/design.json $$(ECO_RTL_INPUTS) $$(RESET_X_INPUTS),,$(ECO_SRC)/design.json,$(ECO_STAMPS)))
-$(eval $(call stamp,eco_reset_final,$(ECO_BUILD)/final.v $$(RESET_X_INPUTS),,$(ECO_BUILD)/final.v,$(ECO_STAMPS)))
-eco-reset-x: $(ECO_BUILD)/reset_x/rtl.passed $(ECO_BUILD)/reset_x/final.passed
-$(ECO_BUILD)/reset_x/rtl.passed: $(ECO_STAMPS)/eco_reset_rtl.sha256
-	rm -rf $(ECO_BUILD)/reset_x/rtl && mkdir -p $(ECO_BUILD)/reset_x/rtl
-	$(call run_reset_x,-f $(ECO_SRC)/rtl/files.f,$(ECO_BUILD)/reset_x/rtl)
-	touch $@
-$(ECO_BUILD)/reset_x/final.passed: $(ECO_STAMPS)/eco_reset_final.sha256
-	rm -rf $(ECO_BUILD)/reset_x/final && mkdir -p $(ECO_BUILD)/reset_x/final
-	$(call run_reset_x,$(ECO_BUILD)/final.v,$(ECO_BUILD)/reset_x/final)
-	touch $@
-
-eco-clock-check: $(ECO_BUILD)/final.def
-	DEF=$(ECO_BUILD)/final.def openroad -no_init -exit scripts/clock_check.tcl > $(ECO_BUILD)/logs/clock_check.log 2>&1 \
-	  || { grep -v '^\[INFO' $(ECO_BUILD)/logs/clock_check.log | tail -40; exit 1; }
-	@grep -v '^\[INFO' $(ECO_BUILD)/logs/clock_check.log | grep -i -e skew -e insertion -e 'CLOCK CHECK' | tail -30
-
-eco-floorplan-check: $(ECO_BUILD)/final.def
-	DEF=$(ECO_BUILD)/placed.def FLOORPLAN_DEF=$(BUILD)/floorplan.def openroad -no_init -exit scripts/floorplan_check.tcl \
-	  > $(ECO_BUILD)/logs/floorplan_check.log 2>&1 || { grep FAIL $(ECO_BUILD)/logs/floorplan_check.log; exit 1; }
-	@grep -h -e 'utilization' -e 'CHECK' $(ECO_BUILD)/logs/floorplan_check.log
-
-eco-own-checks: eco-reset-x eco-floorplan-check eco-clock-check eco-scan-shift
-
-
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release.
 SIGNOFF_ARGS ?=
 signoff: finish views equiv
 	$(MAKE) own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) eco-layout eco-views
-	$(MAKE) eco-own-checks
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml $(SIGNOFF_ARGS)
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The sign-off configuration leaves the extra rules out, as a release of this
@@ -356,23 +247,13 @@ drc-extra: finish
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(DESIGN).toml
 	signoff run $(DRC_EXTRA_DIR)/$(DESIGN).toml --only drc -j 4 --out $(DRC_EXTRA_DIR)/run
 
-# The same run on the ECO layout of release 1.1
-ECO_DRC_EXTRA_DIR = build/drc_extra_$(ECO_NAME)
-eco-drc-extra: eco-layout
-	@mkdir -p $(ECO_DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN)_$(ECO_NAME).toml > $(ECO_DRC_EXTRA_DIR)/$(DESIGN)_$(ECO_NAME).toml
-	grep -q '^extra_rules = true$$' $(ECO_DRC_EXTRA_DIR)/$(DESIGN)_$(ECO_NAME).toml
-	signoff run $(ECO_DRC_EXTRA_DIR)/$(DESIGN)_$(ECO_NAME).toml --only drc -j 4 --out $(ECO_DRC_EXTRA_DIR)/run
-
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutants on the RTL, the lock, design and bench of release 1.1's patched
-# copy, the flow through global placement with its checks, the placed netlist against the
-# RTL, and the early sign-off on the placed layout.
+# Lock, design, bench, coverage and mutants on the RTL, the flow through global
+# placement with its checks, the placed netlist against the RTL, and the early
+# sign-off on the placed layout.
 CI_DIR = build/ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	$(MAKE) eco-src
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench --out $(CI_DIR)/eco_function
 	$(MAKE) place place-check floorplan-check
 	$(MAKE) equiv EQUIV_NETLIST=place.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early

@@ -465,6 +465,88 @@ module magelang_scr_tb;
   // RESETS
   longint      hist_rise_ahb_edge;
 
+  // INTERRUPT MONITOR
+  // Follows the bus at the pins. STATUS reads must show the acknowledge pins of their last cycle, and
+  // IRQ_STATUS reads and ctl_irq in every clk_ahb cycle must match the interrupt model.
+  scr_irq_model irq_model;
+  int          ahb_live_edges;             // clk_ahb edges since ahb_hresetn rose, up to 3
+  bit          irq_phase_valid;            // a 32-bit access is in its data phase
+  bit          irq_phase_write;
+  logic [9:0]  irq_phase_word;
+  bit          hist_ack_sampled;
+  bit          ro_ack_sampled;
+  bit          irq_sampled;
+  longint      hist_ack_rise_edge;         // clk_ahb edge that first sampled the acknowledge high
+  longint      ro_ack_rise_edge;
+  longint      irq_rise_edge;
+  int          hist_handshakes;
+  int          ro_handshakes;
+
+  always @(posedge clk_ahb) begin : irq_monitor
+    bit live;
+    bit hist_ack;
+    bit ro_ack;
+    logic [3:0] clear;
+    bit enable_write;
+    logic [3:0] enable_data;
+
+    hist_ack = (ctl_hist_stop_ack === 1'b1);
+    ro_ack = (ctl_ro_stop_ack === 1'b1);
+    if (ahb_hresetn !== 1'b1)
+      ahb_live_edges = 0;
+    else if (ahb_live_edges < 3)
+      ahb_live_edges++;
+    live = (ahb_live_edges == 3);
+
+    // Outputs as the last edge left them
+    if (ahb_hresetn === 1'b1) begin
+      if (irq_model.irq_exact && ctl_irq !== irq_model.irq_from_stops)
+        fail($sformatf("ctl_irq %b, %b expected from the stop bits and enables before the last clk_ahb edge",
+                       ctl_irq, irq_model.irq_from_stops));
+      if (!irq_model.irq_exact && irq_model.irq_from_stops && ctl_irq !== 1'b1)
+        fail($sformatf("ctl_irq %b, 1 expected from an enabled stop bit before the last clk_ahb edge", ctl_irq));
+      if (irq_phase_valid && !irq_phase_write && irq_phase_word == ADDR_STATUS[11:2])
+        check(ahb_hrdata[1:0] == {ro_ack, hist_ack}, $sformatf("STATUS reads %h, acknowledge pins ro %b hist %b",
+                                                              ahb_hrdata, ro_ack, hist_ack));
+      if (irq_phase_valid && !irq_phase_write && irq_phase_word == ADDR_IRQ_STATUS[11:2])
+        check(ahb_hrdata[31:4] == 28'd0 && ahb_hrdata[3:2] == irq_model.stopped,
+              $sformatf("IRQ_STATUS reads %h, stop bits %b expected", ahb_hrdata, irq_model.stopped));
+      if (irq_phase_valid && !irq_phase_write && irq_phase_word == ADDR_IRQ_ENABLE[11:2])
+        check(ahb_hrdata == {28'd0, irq_model.enable}, $sformatf("IRQ_ENABLE reads %h, %h expected", ahb_hrdata,
+                                                                 irq_model.enable));
+    end
+
+    if (hist_ack && !hist_ack_sampled)
+      hist_ack_rise_edge = ahb_edges;
+    if (ro_ack && !ro_ack_sampled)
+      ro_ack_rise_edge = ahb_edges;
+    if (ctl_irq === 1'b1 && !irq_sampled)
+      irq_rise_edge = ahb_edges;
+    hist_ack_sampled = hist_ack;
+    ro_ack_sampled = ro_ack;
+    irq_sampled = (ctl_irq === 1'b1);
+
+    // Writes whose data phase ends here
+    clear = 4'b0000;
+    enable_write = 0;
+    enable_data = 4'b0000;
+    if (live && irq_phase_valid && irq_phase_write) begin
+      if (irq_phase_word == ADDR_IRQ_STATUS[11:2])
+        clear = ahb_hwdata[3:0];
+      if (irq_phase_word == ADDR_IRQ_ENABLE[11:2]) begin
+        enable_write = 1;
+        enable_data = ahb_hwdata[3:0];
+      end
+    end
+    irq_model.clock(live, hist_ack, ro_ack, clear, enable_write, enable_data);
+
+    // Address phase at this edge
+    irq_phase_valid = live && ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1 &&
+                      ahb_hsize === 3'd2;
+    irq_phase_write = (ahb_hwrite === 1'b1);
+    irq_phase_word = ahb_haddr[11:2];
+  end
+
   // STOPS
   realtime     hist_request_time;
 
@@ -483,6 +565,8 @@ module magelang_scr_tb;
   int          hist_pin_stops;
   int          ro_pin_stops;
   bit          stopper_done;
+  bit          hist_stopping;              // a hist stop has been requested and its bit is not yet read
+  bit          ahb_resetting;
 
 
   // Tasks live in a class so that the simulator builds each of them once instead of at every call.
@@ -512,6 +596,21 @@ module magelang_scr_tb;
     rst_ro_n = 1'b0;
     ahb_hresetn = 1'b0;
     hist_rise_ahb_edge = 0;
+    irq_model = new();
+    ahb_live_edges = 0;
+    irq_phase_valid = 0;
+    irq_phase_write = 0;
+    irq_phase_word = '0;
+    hist_ack_sampled = 0;
+    ro_ack_sampled = 0;
+    irq_sampled = 0;
+    hist_ack_rise_edge = 0;
+    ro_ack_rise_edge = 0;
+    irq_rise_edge = 0;
+    hist_handshakes = 0;
+    ro_handshakes = 0;
+    hist_stopping = 0;
+    ahb_resetting = 0;
     fe_valid = 1'b0;
     fe_first = 1'b0;
     fe_hit = '0;
@@ -593,6 +692,7 @@ module magelang_scr_tb;
       "shortshots":   steps::test_short_shots();
       "commit":       steps::test_commit();
       "random":       steps::test_random();
+      "stop_irq":     steps::test_stop_irq();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

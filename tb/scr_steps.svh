@@ -460,6 +460,7 @@
     end
     hist_request_time = request_time;
     expect_hist_ack(request_time);
+    hist_handshakes++;
     hist_gate = GATE_CLOSED;
     seen_first = 0;
     hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -520,6 +521,7 @@
         break;
       end
     end
+    ro_handshakes++;
     ro_gate = GATE_CLOSED;
   endtask
 
@@ -645,24 +647,84 @@
     regs = new(6);
     ahb_read(ADDR_ID, id);
     window_rows = id[7:0];
-    check(id[31:8] == 24'h534301 && window_rows >= 4 && window_rows <= 8, $sformatf("ID reads %h", id));
+    check(id[31:8] == {16'h5343, VERSION} && window_rows >= 4 && window_rows <= 8, $sformatf("ID reads %h", id));
     if (window_rows < 4 || window_rows > 8)
       window_rows = 6;
     regs = new(window_rows);
     sb = new(window_rows);
     ahb_cycles(4);
     check_registers("after reset");
-    check_irq(2'b00, "after reset");
+    check_irq(4'b0000, "after reset");
   endtask
 
-  static task check_irq(logic [1:0] expected, string where);
+  static task check_irq(logic [3:0] expected, string where);
     logic [31:0] status;
     logic [31:0] enable;
     ahb_read(ADDR_IRQ_STATUS, status);
     ahb_read(ADDR_IRQ_ENABLE, enable);
-    check(status[1:0] == expected && status[31:2] == 0, $sformatf("%s IRQ_STATUS %h, expected %b", where, status,
+    check(status[3:0] == expected && status[31:4] == 0, $sformatf("%s IRQ_STATUS %h, expected %b", where, status,
                                                                  expected));
     ahb_cycles(2);
-    check(ctl_irq === |(status[1:0] & enable[1:0]), $sformatf("%s ctl_irq %b with status %b enable %b", where,
-                                                              ctl_irq, status[1:0], enable[1:0]));
+    check(ctl_irq === |(status[3:0] & enable[3:0]), $sformatf("%s ctl_irq %b with status %b enable %b", where,
+                                                              ctl_irq, status[3:0], enable[3:0]));
+  endtask
+
+  // STOP INTERRUPTS
+  static task set_irq_enable(logic [3:0] bits);
+    ahb_write(ADDR_IRQ_ENABLE, {28'd0, bits});
+  endtask
+
+  static function string stop_bit_name(bit ro);
+    if (ro)
+      return "RO_STOPPED";
+    return "HIST_STOPPED";
+  endfunction
+
+  static task expect_stop_bit(bit ro, bit value, string where);
+    logic [31:0] data;
+    ahb_read(ADDR_IRQ_STATUS, data);
+    check(data[ro ? 3 : 2] == value, $sformatf("%s: %s reads %b", where, stop_bit_name(ro), data[ro ? 3 : 2]));
+  endtask
+
+  // Reads the stop bit after its acknowledge and clears it, so that another set before the next stop shows.
+  static task take_stop_bit(bit ro, string where);
+    ahb_cycles(2);
+    expect_stop_bit(ro, 1'b1, where);
+    ahb_write(ADDR_IRQ_STATUS, ro ? 32'h8 : 32'h4);
+    expect_stop_bit(ro, 1'b0, {where, ", after the clear"});
+  endtask
+
+  static task expect_irq_low(int cycles, string where);
+    repeat (cycles) begin
+      @(posedge clk_ahb);
+      check(ctl_irq === 1'b0, {where, ": ctl_irq high"});
+    end
+  endtask
+
+  static task expect_ack_low(bit ro, int cycles, string where);
+    repeat (cycles) begin
+      @(posedge clk_ahb);
+      check((ro ? ctl_ro_stop_ack : ctl_hist_stop_ack) === 1'b0, {where, ": the stop acknowledge rose"});
+    end
+  endtask
+
+  static task wait_ro_ack(bit value, int limit, string where);
+    int waited;
+    waited = 0;
+    while (ctl_ro_stop_ack !== value && waited < limit) begin
+      @(posedge clk_ahb);
+      waited++;
+    end
+    check(ctl_ro_stop_ack === value, $sformatf("%s: ctl_ro_stop_ack not %b after %0d clk_ahb cycles", where, value,
+                                               limit));
+  endtask
+
+  // Holds ro_tready low once a beat of a frame waits on the stream, so that a ro stop cannot complete.
+  static task hold_stream();
+    while (!sb.in_frame)
+      @(posedge clk_ro);
+    ready_hold = 1;
+    do
+      @(posedge clk_ro);
+    while (ro_tvalid !== 1'b1);
   endtask
