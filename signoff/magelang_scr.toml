@@ -2,10 +2,13 @@ include = "signoff/magelang_scr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/magelang_scr"            # -D build=DIR judges another build folder
+
 [files]
-synth = "build/magelang_scr/synth.v"
-def = "build/magelang_scr/final.def"
-gds = "build/magelang_scr/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
