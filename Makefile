@@ -25,7 +25,7 @@ export SDC_FILE      := $(FUNC_SDC)
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
-.PHONY: all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
+.PHONY: release-layout all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
   clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
@@ -59,8 +59,8 @@ $(BUILD)/trial/rows%/synth.v: $(SYNTH_INPUTS)
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own .odb and
 # .def under $(BUILD).
-FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS  = $(BUILD)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
+FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_1_1.txt flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS  = $(BUILD)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
 ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
 ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
@@ -230,10 +230,25 @@ formal-broken:
 	$(call broken_copy,unflushed,read_pointer_without_flush)
 	$(call broken_task,broken_reset)
 
+# RELEASE 1.0 LAYOUT
+# Sign-off holds ports, pins, pin order and outline against the final layout of
+# release 1.0, whose pins release 1.1 kept. It is built from the release commit
+# in a folder of its own and must come out as released.
+REF_COMMIT := 8aac2079438e0c5e082b43b831d2dd1113f1c3e9
+REF_DEF_SHA := e91fe9e24645ee67e3d89cba28e6a47b1d3a146142a8a2cc8a9302eceb664eab
+REF_DIR := build/release_1_0
+release-layout: $(REF_DIR)/passed
+$(REF_DIR)/passed:
+	rm -rf $(REF_DIR) && mkdir -p $(REF_DIR)
+	git archive $(REF_COMMIT) | tar -x -C $(REF_DIR)
+	$(MAKE) -C $(REF_DIR) finish THREADS=8 > $(REF_DIR).log 2>&1 || { tail -20 $(REF_DIR).log; exit 1; }
+	echo "$(REF_DEF_SHA)  $(REF_DIR)/build/magelang_scr/final.def" | sha256sum -c
+	touch $@
+
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release.
 SIGNOFF_ARGS ?=
-signoff: finish views equiv
+signoff: finish views equiv release-layout
 	$(MAKE) own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 

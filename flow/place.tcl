@@ -44,9 +44,6 @@ global_placement -density $place_density -skip_io
 # SCAN CHAINS
 source [setting SCAN_STITCH_TCL $flow_dir/scan_stitch.tcl]
 
-# PINS
-source $flow_dir/pins.tcl
-
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
