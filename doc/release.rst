@@ -1,6 +1,12 @@
 Releases
 ========
 
+Each release is rebuilt from its release commit, in a clone of its own with an empty build folder, by ``make
+signoff`` (with ``SIGNOFF_ARGS=--release`` for the release bars). Release 1.0 is commit 8aac207 and release 1.1
+is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 ECO layout. The main line no
+longer holds the ECO stage, since it carries 1.1's function in its own sources. ``make release-layout`` on the
+main line builds 1.0's final layout from its commit and checks that the DEF comes out as released.
+
 Release 1.1
 -----------
 

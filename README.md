@@ -16,7 +16,11 @@ and stop control at the southwest corner.
 
 ## Targets and results
 
-This is **release 1.1**, commit 84193de (doc/release.rst). It adds stop-acknowledge interrupts (IRQ_STATUS
+The main line now carries release 1.1's function directly in rtl/, model/, tb/ and design.json, and work on
+release 2.0 (power recovery to 81.7 mW or less, with spare cells in the base) is in progress on it; nothing of
+2.0 is signed off yet. The figures below are those of release 1.1.
+
+The last release is **release 1.1**, commit 84193de (doc/release.rst). It adds stop-acknowledge interrupts (IRQ_STATUS
 bits 2 and 3) and ID version 0x02 as a functional ECO on the signed-off layout of **release 1.0** (commit
 8aac207). Figures come from the clean build R3 of commit 84193de, which built and signed off both layouts with
 the release bars and ended **SIGNOFF PASS** for each (runs/release_1_1.rst), and from the own checks in that
@@ -95,9 +99,10 @@ Open or unchecked:
 
 ## Building
 
-The flow runs from a clean checkout; `build/` holds every result and is never committed. rtl/, tb/, model/,
-constraints/ and flow/ are those of release 1.0, so `make finish views` and `signoff run
-signoff/magelang_scr.toml` still build and sign off 1.0; release 1.1 applies the patches of eco/ to a copy.
+The flow runs from a clean checkout; `build/` holds every result and is never committed. The main line's
+`make signoff` builds, checks and signs off the current sources with signoff/magelang_scr.toml. Releases 1.0
+and 1.1 are rebuilt from their release commits (8aac207 and 84193de), each in a clone of its own with an
+empty build folder, with `make signoff` there; 1.1's make signoff builds 1.0 first and then its ECO layout.
 
 | Command | Result |
 |---|---|
@@ -107,12 +112,11 @@ signoff/magelang_scr.toml` still build and sign off 1.0; release 1.1 applies the
 | `make equiv` | the synthesized netlist proved equal to the RTL |
 | `make own-checks` | four-state reset run, floorplan, clock skew and insertion, scan shift through every chain |
 | `make sdc-check`, `make model-check` | hand-off SDC in a plain timer session; timing model in four placements against the flat block |
-| `make drc-extra`, `make eco-drc-extra` | DRC with the kit's extra rules on the 1.0 or 1.1 final GDS (over 20 minutes) |
+| `make drc-extra` | DRC with the kit's extra rules on the final GDS (over 20 minutes) |
 | `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 7 minutes, outside CI), and the same rules failing on three broken copies |
-| `make eco-layout` | release 1.1: the patched copy under build/magelang_scr_eco1/src, its synthesis, the cone comparison and the ECO stage on 1.0's final database |
-| `make eco-views`, `make eco-own-checks`, `make eco-sdc-check`, `make eco-model-check` | the 1.1 views and the own and views checks on the ECO layout |
-| `make signoff` | 1.0's flow, views, equivalence, own checks and sign-off, then the ECO stage, its views and own checks and the sign-off of signoff/magelang_scr_eco1.toml (`SIGNOFF_ARGS=--record` or `--release` are passed on to both) |
-| `.ci/run` (`make ci`) | the test command: bench and mutants, lock, design and bench of the 1.1 copy, the flow through placement with its checks, equivalence of the placed netlist, early sign-off |
+| `make release-layout` | release 1.0's final layout, built from its release commit under build/release_1_0 and checked against its DEF checksum |
+| `make signoff` | the flow, views, equivalence, release 1.0's layout, own checks and sign-off (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
+| `.ci/run` (`make ci`) | the test command: lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off |
 
 The project needs the sign-off command `signoff` on the path, the tools listed in tools/README.rst, OpenROAD,
 KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`.
@@ -122,8 +126,7 @@ KLayout, Verilator and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, rtl/files.f in order |
-| model/, tb/ | reference model, self-checking testbench (ten runs) and its SRAM model, as of release 1.0 |
-| eco/ | release 1.1: patches to rtl/, model/, tb/ and design.json, the cone comparison and the ECO stage |
+| model/, tb/ | reference model, self-checking testbench (eleven runs) and its SRAM model, as of release 1.1 |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, scan, grid, placement, clock tree, routing, finishing and view scripts |
 | scripts/ | own checks: placement, floorplan targets, clock skew and insertion, picture |
