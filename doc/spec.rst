@@ -1253,3 +1253,231 @@ Not covered:
   or second clk_ahb edge after the release only where the monitor meets it by chance.
 - A domain reset while the acknowledge is high is driven by the reset pins, not by the soft resets.
 - The clk_ro wait bound depends on ro_tready and is not given as a number.
+
+Release 2.0 power measures
+--------------------------
+
+Release 2.0 keeps the function of 1.1 and lowers the block's power on the sign-off workload from the 90.78 mW
+of 1.1 to 81.7 mW or less. The register map, the ID (version 0x02), the ports and every rule of Magelang-SCR
+interface stay exactly as they are. The RTL measures skip HIST writes that would not change a word and clock
+registers only in the cycles in which they can load. No measure changes a pipeline depth, a port or the
+restart path. The figures of each measure are in its run record (runs/power_p1.rst onwards).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Unit
+     - What changes
+     - Concerned
+   * - HIST clear skip
+     - scr_hist_readout
+     - a readout zero write goes only to a word that was read nonzero
+     - 2,048 writes a frame
+   * - FIFO word gates
+     - scr_ro_fifo
+     - each word has its own gate, open only for the push into that word
+     - 16 gates, 1,056 flops
+   * - RMW stage gates
+     - scr_hist_rmw
+     - the data-out, increment and done stages are clocked only while a count is in them
+     - 12 gates, 444 flops
+   * - frame-control gates
+     - scr_hist_ctrl, scr_hist_readout, scr_tracker
+     - counters and registers with one load enable are clocked only in their load cycles
+     - 5 gates, 222 flops
+   * - tracker configuration copies
+     - scr_tracker
+     - the stage copies of the tracker fields are clocked only while a change moves down the pipeline
+     - 1 gate, 219 flops
+
+Every new gate follows the rules of the inner gates above (Clocks, resets and stops).
+
+- It is an scr_icg on clk_hist_g, below the root gate, with test_enable tied to scan_mode.
+- Its enable comes from clk_hist flops only, so no crossing is added and the Crossings table stands.
+- scr_clock_ctrl, the root gates and the restart count are unchanged, and no new gate is on the path from a
+  stop synchronizer to a root gate.
+- A gated register loads at every edge at which its 1.1 counterpart could change. While it is closed, it
+  either holds what the 1.1 register would hold, or its value is not read.
+
+HIST clear skip
+~~~~~~~~~~~~~~~
+
+In 1.1 port B writes zero to every word of the readout bank one edge after port A reads it. At 24 shots most
+words of a frame are still zero when they are read, and a write costs 58.9 pJ in the macro's Liberty against
+0.5 pJ for an edge with B_MEN low.
+
+In 2.0 the zero write waits for the word's read data. The test uses rd_data of scr_hist_rmw, the register that
+captures A_DOUT with no logic in front, and never the macro output, whose path to that register is the
+block's worst. rd_data holds a beat's words when its descriptor reaches stage 2. For each macro i the engine
+then drives::
+
+  ext_wr_en[i] = ~clear_done | (desc_valid[2] & desc_count[2] & (ro_bank == i / 2) & (macro_rd_data[i] != 0))
+
+The clear address moves to stage 2 with the descriptor (desc_addr, three stages). The write stage registers
+the request as before, so a zero write lands at the third edge after its read instead of the first.
+
+A skipped write would have written zero into a word that already holds zero, so the bank is the same at the
+end of its readout as in 1.1. The reasons are these.
+
+- Every word that the readout clears is read first, and its zero test follows the read by exactly two cycles.
+  The descriptor pipeline never stalls, since a full beat buffer holds back new reads only.
+- Nothing writes a word of the readout bank between its read and its zero test. Counts go only to the
+  accumulating bank. The engine starts reading 32 cycles after the swap, when the last count of the closed
+  frame has long been written, and the next swap comes only after ro_done.
+- Port A never reads a word at the edge at which port B writes zero to it. Readout addresses rise by one with
+  each beat and are read once a frame. ro_done is raised with the last descriptor at stage 2, its zero write
+  lands at the end of the next cycle, and a swap in that cycle brings its first count to the port A pins six
+  edges later.
+
+The clear after a hist reset still writes every word of both banks, since the macros power up unknown. It
+reads nothing and is not tested.
+
+FIFO word gates
+~~~~~~~~~~~~~~~
+
+The 16 words of scr_ro_fifo are written at pushes only, on average once in 24 clk_hist cycles each, but in 1.1
+every word is clocked at every edge behind its load enable. In 2.0 word k has its own gate, whose enable is the
+former load enable::
+
+  push_fire & (write_bin[3:0] == k)
+
+push_fire is push_valid and push_ready, which come from the beat buffer's count, the read pointer copy, the
+link flags and the restart hold, all clk_hist flops. A word therefore loads at exactly the edges of 1.1. The
+words keep their name (memory), their missing reset and the 13.333 ns bound of the FIFO data words.
+scr_ro_fifo takes scan_mode for the gates' test enable.
+
+RMW stage gates
+~~~~~~~~~~~~~~~
+
+Readout reads, captures and writes through the read stage (a_men, a_addr, read_valid, read_half), rd_data and
+the write stage (b_men, b_addr, write_valid, write_word) of each scr_hist_rmw, and the clear after a hist reset
+uses the write stages of all four units. These stages and the HIST macro gate keep the free clock. The other
+three stages carry counts only, and each gets a gate that its own valid and its input valid open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Flops
+     - Gate enable
+   * - data-out
+     - dout_valid, dout_addr, dout_half
+     - 12
+     - read_valid or dout_valid
+   * - increment
+     - inc_valid, inc_addr, inc_half, use_write, use_done, use_older
+     - 24
+     - dout_valid or inc_valid
+   * - done
+     - done_valid, done_addr, done_word, older_word
+     - 75
+     - write_valid or done_valid
+
+A gate opens for the edge that loads a count into its stage and for the next one, which loads the following
+count or clears the valid, so every stage has drained when its gate closes. A stage whose valid is low is not
+read. Each bypass match includes the valid of the stage that it compares, the increment result reaches the
+write stage only with inc_valid, and use_done and use_older select done_word and older_word only in the
+cycle after a match, which opened the done gate.
+
+Frame-control gates
+~~~~~~~~~~~~~~~~~~~
+
+Registers with a single load enable get one gate per group, with that enable. bank_busy, hdr_busy and the
+header quiet count keep the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Flops
+     - Gate enable
+   * - shot and frame counters
+     - frame_open, shot_next, shots_left, shot_hdr, frame_first_shot, frame_shots, frame_extended
+     - 67
+     - new_shot
+   * - active configuration
+     - cfg_ack, shots_less_one, track_active, gen_active
+     - 53
+     - take_cfg
+   * - frame info
+     - accum_bank, ro_bank, frame_number, ro_info
+     - 82
+     - swap
+   * - HIST clear counter (scr_hist_readout)
+     - clear_addr, clear_done
+     - 11
+     - clear_done low
+   * - PROF clear counter (scr_tracker)
+     - clear_addr, clear_done
+     - 9
+     - clear_done low
+
+Tracker configuration copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scr_tracker copies the active tracker fields into every stage that uses them, so that an update runs with the
+configuration of its column's acceptance cycle: in_en, in_leak, in_inc, in_search and in_min_sum at stage 1,
+then stage_leak, lane_leak, stage_inc, stage_min_sum and stage_search, 219 flops. The fields change only in a
+cycle with take_cfg, and after a hist reset, which sets them to their reset values while the copies reset to
+0. Every copy holds the new value 23 edges after the change.
+
+In 2.0 the copies share one gate. scr_hist_ctrl passes take_cfg to the tracker as trk_load, and a 5-bit
+count (settle_count) restarts at 0 with trk_load and at a hist reset, and stops at 24. The gate is open while
+trk_load is high or settle_count is below 24. Once it closes, every copy equals the active fields, so holding
+a copy is the same as loading it.
+
+Resets, stops and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - hist reset
+     - Every gated register resets asynchronously to its 1.1 value, and each gate stays closed until its
+       enable rises, except the two clear counters (open through the 1,024-cycle clear) and the tracker copies
+       (open for 24 cycles). The clear writes every HIST word. FIFO words keep their contents and are flushed
+       by pointer as in 1.1.
+   * - ro reset
+     - Nothing in the hist domain is reset. The readout goes on reading its bank and skipping zero words while
+       pushes are blocked, and the FIFO word gates stay closed until the link is back.
+   * - AHB reset
+     - No effect, since no new gate or flop is on clk_ahb.
+   * - resets together
+     - Each domain behaves as for its own reset.
+   * - a reset that asserts in the cycle of a push
+     - The word being written may be left unknown, in 2.0 through its gate as in 1.1 through its load enable.
+       That word is at the write pointer, which the reset flushes, so it is never read.
+   * - clk_hist stop and restart
+     - Every new gate is behind the root gate and stops with it. The drain of 25 edges leaves no count in an
+       RMW, so those gates are closed across the stop. A readout paused by the stop completes its zero tests
+       and writes after the restart. restart_hold keeps push_ready low for two edges, so no FIFO word gate
+       opens in them.
+   * - clk_ro stop and restart
+     - No new gate is on clk_ro. A full FIFO holds back new reads, and the reads already started complete
+       their zero tests.
+   * - frame extension
+     - The shot counters load at the shot as in 1.1. Without a swap the frame info and the readout stay as
+       they are.
+   * - first frame after a hist reset
+     - The reset clear has written both banks to zero, so the readout of that frame writes only the words
+       that counted.
+   * - scan shift
+     - scan_mode opens every new gate, and the wrappers hold MEN low, so no HIST write is made or skipped.
+
+Verification of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and the model are those of 1.1 and stay unchanged. No measure changes a port, so every bench
+run must pass as it is, on the RTL and on the synthesized and final netlists, and equivalence compares each
+netlist with the 2.0 RTL. The SRAM model's error at a macro clock edge without an access still holds the HIST
+and PROF macro gates.
+
+The ports cannot show whether a skipped zero write was needed, nor whether a gate opens more often than it
+must. The rule that every skipped write would have written the value that its word holds therefore needs a
+check of its own (a formal property, or an assertion in an extra bench), and a gate that opens too often
+shows only in the power figure.
