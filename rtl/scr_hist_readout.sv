@@ -46,7 +46,8 @@ module scr_hist_readout (
   logic [2:0]       desc_count;
   logic [2:0]       desc_last;
   logic [2:0][3:0]  desc_pos;
-  logic [9:0]       desc_addr;
+  logic [2:0][9:0]  desc_addr;
+  logic [3:0]       word_nonzero;
 
   // Per-lane select copies
   logic [7:0][1:0] beat_select;
@@ -111,16 +112,21 @@ module scr_hist_readout (
   assign issue_count = (beat > 11'd16);
   assign issue_addr = beat[9:0] - 10'd17;
 
+  // A readout zero write goes only to a word that read nonzero, since writing zero over zero changes
+  // nothing. The test takes the registered read data at stage 2, because the macro output itself leaves
+  // no time for it. The clear after a hist reset writes every word, as the macros power up unknown.
   for (genvar i = 0; i < 4; i++) begin : g_port
+    assign word_nonzero[i] = (macro_rd_data[i] != 32'd0);
     assign ext_rd_en[i] = issue & issue_count & (ro_bank == 1'(i / 2));
-    assign ext_wr_en[i] = ~clear_done | (desc_valid[0] & desc_count[0] & (ro_bank == 1'(i / 2)));
+    assign ext_wr_en[i] = ~clear_done | (desc_valid[2] & desc_count[2] & (ro_bank == 1'(i / 2)) & word_nonzero[i]);
   end
 
   assign ext_rd_addr = issue_addr;
-  assign ext_wr_addr = clear_done ? desc_addr : clear_addr;
+  assign ext_wr_addr = clear_done ? desc_addr[2] : clear_addr;
 
   // BEAT DESCRIPTORS
-  // The zero write follows its read by one cycle, so port B never writes the word that port A reads.
+  // The zero write follows its read by three cycles. Readout addresses differ from beat to beat, so port B
+  // never writes the word that port A reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_valid <= 3'd0;
@@ -128,7 +134,7 @@ module scr_hist_readout (
       desc_count <= 3'd0;
       desc_last <= 3'd0;
       desc_pos <= '0;
-      desc_addr <= 10'd0;
+      desc_addr <= '0;
       beat_select <= '0;
     end else begin
       desc_valid <= {desc_valid[1:0], issue};
@@ -136,7 +142,7 @@ module scr_hist_readout (
       desc_count <= {desc_count[1:0], issue_count};
       desc_last <= {desc_last[1:0], beat == LastBeat};
       desc_pos <= {desc_pos[1:0], beat[3:0] - 4'd1};
-      desc_addr <= issue_addr;
+      desc_addr <= {desc_addr[1:0], issue_addr};
       beat_select <= {8{desc_count[1] ? {1'b1, ro_bank} : {1'b0, desc_info[1]}}};
     end
   end
