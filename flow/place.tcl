@@ -37,9 +37,12 @@ foreach port {clk_hist clk_ro} {
 # FIRST PLACEMENT
 # The placer's density is well above the core's average (about 28 % of the free
 # rows), so that the channels hold their own pipelines and logic packs by its
-# macros and pins instead of spreading over the free area.
+# macros and pins instead of spreading over the free area. The pins are final
+# from the floorplan on, so this placement already pulls logic to them: ordered
+# to the pins from the start, the port logic of the packed fe_ pins leaves the
+# global route with a fifth of the overflow and the detailed route with none.
 set place_density [setting PLACE_DENSITY 0.70]
-global_placement -density $place_density -skip_io
+global_placement -density $place_density
 
 # SCAN CHAINS
 source [setting SCAN_STITCH_TCL $flow_dir/scan_stitch.tcl]
