@@ -1295,6 +1295,10 @@ Every new gate follows the rules of the inner gates above (Clocks, resets and st
 
 - It is an scr_icg on clk_hist_g, below the root gate, with test_enable tied to scan_mode.
 - Its enable comes from clk_hist flops only, so no crossing is added and the Crossings table stands.
+- A gate of registers with a reset is also open while the hist reset is asserted. The reset acts without a
+  clock, but a simulator applies an asynchronous reset only at an event, and a reset that is low from time 0
+  has none. Without the term a gated register would keep its start value in the bench and the gate-level
+  runs, which start from random or all-ones states.
 - scr_clock_ctrl, the root gates and the restart count are unchanged, and no new gate is on the path from a
   stop synchronizer to a root gate.
 - A gated register loads at every edge at which its 1.1 counterpart could change. While it is closed, it
@@ -1438,10 +1442,10 @@ Resets, stops and scan
    * - Event
      - Outcome
    * - hist reset
-     - Every gated register resets asynchronously to its 1.1 value, and each gate stays closed until its
-       enable rises, except the two clear counters (open through the 1,024-cycle clear) and the tracker copies
-       (open for 24 cycles). The clear writes every HIST word. FIFO words keep their contents and are flushed
-       by pointer as in 1.1.
+     - Every gated register resets asynchronously to its 1.1 value, and its gate is open while the reset is
+       asserted. After the release each gate stays closed until its enable rises, except the two clear
+       counters (open through the 1,024-cycle clear) and the tracker copies (open for 24 cycles). The clear
+       writes every HIST word. FIFO words keep their contents and are flushed by pointer as in 1.1.
    * - ro reset
      - Nothing in the hist domain is reset. The readout goes on reading its bank and skipping zero words while
        pushes are blocked, and the FIFO word gates stay closed until the link is back.
