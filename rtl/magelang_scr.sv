@@ -300,7 +300,8 @@ module magelang_scr #(
     .pop_data    (pop_data),
     .pop_sof     (pop_sof),
     .pop_last    (pop_last),
-    .read_flush  (fifo_flush)
+    .read_flush  (fifo_flush),
+    .scan_mode   (scan_mode)
   );
 
   scr_ro_stream u_ro_stream (

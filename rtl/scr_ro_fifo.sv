@@ -19,7 +19,9 @@ module scr_ro_fifo (
   output logic [63:0] pop_data,
   output logic        pop_sof,
   output logic        pop_last,
-  output logic        read_flush            // the read side is flushing after a hist reset
+  output logic        read_flush,           // the read side is flushing after a hist reset
+
+  input  logic        scan_mode
 );
 
   localparam int DEPTH = 16;
@@ -145,9 +147,20 @@ module scr_ro_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push_fire) begin
-      memory[write_bin[3:0]] <= {push_last, push_sof, push_data};
+  // WORD STORE
+  // Each word has its own gate, opened by the push into that word, so a word is clocked only when it loads.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_word
+    logic word_clk;
+
+    scr_icg u_icg (
+      .clk         (write_clk),
+      .enable      (push_fire & (write_bin[3:0] == 4'(k))),
+      .test_enable (scan_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory[k] <= {push_last, push_sof, push_data};
     end
   end
 
