@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_groups import group_of  # noqa: E402
 
@@ -416,6 +417,12 @@ def main():
     figures = " ".join(f"{sum(totals[key][name] for key in order) * 1e3:>13.3f}" for name in GROUPS)
     print(f"{'total':<{width}} {len(power):>8} {figures} {whole * 1e3:>9.3f}")
     if arguments.netlist:
+        by_domain = collections.defaultdict(lambda: [0, 0.0])
+        for name, node in tree.node.items():
+            by_domain[node[0]][0] += 1
+            by_domain[node[0]][1] += power[name][3]
+        print("clock network by domain: " + ", ".join(f"{domain} {count} cells {total * 1e3:.3f} mW"
+                                                       for domain, (count, total) in sorted(by_domain.items())))
         print(f"clock cells are split over the units of the clock pins they reach; unnamed cells take the unit "
               f"that most of their loads serve")
 
