@@ -294,6 +294,24 @@ from extracted parasitics.
      - 0
      - 0.758
      - 32,737
+   * - B0 (2.0 baseline)
+     - final
+     - +1.18
+     - 0
+     - +0.058
+     - 21
+     - 0
+     - 0.756
+     - 32,497
+   * - C1 (2.0, P1 with the pin file)
+     - final
+     - +1.10
+     - 0
+     - +0.047
+     - 149
+     - 0
+     - 0.759
+     - 32,620
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -329,7 +347,10 @@ was withdrawn before hand-off when the SRAM model showed the RMW's colliding rea
 (``signoff_s5.rst``). R2 is the clean build of release 1.0 on the S5 layout
 (``release_1_0.rst``). E1 is the functional ECO of release 1.1 on R2's final layout, signed off
 with its own configuration (``eco_e1.rst``), and R3 the clean build of release 1.1, which signs off both
-layouts (``release_1_1.rst``). Their slack is sign-off's, worst
+layouts (``release_1_1.rst``). B0 is the main line with 1.1's function through 1.0's flow, the baseline of
+release 2.0 (``baseline_b0.rst``), and C1 the first 2.0 layout: the HIST clear skip (``power_p1.rst``), pins
+from the pin file and a first placement that sees them, signed off but for the power goal (83.56 mW) and the
+record. Their slack is sign-off's, worst
 over both modes and the slow, typical and fast corners, and their DRC column is the
 kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3, S4 and S5 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216
