@@ -1,0 +1,836 @@
+`timescale 1ns/1ps
+
+module scr_review_tb;
+  import scr_model_pkg::*;
+  import scr_scoreboard_pkg::*;
+  import scr_scene_pkg::*;
+
+  localparam int CLEAR_CYCLES = 1040;      // columns from this edge after a hist reset releases are accepted
+  localparam int FRAME_SHOTS_USED = 24;
+  localparam int SWAP_GAPS = 14;           // idle cycles before the swap column, 0 to 13
+  localparam real RESET_NS = 60.0;
+
+  // RUN SETTINGS
+  string       test_name;
+  int          seed;
+  real         hist_period;
+  real         ro_period;
+  real         ahb_period;
+  real         watchdog_us;
+
+  // CLOCKS
+  logic        clk_hist;
+  logic        clk_ro;
+  logic        clk_ahb;
+  bit          ro_running;
+  bit          ro_idle;
+  longint      hist_edges;
+  longint      ro_edges;
+  realtime     hist_last_rise;
+  realtime     ro_last_rise;
+  realtime     ahb_last_rise;
+
+  // DUT PORTS
+  logic        rst_hist_n;
+  logic        rst_ro_n;
+  logic        ahb_hresetn;
+  logic        fe_valid;
+  logic        fe_first;
+  logic [63:0] fe_hit;
+  logic [383:0] fe_bin;
+  wire  [63:0] ro_tdata;
+  wire         ro_tvalid;
+  logic        ro_tready;
+  wire         ro_tlast;
+  wire  [1:0]  ro_tuser;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire         ahb_hreadyout;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hresp;
+  logic        ctl_hist_stop_req;
+  logic        ctl_ro_stop_req;
+  wire         ctl_hist_stop_ack;
+  wire         ctl_ro_stop_ack;
+  wire         ctl_irq;
+  wire  [7:0]  scan_out;
+
+  magelang_scr dut (
+    .clk_hist          (clk_hist),
+    .clk_ro            (clk_ro),
+    .clk_ahb           (clk_ahb),
+    .rst_hist_n        (rst_hist_n),
+    .rst_ro_n          (rst_ro_n),
+    .ahb_hresetn       (ahb_hresetn),
+    .fe_valid          (fe_valid),
+    .fe_first          (fe_first),
+    .fe_hit            (fe_hit),
+    .fe_bin            (fe_bin),
+    .ro_tdata          (ro_tdata),
+    .ro_tvalid         (ro_tvalid),
+    .ro_tready         (ro_tready),
+    .ro_tlast          (ro_tlast),
+    .ro_tuser          (ro_tuser),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hreadyout),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hresp         (ahb_hresp),
+    .ctl_hist_stop_req (ctl_hist_stop_req),
+    .ctl_hist_stop_ack (ctl_hist_stop_ack),
+    .ctl_ro_stop_req   (ctl_ro_stop_req),
+    .ctl_ro_stop_ack   (ctl_ro_stop_ack),
+    .ctl_irq           (ctl_irq),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (8'd0),
+    .scan_out          (scan_out)
+  );
+
+  // CHECKING
+  scr_scoreboard sb;
+  int          window_rows;
+  int          failures;
+  int          checks;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL at %0.3f ns in %s: %s", $realtime, test_name, text);
+    $error("%s", text);
+    $finish;
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    checks++;
+    if (!condition)
+      fail(text);
+  endfunction
+
+  function automatic void scoreboard_status();
+    if (sb != null && sb.failures != 0 && failures == 0)
+      fail(sb.failure);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin : hist_clock
+    hist_period = 9.708;
+    void'($value$plusargs("period_ns=%f", hist_period));
+    hist_edges = 0;
+    clk_hist = 1'b0;
+    #(real'($urandom_range(0, 9000)) / 1000.0 + 0.1);
+    forever begin
+      hist_edges++;
+      hist_last_rise = $realtime;
+      clk_hist = 1'b1;
+      #(hist_period / 2.0);
+      clk_hist = 1'b0;
+      #(hist_period / 2.0);
+    end
+  end
+
+  initial begin : ro_clock
+    ro_edges = 0;
+    ro_idle = 0;
+    clk_ro = 1'b0;
+    #(real'($urandom_range(0, 13000)) / 1000.0 + 0.1);
+    forever begin
+      if (!ro_running) begin
+        ro_idle = 1;
+        wait (ro_running);
+        ro_idle = 0;
+      end
+      ro_edges++;
+      ro_last_rise = $realtime;
+      clk_ro = 1'b1;
+      #(ro_period / 2.0);
+      clk_ro = 1'b0;
+      #(ro_period / 2.0);
+    end
+  end
+
+  initial begin : ahb_clock
+    clk_ahb = 1'b0;
+    #(real'($urandom_range(0, 19000)) / 1000.0 + 0.1);
+    forever begin
+      ahb_last_rise = $realtime;
+      clk_ahb = 1'b1;
+      #(ahb_period / 2.0);
+      clk_ahb = 1'b0;
+      #(ahb_period / 2.0);
+    end
+  end
+
+  function automatic bit near_rise(realtime last, real period);
+    return ($realtime - last < 0.3) || (last + period - $realtime < 0.3);
+  endfunction
+
+  // Pin changes keep clear of the rising edges, so that the edge that first sees them is known.
+  task automatic nudge();
+    repeat (8)
+      if (near_rise(hist_last_rise, hist_period) || (ro_running && near_rise(ro_last_rise, ro_period)) ||
+          near_rise(ahb_last_rise, ahb_period))
+        #0.4;
+  endtask
+
+  // AHB MANAGER
+  bit          bus_busy;
+  longint      bus_done_edge;
+
+  // One transfer, address phase at the next clk_ahb edge. Returns the ERROR response and the read data.
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] data, output bit error,
+                              output logic [31:0] read_data);
+    while (bus_busy)
+      @(posedge clk_ahb);
+    bus_busy = 1;
+    @(posedge clk_ahb);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    do
+      @(posedge clk_ahb);
+    while (ahb_hreadyout !== 1'b1);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? data : 32'($urandom);
+    do
+      @(posedge clk_ahb);
+    while (ahb_hreadyout !== 1'b1);
+    error = (ahb_hresp === 1'b1);
+    read_data = ahb_hrdata;
+    bus_done_edge = hist_edges;
+    bus_busy = 0;
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    bit error;
+    logic [31:0] unused;
+    ahb_transfer(1, address, data, error, unused);
+    check(!error, $sformatf("write of %h to %h got ERROR", data, address));
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(0, address, 32'd0, error, data);
+    check(!error, $sformatf("read of %h got ERROR", address));
+  endtask
+
+  // COLUMN FRONT END
+  typedef struct {
+    bit          valid;
+    bit          first;
+    logic [63:0] hit;
+    logic [383:0] bin;
+  } column_item_t;
+
+  column_item_t columns[$];
+  bit          hist_live;                  // presented columns are surely accepted
+  bit          driven_live;                // the column on the bus was presented while live
+  longint      columns_accepted;
+  int          shots_queued;               // whole shots queued since the last hist reset
+
+  function automatic column_item_t idle_column();
+    column_item_t item;
+    item.valid = 1'b0;
+    item.first = 1'($urandom);
+    item.hit = {$urandom, $urandom};
+    for (int r = 0; r < 64; r++)
+      item.bin[6*r +: 6] = 6'($urandom);
+    return item;
+  endfunction
+
+  function automatic column_item_t scene_column(scr_scene scene, int c, bit first);
+    column_item_t item;
+    item.valid = 1'b1;
+    item.first = first;
+    scene.column(c, item.hit, item.bin);
+    return item;
+  endfunction
+
+  // Every row fires with one bin, so the column counts whatever its window.
+  function automatic column_item_t bright_column(bit first, int bin);
+    column_item_t item;
+    item.valid = 1'b1;
+    item.first = first;
+    item.hit = '1;
+    for (int r = 0; r < 64; r++)
+      item.bin[6*r +: 6] = 6'(bin);
+    return item;
+  endfunction
+
+  always @(posedge clk_hist) begin : column_driver
+    column_item_t item;
+    #1;
+    if (hist_live && columns.size() != 0)
+      item = columns.pop_front();
+    else
+      item = idle_column();
+    driven_live = hist_live;
+    fe_valid = item.valid;
+    fe_first = item.first;
+    fe_hit = item.hit;
+    fe_bin = item.bin;
+  end
+
+  always @(posedge clk_hist) begin : column_monitor
+    if (driven_live && hist_live && fe_valid === 1'b1) begin
+      sb.accept(hist_edges, fe_first, fe_hit, fe_bin);
+      columns_accepted++;
+    end
+  end
+
+  task automatic queue_shot(scr_scene scene, int length = 64);
+    for (int c = 0; c < length; c++)
+      columns.push_back(scene_column(scene, c, c == 0));
+    shots_queued++;
+  endtask
+
+  task automatic queue_idle(int count);
+    repeat (count) columns.push_back(idle_column());
+  endtask
+
+  // Sustained traffic while feeding is set, in whole shots.
+  bit          feeding;
+  bit          feeder_running;
+  scr_scene    feed_scene;
+
+  task automatic feeder();
+    feeder_running = 1;
+    while (feeding) begin
+      while (columns.size() > 96 && feeding)
+        @(posedge clk_hist);
+      if (feeding) begin
+        queue_shot(feed_scene);
+        feed_scene.drift(8);
+      end
+    end
+    feeder_running = 0;
+  endtask
+
+  task automatic start_feed(scr_scene scene);
+    feed_scene = scene;
+    feeding = 1;
+    fork
+      feeder();
+    join_none
+    #0;
+  endtask
+
+  task automatic stop_feed();
+    feeding = 0;
+    while (feeder_running)
+      @(posedge clk_hist);
+  endtask
+
+  // READOUT SINK
+  bit          stream_on;
+  bit          ro_gate_open;
+  bit          ro_acknowledged;
+  bit          stalled;
+  logic [63:0] held_data;
+  logic [1:0]  held_user;
+  logic        held_last;
+  longint      stall_exempt_until;
+  bit          abort_next;
+  int          frames_seen;
+  int          epoch_frames;               // whole frames of the newest epoch
+  int          shots_of_frame[$];
+  bit          extended_of_frame[$];
+
+  int          ready_percent;
+
+  always @(posedge clk_ro) begin : ready_driver
+    #1;
+    ro_tready = ($urandom_range(0, 99) < ready_percent);
+  end
+
+  always @(posedge clk_ro) begin : stream_monitor
+    int frames_before;
+    if (stream_on && sb != null) begin
+      if (rst_ro_n !== 1'b1) begin
+        check(ro_tvalid === 1'b0, "ro_tvalid is not low during the ro reset");
+        stalled = 0;
+      end else begin
+        if ($isunknown({ro_tvalid, ro_tlast, ro_tuser}) || (ro_tvalid && $isunknown(ro_tdata)))
+          fail("stream outputs are unknown");
+        if (stalled && ro_edges > stall_exempt_until)
+          check(ro_tvalid === 1'b1 && ro_tdata === held_data && ro_tuser === held_user && ro_tlast === held_last,
+                "stream beat changed or dropped before ro_tready took it");
+        stalled = 0;
+        if (ro_tvalid && ro_tready) begin
+          if (ro_acknowledged)
+            fail("a beat moved while the clk_ro stop was acknowledged");
+          if (abort_next)
+            check(ro_tuser === 2'b10, $sformatf("a beat with tuser %b moved ahead of the abort beat", ro_tuser));
+          abort_next = 0;
+          frames_before = sb.frames_checked;
+          sb.beat(ro_tdata, ro_tuser, ro_tlast);
+          scoreboard_status();
+          if (sb.frames_checked != frames_before) begin
+            frames_seen++;
+            shots_of_frame.push_back(sb.last_shots);
+            extended_of_frame.push_back(sb.last_extended);
+            if (sb.frame_epoch == sb.newest())
+              epoch_frames++;
+          end
+        end else if (ro_tvalid === 1'b1) begin
+          stalled = 1;
+          held_data = ro_tdata;
+          held_user = ro_tuser;
+          held_last = ro_tlast;
+        end
+        if (ro_tready && ro_gate_open) begin
+          sb.transfer_slot();
+          scoreboard_status();
+        end
+      end
+    end
+  end
+
+  task automatic wait_frames(int count, real limit_us = 400.0);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (frames_seen < count && $realtime < deadline)
+      @(posedge clk_ahb);
+    check(frames_seen >= count, $sformatf("%0d frames expected, %0d arrived", count, frames_seen));
+  endtask
+
+  task automatic wait_epoch_frames(int count, real limit_us = 400.0);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (epoch_frames < count && $realtime < deadline)
+      @(posedge clk_ahb);
+    check(epoch_frames >= count, $sformatf("%0d whole frames of the newest epoch expected, %0d arrived", count,
+                                           epoch_frames));
+  endtask
+
+  // Waits until beat index of a frame in flight has left.
+  task automatic wait_beat(int index);
+    realtime deadline;
+    deadline = $realtime + 400000.0;
+    while (!(sb.in_frame && sb.beat_index == index + 1) && $realtime < deadline)
+      @(posedge clk_ro);
+    check(sb.in_frame && sb.beat_index == index + 1, $sformatf("beat %0d of a frame never left", index));
+  endtask
+
+  // RESETS
+  // Columns are presented again only once the clear is surely over.
+  task automatic hist_reset_begin();
+    hist_live = 0;
+    columns.delete();
+    shots_queued = 0;
+    sb.hist_reset();
+    epoch_frames = 0;
+  endtask
+
+  task automatic wait_clear();
+    longint start;
+    start = hist_edges;
+    while (hist_edges < start + CLEAR_CYCLES + 4)
+      @(posedge clk_hist);
+    hist_live = 1;
+  endtask
+
+  task automatic pulse_resets(bit hist, bit ro, bit ahb, real length = RESET_NS);
+    nudge();
+    if (hist) begin
+      rst_hist_n = 1'b0;
+      hist_reset_begin();
+    end
+    if (ro) begin
+      rst_ro_n = 1'b0;
+      sb.ro_reset();
+      stalled = 0;
+    end
+    if (ahb)
+      ahb_hresetn = 1'b0;
+    #(length);
+    nudge();
+    if (hist)
+      rst_hist_n = 1'b1;
+    if (ro)
+      rst_ro_n = 1'b1;
+    if (ahb)
+      ahb_hresetn = 1'b1;
+  endtask
+
+  // Soft resets of CTRL start at the edge that ends the write and last four clk_ahb cycles.
+  task automatic soft_reset(bit hist, bit ro);
+    bit error;
+    logic [31:0] unused;
+    logic [31:0] control;
+    if (hist) begin
+      hist_live = 0;
+      while (driven_live)
+        @(posedge clk_hist);
+    end
+    if (ro)
+      stall_exempt_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    ahb_transfer(1, ADDR_CTRL, {26'd0, ro, hist, 4'b0000}, error, unused);
+    check(!error, "soft reset write got ERROR");
+    #0.5;
+    if (hist)
+      hist_reset_begin();
+    if (ro) begin
+      sb.ro_reset();
+      stalled = 0;
+    end
+    do
+      ahb_read(ADDR_CTRL, control);
+    while (control[5:4] != 2'b00);
+    if (ro)
+      stall_exempt_until = ro_edges + 12;
+  endtask
+
+  // Software waits for the hist copy of the reset before it touches a hist register.
+  task automatic wait_hist_registers();
+    logic [31:0] status;
+    do
+      ahb_read(ADDR_STATUS, status);
+    while (status[2] !== 1'b0);
+  endtask
+
+  task automatic ro_stop();
+    int waited;
+    ro_gate_open = 0;
+    @(posedge clk_ahb);
+    #1;
+    ctl_ro_stop_req = 1'b1;
+    waited = 0;
+    while (ctl_ro_stop_ack !== 1'b1 && waited < 200) begin
+      @(posedge clk_ahb);
+      waited++;
+    end
+    check(ctl_ro_stop_ack === 1'b1, "ctl_ro_stop_ack did not rise");
+    ro_acknowledged = 1;
+    ro_running = 0;
+    wait (ro_idle);
+  endtask
+
+  task automatic ro_restart();
+    int waited;
+    ro_running = 1;
+    wait (!ro_idle);
+    @(posedge clk_ro);
+    @(posedge clk_ahb);
+    #1;
+    nudge();
+    ctl_ro_stop_req = 1'b0;
+    ro_acknowledged = 0;
+    waited = 0;
+    while (ctl_ro_stop_ack !== 1'b0 && waited < 40) begin
+      @(posedge clk_ahb);
+      waited++;
+    end
+    check(ctl_ro_stop_ack === 1'b0, "ctl_ro_stop_ack did not fall");
+    ro_gate_open = 1;
+  endtask
+
+  // START
+  task automatic start_up();
+    logic [31:0] id;
+    #(RESET_NS + real'($urandom_range(0, 40)));
+    nudge();
+    rst_hist_n = 1'b1;
+    rst_ro_n = 1'b1;
+    ahb_hresetn = 1'b1;
+    stream_on = 1;
+    repeat (3) @(posedge clk_ahb);
+    ahb_read(ADDR_ID, id);
+    window_rows = id[7:0];
+    check(id[31:8] == {16'h5343, VERSION} && window_rows >= 4 && window_rows <= 8, $sformatf("ID reads %h", id));
+    if (window_rows < 4 || window_rows > 8)
+      window_rows = 6;
+    sb = new(window_rows);
+    wait_clear();
+  endtask
+
+  // SWAP WITH COUNTS IN FLIGHT
+  // Frames of 24 whole shots with ro_tready high are never extended, so frame n closes at the first column
+  // of shot 24n + 24. The last columns before it fire in every row and are followed by gap idle cycles,
+  // so the swap finds their counts gap + 1 stages down the column path, from the shifter to the writes
+  // done. Pattern A ends the frame with four bright columns of one full shot, pattern B with four
+  // single-column shots whose counts hit one word back to back.
+  task automatic queue_frame_end(scr_scene scene, bit pattern_b, int gap, int bin);
+    if (!pattern_b) begin
+      for (int c = 0; c < 60; c++)
+        columns.push_back(scene_column(scene, c, c == 0));
+      for (int c = 60; c < 64; c++)
+        columns.push_back(bright_column(0, (bin + c) % 64));
+      shots_queued++;
+    end else begin
+      // The frame keeps the cycles of 24 whole shots, or its readout would still hold the other bank.
+      queue_idle(4 * 64 - 4);
+      for (int s = 0; s < 4; s++) begin
+        columns.push_back(bright_column(1, bin));
+        shots_queued++;
+      end
+    end
+    queue_idle(gap);
+  endtask
+
+  task automatic test_swap_in_flight();
+    scr_scene scene;
+    int frames;
+    int gap;
+    int end_bin[$];
+    bit pattern_b;
+    realtime deadline;
+    watchdog_us = 1000.0;
+    start_up();
+    scene = new();
+    frames = 2 * SWAP_GAPS;
+
+    // Frame n has gap n / 2, so every gap meets both banks. The swap column that opens frame n + 2 counts in
+    // the word that ended frame n in pattern B, the first count of that bank after its readout.
+    for (int n = 0; n < frames; n++) begin
+      gap = n / 2;
+      pattern_b = (gap % 2) == 1;
+      end_bin.push_back($urandom_range(0, 63));
+      for (int s = 0; s < FRAME_SHOTS_USED - (pattern_b ? 4 : 1); s++) begin
+        while (columns.size() > 96)
+          @(posedge clk_hist);
+        if (s == 0 && n > 0)
+          columns.push_back(bright_column(1, (n > 1) ? end_bin[n - 2] : $urandom_range(0, 63)));
+        else
+          columns.push_back(scene_column(scene, 0, 1));
+        for (int c = 1; c < 64; c++)
+          columns.push_back(scene_column(scene, c, 0));
+        shots_queued++;
+        scene.drift(8);
+      end
+      while (columns.size() > 96)
+        @(posedge clk_hist);
+      queue_frame_end(scene, pattern_b, gap, end_bin[n]);
+    end
+    check(shots_queued == frames * FRAME_SHOTS_USED, $sformatf("bench: %0d shots queued", shots_queued));
+
+    // Two more frames close the last swaps, and the first of them is read out.
+    for (int s = 0; s < 2 * FRAME_SHOTS_USED + 1; s++) begin
+      while (columns.size() > 96)
+        @(posedge clk_hist);
+      if (s % FRAME_SHOTS_USED == 0)
+        columns.push_back(bright_column(1, end_bin[frames - 2 + s / FRAME_SHOTS_USED]));
+      else
+        columns.push_back(scene_column(scene, 0, 1));
+      for (int c = 1; c < 64; c++)
+        columns.push_back(scene_column(scene, c, 0));
+      shots_queued++;
+    end
+    deadline = $realtime + 100000.0;
+    while (frames_seen < frames + 2 && $realtime < deadline)
+      @(posedge clk_ahb);
+    for (int i = 0; i < shots_of_frame.size(); i++)
+      check(shots_of_frame[i] == FRAME_SHOTS_USED && !extended_of_frame[i],
+            $sformatf("frame %0d has %0d shots (extended %b), so its swap did not land on the planned shot", i,
+                      shots_of_frame[i], extended_of_frame[i]));
+    check(frames_seen >= frames + 2, $sformatf("%0d frames expected, %0d arrived", frames + 2, frames_seen));
+    check(sb.frames_aborted == 0, "a frame was aborted without a reset");
+  endtask
+
+  // FIRST FRAMES AFTER RESETS
+  typedef enum int {
+    HIST_PIN, HIST_RO_PINS, HIST_AHB_PINS, ALL_PINS, HIST_SOFT, HIST_RO_SOFT, HIST_PIN_RO_STOPPED,
+    HIST_SOFT_RO_STOPPED, HIST_IN_CLEAR, RO_PIN, RO_SOFT, AHB_PIN, RO_AHB_PINS, RESET_KINDS
+  } reset_kind_t;
+
+  function automatic bit clears_hist(reset_kind_t kind);
+    return kind <= HIST_IN_CLEAR;
+  endfunction
+
+  // Both banks hold counts when a frame is half read out, so a word left uncleared shows in one of the
+  // next two frames.
+  task automatic reset_case(reset_kind_t kind);
+    real length;
+    int open_first;
+    int frames_before;
+    bit aborting;
+
+    wait_beat($urandom_range(20, 900));
+    length = ($urandom_range(0, 1) != 0) ? RESET_NS : RESET_NS + real'($urandom_range(1, 140));
+    open_first = sb.newest().next_first;
+    frames_before = frames_seen;
+    $display("%0.3f ns: %s during beat %0d of frame %0d, reset %0.1f ns", $realtime, kind.name(),
+             sb.beat_index - 1, sb.info[63:48], length);
+
+    case (kind)
+      HIST_PIN: pulse_resets(1, 0, 0, length);
+      HIST_RO_PINS: begin
+        pulse_resets(1, 1, 0, length);
+        sb.expect_after_ro_reset(0, 0, 0);
+      end
+      HIST_AHB_PINS: begin
+        while (bus_busy)
+          @(posedge clk_ahb);
+        pulse_resets(1, 0, 1, length);
+      end
+      ALL_PINS: begin
+        while (bus_busy)
+          @(posedge clk_ahb);
+        pulse_resets(1, 1, 1, length);
+        sb.expect_after_ro_reset(0, 0, 0);
+      end
+      HIST_SOFT: soft_reset(1, 0);
+      HIST_RO_SOFT: begin
+        soft_reset(1, 1);
+        sb.expect_after_ro_reset(0, 0, 0);
+      end
+      HIST_PIN_RO_STOPPED, HIST_SOFT_RO_STOPPED: begin
+        ro_stop();
+        aborting = sb.in_frame;
+        if (kind == HIST_PIN_RO_STOPPED)
+          pulse_resets(1, 0, 0, length);
+        else
+          soft_reset(1, 0);
+      end
+      HIST_IN_CLEAR: begin
+        pulse_resets(1, 0, 0, length);
+        repeat ($urandom_range(20, 1000))
+          @(posedge clk_hist);
+        pulse_resets(1, 0, 0, RESET_NS);
+      end
+      RO_PIN: begin
+        pulse_resets(0, 1, 0, length);
+        sb.expect_after_ro_reset(0, 1, open_first);
+      end
+      RO_SOFT: begin
+        soft_reset(0, 1);
+        sb.expect_after_ro_reset(0, 1, open_first);
+      end
+      AHB_PIN: begin
+        while (bus_busy)
+          @(posedge clk_ahb);
+        pulse_resets(0, 0, 1, length);
+      end
+      RO_AHB_PINS: begin
+        while (bus_busy)
+          @(posedge clk_ahb);
+        pulse_resets(0, 1, 1, length);
+        sb.expect_after_ro_reset(0, 1, open_first);
+      end
+      default: fail("bench: unknown reset kind");
+    endcase
+
+    if (clears_hist(kind))
+      wait_clear();
+
+    if (kind == HIST_PIN_RO_STOPPED || kind == HIST_SOFT_RO_STOPPED) begin
+      repeat ($urandom_range(2000, 6000))
+        @(posedge clk_hist);
+      abort_next = aborting;
+      ro_restart();
+    end
+
+    // The frames of the new epoch, or those after a reset of the other domains, all leave whole.
+    if (clears_hist(kind)) begin
+      wait_epoch_frames(2);
+      check(sb.newest().next_frame >= 2 && sb.newest().expect_first < 0,
+            $sformatf("%s: frames 0 and 1 of the new epoch were not the first two to leave", kind.name()));
+    end else begin
+      wait_frames(frames_before + 2);
+      check(sb.newest().expect_first < 0, $sformatf("%s: the expected frame never left", kind.name()));
+    end
+    check(!abort_next, $sformatf("%s: no abort beat after the restart", kind.name()));
+  endtask
+
+  task automatic test_reset_frames();
+    scr_scene scene;
+    reset_kind_t order[$];
+    watchdog_us = 2500.0;
+    ready_percent = 90;
+    start_up();
+    scene = new();
+    start_feed(scene);
+    wait_frames(2);
+    for (int k = 0; k < RESET_KINDS; k++)
+      order.push_back(reset_kind_t'(k));
+    if (seed != 1)
+      order.shuffle();
+    foreach (order[i])
+      reset_case(order[i]);
+    stop_feed();
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "swap_in_flight";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    ro_period = 13.333;
+    ahb_period = 20.0;
+    watchdog_us = 2000.0;
+    failures = 0;
+    checks = 0;
+    ro_running = 1;
+    rst_hist_n = 1'b0;
+    rst_ro_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    fe_valid = 1'b0;
+    fe_first = 1'b0;
+    fe_hit = '0;
+    fe_bin = '0;
+    ro_tready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    ctl_hist_stop_req = 1'b0;
+    ctl_ro_stop_req = 1'b0;
+    bus_busy = 0;
+    hist_live = 0;
+    driven_live = 0;
+    columns_accepted = 0;
+    shots_queued = 0;
+    feeding = 0;
+    feeder_running = 0;
+    stream_on = 0;
+    ro_gate_open = 1;
+    ro_acknowledged = 0;
+    stalled = 0;
+    stall_exempt_until = 0;
+    ready_percent = 100;
+    abort_next = 0;
+    frames_seen = 0;
+    epoch_frames = 0;
+
+    fork
+      begin
+        while ($realtime < watchdog_us * 1000.0)
+          #10000;
+        fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
+      end
+    join_none
+
+    case (test_name)
+      "swap_in_flight": test_swap_in_flight();
+      "reset_frames":   test_reset_frames();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    scoreboard_status();
+    $display("RESULT %s: %0d frames checked (%0d shots, %0d extended, %0d aborted), %0d columns, %0d checks",
+             test_name, (sb == null) ? 0 : sb.frames_checked, (sb == null) ? 0 : sb.shots_checked,
+             (sb == null) ? 0 : sb.frames_extended, (sb == null) ? 0 : sb.frames_aborted, columns_accepted, checks);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
