@@ -4,6 +4,7 @@ module scr_hist_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        acc_valid,
   input  logic        acc_first,
   output logic        acc_bank,
@@ -30,6 +31,9 @@ module scr_hist_ctrl #(
   localparam logic [15:0] ShotsReset = 16'd24;
   localparam logic [27:0] TrackReset = 28'h080_4107;
 
+  logic        shot_clk;
+  logic        cfg_clk;
+  logic        swap_clk;
   logic        req_sync;
   logic        frame_open;
   logic        accum_bank;
@@ -103,7 +107,15 @@ module scr_hist_ctrl #(
   assign acc_bank = swap ? ~accum_bank : accum_bank;
 
   // SHOT AND FRAME COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each register group below loads under a single enable, so its gate opens in exactly those cycles.
+  scr_icg u_shot_icg (
+    .clk         (clk),
+    .enable      (new_shot | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (shot_clk)
+  );
+
+  always_ff @(posedge shot_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       shot_next <= 16'd0;
@@ -112,7 +124,7 @@ module scr_hist_ctrl #(
       frame_first_shot <= 16'd0;
       frame_shots <= 16'd0;
       frame_extended <= 1'b0;
-    end else if (new_shot) begin
+    end else begin
       shot_next <= shot_next + 16'd1;
       shots_left <= left_next;
       shot_hdr <= tag_shot;
@@ -133,13 +145,20 @@ module scr_hist_ctrl #(
   end
 
   // ACTIVE CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n) begin
+  scr_icg u_cfg_icg (
+    .clk         (clk),
+    .enable      (take_cfg | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       shots_less_one <= ShotsReset - 16'd1;
       track_active <= TrackReset;
       gen_active <= 8'd0;
-    end else if (take_cfg) begin
+    end else begin
       cfg_ack <= ~cfg_ack;
       shots_less_one <= cfg_less_one;
       track_active <= cfg_trk_ctrl[27:0];
@@ -148,21 +167,34 @@ module scr_hist_ctrl #(
   end
 
   // BANK SWAP
-  always_ff @(posedge clk or negedge rst_n) begin
+  scr_icg u_swap_icg (
+    .clk         (clk),
+    .enable      (swap | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
     if (!rst_n) begin
       accum_bank <= 1'b0;
       ro_bank <= 1'b0;
-      bank_busy <= 1'b0;
-      hdr_busy <= 1'b0;
       frame_number <= 16'd0;
       ro_info <= 64'd0;
-    end else if (swap) begin
+    end else begin
       accum_bank <= ~accum_bank;
       ro_bank <= accum_bank;
-      bank_busy <= 1'b1;
-      hdr_busy <= 1'b1;
       frame_number <= frame_number + 16'd1;
       ro_info <= {frame_number, frame_first_shot, frame_shots, gen_active, 4'(WINDOW_ROWS), 3'd0, frame_extended};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_busy <= 1'b0;
+      hdr_busy <= 1'b0;
+    end else if (swap) begin
+      bank_busy <= 1'b1;
+      hdr_busy <= 1'b1;
     end else begin
       if (ro_done) begin
         bank_busy <= 1'b0;

@@ -96,6 +96,7 @@ module scr_hist_path #(
   ) u_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
     .acc_valid          (acc_valid),
     .acc_first          (acc_first),
     .acc_bank           (acc_bank),

@@ -27,6 +27,7 @@ module scr_hist_readout (
   localparam int Depth = 5;
   localparam logic [10:0] LastBeat = 11'd1040;
 
+  logic        clear_clk;
   logic        clear_done;
   logic [9:0]  clear_addr;
 
@@ -64,15 +65,21 @@ module scr_hist_readout (
   logic [Depth-1:0]       entry_last;
 
   // MEMORY CLEAR
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counter runs only until the clear is done, so its gate stays closed from then until the next reset.
+  scr_icg u_clear_icg (
+    .clk         (clk),
+    .enable      (~clear_done | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_done <= 1'b0;
       clear_addr <= 10'd0;
-    end else if (!clear_done) begin
+    end else begin
       clear_addr <= clear_addr + 10'd1;
-      if (clear_addr == 10'h3ff) begin
-        clear_done <= 1'b1;
-      end
+      clear_done <= (clear_addr == 10'h3ff);
     end
   end
 

@@ -28,6 +28,7 @@ module scr_hist_rmw #(
   logic       read_half;
 
   // Data-out stage
+  logic       dout_clk;
   logic       dout_valid;
   logic [9:0] dout_addr;
   logic       dout_half;
@@ -36,6 +37,7 @@ module scr_hist_rmw #(
   logic       match_done;
 
   // Increment stage, selects copied per byte lane
+  logic        inc_clk;
   logic        inc_valid;
   logic [9:0]  inc_addr;
   logic        inc_half;
@@ -54,6 +56,7 @@ module scr_hist_rmw #(
   logic [31:0] write_word;
 
   // Writes done, one and two cycles back
+  logic        done_clk;
   logic        done_valid;
   logic [9:0]  done_addr;
   logic [31:0] done_word;
@@ -90,7 +93,17 @@ module scr_hist_rmw #(
   assign match_write = write_valid & (b_addr == dout_addr);
   assign match_done = done_valid & (done_addr == dout_addr);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The data-out, increment and done stages carry counts only, so each is clocked while a count enters or
+  // leaves it. Readout reads, captures and writes through the read stage, rd_data and the write stage, which
+  // keep the free clock.
+  scr_icg u_dout_icg (
+    .clk         (clk),
+    .enable      (read_valid | dout_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_valid <= 1'b0;
       dout_addr <= 10'd0;
@@ -108,7 +121,14 @@ module scr_hist_rmw #(
   end
 
   // INCREMENT STAGE
-  always_ff @(posedge clk or negedge rst_n) begin
+  scr_icg u_inc_icg (
+    .clk         (clk),
+    .enable      (dout_valid | inc_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (inc_clk)
+  );
+
+  always_ff @(posedge inc_clk or negedge rst_n) begin
     if (!rst_n) begin
       inc_valid <= 1'b0;
       inc_addr <= 10'd0;
@@ -154,7 +174,14 @@ module scr_hist_rmw #(
   end
 
   // WRITES DONE
-  always_ff @(posedge clk or negedge rst_n) begin
+  scr_icg u_done_icg (
+    .clk         (clk),
+    .enable      (write_valid | done_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
       done_addr <= 10'd0;

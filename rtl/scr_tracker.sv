@@ -236,11 +236,20 @@ module scr_tracker #(
   end
 
   // PROFILE CLEAR
-  always_ff @(posedge clk_hist_g or negedge hist_rst_n) begin
+  logic clear_clk;
+
+  scr_icg u_clear_icg (
+    .clk         (clk_hist_g),
+    .enable      (~clear_done | ~hist_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge hist_rst_n) begin
     if (!hist_rst_n) begin
       clear_addr <= 8'd0;
       clear_done <= 1'b0;
-    end else if (!clear_done) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
       clear_done <= (clear_addr == 8'hFF);
     end
