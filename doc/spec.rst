@@ -1259,9 +1259,9 @@ Release 2.0 power measures
 
 Release 2.0 keeps the function of 1.1 and lowers the block's power on the sign-off workload from the 90.78 mW
 of 1.1 to 81.7 mW or less. The register map, the ID (version 0x02), the ports and every rule of Magelang-SCR
-interface stay exactly as they are. The RTL measures skip HIST writes that would not change a word and clock
-registers only in the cycles in which they can load. No measure changes a pipeline depth, a port or the
-restart path. The figures of each measure are in its run record (runs/power_p1.rst onwards).
+interface stay exactly as they are. The RTL measures skip HIST and PROF writes that would not change a word,
+and clock registers only in the cycles in which they can load. No measure changes a pipeline depth, a port or
+the restart path. The figures of each measure are in its run record (runs/power_p1.rst onwards).
 
 .. list-table::
    :header-rows: 1
@@ -1290,6 +1290,14 @@ restart path. The figures of each measure are in its run record (runs/power_p1.r
      - scr_tracker
      - the stage copies of the tracker fields are clocked only while a change moves down the pipeline
      - 1 gate, 219 flops
+   * - PROF write-back skip
+     - scr_trk_prof_lane
+     - a write-back goes only to a word whose four counts change
+     - 4 write-backs a column
+   * - header write register
+     - scr_header_buf
+     - the write column and word load only with a header write, so the word flops' data inputs stay still
+     - 1 gate, 22 flops
 
 Every new gate follows the rules of the inner gates above (Clocks, resets and stops).
 
@@ -1433,6 +1441,31 @@ count (settle_count) restarts at 0 with trk_load and at a hist reset, and stops 
 trk_load is high or settle_count is below 24. Once it closes, every copy equals the active fields, so holding
 a copy is the same as loading it.
 
+PROF write-back skip
+~~~~~~~~~~~~~~~~~~~~
+
+Each profile lane reads a word of four 8-bit counts at stage 2, updates it at stage 4 and writes it back at
+stage 5. A word far from the line with no hit in its rows is zero before and after its update, and a
+write-back of it costs 33 pJ in the macro's Liberty. In 2.0 the lane compares the updated word with the word
+it read::
+
+  port_write_en <= clear | (held_en & (new_counts != held_counts))
+
+The write-back register and the counts sent to the fit still load as before, so only B_MEN changes. A skipped
+write-back would have written the value that the word holds. held_counts is the word as read, and no other
+write reaches that word before the write-back, because a column has at most one update in flight (the
+24-cycle rule of Line tracker) and a word belongs to one column. The profile clear after a hist reset still
+writes every word, since it does not take this path.
+
+Header write register
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1,024 flops of the header buffer are clocked only at a clear or a write of their word, but their data
+inputs follow the buffer's write register (write_col, write_word), which in 1.1 loads the tracker's header
+outputs at every edge. In 2.0 that register is behind a gate opened by hdr_we, so it changes only with a header
+write, and the word flops' data inputs with it. The write register is read only in the cycle after hdr_we,
+when write is high, so holding it between writes changes nothing that a word loads.
+
 Resets, stops and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1468,10 +1501,12 @@ Resets, stops and scan
      - The shot counters load at the shot as in 1.1. Without a swap the frame info and the readout stay as
        they are.
    * - first frame after a hist reset
-     - The reset clear has written both banks to zero, so the readout of that frame writes only the words
-       that counted.
+     - The reset clears have written both HIST banks and every PROF word to zero, so the readout of that
+       frame writes only the words that counted, and the first updates write back only the profile words
+       that gained a hit.
    * - scan shift
-     - scan_mode opens every new gate, and the wrappers hold MEN low, so no HIST write is made or skipped.
+     - scan_mode opens every new gate, and the wrappers hold MEN low, so no HIST or PROF write is made or
+       skipped.
 
 Verification of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1481,7 +1516,7 @@ run must pass as it is, on the RTL and on the synthesized and final netlists, an
 netlist with the 2.0 RTL. The SRAM model's error at a macro clock edge without an access still holds the HIST
 and PROF macro gates.
 
-The ports cannot show whether a skipped zero write was needed, nor whether a gate opens more often than it
+The ports cannot show whether a skipped zero write or write-back was needed, nor whether a gate opens more often than it
 must. The rule that every skipped write would have written the value that its word holds therefore needs a
 check of its own (a formal property, or an assertion in an extra bench), and a gate that opens too often
 shows only in the power figure.
