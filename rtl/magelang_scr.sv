@@ -97,6 +97,7 @@ module magelang_scr #(
   logic [7:0]  trk_inc;
   logic [3:0]  trk_search;
   logic [11:0] trk_min_sum;
+  logic        trk_load;
 
   // CONFIGURATION AND EVENTS
   logic [15:0] cfg_frame_shots;
@@ -245,6 +246,7 @@ module magelang_scr #(
     .trk_inc            (trk_inc),
     .trk_search         (trk_search),
     .trk_min_sum        (trk_min_sum),
+    .trk_load           (trk_load),
     .cfg_frame_shots    (cfg_frame_shots),
     .cfg_trk_ctrl       (cfg_trk_ctrl),
     .cfg_gen            (cfg_gen),
@@ -274,6 +276,7 @@ module magelang_scr #(
     .trk_inc         (trk_inc),
     .trk_search      (trk_search),
     .trk_min_sum     (trk_min_sum),
+    .trk_load        (trk_load),
     .win_rd_col      (win_rd_col),
     .win_rd_start    (win_rd_start),
     .hdr_we          (hdr_we),

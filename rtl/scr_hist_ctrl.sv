@@ -20,6 +20,7 @@ module scr_hist_ctrl #(
   output logic [7:0]  trk_inc,
   output logic [3:0]  trk_search,
   output logic [11:0] trk_min_sum,
+  output logic        trk_load,
   output logic        evt_frame_extended,
   output logic        ro_start,
   output logic        ro_bank,
@@ -97,6 +98,7 @@ module scr_hist_ctrl #(
   assign trk_inc = track_now[11:4];
   assign trk_search = track_now[15:12];
   assign trk_min_sum = track_now[27:16];
+  assign trk_load = take_cfg;
 
   // HEADER TAGGING
   // A header shot needs a free buffer and no tagged column in the last 32 cycles, so no late fit of an earlier shot lands after the clear.

@@ -18,6 +18,7 @@ module scr_tracker #(
   input  logic [7:0]  trk_inc,
   input  logic [3:0]  trk_search,
   input  logic [11:0] trk_min_sum,
+  input  logic        trk_load,         // the fields above change in this cycle
 
   // window read port
   input  logic [5:0]  win_rd_col,
@@ -71,11 +72,6 @@ module scr_tracker #(
       in_sel <= 64'd0;
       in_hit <= 64'd0;
       in_hdr <= 1'b0;
-      in_en <= 1'b0;
-      in_leak <= 3'd0;
-      in_inc <= 8'd0;
-      in_search <= 4'd0;
-      in_min_sum <= 12'd0;
     end else begin
       in_valid <= acc_valid;
       for (int k = 0; k < 4; k++) begin
@@ -84,11 +80,73 @@ module scr_tracker #(
       in_sel <= acc_valid ? (64'd1 << acc_col) : 64'd0;
       in_hit <= acc_hit;
       in_hdr <= acc_hdr;
+    end
+  end
+
+  // CONFIGURATION COPIES
+  // The tracker fields change only with trk_load or a reset, and every copy holds the new value 23 edges
+  // later. The copies are therefore clocked only for 24 cycles after a change, since loading an equal
+  // value is the same as holding it.
+  logic       config_clk;
+  logic [4:0] settle_count;
+
+  always_ff @(posedge clk_hist_g or negedge hist_rst_n) begin
+    if (!hist_rst_n) begin
+      settle_count <= 5'd0;
+    end else if (trk_load) begin
+      settle_count <= 5'd0;
+    end else if (settle_count != 5'(LAST_STAGE)) begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
+  scr_icg u_config_icg (
+    .clk         (clk_hist_g),
+    .enable      (trk_load | (settle_count != 5'(LAST_STAGE)) | ~hist_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge hist_rst_n) begin
+    if (!hist_rst_n) begin
+      in_en <= 1'b0;
+      in_leak <= 3'd0;
+      in_inc <= 8'd0;
+      in_search <= 4'd0;
+      in_min_sum <= 12'd0;
+      stage_leak <= 3'd0;
+      for (int n = 0; n < 4; n++) begin
+        lane_leak[n] <= 3'd0;
+      end
+      for (int k = 2; k <= 3; k++) begin
+        stage_inc[k] <= 8'd0;
+      end
+      for (int k = 2; k <= 7; k++) begin
+        stage_min_sum[k] <= 12'd0;
+      end
+      for (int k = 2; k <= 23; k++) begin
+        stage_search[k] <= 4'd0;
+      end
+    end else begin
       in_en <= trk_en;
       in_leak <= trk_leak;
       in_inc <= trk_inc;
       in_search <= trk_search;
       in_min_sum <= trk_min_sum;
+      stage_leak <= in_leak;
+      for (int n = 0; n < 4; n++) begin
+        lane_leak[n] <= stage_leak;
+      end
+      stage_inc[2] <= in_inc;
+      stage_inc[3] <= stage_inc[2];
+      stage_min_sum[2] <= in_min_sum;
+      for (int k = 3; k <= 7; k++) begin
+        stage_min_sum[k] <= stage_min_sum[k - 1];
+      end
+      stage_search[2] <= in_search;
+      for (int k = 3; k <= 23; k++) begin
+        stage_search[k] <= stage_search[k - 1];
+      end
     end
   end
 
@@ -159,23 +217,12 @@ module scr_tracker #(
         stage_valid[k] <= 1'b0;
         stage_col[k] <= 6'd0;
       end
-      for (int k = 2; k <= 23; k++) begin
-        stage_search[k] <= 4'd0;
-      end
       for (int k = 2; k <= 15; k++) begin
         stage_hdr[k] <= 1'b0;
         stage_group[k] <= 4'd0;
       end
       for (int k = 2; k <= 3; k++) begin
         stage_hits[k] <= 16'd0;
-        stage_inc[k] <= 8'd0;
-      end
-      stage_leak <= 3'd0;
-      for (int n = 0; n < 4; n++) begin
-        lane_leak[n] <= 3'd0;
-      end
-      for (int k = 2; k <= 7; k++) begin
-        stage_min_sum[k] <= 12'd0;
       end
     end else begin
       stage_valid[2] <= start;
@@ -183,29 +230,15 @@ module scr_tracker #(
       stage_hdr[2] <= in_hdr;
       stage_group[2] <= span_group;
       stage_hits[2] <= {read_hits[3], read_hits[2], read_hits[1], read_hits[0]};
-      stage_leak <= in_leak;
-      stage_inc[2] <= in_inc;
-      stage_min_sum[2] <= in_min_sum;
-      stage_search[2] <= in_search;
       for (int k = 3; k <= LAST_STAGE; k++) begin
         stage_valid[k] <= stage_valid[k - 1];
         stage_col[k] <= stage_col[k - 1];
-      end
-      for (int k = 3; k <= 23; k++) begin
-        stage_search[k] <= stage_search[k - 1];
       end
       for (int k = 3; k <= 15; k++) begin
         stage_hdr[k] <= stage_hdr[k - 1];
         stage_group[k] <= stage_group[k - 1];
       end
       stage_hits[3] <= stage_hits[2];
-      for (int n = 0; n < 4; n++) begin
-        lane_leak[n] <= stage_leak;
-      end
-      stage_inc[3] <= stage_inc[2];
-      for (int k = 3; k <= 7; k++) begin
-        stage_min_sum[k] <= stage_min_sum[k - 1];
-      end
     end
   end
 
