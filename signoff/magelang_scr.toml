@@ -28,6 +28,14 @@ model = "tb/models/scr_sram_2p.sv"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = "tb/models/scr_sram_2p.sv"
 
+# REVIEW BENCH
+# Counts in flight at every bank swap, and the first frames after every kind of
+# reset, checked against the model (review cases of release 2.0)
+[[extra_bench]]
+top = "scr_review_tb"
+files = ["model/scr_model_pkg.sv", "tb/scr_scoreboard_pkg.sv", "tb/scr_scene_pkg.sv", "tests/bench/scr_review_tb.sv"]
+plusargs = ["+test=swap_in_flight", "+test=reset_frames", "+test=reset_frames +seed=4"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
