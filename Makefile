@@ -25,7 +25,7 @@ export SDC_FILE      := $(FUNC_SDC)
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
-.PHONY: release-layout all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
+.PHONY: release-layout lef-compare all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
   clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
@@ -232,8 +232,8 @@ formal-broken:
 
 # RELEASE 1.0 LAYOUT
 # Sign-off holds ports, pins, pin order and outline against the final layout of
-# release 1.0, whose pins release 1.1 kept. It is built from the release commit
-# in a folder of its own and must come out as released.
+# release 1.0, whose pins release 1.1 kept. It is built with its views from the
+# release commit in a folder of its own and must come out as released.
 REF_COMMIT := 8aac2079438e0c5e082b43b831d2dd1113f1c3e9
 REF_DEF_SHA := e91fe9e24645ee67e3d89cba28e6a47b1d3a146142a8a2cc8a9302eceb664eab
 REF_DIR := build/release_1_0
@@ -241,9 +241,15 @@ release-layout: $(REF_DIR)/passed
 $(REF_DIR)/passed:
 	rm -rf $(REF_DIR) && mkdir -p $(REF_DIR)
 	git archive $(REF_COMMIT) | tar -x -C $(REF_DIR)
-	$(MAKE) -C $(REF_DIR) finish THREADS=8 > $(REF_DIR).log 2>&1 || { tail -20 $(REF_DIR).log; exit 1; }
+	$(MAKE) -C $(REF_DIR) finish views THREADS=8 > $(REF_DIR).log 2>&1 || { tail -20 $(REF_DIR).log; exit 1; }
 	echo "$(REF_DEF_SHA)  $(REF_DIR)/build/magelang_scr/final.def" | sha256sum -c
 	touch $@
+
+# The abstract's outline and pins against release 1.0's, whose pins and outline
+# release 1.1 kept; LEF_REFERENCE names another abstract, such as 1.1's.
+LEF_REFERENCE ?= $(REF_DIR)/build/magelang_scr/views/$(DESIGN).lef
+lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)
+	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
 
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release.
