@@ -26,6 +26,7 @@ module scr_trk_prof_lane (
   logic [3:0][2:0] held_leak;          // one copy a row
   logic [7:0]  held_inc;
   logic [31:0] new_counts;
+  logic        counts_changed;
   logic        port_write_en;
   logic [7:0]  port_write_addr;
   logic [31:0] port_write_data;
@@ -110,13 +111,17 @@ module scr_trk_prof_lane (
   end
 
   // WRITE PORT REGISTERS (stage 5)
+  // A word whose four counts come out unchanged is not written back, since it already holds them. No other
+  // write reaches the word between its read and here, because a column has one update in flight at most.
+  assign counts_changed = (new_counts != held_counts);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_write_en <= 1'b0;
       port_write_addr <= 8'd0;
       port_write_data <= 32'd0;
     end else begin
-      port_write_en <= clear | held_en;
+      port_write_en <= clear | (held_en & counts_changed);
       port_write_addr <= clear ? clear_addr : held_addr;
       port_write_data <= clear ? 32'd0 : new_counts;
     end
