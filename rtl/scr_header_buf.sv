@@ -11,6 +11,7 @@ module scr_header_buf (
   output logic [63:0] rd_data
 );
 
+  logic        write_clk;
   logic        clear;
   logic        write;
   logic [5:0]  write_col;
@@ -23,11 +24,26 @@ module scr_header_buf (
     if (!rst_n) begin
       clear <= 1'b0;
       write <= 1'b0;
-      write_col <= 6'd0;
-      write_word <= 16'd0;
     end else begin
       clear <= hdr_clear;
       write <= hdr_we;
+    end
+  end
+
+  // The column and word load only with a write, so the data inputs of the word flops stay still between
+  // writes. They are read only in the cycle after hdr_we.
+  scr_icg u_write_icg (
+    .clk         (clk),
+    .enable      (hdr_we | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_col <= 6'd0;
+      write_word <= 16'd0;
+    end else begin
       write_col <= hdr_col;
       write_word <= hdr_word;
     end
