@@ -1516,7 +1516,62 @@ run must pass as it is, on the RTL and on the synthesized and final netlists, an
 netlist with the 2.0 RTL. The SRAM model's error at a macro clock edge without an access still holds the HIST
 and PROF macro gates.
 
-The ports cannot show whether a skipped zero write or write-back was needed, nor whether a gate opens more often than it
-must. The rule that every skipped write would have written the value that its word holds therefore needs a
-check of its own (a formal property, or an assertion in an extra bench), and a gate that opens too often
-shows only in the power figure.
+The ports cannot show whether a skipped zero write or write-back was needed, nor whether a gate opens more
+often than it must. The rule that every skipped write would have written the value that its word holds
+therefore needs a check of its own (a formal property, or an assertion in an extra bench), and a gate that
+opens too often shows only in the power figure.
+
+Measured gains
+~~~~~~~~~~~~~~
+
+Each measure was built on its own through the whole flow of 6e8aac4, on top of the ones before it, and
+measured by sign-off's power check on the workload. B0 is 1.1's RTL through the same flow. Each row's run
+record gives the groups, the units and the checks. Two trees of the same gates differ by up to 0.5 mW, so
+the smaller rows carry that spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Measure
+     - power_mw
+     - Gain (mW)
+     - Record
+   * - B0
+     - none (1.1's RTL)
+     - 90.586
+     -
+     -
+   * - P1
+     - HIST clear skip
+     - 84.072
+     - 6.51
+     - runs/power_p1.rst
+   * - P2
+     - FIFO word gates
+     - 78.177
+     - 5.90
+     - runs/power_p2.rst
+   * - P3
+     - RMW stage gates, frame-control gates
+     - 76.015
+     - 2.16
+     - runs/power_p3.rst
+   * - P4
+     - tracker configuration copies
+     - 74.319
+     - 1.70
+     - runs/power_p4.rst
+   * - P5
+     - PROF write-back skip
+     - 73.786
+     - 0.53 (PROF macros 1.33)
+     - runs/power_p5.rst
+   * - P6
+     - header write register
+     - 71.741
+     - 2.05 (header buffer 1.50)
+     - runs/power_p6.rst
+
+The RTL measures take 18.85 mW off B0. These builds carry neither the spare cells nor the later flow
+changes, which the release's own build adds.
