@@ -44,6 +44,9 @@ foreach port {clk_hist clk_ro} {
 set place_density [setting PLACE_DENSITY 0.70]
 global_placement -density $place_density
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # SCAN CHAINS
 source [setting SCAN_STITCH_TCL $flow_dir/scan_stitch.tcl]
 
