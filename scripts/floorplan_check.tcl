@@ -1,4 +1,5 @@
-# Holds a placed layout and the flow's settings to the floorplan and scan targets.
+# Holds a placed layout and the flow's settings to the floorplan, scan and spare
+# cell targets.
 # Usage: openroad -no_init -exit scripts/floorplan_check.tcl, with DEF (the placed
 # layout) and FLOORPLAN_DEF (the floorplan, for the starting utilization) in the
 # environment. Every failed target is listed, and the script exits 1 on any.
@@ -17,6 +18,8 @@ set halo 20.0
 set channel 120.0
 set chain_count 8
 set chain_balance 0.10           ;# clk_hist chains
+set spare_reach 150.0            ;# um, from every cell to a spare of each function
+set spare_functions {sg13g2_sdfrbp sg13g2_nand2 sg13g2_nor2 sg13g2_mux2 sg13g2_inv sg13g2_a21o sg13g2_buf}
 set pin_rules {
   {fe_*              top    60 860}
   {ro_*              bottom 300 850}
@@ -349,6 +352,76 @@ if {[llength $hist_lengths] > 0} {
   }
 } else {
   fail "no chain on clk_hist"
+}
+
+# SPARE CELLS
+# For every cell, the distance from its centre to the centre of the nearest
+# spare (spare_*) of each function, a master family without its drive
+# strength. Spares are binned by the reach, so any spare within it lies in one
+# of the nine bins around a cell.
+array set spare_bins {}
+array set spare_count {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![$inst isPlaced]} {
+    continue
+  }
+  set family [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]
+  if {$family ni $spare_functions} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend spare_bins($family,[expr {int($x / $spare_reach)}],[expr {int($y / $spare_reach)}]) [list $x $y]
+  incr spare_count($family)
+}
+foreach family $spare_functions {
+  if {![info exists spare_count($family)]} {
+    fail "no spare $family"
+  }
+}
+array set spare_worst {}
+array set spare_missed {}
+set spare_checked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  incr spare_checked
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set bin_x [expr {int($x / $spare_reach)}]
+  set bin_y [expr {int($y / $spare_reach)}]
+  foreach family $spare_functions {
+    set nearest 1e9
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key $family,[expr {$bin_x + $dx}],[expr {$bin_y + $dy}]
+        if {![info exists spare_bins($key)]} {
+          continue
+        }
+        foreach spare $spare_bins($key) {
+          set nearest [expr {min($nearest, hypot([lindex $spare 0] - $x, [lindex $spare 1] - $y))}]
+        }
+      }
+    }
+    if {$nearest > $spare_reach} {
+      if {[incr spare_missed($family)] <= 5} {
+        fail [format "%s at %.1f %.1f um has no spare %s within %.0f um" [$inst getName] $x $y $family $spare_reach]
+      }
+    } elseif {![info exists spare_worst($family)] || $nearest > [lindex $spare_worst($family) 0]} {
+      set spare_worst($family) [list $nearest [$inst getName]]
+    }
+  }
+}
+foreach family $spare_functions {
+  set count [expr {[info exists spare_count($family)] ? $spare_count($family) : 0}]
+  if {[info exists spare_missed($family)]} {
+    fail "$spare_missed($family) of $spare_checked cells have no spare $family within $spare_reach um"
+  } elseif {[info exists spare_worst($family)]} {
+    puts [format "spare %-14s %4d placed, farthest cell %.1f um away (%s)" $family $count {*}$spare_worst($family)]
+  }
 }
 
 # ROUTING LAYERS
