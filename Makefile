@@ -61,7 +61,7 @@ $(BUILD)/trial/rows%/synth.v: $(SYNTH_INPUTS)
 # .def under $(BUILD).
 FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_1_1.txt flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS  = $(BUILD)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl
+CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl flow/clock_clusters.tcl
 ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
 ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
 FINISH_INPUTS = $(BUILD)/eco.odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/gds_merge.py

@@ -6,6 +6,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK GATES AND THEIR REGISTERS
+source $flow_dir/clock_clusters.tcl
+
 # CLK_HIST TRUNK
 # The root gate sits at the southwest corner and the sinks lie north and east of
 # it, so a buffered trunk carries the clock to the sinks' centroid at double
@@ -69,11 +72,13 @@ set_dont_touch [get_cells $trunk_buffer_names]
 detailed_placement
 
 # CLOCK TREES
-# The leaves drive at most 8 pins, the libraries' fanout limit. The skew bound
+# The leaves drive at most 8 pins, the libraries' fanout limit. A leaf may span
+# 200 um: at 60 um the sinks of most gates filled their leaves only by half,
+# while at 200 um the slew at the registers stays near 0.11 ns. The skew bound
 # keeps the tree builder from spending skew on data paths beyond the budget.
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25
+  -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.25
 
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that port budgets count
@@ -91,6 +96,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_cts
+clock_cell_report after
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
