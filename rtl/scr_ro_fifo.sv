@@ -28,7 +28,7 @@ module scr_ro_fifo (
   localparam int PTR_WIDTH = 5;
   localparam int WORD_WIDTH = 66;
 
-  logic [WORD_WIDTH-1:0] memory [DEPTH];  // no reset, so a hist reset never changes a word being read
+  logic [WORD_WIDTH-1:0] word_data [DEPTH];
 
   logic                 link_clear_n;
 
@@ -149,8 +149,11 @@ module scr_ro_fifo (
 
   // WORD STORE
   // Each word has its own gate, opened by the push into that word, so a word is clocked only when it loads.
-  for (genvar k = 0; k < DEPTH; k++) begin : g_word
-    logic word_clk;
+  // Each word is a register of its own block: one array written from sixteen clocks would read as a
+  // memory with sixteen write ports in the RTL comparison.
+  for (genvar k = 0; k < DEPTH; k++) begin : memory
+    logic                  word_clk;
+    logic [WORD_WIDTH-1:0] word;  // no reset, so a hist reset never changes a word being read
 
     scr_icg u_icg (
       .clk         (write_clk),
@@ -160,8 +163,10 @@ module scr_ro_fifo (
     );
 
     always_ff @(posedge word_clk) begin
-      memory[k] <= {push_last, push_sof, push_data};
+      word <= {push_last, push_sof, push_data};
     end
+
+    assign word_data[k] = word;
   end
 
   // READ SIDE
@@ -240,7 +245,7 @@ module scr_ro_fifo (
     end
   end
 
-  assign {pop_last, pop_sof, pop_data} = memory[read_bin[3:0]];
+  assign {pop_last, pop_sof, pop_data} = word_data[read_bin[3:0]];
   assign read_flush = ~write_up;
 
 endmodule

@@ -87,7 +87,7 @@ reason = "configuration hold registers stay unchanged while the commit request i
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ro_fifo.memory"]
+from = ["u_ro_fifo.memory[*].word"]
 reason = "FIFO words are written before the Gray write pointer moves and read only where the synchronized pointer shows them"
 
 [[crossing]]
