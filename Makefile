@@ -270,12 +270,14 @@ drc-extra: finish
 
 # CONTINUOUS INTEGRATION
 # Lock, design, bench, coverage and mutants on the RTL, the flow through global
-# placement with its checks, the placed netlist against the RTL, and the early
-# sign-off on the placed layout.
+# placement with its checks (spare cells and their distance among them), scan
+# shift through every chain of the placed netlist, the placed netlist against the
+# RTL, and the early sign-off on the placed layout.
 CI_DIR = build/ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) place place-check floorplan-check
+	$(MAKE) scan-shift
 	$(MAKE) equiv EQUIV_NETLIST=place.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early
 
