@@ -288,3 +288,61 @@ final database) was checked in the same way before its patches and ECO stage wer
 
 The review did not check whether antenna repair moves locked 1.0 cells. In run E1 the stage found no antenna
 violation after routing, so no diode was added, and frozen placement passed.
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (power recovery with 1.1's function, pins and outline, and spare cells in the base)
+was read against 1.1's layout and RTL before the measures were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20-1
+     - The flow places pins at the floorplan and again after the first global placement, so a new netlist
+       through 1.1's flow gets other pins. B0, the merged main line through that flow, moved 608 of 634
+       signal pins.
+     - serious
+     - every signal pin comes from flow/pins_1_1.txt, written by scripts/pin_file.py from 1.1's final DEF,
+       and pin placement no longer runs; the first placement sees the pins, since with them fixed a
+       pin-blind first placement left 15 Metal3 spacing faults at the packed ``fe_`` pins (runs/baseline_b0.rst)
+     - frozen (ports, pins, pin order, outline) against release 1.0's final layout, rebuilt by make
+       release-layout; make lef-compare against 1.0's abstract, whose pins and outline equal 1.1's
+   * - R20-2
+     - Readout reads, captures, writes and clears through the read, capture and write stages of each RMW
+       unit, and the hist reset's clear through the write stages of all four. A unit gate closed during
+       readout would lose beats and clears, and freeze a frame's last count in the write stage.
+     - serious
+     - gates only on the data-out, increment and done stages, each opened by its own valid and its input
+       valid, and open while the hist reset is asserted; the read, capture and write stages and the macro
+       gate keep their clock (Magelang-SCR specification, RMW stage gates)
+     - review bench runs swap_in_flight (28 frames with counts in flight at the bank swap) and reset_frames
+       (the first frames after every kind of reset); the locked bench on RTL, synthesized and final netlists
+   * - R20-3
+     - Spare flops with a tied clock count as flops on no chain in the floorplan check, as unclocked
+       registers in the place check and in sign-off's constrained check.
+     - serious
+     - each spare flop is clocked from its domain's root net, so the tree hangs it on a leaf, and stitched
+       into that domain's chain with its data input tied and its reset inactive; the set costs 1.2 mW
+       (runs/layout_s20_spares.rst), not the 0.25 mW of the plan
+     - place-check and floorplan-check in CI; constrained at sign-off; scan shift through every chain at
+       the new lengths
+   * - R20-4
+     - The standard-cell rows cover about 2.2 mm2; a spare of each function within 150 um of every cell
+       needs a pitch of about 210 um, about 60 clusters, near 2 % of the instances.
+     - minor
+     - a grid sized from the distance with a row of clusters in each macro channel and a finer pitch by the
+       register unit and the clock controls: 73 clusters of 12 cells (three tie cells, since a tie drives
+       at most eight pins), about 2.9 % of the instances
+     - the floorplan check measures every standard cell's distance to the nearest spare of each function
+       (at most 136 um) and fails on a layout with one cluster removed
+
+The review did not check whether the mutant draw reaches the new gates and skips, which change power and
+not function. The locked bench cannot see a gate that stays open; such survivors are listed with the
+mutant results (runs/power_p6.rst).

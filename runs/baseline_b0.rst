@@ -48,6 +48,6 @@ placement, and 608 of its 634 signal pins differ from those of 1.1's final layou
 floorplan takes every signal pin from flow/pins_1_1.txt, written by scripts/pin_file.py from 1.1's final DEF,
 and pin placement no longer runs. A build with those pins and the first placement still blind to them
 (``-skip_io``) left 725 tracks of global route overflow against B0's 21, and 15 Metal3 spacing faults at the
-packed fe_ pins of the north edge after the detailed route, which a second detailed route did not clear.
+packed ``fe_`` pins of the north edge after the detailed route, which a second detailed route did not clear.
 The first placement now sees the pins (commit 3db2363): 149 tracks of overflow, no detailed route violation,
 and 0.1 % of the wire off the tracks against 20 % before.
