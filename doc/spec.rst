@@ -1575,3 +1575,22 @@ the smaller rows carry that spread.
 
 The RTL measures take 18.85 mW off B0. These builds carry neither the spare cells nor the later flow
 changes, which the release's own build adds.
+
+Spare cells and clock leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries spare cells, so that a later fix can be made in metal alone. The flow places clusters
+of twelve cells after the first placement: two scan flops with reset (sg13g2_sdfrbp_1), a NAND2, a NOR2,
+a MUX2, two inverters, an AND-OR gate, a buffer and three tie cells, since a tie drives at most eight
+pins. The clusters lie on a grid sized so that every standard cell has a spare of each function within
+150 um, with a row in each macro channel and a finer pitch by the register unit and the clock controls.
+Gate inputs are tied and their outputs are open, and the gates are kept from repair and resizing.
+
+Each spare flop is clocked from its domain's root net and lies on that domain's scan chain with its data
+input tied high and its reset inactive, so the timer, the scan checks and the chains see an ordinary
+register. A metal-only fix rewires its data, output and reset. The spare flops are the only registers
+without an RTL counterpart. They hold 1 in functional mode and shift with their chain.
+
+Before the clock tree, every clock gate moves to the centre of its registers, and its registers are
+grouped eight to a leaf (the libraries' fanout limit), except those with less than 1 ns of setup slack.
+Leaves may span 200 um, so a gate's registers fill its leaves.
