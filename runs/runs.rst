@@ -350,7 +350,11 @@ with its own configuration (``eco_e1.rst``), and R3 the clean build of release 1
 layouts (``release_1_1.rst``). B0 is the main line with 1.1's function through 1.0's flow, the baseline of
 release 2.0 (``baseline_b0.rst``), and C1 the first 2.0 layout: the HIST clear skip (``power_p1.rst``), pins
 from the pin file and a first placement that sees them, signed off but for the power goal (83.56 mW) and the
-record. Their slack is sign-off's, worst
+record. The RTL measures P1 to P6 were each judged by a full flow and sign-off's
+power check on the flow of 6e8aac4 (``power_p1.rst`` to ``power_p6.rst``, 90.59 to 71.74 mW, after the analysis
+of ``power_p0.rst``), and the spare cells and clock leaves by the builds S20-1 to S20-6
+(``layout_s20_spares.rst``, ``layout_s20_clock.rst``); those records hold their figures, which this table
+leaves out. Their slack is sign-off's, worst
 over both modes and the slow, typical and fast corners, and their DRC column is the
 kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3, S4 and S5 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216
