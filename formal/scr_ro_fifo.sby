@@ -45,16 +45,16 @@ cover_steady: smtbmc z3
 cover_reset: smtbmc z3
 
 [script]
-plain: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props
-broken_steady: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
-steady: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
-reset_lemmas: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D RESET_LEMMAS
-cover_steady: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
-strict: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH
-stopped_read: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_READ_RESET -D SCENARIO_STOPPED
-stopped_write: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_STOPPED
-running_read: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_READ_RESET
-running_write: read_slang scr_sync_meta.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO
+plain: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props
+broken_steady: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
+steady: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
+reset_lemmas: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D RESET_LEMMAS
+cover_steady: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D WORD_LEMMAS
+strict: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH
+stopped_read: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_READ_RESET -D SCENARIO_STOPPED
+stopped_write: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_STOPPED
+running_read: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO -D SCENARIO_READ_RESET
+running_write: read_slang scr_sync_meta.sv scr_ro_fifo_models.sv scr_icg.sv scr_ro_fifo.sv scr_ro_fifo_props.sv --top scr_ro_fifo_props -D STRICT_FLUSH -D SCENARIO
 hierarchy -top scr_ro_fifo_props
 flatten
 
@@ -107,6 +107,8 @@ opt_clean
 [files]
 scr_sync_meta.sv
 scr_ro_fifo_props.sv
+scr_ro_fifo_models.sv
+../rtl/scr_icg.sv
 rtl: ../rtl/scr_ro_fifo.sv
 broken: ../build/formal/broken/scr_ro_fifo.sv
 overfull: ../build/formal/overfull/scr_ro_fifo.sv

@@ -49,8 +49,19 @@ module scr_ro_fifo_props #(
     .pop_data    (pop_data),
     .pop_sof     (pop_sof),
     .pop_last    (pop_last),
-    .read_flush  (read_flush)
+    .read_flush  (read_flush),
+    .scan_mode   (1'b0)
   );
+
+  // STORED WORDS
+  // Mark and start-of-frame bits of each word register, for the rules on entries.
+  logic [15:0] stored_mark;
+  logic [15:0] stored_sof;
+
+  for (genvar k = 0; k < 16; k++) begin : g_stored
+    assign stored_mark[k] = u_fifo.memory[k].word[0];
+    assign stored_sof[k] = u_fifo.memory[k].word[64];
+  end
 
   // PREVIOUS GLOBAL STEP
   logic       first_step = 1'b1;
@@ -464,11 +475,11 @@ module scr_ro_fifo_props #(
       if (watching_next) begin
         assert (watched_index_next - pop_count_next < push_count_next - pop_count_next);
         assert (watched_slot_next == watched_index_next[3:0]);
-        assert (u_fifo.memory[watched_slot_next][64] == watched_sof_next);
+        assert (stored_sof[watched_slot_next] == watched_sof_next);
       end
       for (int i = 0; i < 16; i++) begin
         if (5'(i) < push_count_next - pop_count_next) begin
-          assert (u_fifo.memory[4'(pop_count_next + 5'(i))][0]
+          assert (stored_mark[4'(pop_count_next + 5'(i))]
                   == (watching_next && pop_count_next + 5'(i) == watched_index_next));
         end
       end
@@ -710,7 +721,7 @@ module scr_ro_fifo_props #(
   always_comb begin
     entries_marked = 1'b1;
     for (int i = 0; i < 16; i++) begin
-      if (5'(i) < held && u_fifo.memory[4'(popped + 5'(i))][0]
+      if (5'(i) < held && stored_mark[4'(popped + 5'(i))]
                           != (watched_after && popped + 5'(i) == watched_index_after)) begin
         entries_marked = 1'b0;
       end
@@ -725,7 +736,7 @@ module scr_ro_fifo_props #(
       if (watched_after) begin
         entry_watched_window : assert (watched_index_after - popped < held);
         entry_watched_slot : assert (watched_slot_after == watched_index_after[3:0]);
-        entry_watched_sof : assert (u_fifo.memory[watched_slot_after][64] == watched_sof_after);
+        entry_watched_sof : assert (stored_sof[watched_slot_after] == watched_sof_after);
       end
       entry_marks : assert (entries_marked);
     end
