@@ -230,6 +230,41 @@ formal-broken:
 	$(call broken_copy,unflushed,read_pointer_without_flush)
 	$(call broken_task,broken_reset)
 
+# FORMAL CHECKS OF THE ACCESS SKIPS
+# Every skipped HIST clear and PROF write-back would have written the value that
+# its word holds; each witness must reach a skip, and each broken copy must fail.
+define skip_task
+cd formal && sby -f -d ../$(FORMAL_DIR)/$(1)_run_$(2) scr_$(1).sby $(2) > ../$(FORMAL_DIR)/$(1)_run_$(2).log 2>&1; \
+  status=$$?; grep -e 'summary:' -e 'DONE' ../$(FORMAL_DIR)/$(1)_run_$(2).log; test $$status -eq $(3)
+endef
+define skip_broken
+rm -rf $(FORMAL_DIR)/$(1)_$(2) && mkdir -p $(FORMAL_DIR)/$(1)_$(2)
+cp rtl/$(3).sv $(FORMAL_DIR)/$(1)_$(2)/$(3).sv
+patch -p1 -d $(FORMAL_DIR)/$(1)_$(2) < tests/cases/formal/$(4).patch
+$(call skip_task,$(1),$(2),2)
+grep -q 'failed assertion' $(FORMAL_DIR)/$(1)_run_$(2).log
+endef
+.PHONY: formal-skips formal-skips-broken
+formal-skips:
+	@mkdir -p $(FORMAL_DIR)
+	$(call skip_task,hist_clear,unit0,0)
+	$(call skip_task,hist_clear,unit1,0)
+	$(call skip_task,hist_clear,unit2,0)
+	$(call skip_task,hist_clear,unit3,0)
+	$(call skip_task,hist_clear,after_clear,0)
+	$(call skip_task,hist_clear,witness_read_out,2)
+	grep -q 'failed assertion.*witness_counted_word_read_out' $(FORMAL_DIR)/hist_clear_run_witness_read_out.log
+	$(call skip_task,prof_skip,lane,0)
+	$(call skip_task,prof_skip,lane_search,0)
+	$(call skip_task,prof_skip,witness_skip,2)
+	grep -q 'failed assertion.*witness_skipped_write_back' $(FORMAL_DIR)/prof_skip_run_witness_skip.log
+formal-skips-broken:
+	@mkdir -p $(FORMAL_DIR)
+	$(call skip_broken,hist_clear,low_half,scr_hist_readout,hist_clear_low_half_only)
+	$(call skip_broken,hist_clear,one_stage_early,scr_hist_readout,hist_clear_test_one_stage_early)
+	$(call skip_broken,prof_skip,three_rows,scr_trk_prof_lane,prof_skip_three_rows)
+	$(call skip_broken,prof_skip,last_write,scr_trk_prof_lane,prof_skip_against_last_write)
+
 # RELEASE 1.0 LAYOUT
 # Sign-off holds ports, pins, pin order and outline against the final layout of
 # release 1.0, whose pins release 1.1 kept. It is built with its views from the
