@@ -16,9 +16,30 @@ and stop control at the southwest corner.
 
 ## Targets and results
 
-The main line now carries release 1.1's function directly in rtl/, model/, tb/ and design.json, and work on
-release 2.0 (power recovery to 81.7 mW or less, with spare cells in the base) is in progress on it; nothing of
-2.0 is signed off yet. The figures below are those of release 1.1.
+The main line carries release 1.1's function in rtl/, model/, tb/ and design.json, and release 2.0 (power
+recovery to 81.7 mW or less on the sign-off workload, with 1.1's function, pins and outline, and spare cells in
+the base) is being built on it. **Nothing of 2.0 is signed off yet.** The table further down gives release
+1.1's figures.
+
+Release 2.0 so far (doc/spec.rst, Release 2.0 power measures; runs/runs.rst):
+
+| Item | State | Source |
+|---|---|---|
+| baseline B0, 1.1's RTL through the flow | 90.09 mW, sign-off passes but for its record | runs/baseline_b0.rst |
+| RTL measures P1 to P6 (HIST clear skip, FIFO word gates, RMW stage and frame-control gates, tracker configuration copies, PROF write-back skip, header write register) | 90.59 to 71.74 mW on one flow, each measured by sign-off power | runs/power_p1.rst to power_p6.rst |
+| proofs that each skipped HIST clear and PROF write-back would write the value its word holds | pass; broken copies fail | make formal-skips, formal-skips-broken |
+| review bench: counts in flight at every bank swap, first frames after every reset | pass on RTL; in coverage and mutants | tests/bench, [[extra_bench]] |
+| pins from 1.1's final layout, never placed again | frozen ports, pins, pin order and outline pass against 1.0's rebuilt layout (C1, C2) | flow/pins_1_1.txt, make release-layout |
+| spare cells, 73 clusters of 12 cells, every cell within 136 um of each function | floorplan check passes and fails with a cluster removed; scan shift through every chain | runs/layout_s20_spares.rst |
+| clock gates by their registers, leaves of up to 8 | 0.75 to 1.9 mW less clock power | runs/layout_s20_clock.rst |
+| whole 2.0 build at commit ae466fc (measures, spares, clock leaves), 8 threads | **open**: the detailed route leaves 12 Metal3 spacing faults at the packed ``fe_`` pins by the north-east end of their range, after 681 tracks of global route overflow, so the router's antenna cure does not run (123 nets); scan_in[4] lost its port buffer in a repair; everything else that had run passed | /var/cache build of this session, not committed |
+
+The same flow at 4 threads (runs S20-1 to S20-6) and the builds C1 and C2 without spares routed clean with 22 to
+149 tracks of overflow, so the knot depends on the placement that each run reaches. Mutants on the 2.0 RTL
+catch 27 of 30 and 18 of 20 (1.1: 29 of 30 and 20 of 20): the survivors are the window-file entry without reset
+(as in 1.1), two scan-mode terms that no functional run reaches, the ro clock control's accept enable behind its
+closed root gate, and the done-stage gate enable stuck open, which changes power only; none has a better test
+yet.
 
 The last release is **release 1.1**, commit 84193de (doc/release.rst). It adds stop-acknowledge interrupts (IRQ_STATUS
 bits 2 and 3) and ID version 0x02 as a functional ECO on the signed-off layout of **release 1.0** (commit
