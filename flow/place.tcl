@@ -73,6 +73,19 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
     -buffer_name port_buffer_$name -net_name port_buffer_$name
 }
+
+# A later setup repair removed a scan input's buffer now and then, which leaves
+# the port on a long wire to its flop, so every port buffer is kept from repair.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL" || [string match clk_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI

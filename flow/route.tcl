@@ -29,10 +29,12 @@ detailed_placement
 global_connect
 
 # GLOBAL ROUTE
-# Metal2 and Metal3 are kept well below their capacity, which lets the detailed
-# router finish in under half the time of an even derating.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal2 and Metal3 are kept below their capacity for the detailed router, but
+# not so far that the global route overflows: at 0.65 and 0.5 some placements
+# left several hundred tracks over, routed off the tracks, and a knot at the
+# packed fe_ pins that the detailed router could not open.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $results_dir/congestion.rpt -verbose
 
