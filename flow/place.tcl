@@ -74,8 +74,29 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$name -net_name port_buffer_$name
 }
 
-# A later setup repair removed a scan input's buffer now and then, which leaves
-# the port on a long wire to its flop, so every port buffer is kept from repair.
+# buffer_ports also passed over a scan input now and then, which leaves the port
+# on a long wire to its flop, so an input without a buffer gets one here. Every
+# port buffer is kept from later repairs.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [string match clk_* [$bterm getName]]} {
+    continue
+  }
+  if {[$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
+      -buffer_name port_buffer_$name -net_name port_buffer_$name
+    puts "PORT BUFFER added on [$bterm getName]"
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL" || [string match clk_* [$bterm getName]]} {
     continue
