@@ -514,3 +514,50 @@ figure is an estimate.
 The clock pins' internal power is counted with the registers and macros, and the clock nets' switching power
 with the tree buffers that drive them. Release 1.0 draws 90.76 mW in the same run (S5), so the ECO adds
 0.02 mW.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of 1.1's function for lower power (Magelang-SCR specification, Release
+2.0 power measures). For the chip it changes nothing at the boundary: the ports, the pins with their layers
+and shapes, the pin order and the outline are those of 1.1, the register map and ID (version 0x02) are
+unchanged, and the sign-off frozen check holds the pins against release 1.0's rebuilt final layout, which
+1.1 kept. ``make lef-compare`` compares the 2.0 abstract with 1.0's; the same comparison against the released
+1.1 abstract (SHA-256 b116cbcd...) found the outline and all 636 pins with their 766 shapes equal.
+
+Placement, clock tree and routing are new, so every arc of the timing model moves. Against the 1.1 model
+(``scripts/liberty_diff.py``, largest change of any table entry by port group, slow corner), the AHB read data
+clock-to-output moves by up to 1.27 ns at the largest load, the clk_ro minimum period by 1.12 ns, the ``fe_``
+setup and hold by up to 0.85 ns, the ``ro_`` outputs' transition by 0.75 ns, and the ``ctl_`` and ``rst_`` arcs by up to
+0.61 ns; at the fast corner every group moves by 0.63 ns or less. Each port still meets the budgets of the
+specification, which sign-off checks at every corner, so a chip that meets them with 1.1 meets them with 2.0.
+The SDC written for each mode may name other flops as reference pins, since the clock tree is new.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries 73 clusters of spare cells for metal-only fixes (map: runs/spares_2_0.png, clusters in red,
+macros in grey). Every standard cell has a spare of each function within 136 um (``make floorplan-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_sdfrbp_1
+     - 146
+     - scan flop with reset; clocked from its domain (clk_hist 118, clk_ro 18, clk_ahb 10), on that domain's
+       chain, data input tied high, reset inactive
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_mux2_1, sg13g2_a21o_1, sg13g2_buf_1
+     - 73 each
+     - inputs tied, output open
+   * - sg13g2_inv_1
+     - 146
+     - inputs tied, output open
+   * - sg13g2_tiehi
+     - 219
+     - ties of the spare inputs, three a cluster
+
+A fix rewires a spare flop's data, output and reset and leaves its clock and scan connections in place. The
+instances are named spare_N_*, with N the cluster. ``scripts/spare_map.py`` lists and draws them from a DEF.
