@@ -32,14 +32,11 @@ Release 2.0 so far (doc/spec.rst, Release 2.0 power measures; runs/runs.rst):
 | pins from 1.1's final layout, never placed again | frozen ports, pins, pin order and outline pass against 1.0's rebuilt layout (C1, C2) | flow/pins_1_1.txt, make release-layout |
 | spare cells, 73 clusters of 12 cells, every cell within 136 um of each function | floorplan check passes and fails with a cluster removed; scan shift through every chain | runs/layout_s20_spares.rst |
 | clock gates by their registers, leaves of up to 8 | 0.75 to 1.9 mW less clock power | runs/layout_s20_clock.rst |
-| whole 2.0 build at commit ae466fc (measures, spares, clock leaves), 8 threads | **open**: the detailed route leaves 12 Metal3 spacing faults at the packed ``fe_`` pins by the north-east end of their range, after 681 tracks of global route overflow, so the router's antenna cure does not run (123 nets); scan_in[4] lost its port buffer in a repair; everything else that had run passed | /var/cache build of this session, not committed |
+| whole 2.0 build (measures, spares, clock leaves), 8 threads | at ae466fc: 70.45 mW, power goal, frozen, slack, clocks, gatesim, coverage, mutants (29 of 30, 20 of 20) and the rest pass; routing (12 Metal3 spacing faults at the packed ``fe_`` pins after 681 tracks of global route overflow), antenna, DRC and one port buffer (scan_in[4]) failed. The router's derating (16e71ff) takes that build to 1 track of overflow and no violation; the missing input buffer is added since 6d0a007. The release run of these fixes is **open** | runs/runs.rst |
 
-The same flow at 4 threads (runs S20-1 to S20-6) and the builds C1 and C2 without spares routed clean with 22 to
-149 tracks of overflow, so the knot depends on the placement that each run reaches. Mutants on the 2.0 RTL
-catch 27 of 30 and 18 of 20 (1.1: 29 of 30 and 20 of 20): the survivors are the window-file entry without reset
-(as in 1.1), two scan-mode terms that no functional run reaches, the ro clock control's accept enable behind its
-closed root gate, and the done-stage gate enable stuck open, which changes power only; none has a better test
-yet.
+The mutant survivors are the window-file entry without reset (as in 1.1) and none in the new logic, once the
+FIFO words became registers of their own blocks (before that, one array written from sixteen clocks read as a
+memory, and the survivors could not be proved harmless).
 
 The last release is **release 1.1**, commit 84193de (doc/release.rst). It adds stop-acknowledge interrupts (IRQ_STATUS
 bits 2 and 3) and ID version 0x02 as a functional ECO on the signed-off layout of **release 1.0** (commit
