@@ -533,6 +533,48 @@ setup and hold by up to 0.85 ns, the ``ro_`` outputs' transition by 0.75 ns, and
 specification, which sign-off checks at every corner, so a chip that meets them with 1.1 meets them with 2.0.
 The SDC written for each mode may name other flops as reference pins, since the clock tree is new.
 
+Power of release 2.0 from sign-off's power report of run R4 (typical corner, 1.20 V, 25 C, workload
+activity, ``scripts/power_groups.py``). The SRAM share rests on the kit's single-valued internal power, which
+the power analysis found about 16 % under the kit's access energies (runs/power_p0.rst), so every figure is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - 2.0, one copy
+     - 2.0, four copies
+     - 1.1, one copy
+   * - SRAM macros
+     - 8
+     - 31.0 mW
+     - 124.1 mW
+     - 39.2 mW
+   * - clock network (tree buffers and clock gates)
+     - 1,599
+     - 8.6 mW
+     - 34.4 mW
+     - 12.3 mW
+   * - registers (spare flops included)
+     - 7,560
+     - 27.1 mW
+     - 108.2 mW
+     - 35.4 mW
+   * - combinational cells
+     - 21,938
+     - 3.8 mW
+     - 15.3 mW
+     - 4.0 mW
+   * - total
+     - 31,105
+     - 70.5 mW
+     - 282.0 mW
+     - 90.8 mW
+
+Four copies draw 282 mW on the workload against 363 mW with 1.1. The chip's supply of the four copies
+can be sized on these figures; the static drop inside the block falls with them (0.053 % in R4).
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -3,9 +3,94 @@ Releases
 
 Each release is rebuilt from its release commit, in a clone of its own with an empty build folder, by ``make
 signoff`` (with ``SIGNOFF_ARGS=--release`` for the release bars). Release 1.0 is commit 8aac207 and release 1.1
-is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 ECO layout. The main line no
-longer holds the ECO stage, since it carries 1.1's function in its own sources. ``make release-layout`` on the
+is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 ECO layout. Release 2.0 is
+commit 832fcb2. The main line no longer holds the ECO stage, since it carries 1.1's function in its own
+sources. ``make release-layout`` on the
 main line builds 1.0's final layout from its commit and checks that the DEF comes out as released.
+
+Release 2.0
+-----------
+
+Release 2.0 of Magelang-SCR is commit 832fcb2. It is a new implementation of 1.1's function for lower power:
+70.50 mW on the sign-off workload against 90.78 mW for 1.1, with the same registers, ID (version 0x02), ports,
+pins, pin order and outline, and spare cells in the base for metal-only fixes.
+
+One clean clone of the commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``, which
+builds the flow, the views, release 1.0's final layout for the frozen check, the equivalence run and the own
+checks, and signs off, and then ``make sdc-check model-check lef-compare`` (runs/release_2_0.rst, run R4).
+The sign-off run applied the release bars, the power goal of 81.7 mW among them, and ended::
+
+  SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks and the views checks passed in the same build. Its final DEF has the SHA-256 of run R4a
+(79fc98ed...), which wrote the sign-off record. Every view below comes from R4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/magelang_scr
+     - Bytes
+     - SHA-256
+   * - GDS
+     - final.gds
+     - 54,254,626
+     - 1b2aef1b9d13334da88980d7789201b5de09ce31df9d58b4fe1b883179a9c6e0
+   * - LEF
+     - views/magelang_scr.lef
+     - 349,232
+     - 506f79de66c18ab8b4b2792f938257cfee47fd7f5e314d5399def383e8f7922a
+   * - Liberty, slow (1.08 V, 125 C)
+     - views/magelang_scr_slow.lib
+     - 2,210,538
+     - afed931db0b8d00af0998862fbfe7e0daa5a3287b14a42a0302177b7254bc9c7
+   * - Liberty, fast (1.32 V, -40 C)
+     - views/magelang_scr_fast.lib
+     - 2,209,429
+     - 82218ceaff22883c01689f8b7afca0b9d9b5afe22ed5376e9e3d2db0c666f940
+   * - netlist
+     - views/magelang_scr.v
+     - 8,265,909
+     - 5216542227ff5b1ff975923947a7f52439361b02c89accda4be6be34d387530d
+   * - SPEF, slow
+     - views/magelang_scr.slow.spef
+     - 58,458,548
+     - 0eebafe750d8c3ece3927140326466168457e96831bddcb908cf9c118ee07764
+   * - SPEF, fast
+     - views/magelang_scr.fast.spef
+     - 58,458,548
+     - 0eebafe750d8c3ece3927140326466168457e96831bddcb908cf9c118ee07764
+   * - SDC, func
+     - views/magelang_scr.func.sdc
+     - 450,013
+     - f02d88290dd928f8952e76648bcc635c0a170d67ad7d16a3f86567eca72da43d
+   * - SDC, shift
+     - views/magelang_scr.shift.sdc
+     - 453,673
+     - 7220f396b972a8b7cb699f59660ab80f02733a3431dce437f56a57072b7dc8af
+   * - final DEF
+     - final.def
+     - 52,764,728
+     - 79fc98ed5978d138c687747dad2c4b5892c7338ed7a91c9e951d60a03f19b8b6
+
+The views checks on them::
+
+  SDC func  slow setup +1.161 ns  hold +0.203 ns  router +1.161 / +0.203 ns
+  SDC func  fast setup +4.267 ns  hold +0.080 ns  router +4.267 / +0.080 ns
+  SDC CHECK PASSED
+  MODEL CHECK PASSED      (largest difference 4.7 ps against the 5 ps limit)
+  LEF COMPARE PASSED: outline 2364.0 x 1697.22 um, 636 pins, 766 shapes equal
+
+Changes since 1.1:
+
+- Power: 70.50 mW on the workload (macros 31.03, clock network 8.59, registers 27.06, combinational 3.82 mW),
+  against 90.78 mW, from the six RTL measures of Magelang-SCR specification, Release 2.0 power measures, and
+  clock gates placed by their registers with leaves filled to eight.
+- Registers, ID, ports, pins, pin order and outline: unchanged. The timing model moves on every port, within
+  the budgets of the specification (Magelang-SCR integration notes, Release 2.0).
+- Spare cells: 73 clusters of 12 cells, every cell within 136 um of a spare of each function; 146 spare flops on
+  the scan chains, which now hold 1,209 to 1,210 flops (chains 0 to 5), 139 (chain 6) and 162 (chain 7).
+- Layout: a new placement, tree and routing; 31,097 placed cells against 32,737.
 
 Release 1.1
 -----------

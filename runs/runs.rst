@@ -312,6 +312,15 @@ from extracted parasitics.
      - 0
      - 0.759
      - 32,620
+   * - R4a, R4 (release 2.0)
+     - final
+     - +1.16
+     - 0
+     - +0.053
+     - 2
+     - 0
+     - 0.750
+     - 31,097
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -354,7 +363,9 @@ record. The RTL measures P1 to P6 were each judged by a full flow and sign-off's
 power check on the flow of 6e8aac4 (``power_p1.rst`` to ``power_p6.rst``, 90.59 to 71.74 mW, after the analysis
 of ``power_p0.rst``), and the spare cells and clock leaves by the builds S20-1 to S20-6
 (``layout_s20_spares.rst``, ``layout_s20_clock.rst``); those records hold their figures, which this table
-leaves out. Their slack is sign-off's, worst
+leaves out. R4a recorded release 2.0's sign-off figures and R4 is its clean release build, with the same
+layout (``release_2_0.rst``); between C1 and R4a the router's global derating was lowered, since a whole
+build had overflowed by 681 tracks and left 12 spacing faults at the ``fe_`` pins. Their slack is sign-off's, worst
 over both modes and the slow, typical and fast corners, and their DRC column is the
 kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3, S4 and S5 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216
