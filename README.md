@@ -77,6 +77,8 @@ Open or unchecked:
   assumptions (PROF), leave out scan mode, and rest on k-induction alone for the first count after a readout.
 - The review bench's broken copies were run by hand in scratch folders; no make target repeats them.
 - The spare cells cost about 1.2 mW, against the 0.25 mW of the plan; a metal-only fix on them was not tried.
+- No power-recovery sizing pass was run on the layout (downsizing where slack allows); the goal was met
+  without it, with 11.2 mW to spare.
 - The kit's extra DRC rules and the stricter antenna deck were not run on 2.0. No metal fill and no density
   check; both are left to the chip. The SRAMs are black boxes in DRC and LVS.
 - The static drop is the block's own; a chip grid adds to it. Power and drop rest on the kit's SRAM views, and
