@@ -320,3 +320,10 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# RELEASE 2.1 AND CARRIED-OVER CHECKS
+# Each file adds its own targets; a missing one is no error.
+-include eco/eco2.mk
+-include eco/layout.mk
+-include eco/checks.mk
+-include tests/bench/review.mk
