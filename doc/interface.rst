@@ -160,6 +160,10 @@ Each accepted column gets a column number. A column with fe_first gets 0 and sta
 column gets the previous number plus one, modulo 64, so a 65th column of a shot is counted as column 0 of the
 same shot. Shots are numbered from 0 after a hist reset, counting accepted fe_first columns, modulo 2^16.
 
+In release 2.1 a column that is accepted without fe_first and takes column number 0 (the shot's previous
+accepted column had number 63) sets SHOT_OVERRUN (see Registers). These are the 65th, 129th, 193rd and every
+further 64th accepted column of a shot.
+
 A column presented 1,040 or more clk_hist cycles after rst_hist_n rises is not discarded for the memory
 clear. The bench may rely on this bound.
 
@@ -284,8 +288,9 @@ is reset by the hist reset, seen in clk_ahb through a synchronizer. While that c
 to a hist-domain register gets ERROR. An address phase sampled at the third clk_ahb rising edge after
 rst_hist_n rises, or later, is accepted. Edges one and two may still see the reset.
 
-The table gives release 1.0, and its last column what release 1.1 changes. A register with no entry there is
-the same in both releases.
+The table gives release 1.0, the column Release 1.1 what release 1.1 changes, and the last column what
+release 2.1 changes on top of 1.1. Release 2.0 has the registers of 1.1. A register with no entry in a release
+column is the same as in the release before.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +302,7 @@ the same in both releases.
      - Reset
      - Contents
      - Release 1.1
+     - Release 2.1
    * - 0x000
      - ID
      - AHB
@@ -304,12 +310,14 @@ the same in both releases.
      - 0x534301WW
      - [31:16] 0x5343, [15:8] version 0x01, [7:0] WINDOW_ROWS
      - reset 0x534302WW, [15:8] version 0x02
+     - reset 0x534303WW, [15:8] version 0x03
    * - 0x004
      - CTRL
      - AHB
      - RW
      - 0
      - [0] HIST_STOP, [1] RO_STOP, [4] HIST_RESET, [5] RO_RESET
+     -
      -
    * - 0x008
      - STATUS
@@ -318,6 +326,7 @@ the same in both releases.
      - see text
      - [0] HIST_STOP_ACK, [1] RO_STOP_ACK, [2] HIST_IN_RESET, [3] RO_IN_RESET, [4] COMMIT_PENDING, [15:8] GEN
      -
+     -
    * - 0x00C
      - IRQ_STATUS
      - AHB
@@ -325,6 +334,7 @@ the same in both releases.
      - 0
      - [0] FRAME_SENT, [1] FRAME_EXTENDED
      - adds [2] HIST_STOPPED, [3] RO_STOPPED
+     - adds [4] SHOT_OVERRUN
    * - 0x010
      - IRQ_ENABLE
      - AHB
@@ -332,12 +342,14 @@ the same in both releases.
      - 0
      - [1:0] enables for IRQ_STATUS
      - [3:0] enables for IRQ_STATUS
+     - [4:0] enables for IRQ_STATUS
    * - 0x020
      - FRAME_SHOTS
      - hist
      - RW
      - 24
      - [15:0] shots in a frame, staged
+     -
      -
    * - 0x024
      - TRK_CTRL
@@ -346,12 +358,14 @@ the same in both releases.
      - 0x0080_4107
      - [0] TRK_EN (1), [3:1] TRK_LEAK (3), [11:4] TRK_INC (16), [15:12] TRK_SEARCH (4), [27:16] TRK_MIN_SUM (128)
      -
+     -
    * - 0x028
      - COMMIT
      - hist
      - WO
      -
      - any write commits the staged configuration
+     -
      -
 
 CTRL. HIST_STOP and RO_STOP are soft stop requests, ORed with ctl_hist_stop_req and ctl_ro_stop_req after their
@@ -385,6 +399,25 @@ The AHB reset clears IRQ_STATUS, IRQ_ENABLE and ctl_irq. IRQ_STATUS takes events
 rising edge after ahb_hresetn rises, and an event at an earlier edge is lost. The AHB reset leaves the stop
 handshakes alone. In release 1.1 a stop bit is therefore set after an AHB reset only by an acknowledge that
 rises at the second clk_ahb edge after ahb_hresetn rises or later, and never by one that was already high.
+
+Release 2.1 adds SHOT_OVERRUN:
+
+- SHOT_OVERRUN is set when a column without fe_first is accepted and takes column number 0, that is, when the
+  shot's previous accepted column had number 63 (see Column input). No other column sets it.
+- The event crosses into clk_ahb through a pulse synchronizer like FRAME_EXTENDED's: a toggle on clk_hist,
+  reset by the hist reset, and two synchronizer stages and a last-value flop on clk_ahb, reset by the hist
+  reset's clk_ahb copy.
+- SHOT_OVERRUN follows the clear, enable, ctl_irq and AHB reset rules of bits 0 to 3. ctl_irq covers all five
+  bits.
+
+Latency of SHOT_OVERRUN. Edge 0 is the clk_hist rising edge that samples the column at the pins, and the event
+toggles at the next clk_hist edge, edge 1. Counting clk_ahb rising edges from the first one at or after edge 1,
+IRQ_STATUS[4] is set at the third, fourth or fifth of them, and never earlier. The later two allow for the
+crossing's wire delay (up to 9.708 ns) and one cycle of synchronizer resolution. In a zero-delay simulation
+the bit is set at the third edge, or at the fourth when the first clk_ahb edge falls at the same time as
+edge 1. ctl_irq, with bit 4 enabled, rises at the clk_ahb edge after the one that sets the bit. At the nominal
+clocks IRQ_STATUS[4] therefore reads 1 within 109.7 ns of edge 0 and ctl_irq is high within 129.7 ns.
+Overrun events are at least 64 accepted columns apart, far more than the crossing needs, so none is missed.
 
 Configuration. FRAME_SHOTS and TRK_CTRL writes land in staging registers, which read back as written. A COMMIT,
 when no commit is pending, copies them into hold registers, increments GEN (modulo 256), and requests the hist
@@ -515,6 +548,45 @@ Where requests meet
    * - Frame boundary with the readout bank busy
      - the frame is extended to the next boundary and FRAME_EXTENDED is set
    * - IRQ_STATUS bit set and cleared in one cycle
-     - the bit stays set, in 1.1 HIST_STOPPED and RO_STOPPED as well
+     - the bit stays set, in 1.1 HIST_STOPPED and RO_STOPPED as well, and in 2.1 SHOT_OVERRUN
    * - Soft stop and pin stop of one clock
      - ORed after their synchronizers; the clock restarts when both are low
+   * - 65th column of a shot, accepted without fe_first (2.1)
+     - it takes column number 0 and sets SHOT_OVERRUN once
+   * - 66th to 128th columns of that shot (2.1)
+     - numbers 1 to 63, nothing is set
+   * - 129th, 193rd and every further 64th column of a shot without fe_first (2.1)
+     - each takes number 0 and sets SHOT_OVERRUN, also while the bit is still set from an earlier overrun,
+       which then shows no change
+   * - Column with fe_first (2.1)
+     - never sets SHOT_OVERRUN, whatever the previous column's number, so a shot of exactly 64 columns followed
+       by an fe_first column raises nothing
+   * - Columns discarded after a hist reset, after a restart, during the memory clear or while a stop is seen
+       (2.1)
+     - they take no number and set nothing. The first column accepted afterwards has fe_first and takes 0, so
+       counting to the next overrun starts again from it
+   * - Column accepted in the last cycle before a hist stop closes acceptance, taking number 0 without fe_first
+       (2.1)
+     - SHOT_OVERRUN is set. The toggle flips within the drain, before the root gate closes, and the clk_ahb
+       side runs on while clk_hist is stopped, so the bit is set within the usual latency
+   * - Restart after a hist stop (2.1)
+     - nothing is set. The shot in progress before the stop is not continued, since columns are discarded
+       until one with fe_first
+   * - Overrun event and a write-1 clear of IRQ_STATUS[4] at the same clk_ahb edge (2.1)
+     - the bit stays set. A clear at the edge before the setting edge clears it, and the event sets it again
+   * - hist reset (pin or CTRL) asserted before edge 1 of an overrun column (2.1)
+     - the event is lost and nothing is set
+   * - hist reset asserted after edge 1 of an overrun column (2.1)
+     - the event is lost if the reset asserts before the clk_ahb edge that would set IRQ_STATUS[4], and set at
+       that edge otherwise. A bit already set stays set, since the hist reset does not touch IRQ_STATUS
+   * - hist reset while no event is in flight, whatever the toggle's state (2.1)
+     - neither its assertion nor its release sets SHOT_OVERRUN. The first overrun after the release comes at
+       least 64 accepted columns after the memory clear, when the clk_ahb side is long out of reset
+   * - ro reset around an overrun event (2.1)
+     - the event is set as usual
+   * - AHB reset around an overrun event (2.1)
+     - IRQ_STATUS[4], IRQ_ENABLE[4] and ctl_irq are cleared. The crossing is not reset, so an event whose
+       setting edge is the third clk_ahb rising edge after ahb_hresetn rises, or later, sets the bit, and an
+       event whose setting edge is earlier is lost
+   * - clk_ro stop, or clk_hist stopped at the pin after the acknowledge (2.1)
+     - an event already toggled is set as usual, and no column is accepted while clk_hist is stopped

@@ -1594,3 +1594,95 @@ without an RTL counterpart. They hold 1 in functional mode and shift with their 
 Before the clock tree, every clock gate moves to the centre of its registers, and its registers are
 grouped eight to a leaf (the libraries' fanout limit), except those with less than 1 ns of setup slack.
 Leaves may span 200 um, so a gate's registers fill its leaves.
+
+Release 2.1
+-----------
+
+A shot whose fe_first is lost runs past 64 columns, and its 65th column is counted as column 0 of the same
+shot, so the histogram folds two sweeps together. Release 2.1 raises an interrupt, SHOT_OVERRUN, when that
+happens, so that software can resynchronize the front end, and sets the ID version to 0x03. It is otherwise
+release 2.0, signed off at 832fcb2, which the sections above describe.
+
+The change is made in metal alone on 2.0's final layout, with the new logic built from its spare cells.
+rtl/, tb/, model/, constraints/, flow/ and design.json stay at 2.0. The 2.1 changes are patches in eco/, which
+``make eco-src`` applies to a copy of rtl/, tb/, model/ and design.json under build/magelang_scr_eco2/src:
+
+- rtl.patch adds the detect, its crossing and IRQ bit 4;
+- model.patch, tb.patch and design.patch change the reference model and the testbench and add the bench run
+  shot_overrun.
+
+What software sees is given in Magelang-SCR interface, sections Column input, Registers and Where requests
+meet.
+
+Overrun detect
+~~~~~~~~~~~~~~
+
+scr_ingress numbers the accepted columns from last_col, the number of the shot's previous accepted column. A
+column without fe_first takes last_col + 1 modulo 64, so it takes 0 exactly when last_col is 63. The detect
+is::
+
+   shot_overrun = acc_valid & ~in_first & (last_col == 6'd63)
+
+acc_valid already carries the pin register's acceptance and the seen_first rule, so a discarded column never
+raises it, and in_first leaves out every fe_first column. last_col == 63 is also the carry out of the column
+increment. The signal is high in the cycle after the column's pin edge, and for that cycle only, since the
+column loads 0 into last_col. scr_ingress and scr_hist_path pass it up as a new output, shot_overrun. No flop
+is added in the hist path, so the toggle below is the only new clk_hist register.
+
+Crossing
+~~~~~~~~
+
+magelang_scr carries the event into clk_ahb with a second scr_pulse_sync, u_shot_overrun_sync, wired as
+u_frame_extended_sync: source clk_hist_g with the hist reset, destination clk_ahb with the hist reset's clk_ahb
+copy. Its toggle (src_toggle) is a clk_hist flop. The two synchronizer stages of u_toggle_sync and the
+last-value flop are clk_ahb flops, reset by that copy, so a hist reset clears both sides together and raises no
+event. Overrun events are at least 64 accepted columns apart (621 ns), and a toggle takes at most five clk_ahb
+edges (100 ns) to reach the pulse, so no toggle is missed.
+
+The destination pulse is the XOR of the second stage and the last-value flop. If these two flops sit on
+different leaves of the reset tree, a hist reset can clear one before the other and make a short pulse, as for
+FRAME_EXTENDED. Both must therefore hang on one reset leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Bound (ns)
+     - Derivation
+   * - shot-overrun toggle (2.1)
+     - clk_hist, clk_ahb
+     - 9.708
+     - a single bit through scr_sync, within one source period, as the frame-extended toggle
+
+constraints/ stays at 2.0, so the bound is set in eco/shot_overrun.sdc, which the 2.1 sign-off configuration
+lists in both modes after each mode's own SDC. It sets a maximum delay of 9.708 ns, without clock latency, from
+the toggle to the first stage's D pin, and removes hold on that path, exactly as constraints/func.sdc does for
+the frame-extended toggle. Without it the path is timed as an ordinary clk_hist to clk_ahb path, whose edges
+come within a few picoseconds of each other, and setup fails by nanoseconds. In the ECO netlist the toggle and
+the stages are spare flops, so the file and the sign-off crossing table name them by their ECO instance
+names.
+
+Register unit
+~~~~~~~~~~~~~
+
+scr_ahb_regs takes the destination pulse as a new input, shot_overrun. irq_events gains it as bit 4,
+irq_status and irq_enable widen to five bits, their read-back widens with them, and ctl_irq ORs all five
+enabled bits. Bit 4 is therefore set, cleared, enabled and reset exactly as bits 0 to 3. ID_VALUE carries
+version 0x03, which changes one bit (bit 8) of the ID read data.
+
+Six flops are added in all: the toggle on clk_hist, and on clk_ahb the two stages, the last-value flop,
+IRQ_STATUS[4] and IRQ_ENABLE[4]. Every existing register keeps its name, width and reset.
+
+Latency. Counted as for FRAME_EXTENDED, from edge 0, the clk_hist edge that captures the column at the pins:
+the detect is high in the next cycle and the toggle flips at edge 1. The first clk_ahb edge at or after edge 1
+comes within 20 ns. The first stage takes the new value at that edge or, when the wire (up to 9.708 ns) makes
+it miss, at the next one, and resolution can cost one edge more. The second stage follows one edge later,
+IRQ_STATUS[4] one edge after that, and ctl_irq one more. The bit is thus set at the third to fifth clk_ahb
+edge from edge 1, within 109.7 ns of edge 0, and ctl_irq rises within 129.7 ns. Magelang-SCR interface gives
+this bound in its Registers section.
+
+ECO mapping and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+The mapping of the new logic onto spare cells is in eco/mapping.tsv.
