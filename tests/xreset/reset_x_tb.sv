@@ -22,6 +22,11 @@ module reset_x_tb;
   logic [15:0]  controls;
   int           errors;
   int           samples;
+  int           reads;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic [7:0]   id_version;                // +id_version=NN, 02 unless given
 
   // Inputs other than clocks and resets are held at known idle values.
   magelang_scr dut (
@@ -40,9 +45,9 @@ module reset_x_tb;
     .ro_tready         (1'b1),
     .ro_tlast          (ro_tlast),
     .ro_tuser          (ro_tuser),
-    .ahb_hsel          (1'b0),
-    .ahb_haddr         (12'd0),
-    .ahb_htrans        (2'd0),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
     .ahb_hwrite        (1'b0),
     .ahb_hsize         (3'd2),
     .ahb_hwdata        (32'd0),
@@ -100,10 +105,49 @@ module reset_x_tb;
     end
   endtask
 
+  // REGISTER READS
+  // The interrupt registers and their event synchronizers reach no control output while
+  // the enables are 0, so they are read over the bus: an unknown flop there shows in the
+  // read data.
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    @(posedge clk_ahb);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    @(posedge clk_ahb);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    data = ahb_hrdata;
+  endtask
+
+  task automatic expect_registers(string after);
+    logic [31:0] id;
+    logic [31:0] irq_status;
+    logic [31:0] irq_enable;
+    ahb_read(12'h000, id);
+    ahb_read(12'h00C, irq_status);
+    ahb_read(12'h010, irq_enable);
+    reads += 3;
+    if ($isunknown({id, irq_status, irq_enable}) || id[31:8] != {16'h5343, id_version}) begin
+      errors++;
+      $display("%t after %s: ID %h IRQ_STATUS %h IRQ_ENABLE %h, expected ID version %h", $realtime, after, id,
+               irq_status, irq_enable, id_version);
+    end
+  endtask
+
   // Each reset at its minimum length of 60 ns; the synchronizers release within 100 ns.
   initial begin
     errors = 0;
     samples = 0;
+    reads = 0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'd0;
+    ahb_htrans = 2'b00;
+    if (!$value$plusargs("id_version=%h", id_version)) begin
+      id_version = 8'h02;
+    end
     rst_hist_n = 1'b0;
     rst_ro_n = 1'b0;
     ahb_hresetn = 1'b0;
@@ -113,31 +157,35 @@ module reset_x_tb;
     ahb_hresetn = 1'b1;
     #100;
     expect_known("all resets", 2000);
+    expect_registers("all resets");
 
     rst_hist_n = 1'b0;
     #60;
     rst_hist_n = 1'b1;
     #100;
     expect_known("rst_hist_n", 1000);
+    expect_registers("rst_hist_n");
 
     rst_ro_n = 1'b0;
     #60;
     rst_ro_n = 1'b1;
     #100;
     expect_known("rst_ro_n", 1000);
+    expect_registers("rst_ro_n");
 
     ahb_hresetn = 1'b0;
     #60;
     ahb_hresetn = 1'b1;
     #100;
     expect_known("ahb_hresetn", 1000);
+    expect_registers("ahb_hresetn");
 
-    if (samples == 0) begin
+    if (samples == 0 || reads == 0) begin
       $error("RESET X FAIL: nothing sampled");
     end else if (errors != 0) begin
-      $error("RESET X FAIL: %0d of %0d samples with an unknown control output", errors, samples);
+      $error("RESET X FAIL: %0d of %0d samples and register checks failed", errors, samples + reads / 3);
     end else begin
-      $display("RESET X PASS: %0d samples, every control output known", samples);
+      $display("RESET X PASS: %0d samples and %0d register reads, every control output and read known", samples, reads);
     end
     $finish;
   end
