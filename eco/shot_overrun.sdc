@@ -1,0 +1,1 @@
+# SHOT_OVERRUN CROSSING
