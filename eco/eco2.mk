@@ -7,7 +7,7 @@ ECO_SRC     := $(ECO_BUILD)/src
 ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SDC     := eco/shot_overrun.sdc
+ECO_SDC     := eco/shot_overrun_rtl.sdc
 ECO_FUNC_SDC := $(ECO_SRC)/constraints/func.sdc
 ECO_SOURCES := design.json $(RTL_LIST) $(RTL_FILES) tb/bench.f $(wildcard tb/*.sv tb/*.svh tb/models/*.sv model/*.sv) \
   $(FUNC_SDC) $(ECO_SDC)

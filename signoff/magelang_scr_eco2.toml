@@ -75,7 +75,7 @@ reason = "stop request pins go straight into a two-flop synchronizer on the raw 
 # of the spare flop that takes it (eco/mapping.tsv).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req", "u_ahb_regs.hist_stop", "u_ahb_regs.ro_stop", "u_frame_extended_sync.src_toggle", "u_frame_sent_sync.src_toggle", "u_shot_overrun_sync.src_toggle", "u_hist_clock.stop_ack", "u_hist_path.u_ctrl.cfg_ack", "u_ro_clock.stop_ack", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.hist_stop", "u_ahb_regs.ro_stop", "u_frame_extended_sync.src_toggle", "u_frame_sent_sync.src_toggle", "spare_40_flop0", "u_hist_clock.stop_ack", "u_hist_path.u_ctrl.cfg_ack", "u_ro_clock.stop_ack", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
 reason = "single-bit levels and toggles (commit request and acknowledge, soft stops, stop acknowledges, event toggles, FIFO flush confirms), each through a two-flop synchronizer"
 
 [[crossing]]
@@ -101,36 +101,35 @@ reason = "each side's reset clears the other side's link flags at once, so a flu
 
 
 # RELEASE 2.1
-# Metal-only ECO on 2.0's final layout. The table and the goals below are switched on
-# with the ECO stage.
-# [frozen]
-# start = "build/magelang_scr/final.def"
-# keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-# layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-# reason = "release 2.1 rewires spare cells of the 2.0 layout on Metal1 to Metal4 and Via1 to Via3 only: every cell keeps its master and place, and Metal5 with the grid and the top metals is kept"
+# Metal-only ECO on 2.0's final layout, as the main line builds it.
+[frozen]
+start = "build/magelang_scr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 2.1 rewires spare cells of the 2.0 layout on Metal1 to Metal4 and Via1 to Via3 only: every cell keeps its master and place, and Metal5 with the grid and the top metals is kept"
 
 # Power goal of release 2.0
-# [[goal]]
-# figure = "power_mw"
-# max = 81.7
+[[goal]]
+figure = "power_mw"
+max = 81.7
 
 # ECO GOALS
-# [[goal]]
-# figure = "cells_added"
-# max = 0
-#
-# [[goal]]
-# figure = "cells_removed"
-# max = 0
-#
-# [[goal]]
-# figure = "cells_moved"
-# max = 0
-#
-# [[goal]]
-# figure = "cells_resized"
-# max = 0
-#
-# [[goal]]
-# figure = "nets_rerouted"
-# max = 100
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
