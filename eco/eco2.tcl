@@ -72,10 +72,6 @@ puts "ECO held nets: $held"
 # tool hooks (ECO_HOOKS).
 source [setting ECO_HOOKS $repo_dir/tools/eco_hooks.tcl]
 set_routing_layers -signal Metal2-Metal4 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-global_route -start_incremental
 foreach row $mapping {
   lassign $row inst_name pin net_name
   set inst [$block findInst $inst_name]
@@ -93,7 +89,17 @@ foreach row $mapping {
   $inst setDoNotTouch $inst_touch
 }
 eco_branch_layers [dict keys $changed_nets] Metal2 Metal4
-global_route -end_incremental
+
+# A net left with its driver alone loses its wire, which would short the pins
+# that it reached. Every other changed net keeps its wire: no global route
+# session is opened, since one lays the changed nets anew and drops old wire.
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 && [$net getWire] ne "NULL"} {
+    puts "ECO wire removed: $name has no load left"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # ROUTE
 # The top layer stays Metal5: a lower one would route again every net with wire above it.

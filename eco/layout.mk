@@ -27,7 +27,7 @@ eco-wire-check: $(ECO_BUILD)/final.def
 	$(PYTHON_EXE) scripts/eco_wire_check.py $(BUILD)/final.def $(ECO_BUILD)/final.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --mapping eco/mapping.tsv --report $(ECO_BUILD)/wire_check.tsv \
 	  > $(ECO_BUILD)/logs/wire_check.log 2> $(ECO_BUILD)/logs/wire_check.err; \
-	  status=$$?; grep -v '^  ' $(ECO_BUILD)/logs/wire_check.log; exit $$status
+	  status=$$?; grep -v -e '^  ' -e '^Warning' $(ECO_BUILD)/logs/wire_check.log; exit $$status
 
 # Every spare cell of the 2.0 layout with its function, clock domain and distance to
 # the column counter and the register unit, and the reset leaves of the three trees

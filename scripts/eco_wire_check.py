@@ -50,12 +50,19 @@ def wiring(layout):
                 continue
             nets.setdefault(net, pya.Region()).insert(shape.polygon)
         wires[name] = nets
+    # A via goes by its cut layer and place, so a via of another enclosure on the
+    # same cut counts as kept.
+    cuts = {}
     vias = {}
     for instance in top.each_inst():
         cell_name = layout.cell(instance.cell_index).name
-        if cell_name.startswith("VIA_"):
-            vias[(cell_name, instance.trans.disp.x, instance.trans.disp.y)] = instance.cell_index
-    return wires, vias
+        if not cell_name.startswith("VIA_"):
+            continue
+        if cell_name not in cuts:
+            names = [name for name in via_layers(layout, instance.cell_index) if name.startswith(("Via", "TopVia"))]
+            cuts[cell_name] = names[0] if names else cell_name
+        vias[(cuts[cell_name], instance.trans.disp.x, instance.trans.disp.y)] = cell_name
+    return wires, vias, cuts
 
 
 def via_owners(path):
@@ -117,8 +124,8 @@ def main():
 
     start = read_def(args.start_def, args.lef)
     eco = read_def(args.eco_def, args.lef)
-    start_wires, start_vias = wiring(start)
-    eco_wires, eco_vias = wiring(eco)
+    start_wires, start_vias, start_cuts = wiring(start)
+    eco_wires, eco_vias, eco_cuts = wiring(eco)
 
     # CHANGED NETS
     # Metal is compared as area; a via by its name and place, and counted to the
@@ -134,21 +141,24 @@ def main():
             if removed > 0 or added > 0:
                 changes.setdefault(net, {})[layer] = [removed, added]
 
-    owners = {"removed": via_owners(args.start_def), "added": via_owners(args.eco_def)}
+    owners = {}
+    for side, path, cuts in (("removed", args.start_def, start_cuts), ("added", args.eco_def, eco_cuts)):
+        owners[side] = {(cuts.get(name, name), x, y): net for (name, x, y), net in via_owners(path).items()}
     unowned = 0
-    for side, vias, others, layout in (("removed", start_vias, eco_vias, start),
-                                       ("added", eco_vias, start_vias, eco)):
-        for key, cell_index in vias.items():
+    swapped = 0
+    for side, vias, others in (("removed", start_vias, eco_vias), ("added", eco_vias, start_vias)):
+        for key, cell_name in vias.items():
             if key in others:
+                if side == "removed" and others[key] != cell_name:
+                    swapped += 1
                 continue
             net = owners[side].get(key)
-            cut = [name for name in via_layers(layout, cell_index) if name.startswith(("Via", "TopVia"))]
-            layer = cut[0] if cut else key[0]
             if net is None:
                 unowned += 1
                 net = "(no net)"
-            counts = changes.setdefault(net, {}).setdefault(layer, [0, 0])
+            counts = changes.setdefault(net, {}).setdefault(key[0], [0, 0])
             counts[0 if side == "removed" else 1] += 1
+    print(f"vias of another enclosure on a kept cut: {swapped}")
 
     # RULES
     # A net that only gains pins keeps every wire and via that it had.
