@@ -292,6 +292,7 @@ SIGNOFF_ARGS ?=
 signoff: finish views equiv release-layout
 	$(MAKE) own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	$(MAKE) signoff-eco
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The sign-off configuration leaves the extra rules out, as a release of this

@@ -41,3 +41,12 @@ eco-survey: $(BUILD)/final.def
 	  --reset 'hist_ahb=u_frame_extended_sync.dst_toggle_last$$_DFF_PP0_/RESET_B' \
 	  --reset 'ahb=u_ahb_regs.irq_status[0]$$_DFF_PP0_/RESET_B' \
 	  --spares $(ECO_BUILD)/survey_spares.tsv --leaves $(ECO_BUILD)/survey_leaves.tsv
+
+# SIGN-OFF OF RELEASE 2.1
+# After 2.0 has signed off, the ECO layout, its views and own checks, and the ECO's
+# sign-off configuration, with the same SIGNOFF_ARGS.
+.PHONY: signoff-eco
+signoff-eco: eco-layout eco-synth eco-equiv eco-reset-x-rtl
+	$(MAKE) eco-wire-check
+	$(MAKE) eco-views eco-own-checks
+	signoff run signoff/$(DESIGN)_eco2.toml $(SIGNOFF_ARGS)
