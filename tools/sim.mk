@@ -47,3 +47,18 @@ bench-poppy:
 	done; exit $$status
 
 .PHONY: bench-verilator bench-poppy
+
+# ONE RUN
+# make -f tools/sim.mk bench-run RUN_TOP=scr_review_tb RUN_RTL="..." RUN_BENCH="..." RUN_ARGS="+test=reset_frames" \
+#   RUN_LOG=FILE RUN_CACHE=DIR
+# The target fails when the simulator exits non-zero, which a $error or a run stopped after RUN_SECONDS
+# does. The output stays in RUN_LOG.
+RUN_SECONDS  ?= 600
+
+bench-run:
+	@mkdir -p $(dir $(RUN_LOG)) $(RUN_CACHE)
+	@timeout $(RUN_SECONDS) poppy sim -D FUNCTIONAL --timescale 1ns/1ps $(RUN_RTL) $(BENCH_KIT) $(RUN_BENCH) \
+	  --top $(RUN_TOP) --seed $(SEED) --threads $(THREADS) --cache $(RUN_CACHE) $(RUN_ARGS) +period_ns=$(HIST_PERIOD) \
+	  > $(RUN_LOG) 2>&1
+
+.PHONY: bench-run
