@@ -1,0 +1,74 @@
+# BROKEN COPIES OF THE REVIEW BENCH
+# make review-broken [REVIEW_CASES=DIR]
+# Each patch in REVIEW_CASES breaks a copy of rtl/ or of the review bench. The run named for it below must
+# fail on that copy, with a non-zero exit and a BENCH FAIL line, and the same run must pass on the sources
+# as they are. A patch without a run fails the target.
+REVIEW_CASES   ?= tests/cases/bench
+REVIEW_DIR     ?= build/review_broken
+REVIEW_THREADS ?= 4
+
+review_names = $(basename $(notdir $(wildcard $(REVIEW_CASES)/*.patch)))
+
+# RUN OF EACH COPY
+# bench:plusargs, with the review bench's runs as the sign-off configuration lists them
+review_run.bench_expects_a_later_frame_after_ro_reset := review:+test=reset_frames:+seed=1
+review_run.count_frozen_in_readout_bank               := review:+test=swap_in_flight:+seed=1
+review_run.readout_beat_buffer_of_two                 := review:+test=swap_in_flight:+seed=1
+review_run.reset_clear_without_bank1                  := review:+test=reset_frames:+seed=1
+review_run.stream_drops_unready_beat                  := review:+test=reset_frames:+seed=1
+review_run.stream_skips_first_frame_after_flush       := review:+test=reset_frames:+seed=1
+review_run.stream_without_abort_beat                  := review:+test=reset_frames:+seed=4
+
+review_runs = $(sort $(foreach name,$(review_names),$(review_run.$(name))))
+
+# BENCHES
+# The review bench's own files come from the copy, so a patch can break the bench too.
+review_top.review := scr_review_tb
+review_top.locked := magelang_scr_tb
+review_files.review = $(foreach file,$(shell cat tests/bench/review.f),$(if $(filter tests/bench/%,$(file)),$(1)/$(file),$(file)))
+review_files.locked = -f tb/bench.f
+
+# $(1) source folder (. for the checkout), $(2) run, $(3) log
+review_bench = mkdir -p $(dir $(3)) && $(MAKE) --no-print-directory -f tools/sim.mk bench-run THREADS=$(REVIEW_THREADS) \
+  RUN_TOP=$(review_top.$(word 1,$(subst :, ,$(2)))) \
+  RUN_RTL="$(addprefix $(1)/,$(shell sed -e 's#//.*##' rtl/files.f))" \
+  RUN_BENCH="$(call review_files.$(word 1,$(subst :, ,$(2))),$(1))" \
+  RUN_ARGS="$(wordlist 2,9,$(subst :, ,$(2)))" RUN_LOG=$(3) RUN_CACHE=$(dir $(3))cache 2>> $(3)
+
+.PHONY: review-broken review-unbroken
+review-broken: review-unbroken $(addprefix review-copy-,$(review_names))
+	@test -n "$(review_names)" || { echo "REVIEW no patch in $(REVIEW_CASES)"; exit 1; }
+	@echo "REVIEW PASS: $(words $(review_names)) broken copies each fail their run, and the sources pass every run"
+
+# SOURCES AS THEY ARE
+review_id = $(subst +,,$(subst =,_,$(subst :,_,$(1))))
+
+define review_source
+	@$(call review_bench,.,$(1),$(REVIEW_DIR)/unbroken/$(call review_id,$(1)).log); status=$$?; \
+	  last=$$(grep '^BENCH' $(REVIEW_DIR)/unbroken/$(call review_id,$(1)).log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "REVIEW sources pass $(subst :, ,$(1))"; \
+	  else \
+	    echo "REVIEW sources FAIL $(subst :, ,$(1)) (exit $$status, $${last:-no verdict})"; exit 1; \
+	  fi
+
+endef
+
+review-unbroken:
+	@rm -rf $(REVIEW_DIR)/unbroken
+	$(foreach run,$(review_runs),$(call review_source,$(run)))
+
+# ONE COPY
+review-copy-%: FORCE
+	@test -n "$(review_run.$*)" || { echo "REVIEW $*: no run named for this copy"; exit 1; }
+	@rm -rf $(REVIEW_DIR)/$* && mkdir -p $(REVIEW_DIR)/$*/tests
+	@cp -r rtl $(REVIEW_DIR)/$*/rtl && cp -r tests/bench $(REVIEW_DIR)/$*/tests/bench
+	@patch -s -p1 -d $(REVIEW_DIR)/$* < $(REVIEW_CASES)/$*.patch
+	@$(call review_bench,$(REVIEW_DIR)/$*,$(review_run.$*),$(REVIEW_DIR)/$*/run.log); status=$$?; \
+	  first=$$(grep -m1 '^BENCH FAIL' $(REVIEW_DIR)/$*/run.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$first" ]; then \
+	    echo "REVIEW $* fails $(subst :, ,$(review_run.$*)) as it must: $$first"; \
+	  else \
+	    echo "REVIEW $* NOT CAUGHT by $(subst :, ,$(review_run.$*)) (exit $$status, $$(grep -m1 '^BENCH' $(REVIEW_DIR)/$*/run.log || echo 'no verdict'))"; \
+	    exit 1; \
+	  fi
