@@ -72,3 +72,39 @@ review-copy-%: FORCE
 	    echo "REVIEW $* NOT CAUGHT by $(subst :, ,$(review_run.$*)) (exit $$status, $$(grep -m1 '^BENCH' $(REVIEW_DIR)/$*/run.log || echo 'no verdict'))"; \
 	    exit 1; \
 	  fi
+
+# WINDOW-FILE ENTRY WITHOUT RESET
+# make formal-window-reset, make formal-window-reset-broken
+# The mutant check's survivor, entry 17's start row without reset, beside the window file as it is: both give
+# the same outputs in every state that the ingress and the tracker reach. The witness must show a stale entry
+# before a read of column 17, and each broken copy must end with a counterexample on an output.
+WINDOW_RESET_DIR = $(FORMAL_DIR)/window_reset
+WINDOW_MUTANT    = tests/cases/formal/window_entry_17_without_reset.patch
+
+define window_reset_task
+cd formal && sby -f -d ../$(WINDOW_RESET_DIR)/run_$(1) scr_window_reset.sby $(1) > ../$(WINDOW_RESET_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -e 'summary:' -e 'DONE' ../$(WINDOW_RESET_DIR)/$(1).log; test $$status -eq $(2)
+endef
+
+.PHONY: formal-window-reset formal-window-reset-broken
+formal-window-reset:
+	rm -rf $(WINDOW_RESET_DIR)/rtl && mkdir -p $(WINDOW_RESET_DIR)/rtl
+	patch -s -o - rtl/scr_trk_window_file.sv < $(WINDOW_MUTANT) > $(WINDOW_RESET_DIR)/rtl/scr_trk_window_file_mutant.sv
+	$(call window_reset_task,prove,0)
+	$(call window_reset_task,witness,2)
+	grep -q 'failed assertion.*witness_column_17_after_stale_entry' $(WINDOW_RESET_DIR)/witness.log
+
+formal-window-reset-broken:
+	rm -rf $(WINDOW_RESET_DIR)/column_count $(WINDOW_RESET_DIR)/entry_clock
+	mkdir -p $(WINDOW_RESET_DIR)/column_count $(WINDOW_RESET_DIR)/entry_clock
+	patch -s -o - rtl/scr_ingress.sv < tests/cases/formal/window_reset_column_count_unreset.patch \
+	  > $(WINDOW_RESET_DIR)/column_count/scr_ingress.sv
+	patch -s -o - rtl/scr_trk_window_file.sv < $(WINDOW_MUTANT) > $(WINDOW_RESET_DIR)/column_count/scr_trk_window_file_mutant.sv
+	$(call window_reset_task,column_count,2)
+	grep -q 'failed assertion.*same_' $(WINDOW_RESET_DIR)/column_count.log
+	patch -s -o - rtl/scr_trk_window_file.sv < tests/cases/formal/window_reset_entry_clock_without_clear.patch \
+	  > $(WINDOW_RESET_DIR)/entry_clock/scr_trk_window_file.sv
+	patch -s -o - $(WINDOW_RESET_DIR)/entry_clock/scr_trk_window_file.sv < $(WINDOW_MUTANT) \
+	  > $(WINDOW_RESET_DIR)/entry_clock/scr_trk_window_file_mutant.sv
+	$(call window_reset_task,entry_clock,2)
+	grep -q 'failed assertion.*same_' $(WINDOW_RESET_DIR)/entry_clock.log
