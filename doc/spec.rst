@@ -1685,4 +1685,32 @@ this bound in its Registers section.
 ECO mapping and masks
 ~~~~~~~~~~~~~~~~~~~~~
 
-The mapping of the new logic onto spare cells is in eco/mapping.tsv.
+The mapping of the new logic onto spare cells is in eco/mapping.tsv. It uses 23 spare cells of seven
+clusters and changes one input of three 2.0 cells:
+
+- the detect takes cluster 41, beside the counter, and reuses three 2.0 nets: the increment's carry of
+  last_col[4:0], last_col[5] inverted and acc_valid inverted;
+- the toggle, its next-state MUX2 and an inverter take cluster 40;
+- the two synchronizer stages take the two clk_ahb flops of cluster 39, so the wire between them stays inside
+  one cluster, and the last-value flop and the pulse's MUX2 take cluster 35;
+- IRQ_STATUS[4] and IRQ_ENABLE[4] take clusters 68 and 34, beside the register unit;
+- the ctl_irq term is an A21O ahead of the ctl_irq flop's D pin, and read data bits 4 and 8 gain their terms
+  ahead of their output buffers.
+
+Each used flop keeps its clock and its scan connections, so the chains keep their order and length, and the
+clock tree is unchanged. Each used gate input leaves its tie; the other spare inputs stay tied. The new reset
+loads go on leaves with room (the second stage and the last-value flop on one leaf, net2737). The tables,
+distances and the count of changed nets are in runs/eco2_survey.rst and runs/eco2_mapping.rst.
+
+The ECO stage (eco/eco2.tcl, ``make eco-layout``) starts from 2.0's final database as the main line builds it,
+and first checks its DEF against the 2.0 release's. It holds every net that the mapping leaves alone with
+fixed wiring, rewires the pins, removes the wire of a net that is left with its driver alone, and routes the
+changed nets on Metal2 to Metal4 with the router, which keeps their 2.0 wire and adds the new branches. No
+global route session is opened, because one lays the changed nets anew. Antenna violations would be cured by
+jumpers alone, since no diode can be added; the run had none. The stage fails on a route violation or on any
+cell that was added, removed, moved or resized.
+
+``make eco-wire-check`` compares the wiring with 2.0's net by net. Only the 54 changed nets differ, nothing
+changes on Metal5 or above, and every net that only gains pins keeps every 2.0 wire and via cut. The GDS
+comparison (scripts/gds_layer_diff.py) finds changes on Metal1 to Metal4 and Via1 to Via3 only, so release 2.1
+needs seven new masks.
