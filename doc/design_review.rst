@@ -191,8 +191,9 @@ way. Each row below names the check that now covers it.
      - the gating rule is stated per gate in Magelang-SCR specification, and our SRAM model checks it at every
        macro clock edge; the ro-reset outcome is settled in Magelang-SCR interface, Resets (the RTL's behaviour,
        the frame is delivered whole); the window-file entry is held equivalent at the ports by the clear
-       sequence (runs/signoff_s4.rst)
-     - mutants: 29 of 30 and 20 of 20 in S4 and S5; resets run (two new directed cases); one survivor left
+       sequence (runs/signoff_s4.rst), proved by make formal-window-reset (runs/carry_2_1.rst)
+     - mutants: 29 of 30 and 20 of 20 in S4 and S5; resets run (two new directed cases); one survivor left,
+       proved equivalent by make formal-window-reset, which fails on two broken copies
    * - R2-3
      - The FIFO's link flags were a crossing of scheme "other", argued in writing only. A formal check found a
        fault: a ro reset while clk_hist is stopped leaves the write side's synchronized flags stale behind the
@@ -346,3 +347,70 @@ was read against 1.1's layout and RTL before the measures were written.
 The review did not check whether the mutant draw reaches the new gates and skips, which change power and
 not function. The locked bench cannot see a gate that stays open; such survivors are listed with the
 mutant results (runs/power_p6.rst).
+
+Release 2.1 plan
+----------------
+
+The plan for release 2.1 (the SHOT_OVERRUN interrupt and ID version 0x03, made in metal alone on 2.0's layout
+from its spare cells) was read against 2.0's layout and constraints before the mapping was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21-1
+     - The SDC bounds each crossing by its cells' names and constraints/ stays at 2.0, so the new toggle to
+       first stage path is timed as an ordinary clk_hist to clk_ahb path, whose edges come within a few
+       picoseconds, and setup fails by nanoseconds.
+     - serious
+     - eco/shot_overrun.sdc sets the crossing's maximum delay (9.708 ns, no clock latency) and removes its
+       hold check, as for FRAME_EXTENDED, by the ECO names (spare_40_flop0 to spare_39_flop0); the 2.1
+       configuration lists it in both modes, and the crossing table names spare_40_flop0. The copy's
+       synthesis reads the same bound by RTL names (eco/shot_overrun_rtl.sdc); without it synthesis missed
+       clk_ahb by 1.09 ns
+     - slack, constrained, exceptions and crossings of the 2.1 sign-off (crossing slack +8.77 ns at the
+       router's extraction, runs/eco2_run.rst)
+   * - R21-2
+     - 2.0 routes signals up to Metal5; an ECO that rips up and reroutes each changed net on Metal1 to Metal4
+       loses its Metal5 wires, and the router's repair moves neighbours too.
+     - serious
+     - every unchanged net is held with fixed wiring, the changed nets are held to Metal2 to Metal4, no
+       global route session is opened (one laid 13 changed nets anew), and only a net left without a load
+       loses its wire; the first runs moved 7 neighbours and put branches on Metal5 (runs/eco2_run.rst)
+     - frozen (base_layers, clock_tree, layers Metal5 and above) of the 2.1 sign-off; make eco-wire-check
+       (held nets unchanged, nothing on Metal5 or above, every wire kept on a net that only gains pins);
+       the GDS comparison (seven masks)
+   * - R21-3
+     - The plan's own logic counts about 58 changed nets, 66 with a full eight-input detect, against a cap
+       of 60.
+     - serious
+     - the cap is 100; the detect reuses the increment's carry, last_col[5] inverted and acc_valid
+       inverted, and takes three gates; the mapping's own count was 53 before the first ECO run and 54 at
+       the last (runs/eco2_mapping.rst)
+     - nets_rerouted goal of the 2.1 sign-off (54)
+   * - R21-4
+     - Perhaps four clk_ahb spare flops lie within 150 um of the register unit, against five needed.
+     - serious
+     - the survey found three within 100 um (clusters 68, 34 and 35: IRQ_STATUS[4], IRQ_ENABLE[4] and the
+       last-value flop) and took both stages from cluster 39 (193 and 200 um), the nearest cluster with two
+       clk_ahb flops; no spare buffer was needed at 20 ns (runs/eco2_survey.rst)
+     - slack and electrical of the 2.1 sign-off; the mapping table with distances
+   * - R21-5
+     - Reset leaves are built to the fanout limit of eight, and 2.0 cures antennas with diodes, which a
+       metal-only change cannot add.
+     - minor
+     - the new reset loads go on leaves with room (net6466, net2737 to eight loads, net2806, net2807 to
+       eight), with the second stage and the last-value flop on one leaf; antenna violations would be cured
+       by jumpers alone, and the run had none
+     - electrical and antenna of the 2.1 sign-off
+
+Of the points that the review left unchecked: hold on ahb_hwdata[4] to IRQ_ENABLE[4] is +0.239 ns at the
+router's extraction; the counter's added loads moved no path of 2.0 that the sign-off reports show; the first
+stage (spare_39_flop0) does not end a chain, since its Q feeds the second stage's scan input in the same
+cluster; the second stage and the last-value flop share one reset leaf, whereas 2.0's FRAME_EXTENDED pair
+still hangs on two, which was left as it is.
