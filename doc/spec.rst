@@ -1685,7 +1685,7 @@ this bound in its Registers section.
 ECO mapping and masks
 ~~~~~~~~~~~~~~~~~~~~~
 
-The mapping of the new logic onto spare cells is in eco/mapping.tsv. It uses 23 spare cells of seven
+The mapping of the new logic onto spare cells is in eco/mapping.tsv. It uses 21 spare cells of seven
 clusters and changes one input of three 2.0 cells:
 
 - the detect takes cluster 41, beside the counter, and reuses three 2.0 nets: the increment's carry of

@@ -50,3 +50,13 @@ signoff-eco: eco-layout eco-synth eco-equiv eco-reset-x-rtl
 	$(MAKE) eco-wire-check
 	$(MAKE) eco-views eco-own-checks
 	signoff run signoff/$(DESIGN)_eco2.toml $(SIGNOFF_ARGS)
+
+# Pictures of release 2.1: the changed nets over the west of the block, and the
+# spare clusters with the used ones marked.
+.PHONY: eco-pictures
+eco-pictures: $(ECO_BUILD)/final.def
+	$(MAKE) eco-wire-check
+	cut -f1 $(ECO_BUILD)/wire_check.tsv | tail -n +2 | sort -u > $(ECO_BUILD)/changed_nets.txt
+	DEF=$(ECO_BUILD)/final.def NETS=$(ECO_BUILD)/changed_nets.txt AREA="0 530 520 900" PNG=runs/eco_2_1.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+	python3 scripts/spare_map.py $(ECO_BUILD)/final.def --used eco/mapping.tsv --png runs/spares_2_1.png

@@ -85,7 +85,7 @@ Distances are from the cell's origin to the centres that runs/eco2_survey.rst gi
      - 445, 535
      - 45, 57
 
-23 spare cells are used (6 flops, 17 gates), and three 2.0 cells change one input pin each:
+21 spare cells are used (6 flops, 15 gates), and three 2.0 cells change one input pin each:
 u_ahb_regs.ctl_irq (D), output6993 and output6997 (A). No spare buffer was needed: the longest new wire, from
 the toggle to the first stage, is 225 um.
 

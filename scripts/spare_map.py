@@ -49,9 +49,18 @@ def write_png(path, width, height, pixels):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--png", help="map, 5 um a pixel: macros grey, spare clusters red")
+    parser.add_argument("--png", help="map, 5 um a pixel: macros grey, spare clusters red, used ones blue and larger")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used", help="ECO mapping (TSV with an instance column): clusters with a used cell blue")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            if "instance" not in header:
+                sys.exit(f"spare_map: {args.used} has no instance column")
+            column = header.index("instance")
+            used = {line.rstrip("\n").split("\t")[column] for line in handle if line.strip()}
 
     units, die, cells = read_def(args.def_file)
     cells = [cell for cell in cells if not cell[1].startswith(("sg13g2_fill", "sg13g2_decap"))]
@@ -59,11 +68,19 @@ def main():
     if not spares:
         sys.exit(f"spare_map: no instance named {args.prefix}* in {args.def_file}")
     clusters = {}
+    used_clusters = set()
     for name, master, x, y in spares:
         cluster = re.match(re.escape(args.prefix) + r"(\d+)", name)
         if not cluster:
             sys.exit(f"spare_map: {name} names no cluster")
         clusters.setdefault(int(cluster.group(1)), []).append((x, y))
+        if name in used:
+            used_clusters.add(int(cluster.group(1)))
+    missing = {name for name in used if name.startswith(args.prefix)} - {name for name, _, _, _ in spares}
+    if missing:
+        sys.exit(f"spare_map: used cells not in the layout: {', '.join(sorted(missing))}")
+    if args.used:
+        print(f"SPARES used: {sum(1 for name, _, _, _ in spares if name in used)} cells in {len(used_clusters)} clusters")
     masters = Counter(master for _, master, _, _ in spares)
     print(f"SPARES {len(spares)} cells in {len(clusters)} clusters, {100.0 * len(spares) / len(cells):.2f} % of "
           f"{len(cells)} placed instances without fill")
@@ -85,13 +102,14 @@ def main():
             for row in range(max(0, y // scale), min(height, y // scale + size[1])):
                 for column in range(max(0, x // scale), min(width, x // scale + size[0])):
                     pixels[height - 1 - row][column] = (170, 170, 170)
-        for members in clusters.values():
+        for number, members in clusters.items():
             cx = sum(x for x, _ in members) // len(members) // scale
             cy = sum(y for _, y in members) // len(members) // scale
-            for row in range(cy - 2, cy + 3):
-                for column in range(cx - 2, cx + 3):
+            reach, colour = (4, (0, 60, 220)) if number in used_clusters else (2, (200, 0, 0))
+            for row in range(cy - reach, cy + reach + 1):
+                for column in range(cx - reach, cx + reach + 1):
                     if 0 <= row < height and 0 <= column < width:
-                        pixels[height - 1 - row][column] = (200, 0, 0)
+                        pixels[height - 1 - row][column] = colour
         write_png(args.png, width, height, pixels)
         print(f"SPARE MAP {args.png}, {width} x {height} pixels")
 
