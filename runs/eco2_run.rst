@@ -114,3 +114,13 @@ The worst slacks of the block are those of 2.0 (setup +1.282 ns, hold +0.041 ns 
 extraction, the same figures as the unchanged 2.0 layout gives in the same session), and no slew,
 capacitance or fanout limit is broken. The column counter's bits gained one load each (last_col[5], the carry
 and acc_valid), which moved no path of 2.0 that the sign-off reports show. Hold needed no detour.
+
+Checks seen to fail
+-------------------
+
+- scripts/eco_mapping.py on tests/cases/eco2_mapping_unknown_net.tsv (a row naming a net that the layout
+  lacks) exits 1 with ``eco_mapping: line 2: no net no_such_net``.
+- scripts/eco_wire_check.py on a copy of the ECO DEF with one held net's Metal5 segment moved a track
+  (tests/cases/eco2_wire_moved.py) fails twice on that net: as a held net that changed, and as a change on
+  Metal5.
+- The wire check failed on runs E3 and E5 above for the reasons given there.
