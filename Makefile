@@ -308,7 +308,9 @@ drc-extra: finish
 # Lock, design, bench, coverage and mutants on the RTL, the flow through global
 # placement with its checks (spare cells and their distance among them), scan
 # shift through every chain of the placed netlist, the placed netlist against the
-# RTL, and the early sign-off on the placed layout.
+# RTL, and the early sign-off on the placed layout. Release 2.1's patched copy then
+# runs lock, design and bench, and a mutant draw (seed 4) that reaches its new
+# logic: IRQ_STATUS[4] and the overrun detect.
 CI_DIR = build/ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
@@ -316,6 +318,9 @@ ci:
 	$(MAKE) scan-shift
 	$(MAKE) equiv EQUIV_NETLIST=place.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out $(CI_DIR)/eco_function
+	signoff run signoff/$(DESIGN)_eco2.toml --only mutants --seed 4 --out $(CI_DIR)/eco_mutants
 
 clean:
 	rm -rf $(BUILD)

@@ -27,3 +27,17 @@ magelang_scr_eco1,setup_slack_ns,1.11905
 magelang_scr_eco1,synth_cells,22594
 magelang_scr_eco1,timed_endpoints,34171
 magelang_scr_eco1,wire_length_um,2.42119e+06
+magelang_scr_eco2,bench_shots_per_second,1.60946e+06
+magelang_scr_eco2,cell_area_um2,750080
+magelang_scr_eco2,core_area_um2,3.92485e+06
+magelang_scr_eco2,die_area_um2,4.01223e+06
+magelang_scr_eco2,excepted_endpoints,848
+magelang_scr_eco2,exceptions,67
+magelang_scr_eco2,hold_slack_ns,0.052995
+magelang_scr_eco2,max_delays_ns,66.082
+magelang_scr_eco2,period_ns,9.708
+magelang_scr_eco2,power_mw,70.4999
+magelang_scr_eco2,setup_slack_ns,1.15906
+magelang_scr_eco2,synth_cells,20200
+magelang_scr_eco2,timed_endpoints,34662
+magelang_scr_eco2,wire_length_um,2.40877e+06
