@@ -222,7 +222,9 @@ report_checks -to [get_ports {ahb_hrdata[4]}] -format full_clock_expanded -field
 # RESULTS
 save_stage final
 write_verilog $results_dir/final.v
+# The copy takes the stage's time, or make would take it for older than its stamp.
 file copy -force $repo_dir/build/$design/scan_chains.txt $results_dir/scan_chains.txt
+file mtime $results_dir/scan_chains.txt [clock seconds]
 
 set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$hist_master.gds $sram_dir/gds/$prof_master.gds]
 exec klayout -zz -r $repo_dir/flow/gds_merge.py \
