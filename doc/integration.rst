@@ -603,3 +603,54 @@ macros in grey). Every standard cell has a spare of each function within 136 um 
 
 A fix rewires a spare flop's data, output and reset and leaves its clock and scan connections in place. The
 instances are named spare_N_*, with N the cluster. ``scripts/spare_map.py`` lists and draws them from a DEF.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the SHOT_OVERRUN interrupt and reports version 0x03 in ID, made in metal alone on 2.0's
+layout (Magelang-SCR specification, Release 2.1). For the chip:
+
+- Registers: IRQ_STATUS bit 4 (SHOT_OVERRUN, write 1 to clear) and IRQ_ENABLE bit 4 are new, ctl_irq includes
+  bit 4, and ID reads 0x534303WW. A driver that writes ones above bit 3 of IRQ_ENABLE now enables bit 4.
+  The rule and its latency are in Magelang-SCR interface, Registers.
+- Boundary: ports, pins, pin order and outline are those of 2.0 (sign-off frozen; ``make eco-lef-compare``
+  found the outline and all 636 pins equal to 2.0's abstract).
+- Masks: the GDS differs from 2.0's on Metal1 to Metal4 and Via1 to Via3 only (``make eco-gds-diff``). Every
+  base layer, Metal5, Via4 and the top metals with the grid are unchanged, so the chip needs seven new masks.
+- Power: 70.50 mW on the workload, as 2.0 (sign-off power; the new logic toggles a few times a frame).
+
+Timing model. Against 2.0's model (``scripts/liberty_diff.py``, largest change of any table entry), the AHB
+read data moves: ahb_hrdata[4] clock-to-output by up to 0.96 ns at the largest load (slow corner; 0.39 ns
+fast), bits 0 to 3 by up to 0.58 ns, because their address selects and read term now drive the new read
+logic too, and the other read data bits' transitions by up to 0.22 ns. ahb_hwdata moves by 0.10 ns or less, and
+every other port by under 0.04 ns. Each port still meets the budgets of the specification at every corner.
+
+Spares left. 21 spare cells are used, in clusters 34, 35, 39, 40, 41, 68 and 69 (runs/spares_2_1.png, used
+clusters in blue). Around the register unit, the next fix finds spares farther than before
+(``make eco-spare-inventory``, farthest standard cell from an unused spare of each function):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Left
+     - Farthest (um)
+   * - flop (sg13g2_sdfrbp_1)
+     - 140
+     - 167.1
+   * - NAND2, NOR2
+     - 71 each
+     - 227.6, 226.1
+   * - MUX2
+     - 69
+     - 220.7
+   * - A21O
+     - 67
+     - 268.8 (beside the ahb_hrdata output buffers)
+   * - inverter, buffer, tie
+     - 145, 73, 219
+     - 132.9, 135.0, 132.3
+
+Of the clk_ahb spare flops, five remain: spare_69_flop1, spare_29_flop0, spare_40_flop1 and spare_44_flop0 and
+flop1. Chains 1, 6 and 7 end on spare flops (spare_68_flop1, spare_34_flop1, spare_44_flop1); a later fix must
+not use one of them as a synchronizer's first stage.

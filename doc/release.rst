@@ -4,9 +4,96 @@ Releases
 Each release is rebuilt from its release commit, in a clone of its own with an empty build folder, by ``make
 signoff`` (with ``SIGNOFF_ARGS=--release`` for the release bars). Release 1.0 is commit 8aac207 and release 1.1
 is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 ECO layout. Release 2.0 is
-commit 832fcb2. The main line no longer holds the ECO stage, since it carries 1.1's function in its own
-sources. ``make release-layout`` on the
-main line builds 1.0's final layout from its commit and checks that the DEF comes out as released.
+commit 832fcb2. Release 2.1 is commit 1bdf80a, whose make signoff builds and signs off 2.0 and then the 2.1 ECO
+layout. ``make release-layout`` builds 1.0's final layout from its commit and checks that the DEF comes out as
+released.
+
+Release 2.1
+-----------
+
+Release 2.1 of Magelang-SCR is commit 1bdf80a. It adds the SHOT_OVERRUN interrupt (IRQ_STATUS and IRQ_ENABLE
+bit 4, in ctl_irq) and reports version 0x03 in ID, made in metal alone on 2.0's final layout from its spare
+cells (Magelang-SCR specification, Release 2.1). The sources of 2.0 are unchanged in that commit: the RTL,
+model, testbench and run list of 2.1 are the patches of eco/ applied to a copy under build/.
+
+One clean clone of the commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``, which
+builds and signs off 2.0 and then runs the ECO stage and signs off 2.1, and then ``make sdc-check model-check
+lef-compare eco-sdc-check eco-model-check eco-lef-compare`` (runs/release_2_1.rst, run R5, 41 minutes in all).
+Both sign-off runs applied the release bars and ended::
+
+  SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS magelang_scr_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks of both layouts passed in the same build. 2.0's final DEF in R5 has the SHA-256 of release 2.0
+(79fc98ed...), and the 2.1 final DEF that of the build that recorded its sign-off figures (6d6fb2fc...). Every
+view below comes from R5's ECO layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/magelang_scr_eco2
+     - Bytes
+     - SHA-256
+   * - GDS
+     - final.gds
+     - 54,272,596
+     - e39d21e058ca5674e15fcf8e7340371bd93e18a8e84b7b0df4b076bf3ba9e9c9
+   * - LEF (equal to 2.0's)
+     - views/magelang_scr.lef
+     - 349,232
+     - 506f79de66c18ab8b4b2792f938257cfee47fd7f5e314d5399def383e8f7922a
+   * - Liberty, slow (1.08 V, 125 C)
+     - views/magelang_scr_slow.lib
+     - 2,210,359
+     - 5aa675a3bd5f0991a37c4fdd036ac10c55f00542d09cdf9529fafa6c8f228f96
+   * - Liberty, fast (1.32 V, -40 C)
+     - views/magelang_scr_fast.lib
+     - 2,210,322
+     - 8cfeeb046754556b74de19a6af89a3835a1975f5e44f2b69724f16cf2c67c3d6
+   * - netlist
+     - views/magelang_scr.v
+     - 8,266,515
+     - 91c003501694ef9bbb4ceec9fd378c0004a7e5e4cba5669e63c701b0e6d799f8
+   * - SPEF, slow
+     - views/magelang_scr.slow.spef
+     - 58,517,321
+     - 20463df4beff8cbe2ee52d953967dfa43d0ac5b0ebca4c27a643b96cca83e658
+   * - SPEF, fast
+     - views/magelang_scr.fast.spef
+     - 58,517,321
+     - 20463df4beff8cbe2ee52d953967dfa43d0ac5b0ebca4c27a643b96cca83e658
+   * - SDC, func
+     - views/magelang_scr.func.sdc
+     - 450,237
+     - 1ff86be0e66e872a4c052b9c592f8f7f9ef7bdb69a7a2b7a5bcddbf4e57c1243
+   * - SDC, shift
+     - views/magelang_scr.shift.sdc
+     - 453,897
+     - 3b44deffb9eb0c7752ad65aaa5d9c70ef5b680bdcbbca857a494bfd7c47af8b3
+   * - final DEF
+     - final.def
+     - 52,779,870
+     - 6d6fb2fc33f32c9dddc95ea3ad35c27db41950d4bdf4663017de6d6a86b5d0ba
+
+The views checks on them::
+
+  SDC func  slow setup +1.161 ns  hold +0.203 ns  router +1.161 / +0.203 ns
+  SDC func  fast setup +4.267 ns  hold +0.080 ns  router +4.267 / +0.080 ns
+  SDC CHECK PASSED
+  MODEL CHECK PASSED      (largest difference 4.7 ps against the 5 ps limit)
+  LEF COMPARE PASSED: outline 2364.0 x 1697.22 um, 636 pins, 766 shapes equal
+
+Masks changed against 2.0: Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3 (``make eco-gds-diff``). Every
+base layer, Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged.
+
+Changes since 2.0:
+
+- Registers: IRQ_STATUS[4] SHOT_OVERRUN (write 1 to clear), IRQ_ENABLE[4], bit 4 in ctl_irq; ID 0x534303WW.
+- Layout: 21 spare cells rewired and 3 cells with one input moved (ctl_irq's D, the output buffers of
+  ahb_hrdata[4] and [8]); 54 nets rerouted on Metal1 to Metal4; no cell added, removed, moved or resized.
+- Timing model: the AHB read data moves, ahb_hrdata[4] by up to 0.96 ns (Magelang-SCR integration notes,
+  Release 2.1); power, slack and the boundary are 2.0's.
 
 Release 2.0
 -----------

@@ -321,6 +321,15 @@ from extracted parasitics.
      - 0
      - 0.750
      - 31,097
+   * - E2.1 (release 2.1 ECO stage, E1 to E7)
+     - final
+     - +1.16
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 0.750
+     - 31,097
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -365,7 +374,10 @@ of ``power_p0.rst``), and the spare cells and clock leaves by the builds S20-1 t
 (``layout_s20_spares.rst``, ``layout_s20_clock.rst``); those records hold their figures, which this table
 leaves out. R4a recorded release 2.0's sign-off figures and R4 is its clean release build, with the same
 layout (``release_2_0.rst``); between C1 and R4a the router's global derating was lowered, since a whole
-build had overflowed by 681 tracks and left 12 spacing faults at the ``fe_`` pins. Their slack is sign-off's, worst
+build had overflowed by 681 tracks and left 12 spacing faults at the ``fe_`` pins. E2.1 is the metal-only ECO
+of release 2.1 on R4's layout, after the spare survey and mapping (``eco2_survey.rst``, ``eco2_mapping.rst``);
+its seven trials E1 to E7 ran the stage alone, without global route, and are recorded in ``eco2_run.rst``.
+R5 is the clean release build of 2.0 and 2.1 together (``release_2_1.rst``). Their slack is sign-off's, worst
 over both modes and the slow, typical and fast corners, and their DRC column is the
 kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3, S4 and S5 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216
