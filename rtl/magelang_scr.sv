@@ -109,6 +109,8 @@ module magelang_scr #(
   logic        frame_extended_ahb;
   logic        frame_sent;
   logic        frame_sent_ahb;
+  logic        shot_overrun;
+  logic        shot_overrun_ahb;
 
   // READOUT
   logic        push_valid;
@@ -253,6 +255,7 @@ module magelang_scr #(
     .cfg_req            (cfg_req),
     .cfg_ack            (cfg_ack),
     .evt_frame_extended (evt_frame_extended),
+    .shot_overrun       (shot_overrun),
     .push_valid         (push_valid),
     .push_data          (push_data),
     .push_sof           (push_sof),
@@ -345,6 +348,15 @@ module magelang_scr #(
     .dst_pulse (frame_sent_ahb)
   );
 
+  scr_pulse_sync u_shot_overrun_sync (
+    .src_clk   (clk_hist_g),
+    .src_rst_n (hist_rst_n),
+    .src_pulse (shot_overrun),
+    .dst_clk   (clk_ahb),
+    .dst_rst_n (hist_rst_ahb_n),
+    .dst_pulse (shot_overrun_ahb)
+  );
+
   // REGISTER PORT
   scr_ahb_regs #(
     .WINDOW_ROWS (WINDOW_ROWS)
@@ -375,6 +387,7 @@ module magelang_scr #(
     .ro_reset_active   (ro_soft_active),
     .frame_sent        (frame_sent_ahb),
     .frame_extended    (frame_extended_ahb),
+    .shot_overrun      (shot_overrun_ahb),
     .ctl_irq           (ctl_irq),
     .cfg_frame_shots   (cfg_frame_shots),
     .cfg_trk_ctrl      (cfg_trk_ctrl),

@@ -34,6 +34,7 @@ module scr_ahb_regs #(
   // events, one clk_ahb cycle each
   input  logic        frame_sent,
   input  logic        frame_extended,
+  input  logic        shot_overrun,
   output logic        ctl_irq,
 
   // configuration hold registers and request toggle
@@ -59,7 +60,7 @@ module scr_ahb_regs #(
   localparam logic [15:0] FRAME_SHOTS_RESET = 16'd24;
   localparam logic [27:0] TRK_CTRL_RESET = 28'h080_4107;
 
-  localparam logic [31:0] ID_VALUE = {16'h5343, 8'h02, 8'(WINDOW_ROWS)};
+  localparam logic [31:0] ID_VALUE = {16'h5343, 8'h03, 8'(WINDOW_ROWS)};
 
   logic [9:0]  address_word;
   logic        access;
@@ -84,9 +85,9 @@ module scr_ahb_regs #(
   logic        hist_stopped;
   logic        ro_stopped;
 
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
-  logic [3:0]  irq_events;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_events;
   logic [15:0] frame_shots_stage;         // XORed with FRAME_SHOTS_RESET
   logic [27:0] trk_ctrl_stage;            // XORed with TRK_CTRL_RESET
   logic [15:0] frame_shots_hold;          // XORed with FRAME_SHOTS_RESET
@@ -208,21 +209,21 @@ module scr_ahb_regs #(
 
   // IRQ
   // An event in the cycle of a write-1 clear leaves its bit set.
-  assign irq_events = {ro_stopped, hist_stopped, frame_extended, frame_sent};
+  assign irq_events = {shot_overrun, ro_stopped, hist_stopped, frame_extended, frame_sent};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 4'b0000;
-      irq_enable <= 4'b0000;
+      irq_status <= 5'b00000;
+      irq_enable <= 5'b00000;
       ctl_irq <= 1'b0;
     end else begin
       if (write_enable & (data_word == ADDR_IRQ_STATUS)) begin
-        irq_status <= (irq_status & ~ahb_hwdata[3:0]) | irq_events;
+        irq_status <= (irq_status & ~ahb_hwdata[4:0]) | irq_events;
       end else begin
         irq_status <= irq_status | irq_events;
       end
       if (write_enable & (data_word == ADDR_IRQ_ENABLE)) begin
-        irq_enable <= ahb_hwdata[3:0];
+        irq_enable <= ahb_hwdata[4:0];
       end
       ctl_irq <= |(irq_status & irq_enable);
     end
@@ -265,8 +266,8 @@ module scr_ahb_regs #(
       ADDR_ID: read_data = ID_VALUE;
       ADDR_CTRL: read_data = ctrl_word;
       ADDR_STATUS: read_data = status_word;
-      ADDR_IRQ_STATUS: read_data = {28'd0, irq_status};
-      ADDR_IRQ_ENABLE: read_data = {28'd0, irq_enable};
+      ADDR_IRQ_STATUS: read_data = {27'd0, irq_status};
+      ADDR_IRQ_ENABLE: read_data = {27'd0, irq_enable};
       ADDR_FRAME_SHOTS: read_data = {16'd0, frame_shots_stage ^ FRAME_SHOTS_RESET};
       ADDR_TRK_CTRL: read_data = {4'd0, trk_ctrl_stage ^ TRK_CTRL_RESET};
       default: read_data = 32'd0;

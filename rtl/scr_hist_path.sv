@@ -34,6 +34,7 @@ module scr_hist_path #(
   input  logic         cfg_req,
   output logic         cfg_ack,
   output logic         evt_frame_extended,
+  output logic         shot_overrun,
   output logic         push_valid,
   output logic [63:0]  push_data,
   output logic         push_sof,
@@ -86,7 +87,8 @@ module scr_hist_path #(
     .acc_first       (acc_first),
     .acc_col         (acc_col),
     .acc_hit         (acc_hit),
-    .acc_bin         (acc_bin)
+    .acc_bin         (acc_bin),
+    .shot_overrun    (shot_overrun)
   );
 
   assign win_rd_col = acc_col;

@@ -14,7 +14,8 @@ module scr_ingress (
   output logic         acc_first,
   output logic [5:0]   acc_col,
   output logic [63:0]  acc_hit,
-  output logic [383:0] acc_bin
+  output logic [383:0] acc_bin,
+  output logic         shot_overrun
 );
 
   logic       in_valid;
@@ -56,6 +57,9 @@ module scr_ingress (
   assign acc_valid = in_valid & (in_first | seen_first);
   assign acc_first = acc_valid & in_first;
   assign acc_col = in_first ? 6'd0 : last_col + 6'd1;
+
+  // A column without fe_first after column 63 wraps to 0 inside the same shot.
+  assign shot_overrun = acc_valid & ~in_first & (last_col == 6'd63);
 
   // Leaving the run state forgets fe_first, so a restart waits for the next shot.
   always_ff @(posedge clk or negedge rst_n) begin

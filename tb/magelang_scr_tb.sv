@@ -294,6 +294,10 @@ module magelang_scr_tb;
   int          restarts_checked;
   int          columns_dropped;
   longint      columns_accepted;
+  longint      overrun_column_edge;        // clk_hist edge that sampled an overrun column, -1 once it toggled
+  realtime     overrun_column_time;
+  longint      overrun_set_edge;           // clk_ahb edge at which the last overrun event sets IRQ_STATUS[4]
+  int          overrun_columns;
 
   // The driver predicts one edge ahead with ahead set, when a reset may still release before the edge.
   function automatic verdict_t classify(bit valid, bit first, longint at_edge, bit ahead = 0);
@@ -351,10 +355,29 @@ module magelang_scr_tb;
     fe_bin = item.bin;
   end
 
+  // The event of an overrun column toggles at the next clk_hist edge, at toggle_time. Counted from the first
+  // clk_ahb edge at or after it, the third sets IRQ_STATUS[4], or the fourth when the two edges fall together.
+  function automatic longint overrun_edge_at(realtime toggle_time);
+    longint first;
+    realtime first_time;
+    first = ahb_edges;
+    first_time = ahb_last_rise;
+    while (first_time < toggle_time - 0.0005) begin
+      first++;
+      first_time += ahb_period;
+    end
+    return first + ((first_time - toggle_time < 0.0005) ? 3 : 2);
+  endfunction
+
   always @(posedge clk_hist) begin : column_monitor
     longint edge_number;
     verdict_t verdict;
     edge_number = hist_edges;
+    if (overrun_column_edge >= 0 && edge_number == overrun_column_edge + 1) begin
+      overrun_set_edge = overrun_edge_at($realtime);
+      irq_model.overrun_event(overrun_set_edge);
+      overrun_column_edge = -1;
+    end
     if (!hist_reset_sure && !hist_reset_unsure && hist_gate == GATE_OPEN && clear_edges < CLEAR_CYCLES)
       clear_edges++;
     if (hist_gate == GATE_OPENING && edge_number - hist_opening_edge >= RESTART_EDGE)
@@ -376,6 +399,11 @@ module magelang_scr_tb;
           seen_first = 1;
         sb.accept(edge_number, fe_first, fe_hit, fe_bin);
         columns_accepted++;
+        if (sb.newest().model.overrun) begin
+          overrun_column_edge = edge_number;
+          overrun_column_time = $realtime;
+          overrun_columns++;
+        end
       end
     end
   end
@@ -479,6 +507,7 @@ module magelang_scr_tb;
   longint      hist_ack_rise_edge;         // clk_ahb edge that first sampled the acknowledge high
   longint      ro_ack_rise_edge;
   longint      irq_rise_edge;
+  int          irq_rises;
   int          hist_handshakes;
   int          ro_handshakes;
 
@@ -486,9 +515,9 @@ module magelang_scr_tb;
     bit live;
     bit hist_ack;
     bit ro_ack;
-    logic [3:0] clear;
+    logic [4:0] clear;
     bit enable_write;
-    logic [3:0] enable_data;
+    logic [4:0] enable_data;
 
     hist_ack = (ctl_hist_stop_ack === 1'b1);
     ro_ack = (ctl_ro_stop_ack === 1'b1);
@@ -500,19 +529,20 @@ module magelang_scr_tb;
 
     // Outputs as the last edge left them
     if (ahb_hresetn === 1'b1) begin
-      if (irq_model.irq_exact && ctl_irq !== irq_model.irq_from_stops)
-        fail($sformatf("ctl_irq %b, %b expected from the stop bits and enables before the last clk_ahb edge",
-                       ctl_irq, irq_model.irq_from_stops));
-      if (!irq_model.irq_exact && irq_model.irq_from_stops && ctl_irq !== 1'b1)
-        fail($sformatf("ctl_irq %b, 1 expected from an enabled stop bit before the last clk_ahb edge", ctl_irq));
+      if (irq_model.irq_exact && ctl_irq !== irq_model.irq_predicted)
+        fail($sformatf("ctl_irq %b, %b expected from bits 4:2 and their enables before the last clk_ahb edge",
+                       ctl_irq, irq_model.irq_predicted));
+      if (!irq_model.irq_exact && irq_model.irq_predicted && ctl_irq !== 1'b1)
+        fail($sformatf("ctl_irq %b, 1 expected from an enabled bit 4:2 before the last clk_ahb edge", ctl_irq));
       if (irq_phase_valid && !irq_phase_write && irq_phase_word == ADDR_STATUS[11:2])
         check(ahb_hrdata[1:0] == {ro_ack, hist_ack}, $sformatf("STATUS reads %h, acknowledge pins ro %b hist %b",
                                                               ahb_hrdata, ro_ack, hist_ack));
       if (irq_phase_valid && !irq_phase_write && irq_phase_word == ADDR_IRQ_STATUS[11:2])
-        check(ahb_hrdata[31:4] == 28'd0 && ahb_hrdata[3:2] == irq_model.stopped,
-              $sformatf("IRQ_STATUS reads %h, stop bits %b expected", ahb_hrdata, irq_model.stopped));
+        check(ahb_hrdata[31:5] == 27'd0 && ahb_hrdata[4] == irq_model.overrun && ahb_hrdata[3:2] == irq_model.stopped,
+              $sformatf("IRQ_STATUS reads %h, SHOT_OVERRUN %b and stop bits %b expected", ahb_hrdata,
+                        irq_model.overrun, irq_model.stopped));
       if (irq_phase_valid && !irq_phase_write && irq_phase_word == ADDR_IRQ_ENABLE[11:2])
-        check(ahb_hrdata == {28'd0, irq_model.enable}, $sformatf("IRQ_ENABLE reads %h, %h expected", ahb_hrdata,
+        check(ahb_hrdata == {27'd0, irq_model.enable}, $sformatf("IRQ_ENABLE reads %h, %h expected", ahb_hrdata,
                                                                  irq_model.enable));
     end
 
@@ -520,25 +550,27 @@ module magelang_scr_tb;
       hist_ack_rise_edge = ahb_edges;
     if (ro_ack && !ro_ack_sampled)
       ro_ack_rise_edge = ahb_edges;
-    if (ctl_irq === 1'b1 && !irq_sampled)
+    if (ctl_irq === 1'b1 && !irq_sampled) begin
       irq_rise_edge = ahb_edges;
+      irq_rises++;
+    end
     hist_ack_sampled = hist_ack;
     ro_ack_sampled = ro_ack;
     irq_sampled = (ctl_irq === 1'b1);
 
     // Writes whose data phase ends here
-    clear = 4'b0000;
+    clear = 5'b00000;
     enable_write = 0;
-    enable_data = 4'b0000;
+    enable_data = 5'b00000;
     if (live && irq_phase_valid && irq_phase_write) begin
       if (irq_phase_word == ADDR_IRQ_STATUS[11:2])
-        clear = ahb_hwdata[3:0];
+        clear = ahb_hwdata[4:0];
       if (irq_phase_word == ADDR_IRQ_ENABLE[11:2]) begin
         enable_write = 1;
-        enable_data = ahb_hwdata[3:0];
+        enable_data = ahb_hwdata[4:0];
       end
     end
-    irq_model.clock(live, hist_ack, ro_ack, clear, enable_write, enable_data);
+    irq_model.clock(ahb_edges, live, hist_ack, ro_ack, clear, enable_write, enable_data);
 
     // Address phase at this edge
     irq_phase_valid = live && ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1 &&
@@ -567,6 +599,9 @@ module magelang_scr_tb;
   bit          stopper_done;
   bit          hist_stopping;              // a hist stop has been requested and its bit is not yet read
   bit          ahb_resetting;
+  bit          overrun_polling;
+  bit          overrun_poller_running;
+  int          overruns_taken;             // SHOT_OVERRUN read 1 and cleared by the poller
 
 
   // Tasks live in a class so that the simulator builds each of them once instead of at every call.
@@ -607,10 +642,14 @@ module magelang_scr_tb;
     hist_ack_rise_edge = 0;
     ro_ack_rise_edge = 0;
     irq_rise_edge = 0;
+    irq_rises = 0;
     hist_handshakes = 0;
     ro_handshakes = 0;
     hist_stopping = 0;
     ahb_resetting = 0;
+    overrun_polling = 0;
+    overrun_poller_running = 0;
+    overruns_taken = 0;
     fe_valid = 1'b0;
     fe_first = 1'b0;
     fe_hit = '0;
@@ -653,6 +692,10 @@ module magelang_scr_tb;
     restarts_checked = 0;
     columns_dropped = 0;
     columns_accepted = 0;
+    overrun_column_edge = -1;
+    overrun_column_time = 0;
+    overrun_set_edge = 0;
+    overrun_columns = 0;
     stream_on = 0;
     stalled = 0;
     held_data = '0;
@@ -693,6 +736,7 @@ module magelang_scr_tb;
       "commit":       steps::test_commit();
       "random":       steps::test_random();
       "stop_irq":     steps::test_stop_irq();
+      "shot_overrun": steps::test_shot_overrun();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

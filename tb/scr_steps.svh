@@ -300,6 +300,10 @@
   static task hist_reset_begin();
     sb.hist_reset();
     regs.hist_reset();
+    if (overrun_column_edge >= 0)
+      irq_model.overruns_lost++;
+    overrun_column_edge = -1;
+    irq_model.hist_reset(ahb_edges);
     hist_reset_sure = 1;
     clear_edges = 0;
     seen_first = 0;
@@ -657,21 +661,23 @@
     check_irq(4'b0000, "after reset");
   endtask
 
+  // SHOT_OVERRUN is compared with the interrupt model, the other bits with expected.
   static task check_irq(logic [3:0] expected, string where);
     logic [31:0] status;
     logic [31:0] enable;
     ahb_read(ADDR_IRQ_STATUS, status);
     ahb_read(ADDR_IRQ_ENABLE, enable);
-    check(status[3:0] == expected && status[31:4] == 0, $sformatf("%s IRQ_STATUS %h, expected %b", where, status,
-                                                                 expected));
+    check(status[3:0] == expected && status[4] == irq_model.overrun && status[31:5] == 0,
+          $sformatf("%s IRQ_STATUS %h, expected %b with SHOT_OVERRUN %b", where, status, expected,
+                    irq_model.overrun));
     ahb_cycles(2);
-    check(ctl_irq === |(status[3:0] & enable[3:0]), $sformatf("%s ctl_irq %b with status %b enable %b", where,
-                                                              ctl_irq, status[3:0], enable[3:0]));
+    check(ctl_irq === |(status[4:0] & enable[4:0]), $sformatf("%s ctl_irq %b with status %b enable %b", where,
+                                                              ctl_irq, status[4:0], enable[4:0]));
   endtask
 
   // STOP INTERRUPTS
-  static task set_irq_enable(logic [3:0] bits);
-    ahb_write(ADDR_IRQ_ENABLE, {28'd0, bits});
+  static task set_irq_enable(logic [4:0] bits);
+    ahb_write(ADDR_IRQ_ENABLE, {27'd0, bits});
   endtask
 
   static function string stop_bit_name(bit ro);
