@@ -3,6 +3,7 @@ rtl/scr_icg.sv
 rtl/scr_reset_sync.sv
 rtl/scr_soft_reset.sv
 rtl/scr_pulse_sync.sv
+rtl/scr_event_gate.sv
 rtl/scr_clock_ctrl.sv
 rtl/scr_sram_hist.sv
 rtl/scr_sram_prof.sv

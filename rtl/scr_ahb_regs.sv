@@ -60,7 +60,7 @@ module scr_ahb_regs #(
   localparam logic [15:0] FRAME_SHOTS_RESET = 16'd24;
   localparam logic [27:0] TRK_CTRL_RESET = 28'h080_4107;
 
-  localparam logic [31:0] ID_VALUE = {16'h5343, 8'h03, 8'(WINDOW_ROWS)};
+  localparam logic [31:0] ID_VALUE = {16'h5343, 8'h04, 8'(WINDOW_ROWS)};
 
   logic [9:0]  address_word;
   logic        access;
@@ -208,8 +208,38 @@ module scr_ahb_regs #(
   assign ro_stopped = ro_ack_seen & ~ro_ack_delay;
 
   // IRQ
-  // An event in the cycle of a write-1 clear leaves its bit set.
-  assign irq_events = {shot_overrun, ro_stopped, hist_stopped, frame_extended, frame_sent};
+  // Each event is closed by the reset that clears its two flops. Their outputs fall apart by tens of
+  // picoseconds as that reset asserts, and a clock edge in the gap would set a bit that only the AHB reset
+  // clears.
+  scr_event_gate u_frame_sent_gate (
+    .event_in  (frame_sent),
+    .rst_n     (ro_rst_n),
+    .event_out (irq_events[0])
+  );
+
+  scr_event_gate u_frame_extended_gate (
+    .event_in  (frame_extended),
+    .rst_n     (hist_rst_n),
+    .event_out (irq_events[1])
+  );
+
+  scr_event_gate u_hist_stopped_gate (
+    .event_in  (hist_stopped),
+    .rst_n     (hist_rst_n),
+    .event_out (irq_events[2])
+  );
+
+  scr_event_gate u_ro_stopped_gate (
+    .event_in  (ro_stopped),
+    .rst_n     (ro_rst_n),
+    .event_out (irq_events[3])
+  );
+
+  scr_event_gate u_shot_overrun_gate (
+    .event_in  (shot_overrun),
+    .rst_n     (hist_rst_n),
+    .event_out (irq_events[4])
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
