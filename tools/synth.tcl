@@ -70,6 +70,10 @@ if {[dict get $options rows] ne ""} {
 }
 read_rtl {*}$rtl_options {*}$sources
 
+# The interrupt events' reset gates stay one cell each, which the layout finds by
+# its module.
+set_keep_hierarchy -ports scr_event_gate
+
 # REGISTERS
 # Registers keep their source names and polarity, and equal or constant ones
 # stay, so that equivalence and scan see every flop of the RTL.
