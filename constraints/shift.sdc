@@ -1,3 +1,12 @@
+# PERIODS
+# Each clock's functional period comes from one variable, which a trial run may set before reading this
+# file, and every crossing bound below is derived from it.
+if {![info exists hist_period]} { set hist_period 9.708 }
+if {![info exists ro_period]} { set ro_period 13.333 }
+if {![info exists ahb_period]} { set ahb_period 20.0 }
+# Stop and reset pins carry the AHB side's 10 ns input delay ahead of their bound.
+set pin_input_delay 10.0
+
 # CLOCKS
 # Shift runs every chain at 25 MHz.
 create_clock -name clk_hist -period 40.0 [get_ports clk_hist]
@@ -67,54 +76,54 @@ set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # clk_hist to clk_ro
 # Write pointer: Gray bits settle within one clk_hist period, so at most one is in flight at a sample.
-set_max_delay 9.708 -ignore_clock_latency -from [get_cells {u_ro_fifo.write_gray[*}] -to [get_pins u_ro_fifo.u_write_gray_sync.stage1*/D]
+set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_ro_fifo.write_gray[*}] -to [get_pins u_ro_fifo.u_write_gray_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ro_fifo.write_gray[*}] -to [get_pins u_ro_fifo.u_write_gray_sync.stage1*/D]
 # Flush confirm: a single bit through its synchronizer, within one clk_hist period.
-set_max_delay 9.708 -ignore_clock_latency -from [get_cells {u_ro_fifo.write_confirm$*}] -to [get_pins u_ro_fifo.u_write_confirm_sync.stage1*/D]
+set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_ro_fifo.write_confirm$*}] -to [get_pins u_ro_fifo.u_write_confirm_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ro_fifo.write_confirm$*}] -to [get_pins u_ro_fifo.u_write_confirm_sync.stage1*/D]
 # FIFO words: written before their pointer moves and read two clk_ro edges after it is seen, so one clk_ro period holds.
-set_max_delay 13.333 -ignore_clock_latency -from [get_cells {u_ro_fifo.memory[*}] -to [get_clocks clk_ro]
+set_max_delay $ro_period -ignore_clock_latency -from [get_cells {u_ro_fifo.memory[*}] -to [get_clocks clk_ro]
 set_false_path -hold -from [get_cells {u_ro_fifo.memory[*}] -to [get_clocks clk_ro]
 
 # clk_ro to clk_hist
 # Read pointer: Gray bits settle within one clk_ro period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_cells {u_ro_fifo.read_gray[*}] -to [get_pins u_ro_fifo.u_read_gray_sync.stage1*/D]
+set_max_delay $ro_period -ignore_clock_latency -from [get_cells {u_ro_fifo.read_gray[*}] -to [get_pins u_ro_fifo.u_read_gray_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ro_fifo.read_gray[*}] -to [get_pins u_ro_fifo.u_read_gray_sync.stage1*/D]
 # Flush confirm: a single bit through its synchronizer, within one clk_ro period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_cells {u_ro_fifo.read_confirm$*}] -to [get_pins u_ro_fifo.u_read_confirm_sync.stage1*/D]
+set_max_delay $ro_period -ignore_clock_latency -from [get_cells {u_ro_fifo.read_confirm$*}] -to [get_pins u_ro_fifo.u_read_confirm_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ro_fifo.read_confirm$*}] -to [get_pins u_ro_fifo.u_read_confirm_sync.stage1*/D]
 
 # clk_hist to clk_ahb
-# Stop acknowledge, commit acknowledge and frame-extended toggle: single bits through scr_sync, within one clk_hist period.
-set_max_delay 9.708 -ignore_clock_latency -from [get_cells {u_hist_clock.stop_ack$* u_hist_path.u_ctrl.cfg_ack$* u_frame_extended_sync.src_toggle$*}] -to [get_pins {u_ahb_regs.u_hist_ack_sync.stage1*/D u_ahb_regs.u_cfg_ack_sync.stage1*/D u_frame_extended_sync.u_toggle_sync.stage1*/D}]
-set_false_path -hold -from [get_cells {u_hist_clock.stop_ack$* u_hist_path.u_ctrl.cfg_ack$* u_frame_extended_sync.src_toggle$*}] -to [get_pins {u_ahb_regs.u_hist_ack_sync.stage1*/D u_ahb_regs.u_cfg_ack_sync.stage1*/D u_frame_extended_sync.u_toggle_sync.stage1*/D}]
+# Stop acknowledge, commit acknowledge, frame-extended and shot-overrun toggles: single bits through scr_sync, within one clk_hist period.
+set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_hist_clock.stop_ack$* u_hist_path.u_ctrl.cfg_ack$* u_frame_extended_sync.src_toggle$* u_shot_overrun_sync.src_toggle$*}] -to [get_pins {u_ahb_regs.u_hist_ack_sync.stage1*/D u_ahb_regs.u_cfg_ack_sync.stage1*/D u_frame_extended_sync.u_toggle_sync.stage1*/D u_shot_overrun_sync.u_toggle_sync.stage1*/D}]
+set_false_path -hold -from [get_cells {u_hist_clock.stop_ack$* u_hist_path.u_ctrl.cfg_ack$* u_frame_extended_sync.src_toggle$* u_shot_overrun_sync.src_toggle$*}] -to [get_pins {u_ahb_regs.u_hist_ack_sync.stage1*/D u_ahb_regs.u_cfg_ack_sync.stage1*/D u_frame_extended_sync.u_toggle_sync.stage1*/D u_shot_overrun_sync.u_toggle_sync.stage1*/D}]
 
 # clk_ro to clk_ahb
 # Stop acknowledge and frame-sent toggle: single bits through scr_sync, within one clk_ro period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_cells {u_ro_clock.stop_ack$* u_frame_sent_sync.src_toggle$*}] -to [get_pins {u_ahb_regs.u_ro_ack_sync.stage1*/D u_frame_sent_sync.u_toggle_sync.stage1*/D}]
+set_max_delay $ro_period -ignore_clock_latency -from [get_cells {u_ro_clock.stop_ack$* u_frame_sent_sync.src_toggle$*}] -to [get_pins {u_ahb_regs.u_ro_ack_sync.stage1*/D u_frame_sent_sync.u_toggle_sync.stage1*/D}]
 set_false_path -hold -from [get_cells {u_ro_clock.stop_ack$* u_frame_sent_sync.src_toggle$*}] -to [get_pins {u_ahb_regs.u_ro_ack_sync.stage1*/D u_frame_sent_sync.u_toggle_sync.stage1*/D}]
 
 # clk_ahb to clk_hist
 # Commit request: a toggle through scr_sync, within one clk_hist period.
-set_max_delay 9.708 -ignore_clock_latency -from [get_cells {u_ahb_regs.cfg_req$*}] -to [get_pins u_hist_path.u_ctrl.u_req_sync.stage1*/D]
+set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_ahb_regs.cfg_req$*}] -to [get_pins u_hist_path.u_ctrl.u_req_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ahb_regs.cfg_req$*}] -to [get_pins u_hist_path.u_ctrl.u_req_sync.stage1*/D]
 # Configuration hold registers: stable while the request is pending and taken at a frame boundary, within one clk_hist period.
-set_max_delay 9.708 -ignore_clock_latency -from [get_cells {u_ahb_regs.frame_shots_hold[* u_ahb_regs.trk_ctrl_hold[* u_ahb_regs.cfg_gen[*}] -to [get_clocks clk_hist]
+set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_ahb_regs.frame_shots_hold[* u_ahb_regs.trk_ctrl_hold[* u_ahb_regs.cfg_gen[*}] -to [get_clocks clk_hist]
 set_false_path -hold -from [get_cells {u_ahb_regs.frame_shots_hold[* u_ahb_regs.trk_ctrl_hold[* u_ahb_regs.cfg_gen[*}] -to [get_clocks clk_hist]
 # Soft stop: the restart count from the CTRL flop's edge, within one clk_hist period.
-set_max_delay 9.708 -ignore_clock_latency -from [get_cells {u_ahb_regs.hist_stop$*}] -to [get_pins u_hist_clock.u_soft_sync.stage1*/D]
+set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_ahb_regs.hist_stop$*}] -to [get_pins u_hist_clock.u_soft_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ahb_regs.hist_stop$*}] -to [get_pins u_hist_clock.u_soft_sync.stage1*/D]
 # The soft reset pulses have no path here, since scan_mode holds them off both reset synchronizers.
 # Stop pin: its 10 ns input delay plus one clk_hist period, the spare cycle of the restart count.
-set_max_delay 19.708 -ignore_clock_latency -from [get_ports ctl_hist_stop_req] -to [get_pins u_hist_clock.u_pin_sync.stage1*/D]
+set_max_delay [expr {$pin_input_delay + $hist_period}] -ignore_clock_latency -from [get_ports ctl_hist_stop_req] -to [get_pins u_hist_clock.u_pin_sync.stage1*/D]
 # Reset pin: its 10 ns input delay plus one clk_hist period before the synchronizer counts its edges.
-set_max_delay 19.708 -ignore_clock_latency -from [get_ports rst_hist_n] -to [get_pins u_hist_reset_sync.u_release.*/RESET_B]
+set_max_delay [expr {$pin_input_delay + $hist_period}] -ignore_clock_latency -from [get_ports rst_hist_n] -to [get_pins u_hist_reset_sync.u_release.*/RESET_B]
 
 # clk_ahb to clk_ro
 # Soft stop: within one clk_ro period of the CTRL flop's edge.
-set_max_delay 13.333 -ignore_clock_latency -from [get_cells {u_ahb_regs.ro_stop$*}] -to [get_pins u_ro_clock.u_soft_sync.stage1*/D]
+set_max_delay $ro_period -ignore_clock_latency -from [get_cells {u_ahb_regs.ro_stop$*}] -to [get_pins u_ro_clock.u_soft_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ahb_regs.ro_stop$*}] -to [get_pins u_ro_clock.u_soft_sync.stage1*/D]
 # Stop pin: its 10 ns input delay plus one clk_ro period.
-set_max_delay 23.333 -ignore_clock_latency -from [get_ports ctl_ro_stop_req] -to [get_pins u_ro_clock.u_pin_sync.stage1*/D]
+set_max_delay [expr {$pin_input_delay + $ro_period}] -ignore_clock_latency -from [get_ports ctl_ro_stop_req] -to [get_pins u_ro_clock.u_pin_sync.stage1*/D]
 # Reset pin: its 10 ns input delay plus one clk_ro period.
-set_max_delay 23.333 -ignore_clock_latency -from [get_ports rst_ro_n] -to [get_pins u_ro_reset_sync.u_release.*/RESET_B]
+set_max_delay [expr {$pin_input_delay + $ro_period}] -ignore_clock_latency -from [get_ports rst_ro_n] -to [get_pins u_ro_reset_sync.u_release.*/RESET_B]

@@ -72,8 +72,8 @@ reason = "stop request pins go straight into a two-flop synchronizer on the raw 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req", "u_ahb_regs.hist_stop", "u_ahb_regs.ro_stop", "u_frame_extended_sync.src_toggle", "u_frame_sent_sync.src_toggle", "u_hist_clock.stop_ack", "u_hist_path.u_ctrl.cfg_ack", "u_ro_clock.stop_ack", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
-reason = "single-bit levels and toggles (commit request and acknowledge, soft stops, stop acknowledges, event toggles, FIFO flush confirms), each through a two-flop synchronizer"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.hist_stop", "u_ahb_regs.ro_stop", "u_frame_extended_sync.src_toggle", "u_frame_sent_sync.src_toggle", "u_shot_overrun_sync.src_toggle", "u_hist_clock.stop_ack", "u_hist_path.u_ctrl.cfg_ack", "u_ro_clock.stop_ack", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
+reason = "single-bit levels and toggles (commit request and acknowledge, soft stops, stop acknowledges, the three event toggles, FIFO flush confirms), each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
