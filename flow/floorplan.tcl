@@ -8,6 +8,13 @@ foreach lef $macro_lefs {
 }
 read_verilog [setting SYNTH_NETLIST $results_dir/synth.v]
 link_design $design
+
+# Cells of the modules that synthesis kept take the dotted names of the rest.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string first / [$inst getName]] >= 0} {
+    $inst rename [string map {/ .} [$inst getName]]
+  }
+}
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -110,6 +110,55 @@ foreach bterm [$block getBTerms] {
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# INTERRUPT EVENT RESETS
+# Each event's AND and the two flops that the event is the difference of get a
+# reset leaf of their own, so the AND closes the event one gate delay after the
+# reset edge, before either flop's output can move. The leaf is kept from later
+# repairs.
+set event_flops {
+  frame_sent     {u_frame_sent_sync.u_toggle_sync.q u_frame_sent_sync.dst_toggle_last}
+  frame_extended {u_frame_extended_sync.u_toggle_sync.q u_frame_extended_sync.dst_toggle_last}
+  hist_stopped   {u_ahb_regs.u_hist_ack_sync.q u_ahb_regs.hist_ack_delay}
+  ro_stopped     {u_ahb_regs.u_ro_ack_sync.q u_ahb_regs.ro_ack_delay}
+  shot_overrun   {u_shot_overrun_sync.u_toggle_sync.q u_shot_overrun_sync.dst_toggle_last}
+}
+set event_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(.*)\$_DFF} $name -> register] || [regexp {^(u_ahb_regs\.u_[a-z_]+_gate)\.} $name -> register]} {
+    dict lappend event_insts $register $inst
+  }
+}
+foreach {event flops} $event_flops {
+  set pins {}
+  foreach register [list {*}$flops u_ahb_regs.u_${event}_gate] {
+    if {![dict exists $event_insts $register] || [llength [dict get $event_insts $register]] != 1} {
+      error "event resets: no single cell for $register"
+    }
+    set inst [dict get $event_insts $register]
+    lappend pins [$inst findITerm [expr {[string match *_gate $register] ? "B" : "RESET_B"}]]
+  }
+  set leaf [[lindex $pins 0] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    if {[$pin getNet] ne $leaf} {
+      $pin disconnect
+      $pin connect $leaf
+    }
+    set box [[$pin getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$leaf getName] \
+    -load_pins [lmap pin $pins {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}] \
+    -location [list [expr {$sum_x / 3.0 / $dbu}] [expr {$sum_y / 3.0 / $dbu}]] \
+    -buffer_name reset_leaf_$event -net_name reset_leaf_$event]
+  set leaf_net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+  set_dont_touch [list [get_full_name $buffer] [$leaf_net getName]]
+  puts "EVENT RESET $event on [$leaf_net getName] from [$leaf getName]"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

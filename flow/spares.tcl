@@ -569,11 +569,56 @@ proc spare_domain_net {port} {
   return [output_net $gate]
 }
 
+# REGISTER UNIT
+# The clusters nearest the register unit take both flops on clk_ahb, until at
+# least eight lie within the reach of one of its cells.
+set spare_unit_flops 8
+set spare_unit_cells {}
+foreach inst [$spare_block getInsts] {
+  if {[string match u_ahb_regs.* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend spare_unit_cells [list [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+set spare_unit_ranked {}
+set index 0
+foreach planned $spare_plan {
+  lassign $planned left bottom
+  set x [expr {$left + $spare_width / 2}]
+  set y [expr {$bottom + $spare_height / 2}]
+  set nearest 1e9
+  foreach cell $spare_unit_cells {
+    set nearest [expr {min($nearest, hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y))}]
+  }
+  lappend spare_unit_ranked [list $index $nearest]
+  incr index
+}
+set spare_unit_clusters {}
+foreach entry [lsort -real -index 1 $spare_unit_ranked] {
+  if {2 * [llength $spare_unit_clusters] >= $spare_unit_flops} {
+    break
+  }
+  lassign $entry index distance
+  if {$distance > $spare_reach - $spare_spread} {
+    error "spares: only [llength $spare_unit_clusters] clusters lie within reach of u_ahb_regs"
+  }
+  lappend spare_unit_clusters $index
+}
+puts "SPARE u_ahb_regs: clk_ahb flops in clusters [join $spare_unit_clusters {, }]"
+
 # BUILD
 set spare_scan_enable [$spare_block findNet scan_en]
 if {$spare_scan_enable eq "NULL"} {
   error "spares: no net scan_en"
 }
+set spare_scan_mode [$spare_block findNet scan_mode]
+if {$spare_scan_mode eq "NULL"} {
+  error "spares: no net scan_mode"
+}
+set spare_branch_flops [dict create]
+set spare_mid_x [expr {($core_x0 + $core_x1) / 2}]
+set spare_mid_y [expr {($core_y0 + $core_y1) / 2}]
 set spare_index 0
 array set spare_domain_count {}
 array set spare_kind_count {}
@@ -604,6 +649,9 @@ foreach planned $spare_plan {
     }
   }
   set clock_ports [list flop0 $main_port flop1 $other_port]
+  if {$spare_index in $spare_unit_clusters} {
+    set clock_ports [list flop0 clk_ahb flop1 clk_ahb]
+  }
   incr spare_kind_count($kind)
 
   set loads {}
@@ -627,7 +675,8 @@ foreach planned $spare_plan {
       [$inst findITerm SCD] connect $q_net
       [$inst findITerm SCE] connect $spare_scan_enable
       set port [dict get $clock_ports $name]
-      [$inst findITerm CLK] connect [spare_domain_net $port]
+      set region [expr {$center_y < $spare_mid_y ? "s" : "n"}][expr {$center_x < $spare_mid_x ? "w" : "e"}]
+      dict lappend spare_branch_flops [list $port $region] $inst
       incr spare_domain_count($port)
     } else {
       lappend spare_gates [$inst getName]
@@ -648,8 +697,70 @@ foreach planned $spare_plan {
   incr spare_index
 }
 
-# Repair and resizing leave the gates and ties alone. The flops stay free,
-# because the tree builder must reconnect their clock pins.
+# SPARE BRANCHES
+# The spare flops of each clock in each quarter of the core hang on a branch of
+# their own below one clock gate, so the branch is stopped above its tree in
+# function, and the gate's test enable on scan_mode lets the flops shift with
+# their chain. The timer folds a tie-low on the gate's enable into a constant
+# clock, which leaves the spare flops unclocked, so the enable comes from a
+# flop of its own whose D sits on the tie-low. That flop loads 0 at the first
+# clock edge; a fix that uses a spare flop moves its D to a tie-high.
+set spare_gate_master [spare_master sg13g2_slgcp_1]
+set spare_low_master [spare_master sg13g2_tielo]
+set spare_high_master [spare_master sg13g2_tiehi]
+foreach key [lsort [dict keys $spare_branch_flops]] {
+  lassign $key port region
+  set flops [dict get $spare_branch_flops $key]
+  set name spare_gate_${port}_$region
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {round($sum_x / [llength $flops])}]
+  set y [expr {round($sum_y / [llength $flops])}]
+
+  set gate [odb::dbInst_create $spare_block $spare_gate_master $name]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set enable [odb::dbInst_create $spare_block [spare_master $spare_flop_master] ${name}_enable]
+  set low [odb::dbInst_create $spare_block $spare_low_master ${name}_tie_low]
+  set high [odb::dbInst_create $spare_block $spare_high_master ${name}_tie_high]
+  set offset 0
+  foreach inst [list $enable $low $high] {
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+  }
+
+  set low_net [odb::dbNet_create $spare_block ${name}_tie_low]
+  [$low findITerm L_LO] connect $low_net
+  [$enable findITerm D] connect $low_net
+  set high_net [odb::dbNet_create $spare_block ${name}_tie_high]
+  [$high findITerm L_HI] connect $high_net
+  [$enable findITerm RESET_B] connect $high_net
+  set enable_net [odb::dbNet_create $spare_block ${name}_enable]
+  [$enable findITerm Q] connect $enable_net
+  [$enable findITerm SCD] connect $enable_net
+  [$enable findITerm SCE] connect $spare_scan_enable
+  [$enable findITerm CLK] connect [spare_domain_net $port]
+  [$gate findITerm GATE] connect $enable_net
+  [$gate findITerm SCE] connect $spare_scan_mode
+  [$gate findITerm CLK] connect [spare_domain_net $port]
+  set branch [odb::dbNet_create $spare_block ${name}_clock]
+  $branch setSigType CLOCK
+  [$gate findITerm GCLK] connect $branch
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $branch
+  }
+  lappend spare_gates [$low getName] [$high getName]
+  puts [format "SPARE branch %s: %d flops" $name [llength $flops]]
+}
+
+# Repair and resizing leave the gates and ties alone. The flops and the branch
+# gates stay free, because the tree builder must reconnect their clock pins.
 set_dont_touch [get_cells $spare_gates]
 set spare_cells [expr {$spare_index * [llength $spare_layout]}]
 puts [format "SPARE %d clusters of %d cells (%s), %d cells, %.2f %% of the %d instances so far; cover radius %.1f um" \
