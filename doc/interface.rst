@@ -288,9 +288,9 @@ is reset by the hist reset, seen in clk_ahb through a synchronizer. While that c
 to a hist-domain register gets ERROR. An address phase sampled at the third clk_ahb rising edge after
 rst_hist_n rises, or later, is accepted. Edges one and two may still see the reset.
 
-The table gives release 1.0, the column Release 1.1 what release 1.1 changes, and the last column what
-release 2.1 changes on top of 1.1. Release 2.0 has the registers of 1.1. A register with no entry in a release
-column is the same as in the release before.
+The table gives release 1.0, the column Release 1.1 what release 1.1 changes, the column Release 2.1 what
+release 2.1 changes on top of 1.1, and the last column what release 2.2 changes on top of 2.1. Release 2.0 has
+the registers of 1.1. A register with no entry in a release column is the same as in the release before.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +303,7 @@ column is the same as in the release before.
      - Contents
      - Release 1.1
      - Release 2.1
+     - Release 2.2
    * - 0x000
      - ID
      - AHB
@@ -311,12 +312,14 @@ column is the same as in the release before.
      - [31:16] 0x5343, [15:8] version 0x01, [7:0] WINDOW_ROWS
      - reset 0x534302WW, [15:8] version 0x02
      - reset 0x534303WW, [15:8] version 0x03
+     - reset 0x534304WW, [15:8] version 0x04
    * - 0x004
      - CTRL
      - AHB
      - RW
      - 0
      - [0] HIST_STOP, [1] RO_STOP, [4] HIST_RESET, [5] RO_RESET
+     -
      -
      -
    * - 0x008
@@ -327,6 +330,7 @@ column is the same as in the release before.
      - [0] HIST_STOP_ACK, [1] RO_STOP_ACK, [2] HIST_IN_RESET, [3] RO_IN_RESET, [4] COMMIT_PENDING, [15:8] GEN
      -
      -
+     -
    * - 0x00C
      - IRQ_STATUS
      - AHB
@@ -335,6 +339,7 @@ column is the same as in the release before.
      - [0] FRAME_SENT, [1] FRAME_EXTENDED
      - adds [2] HIST_STOPPED, [3] RO_STOPPED
      - adds [4] SHOT_OVERRUN
+     -
    * - 0x010
      - IRQ_ENABLE
      - AHB
@@ -343,12 +348,14 @@ column is the same as in the release before.
      - [1:0] enables for IRQ_STATUS
      - [3:0] enables for IRQ_STATUS
      - [4:0] enables for IRQ_STATUS
+     -
    * - 0x020
      - FRAME_SHOTS
      - hist
      - RW
      - 24
      - [15:0] shots in a frame, staged
+     -
      -
      -
    * - 0x024
@@ -359,12 +366,14 @@ column is the same as in the release before.
      - [0] TRK_EN (1), [3:1] TRK_LEAK (3), [11:4] TRK_INC (16), [15:12] TRK_SEARCH (4), [27:16] TRK_MIN_SUM (128)
      -
      -
+     -
    * - 0x028
      - COMMIT
      - hist
      - WO
      -
      - any write commits the staged configuration
+     -
      -
      -
 
@@ -418,6 +427,9 @@ the bit is set at the third edge, or at the fourth when the first clk_ahb edge f
 edge 1. ctl_irq, with bit 4 enabled, rises at the clk_ahb edge after the one that sets the bit. At the nominal
 clocks IRQ_STATUS[4] therefore reads 1 within 109.7 ns of edge 0 and ctl_irq is high within 129.7 ns.
 Overrun events are at least 64 accepted columns apart, far more than the crossing needs, so none is missed.
+
+Release 2.2 changes only the ID version. Every other register, bit and rule is that of 2.1, and the rule that
+a domain reset sets no bit (Where requests meet) holds at any phase of clk_ahb.
 
 Configuration. FRAME_SHOTS and TRK_CTRL writes land in staging registers, which read back as written. A COMMIT,
 when no commit is pending, copies them into hold registers, increments GEN (modulo 256), and requests the hist
@@ -590,3 +602,7 @@ Where requests meet
        event whose setting edge is earlier is lost
    * - clk_ro stop, or clk_hist stopped at the pin after the acknowledge (2.1)
      - an event already toggled is set as usual, and no column is accepted while clk_hist is stopped
+   * - hist or ro reset, by pin or CTRL, at any phase of clk_ahb, with no event of that domain in flight
+     - neither its assertion nor its release sets a bit: FRAME_EXTENDED, HIST_STOPPED and SHOT_OVERRUN for the
+       hist reset, FRAME_SENT and RO_STOPPED for the ro reset. Release 2.2 holds this at any phase. In 2.1 and
+       earlier a clk_ahb edge within tens of picoseconds of the reset's arrival could set one of these bits.
