@@ -400,80 +400,85 @@ A drain of 29 edges would not fit.
 
 Crossings. Control bits cross through scr_sync and the FIFO pointers in Gray code. Multi-bit data crosses
 only while it is held stable. Each bound below is a maximum delay from the launching flop (or the pin) to the
-first capturing flop, without clock skew, as set in constraints/func.sdc. Hold is not checked between the
-asynchronous clocks, except from a clocked pin.
+first capturing flop, without clock skew, as set in constraints/func.sdc. The SDC derives every bound from the
+period variables hist_period and ro_period (Release 2.2, SDC periods), and the figures are those at the
+nominal periods. Hold is not checked between the asynchronous clocks, except from a clocked pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
      - From, to
-     - Bound (ns)
+     - Bound (ns, variable)
      - Derivation
    * - FIFO write pointer
      - clk_hist, clk_ro
-     - 9.708
+     - 9.708 (hist_period)
      - Gray bits settle within one source period, so at most one bit is in flight at a sample
    * - FIFO read pointer
      - clk_ro, clk_hist
-     - 13.333
+     - 13.333 (ro_period)
      - as for the write pointer
    * - FIFO flush confirms
      - clk_hist to clk_ro, clk_ro to clk_hist
-     - 9.708, 13.333
+     - 9.708, 13.333 (hist_period, ro_period)
      - single bits through scr_sync, within one source period
    * - FIFO data words
      - clk_hist, clk_ro
-     - 13.333
+     - 13.333 (ro_period)
      - a word is written at the edge that moves its pointer and is first read at the third clk_ro edge after
        the pointer's first sample, so one clk_ro period holds with margin
    * - FIFO link-flag clears by the hist reset
      - hist reset synchronizer, the read side's flags
-     - 9.708
+     - 9.708 (hist_period)
      - only clk_ro synchronizers read these flags, so one source period holds
    * - FIFO link-flag clears by the ro reset
      - ro reset synchronizer, the write side's flags
-     - 13.333
+     - 13.333 (ro_period)
      - as above, with clk_hist synchronizers
    * - hist stop acknowledge, commit acknowledge, frame-extended toggle
      - clk_hist, clk_ahb
-     - 9.708
+     - 9.708 (hist_period)
      - single bits through scr_sync, within one source period
+   * - shot-overrun toggle (u_shot_overrun_sync.src_toggle), from release 2.2
+     - clk_hist, clk_ahb
+     - 9.708 (hist_period)
+     - as the frame-extended toggle, to u_shot_overrun_sync.u_toggle_sync.stage1
    * - ro stop acknowledge, frame-sent toggle
      - clk_ro, clk_ahb
-     - 13.333
+     - 13.333 (ro_period)
      - as above
    * - commit request
      - clk_ahb, clk_hist
-     - 9.708
+     - 9.708 (hist_period)
      - a toggle through scr_sync, within one destination period
    * - configuration hold registers and GEN
      - clk_ahb, clk_hist
-     - 9.708
+     - 9.708 (hist_period)
      - stable while the request is pending, and taken at a frame boundary
    * - HIST_STOP, RO_STOP
      - clk_ahb, clk_hist or clk_ro
-     - 9.708, 13.333
+     - 9.708, 13.333 (hist_period, ro_period)
      - one destination period, so the restart count holds from the CTRL flop's edge
    * - soft resets
      - clk_ahb pulse, the domain's reset synchronizer
-     - 9.708, 13.333
+     - 9.708, 13.333 (hist_period, ro_period)
      - one destination period, as for the soft stops
    * - ctl_hist_stop_req
      - pin, clk_hist
-     - 19.708
+     - 19.708 (10 + hist_period)
      - the 10 ns input delay plus one clk_hist period, the spare cycle of the restart count
    * - ctl_ro_stop_req
      - pin, clk_ro
-     - 23.333
+     - 23.333 (10 + ro_period)
      - the 10 ns input delay plus one clk_ro period, where no tighter bound applies
    * - rst_hist_n
      - pin, hist reset synchronizer
-     - 19.708
+     - 19.708 (10 + hist_period)
      - the 10 ns input delay plus one clk_hist period, before the synchronizer counts its edges
    * - rst_ro_n
      - pin, ro reset synchronizer
-     - 23.333
+     - 23.333 (10 + ro_period)
      - the 10 ns input delay plus one clk_ro period
 
 constraints/shift.sdc keeps the same bounds, except for the link-flag clears and the soft resets, which have
@@ -871,7 +876,8 @@ Our own checks run from make. ``make own-checks`` runs the first four below on t
        other, and no signal wire above Metal5
    * - clock-check
      - skew (0.6 ns) and insertion (2.7 ns) of each domain from its clock pin, at both corners and in both
-       modes, on extracted parasitics
+       modes, on extracted parasitics, and from release 2.2 the reset margin of each interrupt event
+       (Release 2.2, Events closed by their reset)
    * - scan-shift
      - a random pattern shifted through every chain of the final netlist, with the lengths from the chain list
    * - place-check
@@ -1092,12 +1098,13 @@ Release 1.1
 
 Release 1.1 raises an interrupt when a stop is acknowledged, so that software no longer polls STATUS between
 sweeps, and sets the ID version to 0x02. Release 1.0 stays as it is, signed off at 8aac207, and the sections
-above describe it. The 1.1 changes are patches in eco/, which ``make eco-src`` applies to a copy of rtl/, tb/,
-model/ and design.json under build/:
+above describe it. At release 1.1 (commit 84193de) the changes were patches in eco/, which ``make eco-src``
+applied to a copy of rtl/, tb/, model/ and design.json under build/, and release 2.0 took them into the
+sources:
 
-- rtl.patch changes the register unit;
-- model.patch and tb.patch change the reference model and the testbench;
-- design.patch adds the bench run stop_irq.
+- rtl.patch changed the register unit;
+- model.patch and tb.patch changed the reference model and the testbench;
+- design.patch added the bench run stop_irq.
 
 What software sees is given in Magelang-SCR interface, sections Registers, Stops and Where requests meet.
 
@@ -1595,6 +1602,9 @@ Before the clock tree, every clock gate moves to the centre of its registers, an
 grouped eight to a leaf (the libraries' fanout limit), except those with less than 1 ns of setup slack.
 Leaves may span 200 um, so a gate's registers fill its leaves.
 
+Release 2.2 places the spares afresh and hangs the spare flops on gated branches of their own (Release 2.2,
+Spare branches).
+
 Release 2.1
 -----------
 
@@ -1604,12 +1614,17 @@ happens, so that software can resynchronize the front end, and sets the ID versi
 release 2.0, signed off at 832fcb2, which the sections above describe.
 
 The change is made in metal alone on 2.0's final layout, with the new logic built from its spare cells.
-rtl/, tb/, model/, constraints/, flow/ and design.json stay at 2.0. The 2.1 changes are patches in eco/, which
-``make eco-src`` applies to a copy of rtl/, tb/, model/ and design.json under build/magelang_scr_eco2/src:
+At the release commit 1bdf80a, rtl/, tb/, model/, constraints/, flow/ and design.json stayed at 2.0, and the
+2.1 changes were patches in eco/, which ``make eco-src`` applied to a copy of rtl/, tb/, model/ and design.json
+under build/magelang_scr_eco2/src:
 
-- rtl.patch adds the detect, its crossing and IRQ bit 4;
-- model.patch, tb.patch and design.patch change the reference model and the testbench and add the bench run
-  shot_overrun.
+- rtl.patch added the detect, its crossing and IRQ bit 4;
+- model.patch, tb.patch and design.patch changed the reference model and the testbench and added the bench
+  run shot_overrun.
+
+Release 2.2 took these patches into the sources (Release 2.2, Fold-in), and eco/ and the 2.1 sign-off
+configuration left the main line. The ECO stage, its constraints and its checks named below are built only
+from commit 1bdf80a. The function described here is kept in 2.2 under the RTL's own names.
 
 What software sees is given in Magelang-SCR interface, sections Column input, Registers and Where requests
 meet.
@@ -1641,7 +1656,9 @@ edges (100 ns) to reach the pulse, so no toggle is missed.
 
 The destination pulse is the XOR of the second stage and the last-value flop. If these two flops sit on
 different leaves of the reset tree, a hist reset can clear one before the other and make a short pulse, as for
-FRAME_EXTENDED. Both must therefore hang on one reset leaf.
+FRAME_EXTENDED. Both must therefore hang on one reset leaf. One leaf equalizes the reset's arrival but not the
+two flops' reset-to-output, so release 2.2 closes every event with its reset copy instead (Release 2.2, Events
+closed by their reset).
 
 .. list-table::
    :header-rows: 1
@@ -1655,13 +1672,14 @@ FRAME_EXTENDED. Both must therefore hang on one reset leaf.
      - 9.708
      - a single bit through scr_sync, within one source period, as the frame-extended toggle
 
-constraints/ stays at 2.0, so the bound is set in eco/shot_overrun.sdc, which the 2.1 sign-off configuration
-lists in both modes after each mode's own SDC. It sets a maximum delay of 9.708 ns, without clock latency, from
-the toggle to the first stage's D pin, and removes hold on that path, exactly as constraints/func.sdc does for
-the frame-extended toggle. Without it the path is timed as an ordinary clk_hist to clk_ahb path, whose edges
-come within a few picoseconds of each other, and setup fails by nanoseconds. In the ECO netlist the toggle and
-the stages are spare flops, so the file and the sign-off crossing table name them by their ECO instance
-names.
+In 2.1 constraints/ stayed at 2.0, so the bound was set in eco/shot_overrun.sdc, which the 2.1 sign-off
+configuration listed in both modes after each mode's own SDC. It set a maximum delay of 9.708 ns, without clock
+latency, from the toggle to the first stage's D pin, and removed hold on that path, exactly as
+constraints/func.sdc does for the frame-extended toggle. Without it the path is timed as an ordinary clk_hist
+to clk_ahb path, whose edges come within a few picoseconds of each other, and setup fails by nanoseconds. In
+the ECO netlist the toggle and the stages were spare flops, so the file and the sign-off crossing table named
+them by their ECO instance names. From release 2.2 the bound stands in constraints/ under the netlist's names,
+in the main crossing table (Clocks, resets and stops).
 
 Register unit
 ~~~~~~~~~~~~~
@@ -1685,8 +1703,8 @@ this bound in its Registers section.
 ECO mapping and masks
 ~~~~~~~~~~~~~~~~~~~~~
 
-The mapping of the new logic onto spare cells is in eco/mapping.tsv. It uses 21 spare cells of seven
-clusters and changes one input of three 2.0 cells:
+The mapping of the new logic onto spare cells was eco/mapping.tsv at 1bdf80a. It uses 21 spare cells of
+seven clusters and changes one input of three 2.0 cells:
 
 - the detect takes cluster 41, beside the counter, and reuses three 2.0 nets: the increment's carry of
   last_col[4:0], last_col[5] inverted and acc_valid inverted;
@@ -1702,15 +1720,348 @@ clock tree is unchanged. Each used gate input leaves its tie; the other spare in
 loads go on leaves with room (the second stage and the last-value flop on one leaf, net2737). The tables,
 distances and the count of changed nets are in runs/eco2_survey.rst and runs/eco2_mapping.rst.
 
-The ECO stage (eco/eco2.tcl, ``make eco-layout``) starts from 2.0's final database as the main line builds it,
-and first checks its DEF against the 2.0 release's. It holds every net that the mapping leaves alone with
-fixed wiring, rewires the pins, removes the wire of a net that is left with its driver alone, and routes the
-changed nets on Metal2 to Metal4 with the router, which keeps their 2.0 wire and adds the new branches. No
-global route session is opened, because one lays the changed nets anew. Antenna violations would be cured by
-jumpers alone, since no diode can be added; the run had none. The stage fails on a route violation or on any
-cell that was added, removed, moved or resized.
+The ECO stage (eco/eco2.tcl, ``make eco-layout`` at 1bdf80a) starts from 2.0's final database as that
+commit builds it, and first checks its DEF against the 2.0 release's. It holds every net that the mapping
+leaves alone with fixed wiring, rewires the pins, removes the wire of a net that is left with its driver alone,
+and routes the changed nets on Metal2 to Metal4 with the router, which keeps their 2.0 wire and adds the new
+branches. No global route session is opened, because one lays the changed nets anew. Antenna violations would
+be cured by jumpers alone, since no diode can be added; the run had none. The stage fails on a route violation
+or on any cell that was added, removed, moved or resized.
 
-``make eco-wire-check`` compares the wiring with 2.0's net by net. Only the 54 changed nets differ, nothing
+``make eco-wire-check`` compared the wiring with 2.0's net by net. Only the 54 changed nets differ, nothing
 changes on Metal5 or above, and every net that only gains pins keeps every 2.0 wire and via cut. The GDS
 comparison (scripts/gds_layer_diff.py) finds changes on Metal1 to Metal4 and Via1 to Via3 only, so release 2.1
 needs seven new masks.
+
+Release 2.2
+-----------
+
+Release 2.2 carries release 2.1's function in the base layers, as a new implementation from RTL, and sets the
+ID version to 0x04, so that test and software can tell the new mask set apart. The chip takes it as it took
+2.1: ports, pins, pin order and outline do not change, and apart from the ID every rule of Magelang-SCR
+interface is that of 2.1. Two faults of the shipped design are fixed. An interrupt event could be raised as a
+domain reset asserts, and the spares drew 1.09 to 1.22 mW against a plan of 0.25 mW. The release also prepares
+a faster speed grade, so the SDC takes each clock's period from one variable and the testbench takes every
+period as a parameter.
+
+Floorplan, pins (from the pin file) and outline are those of 2.1, held by sign-off's frozen table against 2.1's
+final layout, which make builds from 1bdf80a. Placement, clock tree and routing are new. Every target of this
+specification holds, with the power goal of 81.7 mW on the workload run.
+
+Fold-in
+~~~~~~~
+
+rtl/, model/, tb/ and design.json now hold what 2.1 carried as patches: the overrun detect in scr_ingress,
+u_shot_overrun_sync, IRQ bit 4 in scr_ahb_regs, the model's and testbench's overrun rules and the bench run
+shot_overrun, twelve runs in all. The logic is that of Release 2.1 (Overrun detect, Crossing, Register unit),
+under the RTL's own names instead of spare instances. ID_VALUE carries version 0x04, so ID reads 0x534304WW
+(0x53430406 at W = 6), and every run expects it. IRQ_STATUS and IRQ_ENABLE keep bits 4:0 as in 2.1.
+
+eco/ and the 2.1 sign-off configuration leave the tree. The overrun crossing is bounded in constraints/ beside
+FRAME_EXTENDED's (Crossings below), and releases 1.0 to 2.1 are rebuilt from their release commits, each in a
+clone of its own (Releases).
+
+Events closed by their reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each interrupt event on the clk_ahb side is formed from two flops that a domain reset's clk_ahb copy clears,
+and IRQ_STATUS is cleared only by the AHB reset. A stop event is high while the synchronized acknowledge is
+high and its delay flop is still low. A frame or overrun event is the XOR of a pulse synchronizer's second stage
+and its last-value flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bit
+     - Flops
+     - Reset copy
+     - AND cell
+   * - FRAME_SENT
+     - 0
+     - u_frame_sent_sync: u_toggle_sync.q, dst_toggle_last
+     - ro_rst_ahb_n
+     - u_ahb_regs.u_frame_sent_gate
+   * - FRAME_EXTENDED
+     - 1
+     - u_frame_extended_sync: u_toggle_sync.q, dst_toggle_last
+     - hist_rst_ahb_n
+     - u_ahb_regs.u_frame_extended_gate
+   * - HIST_STOPPED
+     - 2
+     - u_ahb_regs: u_hist_ack_sync.q, hist_ack_delay
+     - hist_rst_ahb_n
+     - u_ahb_regs.u_hist_stopped_gate
+   * - RO_STOPPED
+     - 3
+     - u_ahb_regs: u_ro_ack_sync.q, ro_ack_delay
+     - ro_rst_ahb_n
+     - u_ahb_regs.u_ro_stopped_gate
+   * - SHOT_OVERRUN
+     - 4
+     - u_shot_overrun_sync: u_toggle_sync.q, dst_toggle_last
+     - hist_rst_ahb_n
+     - u_ahb_regs.u_shot_overrun_gate
+
+Hazard. Take clk_hist stopped with HIST_STOPPED already cleared, so the acknowledge copy and its delay flop both
+hold 1. A pulse on rst_hist_n should raise nothing. Its clk_ahb copy asserts at any phase of clk_ahb and clears
+both flops, but their outputs fall tens of picoseconds apart, because reset-to-output grows with load and the
+copy also drives the acknowledge pin buffer, the STATUS mux and the delay flop's D (0.380 ns at 1 fF against
+0.464 ns at 23 fF, slow corner). When the delay flop falls first, the event term is high in the gap, and a
+clk_ahb edge inside it sets IRQ_STATUS[2], which only the AHB reset clears, or leaves it metastable. RO_STOPPED and the three pulse synchronizers
+have the same exposure. Putting the two flops on one reset leaf equalizes the reset's arrival but not their
+reset-to-output, so it does not close the gap.
+
+Fix. scr_event_gate ANDs each event with its reset copy at the IRQ_STATUS input. Synthesis keeps the module, so
+each event has exactly one sg13g2_and2_1 (u_ahb_regs.u_<event>_gate). At placement the AND's reset input and
+the event's two RESET_B pins get a reset leaf of their own, an sg13g2_buf_2 named reset_leaf_<event> at their
+centre, kept from later repair, so the AND sees the reset that clears the two flops. The term then closes one gate delay after the reset edge reaches that leaf,
+before either flop can move, and stays closed while the reset is asserted. At the release the reset copy rises
+at a clk_ahb edge at which both flops still hold 0, so the AND opens on a term that is low.
+
+While the reset copy is low both flops are 0 and every event is already low, so the AND changes no function at
+zero delay. The RTL, the model and every bench run see exactly the behaviour of 2.1. The path from the reset
+copy through the AND to IRQ_STATUS is an ordinary clk_ahb path and is timed with the rest of the domain. No
+timing exception is set on the reset nets.
+
+Margin. For each event, at the asserting edge of its reset copy, the margin is::
+
+  margin = min over the two flops of (arrival at RESET_B + RESET_B to Q)
+           - (arrival at the AND's reset input + that input to X)
+
+On one leaf the arrivals differ by wire alone, so the margin is about the flops' smaller reset-to-output (at
+least 0.163 ns at the fast corner and 0.38 ns at the slow one) less the AND's delay. ``make clock-check``
+computes it on extracted parasitics in func mode at both corners. It fails unless every margin is positive and
+the AND's reset input is on the net of both flops' RESET_B, and it has to be seen to fail with one AND's reset
+input moved to another leaf of the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Margin, slow (ns)
+     - Margin, fast (ns)
+   * - FRAME_SENT
+     - pending
+     - pending
+   * - FRAME_EXTENDED
+     - pending
+     - pending
+   * - HIST_STOPPED
+     - pending
+     - pending
+   * - RO_STOPPED
+     - pending
+     - pending
+   * - SHOT_OVERRUN
+     - pending
+     - pending
+
+The figures are pending on the clock check of the 2.2 release build, which will name its run.
+
+The AND closes only the false event. When a real event is high and its reset asserts within the capture window
+of the clk_ahb edge that would set the bit, the term falls at that edge and can leave the bit's flop
+metastable, as in 2.1. We leave this weakness open. It needs an event and a reset within a fraction of a
+nanosecond of one edge, and the bit resolves to one of the two outcomes that the interface gives for a reset
+before or after that edge.
+
+Spare branches
+~~~~~~~~~~~~~~
+
+The spare clusters are placed afresh with the rules of 2.0 (Release 2.0 power measures, Spare cells and clock
+leaves): every standard cell has a spare of each function within 150 um. In addition, at least eight clk_ahb
+spare flops lie within 150 um of u_ahb_regs, measured from each flop's centre to the nearest centre of a
+u_ahb_regs cell, since 2.1 found three within 100 um and had to reach 200 um for its synchronizer. The clusters
+nearest the register unit take both their flops on clk_ahb until eight are within reach.
+
+The spare flops of each clock in each quarter of the core (sw, se, nw, ne, split at the core's centre) hang on
+a branch of their own below one spare clock gate, an sg13g2_slgcp_1 named spare_gate_<clock>_<region> (for
+example spare_gate_clk_hist_nw) and placed at the centre of its flops. Beside the gate stand its enable flop
+and two tie cells, named with the suffixes _enable, _tie_low and _tie_high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Connection
+     - Effect
+   * - gate CLK, enable flop CLK
+     - the domain's clock, below the root gate for clk_hist and clk_ro
+     - the branch stops with its domain
+   * - gate GATE
+     - the enable flop's Q
+     - in func mode the latch holds the enable low and the branch below the gate stays still
+   * - gate SCE
+     - scan_mode
+     - in shift the gate is open and the spare flops shift with their chain at 25 MHz
+   * - enable flop D
+     - the tie-low
+     - the enable is 0 from the first clock edge after power-up
+   * - enable flop RESET_B
+     - the tie-high
+     - no load on a reset tree, since D alone sets the enable
+
+The enable is a flop and not the tie-low itself, because the timer folds a tied enable into a constant clock.
+At the first placement with a tied enable the spare flops were reported as unclocked registers, which fails the
+place check and sign-off's constrained check. A flop's output is not a constant, so the timer propagates the
+clock through the gate and sees every spare flop as a clocked register in func mode (check_setup clean).
+
+There are at most 12 gates, one for each clock and region that has spare flops. Each spare flop keeps the rest
+of its 2.0 connections: D tied high, reset inactive, SCE on scan_en and a place on its domain's chain. Before
+the first clock edge after power-up the enable flop may hold 1 and pass an edge to its branch, which changes
+nothing, since a spare flop only loads 1 and drives no logic. A later fix that uses a spare flop moves the one
+tie, the enable flop's D from the tie-low to the tie-high beside it, and the whole branch runs from the next
+edge on. Its power is counted with that fix.
+
+The spare flops are sinks of their domain's tree one gate level deeper than before, and the clock check holds
+their skew and insertion to the limits. From 2.0's 2.103 ns insertion and 0.221 ns skew, one more gate level is
+expected to stay under 2.7 ns and 0.6 ns.
+
+Power derivation. In 2.0 the spares drew 1.09 mW by scripts/power_units.py on S20-6 and 1.22 mW as the
+difference between builds with and without them (S20-4 against S20-3), against 0.25 mW planned. Of the 1.09 mW,
+0.62 mW was at the 146 spare flops' clock pins (4.2 uW a flop on the workload) and 0.47 mW in the clock cells
+that reached the 73 clusters (runs/layout_s20_spares.rst). A gate's clock pin costs 0.86 of a flop's in the
+typical Liberty: 15.1 fJ a cycle and 5.0 fF, which with the pin's charge at 1.2 V make 22.3 fJ a cycle,
+against 21.7 fJ and 2.9 fF, or 25.9 fJ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare clock power (mW)
+     - 2.0, measured
+     - gate per cluster, estimate
+     - 2.2 branches, estimate
+   * - spare flops' clock pins
+     - 0.62
+     - 0
+     - 0
+   * - spare gates' clock pins
+     -
+     - 0.27
+     - 0.05 or less
+   * - enable flops' clock pins
+     -
+     -
+     - 0.06 or less
+   * - clock cells that reach the spares
+     - 0.47
+     - 0.47
+     - about 0.08
+   * - total
+     - 1.09
+     - about 0.74
+     - about 0.19
+   * - measured on the 2.2 release build
+     -
+     -
+     - pending
+
+- A gate per cluster stops the flops' clock pins but keeps the tree to all 73 places, and adds 73 gate pins at
+  0.86 x 4.2 uW, 0.27 mW. It would still draw about 0.74 mW, above the 0.4 mW goal.
+- With branches, at most 12 gate pins and 12 enable flops' clock pins toggle. A clk_hist flop draws 4.56 uW at
+  its clock pin, its share of the 0.62 mW weighted by clock rate (118 flops at 103 MHz, 18 at 75 MHz and 10 at
+  50 MHz), and a gate 0.86 x 4.56 uW = 3.9 uW. Even if all were on clk_hist, the gates would take 0.05 mW and
+  the enable flops 0.06 mW.
+- The tree to the gates is estimated at 2.0's rate of 0.47 mW for 73 places, 6.4 uW a place, or 0.08 mW for
+  12 places, since each enable flop sits beside its gate. The branches below the gates are still in func mode
+  and draw leakage only, which the estimate leaves out.
+
+The spares' share is measured from sign-off's power instance report of the 2.2 build, grouped by the project's
+power groups: the spare cells, the spare gates with their enable flops and ties, and the clock cells whose
+sinks are spares alone. The goal is 0.4 mW or less.
+
+Crossings
+~~~~~~~~~
+
+constraints/func.sdc and constraints/shift.sdc bound the overrun toggle under the netlist's names, in the same
+statements as FRAME_EXTENDED's toggle: a maximum delay of one hist_period with -ignore_clock_latency from
+u_shot_overrun_sync.src_toggle to the D pin of u_shot_overrun_sync.u_toggle_sync.stage1, and no hold check on
+that path. The main crossing table (Clocks, resets and stops) has its row. Sign-off's synchronizer entry names
+u_shot_overrun_sync.src_toggle beside the frame-extended and frame-sent toggles. Without it the crossings
+check fails on an unlisted clk_hist to clk_ahb crossing, since the 2.1 configuration that named the toggle as
+spare_40_flop0 has left the tree.
+
+SDC periods
+~~~~~~~~~~~
+
+Each constraint file takes the functional periods from three variables, which a trial run may set before it
+reads the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Clock
+     - Default (ns)
+   * - hist_period
+     - clk_hist
+     - 9.708
+   * - ro_period
+     - clk_ro
+     - 13.333
+   * - ahb_period
+     - clk_ahb
+     - 20.0
+
+constraints/func.sdc creates the clocks from them, and both files derive every crossing bound from them: one
+hist_period, one ro_period, or the 10 ns input delay of the stop and reset pins plus one period of the
+receiving clock. No bound is written as 9.708, 13.333, 19.708 or 23.333 ns, so a trial period moves the whole
+set at once. The setup uncertainties (0.292, 0.400 and 0.600 ns) and the 5% derates stay at their locked
+values, and shift keeps its 40 ns clocks.
+
+Testbench periods
+~~~~~~~~~~~~~~~~~
+
+The testbench takes every clock period as a plusarg, +period_ns for clk_hist as before, +ro_period_ns for clk_ro
+and +ahb_period_ns for clk_ahb, with today's periods as defaults. Every bound that it checked in nanoseconds is now the formula of
+this specification in cycles of the clocks that it counts, and gives the same figure at 103, 75 and 50 MHz.
+No run is removed and no check is weakened. The testbench and the model are open for this release only and are
+locked again at its release, for the speed grade.
+
+Speed grade scoping
+~~~~~~~~~~~~~~~~~~~
+
+The timer is run on 2.2's routed database with clk_hist at 8.333 ns (120 MHz) and 8.0 ns (125 MHz), clk_ro at
+11.111 ns (90 MHz) and clk_ahb at 20 ns, with the locked uncertainties and 5% OCV at both corners, and the bench
+runs every run on the RTL at those periods from a make target outside design.json. The results are recorded in
+runs/speed_scoping_2_2.rst and are not signed off.
+
+Verification of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it covers
+     - Result
+   * - the twelve bench runs, on the RTL and the synthesized and final netlists
+     - the folded function, ID 0x534304WW, the reset runs with the AND terms
+     - pending
+   * - coverage and mutants
+     - 100% line and branch or each gap listed, mutants no worse than 2.1 (29 of 30 and 20 of 20), with a
+       draw that reaches the AND terms
+     - pending
+   * - make formal-window-reset, formal-skips, formal and review-broken, with their broken copies
+     - the proofs and review runs on the folded RTL
+     - pending
+   * - make clock-check
+     - skew and insertion with the spare branches, and the five reset margins at both corners
+     - pending
+   * - spare power from sign-off's power instance report
+     - the spares' share against 0.4 mW
+     - pending
+   * - scan shift through every chain
+     - the spare flops shifting through their open gates
+     - pending
+   * - place-check with the gates and enable flops in
+     - the spare flops clocked in func mode
+     - pending
+   * - floorplan check and spare inventory
+     - a spare of each function within 150 um of every cell, eight clk_ahb spare flops within 150 um of
+       u_ahb_regs, every spare flop below a gate of its own clock whose enable flop's D is on a tie-low and
+       whose SCE is on scan_mode
+     - pending
+   * - crossings of the 2.2 sign-off
+     - the overrun toggle listed and bounded
+     - pending
