@@ -414,3 +414,74 @@ router's extraction; the counter's added loads moved no path of 2.0 that the sig
 stage (spare_39_flop0) does not end a chain, since its Q feeds the second stage's scan input in the same
 cluster; the second stage and the last-value flop share one reset leaf, whereas 2.0's FRAME_EXTENDED pair
 still hangs on two, which was left as it is.
+
+Release 2.2 plan
+----------------
+
+The plan for release 2.2 (2.1's function in the base layers as a new implementation from RTL, ID version 0x04,
+interrupt events closed by their reset, gated spare branches and the SDC's period variables) was read against
+the requirements, the whole plan, the limits and the project at release 2.1, before the RTL and flow changes
+were written. Covering results marked pending come from the 2.2 release build and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R22-1
+     - The plan counted only the 0.62 mW at the 146 spare flops' clock pins and proposed a clock gate per
+       cluster. 2.0's records put the spares at 1.09 to 1.22 mW, 0.47 mW of it in the clock cells that reach
+       the 73 clusters. A gate per cluster keeps that tree, and its clock pin costs 0.86 of a flop's (typical
+       Liberty: 15.1 fJ a cycle and 5.0 fF against 21.7 fJ and 2.9 fF), so the spares would still draw about
+       0.74 mW against the 0.4 mW goal.
+     - serious
+     - the spare flops of each clock in each core quarter hang on a branch below one spare clock gate
+       (spare_gate_<clock>_<region>, SCE on scan_mode), at most 12, so each branch stops above its tree; the
+       enable is a flop whose D sits on a tie-low, since the timer folded a tied enable into a constant clock
+       and saw the spare flops unclocked; a fix moves that D to the tie-high beside it; estimate about
+       0.19 mW, and the 1.09 to 1.22 mW baseline is in the plan (Magelang-SCR specification, Release 2.2,
+       Spare branches)
+     - the spares' share from the power instance report of the 2.2 sign-off, by the project's power groups,
+       against 0.4 mW (pending); scan shift through every chain with the spare flops on their branches
+       (pending); place-check and sign-off's constrained check with the gates in (pending)
+   * - R22-2
+     - clk_hist is stopped and HIST_STOPPED cleared, so the acknowledge copy and its delay flop both hold 1.
+       A pulse on rst_hist_n, which should raise nothing, clears both through the clk_ahb copy at a random
+       phase, but the copy falls tens of picoseconds after the delay flop (reset-to-output 0.380 ns at 1 fF
+       and 0.464 ns at 23 fF, slow corner), and a clk_ahb edge in that gap sets IRQ_STATUS[2], which only
+       the AHB reset clears, or leaves it metastable. RO_STOPPED and the three pulse synchronizers have the
+       same exposure. One leaf for both flops equalizes the reset's arrival but not their reset-to-output, and
+       a check that only reports arrival cannot fail.
+     - serious
+     - each of the five events is ANDed at the IRQ_STATUS input with the reset copy that clears its two
+       flops (scr_event_gate, one sg13g2_and2_1 each, kept by synthesis), and the AND and the two flops get a
+       reset leaf of their own at placement, so the term closes one gate delay after the reset edge, before
+       either flop can move (reset-to-output at least 0.163 ns fast and 0.38 ns slow); zero-delay function
+       unchanged; no timing exception on the reset nets
+     - the clock check's margin for all five events at both corners, failing unless every margin is
+       positive, and seen to fail with an AND's reset input moved to another leaf (pending); the bench's
+       reset runs on the RTL and both netlists (pending)
+   * - R22-3
+     - The first 2.2 make signoff after the fold-in. The overrun toggle was listed only in the ECO
+       configuration, as spare_40_flop0, and that file leaves the tree. The main configuration's synchronizer
+       entry names the frame-extended and frame-sent toggles but not u_shot_overrun_sync.src_toggle, so the
+       crossings check fails on an unlisted clk_hist to clk_ahb crossing.
+     - serious
+     - the main crossing entry names u_shot_overrun_sync.src_toggle; constraints/ bound it by the netlist's
+       names beside FRAME_EXTENDED's toggle (one hist_period without clock latency, no hold check); the
+       specification's crossing table has its row
+     - crossings, exceptions and slack of the 2.2 sign-off (pending)
+
+A minor point was added from the reviewer's notes. The SDC wrote its crossing bounds as literal periods (9.708,
+13.333, 19.708 and 23.333 ns), so a trial period would have left them at today's values. Each constraint file
+now takes hist_period, ro_period and ahb_period and derives every bound from them. design.json holds the twelve
+runs that sign-off takes, so the bench at trial periods runs from a make target outside it. Both are covered by
+the speed grade scoping record (runs/speed_scoping_2_2.rst, pending).
+
+The review did not check shift-mode hold into the gated spare flops, how equivalence treats the spare gates and
+their enable flops, the PROF, ingress and crossing paths at the trial periods, the time of the 1bdf80a rebuild,
+or formal, IR and DRC. These are left to the 2.2 sign-off, the scoping record and the release build (pending).
