@@ -277,7 +277,8 @@ Register map
 
 Each placement decodes a 12-bit byte address (4 KiB) on its own AHB-Lite port. The base address of each
 placement in the chip's map is chosen by the integrator. ID reports the block's version and WINDOW_ROWS
-(0x53430106 in release 1.0, 0x53430206 in release 1.1). ctl_irq is a level, active high, on clk_ahb timing.
+(0x53430106 in release 1.0, 0x53430206 in releases 1.1 and 2.0, 0x53430306 in release 2.1 and 0x53430406 in
+release 2.2). ctl_irq is a level, active high, on clk_ahb timing.
 
 Supply and static drop
 ----------------------
@@ -619,6 +620,9 @@ layout (Magelang-SCR specification, Release 2.1). For the chip:
   base layer, Metal5, Via4 and the top metals with the grid are unchanged, so the chip needs seven new masks.
 - Power: 70.50 mW on the workload, as 2.0 (sign-off power; the new logic toggles a few times a frame).
 
+The ``eco-`` targets named in this section belong to the release commit 1bdf80a. The main line dropped them
+with eco/ in release 2.2, which builds the same function from its sources.
+
 Timing model. Against 2.0's model (``scripts/liberty_diff.py``, largest change of any table entry), the AHB
 read data moves: ahb_hrdata[4] clock-to-output by up to 0.96 ns at the largest load (slow corner; 0.39 ns
 fast), bits 0 to 3 by up to 0.58 ns, because their address selects and read term now drive the new read
@@ -654,3 +658,138 @@ clusters in blue). Around the register unit, the next fix finds spares farther t
 Of the clk_ahb spare flops, five remain: spare_69_flop1, spare_29_flop0, spare_40_flop1 and spare_44_flop0 and
 flop1. Chains 1, 6 and 7 end on spare flops (spare_68_flop1, spare_34_flop1, spare_44_flop1); a later fix must
 not use one of them as a synchronizer's first stage.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new implementation from RTL of 2.1's function, with SHOT_OVERRUN in the base layers and the
+spares placed afresh (Magelang-SCR specification, Release 2.2). Placeholders marked pending are filled from the
+2.2 release build, whose run each figure will name. For the chip:
+
+- Registers: ID reads 0x534304WW (0x53430406 at W = 6). IRQ_STATUS and IRQ_ENABLE keep bits 4:0, and every
+  other register and rule is that of 2.1 (Magelang-SCR interface, Registers).
+- Boundary: ports, pins with their layers and shapes, pin order and outline are those of 2.1, held by
+  sign-off's frozen table against 2.1's final layout rebuilt from 1bdf80a. ``make lef-compare`` against 2.1's
+  abstract: pending.
+- Masks: placement, clock tree and routing are new, so 2.2 needs a full mask set.
+
+Reset term
+~~~~~~~~~~
+
+Each interrupt event is ANDed at the IRQ_STATUS input with the reset copy that clears the event's two flops,
+on a reset leaf of their own, so a hist or ro reset, by pin or CTRL, sets no IRQ_STATUS bit at any phase of
+clk_ahb. In 2.1 a clk_ahb edge within tens of picoseconds of the reset's arrival could set a bit of the reset
+domain (FRAME_EXTENDED, HIST_STOPPED or SHOT_OVERRUN for the hist reset, FRAME_SENT or RO_STOPPED for the ro
+reset), which stays set until it is cleared. A driver that also serves 2.1 should treat a bit of that domain
+that appears across a domain reset as possibly false there. The function and every register rule are
+otherwise unchanged, and the reset pins keep their minimum lengths and timing. The clock check's margin for each
+event and corner is given in Magelang-SCR specification, Release 2.2 (pending).
+
+Power
+~~~~~
+
+Power of release 2.2 from sign-off's power report of the release build (typical corner, 1.20 V, 25 C, workload
+activity, ``scripts/power_groups.py``). The SRAM share rests on the kit's single-valued internal power, so every
+figure is an estimate. 2.1 drew 70.50 mW, as 2.0, whose groups are given for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - 2.2, one copy
+     - 2.2, four copies
+     - 2.0, one copy
+   * - SRAM macros
+     - 8
+     - pending
+     - pending
+     - 31.0 mW
+   * - clock network (tree buffers and clock gates)
+     - pending
+     - pending
+     - pending
+     - 8.6 mW
+   * - registers (spare flops included)
+     - pending
+     - pending
+     - pending
+     - 27.1 mW
+   * - combinational cells
+     - pending
+     - pending
+     - pending
+     - 3.8 mW
+   * - total
+     - pending
+     - pending
+     - pending
+     - 70.5 mW
+   * - spares' share, included above (goal 0.4 mW)
+     - pending
+     - pending
+     - pending
+     - 1.09 to 1.22 mW (runs S20-6 and S20-4)
+
+The chip's supply of the four copies can be sized on the four-copy figures once they are filled.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare clusters as 2.0 did, placed afresh, with every standard cell within 150 um of a spare of
+each function and at least eight clk_ahb spare flops within 150 um of the register unit. Map: pending (the 2.2
+spare map, clusters and branch gates over the macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_sdfrbp_1, spare flops
+     - pending (clk_hist, clk_ro and clk_ahb)
+     - scan flop with reset on its domain's chain, data input tied high, reset inactive, clocked from its
+       branch gate
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_mux2_1, sg13g2_a21o_1, sg13g2_buf_1
+     - pending
+     - inputs tied, output open
+   * - sg13g2_inv_1
+     - pending
+     - inputs tied, output open
+   * - sg13g2_tiehi
+     - pending
+     - ties of the spare inputs, three a cluster
+   * - sg13g2_slgcp_1, branch gates
+     - pending (12 at most)
+     - spare_gate_<clock>_<region>, one for each clock and core quarter (sw, se, nw, ne), SCE on scan_mode
+   * - sg13g2_sdfrbp_1, enable flops, with sg13g2_tielo and sg13g2_tiehi
+     - one of each for every gate
+     - spare_gate_<clock>_<region>_enable drives the gate's GATE, its D on the _tie_low cell and its RESET_B
+       on the _tie_high cell
+
+Farthest standard cell from a spare of each function, and the clk_ahb spare flops by distance from the register
+unit: pending (spare inventory of the 2.2 layout).
+
+Opening a spare branch. In function every branch is stopped above its tree, because each enable flop loads the
+tie-low at every edge and holds its gate closed. In shift, scan_mode opens every gate, so the spare flops shift
+with their chains. A metal-only fix that uses a spare flop:
+
+- finds the flop's branch, the gate spare_gate_<clock>_<region> that drives its clock pin through the net
+  spare_gate_<clock>_<region>_clock;
+- rewires the flop's data, output and reset as in 2.1, leaving its clock and scan connections in place;
+- moves the enable flop's D from the net spare_gate_<clock>_<region>_tie_low to
+  spare_gate_<clock>_<region>_tie_high, the tie-high beside it that already holds the enable flop's reset
+  inactive, so the enable is 1 from the next clock edge and the branch runs;
+- counts the branch's power with the fix. Every spare flop on the branch then clocks, at about 4.2 uW each at
+  its clock pin on the workload by 2.0's measure (runs/layout_s20_spares.rst), plus the cells of the branch.
+
+The branch was built and balanced with the rest of the tree and timed as a clocked branch in both modes, so
+opening it moves no clock arrival. The fix changes one pin's net between two cells that stand together.
+
+Timing model
+~~~~~~~~~~~~
+
+Placement, clock tree and routing are new, so every arc of the model can move, as from 1.1 to 2.0. Against
+2.1's model (``scripts/liberty_diff.py``, largest change of any table entry by port group, slow and fast
+corners): pending. Whether each port still meets the budgets of the specification at every corner: pending on
+the 2.2 sign-off. Clock insertion and skew per domain with the spare branches (``make clock-check``): pending.
