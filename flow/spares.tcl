@@ -735,13 +735,13 @@ foreach key [lsort [dict keys $spare_branch_flops]] {
     set offset [expr {$offset + [[$inst getMaster] getWidth]}]
   }
 
-  set low_net [odb::dbNet_create $spare_block ${name}_tie_low]
+  set low_net [odb::dbNet_create $spare_block ${name}_low]
   [$low findITerm L_LO] connect $low_net
   [$enable findITerm D] connect $low_net
-  set high_net [odb::dbNet_create $spare_block ${name}_tie_high]
+  set high_net [odb::dbNet_create $spare_block ${name}_high]
   [$high findITerm L_HI] connect $high_net
   [$enable findITerm RESET_B] connect $high_net
-  set enable_net [odb::dbNet_create $spare_block ${name}_enable]
+  set enable_net [odb::dbNet_create $spare_block ${name}_enable_q]
   [$enable findITerm Q] connect $enable_net
   [$enable findITerm SCD] connect $enable_net
   [$enable findITerm SCE] connect $spare_scan_enable
