@@ -774,12 +774,11 @@ Opening a spare branch. In function every branch is stopped above its tree, beca
 tie-low at every edge and holds its gate closed. In shift, scan_mode opens every gate, so the spare flops shift
 with their chains. A metal-only fix that uses a spare flop:
 
-- finds the flop's branch, the gate spare_gate_<clock>_<region> that drives its clock pin through the net
-  spare_gate_<clock>_<region>_clock;
+- finds the flop's branch, the gate spare_gate_<clock>_<region> whose output drives its clock pin;
 - rewires the flop's data, output and reset as in 2.1, leaving its clock and scan connections in place;
-- moves the enable flop's D from the net spare_gate_<clock>_<region>_tie_low to
-  spare_gate_<clock>_<region>_tie_high, the tie-high beside it that already holds the enable flop's reset
-  inactive, so the enable is 1 from the next clock edge and the branch runs;
+- moves the enable flop's D from the output of the tie-low cell spare_gate_<clock>_<region>_tie_low to that of
+  the tie-high cell spare_gate_<clock>_<region>_tie_high beside it, which already holds the enable flop's
+  reset inactive, so the enable is 1 from the next clock edge and the branch runs;
 - counts the branch's power with the fix. Every spare flop on the branch then clocks, at about 4.2 uW each at
   its clock pin on the workload by 2.0's measure (runs/layout_s20_spares.rst), plus the cells of the branch.
 
