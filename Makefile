@@ -187,7 +187,7 @@ clock-check: $(BUILD)/final.odb
 	  || { grep -v '^\[INFO' $(LOGS)/clock_check.log | tail -40; exit 1; }
 	@grep -v '^\[INFO' $(LOGS)/clock_check.log | grep -i -e skew -e insertion -e 'CLOCK CHECK' | tail -30
 
-own-checks: reset-x floorplan-check clock-check
+own-checks: reset-x floorplan-check clock-check spare-inventory
 	$(MAKE) scan-shift SCAN_NETLIST=final.v
 
 # FORMAL LINK CHECK
@@ -265,24 +265,26 @@ formal-skips-broken:
 	$(call skip_broken,prof_skip,three_rows,scr_trk_prof_lane,prof_skip_three_rows)
 	$(call skip_broken,prof_skip,last_write,scr_trk_prof_lane,prof_skip_against_last_write)
 
-# RELEASE 1.0 LAYOUT
+# RELEASE 2.1 LAYOUT
 # Sign-off holds ports, pins, pin order and outline against the final layout of
-# release 1.0, whose pins release 1.1 kept. It is built with its views from the
-# release commit in a folder of its own and must come out as released.
-REF_COMMIT := 8aac2079438e0c5e082b43b831d2dd1113f1c3e9
-REF_DEF_SHA := e91fe9e24645ee67e3d89cba28e6a47b1d3a146142a8a2cc8a9302eceb664eab
-REF_DIR := build/release_1_0
+# release 2.1, which kept those of 1.0 and 2.0. It is built with its views from
+# the release commit in a folder of its own (2.0's flow, then 2.1's metal ECO)
+# and must come out as released.
+REF_COMMIT := 1bdf80a7e6e252ceee70ada527191de8c1a8d109
+REF_DEF_SHA := 6d6fb2fc33f32c9dddc95ea3ad35c27db41950d4bdf4663017de6d6a86b5d0ba
+REF_DIR := build/release_2_1
+REF_BUILD := $(REF_DIR)/build/$(DESIGN)_eco2
 release-layout: $(REF_DIR)/passed
 $(REF_DIR)/passed:
 	rm -rf $(REF_DIR) && mkdir -p $(REF_DIR)
 	git archive $(REF_COMMIT) | tar -x -C $(REF_DIR)
-	$(MAKE) -C $(REF_DIR) finish views THREADS=8 > $(REF_DIR).log 2>&1 || { tail -20 $(REF_DIR).log; exit 1; }
-	echo "$(REF_DEF_SHA)  $(REF_DIR)/build/magelang_scr/final.def" | sha256sum -c
+	$(MAKE) -C $(REF_DIR) eco-layout eco-views THREADS=8 > $(REF_DIR).log 2>&1 || { tail -20 $(REF_DIR).log; exit 1; }
+	echo "$(REF_DEF_SHA)  $(REF_BUILD)/final.def" | sha256sum -c
 	touch $@
 
-# The abstract's outline and pins against release 1.0's, whose pins and outline
-# release 1.1 kept; LEF_REFERENCE names another abstract, such as 1.1's.
-LEF_REFERENCE ?= $(REF_DIR)/build/magelang_scr/views/$(DESIGN).lef
+# The abstract's outline and pins against release 2.1's; LEF_REFERENCE names
+# another abstract.
+LEF_REFERENCE ?= $(REF_BUILD)/views/$(DESIGN).lef
 lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
 
@@ -292,7 +294,6 @@ SIGNOFF_ARGS ?=
 signoff: finish views equiv release-layout
 	$(MAKE) own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(MAKE) signoff-eco
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The sign-off configuration leaves the extra rules out, as a release of this
@@ -306,30 +307,61 @@ drc-extra: finish
 
 # CONTINUOUS INTEGRATION
 # Lock, design, bench, coverage and mutants on the RTL, the flow through global
-# placement with its checks (spare cells and their distance among them), scan
-# shift through every chain of the placed netlist, the placed netlist against the
-# RTL, and the early sign-off on the placed layout. Release 2.1's patched copy then
-# runs lock, design and bench, and a mutant draw (seed 4) that reaches its new
-# logic: IRQ_STATUS[4] and the overrun detect.
+# placement with its checks (spare cells, their branches and their distance among
+# them), scan shift through every chain of the placed netlist, the placed netlist
+# against the RTL, and the early sign-off on the placed layout.
 CI_DIR = build/ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	$(MAKE) place place-check floorplan-check
+	$(MAKE) place place-check floorplan-check spare-inventory SPARE_DEF=$(BUILD)/place.def
 	$(MAKE) scan-shift
 	$(MAKE) equiv EQUIV_NETLIST=place.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(CI_DIR)/early
-	$(MAKE) eco-src
-	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out $(CI_DIR)/eco_function
-	signoff run signoff/$(DESIGN)_eco2.toml --only mutants --seed 4 --out $(CI_DIR)/eco_mutants
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-# RELEASE 2.1 AND CARRIED-OVER CHECKS
-# Each file adds its own targets; a missing one is no error.
--include eco/eco2.mk
--include eco/layout.mk
--include eco/checks.mk
+# STRICT ANTENNA DECK
+# A copy of the kit's antenna deck that never sets its diode flag and clears a
+# layer's ratio where a diode joins the net, so that every net is held to the limit
+# of 200 and not to the diode limit. KLayout extracts the nets with all layers'
+# connections, so a diode joined only through a higher metal still clears the
+# layers below, as in the kit's deck. Any marker fails. One thread, about ten
+# minutes.
+ANTENNA_DECKS       = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT_DIR ?= build/antenna_strict
+ANTENNA_STRICT_GDS ?= $(BUILD)/final.gds
+ANTENNA_STRICT_TOP ?= $(DESIGN)
+.PHONY: antenna-strict spare-inventory
+antenna-strict:
+	@test -s $(ANTENNA_STRICT_GDS) || { echo "ANTENNA STRICT FAILED: no GDS $(ANTENNA_STRICT_GDS)"; exit 1; }
+	rm -rf $(ANTENNA_STRICT_DIR) && mkdir -p $(ANTENNA_STRICT_DIR)
+	sed -e "s|^ *script_dir = File.*|script_dir = '$(ANTENNA_DECKS)'|" \
+	  -e "s|put('has_diode', area(d) > 0.16 ? 1 : 0)|put('has_diode', 0)|" \
+	  -e 's|{ var => eval|{ "d" => diode, var => eval|' \
+	  -e "s|put('#{ratio_name}', area(#{var}) / area)|put('#{ratio_name}', area(d) > 0.16 ? 0 : area(#{var}) / area)|" \
+	  $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT_DIR)/strict.drc
+	@test $$(grep -c -e "^script_dir = '" -e "put('has_diode', 0)" -e '"d" => diode, var' -e 'area(d) > 0.16 ? 0 : area' \
+	  $(ANTENNA_STRICT_DIR)/strict.drc) -eq 4 || { echo "ANTENNA STRICT FAILED: the kit's deck no longer takes the edit"; exit 1; }
+	klayout -b -r $(abspath $(ANTENNA_STRICT_DIR))/strict.drc -rd input=$(abspath $(ANTENNA_STRICT_GDS)) \
+	  -rd topcell=$(ANTENNA_STRICT_TOP) -rd report=$(abspath $(ANTENNA_STRICT_DIR))/antenna.lyrdb -rd threads=1 \
+	  -rd log=$(abspath $(ANTENNA_STRICT_DIR))/deck.log > $(ANTENNA_STRICT_DIR)/run.log 2>&1
+	@grep -q 'Executing rule Ant.i' $(ANTENNA_STRICT_DIR)/deck.log && test -s $(ANTENNA_STRICT_DIR)/antenna.lyrdb \
+	  || { tail -5 $(ANTENNA_STRICT_DIR)/run.log; echo "ANTENNA STRICT FAILED: the deck did not finish"; exit 1; }
+	@grep -o "<category>'[^']*'</category>" $(ANTENNA_STRICT_DIR)/antenna.lyrdb | sort | uniq -c
+	@markers=$$(grep -c '<item>' $(ANTENNA_STRICT_DIR)/antenna.lyrdb); \
+	  if [ $$markers -eq 0 ]; then echo "ANTENNA STRICT PASSED: 0 markers on $(ANTENNA_STRICT_GDS)"; \
+	  else echo "ANTENNA STRICT FAILED: $$markers markers on $(ANTENNA_STRICT_GDS), in $(ANTENNA_STRICT_DIR)/antenna.lyrdb"; exit 1; fi
+
+# SPARES
+# Every spare flop on a gated branch of its own domain, and the clk_ahb spares by
+# the register unit.
+SPARE_DEF ?= $(BUILD)/final.def
+spare-inventory:
+	python3 scripts/spare_inventory.py $(SPARE_DEF) > $(LOGS)/spare_inventory.log 2>&1; \
+	  status=$$?; cat $(LOGS)/spare_inventory.log; exit $$status
+
+# CARRIED-OVER CHECKS
 -include tests/bench/review.mk

@@ -97,15 +97,15 @@ to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed",
 reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
 
 
-# RELEASE 2.0
-# The chip takes 2.0 in place of 1.1, so ports, pins, pin order and outline stay
-# those of release 1.0's final layout, which 1.1 kept (make release-layout).
+# RELEASE 2.2
+# The chip takes 2.2 in place of 2.1, so ports, pins, pin order and outline stay
+# those of release 2.1's final layout, which kept 1.0's (make release-layout).
 [frozen]
-start = "build/release_1_0/build/magelang_scr/final.def"
+start = "build/release_2_1/build/magelang_scr_eco2/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a new implementation of the same block: placement, clock tree and routing are free, the chip's view of the block is not"
+reason = "release 2.2 is a new implementation of 2.1's function: placement, clock tree and routing are free, the chip's view of the block is not"
 
-# Power recovery target of release 2.0, 10 % under release 1.1 on the same workload
+# Power target of release 2.0, 10 % under release 1.1 on the same workload, held by 2.2
 [[goal]]
 figure = "power_mw"
 max = 81.7

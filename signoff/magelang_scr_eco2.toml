@@ -1,135 +1,0 @@
-include = "signoff/magelang_scr.limits.toml"
-design = "$eco_build/src/design.json"
-patience = 3
-
-[vars]
-eco_build = "build/magelang_scr_eco2"   # -D eco_build=DIR judges another copy
-
-[files]
-synth = "$eco_build/synth.v"
-def = "$eco_build/final.def"
-gds = "$eco_build/final.gds"
-
-# MODES
-# Each mode adds the bound of the shot-overrun crossing, since constraints/ stays at 2.0.
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc", "eco/shot_overrun.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc", "eco/shot_overrun.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = "$eco_build/src/tb/models/scr_sram_2p.sv"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = "$eco_build/src/tb/models/scr_sram_2p.sv"
-
-# REVIEW BENCH
-# The review cases of release 2.0 on the patched RTL, with the copy's model and
-# testbench packages
-[[extra_bench]]
-top = "scr_review_tb"
-files = ["$eco_build/src/model/scr_model_pkg.sv", "$eco_build/src/tb/scr_scoreboard_pkg.sv", "$eco_build/src/tb/scr_scene_pkg.sv", "tests/bench/scr_review_tb.sv"]
-plusargs = ["+test=swap_in_flight", "+test=reset_frames", "+test=reset_frames +seed=4"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped to scan flops and stitched into chains in the layout"
-
-# DECKS
-[decks]
-extra_rules = false
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["ahb_hrdata[29]", "ahb_hrdata[31]"]
-reason = "no register has a bit 29 or 31 that can be 1: ID reads 0x5343 in bits 31 to 16 and TRK_CTRL ends at bit 27"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "registers are word-wide with no field above bit 27, so byte address bits and hwdata 31 to 28 select nothing; SEQ and NONSEQ transfers are served alike"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_hist_n", "rst_ro_n", "ahb_hresetn", "u_hist_soft_reset.active", "u_ro_soft_reset.active"]
-modes = ["func"]
-reason = "each domain reset asserts at once and releases through its own two-flop synchronizer on the raw clock; the soft reset pulse joins its pin ahead of that synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ctl_hist_stop_req", "ctl_ro_stop_req"]
-reason = "stop request pins go straight into a two-flop synchronizer on the raw clock, so the restart bound holds"
-
-# The shot-overrun toggle goes by its RTL name until the ECO netlist gives it the name
-# of the spare flop that takes it (eco/mapping.tsv).
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req", "u_ahb_regs.hist_stop", "u_ahb_regs.ro_stop", "u_frame_extended_sync.src_toggle", "u_frame_sent_sync.src_toggle", "spare_40_flop0", "u_hist_clock.stop_ack", "u_hist_path.u_ctrl.cfg_ack", "u_ro_clock.stop_ack", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
-reason = "single-bit levels and toggles (commit request and acknowledge, soft stops, stop acknowledges, event toggles, FIFO flush confirms), each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ro_fifo.read_gray", "u_ro_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per transfer; a reset jump is hidden by the link flags"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.frame_shots_hold", "u_ahb_regs.trk_ctrl_hold", "u_ahb_regs.cfg_gen"]
-reason = "configuration hold registers stay unchanged while the commit request is pending; the hist side takes them only when its synchronized request differs from its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ro_fifo.memory[*].word"]
-reason = "FIFO words are written before the Gray write pointer moves and read only where the synchronized pointer shows them"
-
-[[crossing]]
-scheme = "other"
-from = ["u_hist_reset_sync.u_release.q", "u_ro_reset_sync.u_release.q"]
-to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed", "u_ro_fifo.write_flushed", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
-reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
-
-
-# RELEASE 2.1
-# Metal-only ECO on 2.0's final layout, as the main line builds it.
-[frozen]
-start = "build/magelang_scr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "release 2.1 rewires spare cells of the 2.0 layout on Metal1 to Metal4 and Via1 to Via3 only: every cell keeps its master and place, and Metal5 with the grid and the top metals is kept"
-
-# Power goal of release 2.0
-[[goal]]
-figure = "power_mw"
-max = 81.7
-
-# ECO GOALS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
