@@ -363,5 +363,71 @@ spare-inventory:
 	python3 scripts/spare_inventory.py $(SPARE_DEF) > $(LOGS)/spare_inventory.log 2>&1; \
 	  status=$$?; cat $(LOGS)/spare_inventory.log; exit $$status
 
+# PICTURES
+# The final layout, 640 pixels wide in 32 colours, and the spare map, for runs/.
+PICTURE ?= runs/layout_2_2.png
+SPARE_PICTURE ?= runs/spares_2_2.png
+.PHONY: pictures
+pictures: finish
+	GDS=$(abspath $(BUILD)/final.gds) PNG=$(abspath $(PICTURE)) klayout -zz -r scripts/layout_picture.py
+	magick $(PICTURE).full.png -resize 640x -colors 32 PNG8:$(PICTURE)
+	rm $(PICTURE).full.png
+	python3 scripts/spare_map.py $(BUILD)/final.def --png $(SPARE_PICTURE)
+
 # CARRIED-OVER CHECKS
 -include tests/bench/review.mk
+
+# RELEASE 2.2 OWN CHECKS
+# The spares' share of a sign-off run's power (the spare cells, the spare clock
+# gates with their enables and ties, and the clock cells that serve only them),
+# against 0.4 mW. SPARE_POWER_RUN names the run's folder.
+SPARE_POWER_RUN   ?= build/signoff/$(DESIGN)
+SPARE_POWER_LIMIT ?= 0.4
+TYPICAL_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+.PHONY: spare-power checks-broken reset-margin-broken spare-inventory-broken spare-power-broken
+spare-power:
+	python3 scripts/spare_power.py $(SPARE_POWER_RUN)/power/instances.tsv --netlist $(SPARE_POWER_RUN)/layout/final.v \
+	  --liberty $(TYPICAL_LIB) --liberty $(SPARE_POWER_RUN)/power/macro0.lib --liberty $(SPARE_POWER_RUN)/power/macro1.lib \
+	  --limit-mw $(SPARE_POWER_LIMIT)
+
+# Each check fed a bad input that it must fail, with the failure it must report:
+# an event gate's reset input on another leaf of its reset tree, and the gate
+# placed in the far corner of the core; a spare flop moved onto a branch of
+# another clock, and a spare gate's enable onto a tie-high; spares that draw
+# 0.5 mW in a small netlist with its report.
+BROKEN_DIR = $(BUILD)/checks_broken
+checks-broken: reset-margin-broken spare-inventory-broken spare-power-broken
+
+reset-margin-broken: $(BUILD)/final.odb
+	rm -rf $(BROKEN_DIR)/reset_margin && mkdir -p $(BROKEN_DIR)/reset_margin
+	for move in leaf far; do \
+	  DEF=$(BUILD)/final.def OUT=$(BROKEN_DIR)/reset_margin/$$move.def EVENT=shot_overrun MOVE=$$move \
+	    openroad -no_init -exit tests/cases/event_gate_moved.tcl > $(BROKEN_DIR)/reset_margin/$$move.copy.log 2>&1 \
+	    || { tail -5 $(BROKEN_DIR)/reset_margin/$$move.copy.log; exit 1; }; \
+	  grep -h '^moved' $(BROKEN_DIR)/reset_margin/$$move.copy.log; \
+	  DEF=$(BROKEN_DIR)/reset_margin/$$move.def CLOCK_CORNER=slow CLOCK_MODE=func \
+	    openroad -no_init -exit scripts/clock_check.tcl > $(BROKEN_DIR)/reset_margin/$$move.log 2>&1 \
+	    && { echo "RESET MARGIN NOT CAUGHT: gate moved to the $$move"; exit 1; }; \
+	  grep '^RESET func slow SHOT_OVERRUN' $(BROKEN_DIR)/reset_margin/$$move.log; \
+	done
+	grep -q '^RESET func slow SHOT_OVERRUN: .*RESET_B is on .* FAIL$$' $(BROKEN_DIR)/reset_margin/leaf.log
+	grep -q '^RESET func slow SHOT_OVERRUN: margin -.* FAIL$$' $(BROKEN_DIR)/reset_margin/far.log
+	@echo "RESET MARGIN BROKEN: both copies fail as they must"
+
+spare-inventory-broken: $(BUILD)/final.odb
+	rm -rf $(BROKEN_DIR)/spares && mkdir -p $(BROKEN_DIR)/spares
+	for fault in domain enable; do \
+	  python3 tests/cases/spare_branch_faults.py $(BUILD)/final.def $(BROKEN_DIR)/spares/$$fault.def $$fault || exit 1; \
+	  python3 scripts/spare_inventory.py $(BROKEN_DIR)/spares/$$fault.def --chains $(BUILD)/scan_chains.txt \
+	    > $(BROKEN_DIR)/spares/$$fault.log 2>&1; test $$? -eq 1 || { echo "SPARE INVENTORY NOT CAUGHT: $$fault"; exit 1; }; \
+	  grep -h -e '^FAIL' -e FAILED $(BROKEN_DIR)/spares/$$fault.log; \
+	done
+	grep -q '^FAIL spare_[0-9]*_flop[01] is on chain [0-9]* of clk_ahb, below spare_gate_clk_hist_' $(BROKEN_DIR)/spares/domain.log
+	grep -q '^FAIL spare_gate_clk_ahb_[nsew]*/GATE is driven from .*, neither a tie-low' $(BROKEN_DIR)/spares/enable.log
+	@echo "SPARE INVENTORY BROKEN: both copies fail as they must"
+
+spare-power-broken:
+	@mkdir -p $(BROKEN_DIR)
+	python3 scripts/spare_power.py tests/cases/spare_power_over.tsv --netlist tests/cases/spare_power_over.v \
+	  --liberty $(TYPICAL_LIB) > $(BROKEN_DIR)/spare_power.log 2>&1; test $$? -eq 1
+	grep 'SPARE POWER FAILED: 0.500 mW' $(BROKEN_DIR)/spare_power.log

@@ -49,7 +49,8 @@ def write_png(path, width, height, pixels):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--png", help="map, 5 um a pixel: macros grey, spare clusters red, used ones blue and larger")
+    parser.add_argument("--png", help="map, 5 um a pixel: macros grey, spare clusters red, used ones blue and larger, "
+                        "branch gates green")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--used", help="ECO mapping (TSV with an instance column): clusters with a used cell blue")
     args = parser.parse_args()
@@ -69,6 +70,8 @@ def main():
         sys.exit(f"spare_map: no instance named {args.prefix}* in {args.def_file}")
     clusters = {}
     used_clusters = set()
+    gates = [cell for cell in spares if cell[0].startswith(args.prefix + "gate_")]
+    spares = [cell for cell in spares if not cell[0].startswith(args.prefix + "gate_")]
     for name, master, x, y in spares:
         cluster = re.match(re.escape(args.prefix) + r"(\d+)", name)
         if not cluster:
@@ -86,6 +89,8 @@ def main():
           f"{len(cells)} placed instances without fill")
     for master, count in sorted(masters.items()):
         print(f"  {master:24s} {count}")
+    if gates:
+        print(f"SPARE branch cells {len(gates)}, {sum(1 for cell in gates if 'slgcp' in cell[1])} clock gates")
 
     if args.png:
         scale = 5 * units
@@ -110,6 +115,13 @@ def main():
                 for column in range(cx - reach, cx + reach + 1):
                     if 0 <= row < height and 0 <= column < width:
                         pixels[height - 1 - row][column] = colour
+        for _, master, x, y in gates:
+            if "slgcp" not in master:
+                continue
+            for row in range(y // scale - 3, y // scale + 4):
+                for column in range(x // scale - 3, x // scale + 4):
+                    if 0 <= row < height and 0 <= column < width:
+                        pixels[height - 1 - row][column] = (0, 160, 60)
         write_png(args.png, width, height, pixels)
         print(f"SPARE MAP {args.png}, {width} x {height} pixels")
 
