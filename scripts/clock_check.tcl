@@ -1,7 +1,5 @@
-# Clock skew and insertion delay of every domain, at every corner and mode.
-# Usage: openroad -no_init -exit scripts/clock_check.tcl, with DEF (a layout with
-# its clock trees) in the environment. Each corner and mode is timed in a session
-# of its own; the script fails when any domain is over its limit or has no sinks.
+# Clock skew and insertion delay of every domain at every corner and mode, and in
+# func mode the reset margin of each interrupt event's gate. DEF names the layout.
 set script [file normalize [info script]]
 set repo_dir [file dirname [file dirname $script]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,6 +39,14 @@ foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
   read_liberty $sram_dir/lib/${macro}_$macro_lib.lib
 }
 read_def $::env(DEF)
+
+# Cells of a kept module carry a '/' in their flat names, which the parasitics
+# reader takes for a hierarchy divider, so their nets would stay unannotated.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string first / [$inst getName]] >= 0} {
+    $inst rename [string map {/ .} [$inst getName]]
+  }
+}
 set ::clock_tree_built 1
 read_sdc [dict get $modes $mode]
 source $platform_dir/setRC.tcl
@@ -118,5 +124,139 @@ foreach domain $domains {
   }
   puts [format "CLOCK %s %s %s: %d sinks, insertion %.3f ns (%s), skew %.3f ns (earliest %.3f at %s) %s" \
     $mode $corner $domain $count $latest $latest_pin $skew $earliest $earliest_pin $verdict]
+}
+
+# EVENT GATES ON RESET
+# Each interrupt event is the difference of two clk_ahb flops, and its AND at the
+# IRQ_STATUS input takes the reset copy that clears them. As the reset asserts,
+# the AND must close before either flop's output moves, so its reset input must
+# sit on the flops' own leaf net and be the faster of the three from there.
+# Both sides are timed from that leaf's driver, so the tree above it cancels and
+# takes no derate twice: the flops at the early derate, the AND at the late one.
+if {$mode ne "func"} {
+  exit $failed
+}
+set events {
+  FRAME_SENT     frame_sent     {u_frame_sent_sync.u_toggle_sync.q u_frame_sent_sync.dst_toggle_last}
+  FRAME_EXTENDED frame_extended {u_frame_extended_sync.u_toggle_sync.q u_frame_extended_sync.dst_toggle_last}
+  HIST_STOPPED   hist_stopped   {u_ahb_regs.u_hist_ack_sync.q u_ahb_regs.hist_ack_delay}
+  RO_STOPPED     ro_stopped     {u_ahb_regs.u_ro_ack_sync.q u_ahb_regs.ro_ack_delay}
+  SHOT_OVERRUN   shot_overrun   {u_shot_overrun_sync.u_toggle_sync.q u_shot_overrun_sync.dst_toggle_last}
+}
+
+# The timer leaves the asynchronous clear arcs out unless told.
+set sta_preset_clear_arcs_enabled 1
+set block [ord::get_db_block]
+
+proc reset_fail {text} {
+  puts "RESET $::mode $::corner $text FAIL"
+  set ::failed 1
+}
+
+# Instances of a master family whose names match
+proc matching_cells {pattern family} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match $family [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Delay from the driver of a pin's net through the pin and the cell to one of
+# its outputs, on the worst path of the given kind: {delay driver} or {}.
+proc leaf_delay {from from_edge to to_edge kind} {
+  set ends [find_timing_paths -${from_edge}_through $from -${to_edge}_through $to -path_delay $kind -unconstrained]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set previous {}
+  set start {}
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin [get_property $point pin]
+    if {[get_full_name $pin] eq [get_full_name $from]} {
+      set start $previous
+    }
+    if {[get_full_name $pin] eq [get_full_name $to] && $start ne {}} {
+      return [list [expr {[get_property $point arrival] - [get_property $start arrival]}] [get_full_name [get_property $start pin]]]
+    }
+    set previous $point
+  }
+  return {}
+}
+
+foreach {event name flops} $events {
+  set gates [matching_cells u_ahb_regs.u_${name}_gate\[./\]* sg13g2_and2_*]
+  if {[llength $gates] != 1} {
+    reset_fail "$event: [llength $gates] cells u_ahb_regs.u_${name}_gate.* of master sg13g2_and2_*, expected one"
+    continue
+  }
+  set gate [lindex $gates 0]
+  set gate_name [$gate getName]
+  set gate_net [[$gate findITerm B] getNet]
+  if {$gate_net eq "NULL"} {
+    reset_fail "$event: $gate_name/B is on no net"
+    continue
+  }
+
+  # Earliest output of either flop, from the leaf
+  set flop_delay {}
+  set flop_pin {}
+  set broken 0
+  foreach prefix $flops {
+    set found [concat [matching_cells $prefix sg13g2_*] [matching_cells ${prefix}\$* sg13g2_*]]
+    if {[llength $found] != 1 || [[lindex $found 0] findITerm RESET_B] eq "NULL"} {
+      reset_fail "$event: [llength $found] flops $prefix with a RESET_B pin, expected one"
+      set broken 1
+      continue
+    }
+    set flop [lindex $found 0]
+    set flop_net [[$flop findITerm RESET_B] getNet]
+    if {$flop_net eq "NULL" || [$flop_net getName] ne [$gate_net getName]} {
+      reset_fail "$event: [$flop getName]/RESET_B is on [expr {$flop_net eq "NULL" ? "no net" : [$flop_net getName]}], $gate_name/B on [$gate_net getName]"
+      set broken 1
+      continue
+    }
+    set reset_pin [get_pins [$flop getName]/RESET_B]
+    set timed 0
+    foreach {output edge} {Q fall Q_N rise} {
+      set iterm [$flop findITerm $output]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set result [leaf_delay $reset_pin fall [get_pins [$flop getName]/$output] $edge min]
+      if {$result eq {}} {
+        continue
+      }
+      set timed 1
+      if {$flop_delay eq {} || [lindex $result 0] < $flop_delay} {
+        set flop_delay [lindex $result 0]
+        set flop_pin [$flop getName]/$output
+      }
+    }
+    if {!$timed} {
+      reset_fail "$event: no timed path from [$flop getName]/RESET_B to its outputs"
+      set broken 1
+    }
+  }
+  if {$broken} {
+    continue
+  }
+
+  set result [leaf_delay [get_pins $gate_name/B] fall [get_pins $gate_name/X] fall max]
+  if {$result eq {}} {
+    reset_fail "$event: no timed path from $gate_name/B to X"
+    continue
+  }
+  lassign $result gate_delay driver
+  set margin [expr {$flop_delay - $gate_delay}]
+  set verdict ok
+  if {$margin <= 0} {
+    set verdict FAIL
+    set failed 1
+  }
+  puts [format "RESET %s %s %s: margin %.3f ns, flop %.3f ns to %s, gate %.3f ns to %s/X, leaf %s from %s %s" \
+    $mode $corner $event $margin $flop_delay $flop_pin $gate_delay $gate_name [$gate_net getName] $driver $verdict]
 }
 exit $failed
