@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cells of a layout by function, used and unused, and the reach of those left."""
 import argparse
+import collections
 import csv
 import os
 import re
@@ -23,6 +24,9 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
 # Cells without logic, which no fix is made for
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|tap|antenna)")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
+SPARE_GATE = re.compile(r"^spare_gate_(\w+)_(sw|se|nw|ne)$")
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+CLOCK_GATE = re.compile(r"^sg13g2_\w*lgcp_")
 
 
 def fail(message):
@@ -53,6 +57,7 @@ def read_def(path):
     units = None
     cells = {}
     nets = {}
+    rows = []
     try:
         handle = open(path)
     except OSError as error:
@@ -61,6 +66,9 @@ def read_def(path):
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
+            elif line.startswith("ROW "):
+                words = line.split()
+                rows.append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
             elif line.startswith("COMPONENTS"):
                 for statement in statements(handle, "END COMPONENTS"):
                     match = re.match(r"-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
@@ -79,7 +87,7 @@ def read_def(path):
                     nets[unescape(match.group(1))] = pins
     if units is None or not cells or not nets:
         fail(f"{path} has no units, components or nets")
-    return units, cells, nets
+    return units, cells, nets, rows
 
 
 def master_size(lef_paths):
@@ -135,18 +143,200 @@ def read_mapping(path):
     return used, pins
 
 
+# SPARE BRANCHES
+# The spare flops of each clock and core quarter hang below one spare clock
+# gate, spare_gate_CLOCK_REGION. Its enable is a tie-low, or a flop of its own
+# whose D is one (the timer folds a tied enable into a constant clock), and its
+# test enable is scan_mode, so the flops shift with their domain's chain.
+def check_branches(args, units, cells, nets, rows, spares, chain_of, centre):
+    failures = []
+
+    def fault(text):
+        failures.append(text)
+        if len(failures) <= 20:
+            print(f"FAIL {text}")
+
+    net_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def driver(net):
+        pins = nets.get(net, [])
+        found = [(inst, pin) for inst, pin in pins if inst != "PIN" and pin in OUTPUTS | {"GCLK"}]
+        if found:
+            return found[0]
+        ports = [(inst, pin) for inst, pin in pins if inst == "PIN"]
+        return ports[0] if ports else None
+
+    # Source of a net above its buffers: ('PIN', port), (gate, 'GCLK') where
+    # the walk stops at clock gates, or the first other driver.
+    def source(net, through_gates):
+        for _ in range(100):
+            found = driver(net)
+            if found is None or found[0] == "PIN":
+                return found
+            inst, pin = found
+            master = cells[inst][0]
+            if BUFFER.match(master):
+                net = net_of.get((inst, "A"))
+            elif CLOCK_GATE.match(master) and pin == "GCLK" and through_gates:
+                net = net_of.get((inst, "CLK"))
+            else:
+                return found
+            if net is None:
+                return (inst, "A")
+        fail(f"no end above net {net}")
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        found = source(net, True) if net else None
+        return found[1] if found and found[0] == "PIN" else None
+
+    def is_tie_low(net):
+        found = driver(net) if net else None
+        return found is not None and found[0] != "PIN" and found[1] == "L_LO" and \
+            cells[found[0]][0].startswith("sg13g2_tielo")
+
+    # Chain domains, from the flops of each chain that are no spares
+    votes = collections.defaultdict(collections.Counter)
+    for flop, chain in chain_of.items():
+        if flop not in cells:
+            fault(f"chain {chain} names {flop}, which the layout lacks")
+        elif flop not in spares and not flop.startswith("spare_gate_"):
+            votes[chain][clock_of(flop)] += 1
+    chain_domain = {}
+    for chain, count in votes.items():
+        domain, _ = count.most_common(1)[0]
+        chain_domain[chain] = domain
+        if len(count) > 1:
+            print(f"  note: chain {chain} mixes clocks {dict(count)}, taken as {domain}")
+
+    # Core quarters, from the rows
+    if not rows:
+        fail(f"{args.def_file} has no ROW statements")
+    heights = sorted({y for _, y, _ in rows})
+    step = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+    middle_x = (min(x for x, _, _ in rows) + max(x + width for x, _, width in rows)) / 2 / units
+    middle_y = (heights[0] + heights[-1] + step) / 2 / units
+
+    gates = {name: SPARE_GATE.match(name) for name in cells if SPARE_GATE.match(name)}
+    if not gates:
+        fault("no spare clock gate spare_gate_CLOCK_REGION in the layout")
+    below = {}
+    print(f"  {'gate':26s} {'clock':8s} {'flops':>5s}  enable")
+    for name in sorted(gates):
+        clock, region = gates[name].groups()
+        master = cells[name][0]
+        if not CLOCK_GATE.match(master):
+            fault(f"{name} is a {master}, not a clock gate")
+            continue
+        traced = clock_of(name)
+        if traced != clock:
+            fault(f"{name} is clocked from {traced or 'no port'}, not {clock}")
+        above = source(net_of.get((name, "CLK")), False)
+        if above and above[0] != "PIN" and SPARE_GATE.match(above[0]):
+            fault(f"{name} is clocked below the spare gate {above[0]}")
+        sce = net_of.get((name, "SCE"))
+        sce_source = source(sce, False) if sce else None
+        if sce_source != ("PIN", "scan_mode"):
+            fault(f"{name}/SCE is driven from {sce_source}, not scan_mode")
+        enable = net_of.get((name, "GATE"))
+        enable_source = source(enable, False) if enable else None
+        if is_tie_low(enable):
+            enable_text = f"tie-low {enable_source[0]}"
+        elif enable_source and enable_source[0] != "PIN" and enable_source[1] == "Q" and \
+                cells[enable_source[0]][0].startswith("sg13g2_sdfrbp") and \
+                is_tie_low(net_of.get((enable_source[0], "D"))):
+            enable_text = f"flop {enable_source[0]} with D on a tie-low"
+            if clock_of(enable_source[0]) != clock:
+                fault(f"{enable_source[0]} enables {name} but is clocked from {clock_of(enable_source[0])}")
+        else:
+            enable_text = f"{enable_source}"
+            fault(f"{name}/GATE is driven from {enable_source}, neither a tie-low nor a flop whose D is one")
+
+        # Everything below the gate, through buffers, must be a spare flop's clock pin.
+        flops = []
+        pending = [net_of.get((name, "GCLK"))]
+        while pending:
+            net = pending.pop()
+            if net is None:
+                fault(f"{name}/GCLK is on no net")
+                continue
+            for inst, pin in nets[net]:
+                if inst == name or pin in OUTPUTS:
+                    continue
+                master = cells.get(inst, ("PIN",))[0]
+                if BUFFER.match(master) and pin == "A":
+                    pending.extend(net_of.get((inst, output)) for output in ("X", "Y") if (inst, output) in net_of)
+                elif pin == "CLK" and spares.get(inst) == "flop":
+                    flops.append(inst)
+                else:
+                    fault(f"{name} clocks {inst}/{pin}, which is no spare flop")
+        if not flops:
+            fault(f"{name} clocks no spare flop")
+        for flop in flops:
+            below[flop] = name
+        print(f"  {name:26s} {clock:8s} {len(flops):5d}  {enable_text}")
+
+    # Every spare flop below a gate of its own domain and quarter
+    for flop in sorted(name for name, kind in spares.items() if kind == "flop"):
+        if flop not in below:
+            found = source(net_of.get((flop, "CLK")), False)
+            fault(f"{flop} is clocked from {found}, not from a spare clock gate")
+            continue
+        clock, region = gates[below[flop]].groups()
+        chain = chain_of.get(flop)
+        if chain is None:
+            fault(f"{flop} is on no scan chain")
+        elif chain_domain.get(chain) != clock:
+            fault(f"{flop} is on chain {chain} of {chain_domain.get(chain)}, below {below[flop]}")
+        cluster = [centre(name) for name in spares if name.startswith(flop.rsplit("_", 1)[0] + "_")]
+        x = (min(xy[0] for xy in cluster) + max(xy[0] for xy in cluster)) / 2
+        y = (min(xy[1] for xy in cluster) + max(xy[1] for xy in cluster)) / 2
+        quarter = ("s" if y < middle_y else "n") + ("w" if x < middle_x else "e")
+        if quarter != region:
+            fault(f"{flop}'s cluster lies in the {quarter} quarter, below {below[flop]}")
+
+    # Register unit: clk_ahb spare flops within reach of its nearest cell
+    unit = [centre(name) for name, (master, _, _, _) in cells.items()
+            if name.startswith("u_ahb_regs.") and not PHYSICAL.match(master)]
+    if not unit:
+        fault("no cell of u_ahb_regs")
+    else:
+        unit_xy = numpy.array(unit)
+        ahb = sorted(flop for flop, gate in below.items() if gates[gate].group(1) == "clk_ahb")
+        distances = sorted((float(numpy.sqrt(((unit_xy - numpy.array(centre(flop))) ** 2).sum(axis=1)).min()), flop)
+                           for flop in ahb)
+        near = [flop for distance, flop in distances if distance <= args.unit_reach]
+        print(f"  clk_ahb spare flops within {args.unit_reach:.0f} um of u_ahb_regs (flop centre to the nearest "
+              f"cell centre): {len(near)} of {len(ahb)}, at least {args.unit_flops} needed")
+        for distance, flop in distances[:max(len(near), args.unit_flops) + 2]:
+            print(f"    {flop:22s} {distance:7.1f} um")
+        if len(near) < args.unit_flops:
+            fault(f"{len(near)} clk_ahb spare flops within {args.unit_reach:.0f} um of u_ahb_regs, "
+                  f"{args.unit_flops} needed")
+    print(f"  {len(below)} spare flops below {len(gates)} spare clock gates, {len(failures)} faults")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--mapping", help="tab-separated mapping with a column 'spare' or 'instance'")
     parser.add_argument("--used", action="append", default=[], help="used spare instances, comma-separated")
-    parser.add_argument("--chains", help="chain list (chain and flop a line, in shift order)")
+    parser.add_argument("--chains", help="chain list (chain and flop a line, in shift order); "
+                        "default scan_chains.txt beside the DEF")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the cell centres")
+    parser.add_argument("--unit-flops", type=int, default=8, help="clk_ahb spare flops needed by u_ahb_regs")
+    parser.add_argument("--unit-reach", type=float, default=150.0, help="um from a flop to a u_ahb_regs cell")
     args = parser.parse_args()
+    if not args.chains:
+        args.chains = os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "scan_chains.txt")
     if not args.lef:
         args.lef = [os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
 
-    units, cells, nets = read_def(args.def_file)
+    units, cells, nets, rows = read_def(args.def_file)
     sizes = master_size(args.lef)
     used_roles, mapped_pins = read_mapping(args.mapping) if args.mapping else ({}, [])
     for word in args.used:
@@ -265,34 +455,38 @@ def main():
     # A chain must not end on a synchronizer's first stage; a used spare flop
     # can be one under its new function, which only the mapping names.
     chain_failures = []
-    if args.chains:
-        last = {}
-        try:
-            with open(args.chains) as handle:
-                for number, line in enumerate(handle, 1):
-                    words = line.split()
-                    if len(words) != 2:
-                        fail(f"{args.chains} line {number}: expected a chain and a flop")
-                    last[words[0]] = unescape(words[1])
-        except OSError as error:
-            fail(f"cannot read {args.chains}: {error}")
-        if not last:
-            fail(f"{args.chains} lists no flop")
-        for chain in sorted(last, key=lambda chain: int(chain) if chain.isdigit() else chain):
-            flop = last[chain]
-            roles = used_roles.get(flop, [])
-            first_stage = re.search(r"stage1(\[\d+\])?(\$\S*)?$", flop) or \
-                any(re.search(r"stage1\b", role) for role in roles)
-            if flop in used_roles:
-                print(f"  chain {chain} ends on the used spare flop {flop} {' '.join(roles)}")
-            if first_stage:
-                print(f"FAIL chain {chain} ends on a synchronizer's first stage, {flop}")
-                chain_failures.append(chain)
-        print(f"  {len(last)} chains checked at their last flop")
+    chain_of = {}
+    last = {}
+    try:
+        with open(args.chains) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if len(words) != 2:
+                    fail(f"{args.chains} line {number}: expected a chain and a flop")
+                last[words[0]] = unescape(words[1])
+                chain_of[unescape(words[1])] = words[0]
+    except OSError as error:
+        fail(f"cannot read {args.chains}: {error}")
+    if not last:
+        fail(f"{args.chains} lists no flop")
+    for chain in sorted(last, key=lambda chain: int(chain) if chain.isdigit() else chain):
+        flop = last[chain]
+        roles = used_roles.get(flop, [])
+        first_stage = re.search(r"stage1(\[\d+\])?(\$\S*)?$", flop) or \
+            any(re.search(r"stage1\b", role) for role in roles)
+        if flop in used_roles:
+            print(f"  chain {chain} ends on the used spare flop {flop} {' '.join(roles)}")
+        if first_stage:
+            print(f"FAIL chain {chain} ends on a synchronizer's first stage, {flop}")
+            chain_failures.append(chain)
+    print(f"  {len(last)} chains checked at their last flop")
 
-    if misplaced or mismatches or short or chain_failures:
+    branch_failures = check_branches(args, units, cells, nets, rows, spares, chain_of, centre)
+
+    if misplaced or mismatches or short or chain_failures or branch_failures:
         print(f"SPARE INVENTORY FAILED: {misplaced} mapped pins off their nets, {len(mismatches)} spares wired against the list, "
-              f"{len(short)} functions without an unused spare, {len(chain_failures)} chains ending on a first stage")
+              f"{len(short)} functions without an unused spare, {len(chain_failures)} chains ending on a first stage, "
+              f"{len(branch_failures)} spare branch faults")
         sys.exit(1)
     print("SPARE INVENTORY PASSED")
 
