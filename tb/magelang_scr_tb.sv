@@ -9,7 +9,8 @@ module magelang_scr_tb;
   localparam int RESTART_EDGE = 6;         // first accepted edge after a stop request falls
   localparam int ACK_CYCLES = 40;          // stop acknowledge bound in clk_hist cycles
   localparam int RO_ACK_SLOTS = 64;        // bench bound for the ro acknowledge, in ready clk_ro edges
-  localparam real RESET_NS = 60.0;
+  localparam int RESET_CYCLES = 3;         // minimum reset length in clk_ahb periods
+  localparam int FLAG_SETTLE_CYCLES = 10;  // clk_ahb periods before STATUS reset flags are compared
 
   typedef class steps;
   typedef enum int {GATE_OPEN, GATE_CLOSING, GATE_CLOSED, GATE_OPENING} gate_t;
@@ -19,9 +20,10 @@ module magelang_scr_tb;
   string       test_name;
   int          seed;
   int          min_frames;
-  real         hist_period;
-  real         ro_period;
-  real         ahb_period;
+  real         hist_period;                // +period_ns, 9.708 (103 MHz)
+  real         ro_period;                  // +ro_period_ns, 13.333 (75 MHz)
+  real         ahb_period;                 // +ahb_period_ns, 20.0 (50 MHz)
+  real         reset_ns;                   // minimum reset length
   real         watchdog_us;
 
   // CLOCKS
@@ -147,15 +149,30 @@ module magelang_scr_tb;
   endfunction
 
   // CLOCK GENERATION
+  // Every clock process and the main one read the periods, so that none depends on which starts first.
+  function automatic void read_periods();
+    hist_period = 9.708;
+    ro_period = 13.333;
+    ahb_period = 20.0;
+    void'($value$plusargs("period_ns=%f", hist_period));
+    void'($value$plusargs("ro_period_ns=%f", ro_period));
+    void'($value$plusargs("ahb_period_ns=%f", ahb_period));
+    reset_ns = RESET_CYCLES * ahb_period;
+  endfunction
+
+  // A random point in whole picoseconds, at least 0.9 ns before the end of a period
+  function automatic real random_phase(real period);
+    return real'($urandom_range(0, 1000 * (int'($ceil(period)) - 1))) / 1000.0;
+  endfunction
+
   initial begin : hist_clock
     real phase;
-    hist_period = 9.708;
-    void'($value$plusargs("period_ns=%f", hist_period));
+    read_periods();
     hist_edges = 0;
     hist_last_rise = 0;
     hist_idle = 0;
     clk_hist = 1'b0;
-    phase = real'($urandom_range(0, 9000)) / 1000.0;
+    phase = random_phase(hist_period);
     #(phase + 0.1);
     forever begin
       if (!hist_running) begin
@@ -174,11 +191,12 @@ module magelang_scr_tb;
 
   initial begin : ro_clock
     real phase;
+    read_periods();
     ro_edges = 0;
     ro_last_rise = 0;
     ro_idle = 0;
     clk_ro = 1'b0;
-    phase = real'($urandom_range(0, 13000)) / 1000.0;
+    phase = random_phase(ro_period);
     #(phase + 0.1);
     forever begin
       if (!ro_running) begin
@@ -197,10 +215,11 @@ module magelang_scr_tb;
 
   initial begin : ahb_clock
     real phase;
+    read_periods();
     ahb_edges = 0;
     ahb_last_rise = 0;
     clk_ahb = 1'b0;
-    phase = real'($urandom_range(0, 19000)) / 1000.0;
+    phase = random_phase(ahb_period);
     #(phase + 0.1);
     forever begin
       ahb_edges++;
@@ -438,6 +457,8 @@ module magelang_scr_tb;
   bit          abort_next;                 // the next beat to move must be the abort beat
   realtime     frame_end_time[$];
   int          frame_end_shots[$];
+  realtime     frame_info_time;            // the last info beat moved
+  realtime     frame_readout_time[$];      // from the info beat to the last beat
   int          frames_seen;
 
   always @(posedge clk_ro) begin : ready_driver
@@ -465,6 +486,8 @@ module magelang_scr_tb;
           if (abort_next)
             check(ro_tuser === 2'b10, $sformatf("a beat with tuser %b moved ahead of the abort beat", ro_tuser));
           abort_next = 0;
+          if (ro_tuser === 2'b01)
+            frame_info_time = $realtime;
           frames_before = sb.frames_checked;
           aborts_before = sb.frames_aborted;
           sb.beat(ro_tdata, ro_tuser, ro_tlast);
@@ -473,6 +496,7 @@ module magelang_scr_tb;
             frames_seen++;
             frame_end_time.push_back($realtime);
             frame_end_shots.push_back(sb.last_shots);
+            frame_readout_time.push_back($realtime - frame_info_time);
           end
         end else if (ro_tvalid === 1'b1) begin
           stalled = 1;
@@ -618,8 +642,7 @@ module magelang_scr_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    ro_period = 13.333;
-    ahb_period = 20.0;
+    read_periods();
     hist_running = 1;
     ro_running = 1;
     bench_failures = 0;
@@ -705,6 +728,7 @@ module magelang_scr_tb;
     stall_exempt_until = 0;
     abort_next = 0;
     frames_seen = 0;
+    frame_info_time = 0;
     window_rows = 6;
     feed_drift = 8;
     feeding = 0;

@@ -203,13 +203,15 @@
 
   // Acknowledge and reset flags are compared only where the bench knows them to be settled.
   static task check_status_flags(logic [31:0] data, string where);
+    real settle;
+    settle = FLAG_SETTLE_CYCLES * ahb_period;
     bool_expect(data[0], hist_gate == GATE_CLOSED, hist_gate == GATE_OPEN && !ctl_hist_stop_req && !regs.hist_stop,
                 {where, ": STATUS.HIST_STOP_ACK"});
     bool_expect(data[1], ro_gate == GATE_CLOSED, ro_gate == GATE_OPEN && !ctl_ro_stop_req && !regs.ro_stop,
                 {where, ": STATUS.RO_STOP_ACK"});
-    bool_expect(data[2], 1'b0, !hist_reset_sure && !hist_reset_unsure && $realtime - hist_release_time > 200.0,
+    bool_expect(data[2], 1'b0, !hist_reset_sure && !hist_reset_unsure && $realtime - hist_release_time > settle,
                 {where, ": STATUS.HIST_IN_RESET"});
-    bool_expect(data[3], 1'b0, rst_ro_n === 1'b1 && $realtime - ro_release_time > 200.0, {where, ": STATUS.RO_IN_RESET"});
+    bool_expect(data[3], 1'b0, rst_ro_n === 1'b1 && $realtime - ro_release_time > settle, {where, ": STATUS.RO_IN_RESET"});
   endtask
 
   static task bool_expect(bit seen, bit must_be_one, bit must_be_zero, string what);
@@ -323,7 +325,7 @@
   endtask
 
   // Pulses the chosen reset pins together, each for length ns.
-  static task pulse_resets(bit hist, bit ro, bit ahb, real length = RESET_NS);
+  static task pulse_resets(bit hist, bit ro, bit ahb, real length = reset_ns);
     note($sformatf("reset pulse hist %b ro %b ahb %b for %0.1f ns", hist, ro, ahb, length));
     nudge();
     if (hist) begin
@@ -601,9 +603,9 @@
     real ahb_hold;
     logic [31:0] id;
     bit bus_scramble;
-    hist_hold = RESET_NS + real'($urandom_range(0, 40));
-    ro_hold = RESET_NS + real'($urandom_range(0, 40));
-    ahb_hold = RESET_NS + real'($urandom_range(0, 40));
+    hist_hold = reset_ns + real'($urandom_range(0, int'(2.0 * ahb_period)));
+    ro_hold = reset_ns + real'($urandom_range(0, int'(2.0 * ahb_period)));
+    ahb_hold = reset_ns + real'($urandom_range(0, int'(2.0 * ahb_period)));
     // Inputs toggle at random while the resets are asserted, and are quiet two cycles before each release.
     scramble = 1;
     bus_scramble = 1;

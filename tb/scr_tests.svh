@@ -74,7 +74,7 @@
     expect_register(ADDR_FRAME_SHOTS, where);
   endtask
 
-  static task pulse_ahb_reset(real length = RESET_NS);
+  static task pulse_ahb_reset(real length = reset_ns);
     realtime rise;
     longint rise_edge;
     transfer_t result;
@@ -121,25 +121,38 @@
   endtask
 
   // WORKLOAD
+  // +workload_frames=N runs N frames instead of 13, each further frame with 30 us more time allowed.
   static task test_workload();
     scr_scene scene;
     real seconds;
     int shots;
+    int frames;
+    realtime longest;
     longint rate;
     logic [31:0] status;
-    watchdog_us = 500.0;
+    frames = 13;
+    void'($value$plusargs("workload_frames=%d", frames));
+    if (frames < 13)
+      frames = 13;
+    watchdog_us = 500.0 + 30.0 * (frames - 13);
     min_frames = 10;
     start_up();
     scene = new();
     wait_cleared();
     start_feed(scene);
-    wait_frames(13, 400.0);
+    wait_frames(frames, 400.0 + 30.0 * (frames - 13));
     shots = 0;
-    for (int i = 4; i < frame_end_time.size(); i++)
+    longest = 0;
+    for (int i = 4; i < frame_end_time.size(); i++) begin
       shots += frame_end_shots[i];
+      if (frame_readout_time[i] > longest)
+        longest = frame_readout_time[i];
+    end
     seconds = (frame_end_time[frame_end_time.size() - 1] - frame_end_time[3]) * 1.0e-9;
     rate = longint'(real'(shots) / seconds);
     $display("FIGURE shots_per_second %0d", rate);
+    $display("WORKLOAD %0d frames measured, one every %0.3f us, each read out in %0.3f us or less",
+             frame_end_time.size() - 4, seconds * 1.0e6 / (frame_end_time.size() - 4), longest / 1000.0);
     check(rate >= 1600000, $sformatf("%0d shots per second, 1,600,000 needed", rate));
     check(sb.frames_extended == 0, $sformatf("%0d frames extended in the workload", sb.frames_extended));
     foreach (frame_end_shots[i])
@@ -399,7 +412,7 @@
     while (!sb.in_frame)
       @(posedge clk_ro);
     fork
-      pulse_resets(1, 0, 0, 1000.0);
+      pulse_resets(1, 0, 0, 50 * ahb_period);
       begin
         ahb_cycles(4);
         expect_hist_blocked("hist reset alone");
@@ -412,7 +425,7 @@
 
     wait_beat($urandom_range(20, 1000));
     fork
-      pulse_resets(0, 1, 0, 300.0);
+      pulse_resets(0, 1, 0, 15 * ahb_period);
       begin
         ahb_cycles(4);
         ahb_read(ADDR_STATUS, data);
@@ -544,7 +557,7 @@
     stop_feed();
     hist_stop(0);
     fork
-      pulse_resets(1, 0, 0, 200.0);
+      pulse_resets(1, 0, 0, 10 * ahb_period);
       begin
         bit fell;
         fell = 0;
@@ -875,7 +888,7 @@
     // Hist-domain registers during a long hist reset.
     note("Hist-domain registers during a long hist reset.");
     fork
-      pulse_resets(1, 0, 0, 1000.0);
+      pulse_resets(1, 0, 0, 50 * ahb_period);
       begin
         ahb_cycles(4);
         expect_hist_blocked("registers run");
@@ -1552,11 +1565,11 @@
     request_stop(0, 0, request_time, request_edges);
     bus_lock();
     fork
-      pulse_resets(0, 0, 1, 1000.0);
+      pulse_resets(0, 0, 1, 50 * ahb_period);
       begin
         #2;
         check(ctl_hist_stop_ack === 1'b0, "bench: acknowledge before the AHB reset");
-        #990;
+        #(50 * ahb_period - 10.0);
         check(ctl_hist_stop_ack === 1'b1, "bench: no acknowledge during the AHB reset");
       end
     join
@@ -1807,6 +1820,12 @@
     queue_shot(scene);
   endtask
 
+  // One clk_hist period to the toggle, then ahb_edges clk_ahb periods, rounded down to 0.1 ns so that the
+  // bound is never looser than the sum.
+  static function real latency_bound(int ahb_edges);
+    return $floor((hist_period + ahb_edges * ahb_period) * 10.0) / 10.0;
+  endfunction
+
   // Reads IRQ_STATUS in every cycle while an overrun column passes, and checks the latency of the bit and of
   // ctl_irq from the clk_hist edge that sampled the column.
   static task timed_overrun(scr_scene scene);
@@ -1835,13 +1854,14 @@
     check(set_edge == overrun_set_edge, $sformatf("SHOT_OVERRUN set at clk_ahb edge %0d, edge %0d expected", set_edge,
                                                   overrun_set_edge));
     latency = ahb_edge_time(set_edge) - overrun_column_time;
-    check(latency >= hist_period + 2.0 * ahb_period - 0.001 && latency <= 109.7,
-          $sformatf("SHOT_OVERRUN set %0.3f ns after the column's edge", latency));
+    check(latency >= hist_period + 2.0 * ahb_period - 0.001 && latency <= latency_bound(5),
+          $sformatf("SHOT_OVERRUN set %0.3f ns after the column's edge, %0.1f ns allowed", latency, latency_bound(5)));
     ahb_cycles(3);
     check(irq_rise_edge == set_edge + 2, $sformatf("ctl_irq sampled high from clk_ahb edge %0d, bit set at edge %0d",
                                                    irq_rise_edge, set_edge));
     latency = ahb_edge_time(irq_rise_edge - 1) - overrun_column_time;
-    check(latency <= 129.7, $sformatf("ctl_irq high %0.3f ns after the column's edge", latency));
+    check(latency <= latency_bound(6), $sformatf("ctl_irq high %0.3f ns after the column's edge, %0.1f ns allowed",
+                                                 latency, latency_bound(6)));
     clear_overrun("timed overrun");
     overrun_settle();
   endtask
@@ -2109,7 +2129,7 @@
       sets = irq_model.overrun_sets;
       overrun_shot(scene, 65, count);
       wait_accepted(count - 2 + 2 * i);
-      #($urandom_range(0, 9000) / 1000.0);
+      #(random_phase(hist_period));
       if (i == 3)
         soft_reset(1, 0, ones, start_edge);
       else
@@ -2153,10 +2173,13 @@
     end
 
     // AHB resets at points around an event. Bit and enable are cleared, and the event is set before the
-    // reset, lost in it, or set from the third clk_ahb edge after the release.
+    // reset, lost in it, or set from the third clk_ahb edge after the release. The reset starts at each offset
+    // from the overrun column's edge, in clk_ahb periods.
     note("AHB resets around overrun events.");
     outcome_seen = '{0, 0, 0};
-    offsets = '{-200.0, -150.0, -90.0, -40.0, 0.0, 30.0, 100.0, 130.0};
+    offsets = '{-10.0, -7.5, -4.5, -2.0, 0.0, 1.5, 5.0, 6.5};
+    foreach (offsets[i])
+      offsets[i] *= ahb_period;
     for (int i = 0; i < 8; i++) begin
       sets = irq_model.overrun_sets;
       lost = irq_model.overruns_lost;

@@ -8,14 +8,15 @@ module scr_review_tb;
   localparam int CLEAR_CYCLES = 1040;      // columns from this edge after a hist reset releases are accepted
   localparam int FRAME_SHOTS_USED = 24;
   localparam int SWAP_GAPS = 14;           // idle cycles before the swap column, 0 to 13
-  localparam real RESET_NS = 60.0;
+  localparam int RESET_CYCLES = 3;         // minimum reset length in clk_ahb periods
 
   // RUN SETTINGS
   string       test_name;
   int          seed;
-  real         hist_period;
-  real         ro_period;
-  real         ahb_period;
+  real         hist_period;                // +period_ns, 9.708 (103 MHz)
+  real         ro_period;                  // +ro_period_ns, 13.333 (75 MHz)
+  real         ahb_period;                 // +ahb_period_ns, 20.0 (50 MHz)
+  real         reset_ns;                   // minimum reset length
   real         watchdog_us;
 
   // CLOCKS
@@ -121,12 +122,27 @@ module scr_review_tb;
   endfunction
 
   // CLOCK GENERATION
-  initial begin : hist_clock
+  // Every clock process and the main one read the periods, so that none depends on which starts first.
+  function automatic void read_periods();
     hist_period = 9.708;
+    ro_period = 13.333;
+    ahb_period = 20.0;
     void'($value$plusargs("period_ns=%f", hist_period));
+    void'($value$plusargs("ro_period_ns=%f", ro_period));
+    void'($value$plusargs("ahb_period_ns=%f", ahb_period));
+    reset_ns = RESET_CYCLES * ahb_period;
+  endfunction
+
+  // A random point in whole picoseconds, at least 0.9 ns before the end of a period
+  function automatic real random_phase(real period);
+    return real'($urandom_range(0, 1000 * (int'($ceil(period)) - 1))) / 1000.0;
+  endfunction
+
+  initial begin : hist_clock
+    read_periods();
     hist_edges = 0;
     clk_hist = 1'b0;
-    #(real'($urandom_range(0, 9000)) / 1000.0 + 0.1);
+    #(random_phase(hist_period) + 0.1);
     forever begin
       hist_edges++;
       hist_last_rise = $realtime;
@@ -138,10 +154,11 @@ module scr_review_tb;
   end
 
   initial begin : ro_clock
+    read_periods();
     ro_edges = 0;
     ro_idle = 0;
     clk_ro = 1'b0;
-    #(real'($urandom_range(0, 13000)) / 1000.0 + 0.1);
+    #(random_phase(ro_period) + 0.1);
     forever begin
       if (!ro_running) begin
         ro_idle = 1;
@@ -158,8 +175,9 @@ module scr_review_tb;
   end
 
   initial begin : ahb_clock
+    read_periods();
     clk_ahb = 1'b0;
-    #(real'($urandom_range(0, 19000)) / 1000.0 + 0.1);
+    #(random_phase(ahb_period) + 0.1);
     forever begin
       ahb_last_rise = $realtime;
       clk_ahb = 1'b1;
@@ -443,7 +461,7 @@ module scr_review_tb;
     hist_live = 1;
   endtask
 
-  task automatic pulse_resets(bit hist, bit ro, bit ahb, real length = RESET_NS);
+  task automatic pulse_resets(bit hist, bit ro, bit ahb, real length = reset_ns);
     nudge();
     if (hist) begin
       rst_hist_n = 1'b0;
@@ -541,7 +559,7 @@ module scr_review_tb;
   // START
   task automatic start_up();
     logic [31:0] id;
-    #(RESET_NS + real'($urandom_range(0, 40)));
+    #(reset_ns + real'($urandom_range(0, int'(2.0 * ahb_period))));
     nudge();
     rst_hist_n = 1'b1;
     rst_ro_n = 1'b1;
@@ -659,7 +677,7 @@ module scr_review_tb;
     bit aborting;
 
     wait_beat($urandom_range(20, 900));
-    length = ($urandom_range(0, 1) != 0) ? RESET_NS : RESET_NS + real'($urandom_range(1, 140));
+    length = ($urandom_range(0, 1) != 0) ? reset_ns : reset_ns + real'($urandom_range(1, int'(7.0 * ahb_period)));
     open_first = sb.newest().next_first;
     frames_before = frames_seen;
     $display("%0.3f ns: %s during beat %0d of frame %0d, reset %0.1f ns", $realtime, kind.name(),
@@ -699,7 +717,7 @@ module scr_review_tb;
         pulse_resets(1, 0, 0, length);
         repeat ($urandom_range(20, 1000))
           @(posedge clk_hist);
-        pulse_resets(1, 0, 0, RESET_NS);
+        pulse_resets(1, 0, 0, reset_ns);
       end
       RO_PIN: begin
         pulse_resets(0, 1, 0, length);
@@ -769,8 +787,7 @@ module scr_review_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    ro_period = 13.333;
-    ahb_period = 20.0;
+    read_periods();
     watchdog_us = 2000.0;
     failures = 0;
     checks = 0;
