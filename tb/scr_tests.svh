@@ -904,6 +904,31 @@
     wait_frames(frames_seen + count, 600.0);
   endtask
 
+  // Waits for the next frame as settle_frames does. A frame that the readout extends ends only at a later
+  // shot, so a shot is queued whenever the columns have run out and the stream has been idle for 200 clk_ahb
+  // cycles.
+  static task next_frame_fed(scr_scene scene);
+    int target;
+    int idle;
+    realtime deadline;
+    target = frames_seen + 1;
+    deadline = $realtime + 600000.0;
+    idle = 0;
+    while (frames_seen < target) begin
+      @(posedge clk_ahb);
+      idle = (columns.size() == 0 && !sb.in_frame) ? idle + 1 : 0;
+      if (idle >= 200) begin
+        queue_shot(scene);
+        scene.drift(10);
+        idle = 0;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("%0d frames expected, %0d arrived", target, frames_seen));
+        return;
+      end
+    end
+  endtask
+
   static task test_window();
     scr_scene scene;
     int rows[64];
@@ -1967,6 +1992,7 @@
     longint start_edge;
     bit outcome_seen[3];
     real offsets[8];
+    int lead;                              // columns from the wait's start to the overrun column
     watchdog_us = 400.0;
     min_frames = 4;
     start_up();
@@ -2180,12 +2206,17 @@
     offsets = '{-10.0, -7.5, -4.5, -2.0, 0.0, 1.5, 5.0, 6.5};
     foreach (offsets[i])
       offsets[i] *= ahb_period;
+
+    // The wait starts from an earlier column when the earliest offset reaches back beyond 24 columns.
+    lead = 24;
+    if (lead * hist_period - 1.0 + offsets[0] < 0.0)
+      lead = int'($ceil((1.0 - offsets[0]) / hist_period));
     for (int i = 0; i < 8; i++) begin
       sets = irq_model.overrun_sets;
       lost = irq_model.overruns_lost;
       overrun_shot(scene, 65, count);
-      wait_accepted(count - 24);
-      #(24.0 * hist_period - 1.0 + offsets[i]);
+      wait_accepted(count - lead);
+      #(lead * hist_period - 1.0 + offsets[i]);
       pulse_ahb_reset();
       set_irq_enable(5'b10000);
       overrun_settle();
@@ -2212,6 +2243,6 @@
     $display("SHOT_OVERRUN %0d overrun columns, %0d set (%0d in a clearing cycle), %0d lost to resets",
              overrun_columns, irq_model.overrun_sets, irq_model.overrun_sets_in_clear, irq_model.overruns_lost);
     run_shots(scene, 12, 10);
-    settle_frames(1);
+    next_frame_fed(scene);
     finish_run();
   endtask
