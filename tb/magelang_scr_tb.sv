@@ -165,6 +165,12 @@ module magelang_scr_tb;
     return real'($urandom_range(0, 1000 * (int'($ceil(period)) - 1))) / 1000.0;
   endfunction
 
+  // The high time is half the period in whole picoseconds and the low time is the rest, so that rising edges
+  // are exactly one period apart. Two equal halves of 13.333 ns would each round up to 6.667 ns.
+  function automatic real high_time(real period);
+    return real'(longint'(period * 1000.0) / 2) / 1000.0;
+  endfunction
+
   initial begin : hist_clock
     real phase;
     read_periods();
@@ -183,9 +189,9 @@ module magelang_scr_tb;
       hist_edges++;
       hist_last_rise = $realtime;
       clk_hist = 1'b1;
-      #(hist_period / 2.0);
+      #(high_time(hist_period));
       clk_hist = 1'b0;
-      #(hist_period / 2.0);
+      #(hist_period - high_time(hist_period));
     end
   end
 
@@ -207,9 +213,9 @@ module magelang_scr_tb;
       ro_edges++;
       ro_last_rise = $realtime;
       clk_ro = 1'b1;
-      #(ro_period / 2.0);
+      #(high_time(ro_period));
       clk_ro = 1'b0;
-      #(ro_period / 2.0);
+      #(ro_period - high_time(ro_period));
     end
   end
 
@@ -225,9 +231,9 @@ module magelang_scr_tb;
       ahb_edges++;
       ahb_last_rise = $realtime;
       clk_ahb = 1'b1;
-      #(ahb_period / 2.0);
+      #(high_time(ahb_period));
       clk_ahb = 1'b0;
-      #(ahb_period / 2.0);
+      #(ahb_period - high_time(ahb_period));
     end
   end
 
