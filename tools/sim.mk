@@ -62,3 +62,72 @@ bench-run:
 	  > $(RUN_LOG) 2>&1
 
 .PHONY: bench-run
+
+# BENCH AT TRIAL PERIODS
+# make -f tools/sim.mk bench-trial [TRIAL_DIR=DIR] [TRIAL_GRADES="120 125"] [TRIAL_FRAMES=40]
+# Every run of design.json and of the sign-off configuration's extra benches, built in Verilator with the
+# testbench's own SRAM model as sign-off builds them, at each grade's clk_hist, clk_ro and clk_ahb periods.
+# The workload runs TRIAL_FRAMES frames. Every run of every grade is run, and the target fails at the end if
+# one of them failed.
+TRIAL_DIR    ?= $(BUILD)/bench_trial
+TRIAL_GRADES ?= 120 125
+TRIAL_FRAMES ?= 40
+trial_periods.120 := +period_ns=8.333 +ro_period_ns=11.111 +ahb_period_ns=20.0
+trial_periods.125 := +period_ns=8.0 +ro_period_ns=11.111 +ahb_period_ns=20.0
+
+TRIAL_ARGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --timescale 1ns/1ps +define+FUNCTIONAL \
+                -f rtl/files.f tb/models/scr_sram_2p.sv $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v
+TRIAL_DEPS   := rtl/files.f $(shell cat rtl/files.f) $(wildcard model/*.sv tb/*.sv tb/*.svh tb/models/*.sv)
+
+# One line per run: the bench's top, then its plusargs
+trial_runs = python3 -c 'import json, tomllib; \
+  design = json.load(open("design.json")); \
+  [print(design["bench"]["top"], args) for args in design["bench"]["plusargs"]]; \
+  config = tomllib.load(open("signoff/magelang_scr.toml", "rb")); \
+  [print(bench["top"], args) for bench in config.get("extra_bench", []) for args in bench["plusargs"]]'
+
+$(TRIAL_DIR)/magelang_scr_tb/simv: $(TRIAL_DEPS) tb/bench.f
+	@mkdir -p $(dir $@)
+	verilator $(TRIAL_ARGS) -f tb/bench.f --top-module magelang_scr_tb --Mdir $(dir $@) -o simv > $(dir $@)build.log 2>&1
+
+$(TRIAL_DIR)/scr_review_tb/simv: $(TRIAL_DEPS) tests/bench/review.f $(wildcard tests/bench/*.sv)
+	@mkdir -p $(dir $@)
+	verilator $(TRIAL_ARGS) -f tests/bench/review.f --top-module scr_review_tb --Mdir $(dir $@) -o simv > $(dir $@)build.log 2>&1
+
+# $(1) grade
+define trial_grade
+	@rm -rf $(TRIAL_DIR)/$(1) && mkdir -p $(TRIAL_DIR)/$(1)
+	@while read -r top args; do \
+	  name=$$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g'); \
+	  case "$$args" in *test=workload*) args="$$args +workload_frames=$(TRIAL_FRAMES)" ;; esac; \
+	  log=$(TRIAL_DIR)/$(1)/$$top.$$name.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(RUN_SECONDS) $(TRIAL_DIR)/$$top/simv $$args $(trial_periods.$(1)) < /dev/null > $$log 2>&1; code=$$?; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    verdict="BENCH PASS"; \
+	  else \
+	    verdict="FAIL (exit $$code) $$(grep -m1 '^BENCH FAIL' $$log || echo "$${last:-no verdict}")"; \
+	    echo "$(1) $$top $$name" >> $(TRIAL_DIR)/failed; \
+	  fi; \
+	  printf '%-4s %-16s %-22s %6.1f s  %s\n' $(1) $$top "$$name" $$(echo "$$end - $$start" | bc) "$$verdict" \
+	    | tee -a $(TRIAL_DIR)/summary.txt; \
+	  grep -h -E '^(FIGURE|WORKLOAD)' $$log | sed 's/^/     /' | tee -a $(TRIAL_DIR)/summary.txt; \
+	done < $(TRIAL_DIR)/runs.txt
+
+endef
+
+.PHONY: bench-trial
+bench-trial: $(TRIAL_DIR)/magelang_scr_tb/simv $(TRIAL_DIR)/scr_review_tb/simv
+	$(foreach grade,$(TRIAL_GRADES),$(if $(trial_periods.$(grade)),,$(error no periods for grade $(grade))))
+	@rm -f $(TRIAL_DIR)/failed $(TRIAL_DIR)/summary.txt
+	@$(trial_runs) > $(TRIAL_DIR)/runs.txt && test -s $(TRIAL_DIR)/runs.txt || { echo "TRIAL no run list"; exit 1; }
+	$(foreach grade,$(TRIAL_GRADES),$(call trial_grade,$(grade)))
+	@runs=$$(( $$(wc -l < $(TRIAL_DIR)/runs.txt) * $(words $(TRIAL_GRADES)) )); \
+	  done=$$(grep -c ' s  ' $(TRIAL_DIR)/summary.txt); \
+	  failed=$$(cat $(TRIAL_DIR)/failed 2>/dev/null | wc -l); \
+	  if [ $$done -ne $$runs ] || [ $$failed -ne 0 ]; then \
+	    echo "TRIAL FAIL: $$failed of $$runs runs failed, $$done finished"; exit 1; \
+	  fi; \
+	  echo "TRIAL PASS: $$runs runs at grades $(TRIAL_GRADES)"
