@@ -160,7 +160,7 @@ module magelang_scr_tb;
     reset_ns = RESET_CYCLES * ahb_period;
   endfunction
 
-  // A random point in whole picoseconds, at least 0.9 ns before the end of a period
+  // A random time inside one period, 0 to ceil(period) - 1 ns in whole picoseconds (0 to 9 ns at 9.708 ns)
   function automatic real random_phase(real period);
     return real'($urandom_range(0, 1000 * (int'($ceil(period)) - 1))) / 1000.0;
   endfunction
