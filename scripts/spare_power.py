@@ -51,7 +51,7 @@ def main():
     # CLOCK CELLS
     # A clock cell counts as the spares' when every clock pin below it is a
     # spare flop's or a spare gate's enable flop's. One that also serves other
-    # registers is listed with the spare flops' share of it, which the limit
+    # registers is listed with the spares' share of it, which the limit
     # leaves out.
     tree = ClockTree(netlist)
     unclocked = sorted(spare_flops - set(tree.domain_of))
@@ -88,7 +88,7 @@ def main():
         print(f"  {kind:<18} {counts[kind]:>6} {figures} {sum(totals[kind].values()) * 1e3:>9.4f}")
     figures = " ".join(f"{sum(totals[kind][name] for kind in PARTS) * 1e3:>13.4f}" for name in GROUPS)
     print(f"  {'spares':<18} {sum(counts.values()):>6} {figures} {spares * 1e3:>9.4f}")
-    print(f"  clock cells shared with other registers: {shared_count}, the spare flops' share of them "
+    print(f"  clock cells shared with other registers: {shared_count}, the spares' share of them "
           f"{shared_share * 1e3:.4f} mW (not counted)")
     print(f"  block {whole * 1e3:.3f} mW, spares {100 * spares / whole:.2f} %")
     if spares * 1e3 > arguments.limit_mw:
