@@ -363,6 +363,14 @@ spare-inventory:
 	python3 scripts/spare_inventory.py $(SPARE_DEF) > $(LOGS)/spare_inventory.log 2>&1; \
 	  status=$$?; cat $(LOGS)/spare_inventory.log; exit $$status
 
+# BENCH AT TRIAL PERIODS
+# Every run of design.json and of the extra benches at 120/90/50 and 125/90/50 MHz,
+# the workload over 40 frames. Outside sign-off, which takes today's periods.
+TRIAL_DIR ?= build/bench_trial
+.PHONY: bench-trial
+bench-trial:
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-trial TRIAL_DIR=$(TRIAL_DIR) THREADS=$(THREADS)
+
 # PICTURES
 # The final layout, 640 pixels wide in 32 colours, and the spare map, for runs/.
 PICTURE ?= runs/layout_2_2.png

@@ -26,7 +26,7 @@ module reset_x_tb;
   logic         ahb_hsel;
   logic [11:0]  ahb_haddr;
   logic [1:0]   ahb_htrans;
-  logic [7:0]   id_version;                // +id_version=NN, 02 unless given
+  logic [7:0]   id_version;                // +id_version=NN, 04 unless given
 
   // Inputs other than clocks and resets are held at known idle values.
   magelang_scr dut (
