@@ -72,12 +72,13 @@ proc save_stage {stage} {
   write_def $::results_dir/$stage.def
 }
 
-# The root gate of a stoppable clock is the clock gate that its port drives.
+# The root gate of a stoppable clock is the clock gate that its port drives. A
+# spare branch's gate on clk_ahb, which has no root gate, is not one.
 proc root_gate {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && ![string match spare_gate_* [$inst getName]]} {
       return $inst
     }
   }
