@@ -5,7 +5,8 @@ BENCH_DIR    ?= $(BUILD)/bench
 SEED         ?= 1
 HIST_PERIOD  ?= 9.708
 THREADS      ?= 4
-BENCH_TESTS  ?= workload stop_restart resets registers window saturation overrun shortshots commit random
+BENCH_TESTS  ?= workload stop_restart resets registers window saturation overrun shortshots commit random stop_irq \
+                shot_overrun
 
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
