@@ -1,0 +1,288 @@
+Mutant draws on the release 2.2 RTL
+===================================
+
+Release 2.2 closes every interrupt event with the reset copy that clears its two flops
+(rtl/scr_event_gate.sv, instances ``u_ahb_regs.u_<event>_gate``, ``event_out = event_in & rst_n``). At zero
+delay the AND changes no function, because the reset that it takes also holds both of the event's flops at
+0. A mutant that removes the term (rst_n stuck at 1) should therefore be replaced by the mutant check's own
+proof as changing no output, and every other mutant of the gate should fail a bench run. We ran the mutant
+check on the default draw and on six more seeds to find a draw that reaches the new reset term, and to see
+how the bench holds up on draws that release 2.1 never had.
+
+How it was run
+--------------
+
+The default draw is the mutants check of the full sign-off run S22b (build/so22_b). The other draws ran one
+at a time, each with four jobs::
+
+  signoff run signoff/magelang_scr.toml --only mutants --seed N -j 4 --out build/h5m/seedN
+
+for N = 2 to 7. The RTL, testbench, model, review bench, design.json and the sign-off configuration were
+those of 766322b in every run, and their checksums equal the inputs listed in S22b's report, so all seven
+draws judge the same sources. Commits landed elsewhere during the runs, but none touched these files.
+
+Results
+-------
+
+Each draw picks 30 mutants over all modules and 20 more in control logic. A mutant that the check sets aside
+by rule (RAM pins while idle, scan mode) or proves equivalent is redrawn, so the counts are always out of 30
+and 20. The bars are 26 of 30 and 14 of 20. In every draw the design's own bench alone caught as many as
+both benches together, which is the figure that binds at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Set aside, proved equivalent
+     - Survivors
+     - Check time
+   * - S22b, default seed
+     - 29 of 30
+     - 20 of 20
+     - 3, 1
+     - 6
+     - (in the full run)
+   * - seed 2
+     - 29 of 30
+     - 20 of 20
+     - 1, 3
+     - 11
+     - 179 s
+   * - seed 3
+     - 26 of 30
+     - 18 of 20
+     - 4, 2
+     - 4, 9, 31, 32, 98, 108
+     - 381 s
+   * - seed 4
+     - 29 of 30
+     - 19 of 20
+     - 1, 3
+     - 5, 110
+     - 251 s
+   * - seed 5
+     - 30 of 30
+     - 19 of 20
+     - 4, 2
+     - 96
+     - 227 s
+   * - seed 6
+     - 29 of 30
+     - 19 of 20
+     - 1, 4
+     - 32, 92
+     - 226 s
+   * - seed 7
+     - 28 of 30
+     - 17 of 20
+     - 0, 2
+     - 26, 28, 100, 101, 105
+     - 276 s
+
+The default draw gives release 2.1's figures (29 of 30 and 20 of 20) with the same single survivor, the
+window-file entry that is never reset::
+
+  note: survivor 6 (all): rtl/scr_trk_window_file.sv:49: u_tracker.u_window.g_entry[17].code_q is never reset
+
+Every draw passes both bars. Seed 3 meets the first bar with nothing to spare (26 of 30, 86.7% against 85%),
+and seed 7 is three short of 20 in control logic.
+
+The event gates
+---------------
+
+Every draw put exactly one mutant into scr_event_gate.sv, and the bench caught each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Gate
+     - Change
+     - Verdict
+   * - default
+     - 23
+     - u_ro_stopped_gate
+     - event_in stuck at 0
+     - caught (stop_irq)
+   * - seed 2
+     - 23
+     - u_frame_sent_gate
+     - event_in stuck at 0
+     - caught (registers)
+   * - seed 3
+     - 22
+     - u_shot_overrun_gate
+     - event_out stuck at 0
+     - caught (shot_overrun)
+   * - seed 4
+     - 23
+     - u_hist_stopped_gate
+     - event_out stuck at 1
+     - caught (shortshots)
+   * - seed 5
+     - 24
+     - u_frame_extended_gate
+     - rst_n inverted in ``event_in & rst_n``
+     - caught (registers)
+   * - seed 6
+     - 14
+     - u_ro_stopped_gate
+     - event_out inverted
+     - caught (registers)
+   * - seed 7
+     - 23
+     - u_frame_sent_gate
+     - event_in stuck at 0
+     - caught (registers)
+
+Seed 5 is the only draw that reaches the reset term. It inverts the AND's rst_n input alone. The check names
+the net by another of its loads (``u_ahb_regs.u_cfg_ack_sync.rst_n``, which is hist_rst_n), and in the mutated
+netlist every other load keeps the true value. FRAME_EXTENDED is then never raised, since the term is 0 while
+the hist reset is released and the event's flops are cleared while it is asserted, and the registers run
+fails.
+
+No draw picked rst_n stuck at 1, the mutant that removes the term. Its expected verdict, replaced as proved,
+has therefore not been seen.
+
+IRQ logic of the register unit
+------------------------------
+
+Two draws reached the IRQ registers of scr_ahb_regs.sv (lines 188 to 258 and the IRQ reads), and one reached
+the RO acknowledge synchronizer that feeds RO_STOPPED. All were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Verdict
+   * - seed 3
+     - 20
+     - ``u_ahb_regs.u_ro_ack_sync.q`` inverted
+     - caught (shortshots)
+   * - seed 4
+     - 4
+     - ``irq_status[4]`` inverted in ``irq_status | irq_events`` (line 253)
+     - caught (stop_irq)
+   * - seed 6
+     - 4
+     - ``data_word == ADDR_IRQ_ENABLE`` inverted in the IRQ_ENABLE write (line 255)
+     - caught (registers)
+
+The pulse synchronizers that carry FRAME_SENT, FRAME_EXTENDED and SHOT_OVERRUN into the clk_ahb domain took
+ten mutants over the seven draws (toggles, stages and last-value flops), and all were caught. The other 16
+mutants in scr_ahb_regs.sv (address decode, stop and reset requests, commit, status and read data) were all
+caught.
+
+Survivors
+---------
+
+Apart from the default draw's survivor 6, the six seeds left 17 survivors. They are listed here as misses and
+are not answered in this record. None lies in RTL that release 2.2 changed (the top, scr_ahb_regs,
+scr_event_gate, scr_hist_path and scr_ingress). The same lines are in release 2.1's RTL, so 2.2's changes
+did not bring them in, and they show only because other seeds were drawn. The last column gives what the
+check's own proof reported from a start of zeros. A difference found there means that the mutant changes
+what the proof counts as an output, and a better test should catch it. Each survivor's last run is repeated
+by ``build/h5m/seedN/mutants/runs/NUMBER.log.cmd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Place and change
+     - The check's proof
+   * - seed 2
+     - 11 (all)
+     - scr_window_shift.sv:95, bit 4 of a padding row's constant inverted in the 48-row shift
+     - undecided at 8 frames
+   * - seed 3
+     - 4 (all)
+     - scr_ro_stream.sv:43, slot_free stuck at 1 in ``abort_pending & slot_free`` (load_abort)
+     - undecided at 8 frames
+   * - seed 3
+     - 9 (all)
+     - scr_hist_readout.sv:76, ``clear_addr[7]`` inverted
+     - differs in frame 1
+   * - seed 3
+     - 31 (all)
+     - scr_hist_rmw.sv:131, ``g_rmw[1].use_older[1]`` stuck at 1
+     - undecided at 8 frames
+   * - seed 3
+     - 32 (all)
+     - scr_tracker.sv:318, ``min_sum[10]`` stuck at 0
+     - undecided at 8 frames
+   * - seed 3
+     - 98 (control)
+     - scr_tracker.sv:98, ``settle_count != 5'(LAST_STAGE)`` inverted
+     - differs in frame 24
+   * - seed 3
+     - 108 (control)
+     - scr_hist_ctrl.sv:84, boundary stuck at 1 in ``new_shot & boundary`` (swap)
+     - undecided at 8 frames
+   * - seed 4
+     - 5 (all)
+     - scr_hist_ctrl.sv:211, ``hdr_quiet[4]`` stuck at 0
+     - undecided at 8 frames
+   * - seed 4
+     - 110 (control)
+     - scr_clock_ctrl.sv:106, bit 1 of ``count + 1'b1`` stuck at 1 (u_ro_clock)
+     - differs in frame 6
+   * - seed 5
+     - 96 (control)
+     - scr_clock_ctrl.sv:105, bit 1 of the count after ``if (!held)`` inverted (u_ro_clock)
+     - undecided at 8 frames
+   * - seed 6
+     - 32 (all)
+     - scr_trk_window_file.sv:49, ``g_entry[20].code_q`` never reset
+     - undecided at 8 frames
+   * - seed 6
+     - 92 (control)
+     - scr_ro_stream.sv:41, ``ro_tuser[0]`` inverted in ``ro_tvalid & ro_tuser[0]`` (open_after_beat)
+     - undecided at 8 frames
+   * - seed 7
+     - 26 (all)
+     - scr_trk_window_file.sv:49, ``g_entry[35].code_q`` never reset
+     - undecided at 8 frames
+   * - seed 7
+     - 28 (all)
+     - scr_trk_window_file.sv:80, bit 3 of ``miss_count[c] & {4{wr_sel[c]}}`` stuck at 0 (old_miss)
+     - undecided at 8 frames
+   * - seed 7
+     - 100 (control)
+     - scr_reset_sync.sv:21, released stuck at 1 in ``released | scan_mode`` (u_ro_soft_reset.u_clear_sync)
+     - differs in frame 4
+   * - seed 7
+     - 101 (control)
+     - scr_ro_fifo.sv:196, write_up stuck at 0 in ``~write_up`` (read_flushed)
+     - undecided at 8 frames
+   * - seed 7
+     - 105 (control)
+     - scr_hist_readout.sv:97, ro_start stuck at 0 as the condition of the wait count
+     - undecided at 8 frames
+
+Notes on the survivors:
+
+- The four whose proof found a difference (seed 3 mutants 9 and 98, seed 4 mutant 110, seed 7 mutant 100)
+  come first for new tests.
+- Two are the window-file family of survivor 6 (entries 20 and 35 never reset). ``make formal-window-reset``
+  proves entry 17 only, so these need that proof's patch changed for their entry. Seed 7 mutant 28 lies in
+  the same file, but it changes the old miss count's logic and is not a lost reset.
+- By reading the RTL, not by proof, two of the undecided ones change no port. In seed 2 mutant 11 the changed
+  bit is the bin of a padding row whose hit bit is the constant 0, and scr_first_photon.sv:28 drops the bin of
+  a row without a hit. In seed 3 mutant 108, shot_hdr is loaded from tag_shot, which needs a zero shots_left
+  loaded at the same edge, and frame_open is cleared only by reset, so shot_hdr already implies the boundary
+  term that the mutant removes. No test can catch either, and only a proof would answer them.
+- We ran the repeat commands of seed 2 mutant 11, seed 3 mutant 98 and seed 7 mutant 100 once more, and each
+  ended with exit 0 and BENCH PASS again.
+
+What was not run
+----------------
+
+- No seed beyond 7. The reset term's removal (rst_n stuck at 1) was not drawn, so its verdict is open.
+- Seeds 2 to 7 were not run on release 2.1's RTL, so the default draw is the only comparison with 2.1.
+- No survivor was answered here, by a test or by a proof.
