@@ -371,6 +371,19 @@ TRIAL_DIR ?= build/bench_trial
 bench-trial:
 	$(MAKE) --no-print-directory -f tools/sim.mk bench-trial TRIAL_DIR=$(TRIAL_DIR) THREADS=$(THREADS)
 
+# SPEED GRADE SCOPING
+# The routed layout at the next speed grade's trial periods (clk_hist 120 and 125 MHz,
+# clk_ro 90 MHz) and at today's, each corner in a session of its own, outside sign-off.
+# Negative slack is a result here: the target fails only when a session, a period or a
+# class of paths can't be timed. SCOPING_SDC times another constraint file.
+SCOPING_DIR ?= $(BUILD)/speed_scoping
+.PHONY: speed-scoping
+speed-scoping: views
+	@mkdir -p $(SCOPING_DIR) $(LOGS)
+	SCOPING_DIR=$(SCOPING_DIR) DEF=$(BUILD)/final.def SPEF_DIR=$(VIEWS) $(if $(SCOPING_SDC),SCOPING_SDC=$(SCOPING_SDC)) \
+	  openroad -no_init -exit scripts/speed_scoping.tcl > $(LOGS)/speed_scoping.log 2>&1; \
+	  status=$$?; grep -h -e '^SCOPING' -e '^SPEED SCOPING' $(LOGS)/speed_scoping.log; exit $$status
+
 # PICTURES
 # The final layout, 640 pixels wide in 32 colours, and the spare map, for runs/.
 PICTURE ?= runs/layout_2_2.png
