@@ -185,7 +185,7 @@ floorplan-check: $(BUILD)/place.odb
 clock-check: $(BUILD)/final.odb
 	DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_check.tcl > $(LOGS)/clock_check.log 2>&1 \
 	  || { grep -v '^\[INFO' $(LOGS)/clock_check.log | tail -40; exit 1; }
-	@grep -v '^\[INFO' $(LOGS)/clock_check.log | grep -i -e skew -e insertion -e 'CLOCK CHECK' | tail -30
+	@grep -v '^\[INFO' $(LOGS)/clock_check.log | grep -i -e skew -e insertion -e 'CLOCK CHECK' -e '^RESET' | tail -40
 
 own-checks: reset-x floorplan-check clock-check spare-inventory
 	$(MAKE) scan-shift SCAN_NETLIST=final.v
@@ -289,11 +289,13 @@ lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
 
 # SIGN-OFF
-# SIGNOFF_ARGS passes options such as --record or --release.
+# SIGNOFF_ARGS passes options such as --record or --release. The spares' share of
+# the run's power follows, from its instance report.
 SIGNOFF_ARGS ?=
 signoff: finish views equiv release-layout
 	$(MAKE) own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	$(MAKE) spare-power
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The sign-off configuration leaves the extra rules out, as a release of this
