@@ -1842,22 +1842,28 @@ input moved to another leaf of the same tree.
      - Margin, slow (ns)
      - Margin, fast (ns)
    * - FRAME_SENT
-     - pending
-     - pending
+     - 0.215
+     - 0.088
    * - FRAME_EXTENDED
-     - pending
-     - pending
+     - 0.179
+     - 0.074
    * - HIST_STOPPED
-     - pending
-     - pending
+     - 0.211
+     - 0.087
    * - RO_STOPPED
-     - pending
-     - pending
+     - 0.210
+     - 0.087
    * - SHOT_OVERRUN
-     - pending
-     - pending
+     - 0.193
+     - 0.080
 
-The figures are pending on the clock check of the 2.2 release build, which will name its run.
+The figures are from ``make clock-check`` on the layout of sign-off run S22b, the layout of release 2.2
+(runs/reset_margin_2_2.rst). The clean release build uses the same flow and sources and had not run when they
+were taken. The flop side came to 0.337 to 0.348 ns at the slow corner and 0.139 to 0.144 ns at the fast one,
+at the early derate, which is less than the reset-to-output read from the Liberty above. The gate side is
+0.128 to 0.158 ns and 0.053 to 0.065 ns, so every margin is still positive, and the fast corner leaves the
+least. ``make reset-margin-broken`` failed both of its copies, one with the AND's reset input on another leaf
+of the same tree and one with the AND in the far corner of the core (-3.052 ns).
 
 The AND closes only the false event. When a real event is high and its reset asserts within the capture window
 of the clk_ahb edge that would set the bit, the term falls at that edge and can leave the bit's flop
@@ -1915,7 +1921,10 @@ edge on. Its power is counted with that fix.
 
 The spare flops are sinks of their domain's tree one gate level deeper than before, and the clock check holds
 their skew and insertion to the limits. From 2.0's 2.103 ns insertion and 0.221 ns skew, one more gate level is
-expected to stay under 2.7 ns and 0.6 ns.
+expected to stay under 2.7 ns and 0.6 ns. On S22b's layout the clock check measured 2.146 ns and 0.228 ns for
+clk_hist at the slow corner, 1.304 ns and 0.028 ns for clk_ro and 0.789 ns and 0.024 ns for clk_ahb. That
+layout has seven gates, four on clk_hist, one on clk_ro and two on clk_ahb, with 154 spare flops below them
+(runs/spares_2_2.rst).
 
 Power derivation. In 2.0 the spares drew 1.09 mW by scripts/power_units.py on S20-6 and 1.22 mW as the
 difference between builds with and without them (S20-4 against S20-3), against 0.25 mW planned. Of the 1.09 mW,
@@ -1951,10 +1960,10 @@ against 21.7 fJ and 2.9 fF, or 25.9 fJ.
      - 1.09
      - about 0.74
      - about 0.19
-   * - measured on the 2.2 release build
+   * - measured, S22b
      -
      -
-     - pending
+     - 0.062
 
 - A gate per cluster stops the flops' clock pins but keeps the tree to all 73 places, and adds 73 gate pins at
   0.86 x 4.2 uW, 0.27 mW. It would still draw about 0.74 mW, above the 0.4 mW goal.
@@ -1969,6 +1978,12 @@ against 21.7 fJ and 2.9 fF, or 25.9 fJ.
 The spares' share is measured from sign-off's power instance report of the 2.2 build, grouped by the project's
 power groups: the spare cells, the spare gates with their enable flops and ties, and the clock cells whose
 sinks are spares alone. The goal is 0.4 mW or less.
+
+On S22b ``make spare-power`` gives 0.062 mW: 0.015 mW in the 924 spare cells, 0.037 mW in the seven gates with
+their enable flops and ties, and 0.011 mW in the 105 clock cells whose sinks are spares alone
+(runs/spares_2_2.rst). The 42 clock cells shared with other registers carry a further 0.033 mW for the spares,
+which is not counted. Most of what is left is the gates and enable flops, which still see every clock edge.
+The spares' power in shift mode and that of a branch once a fix has opened it were not measured.
 
 Crossings
 ~~~~~~~~~
@@ -2026,6 +2041,14 @@ The timer is run on 2.2's routed database with clk_hist at 8.333 ns (120 MHz) an
 runs every run on the RTL at those periods from a make target outside design.json. The results are recorded in
 runs/speed_scoping_2_2.rst and are not signed off.
 
+Run SC1 on S22b's layout finds two paths that fail. The HIST read into the RMW capture misses by 0.275 ns at
+120 MHz and by 0.608 ns at 125 MHz, and the tracker's leak-and-add compare by 0.141 ns and 0.474 ns. Every
+other class and every crossing bound meets both grades at both corners, and no hold check fails. A lead of
+each HIST macro clock over its capture registers recovers the read, and takes the clk_hist skew to 0.313 ns at
+120 MHz and 0.646 ns at 125 MHz, against 0.6 ns. ``make bench-trial`` passes every run at both grades, with
+frames read out in 11.555 us against 12.799 and 12.288 us of accumulation, so no frame is extended
+(runs/bench_bounds_2_2.rst).
+
 Verification of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2037,31 +2060,41 @@ Verification of release 2.2
      - Result
    * - the twelve bench runs, on the RTL and the synthesized and final netlists
      - the folded function, ID 0x534304WW, the reset runs with the AND terms
-     - pending
+     - S22b: 12 of 12 on the RTL, and 12 of 12 on each netlist from four start states
    * - coverage and mutants
      - 100% line and branch or each gap listed, mutants no worse than 2.1 (29 of 30 and 20 of 20), with a
        draw that reaches the AND terms
-     - pending
+     - S22b: 803 of 803 lines and 327 of 327 branches, mutants 29 of 30 and 20 of 20 (the known window-file
+       survivor); seeds 2 to 7 give 26 to 30 of 30 and 17 to 20 of 20, seed 5 inverts the AND's reset input
+       and is caught, and no draw removed the term (runs/mutants_2_2.rst)
    * - make formal-window-reset, formal-skips, formal and review-broken, with their broken copies
      - the proofs and review runs on the folded RTL
-     - pending
+     - every task passes and every broken copy fails (runs/formal_2_2.rst); review-broken 7 of 7 broken
+       copies fail (runs/bench_bounds_2_2.rst); formal-words was not run
    * - make clock-check
      - skew and insertion with the spare branches, and the five reset margins at both corners
-     - pending
+     - passes on S22b's layout: clk_hist 2.146 ns and 0.228 ns slow, margins 0.179 to 0.215 ns slow and
+       0.074 to 0.088 ns fast; both broken copies fail (runs/reset_margin_2_2.rst)
    * - spare power from sign-off's power instance report
      - the spares' share against 0.4 mW
-     - pending
+     - 0.062 mW on S22b (runs/spares_2_2.rst)
    * - scan shift through every chain
      - the spare flops shifting through their open gates
-     - pending
+     - passes through all eight chains of S22b's final netlist (runs/spares_2_2.rst)
    * - place-check with the gates and enable flops in
      - the spare flops clocked in func mode
-     - pending
+     - failed with the enable on a tie-low (L22-1, 153 unconstrained spare flop inputs) and passes in both
+       modes with the enable flop (L22-2); S22b's constrained check finds no unclocked register and no
+       unconstrained endpoint in either mode (runs/layout_2_2.rst)
    * - floorplan check and spare inventory
      - a spare of each function within 150 um of every cell, eight clk_ahb spare flops within 150 um of
        u_ahb_regs, every spare flop below a gate of its own clock whose enable flop's D is on a tie-low and
        whose SCE is on scan_mode
-     - pending
+     - both pass on S22b's layout: the farthest cell from a spare of each function is 131.8 to 136.1 um away
+       after placement, 12 of 17 clk_ahb spare flops lie within 150 um of u_ahb_regs, and 154 spare flops
+       hang below 7 gates without a fault; the inventory failed the nested clk_ahb branches of L22-3
+       (runs/layout_2_2.rst)
    * - crossings of the 2.2 sign-off
      - the overrun toggle listed and bounded
-     - pending
+     - S22b: no unlisted crossing, 848 excepted endpoints (2.1's 844 and the four of the overrun crossing),
+       SIGNOFF PASS with 30 checks
