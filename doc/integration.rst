@@ -663,14 +663,16 @@ Release 2.2
 -----------
 
 Release 2.2 is a new implementation from RTL of 2.1's function, with SHOT_OVERRUN in the base layers and the
-spares placed afresh (Magelang-SCR specification, Release 2.2). Placeholders marked pending are filled from the
-2.2 release build, whose run each figure will name. For the chip:
+spares placed afresh (Magelang-SCR specification, Release 2.2). The figures below are those of sign-off run
+S22b and of the checks on its layout, which is the layout of release 2.2. The clean release build uses the same
+flow and sources and had not run when they were taken. For the chip:
 
 - Registers: ID reads 0x534304WW (0x53430406 at W = 6). IRQ_STATUS and IRQ_ENABLE keep bits 4:0, and every
   other register and rule is that of 2.1 (Magelang-SCR interface, Registers).
 - Boundary: ports, pins with their layers and shapes, pin order and outline are those of 2.1, held by
-  sign-off's frozen table against 2.1's final layout rebuilt from 1bdf80a. ``make lef-compare`` against 2.1's
-  abstract: pending.
+  sign-off's frozen table against 2.1's final layout rebuilt from 1bdf80a, which S22b passed with no change.
+  ``make lef-compare`` against 2.1's abstract found the outline (2364.0 x 1697.22 um) and all 636 pins with
+  their 766 shapes equal.
 - Masks: placement, clock tree and routing are new, so 2.2 needs a full mask set.
 
 Reset term
@@ -682,15 +684,17 @@ clk_ahb. In 2.1 a clk_ahb edge within tens of picoseconds of the reset's arrival
 domain (FRAME_EXTENDED, HIST_STOPPED or SHOT_OVERRUN for the hist reset, FRAME_SENT or RO_STOPPED for the ro
 reset), which stays set until it is cleared. A driver that also serves 2.1 should treat a bit of that domain
 that appears across a domain reset as possibly false there. The function and every register rule are
-otherwise unchanged, and the reset pins keep their minimum lengths and timing. The clock check's margin for each
-event and corner is given in Magelang-SCR specification, Release 2.2 (pending).
+otherwise unchanged, and the reset pins keep their minimum lengths and timing. On S22b's layout the clock
+check's margins are 0.179 to 0.215 ns at the slow corner and 0.074 to 0.088 ns at the fast one. Each event's
+figure is given in Magelang-SCR specification, Release 2.2 (runs/reset_margin_2_2.rst).
 
 Power
 ~~~~~
 
-Power of release 2.2 from sign-off's power report of the release build (typical corner, 1.20 V, 25 C, workload
-activity, ``scripts/power_groups.py``). The SRAM share rests on the kit's single-valued internal power, so every
-figure is an estimate. 2.1 drew 70.50 mW, as 2.0, whose groups are given for comparison.
+Power of release 2.2 from sign-off's power instance report of run S22b (typical corner, 1.20 V, 25 C,
+workload activity, ``scripts/power_groups.py``). The SRAM share rests on the kit's single-valued internal power,
+so every figure is an estimate. Four copies are four times one copy. 2.1 drew 70.50 mW, as 2.0, whose groups
+are given for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -702,43 +706,48 @@ figure is an estimate. 2.1 drew 70.50 mW, as 2.0, whose groups are given for com
      - 2.0, one copy
    * - SRAM macros
      - 8
-     - pending
-     - pending
+     - 31.0 mW
+     - 124.2 mW
      - 31.0 mW
    * - clock network (tree buffers and clock gates)
-     - pending
-     - pending
-     - pending
+     - 1,714
+     - 8.8 mW
+     - 35.0 mW
      - 8.6 mW
    * - registers (spare flops included)
-     - pending
-     - pending
-     - pending
+     - 7,581
+     - 26.4 mW
+     - 105.8 mW
      - 27.1 mW
    * - combinational cells
-     - pending
-     - pending
-     - pending
+     - 22,308
+     - 3.8 mW
+     - 15.2 mW
      - 3.8 mW
    * - total
-     - pending
-     - pending
-     - pending
+     - 31,611
+     - 70.0 mW
+     - 280.1 mW
      - 70.5 mW
    * - spares' share, included above (goal 0.4 mW)
-     - pending
-     - pending
-     - pending
+     - 1,057
+     - 0.062 mW
+     - 0.25 mW
      - 1.09 to 1.22 mW (runs S20-6 and S20-4)
 
-The chip's supply of the four copies can be sized on the four-copy figures once they are filled.
+Four copies draw 280 mW on the workload against 282 mW with 2.0 and 2.1, and the chip's supply can be sized on
+that figure. The spares' share is ``make spare-power`` on the same report (runs/spares_2_2.rst): the 924 spare
+cells, the seven branch gates with their enable flops and ties, and the 105 clock cells whose sinks are spares
+alone. The 42 clock cells shared with other registers carry a further 0.033 mW for the spares, which is not
+counted. The static drop inside the block is 0.059 % on VDD and 0.047 % on VSS (S22b).
 
 Spare cells
 ~~~~~~~~~~~
 
 The base carries spare clusters as 2.0 did, placed afresh, with every standard cell within 150 um of a spare of
-each function and at least eight clk_ahb spare flops within 150 um of the register unit. Map: pending (the 2.2
-spare map, clusters and branch gates over the macros).
+each function and at least eight clk_ahb spare flops within 150 um of the register unit. It holds 77 clusters
+of twelve cells and seven branch gates (map: runs/spares_2_2.png, clusters in red, branch gates in green,
+macros in grey). The counts are those of the S22b layout (runs/spares_2_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -747,28 +756,57 @@ spare map, clusters and branch gates over the macros).
      - Count
      - Use
    * - sg13g2_sdfrbp_1, spare flops
-     - pending (clk_hist, clk_ro and clk_ahb)
+     - 154 (clk_hist 117, clk_ro 20, clk_ahb 17)
      - scan flop with reset on its domain's chain, data input tied high, reset inactive, clocked from its
        branch gate
    * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_mux2_1, sg13g2_a21o_1, sg13g2_buf_1
-     - pending
+     - 77 each
      - inputs tied, output open
    * - sg13g2_inv_1
-     - pending
+     - 154
      - inputs tied, output open
    * - sg13g2_tiehi
-     - pending
+     - 231
      - ties of the spare inputs, three a cluster
    * - sg13g2_slgcp_1, branch gates
-     - pending (12 at most)
+     - 7 (12 at most): spare_gate_clk_hist_sw, _se, _nw and _ne, spare_gate_clk_ro_sw,
+       spare_gate_clk_ahb_sw and _nw
      - spare_gate_<clock>_<region>, one for each clock and core quarter (sw, se, nw, ne), SCE on scan_mode
    * - sg13g2_sdfrbp_1, enable flops, with sg13g2_tielo and sg13g2_tiehi
-     - one of each for every gate
+     - 7 of each, one for every gate
      - spare_gate_<clock>_<region>_enable drives the gate's GATE, its D on the _tie_low cell and its RESET_B
        on the _tie_high cell
 
-Farthest standard cell from a spare of each function, and the clk_ahb spare flops by distance from the register
-unit: pending (spare inventory of the 2.2 layout).
+The spare inventory of S22b's final layout (``make spare-inventory``) gives the farthest standard cell from a
+spare of each function, with none used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Farthest (um)
+   * - flop (sg13g2_sdfrbp_1)
+     - 154
+     - 132.3
+   * - NAND2, NOR2
+     - 77 each
+     - 136.1, 135.7
+   * - MUX2
+     - 77
+     - 133.6
+   * - A21O
+     - 77
+     - 135.5
+   * - inverter, buffer, tie
+     - 154, 77, 231
+     - 133.3, 135.0, 132.2
+
+Of the 17 clk_ahb spare flops, 12 lie within 150 um of a register unit cell (flop centre to the nearest cell
+centre): the six of clusters 34, 35 and 68 at 7.7 to 14.6 um, cluster 70's two at 44.2 and 46.7 um, cluster
+39's two at 95.9 and 102.0 um, spare_69_flop1 at 113.4 um and spare_40_flop1 at 126.8 um. Every spare flop
+hangs below a gate of its own clock and core quarter, and every chain ends on a flop of the design or, for
+chain 7, on the enable flop spare_gate_clk_ahb_nw_enable, never on a spare flop.
 
 Opening a spare branch. In function every branch is stopped above its tree, because each enable flop loads the
 tie-low at every edge and holds its gate closed. In shift, scan_mode opens every gate, so the spare flops shift
@@ -788,7 +826,109 @@ opening it moves no clock arrival. The fix changes one pin's net between two cel
 Timing model
 ~~~~~~~~~~~~
 
-Placement, clock tree and routing are new, so every arc of the model can move, as from 1.1 to 2.0. Against
-2.1's model (``scripts/liberty_diff.py``, largest change of any table entry by port group, slow and fast
-corners): pending. Whether each port still meets the budgets of the specification at every corner: pending on
-the 2.2 sign-off. Clock insertion and skew per domain with the spare branches (``make clock-check``): pending.
+Placement, clock tree and routing are new, so every arc of the model can move, as from 1.1 to 2.0. The table
+compares S22b's views with 2.1's, slow and fast Liberty, by the largest change of any table entry that
+``scripts/liberty_diff.py`` reads, grouped by port. A setup or hold figure is the constraint at the port, and
+the slow column gives that entry's old and new value where it helps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Slow (ns)
+     - Fast (ns)
+   * - clk_ahb
+     - minimum period
+     - 1.08 (4.13 to 5.21)
+     - 0.44
+   * - clk_ahb, clk_ro
+     - clock tree path
+     - 0.33 (0.41 to 0.74, 1.36 to 1.69)
+     - 0.14
+   * - clk_ro
+     - minimum period
+     - 0.77 (5.19 to 5.96)
+     - 0.27
+   * - clk_hist
+     - minimum period, clock tree path
+     - 0.06, 0.05
+     - 0.14, 0.02
+   * - rst_ro_n, rst_hist_n
+     - setup and hold
+     - 1.03 (rst_ro_n setup 1.50 to 0.47)
+     - 0.43
+   * - ahb_haddr, ahb_hsel, ahb_htrans, ahb_hsize, ahb_hwrite, ahb_hready, ahb_hwdata, ahb_hresetn
+     - setup and hold
+     - 0.73 (ahb_haddr[3] setup 1.70 to 0.98)
+     - 0.30
+   * - ahb_hrdata
+     - clock to output
+     - 0.70 (2.23 to 2.93)
+     - 0.32
+   * - ahb_hreadyout, ahb_hresp, ctl_irq, ctl_hist_stop_ack, ctl_ro_stop_ack
+     - clock to output
+     - 0.32
+     - 0.14
+   * - ro_tdata, ro_tlast, ro_tuser, ro_tvalid
+     - clock to output
+     - 0.70 (ro_tdata[24] 1.94 to 2.64)
+     - 0.27
+   * - ro_tready
+     - setup and hold
+     - 0.25
+     - 0.10
+   * - ctl_hist_stop_req, ctl_ro_stop_req
+     - setup and hold
+     - 0.60, 0.26
+     - 0.25, 0.12
+   * - fe_valid, fe_first, fe_hit, fe_bin
+     - setup and hold
+     - 0.25
+     - 0.17
+
+clk_ahb and clk_ro reach their registers about 0.33 ns later than in 2.1 at the slow corner, so their inputs'
+setup falls, their hold rises and their outputs come later. At the fast corner every group moves by 0.44 ns or
+less. 2.2's model has one table more than 2.1's, a minimum pulse width on the falling edge of clk_ahb.
+
+Each port still meets the budgets of the specification, which S22b checks in both modes at the slow, typical
+and fast corners (worst output setup slack +5.758 ns and output hold +0.127 ns, on ro_tdata[24] and
+ahb_hreadyout), so a chip that meets them with 2.1 meets them with 2.2. The SDC written for each mode may name
+other flops as reference pins, since the clock tree is new. On S22b's layout ``make sdc-check`` times each
+mode's SDC within 1 ps of the router (func +1.100 and +0.198 ns slow, +4.305 and +0.080 ns fast; shift +3.590
+and +0.292 ns slow, +7.190 and +0.080 ns fast, setup and hold), and ``make model-check`` finds the model within
+5 ps of the flat block in each of the 24 setup and hold figures that it compares.
+
+Clock insertion and skew per domain with the spare branches (``make clock-check`` on S22b's layout, func mode;
+shift gives the same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - Insertion, fast (ns)
+     - Skew, fast (ns)
+   * - clk_hist
+     - 7,279
+     - 2.146
+     - 0.228
+     - 1.060
+     - 0.205
+   * - clk_ro
+     - 142
+     - 1.304
+     - 0.028
+     - 0.581
+     - 0.031
+   * - clk_ahb
+     - 176
+     - 0.789
+     - 0.024
+     - 0.354
+     - 0.017
+
+The limits are 2.7 ns insertion and 0.6 ns skew per domain. The latest clk_ahb sink is a spare flop
+(spare_29_flop0), and the earliest an enable flop (spare_gate_clk_ahb_nw_enable).
