@@ -421,7 +421,9 @@ Release 2.2 plan
 The plan for release 2.2 (2.1's function in the base layers as a new implementation from RTL, ID version 0x04,
 interrupt events closed by their reset, gated spare branches and the SDC's period variables) was read against
 the requirements, the whole plan, the limits and the project at release 2.1, before the RTL and flow changes
-were written. Covering results marked pending come from the 2.2 release build and its records.
+were written. The covering results come from sign-off run S22b, whose layout is that of release 2.2, and from
+the 2.2 run records. The clean release build uses the same flow and sources and had not run when they were
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +447,10 @@ were written. Covering results marked pending come from the 2.2 release build an
        and saw the spare flops unclocked; a fix moves that D to the tie-high beside it; estimate about
        0.19 mW, and the 1.09 to 1.22 mW baseline is in the plan (Magelang-SCR specification, Release 2.2,
        Spare branches)
-     - the spares' share from the power instance report of the 2.2 sign-off, by the project's power groups,
-       against 0.4 mW (pending); scan shift through every chain with the spare flops on their branches
-       (pending); place-check and sign-off's constrained check with the gates in (pending)
+     - the spares' share from S22b's power instance report by the project's power groups, 0.062 mW against
+       0.4 mW (runs/spares_2_2.rst); scan shift through all eight chains of S22b's final netlist with the
+       spare and enable flops on them; place-check, which failed on the tied enable (L22-1) and passes with
+       the enable flop, and S22b's constrained check in both modes (runs/layout_2_2.rst)
    * - R22-2
      - clk_hist is stopped and HIST_STOPPED cleared, so the acknowledge copy and its delay flop both hold 1.
        A pulse on rst_hist_n, which should raise nothing, clears both through the clk_ahb copy at a random
@@ -463,8 +466,9 @@ were written. Covering results marked pending come from the 2.2 release build an
        either flop can move (reset-to-output at least 0.163 ns fast and 0.38 ns slow); zero-delay function
        unchanged; no timing exception on the reset nets
      - the clock check's margin for all five events at both corners, failing unless every margin is
-       positive, and seen to fail with an AND's reset input moved to another leaf (pending); the bench's
-       reset runs on the RTL and both netlists (pending)
+       positive: 0.179 to 0.215 ns slow and 0.074 to 0.088 ns fast on S22b's layout, and both copies of
+       make reset-margin-broken fail, one with an AND's reset input on another leaf
+       (runs/reset_margin_2_2.rst); the bench's twelve runs on the RTL and both netlists in S22b
    * - R22-3
      - The first 2.2 make signoff after the fold-in. The overrun toggle was listed only in the ECO
        configuration, as spare_40_flop0, and that file leaves the tree. The main configuration's synchronizer
@@ -474,14 +478,48 @@ were written. Covering results marked pending come from the 2.2 release build an
      - the main crossing entry names u_shot_overrun_sync.src_toggle; constraints/ bound it by the netlist's
        names beside FRAME_EXTENDED's toggle (one hist_period without clock latency, no hold check); the
        specification's crossing table has its row
-     - crossings, exceptions and slack of the 2.2 sign-off (pending)
+     - crossings, exceptions and slack of S22b: no unlisted crossing, 848 excepted endpoints (2.1's 844 and
+       the four of the overrun crossing), setup +1.089 ns and hold +0.049 ns
 
 A minor point was added from the reviewer's notes. The SDC wrote its crossing bounds as literal periods (9.708,
 13.333, 19.708 and 23.333 ns), so a trial period would have left them at today's values. Each constraint file
 now takes hist_period, ro_period and ahb_period and derives every bound from them. design.json holds the twelve
 runs that sign-off takes, so the bench at trial periods runs from a make target outside it. Both are covered by
-the speed grade scoping record (runs/speed_scoping_2_2.rst, pending).
+the speed grade scoping record (runs/speed_scoping_2_2.rst: run SC1 at the trial periods, and
+``make speed-scoping`` seen to fail on a constraint file with a literal period) and by ``make bench-trial``
+(runs/bench_bounds_2_2.rst).
 
-The review did not check shift-mode hold into the gated spare flops, how equivalence treats the spare gates and
-their enable flops, the PROF, ingress and crossing paths at the trial periods, the time of the 1bdf80a rebuild,
-or formal, IR and DRC. These are left to the 2.2 sign-off, the scoping record and the release build (pending).
+The review also checked a number of figures by reading alone. The runs bore out most of them:
+
+- the SRAM clock-to-output in the Liberty (SC1 takes 7.447 ns for the 1024x32 and 5.303 ns for the 256x32 at
+  the slow corner, before derate);
+- the HIST read missing 120 and 125 MHz, by about 0.22 and 0.55 ns from 2.0's slack (SC1 on 2.2: 0.275 and
+  0.608 ns);
+- the bench's bounds at the trial periods (stop acknowledge at 37.2 and 37.5 of 40 cycles), and readout at
+  90 MHz keeping up with 120 and 125 MHz frames (``make bench-trial``: every run passes at both grades, no
+  frame extended);
+- the frozen start (S22b's frozen check: no change in ports, pins, pin order or outline), power under the goal
+  (S22b: 70.03 mW against 81.7 mW), and one more gate level within the clock limits (clk_hist 2.146 ns
+  insertion and 0.228 ns skew at the slow corner).
+
+One was not borne out. The review found that a lead of the HIST macro clocks for 125 MHz, added to today's
+0.221 ns skew, stays under the 0.6 ns skew target. SC1 gives 0.646 ns with that lead at 125 MHz (0.313 ns at
+120 MHz), because the HIST macros are already the earliest clk_hist sinks and their lead adds to the whole
+spread (runs/speed_scoping_2_2.rst). At 125 MHz the latest clk_hist registers must therefore come in by
+0.046 ns or the lead must shrink, and the tracker path, which misses by 0.474 ns, needs logic work as well.
+This concerns the next speed grade and changes nothing in 2.2, which S22b passes at 103 MHz.
+
+Of the points that the review did not check:
+
+- Shift-mode hold into the gated spare flops is timed by S22b, since scan_mode opens every gate: worst shift
+  hold +0.077 ns at the fast corner, with no unclocked register or unconstrained endpoint in shift.
+- Equivalence in S22b passes (final netlist against the synthesized one, with scan_en and scan_mode at 0). The
+  spare cells, branch gates and enable flops are added by the flow after synthesis and have no counterpart in
+  the synthesized netlist. The check compares the clocks of 7,420 registers, the final layout's 7,581 less the
+  154 spare and 7 enable flops, so the spare branches lie outside its comparison.
+- The PROF, ingress and crossing paths meet both trial grades at both corners (SC1).
+- make formal-window-reset, formal-skips and formal pass on the folded RTL and every broken copy fails
+  (runs/formal_2_2.rst). formal-words, which stays outside make formal, was not run.
+- S22b's static drop is 0.059 % on VDD and 0.047 % on VSS, and its DRC has no marker. The kit's extra rules
+  (X6) and the strict antenna deck (A3) give no marker either (runs/drc_extra_2_2.rst).
+- The time of the 1bdf80a rebuild is not recorded. It belongs to the clean release build, which had not run.
