@@ -330,6 +330,15 @@ from extracted parasitics.
      - 0
      - 0.750
      - 31,097
+   * - L22-4, S22b (release 2.2)
+     - final
+     - +1.09
+     - 0
+     - +0.049
+     - -
+     - 0
+     - 0.760
+     - 31,611
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -382,6 +391,18 @@ over both modes and the slow, typical and fast corners, and their DRC column is 
 kit's deck (``signoff_s1.rst`` to ``signoff_s5.rst``). The S3, S4 and S5 layouts also
 passed the kit's extra DRC rules (``drc_extra.rst``). Global routing in S2 left 216
 tracks over the derated capacity on 83 edges, all within the real capacity.
+
+L22-1 to L22-4 are the layouts of release 2.2, a new implementation of 2.1's function from RTL on 2.0's
+floorplan, pins and outline (``layout_2_2.rst``). L22-1 stopped at the place check on the tied spare-gate
+enable. L22-2 and L22-3 showed branch net names that the parasitics reader took for cells and two nested clk_ahb
+branches, each fixed in the flow of the next run, so only L22-4 is in the table. Its layout passed sign-off as
+S22b with ``--record`` (SIGNOFF PASS, 30 checks), whose slack, worst over both modes and the three corners, the
+row gives. It is the release layout. The other records of 2.2 are ``spares_2_2.rst`` (spare inventory and the
+spares' power, 0.062 mW), ``reset_margin_2_2.rst`` (the interrupt events' reset margins),
+``bench_bounds_2_2.rst`` (the testbench's fold-in, period plusargs and bounds, and the bench at the trial
+periods), ``formal_2_2.rst``, ``mutants_2_2.rst``, ``drc_extra_2_2.rst`` (X6 and A3) and
+``speed_scoping_2_2.rst`` (run SC1 at the trial speed grades, not signed off). ``layout_2_2.png`` shows L22-4's
+layout and ``spares_2_2.png`` its spare clusters and branch gates.
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
