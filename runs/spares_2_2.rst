@@ -55,8 +55,8 @@ From the place log and ``make spare-inventory`` on the final layout of S22b:
      - clk_ahb
      - 2
 
-The nearest clk_ahb spare flops lie 4.2 to 15.2 um from a register-unit cell (clusters 34, 35 and 68). The
-floorplan check gives the farthest cell from a spare of each function as 132.7 to 135.7 um. Scan shift passes
+The nearest clk_ahb spare flops lie 7.7 to 14.6 um from a register-unit cell (clusters 34, 35 and 68). The
+floorplan check gives the farthest cell from a spare of each function as 131.8 to 136.1 um on the placement. Scan shift passes
 through all eight chains of the final netlist with the spare and enable flops on them. ``spares_2_2.png`` maps
 the clusters in red and the branch gates in green.
 
