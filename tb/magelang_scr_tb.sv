@@ -536,6 +536,7 @@ module magelang_scr_tb;
   bit          irq_sampled;
   longint      hist_ack_rise_edge;         // clk_ahb edge that first sampled the acknowledge high
   longint      ro_ack_rise_edge;
+  longint      ro_ack_fall_edge;           // clk_ahb edge that first sampled it low again
   longint      irq_rise_edge;
   int          irq_rises;
   int          hist_handshakes;
@@ -580,6 +581,8 @@ module magelang_scr_tb;
       hist_ack_rise_edge = ahb_edges;
     if (ro_ack && !ro_ack_sampled)
       ro_ack_rise_edge = ahb_edges;
+    if (!ro_ack && ro_ack_sampled)
+      ro_ack_fall_edge = ahb_edges;
     if (ctl_irq === 1'b1 && !irq_sampled) begin
       irq_rise_edge = ahb_edges;
       irq_rises++;
@@ -670,6 +673,7 @@ module magelang_scr_tb;
     irq_sampled = 0;
     hist_ack_rise_edge = 0;
     ro_ack_rise_edge = 0;
+    ro_ack_fall_edge = 0;
     irq_rise_edge = 0;
     irq_rises = 0;
     hist_handshakes = 0;

@@ -1507,6 +1507,7 @@
     longint start_edge;
     int sets;
     int ones;
+    int ack_edges;
     watchdog_us = 400.0;
     min_frames = 2;
     start_up();
@@ -1742,23 +1743,35 @@
     expect_stop_bit(0, 1'b0, "after the hist acknowledge fell");
     check(irq_model.hist_sets == sets + 1, "HIST_STOPPED not set once for a request that fell early");
 
+    // The acknowledge must stay high for 4 clk_ro cycles, so the pin is sampled high at least
+    // floor(4 * ro_period / ahb_period) times. The beat is released at a clk_ro edge one later in each round,
+    // so the acknowledge rises at every phase of clk_ro against clk_ahb.
     start_feed(scene);
-    hold_stream();
-    sets = irq_model.ro_sets;
-    request_stop(1, 0, request_time, request_edges);
-    ahb_cycles(8);
-    #1;
-    ctl_ro_stop_req = 1'b0;
-    expect_ack_low(1, 8, "bench: ro stop with a beat held");
-    ro_gate = GATE_OPENING;
-    ready_hold = 0;
-    wait_ro_ack(1'b1, 40, "ro request that fell before its acknowledge");
-    ro_handshakes++;
-    take_stop_bit(1, "ro request that fell before its acknowledge");
-    wait_ro_ack(1'b0, 40, "ro request that fell before its acknowledge");
-    ro_gate = GATE_OPEN;
-    expect_stop_bit(1, 1'b0, "after the ro acknowledge fell");
-    check(irq_model.ro_sets == sets + 1, "RO_STOPPED not set once for a request that fell early");
+    ack_edges = int'($floor(4.0 * ro_period / ahb_period));
+    for (int round = 0; round < 6; round++) begin
+      hold_stream();
+      sets = irq_model.ro_sets;
+      request_stop(1, 0, request_time, request_edges);
+      ahb_cycles(8);
+      #1;
+      ctl_ro_stop_req = 1'b0;
+      expect_ack_low(1, 8, "bench: ro stop with a beat held");
+      ro_gate = GATE_OPENING;
+      do
+        @(posedge clk_ro);
+      while (ro_edges % 6 != round);
+      ready_hold = 0;
+      wait_ro_ack(1'b1, 40, "ro request that fell before its acknowledge");
+      ro_handshakes++;
+      take_stop_bit(1, "ro request that fell before its acknowledge");
+      wait_ro_ack(1'b0, 40, "ro request that fell before its acknowledge");
+      ro_gate = GATE_OPEN;
+      check(ro_ack_fall_edge - ro_ack_rise_edge >= ack_edges,
+            $sformatf("ctl_ro_stop_ack sampled high at %0d clk_ahb edges after a request that fell early, %0d needed",
+                      ro_ack_fall_edge - ro_ack_rise_edge, ack_edges));
+      expect_stop_bit(1, 1'b0, "after the ro acknowledge fell");
+      check(irq_model.ro_sets == sets + 1, "RO_STOPPED not set once for a request that fell early");
+    end
 
     // Every stop but the one acknowledged inside the AHB reset sets its bit once.
     check(irq_model.hist_sets == hist_handshakes - 1 && irq_model.ro_sets == ro_handshakes,
