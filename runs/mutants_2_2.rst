@@ -286,3 +286,149 @@ What was not run
 - No seed beyond 7. The reset term's removal (rst_n stuck at 1) was not drawn, so its verdict is open.
 - Seeds 2 to 7 were not run on release 2.1's RTL, so the default draw is the only comparison with 2.1.
 - No survivor was answered here, by a test or by a proof.
+
+The four survivors that the proof separates
+-------------------------------------------
+
+We took the four survivors whose proof found a difference (seed 3 mutants 9 and 98, seed 4 mutant 110, seed 7
+mutant 100) and worked out, from the specification, what each one changes at the block's ports. The check's
+proof treats the inputs of every macro and of every clock gate cell as outputs, so a difference there need not
+reach a port. One mutant now fails a bench run. The other three change only a macro's address order, a clock
+gate's enable or the release of a reset by less than one clk_ahb period, and no specified check can see them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - What the mutant changes
+     - Verdict now
+   * - seed 4
+     - 110, ro acknowledge hold count
+     - the acknowledge falls after 2 clk_ro cycles, not 4
+     - caught (stop_irq)
+   * - seed 3
+     - 9, HIST clear address bit 7
+     - the clear writes the same 1,024 words in another order
+     - survives, not observable
+   * - seed 3
+     - 98, tracker settle count
+     - the configuration copies' clock gate never closes
+     - survives, not observable
+   * - seed 7
+     - 100, ro soft reset clear
+     - a running ro soft reset is not cut short by both reset pins
+     - survives, not observable
+
+Seed 4 mutant 110
+~~~~~~~~~~~~~~~~~
+
+Magelang-SCR interface, section Where requests meet, says that an acknowledge whose request fell before it rose
+stays high for at least 4 cycles of its own clock, which the clk_ahb copy always sees. With bit 1 of the count's
+increment stuck at 1, the ro controller's hold count goes from 0 to 3 in one edge, so the acknowledge falls
+after 2 clk_ro cycles (26.7 ns). The stop_irq run drove this case once, and it only waited for the pin to rise
+and fall.
+
+The run now counts the clk_ahb edges that sample ctl_ro_stop_ack high, and requires at least floor(4 x clk_ro
+period / clk_ahb period) of them. That is 2 at 75/50 MHz and at both trial grades (53.3 ns or 44.4 ns of high
+time against 20 ns). A 26.7 ns pulse is sampled twice only when it rises less than 6.7 ns before a clk_ahb edge,
+so the case runs six times, each time releasing the held beat at a clk_ro edge one later than the last. At 75/50
+MHz the acknowledge then rises at each of the three phases that clk_ro takes against clk_ahb, and at least one
+of them gives a single sample::
+
+  BENCH FAIL at 143981.978 ns in stop_irq: ctl_ro_stop_ack sampled high at 1 clk_ahb edges after a request
+  that fell early, 2 needed
+
+Before the sign-off runs we built the mutant check's seed 4 bench with the new testbench. Mutant 110 failed
+stop_irq at bench seeds 1 to 8 at the default periods, and at seeds 1 to 4 at 120/90/50 and 125/90/50 MHz. The
+same netlist with no mutant selected passed every one of those runs. On the RTL, built as make bench-trial
+builds it, stop_irq passed at bench seeds 1 and 2 at each grade and at the default periods.
+
+Seed 3 mutant 9
+~~~~~~~~~~~~~~~
+
+The mutant inverts bit 7 of clear_addr at the register's output, and both the increment and the done test read
+the inverted bit. We stepped the mutated netlist's two expressions from the reset value (a short script, not
+kept). The clear writes 0x080, 0x001, 0x082, 0x003 and so on, covers all 1,024 addresses once, and raises
+clear_done after 1,024 edges, as the unmutated counter does. Columns are accepted only after clear_done
+(scr_ingress.sv:31), so nothing reads either bank while the clear runs. The readout engine and the RMW pipelines
+leave the same reset idle and start only from an accepted column. Both banks therefore hold zeros in every word
+from the same edge on. clear_addr reaches nothing else, so the proof's difference in frame 1 can only be the
+write address at the macro pins (0x080 against 0x000). The specification says the clear writes every word and
+reads nothing (section Release 2.0 power measures), and the order is not part of it. No bench check can catch
+this mutant.
+
+Seed 3 mutant 98
+~~~~~~~~~~~~~~~~
+
+Inverting ``settle_count != 24`` in the count's own update leaves settle_count at 0 after every reset, so the
+configuration copies' gate stays open in every cycle. The copies take the active tracker fields at each edge.
+Those fields change only with trk_load or a hist reset (section Tracker configuration copies), and the unmutated
+design loads them for 24 cycles after either. Once it stops, every copy already equals its field, so loading a
+copy and holding it give the same value, and no update, window or header changes. settle_count reaches nothing
+but its own update and the gate's enable, so the proof's difference in frame 24 can only be the enable of the
+u_config_icg cell. The mutant costs the clock power of 219 flops on every clk_hist edge, which only the power
+check of the final layout measures, and the mutants check never runs that. It stays a survivor.
+
+Seed 7 mutant 100
+~~~~~~~~~~~~~~~~~
+
+With released stuck at 1, the ro soft reset's pulse is never cleared. The specification clears it only while
+ahb_hresetn and rst_ro_n are both low (Magelang-SCR interface, sections Registers and Resets), and the pulse
+always ends by itself 4 clk_ahb cycles after it starts. The mutant can therefore differ only when both pins go
+low while a ro soft reset runs and both are released before its fourth cycle. Each pin must stay low for at
+least 60 ns (3 clk_ahb periods), so the released ro domain is kept in reset by the pulse for less than one
+clk_ahb period after rst_ro_n rises. The AHB port is itself in reset then, and its first possible access has its
+data phase after the ro reset copy has released in both designs, so RO_IN_RESET and the CTRL bits read alike.
+The stream's first frame after the reset is chosen when the hist side sees the flush as the reset asserts, which
+the mutant does not move. The specification gives no bound tight enough on when the ro domain releases to show a
+shift of less than one clk_ahb period, so no bench check can catch this mutant.
+
+We also ran the four-state reset testbench in the simulator on the mutant check's seed 7 netlist, with mutant
+100 selected and with none. Both gave ``RESET X PASS: 254 samples and 12 register reads``. The unknown pulse
+flop reaches the ro domain only through asynchronous resets, and an ``if (!rst_n)`` with an unknown rst_n takes
+the other branch in simulation. We take that to be why this run cannot see the mutant either.
+
+Reruns with the new testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new check is in testbench commit f2770a2. Each seed's mutants check was run again with four jobs into
+build/h6/seedN, and design, bench and coverage on the unmutated RTL into build/h6/fn. Within each draw the run
+that catches a mutant first can differ from one run to the next. Apart from that, the only verdict that changed
+is mutant 110.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before and now
+     - Control, before and now
+     - Survivors now
+     - Check time
+   * - seed 3
+     - 26 of 30, 26 of 30
+     - 18 of 20, 18 of 20
+     - 4, 9, 31, 32, 98, 108
+     - 403 s
+   * - seed 4
+     - 29 of 30, 29 of 30
+     - 19 of 20, 20 of 20
+     - 5
+     - 226 s
+   * - seed 7
+     - 28 of 30, 28 of 30
+     - 17 of 20, 17 of 20
+     - 26, 28, 100, 101, 105
+     - 304 s
+
+On the unmutated RTL, design (14 of 14), bench (17 of 17) and coverage (100.0 % of lines and branches by the
+design's own bench) pass. stop_irq ends at 189 us of simulated time.
+
+Still open:
+
+- Seed 3 mutants 9 and 98 and seed 7 mutant 100 stay listed as survivors. They are equivalent at the ports as
+  argued above, by reading and stepping the netlist, not by a proof with the memories and clock gates
+  modelled.
+- The other 13 survivors of seeds 2 to 7 listed above were not worked on here.
+- The review bench was not changed, so review-broken was not run. make bench-trial was not run as a whole.
+  Only stop_irq was run at the trial periods, as listed above.
