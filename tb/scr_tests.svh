@@ -1745,7 +1745,7 @@
 
     // The acknowledge must stay high for 4 clk_ro cycles, so the pin is sampled high at least
     // floor(4 * ro_period / ahb_period) times. The beat is released at a clk_ro edge one later in each round,
-    // so the acknowledge rises at every phase of clk_ro against clk_ahb.
+    // so at 75/50 MHz the acknowledge rises at each of the three phases of clk_ro against clk_ahb.
     start_feed(scene);
     ack_edges = int'($floor(4.0 * ro_period / ahb_period));
     for (int round = 0; round < 6; round++) begin
