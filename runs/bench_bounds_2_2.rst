@@ -176,6 +176,11 @@ These were already counted in cycles and stay as they are:
   overrun's setting edge (third or fourth clk_ahb edge from the toggle), and the count of clearing writes,
   (length + 70) T_hist / T_ahb + 8.
 
+f2770a2 adds one bound, written in cycles from the start: in the stop_irq run, a ro acknowledge whose request
+fell before it rose must be sampled high at the pin on at least floor(4 T_ro / T_ahb) clk_ahb edges, the
+specification's 4 clk_ro cycles of acknowledge seen from clk_ahb (2 edges at the defaults and at both grades).
+``mutants_2_2.rst`` gives the mutant that it catches.
+
 Drive offsets stay in nanoseconds, and each holds inside an 8 ns period: inputs change 1 ns after the edge of
 their clock (columns, ro_tready, the bus and the stop pins), a soft reset's own timing is taken 0.5 ns after
 its clk_ahb edge and its AHB reset comes 3 ns after that edge, a hist reset around an overrun comes 5 ns after
