@@ -432,3 +432,291 @@ Still open:
 - The other 13 survivors of seeds 2 to 7 listed above were not worked on here.
 - The review bench was not changed, so review-broken was not run. make bench-trial was not run as a whole.
   Only stop_irq was run at the trial periods, as listed above.
+
+Further draws
+-------------
+
+Seeds 2 to 7 never drew the removal of the events' reset term, so we drew more seeds, one at a time with four
+jobs, until one did::
+
+  signoff run signoff/magelang_scr.toml --only mutants --seed N -j 4 --out build/h7/seedN
+
+Seed 15 was the first to draw it, so seeds 8 to 15 were run (23:35 to 00:13 UTC). The RTL, model, review bench
+and design.json have the same checksums as in seeds 2 to 7. The testbench changed during these runs:
+
+- Seed 8 started at 961bbdc and compiled its bench before the stop_irq change, so it ran the bench of seeds 2 to
+  7. Its report still lists the newer checksum of tb/magelang_scr_tb.sv, because the file was edited in the tree
+  while the run was going. The compiled bench holds neither the new variable nor the new check.
+- Seed 9 started at 95a6361 with the stop_irq change in the tree but not yet committed. Its report's checksum of
+  tb/magelang_scr_tb.sv equals that of f2770a2, and its compiled bench holds the new check. tb/scr_tests.svh is
+  not among the check's listed inputs, so we cannot show that it matched f2770a2 byte for byte.
+- Seeds 10 to 13 ran at f2770a2, seeds 14 and 15 at d247104, which changes only a comment in tb/scr_tests.svh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Commit at start
+     - All
+     - Control
+     - Set aside, proved equivalent
+     - Survivors
+     - Check time
+   * - seed 8
+     - 961bbdc
+     - 29 of 30
+     - 20 of 20
+     - 0, 0
+     - 29
+     - 178 s
+   * - seed 9
+     - 95a6361
+     - 28 of 30
+     - 16 of 20
+     - 2, 1
+     - 21, 31, 90, 98, 102, 109
+     - 383 s
+   * - seed 10
+     - f2770a2
+     - 27 of 30
+     - 19 of 20
+     - 2, 2
+     - 9, 10, 13, 104
+     - 298 s
+   * - seed 11
+     - f2770a2
+     - 29 of 30
+     - 19 of 20
+     - 2, 3
+     - 10, 98
+     - 222 s
+   * - seed 12
+     - f2770a2
+     - 29 of 30
+     - 18 of 20
+     - 1, 8
+     - 0, 94, 98
+     - 326 s
+   * - seed 13
+     - f2770a2
+     - 28 of 30
+     - 19 of 20
+     - 4, 1
+     - 4, 26, 108
+     - 305 s
+   * - seed 14
+     - d247104
+     - 28 of 30
+     - 17 of 20
+     - 3, 4
+     - 19, 25, 94, 96, 98
+     - 329 s
+   * - seed 15
+     - d247104
+     - 28 of 30
+     - 18 of 20
+     - 1, 2
+     - 7, 11, 92, 98
+     - 232 s
+
+Every draw passes both bars, and in each the design's own bench alone catches as many as both benches. The
+lowest figures are seed 10's 27 of 30 (90%) and seed 9's 16 of 20 (80%) in control logic.
+
+Each draw again put exactly one mutant into scr_event_gate.sv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Gate
+     - Change
+     - Verdict
+   * - seed 8
+     - 23
+     - u_frame_extended_gate
+     - event_out inverted
+     - caught (shot_overrun)
+   * - seed 9
+     - 5
+     - u_frame_sent_gate
+     - event_in inverted in ``event_in & rst_n``
+     - caught (registers)
+   * - seed 10
+     - 24
+     - u_shot_overrun_gate
+     - event_out stuck at 0
+     - caught (shot_overrun)
+   * - seed 11
+     - 24
+     - u_ro_stopped_gate
+     - event_out stuck at 1
+     - caught (registers)
+   * - seed 12
+     - 18
+     - u_hist_stopped_gate
+     - event_out inverted
+     - caught (stop_irq)
+   * - seed 13
+     - 20
+     - u_shot_overrun_gate
+     - event_out inverted
+     - caught (stop_irq)
+   * - seed 14
+     - 24
+     - u_ro_stopped_gate
+     - event_in inverted in ``event_in & rst_n``
+     - caught (registers)
+   * - seed 15
+     - 23
+     - u_frame_extended_gate
+     - rst_n stuck at 1 in ``event_in & rst_n``
+     - proved equivalent, redrawn
+
+Seed 15 mutant 23 removes the reset term from the FRAME_EXTENDED gate. As in seed 5, the check names the net by
+another of its loads (hist_rst_n at ``u_ahb_regs.u_cfg_ack_sync``)::
+
+  23,all,equivalent,,"rtl/scr_event_gate.sv:10: u_ahb_regs.u_cfg_ack_sync.rst_n stuck at 1 in 'event_in & rst_n', in the logic of u_ahb_regs.u_frame_extended_gate.event_out"
+
+The bench did not catch it. Its run log (build/h7/seed15/mutants/runs/23.log) ends with the review bench's
+reset_frames run and BENCH PASS. The check proved it equivalent, set it aside and drew another mutant in its
+place, so it counts neither as caught nor as a survivor. This is the verdict we expected, because at zero delay
+the term changes no output. The proof says nothing about the term's timing, which runs/reset_margin_2_2.rst
+covers. Only the FRAME_EXTENDED gate's removal was drawn. The same change in the other four gates was not.
+
+The eight draws left 25 survivors. They are listed here as misses and were not worked on. The last column is the
+check's proof from a start of zeros, read from build/h7/seedN/mutants/proofs/proofNUMBER.log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Place and change
+     - The check's proof
+   * - seed 8
+     - 29 (all)
+     - scr_clock_ctrl.sv:105, the case match for ``if (!held)`` stuck at 1 (u_ro_clock.gate_closed)
+     - differs in frame 4
+   * - seed 9
+     - 21 (all)
+     - scr_clock_ctrl.sv:105, ``u_hist_clock.state[1]`` inverted in ``if (!held)`` (stop_ack)
+     - differs in frame 34
+   * - seed 9
+     - 31 (all)
+     - scr_hist_rmw.sv:184, ``g_rmw[0].done_addr[5]`` stuck at 0
+     - undecided at 8 frames
+   * - seed 9
+     - 90 (control)
+     - scr_ro_fifo.sv:196, write_up stuck at 0 in ``~write_up`` (read_flushed)
+     - undecided at 8 frames
+   * - seed 9
+     - 98 (control)
+     - scr_ingress.sv:65, ``u_ingress.seen_first`` never reset
+     - undecided at 8 frames
+   * - seed 9
+     - 102 (control)
+     - scr_soft_reset.sv:17, domain_rst_n stuck at 1 in ``ahb_hresetn | domain_rst_n`` (u_hist_soft_reset)
+     - undecided, conflict limit in frame 0
+   * - seed 9
+     - 109 (control)
+     - scr_hist_ctrl.sv:222, bit 0 of ``hdr_quiet - 5'd1`` stuck at 0
+     - undecided at 8 frames
+   * - seed 10
+     - 9 (all)
+     - scr_hist_rmw.sv:162, ``g_rmw[2].b_men`` never reset
+     - differs in frame 1
+   * - seed 10
+     - 10 (all)
+     - scr_tracker.sv:110, ``in_search`` never reset
+     - undecided at 8 frames
+   * - seed 10
+     - 13 (all)
+     - scr_ro_stream.sv:41, ``ro_tvalid & ro_tlast`` stuck at 0 (open_after_beat)
+     - undecided at 8 frames
+   * - seed 10
+     - 104 (control)
+     - scr_soft_reset.sv:17, ahb_hresetn stuck at 1 in ``ahb_hresetn | domain_rst_n`` (u_ro_soft_reset)
+     - differs in frame 4
+   * - seed 11
+     - 10 (all)
+     - scr_clock_ctrl.sv:107, ``u_ro_clock.gate_closed`` inverted in ``else if (!stop_seen)``
+     - undecided at 8 frames
+   * - seed 11
+     - 98 (control)
+     - scr_tracker.sv:190, ``u_window.clear`` stuck at 0
+     - differs in frame 0
+   * - seed 12
+     - 0 (all)
+     - scr_trk_window_file.sv:49, ``g_entry[56].miss_q`` never reset
+     - undecided at 8 frames
+   * - seed 12
+     - 94 (control)
+     - scr_hist_rmw.sv:151, ``g_rmw[1].use_write[3]`` inverted as the select of inc_word
+     - undecided at 8 frames
+   * - seed 12
+     - 98 (control)
+     - scr_header_buf.sv:62, write stuck at 1 in ``write & (write_col == 6'(w))`` (g_word[39] clock gate)
+     - undecided at 8 frames
+   * - seed 13
+     - 4 (all)
+     - scr_clock_ctrl.sv:125, ``u_hist_clock.closed_delay`` stuck at 0
+     - undecided at 8 frames
+   * - seed 13
+     - 26 (all)
+     - scr_clock_ctrl.sv:70, ``u_ro_clock.gate_closed`` stuck at 0
+     - differs in frame 4
+   * - seed 13
+     - 108 (control)
+     - scr_clock_ctrl.sv:125, ``u_hist_clock.restart_hold`` never reset
+     - undecided at 8 frames
+   * - seed 14
+     - 19 (all)
+     - scr_sync.sv:13, ``u_hist_soft_reset.u_clear_sync.u_release.q`` never reset
+     - undecided, conflict limit in frame 0
+   * - seed 14
+     - 25 (all)
+     - scr_ahb_regs.sv:263, ``trk_ctrl_hold`` never reset
+     - undecided at 8 frames
+   * - seed 14
+     - 94 (control)
+     - scr_trk_window_file.sv:44, clear stuck at 0 in ``wr_sel[c] | clear`` (g_entry[45] clock gate)
+     - differs in frame 0
+   * - seed 14
+     - 96 (control)
+     - scr_hist_ctrl.sv:120, ``shots_left`` never reset
+     - undecided at 8 frames
+   * - seed 14
+     - 98 (control)
+     - scr_trk_window_file.sv:44, clear stuck at 0 in ``wr_sel[c] | clear`` (g_entry[52] clock gate)
+     - differs in frame 0
+   * - seed 15
+     - 7 (all)
+     - scr_hist_ctrl.sv:108, acc_valid stuck at 1 in ``acc_valid & (acc_first ? tag_shot : shot_hdr)``
+     - undecided at 8 frames
+   * - seed 15
+     - 11 (all)
+     - scr_hist_rmw.sv:184, ``g_rmw[1].done_valid`` never reset
+     - undecided at 8 frames
+   * - seed 15
+     - 92 (control)
+     - scr_trk_prof_lane.sv:124, counts_changed stuck at 1 in ``held_en & counts_changed`` (g_lane[2])
+     - undecided at 8 frames
+   * - seed 15
+     - 98 (control)
+     - scr_hist_rmw.sv:162, ``g_rmw[2].b_men`` never reset
+     - differs in frame 1
+
+Notes on these survivors:
+
+- Two lie in files that release 2.2 changed: seed 9 mutant 98 (scr_ingress.sv) and seed 14 mutant 25
+  (scr_ahb_regs.sv). Both drop a reset that is already in the rtl/ of release 2.1 (1bdf80a).
+- Some repeat. Seed 10 mutant 9 and seed 15 mutant 98 are the same change, and seed 9 mutant 90 is seed 7
+  mutant 101. Seed 11 mutant 98 and seed 14 mutants 94 and 98 all stop the window file's clear from reaching
+  its clock gates.
+- Seed 8 ran before the stop_irq change. Its survivor 29 was not run again with the new bench.
+
+Not run in this part:
+
+- No seed beyond 15, and no draw with the reset term removed from the other four gates.
+- No survivor of seeds 8 to 15 was answered, by a test or by a proof, and no repeat command was run.
