@@ -444,7 +444,9 @@
   endtask
 
   // Stops clk_hist between sweeps by the pin or by CTRL.
-  static task hist_stop(bit by_ctrl);
+  // With a lag of 0 or more, the pin rises that many clk_hist edges after the columns are sent, just
+  // after an edge, so the edge that samples it does not depend on the phase of clk_ahb.
+  static task hist_stop(bit by_ctrl, int lag = -1);
     realtime request_time;
     longint request_edges;
     note($sformatf("hist stop by %s", by_ctrl ? "CTRL" : "pin"));
@@ -453,8 +455,14 @@
     if (by_ctrl) begin
       set_soft_stop(0, 1'b1, request_time, request_edges);
     end else begin
-      @(posedge clk_ahb);
-      #1;
+      if (lag >= 0) begin
+        hist_cycles(lag);
+        #1;
+        nudge();
+      end else begin
+        @(posedge clk_ahb);
+        #1;
+      end
       ctl_hist_stop_req = 1'b1;
       request_time = $realtime;
       request_edges = hist_edges_now();

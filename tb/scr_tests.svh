@@ -355,9 +355,10 @@
   endtask
 
   // A whole shot that opens no frame leaves the open frame's positions written, so the one-column shot
-  // after it is a frame boundary with nothing in flight. The stop request follows at once, and the gate
-  // closes while the readout waits 32 cycles for the frame's last fits, before its info beat is written.
-  static task ro_reset_before_info(scr_scene scene);
+  // after it is a frame boundary with nothing in flight. The stop request follows after lag clk_hist
+  // cycles, and the gate closes while the readout waits 32 cycles for the frame's last fits, before its
+  // info beat is written. A later request leaves fewer of those cycles for after the restart.
+  static task ro_reset_before_info(scr_scene scene, int lag = -1);
     int readout_first;
     int open_first;
     bit quiet_shot;
@@ -376,9 +377,9 @@
     check(quiet_shot, "bench: every whole shot opened a frame");
     readout_first = sb.newest().next_first;
     open_first = sb.shots_accepted();
-    note($sformatf("frame from shot %0d goes to readout at shot %0d", readout_first, open_first));
+    note($sformatf("frame from shot %0d goes to readout at shot %0d, stop lag %0d", readout_first, open_first, lag));
     columns.push_back(scene_column(scene, 0, 1));
-    hist_stop(0);
+    hist_stop(0, lag);
     stop_hist_clock();
     repeat (20) begin
       @(posedge clk_ro);
@@ -398,7 +399,7 @@
     longint start_edge;
     logic [31:0] data;
     int ones;
-    watchdog_us = 1500.0;
+    watchdog_us = 1800.0;
     min_frames = 8;
     start_up();
     scene = new();
@@ -650,6 +651,12 @@
     note("A ro reset while clk_hist is stopped after a frame boundary, before the frame's info beat is written.");
     for (int i = 0; i < 3; i++)
       ro_reset_before_info(scene);
+
+    // A stop at lag 8 leaves the info beat's push for the first gated edges after the restart, where only
+    // the restart hold keeps it out of the FIFO that is about to flush. Lags 7 and 9 are its neighbours.
+    // At lag 10 the push lands before the gate closes, which this case cannot take.
+    for (int lag = 7; lag <= 9; lag++)
+      ro_reset_before_info(scene, lag);
     finish_run();
   endtask
 
