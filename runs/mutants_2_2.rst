@@ -720,3 +720,166 @@ Not run in this part:
 
 - No seed beyond 15, and no draw with the reset term removed from the other four gates.
 - No survivor of seeds 8 to 15 was answered, by a test or by a proof, and no repeat command was run.
+
+Survivors of the further draws
+------------------------------
+
+We went through the survivors of seeds 8 to 15 in order of where they sit: the two in files that 2.2 changed,
+the stop controllers, the ro soft reset, then the RMW write enable and the window file's clear. For each we
+worked out from Magelang-SCR interface what the change can do at the ports, and wrote a check where the
+specification gives one. One mutant is now caught. For the others the change cannot reach a port, or reaches
+it only by an amount that the specification does not bound. Those stay listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - What the mutant changes
+     - Verdict now
+   * - seed 13
+     - 4, hist ``closed_delay`` stuck at 0
+     - the hist restart hold never rises
+     - caught (resets)
+   * - seed 14
+     - 25, ``trk_ctrl_hold`` not reset
+     - nothing the hist side reads
+     - survives, not observable
+   * - seed 9
+     - 98, ``seen_first`` not reset
+     - nothing, cleared at the first edge after the release
+     - survives, not observable
+   * - seed 13
+     - 108, hist ``restart_hold`` not reset
+     - nothing, pushes are blocked by the link anyway
+     - survives, not observable
+   * - seed 8, seed 13
+     - 29, 26, ro ``gate_closed``
+     - the clk_ro root gate never closes
+     - survive, clock power only
+   * - seed 9
+     - 21, hist ``stop_ack`` in STOPPED
+     - the acknowledge falls one clk_hist cycle later
+     - survives, no bound in the specification
+   * - seed 10
+     - 104, ro soft reset clear
+     - a running ro soft reset is not cleared by both pins
+     - survives, no bound in the specification
+   * - seed 10, seed 15
+     - 9, 98, ``g_rmw[2].b_men`` not reset
+     - HIST macro writes while the hist reset holds
+     - survive, not observable
+   * - seed 11, seed 14
+     - 98, 94, 98, window file clear
+     - entries not reloaded with a value that they already hold
+     - survive, not observable
+
+Seed 13 mutant 4
+~~~~~~~~~~~~~~~~
+
+With closed_delay stuck at 0, restart_hold never rises on clk_hist, so the FIFO's write side may push at the
+first two gated edges after a restart. Magelang-SCR interface (Resets) says that neither side pushes or pops in
+those edges, and that a frame whose info beat is still to be written is delivered whole, also when clk_hist was
+stopped between its frame boundary and its info beat. The resets run already had this case (a ro reset while
+clk_hist is stopped before a frame's info beat is written), but its stop request rose at a clk_ahb edge right
+after the frame boundary. The gate then closed with about three of the readout's 32 waiting cycles left, and
+the info beat was pushed after the hold had ended.
+
+The case now takes a lag. Three rounds keep the old request at a clk_ahb edge, and three more raise the pin
+7, 8 and 9 clk_hist edges after the one-column shot is sent, just after a clk_hist edge. This makes the
+sampling edge independent of the phase of clk_ahb. At lag 8 the info beat's push is left for the first gated
+edges after the restart. A first try swept lags at clk_ahb edges instead, and there the unmutated RTL failed
+at some lags because the push landed before the gate closed (lag 10 in the new form). The watchdog of the
+resets run went from 1500 to 1800 us for the three added rounds. The check is in testbench commit faf9335::
+
+  BENCH FAIL at 1322567.401 ns in resets: frame 18 from shot 285 is the first after the ro reset, frame 17 from
+  shot 283 expected
+
+We built the mutant check's seed 13 bench with the new testbench (build/h9/quick/seed13). Mutant 4 failed
+resets in the lag 8 round at bench seeds 1 to 4 at the default periods and at seeds 1 and 2 at 120/90/50 and
+125/90/50 MHz. The same netlist with no mutant selected passed every one of those runs. We then reran the
+draw::
+
+  signoff run signoff/magelang_scr.toml --only mutants --seed 13 -j 4 --out build/h9/seed13
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before and now
+     - Control, before and now
+     - Survivors now
+     - Check time
+   * - seed 13
+     - 28 of 30, 29 of 30
+     - 19 of 20, 19 of 20
+     - 26, 108
+     - 296 s
+
+Mutant 4 is the only verdict that changed (``4,all,caught,test=resets``). For the other mutants only the run
+that caught them first differs. On the unmutated RTL, design (14 of 14), bench (17 of 17) and coverage (100.0 %
+of lines and branches by the design's own bench) pass in build/h9/fn, with 14.7 s of simulator wall time over
+the twelve runs (resets 4.4 s). make bench-trial passes all 30 runs at grades 120 and 125 (build/h9/trial).
+
+Not observable at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Seed 14 mutant 25. The hist side reads cfg_trk_ctrl only while the synchronized request differs from its
+  acknowledge (scr_hist_ctrl.sv, take_cfg). A hist reset clears cfg_req, the synchronizer and cfg_ack
+  together, and the only thing that toggles cfg_req is a COMMIT, which loads trk_ctrl_hold from the staging
+  register at the same edge. The staging register is reset and reads back through TRK_CTRL. A value left in
+  the hold register across a reset is therefore always overwritten before the hist side can take it. An AHB
+  reset does not touch the hold register in either design.
+- Seed 9 mutant 98. The hist clock controller resets accept_en low and keeps it low in its START cycle, so
+  the first edge after the release clears seen_first in both designs. Columns are not accepted until the
+  memory clear ends, 1,024 edges later. A hist reset in mid-shot followed by columns without fe_first, as
+  Magelang-SCR interface (Stops) describes, is therefore dropped by both.
+- Seed 13 mutant 108. restart_hold only masks push_ready. After a hist reset, push_ready is already low for at
+  least three edges, because read_confirm_seen is reset and comes back through a two-flop synchronizer, and
+  the mutant's stale hold is replaced by closed_delay (0) at the first edge.
+- Seed 8 mutant 29 and seed 13 mutant 26. We probed the root gate's enable in the seed 8 netlist during
+  stop_restart (bench seed 1, a temporary copy of the testbench, not kept). With no mutant it was low at
+  2,234 of 36,910 clk_ro edges, and with mutant 29 at none, and the run passed both ways. Mutant 26 holds
+  the same enable high by construction. Beats are still held off by the controller's beat enable, so the
+  stream stops and resumes as specified. With the gate open, the ro restart hold never rises. The ro side's
+  link flags are not stale after a restart in that case, because its synchronizers are clocked whenever clk_ro
+  runs. The beat enable rises only after the falling request has passed the pin synchronizer, so a pop of a
+  stale word would only be a discard. The cost is clock power, which the mutants check does not measure, and
+  the specification says that a gate opening too often goes unseen by the bench.
+- Seed 10 mutant 9 and seed 15 mutant 98. With b_men not reset, a HIST macro that was writing when the hist
+  reset asserted keeps its clock enable and writes at address 0 while the reset holds. The memory clear after
+  the release writes every word before any column is accepted, so no count can differ.
+- Seed 11 mutant 98 and seed 14 mutants 94 and 98. The window file's clear loads every entry with its reset
+  value, so that the file is defined after a reset whose edge a flop missed. In simulation every entry is
+  reset asynchronously and already holds that value, and no column is accepted during the clear, so a
+  missing load changes only the entry gates' enables.
+
+No bound in the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Seed 9 mutant 21. Inverting state[1] in stop_ack's STOPPED match leaves the acknowledge high in STOPPED and
+  lets it fall at the first RUN edge instead, one clk_hist cycle (9.708 ns) after the gate opens. The gate and
+  the restart at the sixth edge are unchanged. Magelang-SCR interface (Stops) says only that the acknowledge
+  falls once the request has fallen with the clock running. The fall crosses into clk_ahb through scr_sync,
+  so a one-cycle shift is within the synchronizer's own uncertainty. We probed ctl_hist_stop_ack in
+  stop_restart (bench seed 1) on the seed 9 netlist with a temporary copy of the testbench. The first 27
+  falls came at the same time as with no mutant, the 28th came one clk_ahb period (20 ns) later, and the run
+  passed. A bound would have to be added to the specification before the bench could check one.
+- Seed 10 mutant 104. This is seed 7 mutant 100 by another route. The ro soft reset is never cleared, so it
+  can differ only when ahb_hresetn and rst_ro_n are both low while it runs. The largest shift comes when
+  rst_ro_n is already low as RO_RESET is written and the AHB reset follows 3 ns later. The ro domain then
+  leaves reset at the pulse's end, up to 77 ns later than in the design. The AHB port is in reset for at
+  least 60 ns from that point, so its first data phase ends at the fourth clk_ahb edge after ahb_hresetn
+  rises. By then the ro copy in clk_ahb has released in both designs, so STATUS, CTRL and an RO_STOP write
+  behave alike. The stream's content does not depend on when the ro side leaves reset, and the specification
+  gives no bound on that release.
+
+Still open:
+
+- Seed 9 mutant 21 and seed 10 mutant 104 need a bound in the specification before a check can be written.
+  The other survivors above are argued equivalent at the ports by reading the RTL, not by a proof with the
+  memories and clock gates modelled.
+- Only seed 13 was run again. Seed 8 was not rerun with the newer bench. Seed 9 mutants 31, 90, 102 and 109,
+  seed 10 mutants 10 and 13, seed 11 mutant 10, seed 12 mutants 0, 94 and 98, seed 14 mutants 19 and 96 and
+  seed 15 mutants 7, 11 and 92 were not worked on.
+- The review bench was not changed, so review-broken was not run.
