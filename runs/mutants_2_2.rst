@@ -879,7 +879,9 @@ Still open:
 - Seed 9 mutant 21 and seed 10 mutant 104 need a bound in the specification before a check can be written.
   The other survivors above are argued equivalent at the ports by reading the RTL, not by a proof with the
   memories and clock gates modelled.
-- Only seed 13 was run again. Seed 8 was not rerun with the newer bench. Seed 9 mutants 31, 90, 102 and 109,
+- Only seeds 13 and 8 were run again. Seed 8, whose first run had the bench from before the stop_irq change,
+  gives 29 of 30 and 20 of 20 with the testbench of faf9335 (build/h9/seed8, 152 s), with the same survivor
+  29 and no verdict changed. Seed 9 mutants 31, 90, 102 and 109,
   seed 10 mutants 10 and 13, seed 11 mutant 10, seed 12 mutants 0, 94 and 98, seed 14 mutants 19 and 96 and
   seed 15 mutants 7, 11 and 92 were not worked on.
 - The review bench was not changed, so review-broken was not run.
