@@ -5,8 +5,96 @@ Each release is rebuilt from its release commit, in a clone of its own with an e
 signoff`` (with ``SIGNOFF_ARGS=--release`` for the release bars). Release 1.0 is commit 8aac207 and release 1.1
 is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 ECO layout. Release 2.0 is
 commit 832fcb2. Release 2.1 is commit 1bdf80a, whose make signoff builds and signs off 2.0 and then the 2.1 ECO
-layout. ``make release-layout`` builds 1.0's final layout from its commit and checks that the DEF comes out as
-released.
+layout. Release 2.2 is commit c5e5559. Its ``make release-layout`` builds 2.1's final layout from 1bdf80a and
+checks that the DEF comes out as released; the frozen check holds 2.2's boundary against it.
+
+Release 2.2
+-----------
+
+Release 2.2 of Magelang-SCR is commit c5e5559. It carries 2.1's function (the SHOT_OVERRUN interrupt) in the
+base layers as a new implementation from RTL, with ID version 0x04 and the same ports, pins, pin order and
+outline as 2.1 (Magelang-SCR specification, Release 2.2). Every interrupt event is ANDed with the reset copy
+that clears its flops, and the spare flops hang on gated spare branches.
+
+One clean clone of the commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``, which
+builds 2.1's final layout from its commit for the frozen check, builds 2.2 from RTL to GDS with its views,
+equivalence and own checks, signs it off and measures the spares' power, and then ``make sdc-check model-check
+lef-compare`` (runs/release_2_2.rst, run R7, 20 minutes in all). The sign-off run applied the release
+bars and ended::
+
+  SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
+
+2.1's final DEF came out as released (6d6fb2fc...), and 2.2's final DEF has the SHA-256 of the working build
+that recorded the sign-off figures (S22b, 13d30b7a...). Every view below comes from R7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/magelang_scr
+     - Bytes
+     - SHA-256
+   * - GDS
+     - final.gds
+     - 53,459,526
+     - d7efda3afff308613b2586bf01da80a6a7705f99a3a3a5960378164f41811167
+   * - LEF (outline and pins equal to 2.1's)
+     - views/magelang_scr.lef
+     - 346,917
+     - 1d40cbb3461ba52ba8dfb872eeaab8d97cad91a47d0a376eaf3bfcce5c495c91
+   * - Liberty, slow (1.08 V, 125 C)
+     - views/magelang_scr_slow.lib
+     - 2,207,702
+     - 142c86de943b250259b14e3cbb189ce0b58b4893256b5c1e61ec50759c003d6f
+   * - Liberty, fast (1.32 V, -40 C)
+     - views/magelang_scr_fast.lib
+     - 2,212,632
+     - d5eaa9d9c658748e0a63d01f2eba19f8f8ecc0115d3f9f2b2d7a383e2a4d30e2
+   * - netlist
+     - views/magelang_scr.v
+     - 8,295,305
+     - cca440931303b6744a5c1beb2ab1a7133302bfc5e11e6b159324565cd24cc58a
+   * - SPEF, slow
+     - views/magelang_scr.slow.spef
+     - 56,301,277
+     - 9a232f48e8270a166949de4f2e9dd34d98fba0b8d597d5e0f634ece56b114d51
+   * - SPEF, fast
+     - views/magelang_scr.fast.spef
+     - 56,301,277
+     - 9a232f48e8270a166949de4f2e9dd34d98fba0b8d597d5e0f634ece56b114d51
+   * - SDC, func
+     - views/magelang_scr.func.sdc
+     - 451,919
+     - d49c9e5ef4ff3b3308489e0e6ab2fe4c77e746ea3aaad32fd03b600d4ef0180e
+   * - SDC, shift
+     - views/magelang_scr.shift.sdc
+     - 455,623
+     - 77e64e5a20a614ca7fde49bda0aea4f1fe048d54fec6d17798752cafefe29d1a
+   * - final DEF
+     - final.def
+     - 52,214,600
+     - 13d30b7ab2ba7a561d494ef31e19bba185883ee6b46f90fbce61fcbe93f35665
+
+The GDS differs by checksum from build to build of the same layout, since the merge writes the date into the
+library's and each cell's header. Without those dates, R7's GDS and S22b's build are equal record for record,
+so the DEF is the layout's fingerprint. The views checks on them::
+
+  SDC func  slow setup +1.100 ns  hold +0.198 ns  router +1.099 / +0.198 ns
+  SDC func  fast setup +4.305 ns  hold +0.080 ns  router +4.305 / +0.080 ns
+  SDC CHECK PASSED
+  MODEL CHECK PASSED
+  LEF COMPARE PASSED: outline 2364.0 x 1697.22 um, 636 pins, 766 shapes equal
+
+Changes since 2.1:
+
+- Registers: ID 0x534304WW; every other register and rule as 2.1.
+- Function: each interrupt event closed by its domain reset as that reset asserts (zero-delay function
+  unchanged); the overrun crossing constrained under the netlist's names.
+- Layout: a new implementation on 2.1's floorplan, pins and outline, so a full mask set; 77 spare clusters placed
+  afresh, 12 clk_ahb spare flops within 150 um of the register unit, every spare flop on one of seven gated
+  branches (spares 0.062 mW against 2.1's 1.09 to 1.22 mW).
+- Figures: power 70.03 mW, setup +1.089 ns, hold +0.049 ns (S22b and R7).
+- Timing model: every arc can move, as from 1.1 to 2.0 (Magelang-SCR integration notes, Release 2.2).
 
 Release 2.1
 -----------

@@ -339,6 +339,15 @@ from extracted parasitics.
      - 0
      - 0.760
      - 31,611
+   * - R6, R7 (release 2.2)
+     - final
+     - +1.09
+     - 0
+     - +0.049
+     - -
+     - 0
+     - 0.760
+     - 31,611
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -403,6 +412,8 @@ spares' power, 0.062 mW), ``reset_margin_2_2.rst`` (the interrupt events' reset 
 periods), ``formal_2_2.rst``, ``mutants_2_2.rst``, ``drc_extra_2_2.rst`` (X6 and A3) and
 ``speed_scoping_2_2.rst`` (run SC1 at the trial speed grades, not signed off). ``layout_2_2.png`` shows L22-4's
 layout and ``spares_2_2.png`` its spare clusters and branch gates.
+R6 (d247104) and R7 (c5e5559) are clean release builds of 2.2, each with SIGNOFF PASS and the release bars and
+each with S22b's final DEF; R7 followed a testbench change and is the release (``release_2_2.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
