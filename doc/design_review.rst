@@ -422,8 +422,8 @@ The plan for release 2.2 (2.1's function in the base layers as a new implementat
 interrupt events closed by their reset, gated spare branches and the SDC's period variables) was read against
 the requirements, the whole plan, the limits and the project at release 2.1, before the RTL and flow changes
 were written. The covering results come from sign-off run S22b, whose layout is that of release 2.2, and from
-the 2.2 run records. The clean release build uses the same flow and sources and had not run when they were
-taken.
+the 2.2 run records. The clean release build R7 (c5e5559) came out with the same final DEF and signed off with
+the release bars (runs/release_2_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -522,4 +522,5 @@ Of the points that the review did not check:
   (runs/formal_2_2.rst). formal-words, which stays outside make formal, was not run.
 - S22b's static drop is 0.059 % on VDD and 0.047 % on VSS, and its DRC has no marker. The kit's extra rules
   (X6) and the strict antenna deck (A3) give no marker either (runs/drc_extra_2_2.rst).
-- The time of the 1bdf80a rebuild is not recorded. It belongs to the clean release build, which had not run.
+- The 1bdf80a rebuild took about 1.3 minutes of R7 (archive at 00:46:56, 2.1's DEF checked at 00:48:12), since
+  the flow is fast on this machine.

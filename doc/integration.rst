@@ -664,8 +664,8 @@ Release 2.2
 
 Release 2.2 is a new implementation from RTL of 2.1's function, with SHOT_OVERRUN in the base layers and the
 spares placed afresh (Magelang-SCR specification, Release 2.2). The figures below are those of sign-off run
-S22b and of the checks on its layout, which is the layout of release 2.2. The clean release build uses the same
-flow and sources and had not run when they were taken. For the chip:
+S22b and of the checks on its layout, which is the layout of release 2.2. The clean release build R7 (c5e5559)
+came out with the same final DEF (runs/release_2_2.rst). For the chip:
 
 - Registers: ID reads 0x534304WW (0x53430406 at W = 6). IRQ_STATUS and IRQ_ENABLE keep bits 4:0, and every
   other register and rule is that of 2.1 (Magelang-SCR interface, Registers).

@@ -1858,8 +1858,8 @@ input moved to another leaf of the same tree.
      - 0.080
 
 The figures are from ``make clock-check`` on the layout of sign-off run S22b, the layout of release 2.2
-(runs/reset_margin_2_2.rst). The clean release build uses the same flow and sources and had not run when they
-were taken. The flop side came to 0.337 to 0.348 ns at the slow corner and 0.139 to 0.144 ns at the fast one,
+(runs/reset_margin_2_2.rst). The clean release build R7 (c5e5559) came out with the same final DEF and
+the same margins. The flop side came to 0.337 to 0.348 ns at the slow corner and 0.139 to 0.144 ns at the fast one,
 at the early derate, which is less than the reset-to-output read from the Liberty above. The gate side is
 0.128 to 0.158 ns and 0.053 to 0.065 ns, so every margin is still positive, and the fast corner leaves the
 least. ``make reset-margin-broken`` failed both of its copies, one with the AND's reset input on another leaf
