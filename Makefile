@@ -265,24 +265,23 @@ formal-skips-broken:
 	$(call skip_broken,prof_skip,three_rows,scr_trk_prof_lane,prof_skip_three_rows)
 	$(call skip_broken,prof_skip,last_write,scr_trk_prof_lane,prof_skip_against_last_write)
 
-# RELEASE 2.1 LAYOUT
+# RELEASE 2.2 LAYOUT
 # Sign-off holds ports, pins, pin order and outline against the final layout of
-# release 2.1, which kept those of 1.0 and 2.0. It is built with its views from
-# the release commit in a folder of its own (2.0's flow, then 2.1's metal ECO)
-# and must come out as released.
-REF_COMMIT := 1bdf80a7e6e252ceee70ada527191de8c1a8d109
-REF_DEF_SHA := 6d6fb2fc33f32c9dddc95ea3ad35c27db41950d4bdf4663017de6d6a86b5d0ba
-REF_DIR := build/release_2_1
-REF_BUILD := $(REF_DIR)/build/$(DESIGN)_eco2
+# release 2.2, which kept those of 1.0 to 2.1. It is built with its views from
+# the release commit in a folder of its own and must come out as released.
+REF_COMMIT := c5e5559af4929c5891da6a3db9ee50bd25ab78ec
+REF_DEF_SHA := 13d30b7ab2ba7a561d494ef31e19bba185883ee6b46f90fbce61fcbe93f35665
+REF_DIR := build/release_2_2
+REF_BUILD := $(REF_DIR)/build/$(DESIGN)
 release-layout: $(REF_DIR)/passed
 $(REF_DIR)/passed:
 	rm -rf $(REF_DIR) && mkdir -p $(REF_DIR)
 	git archive $(REF_COMMIT) | tar -x -C $(REF_DIR)
-	$(MAKE) -C $(REF_DIR) eco-layout eco-views THREADS=8 > $(REF_DIR).log 2>&1 || { tail -20 $(REF_DIR).log; exit 1; }
+	$(MAKE) -C $(REF_DIR) finish views THREADS=8 > $(REF_DIR).log 2>&1 || { tail -20 $(REF_DIR).log; exit 1; }
 	echo "$(REF_DEF_SHA)  $(REF_BUILD)/final.def" | sha256sum -c
 	touch $@
 
-# The abstract's outline and pins against release 2.1's; LEF_REFERENCE names
+# The abstract's outline and pins against release 2.2's; LEF_REFERENCE names
 # another abstract.
 LEF_REFERENCE ?= $(REF_BUILD)/views/$(DESIGN).lef
 lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)

@@ -32,13 +32,13 @@
   "clocks": [
     {
       "port": "clk_hist",
-      "period_ns": 9.708,
-      "target_ns": 9.708
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "clk_ro",
-      "period_ns": 13.333,
-      "target_ns": 13.333
+      "period_ns": 11.111,
+      "target_ns": 11.111
     },
     {
       "port": "clk_ahb",
@@ -77,18 +77,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stop_restart",
-      "+test=resets",
-      "+test=registers",
-      "+test=window",
-      "+test=saturation",
-      "+test=overrun",
-      "+test=shortshots",
-      "+test=commit",
-      "+test=random",
-      "+test=stop_irq",
-      "+test=shot_overrun"
+      "+test=workload +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=stop_restart +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=resets +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=registers +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=window +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=saturation +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=overrun +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=shortshots +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=commit +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=random +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=stop_irq +ro_period_ns=11.111 +ahb_period_ns=20.0",
+      "+test=shot_overrun +ro_period_ns=11.111 +ahb_period_ns=20.0"
     ],
     "timescale": "1ns/1ps"
   },

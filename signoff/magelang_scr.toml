@@ -34,7 +34,7 @@ model = "tb/models/scr_sram_2p.sv"
 [[extra_bench]]
 top = "scr_review_tb"
 files = ["model/scr_model_pkg.sv", "tb/scr_scoreboard_pkg.sv", "tb/scr_scene_pkg.sv", "tests/bench/scr_review_tb.sv"]
-plusargs = ["+test=swap_in_flight", "+test=reset_frames", "+test=reset_frames +seed=4"]
+plusargs = ["+test=swap_in_flight +ro_period_ns=11.111", "+test=reset_frames +ro_period_ns=11.111", "+test=reset_frames +seed=4 +ro_period_ns=11.111"]
 
 # SCAN
 [[inserted]]
@@ -97,15 +97,30 @@ to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed",
 reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
 
 
-# RELEASE 2.2
-# The chip takes 2.2 in place of 2.1, so ports, pins, pin order and outline stay
-# those of release 2.1's final layout, which kept 1.0's (make release-layout).
+# RELEASE 3.0
+# The chip takes 3.0 in place of 2.2, so ports, pins, pin order and outline stay
+# those of release 2.2's final layout, which kept 1.0's (make release-layout).
 [frozen]
-start = "build/release_2_1/build/magelang_scr_eco2/final.def"
+start = "build/release_2_2/build/magelang_scr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a new implementation of 2.1's function: placement, clock tree and routing are free, the chip's view of the block is not"
+reason = "release 3.0 is a faster speed grade of 2.2's function: placement, clock tree and routing are free, the chip's view of the block is not"
 
-# Power target of release 2.0, 10 % under release 1.1 on the same workload, held by 2.2
+# Goals of the 120 MHz speed grade (Magelang-SCR specification, Release 3.0):
+# clk_hist at 8.333 ns and clk_ro at 11.111 ns
+[[goal]]
+figure = "period_ns"
+max = 8.333
+
+[[goal]]
+figure = "period_clk_ro_ns"
+max = 11.111
+
+# 1,875,000 shots/s ideal, less 0.3 % for frame ends stamped at clk_ro edges
+[[goal]]
+figure = "bench_shots_per_second"
+min = 1870000
+
+# 2.0's 81.7 mW at the same energy per shot, scaled by 120/103
 [[goal]]
 figure = "power_mw"
-max = 81.7
+max = 95.0
