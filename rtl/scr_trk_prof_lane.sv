@@ -26,6 +26,7 @@ module scr_trk_prof_lane (
   logic [3:0][2:0] held_leak;          // one copy a row
   logic [7:0]  held_inc;
   logic [31:0] new_counts;
+  logic [3:0]  row_changed;
   logic        counts_changed;
   logic        port_write_en;
   logic [7:0]  port_write_addr;
@@ -91,29 +92,35 @@ module scr_trk_prof_lane (
   end
 
   // LEAKY UPDATE (stage 4)
+  // The leak rounds up, so that a row without hits decays to zero instead of resting below 2^leak, where
+  // its residue would still read as a fit. Every leak's share is formed at once and the held leak picks
+  // one, which keeps the variable shift off the long path.
   for (genvar j = 0; j < 4; j++) begin : g_row
     logic [7:0] count;
-    logic [8:0] rounded;
+    logic [7:0][7:0] leaked_by;
     logic [7:0] leaked;
     logic [7:0] kept;
     logic [7:0] added;
     logic [8:0] raised;
 
     assign count = held_counts[8*j +: 8];
-    // The leak rounds up, so that a row without hits decays to zero instead of resting
-    // below 2^leak, where its residue would still read as a fit.
-    assign rounded = {1'b0, count} + 9'((9'd1 << held_leak[j]) - 9'd1);
-    assign leaked = 8'(rounded >> held_leak[j]);
+    for (genvar shift = 0; shift < 8; shift++) begin : g_shift
+      assign leaked_by[shift] = (count >> shift) + 8'(|(count & 8'((9'd1 << shift) - 9'd1)));
+    end
+    assign leaked = leaked_by[held_leak[j]];
     assign kept = count - leaked;
     assign added = held_hits[j] ? held_inc : 8'd0;
     assign raised = {1'b0, kept} + {1'b0, added};
     assign new_counts[8*j +: 8] = raised[8] ? 8'hFF : raised[7:0];
+
+    // A row keeps its count when the hits add back what leaked, or when it saturates at 255 already.
+    assign row_changed[j] = raised[8] ? (count != 8'hFF) : (leaked != added);
   end
 
   // WRITE PORT REGISTERS (stage 5)
   // A word whose four counts come out unchanged is not written back, since it already holds them. No other
   // write reaches the word between its read and here, because a column has one update in flight at most.
-  assign counts_changed = (new_counts != held_counts);
+  assign counts_changed = |row_changed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
