@@ -524,3 +524,91 @@ Of the points that the review did not check:
   (X6) and the strict antenna deck (A3) give no marker either (runs/drc_extra_2_2.rst).
 - The 1bdf80a rebuild took about 1.3 minutes of R7 (archive at 00:46:56, 2.1's DEF checked at 00:48:12), since
   the flow is fast on this machine.
+
+Release 3.0 plan
+----------------
+
+The plan for release 3.0, the 120 MHz speed grade of 2.2 (clk_hist 120 MHz, clk_ro 90 MHz, clk_ahb 50 MHz, ID
+version 0x05, 2.2's function, pins and outline), was read against the requirements, the plan, the locked limits
+and testbench, and 2.2's scoping, bench-bound and release records, with cases worked at 120/90/50 MHz. Two
+serious faults and two minor ones were shown, each with its failing case, and the plan was corrected. No
+covering run of 3.0 is recorded yet, so the last column says what is still to run and will take the run names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R30-1
+     - The plan asked for a HIST macro clock lead of 0.15 to 0.30 ns, which it said keeps skew near 0.5 ns.
+       The 0.015 ns lead for zero slack is the capture registers' early arrival less the macro's late
+       arrival, but skew counts late arrivals, so it also pays the capture registers' derate gap (about
+       0.2 ns) and their distance to the latest sink (0.1 ns). A 0.30 ns lead puts g_rmw[1]'s macro at
+       1.555 ns against the latest sink at 2.152 ns, 0.597 ns of skew. Moving the capture registers later
+       instead costs skew one for one (0.458 ns plus the lead), so 0.15 ns already gives 0.608 ns. A check
+       that fails only where a macro does not lead would pass a read that misses by 0.2 ns.
+     - serious
+     - the lead is defined as the timer sees the read path (capture early less macro late) and held to 0.10
+       to 0.20 ns at the slow corner, about 0.40 to 0.50 ns of clk_hist skew; it comes from the macro's own
+       branch only, with no SDC latency, ideal clock or exception, and delaying the capture registers is
+       ruled out; more margin comes from bringing the latest sinks earlier (Magelang-SCR specification,
+       Release 3.0, HIST macro clock lead)
+     - ``make clock-check`` on the 3.0 layout: each HIST macro's lead at both corners and clk_hist skew with
+       the macro pins counted, failing under 0.10 ns of lead or over 0.6 ns of skew; ``make
+       clock-lead-broken`` must fail on 2.2's layout
+     - to run
+   * - R30-2
+     - A throughput goal of 1,875,000 shots/s leaves 4.6 ns over the nine measured frames (ideal 1,875,075
+       at 8.333 ns). The workload stamps frame ends at clk_ro edges, and 2.2's sign-off run came out 7.2 ns
+       late, which at 120 MHz gives 1,874,958 and fails on the clocks' phases alone.
+     - serious
+     - goal at 1,870,000 shots/s, 0.3% under the ideal; one lost cycle a shot gives 1,846,000 and still
+       fails
+     - the sign-off goal bench_shots_per_second >= 1,870,000 on the workload run of the 3.0 sign-off
+     - to run
+   * - R30-3
+     - The plan ran the bench once more at 2.2's periods as a sign-off run. design.json holds twelve runs,
+       the most that sign-off takes, and its clock list sets the period that sign-off passes to every run.
+     - minor
+     - design.json's clock list carries 8.333, 11.111 and 20 ns, and every run takes +ro_period_ns=11.111 and
+       +ahb_period_ns=20.0 (cf4930d); the 103/75/50 MHz set runs through ``make bench-trial``, which also
+       runs 125/90/50 MHz, outside sign-off
+     - the bench runs of the 3.0 sign-off at 120/90/50 MHz; ``make bench-trial`` at 103/75/50 and
+       125/90/50 MHz, recorded in runs/bench_trial_3_0.rst
+     - to run
+   * - R30-4
+     - The pairing of clk_hist at 120 MHz with clk_ro at 75 MHz cannot be shown by the locked workload, whose
+       frames are 24 shots: 12.80 us against about 14.27 us of readout (1,041 beats, the fit wait and the
+       first word), so every frame boundary finds the bank busy and frames are extended.
+     - minor
+     - the review bench runs at 120/75/50 MHz with 27-shot frames (14.40 us), which must run without dead
+       time, and with 24-shot frames, which must be extended; the specification derives the least frame for
+       each pairing and the integration notes give it
+     - ``make review-pairing``, both cases checked against the model
+     - to run
+
+The review also checked these figures by reading alone, without a run:
+
+- 1,152 clk_ro cycles in a 24-shot frame at 120/90 MHz against about 1,075 needed;
+- the readout FIFO's pop-to-push loop of about 8.75 clk_ro cycles against 16 entries;
+- the restart bound of 6 clk_hist cycles, with the stop pin's bound following the period variable, and the
+  stop acknowledge at 37.2 of 40 cycles;
+- the uncertainties of 3.5% and 3.6% within the locked floors, and the port budgets at 120 MHz from SC1
+  (``fe_`` +1.788 ns, ``ro_`` outputs +3.603 ns, ro_tready +1.131 ns);
+- the power goal's arithmetic;
+- ID 0x05 needing only the model's constant, since the locked testbench reads it from the model.
+
+It did not check:
+
+- Whether one register stage closes the tracker lane. The lane was reordered without a register stage instead
+  (Magelang-SCR specification, Release 3.0, Tracker lane), and whether that meets 8.333 ns at placement is for
+  the trial placement to show.
+- The reconvergence credit lost when a macro gate taps the tree higher up.
+- Fast-corner hold once hold cells at the macro inputs go.
+- The port-register clock-spread rule at the shorter periods.
+- Pulse width and power with clk_ro at 90 MHz.

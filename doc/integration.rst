@@ -277,8 +277,8 @@ Register map
 
 Each placement decodes a 12-bit byte address (4 KiB) on its own AHB-Lite port. The base address of each
 placement in the chip's map is chosen by the integrator. ID reports the block's version and WINDOW_ROWS
-(0x53430106 in release 1.0, 0x53430206 in releases 1.1 and 2.0, 0x53430306 in release 2.1 and 0x53430406 in
-release 2.2). ctl_irq is a level, active high, on clk_ahb timing.
+(0x53430106 in release 1.0, 0x53430206 in releases 1.1 and 2.0, 0x53430306 in release 2.1, 0x53430406 in
+release 2.2 and 0x53430506 in release 3.0). ctl_irq is a level, active high, on clk_ahb timing.
 
 Supply and static drop
 ----------------------
@@ -932,3 +932,57 @@ shift gives the same figures):
 
 The limits are 2.7 ns insertion and 0.6 ns skew per domain. The latest clk_ahb sink is a spare flop
 (spare_29_flop0), and the earliest an enable flop (spare_gate_clk_ahb_nw_enable).
+
+Release 3.0
+-----------
+
+Release 3.0 is the 120 MHz speed grade of release 2.2, for a sensor that fires its laser more often
+(Magelang-SCR specification, Release 3.0). It has 2.2's function, and the chip takes it in place of 2.2 with the
+faster clocks. For the chip:
+
+- Registers: ID reads 0x534305WW (0x53430506 at W = 6). Every other register and rule is that of 2.2
+  (Magelang-SCR interface, Registers).
+- Boundary: ports, pins with their layers and shapes, pin order and outline are those of 2.2, held by
+  sign-off's frozen table against 2.2's final layout rebuilt from c5e5559. ``make lef-compare`` against 2.2's
+  abstract is still to run.
+- Masks: placement, clock tree and routing are new, so 3.0 needs a full mask set.
+
+Each grade runs the block at one pair of clk_hist and clk_ro, with clk_ahb at 50 MHz. A frame of the least
+length or longer runs without dead time with ro_tready high. A shorter frame finds the readout bank still busy
+at its boundary, so the block extends it to the next boundary and sets FRAME_EXTENDED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_hist
+     - clk_ro
+     - Shots/s
+     - Least frame without dead time
+   * - release 2.2
+     - 103 MHz (9.708 ns)
+     - 75 MHz (13.333 ns)
+     - 1,609,375
+     - 24 shots
+   * - release 3.0
+     - 120 MHz (8.333 ns)
+     - 90 MHz (11.111 ns)
+     - 1,875,000
+     - 24 shots
+   * - release 3.0 with a 75 MHz packer
+     - 120 MHz (8.333 ns)
+     - 75 MHz (13.333 ns)
+     - 1,875,000
+     - 27 shots
+
+The least frames come from the readout budget of the specification (Release 3.0, Clock pairing and frame
+length), in which a frame's readout is 1,041 beats with the fit wait and the first word. At 120/90 MHz the
+budget would also allow 23 shots, but 24 is the figure that the block is specified and run at. A chip whose
+packer keeps clk_ro at 75 MHz sets FRAME_SHOTS to 27 or more. That pairing is shown by ``make review-pairing``,
+which is still to run.
+
+The external delays stay 4.3 ns on ``fe_``, 6.0 ns on ``ro_`` and 10 ns on ``ahb_``, ``ctl_`` and ``rst_``, so
+the front end, the packer and the fabric keep the time that they had at 2.2. Rules counted in cycles keep their
+counts (Magelang-SCR interface), so at 120 MHz the stop acknowledge comes within 40 clk_hist cycles (333 ns)
+and a column with fe_first is accepted from the sixth clk_hist edge after a restart (50 ns). The minimum reset
+length stays 60 ns.

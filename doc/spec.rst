@@ -2098,3 +2098,382 @@ Verification of release 2.2
      - the overrun toggle listed and bounded
      - S22b: no unlisted crossing, 848 excepted endpoints (2.1's 844 and the four of the overrun crossing),
        SIGNOFF PASS with 30 checks
+
+Release 3.0
+-----------
+
+Release 3.0 is a faster speed grade of release 2.2 for a sensor that fires its laser more often. clk_hist runs
+at 120 MHz and clk_ro at 90 MHz, clk_ahb stays at 50 MHz, and the block takes 1,875,000 shots/s. Function,
+register map, ports, pins, pin order and outline are those of 2.2, so the chip can take 3.0 in place of 2.2.
+The ID version becomes 0x05, since the new mask set must be told apart by test and software. Release 2.2 stays
+buildable from its commit c5e5559 and keeps its own periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.2
+     - Release 3.0
+   * - clk_hist
+     - 9.708 ns (103 MHz)
+     - 8.333 ns (120 MHz)
+   * - clk_ro
+     - 13.333 ns (75 MHz)
+     - 11.111 ns (90 MHz)
+   * - clk_ahb
+     - 20.0 ns (50 MHz)
+     - 20.0 ns (50 MHz)
+   * - scan shift, every chain
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+   * - shots/s at 64 clk_hist cycles a shot
+     - 1,609,375
+     - 1,875,000
+
+The sections above still describe 2.2 at its periods. Where a figure below differs from them, it holds for
+3.0 only.
+
+Choice of 120 MHz
+~~~~~~~~~~~~~~~~~
+
+The HIST read sets the grade. Run SC1 timed 2.2's routed layout at trial periods (runs/speed_scoping_2_2.rst),
+and its worst read, from g_rmw[1]'s macro into its capture register at the slow corner, needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the HIST read
+     - ns
+   * - macro clock-to-output, before derate
+     - 7.447
+   * - the same with the 5% late derate
+     - 7.819
+   * - setup of the capture register
+     - 0.320
+   * - setup uncertainty
+     - 0.292
+   * - reconvergence credit
+     - -0.083
+   * - total, with the derated clock-to-output
+     - 8.348
+
+Against 8.333 ns the macro clock must lead its capture registers by 0.015 ns for zero slack. On 2.2's layout
+it lags them by 0.260 ns (2.115 ns late at the macro against 1.855 ns early at the register), which gives
+SC1's -0.275 ns. A lead of 0.10 to 0.20 ns recovers the read with some margin and keeps skew within its limit
+(HIST macro clock lead, below). At 125 MHz (8.0 ns) the lead for zero slack alone is 0.348 ns, and SC1 puts
+clk_hist skew at 0.646 ns with it, over the 0.6 ns limit before any margin. The tracker lane also missed
+125 MHz by 0.474 ns. 125 MHz therefore needs faster HIST memories, and we leave it to a later derivative.
+
+In SC1 the tracker lane missed 120 MHz by 0.141 ns, and every other class and every crossing bound met
+120/90 MHz with 1 ns or more.
+
+Uncertainty and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked limits were set for 103 MHz and stay as they are. They act as floors at the new periods. The setup
+uncertainties stay 0.292, 0.400 and 0.600 ns, which is 3.5% of clk_hist's 8.333 ns and 3.6% of clk_ro's
+11.111 ns, more than the 3% that the specification asks. Hold uncertainty stays 50 ps.
+
+Port budgets stay in nanoseconds, so the chip's side keeps the time it had and the block's side loses what the
+periods lose. The time left inside is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay (ns)
+     - Left inside, 2.2 (ns)
+     - Left inside, 3.0 (ns)
+     - SC1 slack at 120/90 MHz (ns)
+   * - ``fe_`` inputs
+     - 4.3
+     - 5.12
+     - 3.74
+     - +1.788
+   * - ``ro_`` outputs
+     - 6.0
+     - 6.93
+     - 4.71
+     - +3.603
+   * - ro_tready
+     - 6.0
+     - 6.93
+     - 4.71
+     - +1.131
+   * - ``ahb_`` and ``ctl_``, in and out
+     - 10
+     - 9.40
+     - 9.40
+     - +7.065 (worst clk_ahb path)
+
+The SC1 figures are those of 2.2's layout at the trial periods, not of a 3.0 build.
+
+HIST macro clock lead
+~~~~~~~~~~~~~~~~~~~~~
+
+Each HIST macro's clock leads its 32 read capture registers (u_hist_path.g_rmw[k].u_rmw.rd_data) by 0.10 to
+0.20 ns at the slow corner. The lead is taken as the timer sees the read path::
+
+  lead = (capture registers' clock arrival, early derate) - (macro clock pin's arrival, late derate)
+
+With 0.10 ns the read keeps 0.085 ns of slack, and with 0.20 ns it keeps 0.185 ns. At the fast corner the read
+has more than 2.5 ns to spare, and the lead shrinks with the tree delay there (about half).
+
+The lead is built into the tree from the macro's own branch. The CLK input of the macro's clock gate
+(g_rmw[k].u_rmw.u_sram.u_icg) taps the clk_hist tree above the leaves that drive the capture registers, so the
+macro's clock arrives earlier. No clock latency, ideal clock or timing exception in the SDC may stand in for
+it. Delaying the capture registers is ruled out as well, because it costs skew and insertion one for one. In
+SC1 that choice took clk_hist to 0.473 ns of skew and 2.404 ns of insertion at 120 MHz for leads of up to
+0.275 ns.
+
+Skew counts late arrivals, so a lead costs more skew than its own size. The macro's late arrival is the
+capture registers' early arrival less the lead, while the latest clk_hist sink lies beyond the capture
+registers' late arrival. On SC1's figures the capture registers arrive at 1.855 ns early and about 2.050 ns
+late, a derate gap of about 0.2 ns, and the latest sink (u_ro_fifo.memory[3].word[42]) arrives at 2.152 ns,
+about 0.1 ns further. Skew is then about 0.297 ns plus the lead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead (ns)
+     - Macro clock, late (ns)
+     - clk_hist skew, slow (ns)
+   * - 0.10
+     - 1.755
+     - 0.397
+   * - 0.20
+     - 1.655
+     - 0.497
+   * - 0.30
+     - 1.555
+     - 0.597
+
+The range of 0.10 to 0.20 ns thus leaves about 0.10 to 0.20 ns under the 0.6 ns limit. Where more margin is
+needed, the latest clk_hist sinks are brought earlier, and the lead is not made larger.
+
+The lead also moves the macro's input checks. Input setup loses the lead from more than 6 ns of slack at
+120 MHz (SC1). Input hold gains it, so part of the hold cells on the macro inputs can go. On 2.2's layout 214
+of the 616 HIST macro input pins carry them (224 delay cells and 93 hold buffers), and the 3.0 record counts
+them before and after the lead, with the fast-corner hold that remains.
+
+``make clock-check`` reports each HIST macro's lead at both corners and clk_hist skew with the macro clock pins
+counted as sinks. It fails on a lead under 0.10 ns at the slow corner or on skew over 0.6 ns in any domain.
+``make clock-lead-broken`` runs it on 2.2's layout, whose macros lag their capture registers, and must fail.
+
+Tracker lane
+~~~~~~~~~~~~
+
+Stage 4 of scr_trk_prof_lane forms the leaky update of four 8-bit counts and decides whether the word is
+written back. In 2.2 each row added 2^TRK_LEAK - 1 to its count, shifted the sum by the held leak, subtracted
+the result and added the hits, and a 32-bit compare of the new word with the old decided the write-back. The
+path was 37 cells deep and missed 120 MHz by 0.141 ns in SC1.
+
+3.0 keeps the arithmetic and reorders it:
+
+- Each row forms all eight leak shares at once, the count divided by 2^k and rounded up for k = 0 to 7, and
+  the held leak selects one. The variable shift leaves the long path.
+- The write-back is decided per row. When the sum does not saturate, the new count is count - leaked + added,
+  which equals the old count only when leaked equals added. When it saturates, the new count is 255, which
+  equals the old count only when that was already 255. The word is written when any row changes.
+
+Both rules give the same values as 2.2's for every count, leak and increment. The change is combinational and
+keeps every register stage, so the lane updates and writes back in the same cycles as 2.2's. No write is
+delayed, and no read or clear of a profile word can meet an update that has not yet been written, as in 2.2.
+An equivalence run of the module proved it equal to 2.2's scr_trk_prof_lane (c5e5559) before the change was
+committed (7cf80f9). ``make lane-equiv`` is to repeat that proof from the checkout.
+
+Function and bench
+~~~~~~~~~~~~~~~~~~
+
+The testbench is locked as released in 2.2, so every run, bound and check of 2.2 holds unchanged. The model
+differs from 2.2's only in its version constant (8'h05), and ID_VALUE carries version 0x05, so ID reads
+0x534305WW (0x53430506 at W = 6).
+
+design.json lists the clocks at 8.333, 11.111 and 20 ns. Sign-off passes the first clock's period to every run
+as +period_ns, and every run, those of the review bench included, takes +ro_period_ns=11.111 and
++ahb_period_ns=20.0. design.json already holds twelve runs, the most that sign-off takes, so the bench at 2.2's
+periods and at 125/90/50 MHz runs through ``make bench-trial``, outside sign-off.
+
+The counts of Clocks, resets and stops keep their cycles at the new periods:
+
+- Restart. The worst case stays 5 clk_hist edges against the 6 allowed (50.0 ns at 8.333 ns). The spare cycle
+  holds the path from the pin to the first stage, bounded at 18.333 ns (10 ns + hist_period).
+- Stop. The acknowledge flop rises at the 29th edge, and the pin follows within one hist_period for the
+  crossing path and 60 ns of clk_ahb, 37.2 clk_hist cycles in all against the 40 allowed.
+- Crossings. The SDC's period variables default to 8.333, 11.111 and 20 ns, so the bounds become 8.333,
+  11.111, 18.333 and 21.111 ns.
+
+Goals
+~~~~~
+
+The sign-off configuration holds the locked limits and adds the grade's goals. The figures that sign-off does
+not measure are held by the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Derivation
+     - Checked by
+   * - clk_hist period
+     - period_ns <= 8.333
+     - 120 MHz
+     - sign-off goal
+   * - clk_ro period
+     - period_clk_ro_ns <= 11.111
+     - 90 MHz
+     - sign-off goal
+   * - throughput on the workload
+     - bench_shots_per_second >= 1,870,000
+     - see below
+     - sign-off goal, with the locked 1.6 M
+   * - power on the workload, typical corner
+     - power_mw <= 95.0
+     - 2.0's 81.7 mW at the same energy per shot, times 120/103, is 95.2 mW, set at 95.0 mW
+     - sign-off goal, in place of 81.7 mW
+   * - spares' power
+     - 0.4 mW or less
+     - as in 2.2
+     - ``make spare-power``
+   * - HIST macro clock lead, slow corner
+     - 0.10 to 0.20 ns
+     - HIST macro clock lead, above
+     - ``make clock-check``
+   * - skew per domain, macro clock pins counted
+     - 0.6 ns or less
+     - the specification's limit
+     - ``make clock-check``
+   * - insertion per domain, clk_hist from its corner pin
+     - 2.7 ns or less
+     - the specification's limit
+     - ``make clock-check``
+   * - reset margins of the five interrupt events
+     - positive at both corners
+     - Release 2.2, Events closed by their reset
+     - ``make clock-check``
+   * - restart request to first accepted column
+     - 6 clk_hist cycles or less (50 ns)
+     - the specification's bound
+     - bench run stop_restart
+
+Throughput. The ideal rate is 120 MHz over 64 cycles a shot, 1,875,000 shots/s, or 1,875,075 at 8.333 ns. The
+workload measures between frame ends, which it stamps at clk_ro edges, and 2.2's sign-off run came out 7.2 ns
+late over its nine measured frames. The same offset at 120 MHz gives 1,874,958 shots/s, under the ideal on the
+clocks' phases alone. The goal therefore sits at 1,870,000, 0.3% under the ideal. One lost clk_hist cycle a
+shot would give 1,846,000 and fail it.
+
+Clock pairing and frame length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame runs without dead time when its readout ends before the next frame ends, so that the bank is free at
+the boundary. The readout of a frame is its 1,041 beats (one info beat, 16 position beats and 1,024 count
+beats) with ro_tready high, after the 32 clk_hist cycles of fit wait and the first word's trip to the pin
+(Readout, Readout budget). The least frame without dead time is that time over one shot (64 clk_hist cycles),
+rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 103/75 MHz (2.2)
+     - 120/90 MHz (3.0)
+     - 120/75 MHz
+   * - one shot, 64 clk_hist cycles
+     - 0.621 us
+     - 0.533 us
+     - 0.533 us
+   * - 24-shot frame, 1,536 clk_hist cycles
+     - 14.911 us
+     - 12.799 us
+     - 12.799 us
+   * - 1,041 beats
+     - 13.880 us
+     - 11.567 us
+     - 13.880 us
+   * - fit wait, 32 clk_hist cycles
+     - 0.311 us
+     - 0.267 us
+     - 0.267 us
+   * - first word, 7 clk_hist and up to 5 clk_ro cycles
+     - 0.135 us
+     - 0.114 us
+     - 0.125 us
+   * - readout in all
+     - 14.325 us
+     - 11.947 us
+     - 14.271 us
+   * - margin at 24 shots
+     - 0.587 us
+     - 0.852 us
+     - -1.472 us
+   * - least frame by this budget
+     - 24 shots
+     - 23 shots
+     - 27 shots (14.399 us)
+
+At 120/90 MHz the readout in all takes 11.947 us of a 12.799 us frame, 1,075 of the frame's 1,152 clk_ro
+cycles. By this budget 23 shots (12.266 us) would also fit, but the stated minimum stays 24 shots, the
+specification's figure and the frame length of the workload. No run has tried 23. On 2.2's RTL
+``make bench-trial`` read frames out in 11.555 us against 12.799 us of accumulation at 120/90 MHz, with no
+frame extended (runs/bench_bounds_2_2.rst).
+
+At 120/75 MHz the readout takes 14.271 us. With 24-shot frames (12.799 us) the readout of one frame still runs
+1.47 us after the next frame's boundary, so the frame open then is extended to the boundary after it, with
+FRAME_EXTENDED set. 26 shots (13.866 us) are still short, and
+27 shots (14.399 us) run without dead time. The locked workload holds 24-shot frames, so ``make
+review-pairing`` runs the review bench at 120/75/50 MHz with 27-shot frames, which must not be extended, and
+with 24-shot frames, which must be, each checked against the model. The integration notes give the pairing.
+
+Layout
+~~~~~~
+
+Floorplan, pins with their layers and shapes, pin order and outline are those of 2.2. Sign-off's frozen table
+keeps ports, pins, pin order and outline against 2.2's final layout, which ``make release-layout`` builds from
+c5e5559 into build/release_2_2 and checks by its DEF checksum. Placement, clock tree and routing are new. The
+spare clusters, spare branches and branch gates follow 2.2's rules (Release 2.2, Spare branches): a spare of
+each function within 150 um of every standard cell, at least eight clk_ahb spare flops within 150 um of
+u_ahb_regs, and check_setup clean in func mode with the branches stopped.
+
+Verification of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No 3.0 build has been signed off yet, and each result below is to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it covers
+     - Result
+   * - sign-off of the 3.0 build, with the release bars
+     - every limit in both modes at both corners with the grade's periods, the grade's goals, the frozen
+       boundary against 2.2
+     - to run
+   * - the twelve bench runs on the RTL, the synthesized and the final netlist, at 120/90/50 MHz
+     - the locked testbench unchanged at the new periods, ID 0x534305WW
+     - to run
+   * - coverage and mutants
+     - 100% line and branch or each gap listed, mutants no worse than 2.2 (29 of 30 and 20 of 20)
+     - to run
+   * - ``make lane-equiv``
+     - the tracker lane equal to 2.2's
+     - to run from the checkout
+   * - ``make formal``, formal-skips, formal-window-reset and review-broken, with their broken copies
+     - the proofs and review runs on the 3.0 RTL
+     - to run
+   * - ``make clock-check`` and ``make clock-lead-broken``
+     - lead, skew, insertion and the five reset margins, and a failure on 2.2's layout
+     - to run
+   * - ``make bench-trial``
+     - every run at 103/75/50 and 125/90/50 MHz
+     - to run
+   * - ``make review-pairing``
+     - 27-shot frames without dead time and 24-shot frames extended at 120/75/50 MHz
+     - to run
+   * - scan shift, four-state reset, floorplan check, spare inventory and spare power
+     - the project's own checks at the new grade
+     - to run
+   * - ``make speed-scoping`` on 3.0's routed layout at 125/90 MHz
+     - the headroom for the next grade, not signed off
+     - to run
