@@ -80,6 +80,133 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.25
 
+# HIST MACRO CLOCK LEAD
+# Each HIST macro's clock must lead its 32 read capture registers by 0.10 to
+# 0.20 ns at the slow corner, measured as the read path sees it: the capture
+# clock's early arrival less the macro clock's late one, which the hold check at
+# a macro input gives. The macro's gate taps the tree higher up. A tree level
+# moves the lead by 0.11 to 0.27 ns, so the first two levels that lead too much
+# are also tried with one to three buffers in front of the gate, and the choice
+# nearest 0.15 ns within 0.12 to 0.18 ns wins. The capture registers stay where
+# the tree put them.
+set lead_target 0.15
+set lead_low 0.12
+set lead_high 0.18
+set lead_trims {
+  sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+  {sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_8}
+  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
+}
+
+proc lead_of {rmw} {
+  set capture_early 1e9
+  foreach pin [get_pins $rmw.rd_data*/D] {
+    set path [lindex [find_timing_paths -corner slow -path_delay max -to $pin] 0]
+    set capture_early [expr {min($capture_early, [$path target_clk_delay])}]
+  }
+  set path [lindex [find_timing_paths -corner slow -path_delay min -to [get_pins $rmw.u_sram.u_macro/A_ADDR[0]]] 0]
+  set macro_late [$path target_clk_delay]
+  return [list [expr {($capture_early - $macro_late) * 1e9}] [expr {$capture_early * 1e9}] [expr {$macro_late * 1e9}]]
+}
+
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Buffers in series between the tap and the gate's clock pin
+proc lead_trim {gate_name cells index} {
+  set added {}
+  foreach cell $cells {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $gate_name/CLK]] \
+      -buffer_name lead_buffer_${index}_[llength $added] -net_name lead_clock_${index}_[llength $added]]
+    lappend added [get_full_name $buffer]
+  }
+  return $added
+}
+
+proc lead_connect {clock_pin tap trims} {
+  $clock_pin disconnect
+  foreach name $trims {
+    set inst [$::block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  $clock_pin connect $tap
+}
+
+# HIST_CLOCK_LEAD=0 leaves the tree as built, for a comparison run.
+estimate_parasitics -placement
+set lead_macros [expr {[setting HIST_CLOCK_LEAD 1] ? 4 : 0}]
+for {set index 0} {$index < $lead_macros} {incr index} {
+  set rmw u_hist_path.g_rmw\[$index\].u_rmw
+  set gate_name $rmw.u_sram.u_icg.u_cell
+  set gate [$block findInst "u_hist_path.g_rmw\[$index\].u_rmw.u_sram.u_icg.u_cell"]
+  set clock_pin [$gate findITerm CLK]
+  set taps [list [$clock_pin getNet]]
+  while {1} {
+    set driver [tree_driver [lindex $taps end]]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend taps [[$driver findITerm A] getNet]
+  }
+  lassign [lead_of $rmw] lead capture macro
+  puts [format "LEAD %s before: capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw $capture $macro $lead]
+
+  set choices {}
+  set over {}
+  foreach tap $taps {
+    lead_connect $clock_pin $tap {}
+    estimate_parasitics -placement
+    lassign [lead_of $rmw] lead
+    puts [format "LEAD %s tap %s: lead %.3f ns" $rmw [$tap getName] $lead]
+    lappend choices [list $tap {} $lead]
+    if {$lead > $lead_high} {
+      lappend over $tap
+      if {[llength $over] == 2} {
+        break
+      }
+    }
+  }
+  foreach over $over {
+    foreach cells $lead_trims {
+      set trims [lead_trim $gate_name $cells $index]
+      estimate_parasitics -placement
+      lassign [lead_of $rmw] lead
+      puts [format "LEAD %s tap %s through %s: lead %.3f ns" $rmw [$over getName] $cells $lead]
+      lappend choices [list $over $cells $lead]
+      lead_connect $clock_pin $over $trims
+    }
+  }
+  set chosen {}
+  foreach choice $choices {
+    set lead [lindex $choice 2]
+    if {$lead >= $lead_low && $lead <= $lead_high && ($chosen eq {} || abs($lead - $lead_target) < abs([lindex $chosen 2] - $lead_target))} {
+      set chosen $choice
+    }
+  }
+  if {$chosen eq {}} {
+    error "no tap of the clk_hist tree gives $rmw a lead of $lead_low to $lead_high ns"
+  }
+  lassign $chosen tap cells
+  lead_connect $clock_pin $tap {}
+  set trims [lead_trim $gate_name $cells $index]
+  if {[llength $trims] > 0} {
+    set_dont_touch [get_cells $trims]
+  }
+  estimate_parasitics -placement
+  lassign [lead_of $rmw] lead capture macro
+  puts [format "LEAD %s after: tap %s through {%s}, capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw \
+    [$tap getName] $cells $capture $macro $lead]
+}
+detailed_placement
+
 # TIMING REPAIR
 # The constraints are read again with the tree built, so that port budgets count
 # from the tree's mean arrival, in both modes. SRAM inputs need up to 1 ns of
@@ -90,6 +217,38 @@ load_modes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+
+# PROF READ DATA
+# Repair leaves weak buffers and inverter pairs on some PROF read data bits,
+# which then drive the long wire to the capture register in most of a
+# nanosecond. Every buffer and inverter between a PROF macro's A_DOUT and its
+# capture register is sized up to a strong one.
+set sized_buffers 0
+foreach macro [get_cells -hierarchical {u_tracker.g_lane*.u_lane.u_sram.u_macro}] {
+  foreach pin [get_pins -of_objects $macro -filter {direction == output}] {
+    if {![string match */A_DOUT* [get_full_name $pin]]} {
+      continue
+    }
+    set pending [list [get_nets -of_objects $pin]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [get_pins -of_objects $net -filter {direction == input}] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive]} {
+          continue
+        }
+        if {$drive < 4} {
+          replace_cell $cell sg13g2_${kind}_8
+          incr sized_buffers
+        }
+        lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter {direction == output}]]
+      }
+    }
+  }
+}
+puts "PROF READ DATA $sized_buffers buffers and inverters sized to drive 8"
 detailed_placement
 check_placement -verbose
 
