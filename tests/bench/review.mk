@@ -108,3 +108,57 @@ formal-window-reset-broken:
 	  > $(WINDOW_RESET_DIR)/entry_clock/scr_trk_window_file_mutant.sv
 	$(call window_reset_task,entry_clock,2)
 	grep -q 'failed assertion.*same_' $(WINDOW_RESET_DIR)/entry_clock.log
+
+# FRAME PAIRING
+# make review-pairing, make review-pairing-broken [PAIRING_DIR=DIR]
+# The review bench at clk_hist 120 MHz with clk_ro 75 MHz, outside sign-off, whose runs take the grade's clk_ro
+# of 90 MHz. 27-shot frames must run without extension and 24-shot frames must each be extended once. The broken
+# runs put each frame length on the other side of the readout time (26 and 28 shots), and each must fail.
+PAIRING_DIR     ?= build/review_pairing
+PAIRING_PERIODS := HIST_PERIOD=8.333 RO_PERIOD=13.333 AHB_PERIOD=20.0
+PAIRING_SEEN    := PERIODS clk_hist 8.333 ns, clk_ro 13.333 ns, clk_ahb 20.000 ns
+PAIRING_RUNS    := steady_frames extended_frames
+pairing_broken.steady_frames   := +frame_shots=26
+pairing_broken.extended_frames := +frame_shots=28
+
+# $(1) plusargs, $(2) log
+pairing_bench = $(MAKE) --no-print-directory -f tools/sim.mk bench-run THREADS=$(REVIEW_THREADS) $(PAIRING_PERIODS) \
+  RUN_TOP=scr_review_tb RUN_RTL="$(shell sed -e 's#//.*##' rtl/files.f)" RUN_BENCH="$(shell cat tests/bench/review.f)" \
+  RUN_ARGS="$(1)" RUN_LOG=$(2) RUN_CACHE=$(PAIRING_DIR)/cache 2>> $(2)
+
+.PHONY: review-pairing review-pairing-broken
+review-pairing:
+	@rm -rf $(PAIRING_DIR)/runs && mkdir -p $(PAIRING_DIR)/runs
+	@failed=0; for run in $(PAIRING_RUNS); do \
+	  log=$(PAIRING_DIR)/runs/$$run.log; \
+	  $(call pairing_bench,+test=$$run +seed=1,$$log); status=$$?; \
+	  last=$$(grep '^BENCH' $$log | tail -1); \
+	  grep -h '^PAIRING' $$log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q '^$(PAIRING_SEEN)$$' $$log; then \
+	    echo "PAIRING $$run passes at 120/75/50 MHz"; \
+	  else \
+	    echo "PAIRING $$run FAILED (exit $$status, $${last:-no verdict}, $$(grep -m1 '^PERIODS' $$log || echo 'no periods'))"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0 || { echo "PAIRING FAIL: $$failed of $(words $(PAIRING_RUNS)) runs failed"; exit 1; }; \
+	echo "PAIRING PASS: $(words $(PAIRING_RUNS)) runs"
+
+review-pairing-broken: review-pairing
+	@rm -rf $(PAIRING_DIR)/broken && mkdir -p $(PAIRING_DIR)/broken
+	@failed=0; for item in $(foreach run,$(PAIRING_RUNS),$(run):$(pairing_broken.$(run))); do \
+	  run=$${item%%:*}; args=$${item#*:}; \
+	  log=$(PAIRING_DIR)/broken/$$run.log; \
+	  $(call pairing_bench,+test=$$run +seed=1 $$args,$$log); status=$$?; \
+	  frame_miss=$$(grep -m1 '^PAIRING MISS: frame' $$log); \
+	  event_miss=$$(grep -m1 '^PAIRING MISS: [0-9]* FRAME_EXTENDED' $$log); \
+	  if [ -n "$$args" ] && [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ -n "$$frame_miss" ] && \
+	     [ -n "$$event_miss" ] && grep -q '^$(PAIRING_SEEN)$$' $$log; then \
+	    echo "PAIRING $$run $$args fails as it must:"; echo "  $$frame_miss"; echo "  $$event_miss"; \
+	  else \
+	    echo "PAIRING $$run $$args NOT CAUGHT (exit $$status, $$(grep -m1 '^BENCH' $$log || echo 'no verdict'))"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0 || { echo "PAIRING BROKEN FAIL: $$failed of $(words $(PAIRING_RUNS)) broken runs not caught"; exit 1; }; \
+	echo "PAIRING BROKEN PASS: both runs pass as they are, and both fail at the other frame length"

@@ -9,6 +9,7 @@ module scr_review_tb;
   localparam int FRAME_SHOTS_USED = 24;
   localparam int SWAP_GAPS = 14;           // idle cycles before the swap column, 0 to 13
   localparam int RESET_CYCLES = 3;         // minimum reset length in clk_ahb periods
+  localparam int PAIRING_FRAMES = 10;      // whole frames after the first in the pairing runs
 
   // RUN SETTINGS
   string       test_name;
@@ -264,6 +265,8 @@ module scr_review_tb;
   bit          driven_live;                // the column on the bus was presented while live
   longint      columns_accepted;
   int          shots_queued;               // whole shots queued since the last hist reset
+  realtime     shot_times[$];              // acceptance of each column with fe_first
+  int          starved;                    // live cycles without a column while feeding
 
   function automatic column_item_t idle_column();
     column_item_t item;
@@ -301,6 +304,8 @@ module scr_review_tb;
       item = columns.pop_front();
     else
       item = idle_column();
+    if (hist_live && feeding && !item.valid)
+      starved++;
     driven_live = hist_live;
     fe_valid = item.valid;
     fe_first = item.first;
@@ -312,6 +317,8 @@ module scr_review_tb;
     if (driven_live && hist_live && fe_valid === 1'b1) begin
       sb.accept(hist_edges, fe_first, fe_hit, fe_bin);
       columns_accepted++;
+      if (fe_first)
+        shot_times.push_back($realtime);
     end
   end
 
@@ -372,6 +379,9 @@ module scr_review_tb;
   int          epoch_frames;               // whole frames of the newest epoch
   int          shots_of_frame[$];
   bit          extended_of_frame[$];
+  realtime     info_times[$];              // info beats as they moved
+  logic [63:0] info_words[$];
+  realtime     last_times[$];              // last beats of whole frames
 
   int          ready_percent;
 
@@ -400,10 +410,15 @@ module scr_review_tb;
             check(ro_tuser === 2'b10, $sformatf("a beat with tuser %b moved ahead of the abort beat", ro_tuser));
           abort_next = 0;
           frames_before = sb.frames_checked;
+          if (ro_tuser === 2'b01) begin
+            info_times.push_back($realtime);
+            info_words.push_back(ro_tdata);
+          end
           sb.beat(ro_tdata, ro_tuser, ro_tlast);
           scoreboard_status();
           if (sb.frames_checked != frames_before) begin
             frames_seen++;
+            last_times.push_back($realtime);
             shots_of_frame.push_back(sb.last_shots);
             extended_of_frame.push_back(sb.last_extended);
             if (sb.frame_epoch == sb.newest())
@@ -787,6 +802,128 @@ module scr_review_tb;
     stop_feed();
   endtask
 
+  // FRAME PAIRING
+  // Frames of +frame_shots shots (27 in steady_frames, 24 in extended_frames) under sustained traffic, with
+  // ro_tready high. A frame is extended when its boundary finds the readout bank busy, so at 120/75/50 MHz
+  // a 27-shot frame (14.40 us) outlasts the readout of the one before and a 24-shot frame (12.80 us) does not.
+  int          extensions;                 // FRAME_EXTENDED events taken
+  int          misses;
+  string       first_miss;
+
+  // Only FRAME_EXTENDED is enabled, so every rise of ctl_irq is one of its events.
+  task automatic take_extensions();
+    logic [31:0] status;
+    forever begin
+      wait (ctl_irq === 1'b1);
+      ahb_read(ADDR_IRQ_STATUS, status);
+      check(status[1] === 1'b1, $sformatf("ctl_irq high with IRQ_STATUS %h", status));
+      ahb_write(ADDR_IRQ_STATUS, 32'h2);
+      extensions++;
+      repeat (2)
+        @(posedge clk_ahb);
+    end
+  endtask
+
+  // Every pairing check is reported before the run fails, so that one bad setting shows them all.
+  function automatic void pairing_check(bit condition, string text);
+    checks++;
+    if (!condition) begin
+      misses++;
+      if (first_miss == "")
+        first_miss = text;
+      $display("PAIRING MISS: %s", text);
+    end
+  endfunction
+
+  task automatic test_frame_pairing(bit expect_extended);
+    scr_scene scene;
+    int length;
+    int frames;
+    int first;
+    int shots;
+    real shot_ns;
+    real limit_us;
+    realtime apart;
+    realtime closest;
+    realtime farthest;
+    realtime longest;
+    realtime margin;
+
+    length = expect_extended ? 24 : 27;
+    void'($value$plusargs("frame_shots=%d", length));
+    shot_ns = 64.0 * hist_period;
+    limit_us = (PAIRING_FRAMES + 3) * 2.0 * length * shot_ns / 1000.0 + 100.0;
+    watchdog_us = limit_us + 100.0;
+    misses = 0;
+    first_miss = "";
+    start_up();
+
+    // The commit is taken when frame 0 opens with the first shot.
+    ahb_write(ADDR_FRAME_SHOTS, 32'(length));
+    ahb_write(ADDR_COMMIT, 32'h0);
+    sb.commit(1, decode_config(16'(length), TRK_CTRL_RESET));
+    ahb_write(ADDR_IRQ_ENABLE, 32'h2);
+    extensions = 0;
+    fork
+      take_extensions();
+    join_none
+    repeat (8)
+      @(posedge clk_ahb);
+
+    scene = new();
+    start_feed(scene);
+    wait_frames(PAIRING_FRAMES + 1, limit_us);
+    frames = frames_seen;
+
+    // An extended frame runs to the next boundary only, since one readout is shorter than two frames.
+    for (int i = 0; i < frames; i++) begin
+      if (!expect_extended || i == 0)
+        pairing_check(shots_of_frame[i] == length && !extended_of_frame[i],
+                      $sformatf("frame %0d has %0d shots (extended %b), %0d without extension expected", i,
+                                shots_of_frame[i], extended_of_frame[i], length));
+      else
+        pairing_check(shots_of_frame[i] == 2 * length && extended_of_frame[i],
+                      $sformatf("frame %0d has %0d shots (extended %b), extended once to %0d expected", i,
+                                shots_of_frame[i], extended_of_frame[i], 2 * length));
+    end
+
+    // Each extended frame raised one event before its last beat, and the open frame may have raised its own.
+    if (expect_extended)
+      pairing_check(extensions >= frames - 1 && extensions <= frames,
+                    $sformatf("%0d FRAME_EXTENDED events for %0d extended frames", extensions, frames - 1));
+    else
+      pairing_check(extensions == 0, $sformatf("%0d FRAME_EXTENDED events without an extended frame", extensions));
+
+    // FRAME TIMING
+    // A frame closes at the shot that opens the next one, and its readout starts there.
+    closest = 1.0e12;
+    farthest = 0;
+    longest = 0;
+    margin = 1.0e12;
+    for (int i = 0; i < frames; i++) begin
+      first = int'(info_words[i][47:32]);
+      shots = int'(info_words[i][31:16]);
+      if (i > 0) begin
+        apart = info_times[i] - info_times[i - 1] - shots * shot_ns;
+        if (apart < closest)
+          closest = apart;
+        if (apart > farthest)
+          farthest = apart;
+      end
+      if (first + shots < shot_times.size() && last_times[i] - shot_times[first + shots] > longest)
+        longest = last_times[i] - shot_times[first + shots];
+      if (first + shots + length < shot_times.size() && shot_times[first + shots + length] - last_times[i] < margin)
+        margin = shot_times[first + shots + length] - last_times[i];
+    end
+    $display("PAIRING %0d frames at FRAME_SHOTS %0d, %0d extended, %0d FRAME_EXTENDED events, %0d idle feed cycles",
+             frames, length, sb.frames_extended, extensions, starved);
+    $display("PAIRING a frame of %0d shots takes %0.3f us, info beats a frame's length apart plus %0.3f to %0.3f ns",
+             length, length * shot_ns / 1000.0, closest, farthest);
+    $display("PAIRING boundary to last beat %0.3f us at most, last beat to the next boundary %0.3f us at least",
+             longest / 1000.0, margin / 1000.0);
+    check(misses == 0, $sformatf("%0d pairing checks missed, the first: %s", misses, first_miss));
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "swap_in_flight";
@@ -794,6 +931,7 @@ module scr_review_tb;
       seed = 1;
     void'($urandom(seed));
     read_periods();
+    $display("PERIODS clk_hist %0.3f ns, clk_ro %0.3f ns, clk_ahb %0.3f ns", hist_period, ro_period, ahb_period);
     watchdog_us = 2000.0;
     failures = 0;
     checks = 0;
@@ -819,6 +957,7 @@ module scr_review_tb;
     driven_live = 0;
     columns_accepted = 0;
     shots_queued = 0;
+    starved = 0;
     feeding = 0;
     feeder_running = 0;
     stream_on = 0;
@@ -842,6 +981,8 @@ module scr_review_tb;
     case (test_name)
       "swap_in_flight": test_swap_in_flight();
       "reset_frames":   test_reset_frames();
+      "steady_frames":  test_frame_pairing(0);
+      "extended_frames": test_frame_pairing(1);
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
