@@ -190,12 +190,15 @@ unchanged. The solver reached another counterexample of the same fault.
 Review bench broken copies
 --------------------------
 
-make review-broken passed. The sources passed the three named runs, and each of the seven broken copies
-failed its run with a BENCH FAIL line. As committed, the review runs carry no period plusargs, and the
-simulator target passes +period_ns=9.708, so this run was at 2.2's 103/75/50 MHz. We ran it once more at the
-grade's periods by giving the periods on make's command line (``HIST_PERIOD=8.333`` and each
-``review_run.NAME`` with ``+ro_period_ns=11.111 +ahb_period_ns=20.0`` added). It passed the same way. Each
-took 17 s.
+make review-broken passed at every period set that we ran. The sources passed the three named runs, and each
+of the seven broken copies failed its run with a BENCH FAIL line. At 7cf80f9 the review runs carried no
+period plusargs and the simulator target passed +period_ns=9.708, so the first run in the clone was at 2.2's
+103/75/50 MHz. We then gave the grade's periods on make's command line (``HIST_PERIOD=8.333`` and each
+``review_run.NAME`` with ``+ro_period_ns=11.111 +ahb_period_ns=20.0`` added). Since 6241d27 the simulator
+target passes 8.333, 11.111 and 20 ns by default, so we ran the target once more, unchanged, in a clone of
+495ea97 with the lane-equiv targets added. Every log of that run prints ``PERIODS clk_hist 8.333 ns, clk_ro
+11.111 ns, clk_ahb 20.000 ns``, and lane-equiv and lane-equiv-broken gave the same result there. Each
+review-broken run took 17 to 22 s.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +228,7 @@ took 17 s.
      - reset_frames, seed 4
      - a beat with tuser 01 moved ahead of the abort beat
 
-At 103/75/50 MHz every copy failed with the same message at a later time.
+All three runs give the same messages. At 103/75/50 MHz each failure comes later in simulated time.
 
 Not run or not covered
 ----------------------

@@ -94,3 +94,5 @@ Not run
   survivors stay as listed in runs/mutants_2_2.rst.
 - No mutant was drawn in the per-row decision itself (``row_changed``). make lane-equiv and the PROF skip
   proof cover it, and each of their broken copies of that line fails.
+- The review bench gained the pairing runs in 9d7b42e, after this draw, and the draw was not repeated with
+  it. The binding figures come from the testbench in tb/, which did not change.
