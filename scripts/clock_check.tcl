@@ -61,7 +61,7 @@ foreach net [[ord::get_db_block] getNets] {
 # The timer sees the extraction only through a SPEF file.
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef_file [file join [file dirname [file normalize $::env(DEF)]] clock_check.$mode.$corner.spef]
+  close [file tempfile spef_file clock_check.spef]
   write_spef $spef_file
   read_spef $spef_file
   file delete $spef_file
@@ -79,6 +79,8 @@ foreach domain $domains {
   set latest_pin ""
   set earliest_pin ""
   set count 0
+  set macro_pins 0
+  set untimed 0
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
       continue
@@ -98,10 +100,14 @@ foreach domain $domains {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    if {$arrival eq "" || [string match *INF $arrival]} {
+      incr untimed
       continue
     }
     incr count
+    if {[string match RM_* $cell]} {
+      incr macro_pins
+    }
     if {$arrival > $latest} {
       set latest $arrival
       set latest_pin [get_full_name $pin]
@@ -122,8 +128,154 @@ foreach domain $domains {
     set verdict OVER
     set failed 1
   }
-  puts [format "CLOCK %s %s %s: %d sinks, insertion %.3f ns (%s), skew %.3f ns (earliest %.3f at %s) %s" \
-    $mode $corner $domain $count $latest $latest_pin $skew $earliest $earliest_pin $verdict]
+  if {$untimed > 0} {
+    set verdict "FAIL ($untimed sinks without an arrival)"
+    set failed 1
+  }
+  puts [format "CLOCK %s %s %s: %d sinks (%d macro clock pins), insertion %.3f ns (%s), skew %.3f ns (earliest %.3f at %s) %s" \
+    $mode $corner $domain $count $macro_pins $latest $latest_pin $skew $earliest $earliest_pin $verdict]
+}
+
+# HIST MACRO LEAD
+# Each HIST macro's clock must lead the 32 registers that capture its read data,
+# measured as the read's setup check sees it but without the reconvergence
+# credit: the earliest capture clock at the early derate less the macro clock at
+# the late derate. The bounds hold at the slow corner, and the fast corner's lead
+# is reported only.
+set hist_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set min_lead 0.10
+set max_lead 0.20
+
+proc lead_fail {text} {
+  puts "LEAD $::mode $::corner $text FAIL"
+  set ::failed 1
+}
+
+# Driver of a pin's net, traced back through buffers
+proc data_source {pin} {
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter {direction == output}]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return $driver
+    }
+    set pin [get_pins -of_objects $cell -filter {direction == input}]
+  }
+}
+
+if {$mode eq "func"} {
+  if {$corner eq "slow"} {
+    puts [format "LEAD func slow: bounds %.2f to %.2f ns" $min_lead $max_lead]
+  }
+
+  set macros [dict create]
+  foreach cell [get_cells -quiet -filter "ref_name == $hist_master" *] {
+    set name [get_full_name $cell]
+    if {![regexp {^(u_hist_path\.g_rmw\[([0-9]+)\])\.u_rmw\.u_sram\.} $name -> prefix index]} {
+      lead_fail "$name: $hist_master outside u_hist_path.g_rmw\[*\].u_rmw.u_sram"
+      continue
+    }
+    dict lappend macros $prefix $cell
+  }
+  if {[lsort [dict keys $macros]] ne [lmap index {0 1 2 3} {string cat u_hist_path.g_rmw\[$index\]}]} {
+    lead_fail "HIST macros found under [lsort [dict keys $macros]], expected u_hist_path.g_rmw\[0\] to \[3\]"
+  }
+
+  # Capture registers by name, each with its clock pin and the macro output that feeds it
+  set word_bits {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend word_bits $bit
+  }
+  set captures [dict create]
+  foreach cell [get_cells -quiet u_hist_path.g_rmw*.u_rmw.rd_data*] {
+    if {![regexp {^(u_hist_path\.g_rmw\[[0-9]+\])\.u_rmw\.rd_data\[([0-9]+)\]} [get_full_name $cell] -> prefix bit]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter {direction == input && is_clock == 1}]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    dict set captures $prefix $bit [list $cell $clock_pin]
+  }
+
+  foreach prefix [lsort [dict keys $macros]] {
+    set cells [dict get $macros $prefix]
+    if {[llength $cells] != 1} {
+      lead_fail "$prefix: [llength $cells] HIST macros, expected one"
+      continue
+    }
+    set macro [lindex $cells 0]
+    set macro_pin [get_pins -quiet -of_objects $macro -filter {lib_pin_name == A_CLK}]
+    set bits {}
+    if {[dict exists $captures $prefix]} {
+      set bits [dict keys [dict get $captures $prefix]]
+    }
+    if {[lsort -integer $bits] ne $word_bits} {
+      lead_fail "$prefix: [llength $bits] capture registers rd_data\[*\], expected bits 0 to 31"
+      continue
+    }
+
+    set capture_early ""
+    set broken 0
+    foreach bit $bits {
+      lassign [dict get $captures $prefix $bit] cell clock_pin
+      set source [data_source [get_pins -of_objects $cell -filter {lib_pin_name == D}]]
+      if {$source eq "" || [get_full_name [get_cells -of_objects $source]] ne [get_full_name $macro] \
+          || ![string match A_DOUT* [get_property $source lib_pin_name]]} {
+        lead_fail "$prefix: [get_full_name $cell]/D is not fed by [get_full_name $macro]/A_DOUT"
+        set broken 1
+        break
+      }
+      if {"clk_hist" ni [lmap clock [get_property $clock_pin clocks] {get_property $clock name}]} {
+        lead_fail "$prefix: [get_full_name $clock_pin] is not clocked by clk_hist"
+        set broken 1
+        break
+      }
+      set arrival [get_property $clock_pin arrival_min_rise]
+      if {$arrival eq "" || [string match *INF $arrival]} {
+        lead_fail "$prefix: no early arrival at [get_full_name $clock_pin]"
+        set broken 1
+        break
+      }
+      if {$capture_early eq "" || $arrival < $capture_early} {
+        set capture_early $arrival
+      }
+    }
+    if {$broken} {
+      continue
+    }
+    set macro_late ""
+    if {[llength $macro_pin] == 1} {
+      set macro_late [get_property $macro_pin arrival_max_rise]
+    }
+    if {$macro_late eq "" || [string match *INF $macro_late]} {
+      lead_fail "$prefix: no late arrival at [get_full_name $macro]/A_CLK"
+      continue
+    }
+
+    set lead [expr {$capture_early - $macro_late}]
+    set verdict "not bounded"
+    if {$corner eq "slow"} {
+      set verdict ok
+      if {$lead < $min_lead} {
+        set verdict FAIL
+        set failed 1
+      } elseif {$lead > $max_lead} {
+        set verdict OVER
+        set failed 1
+      }
+    }
+    puts [format "LEAD %s %s %s: capture early %.3f ns, macro late %.3f ns, lead %.3f ns %s" \
+      $mode $corner $prefix $capture_early $macro_late $lead $verdict]
+  }
 }
 
 # EVENT GATES ON RESET
