@@ -5,19 +5,20 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set out_dir $::env(SCOPING_DIR)
 set def_file $::env(DEF)
-set spef_dir $::env(SPEF_DIR)
+set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
 set sdc_file $repo_dir/constraints/func.sdc
 if {[info exists ::env(SCOPING_SDC)]} {
   set sdc_file [file normalize $::env(SCOPING_SDC)]
 }
 
 # GRADES
-# Periods of clk_hist, clk_ro and clk_ahb in ns. The first grade is today's, so that
-# the session can be held against the sign-off figures of the same layout.
+# Periods of clk_hist, clk_ro and clk_ahb in ns. The first grade is the one signed
+# off, so that its sessions can be held against the sign-off figures of the same
+# layout. The next grade up and release 2.2's grade are for reference.
 set grades {
-  103 {9.708 13.333 20.0}
   120 {8.333 11.111 20.0}
   125 {8.0 11.111 20.0}
+  103 {9.708 13.333 20.0}
 }
 if {[info exists ::env(SCOPING_GRADES)]} {
   set grades [dict filter $grades script {grade periods} {expr {$grade in $::env(SCOPING_GRADES)}}]
@@ -34,6 +35,11 @@ if {![info exists ::env(SCOPING_CORNER)]} {
   set summary [open $out_dir/summary.txt w]
   puts $summary "layout [file normalize $def_file] [lindex [exec sha256sum $def_file] 0]"
   puts $summary "sdc $sdc_file [lindex [exec sha256sum $sdc_file] 0]"
+  if {$spef_dir eq ""} {
+    puts $summary "parasitics estimated from placement, clocks ideal"
+  } else {
+    puts $summary "parasitics $spef_dir"
+  }
   puts $summary "commit [exec git -C $repo_dir rev-parse --short HEAD]"
 
   # One session for each grade and corner, since the timer mixes corners that are
@@ -73,11 +79,20 @@ if {![info exists ::env(SCOPING_CORNER)]} {
           }
           lead {
             lassign $line - class lead
-            puts [format "SCOPING %s %-4s %s macros lead at most %s ns" $grade $corner $class $lead]
+            puts [format "SCOPING %s %-4s %s macros need at most %s ns more lead" $grade $corner $class $lead]
+          }
+          hist_lead {
+            lassign $line - name - now - needed
+            puts [format "SCOPING %s %-4s %s lead %s ns, %s ns for zero read slack" $grade $corner $name $now $needed]
           }
           skew {
             lassign $line - case - - - skew
+            set case [dict get {today today macro "macros earlier by their shortfall" \
+              capture "capture registers later by it" registers "registers alone"} $case]
             puts [format "SCOPING %s %-4s clk_hist skew %s ns (%s)" $grade $corner $skew $case]
+          }
+          note {
+            puts "SCOPING $grade $corner: [join [lrange $line 1 end]]"
           }
           macro_lead {
             if {$corner eq "slow"} {
@@ -128,12 +143,20 @@ foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
   read_liberty $sram_dir/lib/${macro}_$macro_lib.lib
 }
 read_def $def_file
-read_spef $spef_dir/$design.$corner.spef
 
 # The constraints take their periods from these variables, and their derates and
-# uncertainties as locked.
-set ::clock_tree_built 1
-read_sdc $sdc_file
+# uncertainties as locked. A placed layout comes without SPEF and without a tree,
+# so its wires are estimated and its clocks stay ideal.
+set ::clock_tree_built [expr {$spef_dir ne ""}]
+if {$::clock_tree_built} {
+  read_spef $spef_dir/$design.$corner.spef
+  read_sdc $sdc_file
+} else {
+  source $platform_dir/setRC.tcl
+  read_sdc $sdc_file
+  estimate_parasitics -placement
+  record note placed layout, wires estimated, clocks ideal
+}
 foreach {clock period} [list clk_hist $hist_period clk_ro $ro_period clk_ahb $ahb_period] {
   set applied [get_property [get_clocks $clock] period]
   if {abs($applied - $period) > 0.0005} {
@@ -305,12 +328,17 @@ proc split_read {class path} {
   set parts [dict create]
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time pin cell]} {
+    if {[regexp {^\s*(?:(-?[0-9.]+)\s+)?(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time pin cell]} {
       lappend pins [list $section $delay $time $pin $cell]
     } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> delay time]} {
       dict set parts ${section}_edge $time
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> delay time]} {
+      dict set parts ${section}_network $time
     } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(clock uncertainty|clock reconvergence pessimism|library setup time)} $line -> delay time what]} {
       dict set parts $what $delay
+      if {$section eq "capture" && $what eq "clock uncertainty"} {
+        set section required
+      }
     } elseif {$section eq "launch" && [regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time]} {
       dict set parts arrival $time
       set section capture
@@ -319,9 +347,14 @@ proc split_read {class path} {
     }
   }
 
+  # With ideal clocks the capture pin follows the uncertainty, and the network
+  # delay line stands for the capture latency.
   set macro_clock ""
   set output ""
   set capture_clock ""
+  if {[dict exists $parts capture_network]} {
+    set capture_clock [dict get $parts capture_network]
+  }
   foreach item $pins {
     lassign $item section delay time pin cell
     if {$section eq "launch" && [string match RM_* $cell] && [regexp {/[AB]_CLK$} $pin]} {
@@ -377,6 +410,7 @@ dict for {class cells} $macro_classes {
 # each input group and of its clock gate's enable
 set macro_slack [dict create]
 set capture_registers [dict create]
+set capture_cells [dict create]
 dict for {class cells} $macro_classes {
   set gates [dict create]
   foreach gate [dict get $macro_gates $class] {
@@ -416,6 +450,7 @@ dict for {class cells} $macro_classes {
       continue
     }
     dict set capture_registers $name [dict keys $captures]
+    dict set capture_cells $name [dict values $captures]
     lappend queries onward [list -from [dict values $captures]]
 
     set clock_pin [get_pins -of_objects $cell -filter {lib_pin_name == A_CLK}]
@@ -448,6 +483,36 @@ if {$corner eq "slow"} {
     if {[dict exists $slacks read_setup]} {
       dict set leads $name [expr {max(0.0, -[dict get $slacks read_setup])}]
     }
+  }
+
+  # Each HIST macro's lead as the clock check measures it (its earliest capture
+  # register at the early derate less its clock at the late derate), and the lead
+  # at which its worst read has zero slack. Ideal clocks give no lead.
+  foreach cell [dict get $macro_classes hist] {
+    set name [get_full_name $cell]
+    if {![dict exists $capture_cells $name] || ![dict exists $macro_slack $name read_setup]} {
+      fail no read slack or capture registers for the lead of $name
+      continue
+    }
+    set capture_early ""
+    foreach register [dict get $capture_cells $name] {
+      set arrival [get_property [get_pins -of_objects $register -filter {direction == input && is_clock == 1}] arrival_min_rise]
+      if {$arrival eq "" || [string match *INF $arrival]} {
+        fail no clock arrival at [get_full_name $register]
+        set capture_early ""
+        break
+      }
+      if {$capture_early eq "" || $arrival < $capture_early} {
+        set capture_early $arrival
+      }
+    }
+    set macro_late [get_property [get_pins -of_objects $cell -filter {lib_pin_name == A_CLK}] arrival_max_rise]
+    if {$capture_early eq "" || $macro_late eq "" || [string match *INF $macro_late]} {
+      fail no lead for $name
+      continue
+    }
+    set lead [expr {$::clock_tree_built ? $capture_early - $macro_late : 0.0}]
+    record hist_lead $name now [format %.3f $lead] needed [format %.3f [expr {$lead - [dict get $macro_slack $name read_setup]}]]
   }
 }
 set moves {
@@ -539,8 +604,16 @@ foreach {class cells} $macro_classes {
 # SKEW
 # clk_hist sinks as the clock check counts them: register and macro clock pins,
 # late arrival. Four spreads: today's, with each macro's clock moved earlier by its
-# lead, with its capture registers' clock moved later instead, and over the
-# registers alone.
+# shortfall, with its capture registers' clock moved later instead, and over the
+# registers alone. A macro whose read meets setup keeps its clock, so with the
+# HIST macros short the second spread is the one at the lead they need.
+if {!$::clock_tree_built} {
+  record note no skew with ideal clocks
+  close $paths
+  record done
+  close $results
+  exit
+}
 set shifts [dict create macro {} capture {}]
 dict for {name lead} $leads {
   dict set shifts macro $name [expr {-$lead}]
@@ -561,7 +634,8 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
+  if {$arrival eq "" || [string match *INF $arrival]} {
+    fail no arrival at clk_hist sink [get_full_name $pin]
     continue
   }
   lappend arrivals [list [get_full_name $cell] [string match RM_* $master] $arrival]
