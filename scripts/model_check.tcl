@@ -6,9 +6,21 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set views_dir $::env(VIEWS_DIR)
 set model_dir [expr {[info exists ::env(MODEL_DIR)] ? $::env(MODEL_DIR) : $views_dir}]
 set stripes {stripe0 stripe1 stripe2 stripe3}
-set periods {clk_hist 9.708 clk_ro 13.333 clk_ahb 20.0}
 set cell_libs {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 set macro_libs {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+# PERIODS
+# The grade's periods are the defaults of the func constraints' period variables.
+set periods {}
+set handle [open $repo_dir/constraints/func.sdc]
+set constraints [read $handle]
+close $handle
+foreach {clock variable} {clk_hist hist_period clk_ro ro_period clk_ahb ahb_period} {
+  if {![regexp "set $variable (\[0-9.\]+)" $constraints -> period]} {
+    error "no default for $variable in constraints/func.sdc"
+  }
+  dict set periods $clock $period
+}
 
 # PORT GROUPS
 # The stop requests and the clk_hist and clk_ro resets go straight into
@@ -146,6 +158,23 @@ switch [expr {[info exists ::env(CHECK_STEP)] ? $::env(CHECK_STEP) : "compare"}]
     }
     set references [lsort -unique $references]
 
+    # Views written at other periods would be compared against the wrong grade.
+    set failed 0
+    dict for {clock period} $periods {
+      set found {}
+      foreach command $commands {
+        if {[regexp "^create_clock -name $clock -period (\\S+) " $command -> value]} {
+          lappend found $value
+        }
+      }
+      if {[llength $found] != 1 || abs([lindex $found 0] - $period) > 0.0005} {
+        puts "MODEL period $clock: hand-off SDC has [expr {[llength $found] ? [join $found {, }] : "none"}], constraints $period ns FAIL"
+        set failed 1
+      } else {
+        puts "MODEL period $clock: $period ns ok"
+      }
+    }
+
     # The model is written without the clock ports' driving cells, so the reference
     # pins' latencies are read from an ideal edge at the clock pins as well.
     set ideal_sdc $work_dir/ideal_clock_pins.sdc
@@ -157,7 +186,6 @@ switch [expr {[info exists ::env(CHECK_STEP)] ? $::env(CHECK_STEP) : "compare"}]
     }
     close $handle
 
-    set failed 0
     foreach corner {slow fast} {
       # FLAT BLOCK
       set flat {}
