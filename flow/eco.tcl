@@ -89,17 +89,93 @@ set hold_margin 0.08
 set setup_margin 0.1
 extract_routed
 report_figures before
+lassign [snapshot] cells_before nets_before
+
+# HIST MACRO CLOCK LEAD
+# The tree stage sets each lead on estimated wires, and extraction moves it by
+# up to 0.06 ns. A lead outside 0.12 to 0.18 ns is trimmed here by sizing that
+# macro's lead buffers, or making one a delay cell where the sizes alone cannot
+# bring the macro clock later, to the choice whose lead comes nearest 0.15 ns.
+proc lead_of {rmw} {
+  set capture_early 1e9
+  foreach pin [get_pins $rmw.rd_data*/D] {
+    set path [lindex [find_timing_paths -corner slow -path_delay max -to $pin] 0]
+    set capture_early [expr {min($capture_early, [$path target_clk_delay])}]
+  }
+  set path [lindex [find_timing_paths -corner slow -path_delay min -to [get_pins $rmw.u_sram.u_macro/A_ADDR[0]]] 0]
+  return [expr {($capture_early - [$path target_clk_delay]) * 1e9}]
+}
+
+proc size_choices {count} {
+  if {$count == 0} {
+    return [list {}]
+  }
+  set choices {}
+  foreach rest [size_choices [expr {$count - 1}]] {
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1} {
+      lappend choices [concat $cell $rest]
+    }
+  }
+  return $choices
+}
+
+set lead_trims {}
+for {set index 0} {$index < 4} {incr index} {
+  set rmw u_hist_path.g_rmw\[$index\].u_rmw
+  set lead [lead_of $rmw]
+  set buffers [lsort [lmap inst [$block getInsts] {
+    if {![string match lead_buffer_${index}_* [$inst getName]]} continue
+    $inst getName
+  }]]
+  if {$lead >= 0.12 && $lead <= 0.18} {
+    puts [format "ECO lead %s %.3f ns, kept" $rmw $lead]
+  } elseif {[llength $buffers] == 0} {
+    puts [format "ECO lead %s %.3f ns, no lead buffer to size" $rmw $lead]
+  } else {
+    lappend lead_trims [list $rmw $lead $buffers]
+  }
+}
 set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
-if {[worst_slack min] >= $hold_margin && [worst_slack max] >= $setup_margin && $limit_count == 0} {
-  pass_through "hold and setup above their margins, no limit broken"
+if {[worst_slack min] >= $hold_margin && [worst_slack max] >= $setup_margin && $limit_count == 0 && [llength $lead_trims] == 0} {
+  pass_through "hold and setup above their margins, no limit broken, every lead within its window"
 }
-lassign [snapshot] cells_before nets_before
 
 # REPAIR
 # Cells stay where they stand and logic keeps its pins, so only new and
 # resized cells need a place and only their nets new wires.
 global_route -start_incremental
+
+# Sized cells lose their extracted wires until the next extraction, so each
+# choice is weighed on placement estimates, shifted by the gap between the
+# extracted and the estimated lead of the buffers as routed.
+if {[llength $lead_trims] > 0} {
+  estimate_parasitics -placement
+}
+foreach trim $lead_trims {
+  lassign $trim rmw lead buffers
+  set gap [expr {$lead - [lead_of $rmw]}]
+  unset_dont_touch [get_cells $buffers]
+  set best {}
+  foreach sizes [size_choices [llength $buffers]] {
+    foreach name $buffers cell $sizes {
+      replace_cell [get_cells $name] $cell
+    }
+    set trial [expr {[lead_of $rmw] + $gap}]
+    if {$best eq {} || abs($trial - 0.15) < abs([lindex $best 1] - 0.15)} {
+      set best [list $sizes $trial]
+    }
+  }
+  foreach name $buffers cell [lindex $best 0] {
+    replace_cell [get_cells $name] $cell
+  }
+  set_dont_touch [get_cells $buffers]
+  puts [format "ECO lead %s %.3f ns, estimate %.3f ns lower, buffers sized to %s for %.3f ns" $rmw $lead $gap \
+    [lindex $best 0] [lindex $best 1]]
+}
+if {[llength $lead_trims] > 0} {
+  read_spef $spef_file
+}
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
@@ -187,4 +263,7 @@ check_antennas -report_file $results_dir/eco_antenna.rpt
 # AFTER
 extract_routed
 report_figures after
+for {set index 0} {$index < 4} {incr index} {
+  puts [format "ECO after  lead u_hist_path.g_rmw\[%d\] %.3f ns" $index [lead_of u_hist_path.g_rmw\[$index\].u_rmw]]
+}
 save_stage eco
