@@ -181,11 +181,11 @@ floorplan-check: $(BUILD)/place.odb
 	  > $(LOGS)/floorplan_check.log 2>&1 || { grep FAIL $(LOGS)/floorplan_check.log; exit 1; }
 	@grep -h -e 'utilization' -e 'CHECK' $(LOGS)/floorplan_check.log
 
-# Skew and insertion of every domain at both corners and in both modes.
+# Skew and insertion of every domain at both corners and in both modes, and in
+# func mode each HIST macro's clock lead and the events' reset margins.
 clock-check: $(BUILD)/final.odb
-	DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_check.tcl > $(LOGS)/clock_check.log 2>&1 \
-	  || { grep -v '^\[INFO' $(LOGS)/clock_check.log | tail -40; exit 1; }
-	@grep -v '^\[INFO' $(LOGS)/clock_check.log | grep -i -e skew -e insertion -e 'CLOCK CHECK' -e '^RESET' | tail -40
+	DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_check.tcl > $(LOGS)/clock_check.log 2>&1; \
+	  status=$$?; grep -e '^CLOCK' -e '^LEAD' -e '^RESET' -e '^\[ERROR' -e '^Error' $(LOGS)/clock_check.log; exit $$status
 
 own-checks: reset-x floorplan-check clock-check spare-inventory
 	$(MAKE) scan-shift SCAN_NETLIST=final.v
@@ -264,6 +264,40 @@ formal-skips-broken:
 	$(call skip_broken,hist_clear,one_stage_early,scr_hist_readout,hist_clear_test_one_stage_early)
 	$(call skip_broken,prof_skip,three_rows,scr_trk_prof_lane,prof_skip_three_rows)
 	$(call skip_broken,prof_skip,last_write,scr_trk_prof_lane,prof_skip_against_last_write)
+
+# TRACKER LANE AGAINST RELEASE 2.2
+# The lane of the release commit is taken at run time and proved equal to rtl/'s, with the macro
+# wrapper and the clock gate compared at their pins. A run passes only on a zero exit with the proof's
+# status line. The broken copy drops the saturation case of the write-back decision and must end with
+# unproven cells, not with a read error.
+LANE_EQUIV_DIR = $(FORMAL_DIR)/lane_equiv
+
+define lane_equiv_copy
+rm -rf $(LANE_EQUIV_DIR)/$(1) && mkdir -p $(LANE_EQUIV_DIR)/$(1)
+git show $(REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_EQUIV_DIR)/$(1)/lane_old.sv
+cp formal/scr_lane_equiv.ys formal/scr_lane_equiv_stubs.sv $(LANE_EQUIV_DIR)/$(1)/
+endef
+
+define lane_equiv_task
+cd $(LANE_EQUIV_DIR)/$(1) && yosys -q -l equiv.log -s scr_lane_equiv.ys; \
+  status=$$?; grep -e '^Found [0-9]* .equiv cells in equiv:' -e 'unproven .equiv cells in' \
+  -e 'successfully proven' equiv.log; echo "exit $$status"; test $$status $(2) 0
+endef
+
+.PHONY: lane-equiv lane-equiv-broken
+lane-equiv:
+	$(call lane_equiv_copy,rtl)
+	cp rtl/scr_trk_prof_lane.sv $(LANE_EQUIV_DIR)/rtl/lane_new.sv
+	$(call lane_equiv_task,rtl,-eq)
+	grep -q '^Found [1-9][0-9]* .equiv cells in equiv:' $(LANE_EQUIV_DIR)/rtl/equiv.log
+	grep -q 'Equivalence successfully proven!' $(LANE_EQUIV_DIR)/rtl/equiv.log
+
+lane-equiv-broken:
+	$(call lane_equiv_copy,saturation)
+	patch -s -o - rtl/scr_trk_prof_lane.sv < tests/cases/formal/lane_row_changed_without_saturation.patch \
+	  > $(LANE_EQUIV_DIR)/saturation/lane_new.sv
+	$(call lane_equiv_task,saturation,-ne)
+	grep -q "Found [1-9][0-9]* unproven .equiv cells in 'equiv_status -assert'" $(LANE_EQUIV_DIR)/saturation/equiv.log
 
 # RELEASE 2.2 LAYOUT
 # Sign-off holds ports, pins, pin order and outline against the final layout of
@@ -365,18 +399,36 @@ spare-inventory:
 	  status=$$?; cat $(LOGS)/spare_inventory.log; exit $$status
 
 # BENCH AT TRIAL PERIODS
-# Every run of design.json and of the extra benches at 120/90/50 and 125/90/50 MHz,
+# Every run of design.json and of the extra benches at 103/75/50 and 125/90/50 MHz,
 # the workload over 40 frames. Outside sign-off, which takes today's periods.
 TRIAL_DIR ?= build/bench_trial
 .PHONY: bench-trial
 bench-trial:
 	$(MAKE) --no-print-directory -f tools/sim.mk bench-trial TRIAL_DIR=$(TRIAL_DIR) THREADS=$(THREADS)
 
+# HOLD CELLS AT THE SRAM INPUTS
+# Delay cells and hold buffers in front of each SRAM input pin, by macro class;
+# HOLD_DEF names another layout.
+HOLD_DEF ?= $(BUILD)/final.def
+.PHONY: macro-hold-cells
+macro-hold-cells:
+	DEF=$(HOLD_DEF) openroad -no_init -exit scripts/macro_hold_cells.tcl > $(LOGS)/macro_hold_cells.log 2>&1; \
+	  status=$$?; grep -h -e '^HOLD CELLS' -e '^Error' $(LOGS)/macro_hold_cells.log; exit $$status
+
+# TRIAL AT PLACEMENT
+# The placed layout after the setup repair that the tree stage makes, for reading
+# the worst paths by class before the tree is built.
+.PHONY: place-trial
+place-trial: $(BUILD)/place.odb
+	$(call run_layout,flow/place_trial.tcl,$(LOGS)/place_trial.log)
+	@grep -h -e '^worst slack' -e '^tns' $(LOGS)/place_trial.log
+
 # SPEED GRADE SCOPING
-# The routed layout at the next speed grade's trial periods (clk_hist 120 and 125 MHz,
-# clk_ro 90 MHz) and at today's, each corner in a session of its own, outside sign-off.
-# Negative slack is a result here: the target fails only when a session, a period or a
-# class of paths can't be timed. SCOPING_SDC times another constraint file.
+# The routed layout at today's periods (clk_hist 120 MHz, clk_ro 90 MHz), at 125 MHz
+# for the next grade and at release 2.2's 103/75 MHz, each corner in a session of its
+# own, outside sign-off. Negative slack is a result here: the target fails only when a
+# session, a period or a class of paths can't be timed. SCOPING_SDC times another
+# constraint file.
 SCOPING_DIR ?= $(BUILD)/speed_scoping
 .PHONY: speed-scoping
 speed-scoping: views
@@ -384,6 +436,17 @@ speed-scoping: views
 	SCOPING_DIR=$(SCOPING_DIR) DEF=$(BUILD)/final.def SPEF_DIR=$(VIEWS) $(if $(SCOPING_SDC),SCOPING_SDC=$(SCOPING_SDC)) \
 	  openroad -no_init -exit scripts/speed_scoping.tcl > $(LOGS)/speed_scoping.log 2>&1; \
 	  status=$$?; grep -h -e '^SCOPING' -e '^SPEED SCOPING' $(LOGS)/speed_scoping.log; exit $$status
+
+# The placed layout read by class at today's periods, with wires estimated from
+# placement and ideal clocks, before the tree is built.
+PLACE_CLASSES_DIR ?= $(BUILD)/place_classes
+.PHONY: place-classes
+PLACE_CLASSES_DEF ?= $(BUILD)/place_trial.def
+place-classes: place-trial
+	@mkdir -p $(PLACE_CLASSES_DIR) $(LOGS)
+	SCOPING_DIR=$(PLACE_CLASSES_DIR) DEF=$(PLACE_CLASSES_DEF) SCOPING_GRADES=120 $(if $(SCOPING_SDC),SCOPING_SDC=$(SCOPING_SDC)) \
+	  openroad -no_init -exit scripts/speed_scoping.tcl > $(LOGS)/place_classes.log 2>&1; \
+	  status=$$?; grep -h -e '^SCOPING' -e '^SPEED SCOPING' $(LOGS)/place_classes.log; exit $$status
 
 # PICTURES
 # The final layout, 640 pixels wide in 32 colours, and the spare map, for runs/.
@@ -418,7 +481,7 @@ spare-power:
 # another clock, and a spare gate's enable onto a tie-high; spares that draw
 # 0.5 mW in a small netlist with its report.
 BROKEN_DIR = $(BUILD)/checks_broken
-checks-broken: reset-margin-broken spare-inventory-broken spare-power-broken
+checks-broken: reset-margin-broken clock-lead-broken spare-inventory-broken spare-power-broken
 
 reset-margin-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/reset_margin && mkdir -p $(BROKEN_DIR)/reset_margin
@@ -435,6 +498,18 @@ reset-margin-broken: $(BUILD)/final.odb
 	grep -q '^RESET func slow SHOT_OVERRUN: .*RESET_B is on .* FAIL$$' $(BROKEN_DIR)/reset_margin/leaf.log
 	grep -q '^RESET func slow SHOT_OVERRUN: margin -.* FAIL$$' $(BROKEN_DIR)/reset_margin/far.log
 	@echo "RESET MARGIN BROKEN: both copies fail as they must"
+
+# Release 2.2's final layout, whose HIST macros lag their capture registers, must
+# fail the clock check on the lead of each of the four.
+clock-lead-broken: release-layout
+	rm -rf $(BROKEN_DIR)/clock_lead && mkdir -p $(BROKEN_DIR)/clock_lead
+	DEF=$(REF_BUILD)/final.def CLOCK_CORNER=slow CLOCK_MODE=func \
+	  openroad -no_init -exit scripts/clock_check.tcl > $(BROKEN_DIR)/clock_lead/release_2_2.log 2>&1 \
+	  && { echo "CLOCK LEAD NOT CAUGHT: release 2.2's layout passes"; exit 1; }; \
+	  grep -e '^LEAD' -e '^\[ERROR' -e '^Error' $(BROKEN_DIR)/clock_lead/release_2_2.log
+	test $$(grep -c -E '^LEAD func slow u_hist_path\.g_rmw\[[0-3]\]: .*, lead -?[0-9.]+ ns FAIL$$' \
+	  $(BROKEN_DIR)/clock_lead/release_2_2.log) -eq 4
+	@echo "CLOCK LEAD BROKEN: release 2.2's layout fails on the lead of all four HIST macros"
 
 spare-inventory-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/spares && mkdir -p $(BROKEN_DIR)/spares
