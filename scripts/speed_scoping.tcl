@@ -388,7 +388,9 @@ proc split_read {class path} {
   set period [expr {[dict get $parts capture_edge] - [dict get $parts launch_edge]}]
   set sum [expr {$period + $capture_latency + $uncertainty + $crpr + $setup \
     - $macro_latency - $clock_to_output - $wire}]
-  if {abs($sum - [dict get $parts slack]) > 0.002} {
+  # The report gives each of the eight parts to 1 ps, so their sum can stray by
+  # up to 4 ps from the slack.
+  if {abs($sum - [dict get $parts slack]) > 0.0045} {
     fail $class split: parts give [format %.3f $sum] ns against a slack of [dict get $parts slack] ns
   }
   # Lead of the macro clock over the capture clock at which the read meets setup
