@@ -522,8 +522,11 @@ To confirm this we reran the slow and fast sessions of 120 and 125 MHz from a sc
 whose only change is the report at six decimals (SC30d). Every split then adds up within the bound, the worst
 paths are the same, and the slacks round to SC30's (+4.822653 and +5.155652 ns at the fast corner, -0.228380
 and +0.104621 ns at the slow one). The figures of SC30 therefore stand, and the fault is in the check's
-bound, which must allow for the rounding or read the report at more digits. The script was not changed with
-this record, so ``make speed-scoping`` fails on 3.0's layout until it is.
+bound, which must allow for the rounding or read the report at more digits.
+
+The bound was then widened to 4.5 ps (3fba3fc), the most that eight parts rounded to 1 ps can stray. The
+target's command, rerun on the same layout into build/runs30/scoping_b (SC30b), ends ``SPEED SCOPING DONE``
+with exit status 0, and every other line it prints equals SC30's.
 
 SC30d was run outside the make target on the same DEF, SPEF and constraints, into build/sc30d. Besides the
 four sessions above it holds two readings at 125 MHz, slow corner: the clock arrival at each HIST macro and
