@@ -67,3 +67,26 @@ tools-present:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 .PHONY: tools-present
+
+# LANE AGAINST AN EARLIER RELEASE
+# The checker takes only a mapped netlist as the design under test, so the lane
+# is synthesized alone and compared with the earlier lane's reference.
+# $(1) folder, $(2) earlier lane source, $(3) lane source under test
+LANE_LIBS = --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+define run_lane_equivalence
+	$(SYNTH_TOOL) ref --top scr_trk_prof_lane $(LANE_LIBS) -o $(1)/in/reference.v --findings $(1)/in/reference.found \
+	  $(2) rtl/scr_sram_prof.sv rtl/scr_icg.sv > $(1)/reference.log 2>&1
+	$(SYNTH_TOOL) --top scr_trk_prof_lane $(LANE_LIBS) --threads $(THREADS) --same-polarity --stages $(1)/stages \
+	  -o $(1)/in/netlist.v $(3) rtl/scr_sram_prof.sv rtl/scr_icg.sv > $(1)/synth.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'scr_trk_prof_lane'"; \
+	  echo "verilog_design2_top: 'scr_trk_prof_lane'"; \
+	  echo "liberty_files: ['$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib']"; \
+	  echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; echo "clock: ['clk']"; \
+	  echo "hints: ['stages']"; echo "threads: $(THREADS)"; echo "budget_wall_s: 600"; echo "report_json: 'report.json'"; \
+	} > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status
+endef
