@@ -406,6 +406,30 @@ TRIAL_DIR ?= build/bench_trial
 bench-trial:
 	$(MAKE) --no-print-directory -f tools/sim.mk bench-trial TRIAL_DIR=$(TRIAL_DIR) THREADS=$(THREADS)
 
+# TRACKER LANE NETLIST AGAINST RELEASE 2.2
+# The lane synthesized alone against 2.2's lane by the equivalence tool, which
+# takes only a netlist as the design under test; the broken copy must be found
+# not equivalent (exit status 1).
+LANE_NETLIST_DIR = $(FORMAL_DIR)/lane_netlist
+.PHONY: lane-equiv-netlist lane-equiv-netlist-broken
+lane-equiv-netlist:
+	rm -rf $(LANE_NETLIST_DIR)/rtl && mkdir -p $(LANE_NETLIST_DIR)/rtl/in
+	git show $(REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_NETLIST_DIR)/rtl/lane_2_2.sv
+	$(call run_lane_equivalence,$(LANE_NETLIST_DIR)/rtl,$(LANE_NETLIST_DIR)/rtl/lane_2_2.sv,rtl/scr_trk_prof_lane.sv)
+
+lane-equiv-netlist-broken:
+	rm -rf $(LANE_NETLIST_DIR)/saturation && mkdir -p $(LANE_NETLIST_DIR)/saturation/in
+	git show $(REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_NETLIST_DIR)/saturation/lane_2_2.sv
+	patch -s -o - rtl/scr_trk_prof_lane.sv < tests/cases/formal/lane_row_changed_without_saturation.patch \
+	  > $(LANE_NETLIST_DIR)/saturation/lane_broken.sv
+	$(MAKE) --no-print-directory lane-netlist-run LANE_RUN=saturation && { echo "LANE NETLIST NOT CAUGHT"; exit 1; }; \
+	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LANE_NETLIST_DIR)/saturation/run.log
+	@echo "LANE NETLIST BROKEN: the copy without the saturation case is not equivalent"
+
+.PHONY: lane-netlist-run
+lane-netlist-run:
+	$(call run_lane_equivalence,$(LANE_NETLIST_DIR)/$(LANE_RUN),$(LANE_NETLIST_DIR)/$(LANE_RUN)/lane_2_2.sv,$(LANE_NETLIST_DIR)/$(LANE_RUN)/lane_broken.sv)
+
 # HOLD CELLS AT THE SRAM INPUTS
 # Delay cells and hold buffers in front of each SRAM input pin, by macro class;
 # HOLD_DEF names another layout.
