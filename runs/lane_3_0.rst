@@ -18,7 +18,10 @@ The module is combinational between the same registers as before, so every port 
 same values in the same cycles. ``make lane-equiv`` proves it equal to the lane of 2.2 (c5e5559), taken at
 run time: 377 of 377 equivalence cells proven, with the macro wrapper and the clock gate compared at their
 pins. ``make lane-equiv-broken`` drops the saturation case from the row decision and ends with
-``counts_changed`` unproven, as it must. The PROF skip proof (``make formal-skips``) passes on the new lane,
+``counts_changed`` unproven, as it must. ``make lane-equiv-netlist`` also proves the lane, synthesized alone
+(808 cells), equal to 2.2's lane with the team's equivalence tool, and ``make lane-equiv-netlist-broken`` finds
+the same broken copy not equivalent. That tool takes only a mapped netlist as the design under test, so the
+proof of RTL against RTL stays with Yosys. The PROF skip proof (``make formal-skips``) passes on the new lane,
 and its two broken copies were rewritten for the new text and still fail (runs/formal_3_0.rst).
 
 .. list-table::
