@@ -348,6 +348,150 @@ from extracted parasitics.
      - 0
      - 0.760
      - 31,611
+   * - T1 (3.0, 2.2's RTL)
+     - synth
+     - -0.59
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,289
+   * - T2 (3.0, lane reordered)
+     - synth
+     - -0.46
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,858
+   * - T2, classes at placement
+     - place
+     - -0.969
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T2, classes after setup repair
+     - place
+     - -0.093
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - nolead30 (3.0 without the lead)
+     - route
+     - -0.138
+     - -5.670
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S30a (release 3.0, lead at the tree)
+     - final
+     - +0.150
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 0.765
+     - 32,251
+   * - P30 (power of S30a)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S30b (release 3.0, lead trimmed)
+     - final
+     - +0.121
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 0.765
+     - 32,250
+   * - clock check and hold count (S30b)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - SC30 (S30b at 125 MHz)
+     - final
+     - -0.228
+     - -20.288
+     - +0.073
+     - -
+     - -
+     - 0.765
+     - 32,250
+   * - lane-equiv (7cf80f9)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - formal (7cf80f9)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mutants (7cf80f9)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench trial (7cf80f9)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - review pairing (7cf80f9)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R30 (release 3.0)
+     - running
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -414,6 +558,38 @@ periods), ``formal_2_2.rst``, ``mutants_2_2.rst``, ``drc_extra_2_2.rst`` (X6 and
 layout and ``spares_2_2.png`` its spare clusters and branch gates.
 R6 (d247104) and R7 (c5e5559) are clean release builds of 2.2, each with SIGNOFF PASS and the release bars and
 each with S22b's final DEF; R7 followed a testbench change and is the release (``release_2_2.rst``).
+
+The 3.0 rows are the 120 MHz grade at 8.333, 11.111 and 20 ns on 2.2's floorplan, pins and outline.
+T1 and T2 are synthesis trials, whose figure is synthesis's own estimate: T1 on 2.2's RTL found the tracker
+lane 40 cells deep, and T2 on the reordered lane of 7cf80f9 went on to placement. The two place rows time T2's
+placement by the scoping script's classes with ideal clocks, before and after the setup repair that the tree
+stage makes. Before it the tracker logic missed by 0.969 ns on undersized cells; after it every class met but
+the HIST read (``trial_3_0.rst``). nolead30 is a comparison build with ``HIST_CLOCK_LEAD=0``, whose misses are
+all HIST reads (``clock_lead_3_0.rst``). S30a (flow of ab78254) and S30b (flow of 0384f18, which trims each HIST
+macro's clock lead at the ECO stage) are whole sign-off runs, and their slack is sign-off's, worst over both
+modes and the three corners. S30a passed every check but the record, which still held 2.2's figures. S30b
+passed with ``--record`` (SIGNOFF PASS, 30 checks) and is the release candidate's layout (final DEF c37b3c70...,
+``layout_3_0.rst``). Both worst holds are in func mode at the fast corner. P30 is the power analysis of S30a's
+sign-off run, 81.93 mW per copy and 327.7 mW for four on the workload at 120/90/50 MHz, with the spares at
+0.067 mW (``power_3_0.rst``).
+
+The clock check on S30b's layout gives HIST macro leads of 0.149 to 0.151 ns at the slow corner and clk_hist
+skew of 0.477 ns with the macro clock pins counted, and ``make clock-lead-broken`` fails on all four leads of
+2.2's layout. ``make macro-hold-cells`` counts 178 hold cells at the HIST macro inputs, against 224 in nolead30
+and 274 in 2.2 (``clock_lead_3_0.rst``). SC30 times S30b's layout at 125 MHz with clk_ro at 90 MHz and is not
+signed off. Its row gives the slow corner at 8.0 ns, where all 128 HIST read data bits miss, and its hold comes
+from the flow's extraction at the fast corner (``speed_scoping_3_0.rst``). SC30 ended with SPEED SCOPING FAILED
+on the script's read split bound, which the report's rounding trips. With the bound widened in 3fba3fc, the
+rerun SC30b ends DONE and prints the same figures.
+
+The RTL rows ran on the RTL of 7cf80f9, which 3.0 still holds. ``make lane-equiv`` proves 377 of 377 cells
+equal to 2.2's lane, its broken copy stays unproven, and ``make lane-equiv-netlist`` proves the lane synthesized
+alone equal as well (``lane_3_0.rst``). Every formal target passes and every broken copy fails
+(``formal_3_0.rst``). The default mutant draw gives 29 of 30 and 20 of 20, with one survivor (window-file entry
+17) listed as a miss (``mutants_3_0.rst``). ``make bench-trial`` passes 30 of 30 runs at 103/75/50 and
+125/90/50 MHz. ``make review-pairing`` passes at 120/75/50 MHz with 27-shot frames unextended and 24-shot frames
+extended, and both runs fail at 26 and 28 shots (``bench_trial_3_0.rst``). R30 is the clean release build of
+3fba3fc with the release bars.
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
