@@ -531,8 +531,9 @@ Release 3.0 plan
 The plan for release 3.0, the 120 MHz speed grade of 2.2 (clk_hist 120 MHz, clk_ro 90 MHz, clk_ahb 50 MHz, ID
 version 0x05, 2.2's function, pins and outline), was read against the requirements, the plan, the locked limits
 and testbench, and 2.2's scoping, bench-bound and release records, with cases worked at 120/90/50 MHz. Two
-serious faults and two minor ones were shown, each with its failing case, and the plan was corrected. No
-covering run of 3.0 is recorded yet, so the last column says what is still to run and will take the run names.
+serious faults and two minor ones were shown, each with its failing case, and the plan was corrected. The
+results come from sign-off run S30b, whose layout is that of the 3.0 release candidate (runs/layout_3_0.rst),
+and from the 3.0 run records.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +562,11 @@ covering run of 3.0 is recorded yet, so the last column says what is still to ru
      - ``make clock-check`` on the 3.0 layout: each HIST macro's lead at both corners and clk_hist skew with
        the macro pins counted, failing under 0.10 ns of lead or over 0.6 ns of skew; ``make
        clock-lead-broken`` must fail on 2.2's layout
-     - to run
+     - passed: on S30b's layout every lead is 0.149 to 0.151 ns at the slow corner (0.055 to 0.095 ns fast),
+       and clk_hist skew with the macro pins is 0.477 ns; the lead was built at the tree stage and trimmed at
+       the ECO stage, and the latest sinks did not have to come earlier; the HIST read meets with +0.105 ns
+       (SC30) where the build without the lead missed by 0.138 ns; clock-lead-broken fails on all four leads
+       of 2.2's layout (-0.277 to -0.091 ns) (runs/clock_lead_3_0.rst)
    * - R30-2
      - A throughput goal of 1,875,000 shots/s leaves 4.6 ns over the nine measured frames (ideal 1,875,075
        at 8.333 ns). The workload stamps frame ends at clk_ro edges, and 2.2's sign-off run came out 7.2 ns
@@ -570,7 +575,9 @@ covering run of 3.0 is recorded yet, so the last column says what is still to ru
      - goal at 1,870,000 shots/s, 0.3% under the ideal; one lost cycle a shot gives 1,846,000 and still
        fails
      - the sign-off goal bench_shots_per_second >= 1,870,000 on the workload run of the 3.0 sign-off
-     - to run
+     - passed: S30b's workload gives 1,875,200 shots/s and the goal passes, with the locked 1.6 M; the
+       frame ends came out 125 shots/s above the ideal of 1,875,075, not under it, so the clocks' phase can
+       fall either way and the goal's margin is needed (runs/bench_trial_3_0.rst)
    * - R30-3
      - The plan ran the bench once more at 2.2's periods as a sign-off run. design.json holds twelve runs,
        the most that sign-off takes, and its clock list sets the period that sign-off passes to every run.
@@ -580,7 +587,10 @@ covering run of 3.0 is recorded yet, so the last column says what is still to ru
        runs 125/90/50 MHz, outside sign-off
      - the bench runs of the 3.0 sign-off at 120/90/50 MHz; ``make bench-trial`` at 103/75/50 and
        125/90/50 MHz, recorded in runs/bench_trial_3_0.rst
-     - to run
+     - passed: S30b's bench passes 17 of 17 items with the periods applied at 8.333, 11.11 and 20.0 ns, and
+       the twelve runs pass on both netlists (24 of 24); ``make bench-trial`` passes 30 of 30 runs at
+       103/75/50 and 125/90/50 MHz, and fails 4 of 15 runs at 103/75/50 MHz on a copy that puts the periods
+       after a run's own plusargs (runs/bench_trial_3_0.rst)
    * - R30-4
      - The pairing of clk_hist at 120 MHz with clk_ro at 75 MHz cannot be shown by the locked workload, whose
        frames are 24 shots: 12.80 us against about 14.27 us of readout (1,041 beats, the fit wait and the
@@ -590,7 +600,10 @@ covering run of 3.0 is recorded yet, so the last column says what is still to ru
        time, and with 24-shot frames, which must be extended; the specification derives the least frame for
        each pairing and the integration notes give it
      - ``make review-pairing``, both cases checked against the model
-     - to run
+     - passed: 27-shot frames run without extension and raise no FRAME_EXTENDED, and every 24-shot frame
+       after the first is extended once to 48 shots; ``make review-pairing-broken`` fails both at 26 and 28
+       shots; the readout takes 14.254 us, and 27 shots keep at least 0.142 us in hand
+       (runs/bench_trial_3_0.rst)
 
 The review also checked these figures by reading alone, without a run:
 
@@ -612,3 +625,18 @@ It did not check:
 - Fast-corner hold once hold cells at the macro inputs go.
 - The port-register clock-spread rule at the shorter periods.
 - Pulse width and power with clk_ro at 90 MHz.
+
+The 3.0 runs settle these points:
+
+- No register stage was needed. The reordered lane met with 1.48 ns at placement after setup repair, and on
+  the routed layout the tracker logic keeps +1.304 ns at 120 MHz and +0.971 ns at 125 MHz (SC30), so no write
+  is delayed and the check for a read or clear between an update and its write does not apply.
+- The reconvergence credit on the worst HIST read is 0.087 ns in SC30 against 0.083 ns in SC1, so tapping the
+  macro gates higher did not cost it.
+- The lead takes 46 hold cells off the HIST macro inputs (178 against 224 without the lead). Hold at those
+  inputs keeps +0.085 ns or more at the fast corner, and S30b's worst hold is +0.047 ns, in func mode at the
+  fast corner (runs/clock_lead_3_0.rst).
+- Sign-off's clocks check, which holds the port registers' clock arrivals near their mean, passes on S30b (22 of
+  22 items), and so does its slack check with pulse width (42 of 42).
+- Power with clk_ro at 90 MHz is in S30a's workload run. The clk_ro logic draws 1.07 mW against 0.84 mW in 2.2,
+  by a side analysis of the instance report (runs/power_3_0.rst).
