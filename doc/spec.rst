@@ -2163,6 +2163,9 @@ SC1's -0.275 ns. A lead of 0.10 to 0.20 ns recovers the read with some margin an
 (HIST macro clock lead, below). At 125 MHz (8.0 ns) the lead for zero slack alone is 0.348 ns, and SC1 puts
 clk_hist skew at 0.646 ns with it, over the 0.6 ns limit before any margin. The tracker lane also missed
 125 MHz by 0.474 ns. 125 MHz therefore needs faster HIST memories, and we leave it to a later derivative.
+Run SC30 on 3.0's routed layout bears this out. With the lane reordered, only the HIST read misses at 125 MHz
+(-0.228 ns), and the lead of 0.340 to 0.380 ns that it would need takes clk_hist skew to 0.679 ns
+(runs/speed_scoping_3_0.rst).
 
 In SC1 the tracker lane missed 120 MHz by 0.141 ns, and every other class and every crossing bound met
 120/90 MHz with 1 ns or more.
@@ -2226,6 +2229,13 @@ it. Delaying the capture registers is ruled out as well, because it costs skew a
 SC1 that choice took clk_hist to 0.473 ns of skew and 2.404 ns of insertion at 120 MHz for leads of up to
 0.275 ns.
 
+The tree builder has no option for a planned offset, so the lead is made in two steps. The tree stage moves
+each macro gate's CLK pin up the clk_hist tree, with up to three buffers in front of it, and keeps the choice
+nearest 0.15 ns within 0.12 to 0.18 ns on estimated wires. The ECO stage measures the leads again on the
+extracted layout and trims any lead outside that window by sizing the macro's lead buffers, or by making one of
+them a delay cell. On the layout of run S30b the leads are 0.149 to 0.151 ns at the slow corner and 0.055 to
+0.095 ns at the fast one (runs/clock_lead_3_0.rst).
+
 Skew counts late arrivals, so a lead costs more skew than its own size. The macro's late arrival is the
 capture registers' early arrival less the lead, while the latest clk_hist sink lies beyond the capture
 registers' late arrival. On SC1's figures the capture registers arrive at 1.855 ns early and about 2.050 ns
@@ -2249,16 +2259,20 @@ about 0.1 ns further. Skew is then about 0.297 ns plus the lead:
      - 0.597
 
 The range of 0.10 to 0.20 ns thus leaves about 0.10 to 0.20 ns under the 0.6 ns limit. Where more margin is
-needed, the latest clk_hist sinks are brought earlier, and the lead is not made larger.
+needed, the latest clk_hist sinks are brought earlier, and the lead is not made larger. On S30b's layout the
+skew is 0.477 ns: g_rmw[2]'s lead of 0.150 ns, a derate gap of 0.257 ns at its capture registers and 0.070 ns
+between g_rmw[0]'s macro, the earliest sink, and g_rmw[2]'s. The latest sinks did not have to come earlier.
 
 The lead also moves the macro's input checks. Input setup loses the lead from more than 6 ns of slack at
-120 MHz (SC1). Input hold gains it, so part of the hold cells on the macro inputs can go. On 2.2's layout 214
-of the 616 HIST macro input pins carry them (224 delay cells and 93 hold buffers), and the 3.0 record counts
-them before and after the lead, with the fast-corner hold that remains.
+120 MHz (SC1). Input hold gains it, so part of the hold cells on the macro inputs can go. ``make
+macro-hold-cells`` counts the delay cells and hold buffers in front of the HIST macro inputs: 274 on 2.2's
+layout, 224 on a 3.0 build without the lead and 178 on S30b's. The repair simply needs fewer, and hold at those
+inputs keeps +0.085 ns or more at the fast corner.
 
 ``make clock-check`` reports each HIST macro's lead at both corners and clk_hist skew with the macro clock pins
-counted as sinks. It fails on a lead under 0.10 ns at the slow corner or on skew over 0.6 ns in any domain.
-``make clock-lead-broken`` runs it on 2.2's layout, whose macros lag their capture registers, and must fail.
+counted as sinks. It fails on a lead under 0.10 ns or over 0.20 ns at the slow corner, or on skew over 0.6 ns
+in any domain. ``make clock-lead-broken`` runs it on 2.2's layout, whose macros lag their capture registers,
+and must fail on all four leads.
 
 Tracker lane
 ~~~~~~~~~~~~
@@ -2280,7 +2294,15 @@ Both rules give the same values as 2.2's for every count, leak and increment. Th
 keeps every register stage, so the lane updates and writes back in the same cycles as 2.2's. No write is
 delayed, and no read or clear of a profile word can meet an update that has not yet been written, as in 2.2.
 An equivalence run of the module proved it equal to 2.2's scr_trk_prof_lane (c5e5559) before the change was
-committed (7cf80f9). ``make lane-equiv`` is to repeat that proof from the checkout.
+committed (7cf80f9). ``make lane-equiv`` repeats that proof from the checkout (377 of 377 cells proven), and
+``make lane-equiv-broken`` must leave a copy without the saturation case unproven.
+
+No register stage was needed. After setup repair at placement the lane's write enable met with 1.48 ns, and
+on the routed layout the tracker logic keeps +1.304 ns at 120 MHz (SC30, runs/lane_3_0.rst).
+
+Repair had left single-drive buffers on some PROF read data bits, one of them 0.68 ns long in SC1. The tree
+stage now sizes every buffer and inverter between a PROF macro's A_DOUT and its capture register to drive 8 (47
+cells on S30b's layout), and the worst PROF read at 120 MHz goes from +1.100 ns (SC1) to +1.591 ns (SC30).
 
 Function and bench
 ~~~~~~~~~~~~~~~~~~
@@ -2414,16 +2436,18 @@ rounded up.
 
 At 120/90 MHz the readout in all takes 11.947 us of a 12.799 us frame, 1,075 of the frame's 1,152 clk_ro
 cycles. By this budget 23 shots (12.266 us) would also fit, but the stated minimum stays 24 shots, the
-specification's figure and the frame length of the workload. No run has tried 23. On 2.2's RTL
-``make bench-trial`` read frames out in 11.555 us against 12.799 us of accumulation at 120/90 MHz, with no
-frame extended (runs/bench_bounds_2_2.rst).
+specification's figure and the frame length of the workload. No run has tried 23. ``make bench-trial`` read
+frames out in 11.555 us against 12.799 us of accumulation at 120/90 MHz, with no frame extended, on 2.2's RTL
+(runs/bench_bounds_2_2.rst) and on 3.0's (runs/bench_trial_3_0.rst).
 
 At 120/75 MHz the readout takes 14.271 us. With 24-shot frames (12.799 us) the readout of one frame still runs
 1.47 us after the next frame's boundary, so the frame open then is extended to the boundary after it, with
 FRAME_EXTENDED set. 26 shots (13.866 us) are still short, and
 27 shots (14.399 us) run without dead time. The locked workload holds 24-shot frames, so ``make
 review-pairing`` runs the review bench at 120/75/50 MHz with 27-shot frames, which must not be extended, and
-with 24-shot frames, which must be, each checked against the model. The integration notes give the pairing.
+with 24-shot frames, which must be, each checked against the model. Both pass, and the readout measures
+14.254 us, so 27-shot frames keep at least 0.142 us in hand (runs/bench_trial_3_0.rst). The integration notes
+give the pairing.
 
 Layout
 ~~~~~~
@@ -2438,7 +2462,9 @@ u_ahb_regs, and check_setup clean in func mode with the branches stopped.
 Verification of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No 3.0 build has been signed off yet, and each result below is to run.
+Sign-off run S30b passed on the layout of the release candidate with ``--record`` (runs/layout_3_0.rst). The
+clean release build R30 of 3fba3fc with the release bars is running, and its verdict goes into the release
+note. The other results come from the 3.0 run records, on the RTL of 7cf80f9, which 3fba3fc still holds.
 
 .. list-table::
    :header-rows: 1
@@ -2449,31 +2475,48 @@ No 3.0 build has been signed off yet, and each result below is to run.
    * - sign-off of the 3.0 build, with the release bars
      - every limit in both modes at both corners with the grade's periods, the grade's goals, the frozen
        boundary against 2.2
-     - to run
+     - S30b: SIGNOFF PASS, 30 checks, setup +0.121 ns, hold +0.047 ns, goals 6 of 6, frozen 4 of 4 against
+       2.2's final layout; with the release bars: R30, running
    * - the twelve bench runs on the RTL, the synthesized and the final netlist, at 120/90/50 MHz
      - the locked testbench unchanged at the new periods, ID 0x534305WW
-     - to run
+     - S30b: bench 17 of 17 with 8.333, 11.11 and 20.0 ns applied, both netlists 24 of 24, 1,875,200 shots/s
    * - coverage and mutants
      - 100% line and branch or each gap listed, mutants no worse than 2.2 (29 of 30 and 20 of 20)
-     - to run
+     - S30b: lines 804 of 804, branches 329 of 329; mutants 29 of 30 and 20 of 20, the survivor (window-file
+       entry 17 never reset) listed as a miss (runs/mutants_3_0.rst)
    * - ``make lane-equiv``
      - the tracker lane equal to 2.2's
-     - to run from the checkout
+     - 377 of 377 cells proven; lane-equiv-broken leaves ``counts_changed`` unproven (runs/formal_3_0.rst);
+       the lane synthesized alone is also proven equal by ``make lane-equiv-netlist`` (runs/lane_3_0.rst)
    * - ``make formal``, formal-skips, formal-window-reset and review-broken, with their broken copies
      - the proofs and review runs on the 3.0 RTL
-     - to run
+     - every target passes and every broken copy fails; review-broken catches all seven copies at 120/90/50
+       MHz; formal-words not run (runs/formal_3_0.rst)
    * - ``make clock-check`` and ``make clock-lead-broken``
      - lead, skew, insertion and the five reset margins, and a failure on 2.2's layout
-     - to run
+     - S30b: leads 0.149 to 0.151 ns, clk_hist skew 0.477 ns and insertion 2.201 ns at the slow corner,
+       reset margins +0.174 ns slow and +0.072 ns fast at worst; 2.2's layout fails on all four leads
+       (runs/clock_lead_3_0.rst)
    * - ``make bench-trial``
      - every run at 103/75/50 and 125/90/50 MHz
-     - to run
+     - 30 of 30 pass (runs/bench_trial_3_0.rst)
    * - ``make review-pairing``
      - 27-shot frames without dead time and 24-shot frames extended at 120/75/50 MHz
-     - to run
+     - both pass, and review-pairing-broken fails both at 26 and 28 shots (runs/bench_trial_3_0.rst)
    * - scan shift, four-state reset, floorplan check, spare inventory and spare power
      - the project's own checks at the new grade
-     - to run
+     - S30b: all eight chains shift, no unknown control output after reset on the RTL and the final netlist
+       (ID version 0x05), utilization 53.18% and 54.85%, 876 spare cells in 73 clusters within 136.1 um, 9
+       clk_ahb spare flops within 150 um of u_ahb_regs, spares 0.067 mW (runs/layout_3_0.rst)
+   * - ``make sdc-check``, ``make model-check``, ``make lef-compare``
+     - the hand-off views against the flat block and against 2.2's abstract
+     - S30b: all pass; outline 2364.0 x 1697.22 um, 636 pins and 766 shapes equal to 2.2's
+   * - ``make antenna-strict``, ``make drc-extra``
+     - the stricter antenna deck and the kit's extra DRC rules on the final GDS
+     - S30b: 0 antenna markers; extra rules 0 markers on S30a's GDS, not finished on S30b's
    * - ``make speed-scoping`` on 3.0's routed layout at 125/90 MHz
      - the headroom for the next grade, not signed off
-     - to run
+     - SC30: the HIST read misses by 0.228 ns and needs 0.340 to 0.380 ns of lead (clk_hist skew 0.679 ns),
+       the tracker lane keeps +0.971 ns; the run ended FAILED on the script's read split bound, which the
+       report's rounding trips, and the rerun SC30b with the bound widened (3fba3fc) ends DONE with the same
+       figures (runs/speed_scoping_3_0.rst)
