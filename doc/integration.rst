@@ -938,13 +938,15 @@ Release 3.0
 
 Release 3.0 is the 120 MHz speed grade of release 2.2, for a sensor that fires its laser more often
 (Magelang-SCR specification, Release 3.0). It has 2.2's function, and the chip takes it in place of 2.2 with the
-faster clocks. For the chip:
+faster clocks. The figures below are those of sign-off run S30b and of the checks on its layout, which is the
+layout of the 3.0 release candidate (runs/layout_3_0.rst), unless another run is named. For the chip:
 
 - Registers: ID reads 0x534305WW (0x53430506 at W = 6). Every other register and rule is that of 2.2
   (Magelang-SCR interface, Registers).
 - Boundary: ports, pins with their layers and shapes, pin order and outline are those of 2.2, held by
-  sign-off's frozen table against 2.2's final layout rebuilt from c5e5559. ``make lef-compare`` against 2.2's
-  abstract is still to run.
+  sign-off's frozen table against 2.2's final layout rebuilt from c5e5559, which S30b passed with no change.
+  ``make lef-compare`` against 2.2's abstract found the outline (2364.0 x 1697.22 um) and all 636 pins with
+  their 766 shapes equal.
 - Masks: placement, clock tree and routing are new, so 3.0 needs a full mask set.
 
 Each grade runs the block at one pair of clk_hist and clk_ro, with clk_ahb at 50 MHz. A frame of the least
@@ -975,14 +977,154 @@ at its boundary, so the block extends it to the next boundary and sets FRAME_EXT
      - 1,875,000
      - 27 shots
 
-The least frames come from the readout budget of the specification (Release 3.0, Clock pairing and frame
-length), in which a frame's readout is 1,041 beats with the fit wait and the first word. At 120/90 MHz the
-budget would also allow 23 shots, but 24 is the figure that the block is specified and run at. A chip whose
-packer keeps clk_ro at 75 MHz sets FRAME_SHOTS to 27 or more. That pairing is shown by ``make review-pairing``,
-which is still to run.
+The least frames come from the readout budget of the specification (Release 3.0, Clock pairing and frame length),
+in which a frame's readout is 1,041 beats with the fit wait and the first word. At 120/90 MHz the budget would
+also allow 23 shots, but 24 is the figure that the block is specified and run at. A chip whose packer keeps clk_ro
+at 75 MHz sets FRAME_SHOTS to 27 or more. ``make review-pairing`` shows that pairing at 120/75/50 MHz: 27-shot
+frames run without extension, every 24-shot frame after the first is extended once to 48 shots, and the readout
+measures 14.254 us, which leaves 27-shot frames at least 0.142 us in hand (runs/bench_trial_3_0.rst).
 
 The external delays stay 4.3 ns on ``fe_``, 6.0 ns on ``ro_`` and 10 ns on ``ahb_``, ``ctl_`` and ``rst_``, so
 the front end, the packer and the fabric keep the time that they had at 2.2. Rules counted in cycles keep their
 counts (Magelang-SCR interface), so at 120 MHz the stop acknowledge comes within 40 clk_hist cycles (333 ns)
 and a column with fe_first is accepted from the sixth clk_hist edge after a restart (50 ns). The minimum reset
 length stays 60 ns.
+
+Power
+~~~~~
+
+Power of release 3.0 on the workload at 120/90/50 MHz, from sign-off's power instance report of run S30a
+(typical corner, 1.20 V, 25 C, runs/power_3_0.rst). S30a is the first 3.0 layout. S30b comes from the same
+flow with the ECO stage's trim of the HIST macro clock leads added, and its sign-off gives 81.92 mW. The clock
+network includes the lead buffers in front of the HIST macro gates. The SRAM share rests on the kit's
+single-valued internal power and the activity is zero-delay, so every figure is an estimate. Four copies are
+four times one copy, with each stripe taken to see the workload's traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 3.0, one copy
+     - 3.0, four copies
+     - 2.2, one copy
+   * - SRAM macros
+     - 36.23 mW
+     - 144.9 mW
+     - 31.04 mW
+   * - clock network (tree buffers, clock gates, lead buffers)
+     - 10.03 mW
+     - 40.1 mW
+     - 8.76 mW
+   * - registers (spare flops included)
+     - 31.13 mW
+     - 124.5 mW
+     - 26.44 mW
+   * - combinational cells
+     - 4.54 mW
+     - 18.2 mW
+     - 3.79 mW
+   * - total
+     - 81.93 mW
+     - 327.7 mW
+     - 70.03 mW
+   * - spares' share, included above (limit 0.4 mW)
+     - 0.067 mW
+     - 0.27 mW
+     - 0.062 mW
+
+The goal of 3.0 is 95.0 mW a copy, 380 mW for four. Nearly all of the rise over 2.2 is the clock rate: the
+energy per shot is 43.69 nJ against 2.2's 43.51 nJ, so a chip's supply scales with the shot rate. The static
+drop inside the block is 0.070 % on the worst rail (S30b).
+
+Timing model
+~~~~~~~~~~~~
+
+The views are written as in 2.2, each corner's Liberty in a session of its own, and the SDC written for each
+mode carries 3.0's periods (8.333, 11.111 and 20 ns). ``make model-check`` takes the grade's periods from the
+func constraints and fails where the hand-off SDC was written at other periods, so 2.2's views do not pass it at
+3.0's grade. On S30b's views it finds the model within 5 ps of the flat block in each of the 24 setup and hold
+figures that it compares, and ``make sdc-check`` passes.
+
+The model differs from 2.2's in these ways:
+
+- The clock periods are 3.0's.
+- Placement and the clock tree are new, so each port delay in the hand-off SDC counts from another reference
+  register, at another latency (slow corner, early and late arrival, ns):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - 2.2 reference and latency
+       - 3.0 reference and latency
+     * - clk_hist
+       - u_hist_path.g_rmw[3].u_rmw.older_word[28], 1.863 and 2.059
+       - u_tracker.lane_leak[11], 1.870 and 2.067
+     * - clk_ro
+       - u_ro_stream.ro_tdata[45], 1.146 and 1.267
+       - u_ro_stream.ro_tdata[4], 1.119 and 1.237
+     * - clk_ahb
+       - u_ahb_regs.trk_ctrl_stage[20], 0.665 and 0.735
+       - u_ahb_regs.ro_ack_delay, 0.553 and 0.611
+
+- Each HIST macro's clock arrives about 0.15 ns ahead of its read capture registers (Magelang-SCR
+  specification, Release 3.0, HIST macro clock lead). The lead lies inside the block.
+- The slack at the ports is smaller by about the period's loss on clk_hist and clk_ro, since the external
+  delays stay 4.3 ns on ``fe_`` and 6.0 ns on ``ro_``. The flat block's slack in the model check, ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup, slow, 2.2
+     - Setup, slow, 3.0
+     - Hold, fast, 2.2
+     - Hold, fast, 3.0
+   * - ``fe_`` inputs
+     - clk_hist
+     - +3.165
+     - +1.723
+     - +0.103
+     - +0.098
+   * - ``ro_`` outputs
+     - clk_ro
+     - +5.825
+     - +3.696
+     - +0.168
+     - +0.183
+   * - ro_tready
+     - clk_ro
+     - +3.354
+     - +1.953
+     - +0.186
+     - +0.158
+   * - ``ahb_`` inputs
+     - clk_ahb
+     - +7.774
+     - +7.665
+     - +0.105
+     - +0.107
+   * - ``ahb_`` and ``ctl_`` outputs
+     - clk_ahb
+     - +7.066
+     - +7.300
+     - +0.129
+     - +0.130
+   * - stop requests and resets
+     - clk_ahb
+     - +8.211
+     - +8.525
+     - +0.108
+     - +0.117
+
+The 2.2 figures are those of the model check on S22b's views. The stop requests and resets into clk_hist and
+clk_ro are bounded by set_max_delay in the flat block, which the model cannot hold, so the check does not
+compare them (runs/model_validation.rst). S30b checks every port against the specification's budgets in both
+modes at the new periods.
+
+Clock insertion and skew (``make clock-check`` on S30b's layout, func mode), with the HIST macro clock pins
+counted as clk_hist sinks: clk_hist 2.201 ns insertion and 0.477 ns skew at the slow corner (1.086 and
+0.237 ns at the fast one), clk_ro 1.289 and 0.047 ns, and clk_ahb 0.656 and 0.029 ns at the slow corner. The
+limits are 2.7 ns insertion and 0.6 ns skew per domain. The macro clock pins and their lead account for the
+rise over 2.2's 0.228 ns, and the clk_hist registers alone spread 0.222 ns (SC30).
