@@ -75,7 +75,7 @@ From S30b's report::
   SIGNOFF PASS magelang_scr: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The worst setup path is a HIST read (``g_rmw[2]`` A_DOUT[0] to rd_data[0]), which missed by 0.138 ns in the
-comparison build without the lead. The worst hold (+0.047 ns) is in shift mode at the fast corner.
+comparison build without the lead. The worst hold (+0.047 ns) is in func mode at the fast corner, at a PROF macro address input (g_lane[2] B_ADDR[1]).
 
 Own checks
 ----------
