@@ -55,7 +55,7 @@ Closed in 3.0:
 - The 120 MHz grade. Every sign-off goal passes (6 of 6): period_ns 8.333, period_clk_ro_ns 11.111, 1,875,200
   shots/s against 1,870,000 and the locked 1.6 M, 81.92 mW against 95.0 mW, and the die area of 2.2. The locked
   limits of 103 MHz stay as floors.
-- Specification first: the Release 3.0 section of doc/spec.rst (the choice of 120 MHz, the lead and its skew
+- Specification: the Release 3.0 section of doc/spec.rst (the choice of 120 MHz, the lead and its skew
   arithmetic, the lane, the goals, the clock pairing) and the 3.0 column of doc/interface.rst (ID 0x534305WW).
 - HIST read. Each HIST macro's clock leads its 32 read capture registers by 0.149 to 0.151 ns at the slow
   corner. The tree stage taps each macro gate higher on the tree, and the ECO stage trims the lead on the
@@ -72,7 +72,8 @@ Closed in 3.0:
   review-pairing shows 27-shot frames without dead time and 24-shot frames extended at 120/75/50 MHz
   (runs/bench_trial_3_0.rst).
 - Own checks on S30b's layout: scan shift through all eight chains, four-state reset (ID version 0x05) on the
-  RTL and the final netlist, clock check, floorplan, spare inventory and spare power.
+  RTL and the final netlist, clock check, floorplan, spare inventory and spare power. DRC with the kit's extra
+  rules (862 rules) and the strict antenna deck find no marker on its GDS (runs/drc_extra_3_0.rst).
 - Power per copy and for four copies, by group and by unit against 2.2. Energy per shot is 43.69 nJ against
   43.51 nJ (runs/power_3_0.rst).
 - Hand-off: make sdc-check, model-check and lef-compare against 2.2's abstract pass, and doc/integration.rst
@@ -114,8 +115,6 @@ Open or unchecked in 3.0:
   extraction, since sign-off does not report it. Sign-off's HIST read slack is the measure there.
 - The one mutant survivor of the default draw (window-file entry 17 never reset) stays listed as a miss. No
   mutant was drawn in the lane's per-row decision, which make lane-equiv and the PROF skip proof cover.
-- DRC with the kit's extra rules passed on S30a's GDS with no marker. On S30b's GDS it had not finished when
-  this was written.
 - The pairing runs use seed 1 in make review-pairing, and frames of 23 shots at 120/90 MHz were not tried.
   Power was analysed only at 120/90/50 MHz.
 - The PROF lanes' registers toggle more on 3.0's workload run than on 2.2's (0.17 mW over the clock rate's
