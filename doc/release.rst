@@ -6,7 +6,147 @@ signoff`` (with ``SIGNOFF_ARGS=--release`` for the release bars). Release 1.0 is
 is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 ECO layout. Release 2.0 is
 commit 832fcb2. Release 2.1 is commit 1bdf80a, whose make signoff builds and signs off 2.0 and then the 2.1 ECO
 layout. Release 2.2 is commit c5e5559. Its ``make release-layout`` builds 2.1's final layout from 1bdf80a and
-checks that the DEF comes out as released; the frozen check holds 2.2's boundary against it.
+checks that the DEF comes out as released; the frozen check holds 2.2's boundary against it. Release 3.0 is
+commit 5df88ba, whose ``make release-layout`` builds 2.2's final layout from c5e5559 in the same way.
+
+Release 3.0
+-----------
+
+Release 3.0 of Magelang-SCR is commit 5df88ba, the 120 MHz speed grade of 2.2: clk_hist at 120 MHz, clk_ro at
+90 MHz and clk_ahb at 50 MHz, with 2.2's function, register map, ports, pins, pin order and outline and ID
+version 0x05 (Magelang-SCR specification, Release 3.0). Each HIST macro's clock leads its read capture
+registers, and the tracker lane's leaky update is reordered for the shorter period.
+
+One clean clone of the commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``, which
+builds 2.2's final layout from its commit for the frozen check, builds 3.0 from RTL to GDS with its views,
+equivalence and own checks, signs it off and measures the spares' power, and then ``make sdc-check model-check
+lef-compare`` (runs/release_3_0.rst, run R31, 19 minutes in all). The sign-off run applied the release bars
+and ended::
+
+  SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
+
+2.2's final DEF came out as released (13d30b7a...), and 3.0's final DEF has the SHA-256 of S30b, the working
+build that recorded the sign-off figures (c37b3c70...). R30, the same build of 3fba3fc, gave the same verdict
+and the same views. Every view below comes from R31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/magelang_scr
+     - Bytes
+     - SHA-256
+   * - GDS
+     - final.gds
+     - 54,496,220
+     - ae6e74eb001c41529841a4fdb7765a77b9d577e90f2339a2c71b2e1b18396ffe
+   * - LEF (outline and pins equal to 2.2's)
+     - views/magelang_scr.lef
+     - 347,852
+     - 0e14d6c849d6353f7efa35891ef3914036ccfa1814bacefc6eba65e89cd9db2d
+   * - Liberty, slow (1.08 V, 125 C)
+     - views/magelang_scr_slow.lib
+     - 2,210,628
+     - 6e692944504ab91e9862dba1657eb22c1a122b1d496938c1f1a270fe561c7061
+   * - Liberty, fast (1.32 V, -40 C)
+     - views/magelang_scr_fast.lib
+     - 2,211,961
+     - 9a5a44c7d1f73eb856c5d1b57b4806df0a2c7ee4016cfd2d1740f6e9d10b8bbc
+   * - netlist
+     - views/magelang_scr.v
+     - 8,358,564
+     - f8148bf72f839cc4f5752a31308f29bc24f22821dae2f40841912cd646890697
+   * - SPEF, slow
+     - views/magelang_scr.slow.spef
+     - 58,749,542
+     - 2cee0da4cfd974abc19871417447f0989ae8b7cabb13821c46cdaa61f521a07c
+   * - SPEF, fast
+     - views/magelang_scr.fast.spef
+     - 58,749,542
+     - 2cee0da4cfd974abc19871417447f0989ae8b7cabb13821c46cdaa61f521a07c
+   * - SDC, func
+     - views/magelang_scr.func.sdc
+     - 434,077
+     - 9c5b654473d2a0fc89ba35b47702124ed9ec360e045052305dfdb0f4b062b06c
+   * - SDC, shift
+     - views/magelang_scr.shift.sdc
+     - 437,313
+     - 437a6f152f8fe7e7c9d5c6f792420c3fd05b245cff64e9d35539f83edd551a26
+   * - final DEF
+     - final.def
+     - 53,067,135
+     - c37b3c709e72bbe94f4bb63cf0fa78c6c414aff238f298062be94a6617dcf653
+
+The GDS differs by checksum from build to build of the same layout, since the merge writes the date into its
+headers, so the DEF is the layout's fingerprint. The views checks on them::
+
+  SDC func  slow setup +0.105 ns  hold +0.209 ns  router +0.104 / +0.209 ns
+  SDC func  fast setup +2.903 ns  hold +0.073 ns  router +2.903 / +0.073 ns
+  SDC CHECK PASSED
+  MODEL CHECK PASSED
+  LEF COMPARE PASSED: outline 2364.0 x 1697.22 um, 636 pins, 766 shapes equal
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.2 (R7)
+     - 3.0 (R31)
+     - Source
+   * - clk_hist, clk_ro, clk_ahb
+     - 9.708, 13.333, 20 ns
+     - 8.333, 11.111, 20 ns
+     - sign-off goals
+   * - worst setup slack (HIST read, slow)
+     - +1.089 ns
+     - +0.121 ns
+     - sign-off slack
+   * - worst hold slack (func, fast)
+     - +0.049 ns
+     - +0.047 ns
+     - sign-off slack
+   * - throughput on the workload
+     - 1,609,418 shots/s
+     - 1,875,200 shots/s
+     - sign-off bench
+   * - power on the workload (typical corner)
+     - 70.03 mW
+     - 81.92 mW
+     - sign-off power
+   * - spares' power
+     - 0.062 mW
+     - 0.067 mW
+     - make spare-power
+   * - HIST macro clock lead (slow)
+     - -0.277 to -0.091 ns
+     - 0.149 to 0.151 ns
+     - make clock-check
+   * - clk_hist skew and insertion (slow)
+     - 0.228, 2.146 ns
+     - 0.477, 2.201 ns
+     - make clock-check
+   * - events' reset margin, worst (slow, fast)
+     - +0.179, +0.074 ns
+     - +0.174, +0.072 ns
+     - make clock-check
+   * - synthesized cells
+     - 20,223
+     - 20,850
+     - sign-off size
+   * - frozen items (ports, pins, pin order, outline)
+     - 4 of 4 against 2.1's
+     - 4 of 4 against 2.2's
+     - sign-off frozen
+
+Changes since 2.2:
+
+- Clocks: the 120 MHz grade, with the locked uncertainties and port budgets of 2.2 as floors.
+- Registers: ID 0x534305WW; every other register and rule as 2.2.
+- RTL: the tracker lane's leaky update reordered, cycle for cycle the same and proved equal to 2.2's lane.
+- Layout: a new implementation on 2.2's floorplan, pins and outline, so a full mask set. Each HIST macro's gate
+  taps the clk_hist tree higher for its lead, the PROF read data buffers are sized, and 73 spare clusters are
+  placed by 2.2's rules.
+- Timing model: the grade's periods and every arc can move (Magelang-SCR integration notes, Release 3.0).
 
 Release 2.2
 -----------

@@ -21,8 +21,9 @@ This is **release 3.0**, the 120 MHz speed grade of release 2.2: clk_hist at 120
 clk_ahb at 50 MHz, ID version 0x05, with 2.2's function, register map, ports, pins, pin order and outline. The
 figures come from sign-off run S30b, **SIGNOFF PASS** with 30 checks and `--record`, and from the own checks on
 its layout (final DEF c37b3c70..., runs/layout_3_0.rst). S30b's layout was built by the flow of 0384f18, which is
-unchanged at 3fba3fc, the commit that recorded it. The clean release build of 3fba3fc is R30, whose verdict goes
-into doc/release.rst. Setup is at the slow corner (1.08 V, 125 C) and hold at every corner, in both modes, with
+unchanged at 3fba3fc, the commit that recorded it. The release commit is 5df88ba: its clean release build R31
+gave SIGNOFF PASS with the release bars (31 checks) and S30b's final DEF (doc/release.rst,
+runs/release_3_0.rst). Setup is at the slow corner (1.08 V, 125 C) and hold at every corner, in both modes, with
 extracted parasitics and 5% OCV.
 
 | Target | Limit | Result (3.0, S30b) | Source |
@@ -45,9 +46,10 @@ extracted parasitics and 5% OCV.
 
 ## What is closed and what is open
 
-Release 3.0's layout is signed off by S30b with `--record`, and signoff/pending is empty. It is released once
-R30, `make signoff SIGNOFF_ARGS=--release` from a clean clone of 3fba3fc with an empty build folder, has passed.
-That build also rebuilds 2.2's final layout from c5e5559 for the frozen check. Releases 1.0 to 2.2 stay signed
+Release 3.0 is signed off. `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit 5df88ba
+with an empty build folder (run R31) ends SIGNOFF PASS with 31 checks, and its own checks, spare power and
+views checks pass; signoff/pending is empty. That build also rebuilds 2.2's final layout from c5e5559 for the
+frozen check. Releases 1.0 to 2.2 stay signed
 off and are rebuilt from their commits (see Building).
 
 Closed in 3.0:
