@@ -13,6 +13,10 @@ review_names = $(basename $(notdir $(wildcard $(REVIEW_CASES)/*.patch)))
 # bench:plusargs, with the review bench's runs as the sign-off configuration lists them
 review_run.bench_expects_a_later_frame_after_ro_reset := review:+test=reset_frames:+seed=1
 review_run.count_frozen_in_readout_bank               := review:+test=swap_in_flight:+seed=1
+review_run.hist_older_copy_unused                     := review:+test=swap_in_flight:+seed=1
+review_run.miss_count_without_bit_3                   := review:+test=swap_in_flight:+seed=1
+review_run.prof_write_back_of_saturated_row           := review:+test=swap_in_flight:+seed=1
+review_run.prof_write_back_of_unchanged_row           := review:+test=swap_in_flight:+seed=1
 review_run.readout_beat_buffer_of_two                 := review:+test=swap_in_flight:+seed=1
 review_run.reset_clear_without_bank1                  := review:+test=reset_frames:+seed=1
 review_run.stream_drops_unready_beat                  := review:+test=reset_frames:+seed=1

@@ -1,5 +1,57 @@
 `timescale 1ns/1ps
 
+package scr_review_check_pkg;
+  bit          prof_armed;                 // no profile clear can run
+  longint      prof_writes;
+  int          prof_failures;
+  string       prof_failure;
+endpackage
+
+// PROF WRITE-BACK CHECK
+// Bound into every PROF macro by module name, so it finds the macro in the RTL and in a flattened netlist alike.
+// It keeps its own copy of the array from the writes it sees, because the macro model's array has no name that
+// every simulation shares. A word counts only once it has been written, which the clear after each hist reset
+// does for every word.
+module scr_prof_write_check (
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic [31:0] B_BM
+);
+  import scr_review_check_pkg::*;
+
+  logic [31:0] words [256];
+  bit          known [256];
+  logic [31:0] merged;
+
+  always @(posedge B_CLK) begin
+    if (B_MEN === 1'b1 && B_WEN === 1'b1 && !$isunknown(B_ADDR)) begin
+      merged = (words[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
+      if (prof_armed && known[B_ADDR]) begin
+        prof_writes++;
+        if (merged === words[B_ADDR]) begin
+          if (prof_failures == 0)
+            prof_failure = $sformatf("%m: PROF word %0d written with the %h that it holds", B_ADDR, merged);
+          prof_failures++;
+        end
+      end
+      words[B_ADDR] = merged;
+      known[B_ADDR] = (B_BM === 32'hFFFF_FFFF) || known[B_ADDR];
+    end
+  end
+endmodule
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist scr_prof_write_check u_write_check (
+  .B_CLK  (B_CLK),
+  .B_MEN  (B_MEN),
+  .B_WEN  (B_WEN),
+  .B_ADDR (B_ADDR),
+  .B_DIN  (B_DIN),
+  .B_BM   (B_BM)
+);
+
 module scr_review_tb;
   import scr_model_pkg::*;
   import scr_scoreboard_pkg::*;
@@ -313,6 +365,16 @@ module scr_review_tb;
     fe_bin = item.bin;
   end
 
+  // PROF WRITES
+  // The clear after a hist reset writes every PROF word whatever it holds, and it ends long before columns are
+  // live again.
+  always @(hist_live)
+    scr_review_check_pkg::prof_armed = hist_live;
+
+  always @(posedge clk_hist)
+    if (scr_review_check_pkg::prof_failures != 0 && failures == 0)
+      fail(scr_review_check_pkg::prof_failure);
+
   always @(posedge clk_hist) begin : column_monitor
     if (driven_live && hist_live && fe_valid === 1'b1) begin
       sb.accept(hist_edges, fe_first, fe_hit, fe_bin);
@@ -620,6 +682,66 @@ module scr_review_tb;
     queue_idle(gap);
   endtask
 
+  // HIST FORWARDING
+  // Single-column shots that count in one HIST word two and three cycles after the last count, with nothing
+  // in between, for each macro of the bank. The RMW then takes the word from its write done and from the older
+  // copy behind it, which the other shots reach only when a nearer count is in flight. Idle cycles keep the
+  // time of whole shots, so that the frame is not extended.
+  localparam int FORWARD_SHOTS = 6;
+
+  task automatic queue_forwarding();
+    int bin;
+    for (int macro = 0; macro < 2; macro++) begin
+      bin = ($urandom_range(0, 63) & ~2) | (2 * macro);
+      columns.push_back(bright_column(1, bin));
+      queue_idle(2);
+      columns.push_back(bright_column(1, bin));
+      queue_idle(1);
+      columns.push_back(bright_column(1, bin));
+      queue_idle(FORWARD_SHOTS * 32 - 6);
+      shots_queued += 3;
+    end
+  endtask
+
+  // SATURATED COUNTS
+  // A full increment keeps every line row at 255, and a minimum sum of 600 needs three such rows, so a dark
+  // column with a few background hits has no fit. Most PROF updates then leave their word as read and must not
+  // write it back, and the dark columns count misses up to a search of 15. The lines are steady, and each half of
+  // the columns is dark for one frame.
+  localparam logic [31:0] TRK_SATURATED = {4'd0, 12'd600, 4'd15, 8'd255, 3'd1, 1'b1};
+
+  task automatic saturate_counts(scr_scene scene);
+    int lit_rows[64];
+    int first;
+    logic [31:0] status;
+    ahb_write(ADDR_TRK_CTRL, TRK_SATURATED);
+    ahb_write(ADDR_COMMIT, 32'h0);
+    sb.commit(1, decode_config(16'(FRAME_SHOTS_USED), TRK_SATURATED));
+    scene.line_percent = 100;
+    lit_rows = scene.line_row;
+
+    // The commit is taken at the first frame boundary, at least two shots on. The frame before it and the first
+    // one after it end with the forwarding shots, one in each bank.
+    first = (shots_queued + 2 + FRAME_SHOTS_USED - 1) / FRAME_SHOTS_USED * FRAME_SHOTS_USED;
+    while (shots_queued < first + 2 * FRAME_SHOTS_USED + 1) begin
+      while (columns.size() > 96)
+        @(posedge clk_hist);
+      scene.line_row = lit_rows;
+      if (shots_queued >= first && shots_queued < first + FRAME_SHOTS_USED)
+        scene.darken(0, 31);
+      else if (shots_queued >= first + FRAME_SHOTS_USED && shots_queued < first + 2 * FRAME_SHOTS_USED)
+        scene.darken(32, 63);
+      if (shots_queued == first - FORWARD_SHOTS || shots_queued == first + FRAME_SHOTS_USED - FORWARD_SHOTS)
+        queue_forwarding();
+      else
+        queue_shot(scene);
+    end
+    wait_frames(first / FRAME_SHOTS_USED + 2, 200.0);
+    ahb_read(ADDR_STATUS, status);
+    check(status[15:8] == 8'd1 && !status[4], $sformatf("STATUS %h after the saturating commit", status));
+    check(scr_review_check_pkg::prof_writes > 0, "no PROF write-back was checked");
+  endtask
+
   task automatic test_swap_in_flight();
     scr_scene scene;
     int frames;
@@ -677,6 +799,7 @@ module scr_review_tb;
                       shots_of_frame[i], extended_of_frame[i]));
     check(frames_seen >= frames + 2, $sformatf("%0d frames expected, %0d arrived", frames + 2, frames_seen));
     check(sb.frames_aborted == 0, "a frame was aborted without a reset");
+    saturate_counts(scene);
   endtask
 
   // FIRST FRAMES AFTER RESETS
@@ -990,6 +1113,7 @@ module scr_review_tb;
     $display("RESULT %s: %0d frames checked (%0d shots, %0d extended, %0d aborted), %0d columns, %0d checks",
              test_name, (sb == null) ? 0 : sb.frames_checked, (sb == null) ? 0 : sb.shots_checked,
              (sb == null) ? 0 : sb.frames_extended, (sb == null) ? 0 : sb.frames_aborted, columns_accepted, checks);
+    $display("RESULT %0d PROF write-backs checked", scr_review_check_pkg::prof_writes);
     if (failures == 0)
       $display("BENCH PASS");
     else
