@@ -7,12 +7,12 @@ is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 
 commit 832fcb2. Release 2.1 is commit 1bdf80a, whose make signoff builds and signs off 2.0 and then the 2.1 ECO
 layout. Release 2.2 is commit c5e5559. Its ``make release-layout`` builds 2.1's final layout from 1bdf80a and
 checks that the DEF comes out as released; the frozen check holds 2.2's boundary against it. Release 3.0 is
-commit 5df88ba, whose ``make release-layout`` builds 2.2's final layout from c5e5559 in the same way.
+commit ecfc907, whose ``make release-layout`` builds 2.2's final layout from c5e5559 in the same way.
 
 Release 3.0
 -----------
 
-Release 3.0 of Magelang-SCR is commit 5df88ba, the 120 MHz speed grade of 2.2: clk_hist at 120 MHz, clk_ro at
+Release 3.0 of Magelang-SCR is commit ecfc907, the 120 MHz speed grade of 2.2: clk_hist at 120 MHz, clk_ro at
 90 MHz and clk_ahb at 50 MHz, with 2.2's function, register map, ports, pins, pin order and outline and ID
 version 0x05 (Magelang-SCR specification, Release 3.0). Each HIST macro's clock leads its read capture
 registers, and the tracker lane's leaky update is reordered for the shorter period.
@@ -20,14 +20,15 @@ registers, and the tracker lane's leaky update is reordered for the shorter peri
 One clean clone of the commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``, which
 builds 2.2's final layout from its commit for the frozen check, builds 3.0 from RTL to GDS with its views,
 equivalence and own checks, signs it off and measures the spares' power, and then ``make sdc-check model-check
-lef-compare`` (runs/release_3_0.rst, run R31, 19 minutes in all). The sign-off run applied the release bars
+lef-compare`` (runs/release_3_0.rst, run R32, 17 minutes in all). The sign-off run applied the release bars
 and ended::
 
   SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
 
 2.2's final DEF came out as released (13d30b7a...), and 3.0's final DEF has the SHA-256 of S30b, the working
-build that recorded the sign-off figures (c37b3c70...). R30, the same build of 3fba3fc, gave the same verdict
-and the same views. Every view below comes from R31.
+build that recorded the sign-off figures (c37b3c70...). R30 and R31, the same build of 3fba3fc and of 5df88ba
+before the review bench gained its PROF write-back check, gave the same verdict and the same views. Every view
+below comes from R32.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,7 @@ and the same views. Every view below comes from R31.
    * - GDS
      - final.gds
      - 54,496,220
-     - ae6e74eb001c41529841a4fdb7765a77b9d577e90f2339a2c71b2e1b18396ffe
+     - 1431f5781366bf677b26e23db6971e02a3b09adac7bf7a0f885da3e3257a0c9f
    * - LEF (outline and pins equal to 2.2's)
      - views/magelang_scr.lef
      - 347,852
@@ -91,7 +92,7 @@ headers, so the DEF is the layout's fingerprint. The views checks on them::
 
    * - Figure
      - 2.2 (R7)
-     - 3.0 (R31)
+     - 3.0 (R32)
      - Source
    * - clk_hist, clk_ro, clk_ahb
      - 9.708, 13.333, 20 ns

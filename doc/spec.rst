@@ -2463,8 +2463,9 @@ Verification of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off run S30b passed on the layout of the release candidate with ``--record`` (runs/layout_3_0.rst). The
-clean release builds R30 of 3fba3fc and R31 of the release commit 5df88ba applied the release bars and passed.
-The other results come from the 3.0 run records, on the RTL of 7cf80f9, which both commits still hold.
+clean release builds R30 of 3fba3fc, R31 of 5df88ba and R32 of the release commit ecfc907 applied the release
+bars and passed. The other results come from the 3.0 run records, on the RTL of 7cf80f9, which every one of
+these commits still holds.
 
 .. list-table::
    :header-rows: 1
@@ -2476,7 +2477,7 @@ The other results come from the 3.0 run records, on the RTL of 7cf80f9, which bo
      - every limit in both modes at both corners with the grade's periods, the grade's goals, the frozen
        boundary against 2.2
      - S30b: SIGNOFF PASS, 30 checks, setup +0.121 ns, hold +0.047 ns, goals 6 of 6, frozen 4 of 4 against
-       2.2's final layout; with the release bars: R30 and R31, SIGNOFF PASS, 31 checks
+       2.2's final layout; with the release bars: R30, R31 and R32, SIGNOFF PASS, 31 checks
    * - the twelve bench runs on the RTL, the synthesized and the final netlist, at 120/90/50 MHz
      - the locked testbench unchanged at the new periods, ID 0x534305WW
      - S30b: bench 17 of 17 with 8.333, 11.11 and 20.0 ns applied, both netlists 24 of 24, 1,875,200 shots/s

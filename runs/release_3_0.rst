@@ -1,7 +1,7 @@
-Release builds R30 and R31 (3.0)
-================================
+Release builds R30 to R32 (3.0)
+===============================
 
-R30 and R31 are clean release builds of 3.0: a fresh clone beside the repository, an empty build folder, 8
+R30, R31 and R32 are clean release builds of 3.0: a fresh clone beside the repository, an empty build folder, 8
 threads. Each ran ``make signoff SIGNOFF_ARGS=--release``, which built release 2.2's final layout from c5e5559
 for the frozen check, built 3.0 from RTL to GDS with its views and equivalence, ran the own checks, signed off
 3.0 with the release bars and measured the spares' power from the run's instance report. Each then ran ``make
@@ -19,11 +19,16 @@ sdc-check model-check lef-compare``.
      - SIGNOFF PASS, 31 checks; own checks, spare power and the views checks pass
      - 17.5 min, then 1.5 min
    * - R31
-     - 5df88ba, the release commit, with the lane netlist targets and the 3.0 records and documents
+     - 5df88ba, with the lane netlist targets and the 3.0 records and documents
      - SIGNOFF PASS, 31 checks; own checks, spare power and the views checks pass
      - 17.6 min, then 1.8 min
+   * - R32
+     - ecfc907, the release commit: the review bench with its PROF write-back check and the further runs that
+       the mutant draws of seeds 2 to 15 asked for (runs/mutants_3_0.rst)
+     - SIGNOFF PASS, 31 checks; own checks, spare power and the views checks pass
+     - 15.9 min, then 1.5 min
 
-From R31:
+From R32:
 
 .. code-block:: text
 
@@ -42,7 +47,7 @@ From R31:
    MODEL CHECK PASSED
    LEF COMPARE PASSED: outline 2364.0 x 1697.22 um, 636 pins, 766 shapes equal
 
-Both builds gave 2.2's final DEF as released (13d30b7a...) and 3.0's final DEF of S30b (c37b3c70...), so the
+All three builds gave 2.2's final DEF as released (13d30b7a...) and 3.0's final DEF of S30b (c37b3c70...), so the
 figures are S30b's: setup +0.121 ns, hold +0.047 ns, 81.92 mW, 1,875,200 shots/s, with the record check
-passing (16 of 16 figures within their bands of runs/signoff.csv). Every view of R31 other than the GDS equals
-R30's byte for byte; the GDS differs only by the dates that the merge writes into its headers.
+passing (16 of 16 figures within their bands of runs/signoff.csv). Every view of R31 and R32 other than the GDS
+equals R30's byte for byte; the GDS differs only by the dates that the merge writes into its headers.

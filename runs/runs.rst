@@ -492,7 +492,16 @@ from extracted parasitics.
      - 0
      - 0.765
      - 32,250
-   * - R31 (release 3.0, 5df88ba, clean build)
+   * - R31 (5df88ba, clean build)
+     - final
+     - +0.121
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 0.765
+     - 32,250
+   * - R32 (release 3.0, ecfc907, clean build)
      - final
      - +0.121
      - 0
@@ -597,8 +606,8 @@ alone equal as well (``lane_3_0.rst``). Every formal target passes and every bro
 (``formal_3_0.rst``). The default mutant draw gives 29 of 30 and 20 of 20, with one survivor (window-file entry
 17) listed as a miss (``mutants_3_0.rst``). ``make bench-trial`` passes 30 of 30 runs at 103/75/50 and
 125/90/50 MHz. ``make review-pairing`` passes at 120/75/50 MHz with 27-shot frames unextended and 24-shot frames
-extended, and both runs fail at 26 and 28 shots (``bench_trial_3_0.rst``). R30 and R31 are the clean release builds of
-3fba3fc and of the release commit 5df88ba with the release bars: SIGNOFF PASS with 31 checks each, S30b's final
+extended, and both runs fail at 26 and 28 shots (``bench_trial_3_0.rst``). R30, R31 and R32 are the clean release builds of
+3fba3fc, 5df88ba and the release commit ecfc907 with the release bars: SIGNOFF PASS with 31 checks each, S30b's final
 DEF, and every own check and views check passing (``release_3_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2

@@ -21,7 +21,7 @@ This is **release 3.0**, the 120 MHz speed grade of release 2.2: clk_hist at 120
 clk_ahb at 50 MHz, ID version 0x05, with 2.2's function, register map, ports, pins, pin order and outline. The
 figures come from sign-off run S30b, **SIGNOFF PASS** with 30 checks and `--record`, and from the own checks on
 its layout (final DEF c37b3c70..., runs/layout_3_0.rst). S30b's layout was built by the flow of 0384f18, which is
-unchanged at 3fba3fc, the commit that recorded it. The release commit is 5df88ba: its clean release build R31
+unchanged at 3fba3fc, the commit that recorded it. The release commit is ecfc907: its clean release build R32
 gave SIGNOFF PASS with the release bars (31 checks) and S30b's final DEF (doc/release.rst,
 runs/release_3_0.rst). Setup is at the slow corner (1.08 V, 125 C) and hold at every corner, in both modes, with
 extracted parasitics and 5% OCV.
@@ -46,8 +46,8 @@ extracted parasitics and 5% OCV.
 
 ## What is closed and what is open
 
-Release 3.0 is signed off. `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit 5df88ba
-with an empty build folder (run R31) ends SIGNOFF PASS with 31 checks, and its own checks, spare power and
+Release 3.0 is signed off. `make signoff SIGNOFF_ARGS=--release` from a clean clone of the release commit ecfc907
+with an empty build folder (run R32) ends SIGNOFF PASS with 31 checks, and its own checks, spare power and
 views checks pass; signoff/pending is empty. That build also rebuilds 2.2's final layout from c5e5559 for the
 frozen check. Releases 1.0 to 2.2 stay signed
 off and are rebuilt from their commits (see Building).
@@ -102,8 +102,8 @@ Still open or unchecked, from 2.2:
 - Nine bits of the tracker's weighted sum rest on the rtl check's random runs instead of its proof. make equiv,
   which make signoff runs, proves them.
 - Scan capture has no constraint set of its own and was not timed.
-- The survivors of 2.2's further mutant draws (seeds 2 to 15) stay listed in runs/mutants_2_2.rst. They were
-  not drawn again on 3.0's RTL.
+- The survivors of 2.2's further mutant draws that 3.0 draws again keep the verdicts and reasons of
+  runs/mutants_2_2.rst.
 - The events' reset margin is thin at the fast corner (+0.072 ns on 3.0), and the flops' measured
   reset-to-output lies below the review's reading of the Liberty.
 
@@ -115,8 +115,13 @@ Open or unchecked in 3.0:
   clock-to-output) would close it (runs/speed_scoping_3_0.rst).
 - The setup margin is +0.121 ns, on the HIST read. The lead is measured only by make clock-check on its own
   extraction, since sign-off does not report it. Sign-off's HIST read slack is the measure there.
-- The one mutant survivor of the default draw (window-file entry 17 never reset) stays listed as a miss. No
-  mutant was drawn in the lane's per-row decision, which make lane-equiv and the PROF skip proof cover.
+- The one mutant survivor of the default draw (window-file entry 17 never reset) stays listed as a miss.
+- Seeds 2 to 15 were drawn on 3.0's RTL. With the review bench's new PROF write-back check and runs (ecfc907)
+  every seed matches or beats 2.2, but by the locked testbench alone seeds 3, 4, 6, 7 and 9 stay one or two
+  below 2.2, and seed 3 is below the first bar (25 of 30 against 26). Three of those mutants write back an
+  unchanged PROF word, which no port shows, and three escape only at the faster periods. They are listed as misses
+  (runs/mutants_3_0.rst). The default draw, which the release takes, gives 29 of 30 and 20 of 20 by the locked
+  testbench.
 - The pairing runs use seed 1 in make review-pairing, and frames of 23 shots at 120/90 MHz were not tried.
   Power was analysed only at 120/90/50 MHz.
 - The PROF lanes' registers toggle more on 3.0's workload run than on 2.2's (0.17 mW over the clock rate's
