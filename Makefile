@@ -11,7 +11,7 @@ WINDOW_ROWS ?=
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACROS       := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACROS       := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 include tools/tools.mk
 
@@ -266,6 +266,7 @@ formal-skips-broken:
 	$(call skip_broken,prof_skip,last_write,scr_trk_prof_lane,prof_skip_against_last_write)
 
 # TRACKER LANE AGAINST RELEASE 2.2
+LANE_REF_COMMIT := c5e5559af4929c5891da6a3db9ee50bd25ab78ec
 # The lane of the release commit is taken at run time and proved equal to rtl/'s, with the macro
 # wrapper and the clock gate compared at their pins. A run passes only on a zero exit with the proof's
 # status line. The broken copy drops the saturation case of the write-back decision and must end with
@@ -274,7 +275,7 @@ LANE_EQUIV_DIR = $(FORMAL_DIR)/lane_equiv
 
 define lane_equiv_copy
 rm -rf $(LANE_EQUIV_DIR)/$(1) && mkdir -p $(LANE_EQUIV_DIR)/$(1)
-git show $(REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_EQUIV_DIR)/$(1)/lane_old.sv
+git show $(LANE_REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_EQUIV_DIR)/$(1)/lane_old.sv
 cp formal/scr_lane_equiv.ys formal/scr_lane_equiv_stubs.sv $(LANE_EQUIV_DIR)/$(1)/
 endef
 
@@ -299,13 +300,13 @@ lane-equiv-broken:
 	$(call lane_equiv_task,saturation,-ne)
 	grep -q "Found [1-9][0-9]* unproven .equiv cells in 'equiv_status -assert'" $(LANE_EQUIV_DIR)/saturation/equiv.log
 
-# RELEASE 2.2 LAYOUT
+# RELEASE 3.0 LAYOUT
 # Sign-off holds ports, pins, pin order and outline against the final layout of
-# release 2.2, which kept those of 1.0 to 2.1. It is built with its views from
+# release 3.0, which kept those of 1.0 to 2.2. It is built with its views from
 # the release commit in a folder of its own and must come out as released.
-REF_COMMIT := c5e5559af4929c5891da6a3db9ee50bd25ab78ec
-REF_DEF_SHA := 13d30b7ab2ba7a561d494ef31e19bba185883ee6b46f90fbce61fcbe93f35665
-REF_DIR := build/release_2_2
+REF_COMMIT := ecfc907b508e83a0594569b49ae010b6ec1d1fea
+REF_DEF_SHA := c37b3c709e72bbe94f4bb63cf0fa78c6c414aff238f298062be94a6617dcf653
+REF_DIR := build/release_3_0
 REF_BUILD := $(REF_DIR)/build/$(DESIGN)
 release-layout: $(REF_DIR)/passed
 $(REF_DIR)/passed:
@@ -315,7 +316,7 @@ $(REF_DIR)/passed:
 	echo "$(REF_DEF_SHA)  $(REF_BUILD)/final.def" | sha256sum -c
 	touch $@
 
-# The abstract's outline and pins against release 2.2's; LEF_REFERENCE names
+# The abstract's outline and pins against release 3.0's; LEF_REFERENCE names
 # another abstract.
 LEF_REFERENCE ?= $(REF_BUILD)/views/$(DESIGN).lef
 lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)
@@ -414,12 +415,12 @@ LANE_NETLIST_DIR = $(FORMAL_DIR)/lane_netlist
 .PHONY: lane-equiv-netlist lane-equiv-netlist-broken
 lane-equiv-netlist:
 	rm -rf $(LANE_NETLIST_DIR)/rtl && mkdir -p $(LANE_NETLIST_DIR)/rtl/in
-	git show $(REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_NETLIST_DIR)/rtl/lane_2_2.sv
+	git show $(LANE_REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_NETLIST_DIR)/rtl/lane_2_2.sv
 	$(call run_lane_equivalence,$(LANE_NETLIST_DIR)/rtl,$(LANE_NETLIST_DIR)/rtl/lane_2_2.sv,rtl/scr_trk_prof_lane.sv)
 
 lane-equiv-netlist-broken:
 	rm -rf $(LANE_NETLIST_DIR)/saturation && mkdir -p $(LANE_NETLIST_DIR)/saturation/in
-	git show $(REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_NETLIST_DIR)/saturation/lane_2_2.sv
+	git show $(LANE_REF_COMMIT):rtl/scr_trk_prof_lane.sv > $(LANE_NETLIST_DIR)/saturation/lane_2_2.sv
 	patch -s -o - rtl/scr_trk_prof_lane.sv < tests/cases/formal/lane_row_changed_without_saturation.patch \
 	  > $(LANE_NETLIST_DIR)/saturation/lane_broken.sv
 	$(MAKE) --no-print-directory lane-netlist-run LANE_RUN=saturation && { echo "LANE NETLIST NOT CAUGHT"; exit 1; }; \

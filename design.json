@@ -8,6 +8,7 @@
     "rtl/scr_pulse_sync.sv",
     "rtl/scr_event_gate.sv",
     "rtl/scr_clock_ctrl.sv",
+    "rtl/scr_sram_hist_macro.sv",
     "rtl/scr_sram_hist.sv",
     "rtl/scr_sram_prof.sv",
     "rtl/scr_ingress.sv",
@@ -32,8 +33,8 @@
   "clocks": [
     {
       "port": "clk_hist",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "clk_ro",
@@ -95,7 +96,7 @@
   "spec": "doc/spec.rst",
   "model": "model/scr_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",

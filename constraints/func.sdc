@@ -1,7 +1,7 @@
 # PERIODS
 # Each clock's functional period comes from one variable, which a trial run may set before reading this
 # file, and every crossing bound below is derived from it.
-if {![info exists hist_period]} { set hist_period 8.333 }
+if {![info exists hist_period]} { set hist_period 8.0 }
 if {![info exists ro_period]} { set ro_period 11.111 }
 if {![info exists ahb_period]} { set ahb_period 20.0 }
 # Stop and reset pins carry the AHB side's 10 ns input delay ahead of their bound.

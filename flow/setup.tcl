@@ -19,7 +19,7 @@ file mkdir $results_dir
 set_thread_count [setting NUM_CORES 8]
 
 # LIBRARIES
-set hist_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set prof_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef

@@ -5,6 +5,7 @@ rtl/scr_soft_reset.sv
 rtl/scr_pulse_sync.sv
 rtl/scr_event_gate.sv
 rtl/scr_clock_ctrl.sv
+rtl/scr_sram_hist_macro.sv
 rtl/scr_sram_hist.sv
 rtl/scr_sram_prof.sv
 rtl/scr_ingress.sv

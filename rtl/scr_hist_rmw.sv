@@ -1,4 +1,4 @@
-// Histogram read-modify-write pipeline of one HIST macro, with bypass from the writes in flight.
+// Histogram read-modify-write pipeline of one logical HIST memory, with bypass from the writes in flight.
 module scr_hist_rmw #(
   parameter int BANK  = 0,
   parameter int MACRO = 0
@@ -63,7 +63,6 @@ module scr_hist_rmw #(
   logic [31:0] older_word;
 
   logic [31:0] a_dout;
-  logic [31:0] b_dout;
 
   // COUNT SELECTION
   assign count_hit = fp_valid & (fp_bank == 1'(BANK)) & (fp_bin[1] == 1'(MACRO));
@@ -195,25 +194,17 @@ module scr_hist_rmw #(
     end
   end
 
-  // MACRO
+  // MACROS
   scr_sram_hist u_sram (
     .clk       (clk),
-    .clk_en    (a_men | b_men),
     .scan_mode (scan_mode),
     .a_men     (a_men),
-    .a_wen     (1'b0),
-    .a_ren     (1'b1),
     .a_addr    (a_addr),
-    .a_din     (32'd0),
-    .a_bm      (32'd0),
     .a_dout    (a_dout),
     .b_men     (b_men),
-    .b_wen     (1'b1),
-    .b_ren     (1'b0),
     .b_addr    (b_addr),
     .b_din     (write_word),
-    .b_bm      (32'hFFFF_FFFF),
-    .b_dout    (b_dout)
+    .b_bm      (32'hFFFF_FFFF)
   );
 
 endmodule

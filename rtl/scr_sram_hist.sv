@@ -1,76 +1,69 @@
-// Wrapper of one 1024x32 two-port histogram macro with its clock gate.
+// One logical 1024x32 histogram memory, port A reading and port B writing, built from two
+// 512x32 macros split on the address's top bit, each behind its own clock gate.
 module scr_sram_hist (
   input  logic        clk,
-  input  logic        clk_en,
   input  logic        scan_mode,
   input  logic        a_men,
-  input  logic        a_wen,
-  input  logic        a_ren,
   input  logic [9:0]  a_addr,
-  input  logic [31:0] a_din,
-  input  logic [31:0] a_bm,
   output logic [31:0] a_dout,
   input  logic        b_men,
-  input  logic        b_wen,
-  input  logic        b_ren,
   input  logic [9:0]  b_addr,
   input  logic [31:0] b_din,
-  input  logic [31:0] b_bm,
-  output logic [31:0] b_dout
+  input  logic [31:0] b_bm
 );
 
-  logic macro_clk;
-  logic a_enable;
-  logic b_enable;
+  logic        a_lo;
+  logic        a_hi;
+  logic        b_lo;
+  logic        b_hi;
+  logic        a_select;
+  logic [31:0] lo_dout;
+  logic [31:0] hi_dout;
 
-  // MACRO CLOCK GATE
-  scr_icg u_icg (
-    .clk         (clk),
-    .enable      (clk_en),
-    .test_enable (scan_mode),
-    .gated_clk   (macro_clk)
+  // ACCESS SPLIT
+  // Address bit 9 picks the macro, bits 8 to 0 the word in it.
+  assign a_lo = a_men & ~a_addr[9];
+  assign a_hi = a_men & a_addr[9];
+  assign b_lo = b_men & ~b_addr[9];
+  assign b_hi = b_men & b_addr[9];
+
+  // READ SELECTION
+  // A macro's read data hold from one of its reads to the next, so the selection keeps the
+  // last read's macro until the next read on port A. Scan mode disables both macros, so it
+  // reads nothing and leaves the selection as it is.
+  always_ff @(posedge clk) begin
+    if (a_men & ~scan_mode) begin
+      a_select <= a_addr[9];
+    end
+  end
+
+  assign a_dout = a_select ? hi_dout : lo_dout;
+
+  // MACROS
+  scr_sram_hist_macro u_lo (
+    .clk       (clk),
+    .clk_en    (a_lo | b_lo),
+    .scan_mode (scan_mode),
+    .a_men     (a_lo),
+    .a_addr    (a_addr[8:0]),
+    .a_dout    (lo_dout),
+    .b_men     (b_lo),
+    .b_addr    (b_addr[8:0]),
+    .b_din     (b_din),
+    .b_bm      (b_bm)
   );
 
-  // The macro stays disabled in scan mode, where its clock gate is held open.
-  assign a_enable = a_men & ~scan_mode;
-  assign b_enable = b_men & ~scan_mode;
-
-  // MACRO
-  RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
-    .A_CLK       (macro_clk),
-    .A_MEN       (a_enable),
-    .A_WEN       (a_wen),
-    .A_REN       (a_ren),
-    .A_ADDR      (a_addr),
-    .A_DIN       (a_din),
-    .A_DLY       (1'b1),
-    .A_DOUT      (a_dout),
-    .A_BM        (a_bm),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (10'd0),
-    .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0),
-    .B_CLK       (macro_clk),
-    .B_MEN       (b_enable),
-    .B_WEN       (b_wen),
-    .B_REN       (b_ren),
-    .B_ADDR      (b_addr),
-    .B_DIN       (b_din),
-    .B_DLY       (1'b1),
-    .B_DOUT      (b_dout),
-    .B_BM        (b_bm),
-    .B_BIST_CLK  (1'b0),
-    .B_BIST_EN   (1'b0),
-    .B_BIST_MEN  (1'b0),
-    .B_BIST_WEN  (1'b0),
-    .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (10'd0),
-    .B_BIST_DIN  (32'd0),
-    .B_BIST_BM   (32'd0)
+  scr_sram_hist_macro u_hi (
+    .clk       (clk),
+    .clk_en    (a_hi | b_hi),
+    .scan_mode (scan_mode),
+    .a_men     (a_hi),
+    .a_addr    (a_addr[8:0]),
+    .a_dout    (hi_dout),
+    .b_men     (b_hi),
+    .b_addr    (b_addr[8:0]),
+    .b_din     (b_din),
+    .b_bm      (b_bm)
   );
 
 endmodule

@@ -34,7 +34,7 @@ set macro_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_liberty $platform_dir/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_lef $sram_dir/lef/$macro.lef
   read_liberty $sram_dir/lib/${macro}_$macro_lib.lib
 }
@@ -142,7 +142,7 @@ foreach domain $domains {
 # credit: the earliest capture clock at the early derate less the macro clock at
 # the late derate. The bounds hold at the slow corner, and the fast corner's lead
 # is reported only.
-set hist_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set min_lead 0.10
 set max_lead 0.20
 

@@ -6,7 +6,7 @@
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set hist_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set prof_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # TARGETS

@@ -24,7 +24,7 @@ set volts [dict get {typ 1.20 slow 1.08} $corner]
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_liberty $platform_dir/lib/[dict get $cell_libs $corner].lib
-foreach master {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_lef $sram_dir/lef/$master.lef
   read_liberty $sram_dir/lib/${master}_[dict get $macro_libs $corner].lib
 }

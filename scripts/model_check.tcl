@@ -84,7 +84,7 @@ proc report_groups {prefix} {
 
 proc read_block {corner sdc} {
   read_liberty $::platform_dir/lib/[dict get $::cell_libs $corner].lib
-  foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $::sram_dir/lib/${macro}_[dict get $::macro_libs $corner].lib
   }
   read_verilog $::views_dir/$::design.v

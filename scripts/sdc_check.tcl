@@ -78,7 +78,7 @@ set corner $::env(CHECK_CORNER)
 set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
 set macro_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_liberty $platform_dir/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $sram_dir/lib/${macro}_$macro_lib.lib
 }
 read_verilog $views_dir/$design.v

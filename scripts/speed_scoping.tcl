@@ -138,7 +138,7 @@ set macro_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_liberty $platform_dir/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_lef $sram_dir/lef/$macro.lef
   read_liberty $sram_dir/lib/${macro}_$macro_lib.lib
 }

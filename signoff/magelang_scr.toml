@@ -21,8 +21,11 @@ sdc = ["constraints/shift.sdc"]
 
 # MACROS
 [[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = "tb/models/scr_sram_2p.sv"
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/models/scr_sram_2p.sv", "tb/models/scr_sram_2p_512x32.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -97,30 +100,31 @@ to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed",
 reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
 
 
-# RELEASE 3.0
-# The chip takes 3.0 in place of 2.2, so ports, pins, pin order and outline stay
-# those of release 2.2's final layout, which kept 1.0's (make release-layout).
+# RELEASE 4.0
+# The chip takes 4.0 in place of 3.0 in the same placements, so ports, pins, pin
+# order and outline stay those of release 3.0's final layout, which kept 1.0's
+# (make release-layout).
 [frozen]
-start = "build/release_2_2/build/magelang_scr/final.def"
+start = "build/release_3_0/build/magelang_scr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 is a faster speed grade of 2.2's function: placement, clock tree and routing are free, the chip's view of the block is not"
+reason = "release 4.0 is a derivative of 3.0's function with faster histogram memories: floorplan inside the core, placement, clock tree and routing are free, the chip's view of the block is not"
 
-# Goals of the 120 MHz speed grade (Magelang-SCR specification, Release 3.0):
-# clk_hist at 8.333 ns and clk_ro at 11.111 ns
+# Goals of the 125 MHz derivative (Magelang-SCR specification, Release 4.0):
+# clk_hist at 8.0 ns and clk_ro at 11.111 ns
 [[goal]]
 figure = "period_ns"
-max = 8.333
+max = 8.0
 
 [[goal]]
 figure = "period_clk_ro_ns"
 max = 11.111
 
-# 1,875,000 shots/s ideal, less 0.3 % for frame ends stamped at clk_ro edges
+# 1,953,125 shots/s ideal, less 0.3 % for frame ends stamped at clk_ro edges
 [[goal]]
 figure = "bench_shots_per_second"
-min = 1870000
+min = 1947000
 
-# 2.0's 81.7 mW at the same energy per shot, scaled by 120/103
+# 2.0's 81.7 mW at the same energy per shot, scaled by 125/103
 [[goal]]
 figure = "power_mw"
-max = 95.0
+max = 99.0
