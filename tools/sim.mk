@@ -3,7 +3,7 @@
 BUILD        ?= build
 BENCH_DIR    ?= $(BUILD)/bench
 SEED         ?= 1
-HIST_PERIOD  ?= 8.333
+HIST_PERIOD  ?= 8.0
 RO_PERIOD    ?= 11.111
 AHB_PERIOD   ?= 20.0
 THREADS      ?= 4
@@ -14,7 +14,7 @@ SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # The kit's cell library brings the clock gate that scr_icg instantiates.
-BENCH_KIT    := $(SRAM_VERILOG)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+BENCH_KIT    := $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(CELL_VERILOG)/sg13g2_udp.v \
@@ -84,7 +84,7 @@ trial_periods.125 := 8.0 11.111 20.0
 trial_plusargs     = +period_ns=$(word 1,$(1)) +ro_period_ns=$(word 2,$(1)) +ahb_period_ns=$(word 3,$(1))
 
 TRIAL_ARGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --timescale 1ns/1ps +define+FUNCTIONAL \
-                -f rtl/files.f tb/models/scr_sram_2p.sv $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v
+                -f rtl/files.f tb/models/scr_sram_2p.sv tb/models/scr_sram_2p_512x32.sv $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v
 TRIAL_DEPS   := rtl/files.f $(shell cat rtl/files.f) $(wildcard model/*.sv tb/*.sv tb/*.svh tb/models/*.sv)
 
 # One line per run: the bench's top, then its plusargs

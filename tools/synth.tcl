@@ -19,7 +19,7 @@ set_thread_count [dict get $options threads]
 # The slow corner comes first, since it sets the units, and the macros follow.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
   read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
