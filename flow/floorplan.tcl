@@ -80,11 +80,13 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
-# HIST fills the northeast and PROF the southeast, each as two rows whose pin
-# edges face a shared channel: the upper row keeps R0 (pins on its south edge)
-# and the lower row is mirrored (MX, pins on its north edge).
+# HIST fills the northeast as two pairs of rows and PROF the southeast as one
+# pair. In a pair the pin edges face a shared channel: the upper row keeps R0
+# (pins on its south edge) and the lower row is mirrored (MX, pins on its north
+# edge). The two HIST pairs stand back to back.
 set macro_gap 20.0
 set hist_channel 120.0
+set hist_back_gap 40.0
 set prof_channel 120.0
 set macro_halo 20.0
 
@@ -92,15 +94,15 @@ proc snap {value} {
   return [expr {0.005 * round($value / 0.005)}]
 }
 
-proc macros_of {master_name} {
+proc macros_of {master_name count} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
       lappend found [$inst getName]
     }
   }
-  if {[llength $found] != 4} {
-    error "expected 4 instances of $master_name, found [llength $found]"
+  if {[llength $found] != $count} {
+    error "expected $count instances of $master_name, found [llength $found]"
   }
   return [lsort -dictionary $found]
 }
@@ -111,19 +113,28 @@ proc master_size {master_name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# The macros of one HIST bank share a column, so the readout mux reads both
-# across the channel. Instance names sort bank by bank.
+# Each logical HIST memory takes one column of a pair, its low macro above the
+# channel and its high macro below, so that its read selection and its RMW lane
+# sit in the channel between them. Bank 0 (memories 0 and 1) takes the northern
+# pair and bank 1 the southern.
 lassign [master_size $hist_master] hist_width hist_height
 set hist_x(0) [snap [expr {$core_x1 - 2 * $hist_width - $macro_gap}]]
 set hist_x(1) [snap [expr {$core_x1 - $hist_width}]]
-set hist_upper_y [snap [expr {$core_y1 - $hist_height}]]
-set hist_lower_y [snap [expr {$hist_upper_y - $hist_channel - $hist_height}]]
-foreach inst [macros_of $hist_master] slot {0 1 2 3} {
-  set column [expr {$slot / 2}]
-  if {$slot % 2 == 0} {
-    place_macro -macro_name $inst -location [list $hist_x($column) $hist_upper_y] -orientation R0 -exact
-  } else {
-    place_macro -macro_name $inst -location [list $hist_x($column) $hist_lower_y] -orientation MX -exact
+set hist_row_y(0) [snap [expr {$core_y1 - $hist_height}]]
+set hist_row_y(1) [snap [expr {$hist_row_y(0) - $hist_channel - $hist_height}]]
+set hist_row_y(2) [snap [expr {$hist_row_y(1) - $hist_back_gap - $hist_height}]]
+set hist_row_y(3) [snap [expr {$hist_row_y(2) - $hist_channel - $hist_height}]]
+set hist_macros [macros_of $hist_master 8]
+for {set memory 0} {$memory < 4} {incr memory} {
+  set pair [expr {$memory / 2}]
+  set column [expr {$memory % 2}]
+  foreach half {lo hi} row [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] orientation {R0 MX} {
+    set wanted u_hist_path.g_rmw\[$memory\].u_rmw.u_sram.u_$half.u_macro
+    set inst [lindex $hist_macros [lsearch -exact [string map {\\ {}} $hist_macros] $wanted]]
+    if {$inst eq ""} {
+      error "no HIST macro $wanted"
+    }
+    place_macro -macro_name $inst -location [list $hist_x($column) $hist_row_y($row)] -orientation $orientation -exact
   }
 }
 
@@ -132,7 +143,7 @@ set prof_x(0) [snap [expr {$core_x1 - 2 * $prof_width - $macro_gap}]]
 set prof_x(1) [snap [expr {$core_x1 - $prof_width}]]
 set prof_lower_y [snap $core_y0]
 set prof_upper_y [snap [expr {$prof_lower_y + $prof_height + $prof_channel}]]
-foreach inst [macros_of $prof_master] slot {0 1 2 3} {
+foreach inst [macros_of $prof_master 4] slot {0 1 2 3} {
   set column [expr {$slot % 2}]
   if {$slot < 2} {
     place_macro -macro_name $inst -location [list $prof_x($column) $prof_upper_y] -orientation R0 -exact
@@ -141,19 +152,22 @@ foreach inst [macros_of $prof_master] slot {0 1 2 3} {
   }
 }
 
-foreach inst [concat [macros_of $hist_master] [macros_of $prof_master]] {
+foreach inst [concat $hist_macros [macros_of $prof_master 4]] {
   [$block findInst $inst] setPlacementStatus FIRM
   set_macro_halo -macro_name $inst -halo [list $macro_halo $macro_halo]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+puts [format "MACROS HIST rows at %.2f %.2f %.2f %.2f um, PROF rows at %.2f %.2f um, %.2f um between the stacks" \
+  $hist_row_y(0) $hist_row_y(1) $hist_row_y(2) $hist_row_y(3) $prof_upper_y $prof_lower_y \
+  [expr {$hist_row_y(3) - $prof_upper_y - $prof_height}]]
 
 # PLACEMENT BLOCKAGES
-# The band above the upper PROF row is held nearly empty. Without it the tracker
-# core settles there, and the channel's nets climb past the row through the gap
-# between the macros and the east margin, which overflow.
-set band_height 200.0
-set band_top [expr {$prof_upper_y + $prof_height + $band_height}]
-create_blockage -region [list $prof_x(0) [expr {$prof_upper_y + $prof_height}] $core_x1 $band_top] -max_density 10
+# The band between the PROF and HIST stacks is held nearly empty. Without it the
+# tracker core settles there, and the PROF channel's nets climb past the upper
+# PROF row through the gap between the macros and the east margin, which
+# overflow.
+set band_bottom [expr {$prof_upper_y + $prof_height}]
+create_blockage -region [list $prof_x(0) $band_bottom $core_x1 $hist_row_y(3)] -max_density 10
 
 # PINS
 source $flow_dir/pins.tcl
