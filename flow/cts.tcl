@@ -81,7 +81,8 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.25
 
 # HIST MACRO CLOCK LEAD
-# Each HIST macro's clock must lead its 32 read capture registers by 0.10 to
+# Each of the eight HIST macros' clocks must lead the 32 read capture registers
+# that its read data reach, through the memory's read selection, by 0.10 to
 # 0.20 ns at the slow corner, measured as the read path sees it: the capture
 # clock's early arrival less the macro clock's late one, which the hold check at
 # a macro input gives. The macro's gate taps the tree higher up. A tree level
@@ -98,13 +99,13 @@ set lead_trims {
   {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
 }
 
-proc lead_of {rmw} {
+proc lead_of {rmw half} {
   set capture_early 1e9
   foreach pin [get_pins $rmw.rd_data*/D] {
     set path [lindex [find_timing_paths -corner slow -path_delay max -to $pin] 0]
     set capture_early [expr {min($capture_early, [$path target_clk_delay])}]
   }
-  set path [lindex [find_timing_paths -corner slow -path_delay min -to [get_pins $rmw.u_sram.u_macro/A_ADDR[0]]] 0]
+  set path [lindex [find_timing_paths -corner slow -path_delay min -to [get_pins $rmw.u_sram.u_$half.u_macro/A_ADDR[0]]] 0]
   set macro_late [$path target_clk_delay]
   return [list [expr {($capture_early - $macro_late) * 1e9}] [expr {$capture_early * 1e9}] [expr {$macro_late * 1e9}]]
 }
@@ -140,14 +141,29 @@ proc lead_connect {clock_pin tap trims} {
   $clock_pin connect $tap
 }
 
-# HIST_CLOCK_LEAD=0 leaves the tree as built, for a comparison run.
-estimate_parasitics -placement
-set lead_macros [expr {[setting HIST_CLOCK_LEAD 1] ? 4 : 0}]
-for {set index 0} {$index < $lead_macros} {incr index} {
-  set rmw u_hist_path.g_rmw\[$index\].u_rmw
-  set gate_name $rmw.u_sram.u_icg.u_cell
-  set gate [$block findInst "u_hist_path.g_rmw\[$index\].u_rmw.u_sram.u_icg.u_cell"]
+# One macro's lead: every tap up the tree from its gate, then one to three
+# buffers in front of the gate at the first two taps that lead too much.
+proc choose_lead {index} {
+  global block lead_low lead_high lead_target lead_trims
+  set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
+  set half [lindex {lo hi} [expr {$index % 2}]]
+  set gate_name $rmw.u_sram.u_$half.u_icg.u_cell
+  set gate [$block findInst "u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw.u_sram.u_$half.u_icg.u_cell"]
   set clock_pin [$gate findITerm CLK]
+  set chain {}
+  set tap [$clock_pin getNet]
+  while {1} {
+    set driver [tree_driver $tap]
+    if {$driver eq "NULL" || ![string match lead_buffer_${index}_* [$driver getName]]} {
+      break
+    }
+    unset_dont_touch [get_cells [$driver getName]]
+    lappend chain [$driver getName]
+    set tap [[$driver findITerm A] getNet]
+  }
+  if {[llength $chain] > 0} {
+    lead_connect $clock_pin $tap $chain
+  }
   set taps [list [$clock_pin getNet]]
   while {1} {
     set driver [tree_driver [lindex $taps end]]
@@ -156,16 +172,16 @@ for {set index 0} {$index < $lead_macros} {incr index} {
     }
     lappend taps [[$driver findITerm A] getNet]
   }
-  lassign [lead_of $rmw] lead capture macro
-  puts [format "LEAD %s before: capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw $capture $macro $lead]
+  lassign [lead_of $rmw $half] lead capture macro
+  puts [format "LEAD %s %s before: capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw $half $capture $macro $lead]
 
   set choices {}
   set over {}
   foreach tap $taps {
     lead_connect $clock_pin $tap {}
     estimate_parasitics -placement
-    lassign [lead_of $rmw] lead
-    puts [format "LEAD %s tap %s: lead %.3f ns" $rmw [$tap getName] $lead]
+    lassign [lead_of $rmw $half] lead
+    puts [format "LEAD %s %s tap %s: lead %.3f ns" $rmw $half [$tap getName] $lead]
     lappend choices [list $tap {} $lead]
     if {$lead > $lead_high} {
       lappend over $tap
@@ -178,8 +194,8 @@ for {set index 0} {$index < $lead_macros} {incr index} {
     foreach cells $lead_trims {
       set trims [lead_trim $gate_name $cells $index]
       estimate_parasitics -placement
-      lassign [lead_of $rmw] lead
-      puts [format "LEAD %s tap %s through %s: lead %.3f ns" $rmw [$over getName] $cells $lead]
+      lassign [lead_of $rmw $half] lead
+      puts [format "LEAD %s %s tap %s through %s: lead %.3f ns" $rmw $half [$over getName] $cells $lead]
       lappend choices [list $over $cells $lead]
       lead_connect $clock_pin $over $trims
     }
@@ -192,7 +208,7 @@ for {set index 0} {$index < $lead_macros} {incr index} {
     }
   }
   if {$chosen eq {}} {
-    error "no tap of the clk_hist tree gives $rmw a lead of $lead_low to $lead_high ns"
+    error "no tap of the clk_hist tree gives $rmw $half a lead of $lead_low to $lead_high ns"
   }
   lassign $chosen tap cells
   lead_connect $clock_pin $tap {}
@@ -201,9 +217,16 @@ for {set index 0} {$index < $lead_macros} {incr index} {
     set_dont_touch [get_cells $trims]
   }
   estimate_parasitics -placement
-  lassign [lead_of $rmw] lead capture macro
-  puts [format "LEAD %s after: tap %s through {%s}, capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw \
+  lassign [lead_of $rmw $half] lead capture macro
+  puts [format "LEAD %s %s after: tap %s through {%s}, capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw $half \
     [$tap getName] $cells $capture $macro $lead]
+}
+
+# HIST_CLOCK_LEAD=0 leaves the tree as built, for a comparison run.
+estimate_parasitics -placement
+set lead_macros [expr {[setting HIST_CLOCK_LEAD 1] ? 8 : 0}]
+for {set index 0} {$index < $lead_macros} {incr index} {
+  choose_lead $index
 }
 detailed_placement
 
@@ -250,6 +273,35 @@ foreach macro [get_cells -hierarchical {u_tracker.g_lane*.u_lane.u_sram.u_macro}
 }
 puts "PROF READ DATA $sized_buffers buffers and inverters sized to drive 8"
 detailed_placement
+
+# LEAD AFTER REPAIR
+# Legalizing the lead buffers and the repairs around the capture registers
+# move a lead by up to 0.06 ns, so a lead that has left 0.12 to 0.18 ns is
+# chosen again on the repaired layout.
+estimate_parasitics -placement
+set chosen_again 0
+for {set index 0} {$index < $lead_macros} {incr index} {
+  set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
+  set half [lindex {lo hi} [expr {$index % 2}]]
+  set lead [lindex [lead_of $rmw $half] 0]
+  if {$lead < $lead_low || $lead > $lead_high} {
+    puts [format "LEAD %s %s after repair %.3f ns, chosen again" $rmw $half $lead]
+    choose_lead $index
+    incr chosen_again
+  }
+}
+if {$chosen_again > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+}
+estimate_parasitics -placement
+for {set index 0} {$index < $lead_macros} {incr index} {
+  set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
+  set half [lindex {lo hi} [expr {$index % 2}]]
+  puts [format "LEAD %s %s final %.3f ns" $rmw $half [lindex [lead_of $rmw $half] 0]]
+}
 check_placement -verbose
 
 # REPORTS

@@ -96,13 +96,13 @@ lassign [snapshot] cells_before nets_before
 # up to 0.06 ns. A lead outside 0.12 to 0.18 ns is trimmed here by sizing that
 # macro's lead buffers, or making one a delay cell where the sizes alone cannot
 # bring the macro clock later, to the choice whose lead comes nearest 0.15 ns.
-proc lead_of {rmw} {
+proc lead_of {rmw half} {
   set capture_early 1e9
   foreach pin [get_pins $rmw.rd_data*/D] {
     set path [lindex [find_timing_paths -corner slow -path_delay max -to $pin] 0]
     set capture_early [expr {min($capture_early, [$path target_clk_delay])}]
   }
-  set path [lindex [find_timing_paths -corner slow -path_delay min -to [get_pins $rmw.u_sram.u_macro/A_ADDR[0]]] 0]
+  set path [lindex [find_timing_paths -corner slow -path_delay min -to [get_pins $rmw.u_sram.u_$half.u_macro/A_ADDR[0]]] 0]
   return [expr {($capture_early - [$path target_clk_delay]) * 1e9}]
 }
 
@@ -120,19 +120,20 @@ proc size_choices {count} {
 }
 
 set lead_trims {}
-for {set index 0} {$index < 4} {incr index} {
-  set rmw u_hist_path.g_rmw\[$index\].u_rmw
-  set lead [lead_of $rmw]
+for {set index 0} {$index < 8} {incr index} {
+  set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
+  set half [lindex {lo hi} [expr {$index % 2}]]
+  set lead [lead_of $rmw $half]
   set buffers [lsort [lmap inst [$block getInsts] {
     if {![string match lead_buffer_${index}_* [$inst getName]]} continue
     $inst getName
   }]]
   if {$lead >= 0.12 && $lead <= 0.18} {
-    puts [format "ECO lead %s %.3f ns, kept" $rmw $lead]
+    puts [format "ECO lead %s %s %.3f ns, kept" $rmw $half $lead]
   } elseif {[llength $buffers] == 0} {
-    puts [format "ECO lead %s %.3f ns, no lead buffer to size" $rmw $lead]
+    puts [format "ECO lead %s %s %.3f ns, no lead buffer to size" $rmw $half $lead]
   } else {
-    lappend lead_trims [list $rmw $lead $buffers]
+    lappend lead_trims [list $rmw $half $lead $buffers]
   }
 }
 set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -153,15 +154,15 @@ if {[llength $lead_trims] > 0} {
   estimate_parasitics -placement
 }
 foreach trim $lead_trims {
-  lassign $trim rmw lead buffers
-  set gap [expr {$lead - [lead_of $rmw]}]
+  lassign $trim rmw half lead buffers
+  set gap [expr {$lead - [lead_of $rmw $half]}]
   unset_dont_touch [get_cells $buffers]
   set best {}
   foreach sizes [size_choices [llength $buffers]] {
     foreach name $buffers cell $sizes {
       replace_cell [get_cells $name] $cell
     }
-    set trial [expr {[lead_of $rmw] + $gap}]
+    set trial [expr {[lead_of $rmw $half] + $gap}]
     if {$best eq {} || abs($trial - 0.15) < abs([lindex $best 1] - 0.15)} {
       set best [list $sizes $trial]
     }
@@ -170,7 +171,7 @@ foreach trim $lead_trims {
     replace_cell [get_cells $name] $cell
   }
   set_dont_touch [get_cells $buffers]
-  puts [format "ECO lead %s %.3f ns, estimate %.3f ns lower, buffers sized to %s for %.3f ns" $rmw $lead $gap \
+  puts [format "ECO lead %s %s %.3f ns, estimate %.3f ns lower, buffers sized to %s for %.3f ns" $rmw $half $lead $gap \
     [lindex $best 0] [lindex $best 1]]
 }
 if {[llength $lead_trims] > 0} {
@@ -263,7 +264,9 @@ check_antennas -report_file $results_dir/eco_antenna.rpt
 # AFTER
 extract_routed
 report_figures after
-for {set index 0} {$index < 4} {incr index} {
-  puts [format "ECO after  lead u_hist_path.g_rmw\[%d\] %.3f ns" $index [lead_of u_hist_path.g_rmw\[$index\].u_rmw]]
+for {set index 0} {$index < 8} {incr index} {
+  set half [lindex {lo hi} [expr {$index % 2}]]
+  puts [format "ECO after  lead u_hist_path.g_rmw\[%d\] %s %.3f ns" [expr {$index / 2}] $half \
+    [lead_of u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw $half]]
 }
 save_stage eco
