@@ -640,3 +640,86 @@ The 3.0 runs settle these points:
   22 items), and so does its slack check with pulse width (42 of 42).
 - Power with clk_ro at 90 MHz is in S30a's workload run. The clk_ro logic draws 1.07 mW against 0.84 mW in 2.2,
   by a side analysis of the instance report (runs/power_3_0.rst).
+
+Release 4.0 plan
+----------------
+
+The plan for release 4.0, the 125 MHz derivative of 3.0 with each 1024x32 HIST macro replaced by two 512x32
+macros (clk_hist 125 MHz, clk_ro 90 MHz, clk_ahb 50 MHz, ID version 0x06, 3.0's function, pins and outline),
+was read against the requirements, the whole plan and release 3.0's sources and records. The 4.0 section's
+figures were recomputed from the kit's Liberty and LEF views and 3.0's floorplan script. One serious fault and
+two minor ones were shown, each with its failing case, and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R40-1
+     - The derivative keeps 3.0's core of 3,924,854 um2. 3.0 measured 53.18% at the floorplan (2,087,270 um2
+       of instances), and eight 512x32 macros add 148,532 um2 over four 1024x32, so the first 4.0 floorplan
+       is at about 57.0%, more with eight lanes. The floorplan check, which held 53% within 1%, would fail at
+       every landing. The plan only said that the figure would be stated.
+     - serious
+     - the outline stays the one fixed at 1.0's freeze, because the chip's four placements and the locked die
+       area hold it, and the 53% stays the recorded figure of that sizing; the floorplan check holds the frozen
+       outline exactly and, for utilization, the 57.0% that the specification derives from that outline and
+       4.0's instances, with the reason beside it (Magelang-SCR specification, Release 4.0, Floorplan)
+     - ``make floorplan-check`` at the derived utilization on 4.0's floorplan; ``make floorplan-check-broken``
+       on two broken inputs, a floorplan off the frozen outline and one off the derived utilization, which
+       must both fail
+     - ``[[TBD: floorplan-check figure on 4.0's floorplan, and the two failures of floorplan-check-broken
+       (runs/floorplan_4_0.rst)]]``
+   * - R40-2
+     - The plan costed organization (a)'s read mux at 0.1 to 0.15 ns, the Liberty's lightest point. At the
+       macro's output slew (0.06 to 0.08 ns) and a flop and wire load of 0.005 to 0.02 pF it takes 0.16 to
+       0.27 ns before derate, so the read keeps +0.25 to +0.35 ns without a lead, not +0.5 ns.
+     - minor
+     - the mux is costed at 0.2 to 0.3 ns, and the organization is chosen by the HIST read slack measured at
+       placement, with the cell count and the congestion
+     - the organization trial at placement at 8.0 ns, ideal clocks, of (a) and (b) (runs/trial_4_0.rst)
+     - measured on (a): the worst read passes a sg13g2_nor2b and a sg13g2_a21o for 0.273 ns after the
+       macro's 6.898 ns late clock-to-output and keeps +0.203 ns with no lead, within the corrected estimate;
+       ``[[TBD: (b)'s read slack, cells and congestion, and the choice]]``
+   * - R40-3
+     - The plan estimated the readout at 125/90 MHz at about 11.9 us, where 3.0's bench trial measured
+       11.555 us at 125/90/50 MHz.
+     - minor
+     - the plan quotes the measured 11.555 us; the conclusion, 24-shot frames without dead time, stands
+     - the specification's pairing (Release 4.0, Clock pairing and frame length), from ``make bench-trial`` of
+       3.0 at 125/90/50 MHz (runs/bench_trial_3_0.rst); the bench runs of the 4.0 sign-off at 125/90/50 MHz
+     - quoted: 24 shots take 12.288 us against 11.555 us of readout, 0.733 us in hand; ``[[TBD: 4.0 sign-off
+       bench at 125/90/50 MHz, shots/s and frames extended]]``
+
+The review also checked these figures by reading alone, without a run:
+
+- the 512x32's clock-to-output is 0.850 to 0.865 ns below the 1024x32's across the slow table, so the read
+  takes about 7.48 ns at 8.0 ns, +0.52 ns without a lead or a mux;
+- the 512x32's setup and hold tables equal the 1024x32's at both corners, so 3.0's hold cells and input hold
+  carry over, and read hold at the fast corner stays near +2.0 ns (clock-to-output 2.387 against 2.718 ns);
+- the stack heights (HIST 1,159.08 um, PROF 393.94 um, 121.52 um between, about 81 um of rows inside the
+  halos), every 512x32 signal pin on the south edge and the same Metal4 supply pins, so the R0 and MX facing
+  pairs and the grid pitch work;
+- 24 macro clock pins on clk_hist, with skew about 0.50 to 0.55 ns at 3.0's spread and the lead;
+- 28-shot frames at 125/75 MHz (14.336 us against about 14.24 us of readout), and 24-shot frames at 133 MHz
+  (11.52 us) not fitting the 90 MHz readout;
+- the power goal (99.15 mW scaled, about 85.3 mW expected) and the 512x32's lower access energy;
+- the throughput goal, the 48 ns restart bound and the 3.7% uncertainty;
+- the rule that a selection keeps the last read's choice, since rd_data is captured in every cycle and the
+  readout's zero-write test uses it.
+
+It did not check:
+
+- sign-off's own extraction;
+- PROF, tracker and readout timing beyond SC30's figures;
+- congestion in the 81 um gap between the stacks, and IR drop;
+- scan chain balance with the organization's new cells;
+- recovery and removal at 125 MHz beyond SC30's +2.104 ns.
+
+``[[TBD: how the 4.0 runs settle the points left unchecked: congestion between the stacks, IR drop with the
+twelve macros, chain balance, recovery and removal at 125 MHz]]``

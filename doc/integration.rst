@@ -1128,3 +1128,160 @@ counted as clk_hist sinks: clk_hist 2.201 ns insertion and 0.477 ns skew at the 
 0.237 ns at the fast one), clk_ro 1.289 and 0.047 ns, and clk_ahb 0.656 and 0.029 ns at the slow corner. The
 limits are 2.7 ns insertion and 0.6 ns skew per domain. The macro clock pins and their lead account for the
 rise over 2.2's 0.228 ns, and the clk_hist registers alone spread 0.222 ns (SC30).
+
+Release 4.0
+-----------
+
+Release 4.0 is the 125 MHz derivative of release 3.0 (Magelang-SCR specification, Release 4.0). It has 3.0's
+function, and the chip takes it in place of 3.0 in the same four placements with the faster clk_hist. The
+figures below are those of ``[[TBD: sign-off run of the 4.0 release candidate]]`` and of the checks on its layout,
+unless another run is named. For the chip:
+
+- Registers: ID reads 0x534306WW (0x53430606 at W = 6). Every other register and rule is that of 3.0
+  (Magelang-SCR interface, Registers).
+- Boundary: ports, pins with their layers and shapes, pin order and outline are those of 3.0, held by sign-off's
+  frozen table against 3.0's final layout rebuilt from ecfc907. ``[[TBD: make lef-compare against 3.0's
+  abstract, outline, pins and shapes]]``
+- Masks: the macros, placement, clock tree and routing are new, so 4.0 needs a full mask set.
+
+Each grade runs the block at one pair of clk_hist and clk_ro, with clk_ahb at 50 MHz. A frame of the least
+length or longer runs without dead time with ro_tready high, and a shorter one is extended to the next boundary
+with FRAME_EXTENDED set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_hist
+     - clk_ro
+     - Shots/s
+     - Least frame without dead time
+   * - release 2.2
+     - 103 MHz (9.708 ns)
+     - 75 MHz (13.333 ns)
+     - 1,609,375
+     - 24 shots
+   * - release 3.0
+     - 120 MHz (8.333 ns)
+     - 90 MHz (11.111 ns)
+     - 1,875,000
+     - 24 shots
+   * - release 3.0 with a 75 MHz packer
+     - 120 MHz (8.333 ns)
+     - 75 MHz (13.333 ns)
+     - 1,875,000
+     - 27 shots
+   * - release 4.0
+     - 125 MHz (8.0 ns)
+     - 90 MHz (11.111 ns)
+     - 1,953,125
+     - 24 shots
+   * - release 4.0 with a 75 MHz packer
+     - 125 MHz (8.0 ns)
+     - 75 MHz (13.333 ns)
+     - 1,953,125
+     - ``[[TBD: least frame at 125/75 MHz, measured]]``
+
+At 125/90 MHz a 24-shot frame takes 12.288 us against the 11.555 us that the readout measured at 125/90/50 MHz
+(runs/bench_trial_3_0.rst). At 125/75 MHz the readout budget gives 28 shots with under 0.1 us in hand, so the
+least frame is the one that ``make review-pairing`` measured ``[[TBD: review-pairing at 125/75/50 MHz, the least
+frame, one shot less extended, readout time (runs/bench_trial_4_0.rst)]]``. A chip whose packer keeps clk_ro at
+75 MHz sets FRAME_SHOTS to that figure or more.
+
+The external delays stay 4.3 ns on ``fe_``, 6.0 ns on ``ro_`` and 10 ns on ``ahb_``, ``ctl_`` and ``rst_``.
+Rules counted in cycles keep their counts, so at 125 MHz the stop acknowledge comes within 40 clk_hist cycles
+(320 ns) and a column with fe_first is accepted from the sixth clk_hist edge after a restart (48 ns). The minimum
+reset length stays 60 ns.
+
+Macros and utilization
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block contains twelve SRAM macros, all on clk_hist and all inside the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - PROF, leaky row counts, as in 3.0
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 8
+     - HIST, two macros for each of the four 1024x32 memories of 3.0
+
+The block's GDS carries the macros' layout, merged at the finishing stage as in 3.0. The 512x32's layout in the
+kit has the same eight empty bit-cell kit cells as the 1024x32's (Fill, DRC and LVS), which we confirmed by
+reading both GDS files, so the same layout must be supplied from a complete release of the memories before
+tape-out. The macros' supply pins are joined to VDD and VSS inside the block, and the chip sees only the block's
+TopMetal2 straps.
+
+The outline is the one fixed at 1.0's RTL freeze at 53% utilization. 4.0 keeps it, since the chip's four
+placements depend on it, and its larger macros fill 57.0% of the core at the floorplan (Magelang-SCR
+specification, Release 4.0, Floorplan). ``[[TBD: utilization after placement, from make floorplan-check]]``
+
+Power
+~~~~~
+
+Power of release 4.0 on the workload at 125/90/50 MHz, from sign-off's power instance report of ``[[TBD: sign-off
+run with the power analysis]]`` (typical corner, 1.20 V, 25 C). The SRAM share rests on the kit's single-valued
+internal power and the activity is zero-delay, so every figure is an estimate. Four copies are four times one
+copy, with each stripe taken to see the workload's traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 4.0, one copy
+     - 4.0, four copies
+     - 3.0, one copy
+   * - SRAM macros
+     - ``[[TBD: SRAM macros, one copy]]``
+     - ``[[TBD: SRAM macros, four copies]]``
+     - 36.23 mW
+   * - clock network (tree buffers, clock gates, lead buffers)
+     - ``[[TBD: clock network, one copy]]``
+     - ``[[TBD: clock network, four copies]]``
+     - 10.03 mW
+   * - registers (spare flops included)
+     - ``[[TBD: registers, one copy]]``
+     - ``[[TBD: registers, four copies]]``
+     - 31.13 mW
+   * - combinational cells
+     - ``[[TBD: combinational cells, one copy]]``
+     - ``[[TBD: combinational cells, four copies]]``
+     - 4.54 mW
+   * - total
+     - ``[[TBD: total, one copy]]``
+     - ``[[TBD: total, four copies]]``
+     - 81.93 mW
+   * - spares' share, included above (limit 0.4 mW)
+     - ``[[TBD: spares' share, one copy]]``
+     - ``[[TBD: spares' share, four copies]]``
+     - 0.067 mW
+
+The goal of 4.0 is 99.0 mW a copy, 396 mW for four. ``[[TBD: energy per shot against 3.0's 43.69 nJ, and the
+eight 512x32 macros' share against the four 1024x32's]]`` ``[[TBD: static drop inside the block, worst rail]]``
+
+Timing model
+~~~~~~~~~~~~
+
+The views are written as in 3.0, and the SDC written for each mode carries 4.0's periods (8.0, 11.111 and
+20 ns). ``make model-check`` takes the grade's periods from the func constraints, so 3.0's views do not pass it
+at 4.0's grade. ``[[TBD: model-check on 4.0's views, the largest difference from the flat block, and
+sdc-check]]``
+
+The model differs from 3.0's in these ways:
+
+- The clk_hist period is 8.0 ns. clk_ro and clk_ahb keep 3.0's periods.
+- The twelve macros and the new placement and clock tree lie inside the block, but each port delay in the
+  hand-off SDC counts from another reference register, at another latency. ``[[TBD: reference registers and
+  latencies of 4.0 against 3.0's (u_tracker.lane_leak[11], u_ro_stream.ro_tdata[4], u_ahb_regs.ro_ack_delay)]]``
+- Each of the eight HIST macros' clocks leads its read capture registers by 0.10 to 0.20 ns inside the block.
+- The slack at the ``fe_`` ports is smaller by the period's loss on clk_hist, since the external delay stays
+  4.3 ns. ``[[TBD: port slack table of the model check, 3.0 against 4.0, setup slow and hold fast]]``
+
+Clock insertion and skew (``make clock-check`` on the release candidate's layout, func mode), with the 24 macro
+clock pins counted as clk_hist sinks: ``[[TBD: clk_hist, clk_ro and clk_ahb insertion and skew at both
+corners]]``. The limits are 2.7 ns insertion and 0.6 ns skew per domain.

@@ -2521,3 +2521,517 @@ these commits still holds.
        the tracker lane keeps +0.971 ns; the run ended FAILED on the script's read split bound, which the
        report's rounding trips, and the rerun SC30b with the bound widened (3fba3fc) ends DONE with the same
        figures (runs/speed_scoping_3_0.rst)
+
+Release 4.0
+-----------
+
+Release 4.0 is the 125 MHz derivative of release 3.0. clk_hist runs at 125 MHz, clk_ro at 90 MHz and clk_ahb
+at 50 MHz, and the block takes 1,953,125 shots/s. Each 1024x32 HIST macro is replaced by two of the kit's
+two-port 512x32 macros, so the block contains twelve macros: four PROF 256x32 and eight HIST 512x32. Function,
+register map, ports, pins, pin order and outline are those of 3.0, so the chip takes 4.0 in place of 3.0 in the
+same four placements. The ID version becomes 0x06. Release 3.0 stays buildable from its commit ecfc907, which
+``make release-layout`` builds into build/release_3_0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 3.0
+     - Release 4.0
+   * - clk_hist
+     - 8.333 ns (120 MHz)
+     - 8.0 ns (125 MHz)
+   * - clk_ro
+     - 11.111 ns (90 MHz)
+     - 11.111 ns (90 MHz)
+   * - clk_ahb
+     - 20.0 ns (50 MHz)
+     - 20.0 ns (50 MHz)
+   * - scan shift, every chain
+     - 40 ns (25 MHz)
+     - 40 ns (25 MHz)
+   * - shots/s at 64 clk_hist cycles a shot
+     - 1,875,000
+     - 1,953,125
+
+The sections above describe 2.2, with the changes of 3.0 in Release 3.0. Where a figure below differs from
+them, it holds for 4.0 only.
+
+The 512x32 macro
+~~~~~~~~~~~~~~~~
+
+The HIST read sets the grade again. Run SC30 timed 3.0's routed layout at 8.0 ns (runs/speed_scoping_3_0.rst).
+All 128 HIST read data bits missed by up to 0.228 ns with a lead of 0.151 ns, and a lead of 0.340 to 0.380 ns
+would close the read but takes clk_hist skew to 0.679 ns. Every other class met, the tracker logic with
++0.971 ns. A faster macro is the only lever left.
+
+RM_IHPSG13_2P_512x32_c2_bm_bist belongs to the 1024x32's family, with the same width, the same pins less one
+address bit, every signal pin on its south edge and the same Metal4 supply pins. We read its Liberty and LEF views
+against the 1024x32's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, from the kit's views
+     - 512x32
+     - 1024x32
+   * - A_CLK to A_DOUT, slow corner, lightest point (0.008 ns clock slew, 0.0008 pF), rise and fall
+     - 6.555 and 6.446 ns
+     - 7.408 and 7.298 ns
+   * - the same at a typical point (0.107 ns clock slew, 0.010 pF)
+     - 6.620 and 6.505 ns
+     - 7.480 and 7.365 ns
+   * - difference over the whole slow table
+     - 0.850 to 0.865 ns less
+     -
+   * - A_CLK to A_DOUT, fast corner, lightest point, rise
+     - 2.387 ns
+     - 2.718 ns
+   * - A_DOUT slew, slow corner, 0.0008 to 0.064 pF
+     - 0.056 to 0.234 ns (rise)
+     - the same
+   * - address setup and hold, slow corner, lightest point (rise, fall)
+     - -0.737, -0.593 ns and 0.849, 0.697 ns
+     - the same
+   * - data and mask setup and hold, slow corner, lightest point (rise, fall)
+     - -0.917, -0.855 ns and 1.034, 0.960 ns
+     - the same
+   * - MEN and WEN setup and hold, slow corner, lightest point
+     - 0.31 to 0.46 ns and 0.37 to 0.38 ns
+     - the same
+   * - minimum clock pulse width, slow corner
+     - 0.40 ns
+     - 0.40 ns
+   * - access energy per port, typical corner, read and write
+     - 36.0 and 42.3 pJ
+     - 48.3 and 58.9 pJ
+   * - footprint
+     - 685.49 x 219.77 um (150,650 um2)
+     - 685.49 x 385.37 um (264,167 um2)
+   * - footprint of the HIST macros in all
+     - eight, 1,205,201 um2
+     - four, 1,056,669 um2
+
+Every setup, hold and slew table of the 512x32 equals the 1024x32's within 4 ps at the slow corner and 6 ps at
+the typical one, so 3.0's hold cells and input budgets carry over. Neither Liberty gives leakage. The eight
+macros take 148,532 um2 more than the four that they replace.
+
+On 3.0's worst read the 1024x32 gave 7.848 ns with the late derate, and the 512x32 brings that to about
+6.94 ns. With SC30's setup, uncertainty and reconvergence credit the read then takes about 7.48 ns, which leaves
+about +0.52 ns at 8.0 ns with neither a lead nor a selection between two macros.
+
+Organization
+~~~~~~~~~~~~
+
+A HIST bank now holds four macros. We compared two ways of placing the extra address bit:
+
+- (a) Each logical 1024x32 memory becomes two macros split on an address bit, with the read data chosen by a
+  registered copy of that bit. The read pays one mux level, and the RMW lanes stay as they are.
+- (b) Eight RMW lanes each own one macro and the counts whose bin bits pick it. The read has no mux, the readout
+  gets a wider one after its read data registers, and four more lanes carry their own forwarding logic.
+
+The trials placed each organization at 8.0 ns with scan flops, clock gates, OCV and the locked uncertainties,
+and with ideal clocks (runs/trial_4_0.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at placement, 8.0 ns, ideal clocks
+     - (a) two macros a memory
+     - (b) eight lanes
+   * - worst HIST read (macro A_DOUT to its capture register)
+     - +0.203 ns
+     - ``[[TBD: (b) HIST read slack at placement]]``
+   * - worst readout path
+     - ``[[TBD: (a) readout path slack at placement]]``
+     - ``[[TBD: (b) readout path slack at placement]]``
+   * - worst path off the HIST read
+     - +0.95 ns (tracker)
+     - ``[[TBD: (b) worst path off the HIST read]]``
+   * - cells after synthesis
+     - 21,232
+     - ``[[TBD: (b) synthesized cells]]``
+   * - cells after placement
+     - ``[[TBD: (a) placed cells]]``
+     - ``[[TBD: (b) placed cells]]``
+   * - global route overflow
+     - ``[[TBD: (a) overflow after global route]]``
+     - ``[[TBD: (b) overflow after global route]]``
+
+We chose (a). ``[[TBD: comparison sentence, for example "(a) keeps +0.20 ns on the read at placement against
+(b)'s ... ns, with ... cells fewer and ... overflow against ..."]]``
+
+The read mux was costed at 0.2 to 0.3 ns, at the macro's output slew and the capture load, since the Liberty
+table's lightest point gives only 0.12 ns. At placement the worst read passes a sg13g2_nor2b and a sg13g2_a21o
+for 0.273 ns after the macro's 6.898 ns late clock-to-output, and keeps +0.203 ns with no lead.
+
+Organization (a) in the RTL. scr_sram_hist is one logical 1024x32 memory, with port A reading and port B
+writing, made of two scr_sram_hist_macro instances, u_lo and u_hi:
+
+- Address bit 9 picks the macro and bits 8 to 0 the word in it. Bit 9 is column bit 5 of the bin index, so
+  u_lo holds columns 0 to 31 and u_hi columns 32 to 63 of its memory's bins.
+- The register a_select takes a_addr[9] at every port-A read and keeps its value otherwise. A macro's read data
+  hold from one of its reads to the next, so the selection points at the macro whose data are on the outputs
+  until the next read. The RMW captures rd_data in every cycle and the readout's zero-write test uses it, so a
+  selection that followed the address on a cycle without a read would change what it sees.
+- Each macro has its own clock gate (u_icg), whose enable is the OR of the port-A and port-B accesses that hit
+  that macro. In scan mode the gate is held open, both MEN pins are held low and a_select is not loaded from the
+  address.
+
+HIST macro instances are therefore u_hist_path.g_rmw[k].u_rmw.u_sram.u_lo.u_macro and ...u_hi.u_macro, and their
+gates ...u_sram.u_lo.u_icg and ...u_hi.u_icg. The RMW's forwarding compares whole 10-bit addresses, so its write,
+clear and forwarding rules act per physical macro as in 3.0. The block's behaviour at its ports is 3.0's cycle
+for cycle. The locked testbench shows it at the ports, and ``make hist-org-compare`` compares the HIST path with
+3.0's organization cycle for cycle under random stimulus. ``make hist-org-compare-broken`` must fail on a copy
+whose selection follows the address on a cycle without a read (runs/hist_org_4_0.rst).
+``[[TBD: hist-org-compare result (cycles, reads, writes, beats) and the broken copy's first mismatch]]``
+
+The macro model. The testbench simulates the 512x32 with the locked two-port model (scr_sram_2p) instantiated
+at the macro's name with 9 address bits and a depth of 512 (tb/models/scr_sram_2p_512x32.sv), and with nothing
+else. We compared that model with the kit's own behavioural model of the 512x32 by reading both. No simulation
+ran the kit's model against it.
+
+- Read. With MEN and REN high and WEN low, both return the addressed word after the clock edge and hold it until
+  the next read on that port. Both start unknown.
+- Write. With MEN and WEN high both write the word, and with REN also high both return the written word on the
+  same port.
+- Byte mask. BM masks single bits, not bytes, in both: each written bit is DIN where BM is 1 and the old bit
+  where it is 0.
+- Same word from both ports at one edge. The kit's model has no conflict handling. A read of the word that the
+  other port writes at that edge returns the old word, and of two writes to one word the port evaluated last
+  wins. The locked model makes that read unknown in a four-state simulator, and in Verilator a word that differs
+  in every byte from both the old and the new word, because the macro does not define it. Two writes behave as
+  in the kit's model. The design never uses such a read (Column path).
+- Pins. Both switch to the BIST pins when BIST_EN is 1, and the kit's model ignores DLY. The locked model also
+  raises an error at a rising clock with DLY not at 1, BIST_EN not at 0, no access on either port, or an
+  unknown control, address, mask or written data bit.
+
+The locked model is thus stricter than the kit's at a port conflict and equal to it everywhere else.
+
+Grade and goals
+~~~~~~~~~~~~~~~
+
+The locked limits (103 MHz's) stay and act as floors. The setup uncertainties stay 0.292, 0.400 and 0.600 ns,
+3.7% of clk_hist's 8.0 ns and 3.6% of clk_ro's 11.111 ns, and hold uncertainty stays 50 ps. Port budgets stay
+4.3 ns on ``fe_``, 6.0 ns on ``ro_`` and 10 ns on ``ahb_``, ``ctl_`` and ``rst_``, which leaves 3.41 ns inside
+the block on ``fe_``, 4.71 ns on ``ro_`` and 9.40 ns on clk_ahb ports. The die area is the locked outline's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Derivation
+     - Checked by
+   * - clk_hist period
+     - period_ns <= 8.0
+     - 125 MHz
+     - sign-off goal
+   * - clk_ro period
+     - period_clk_ro_ns <= 11.111
+     - 90 MHz
+     - sign-off goal
+   * - throughput on the workload
+     - bench_shots_per_second >= 1,947,000
+     - see below
+     - sign-off goal, with the locked 1.6 M
+   * - power on the workload, typical corner
+     - power_mw <= 99.0
+     - see below
+     - sign-off goal, in place of 95.0 mW
+   * - spares' power
+     - 0.4 mW or less
+     - as in 2.2
+     - ``make spare-power``
+   * - HIST macro clock lead, slow corner, each of eight macros
+     - 0.10 to 0.20 ns
+     - HIST macro clock lead, below
+     - ``make clock-check``
+   * - skew per domain, 24 macro clock pins counted on clk_hist
+     - 0.6 ns or less
+     - the specification's limit
+     - ``make clock-check``
+   * - insertion per domain, clk_hist from its corner pin
+     - 2.7 ns or less
+     - the specification's limit
+     - ``make clock-check``
+   * - reset margins of the five interrupt events
+     - positive at both corners
+     - Release 2.2, Events closed by their reset
+     - ``make clock-check``
+   * - restart request to first accepted column
+     - 6 clk_hist cycles or less (48 ns)
+     - the specification's bound
+     - bench run stop_restart
+   * - outline, pins and pin order
+     - 3.0's, exactly
+     - the chip's four placements
+     - sign-off's frozen table against 3.0's final layout, ``make lef-compare``
+   * - utilization at the floorplan
+     - 57.0%, derived below
+     - Floorplan, below
+     - ``make floorplan-check``
+
+Throughput. The ideal rate is 125 MHz over 64 cycles a shot, 1,953,125 shots/s. The workload stamps frame ends at
+clk_ro edges, so its figure can fall on either side of the ideal by the clocks' phase (Release 3.0, Goals). The
+goal therefore sits 0.3% under the ideal, at 1,947,000 shots/s, as 1.6 M did at 103 MHz. One lost clk_hist cycle a
+shot would give 1,923,077 and fail it. The locked bench on 4.0's RTL (fe09eda) measured 1,953,003 shots/s.
+
+Power. The goal keeps 2.0's 81.7 mW at the same energy per shot and scales it with the shot rate:
+81.7 mW x 125/103 = 99.15 mW, set at 99.0 mW. 3.0's 81.92 mW scaled by 125/120 gives about 85.3 mW, and the
+512x32 needs about a quarter less energy an access than the 1024x32, so we expect to stay well under the goal.
+The spares' share stays 0.4 mW or less.
+
+Function and bench
+~~~~~~~~~~~~~~~~~~
+
+The testbench is locked as released in 2.2. The model differs from 2.2's only in its version constant (8'h06),
+and ID_VALUE carries version 0x06, so ID reads 0x534306WW (0x53430606 at W = 6). design.json lists the clocks
+at 8.0, 11.111 and 20 ns, and every run takes them. The bench at 103/75/50 and 120/90/50 MHz runs through ``make
+bench-trial``, outside sign-off.
+
+The counts of Clocks, resets and stops keep their cycles at 8.0 ns:
+
+- Restart. The worst case stays 5 clk_hist edges against the 6 allowed (48 ns). The path from the pin to the
+  first stage is bounded at 18.0 ns (10 ns + hist_period).
+- Stop. The acknowledge flop rises at the 29th edge, and the pin follows within one hist_period and 60 ns of
+  clk_ahb, 37.5 clk_hist cycles in all against the 40 allowed.
+- Crossings. The SDC's period variables default to 8.0, 11.111 and 20 ns, so the bounds become 8.0, 11.111,
+  18.0 and 21.111 ns.
+
+HIST macro clock lead
+~~~~~~~~~~~~~~~~~~~~~
+
+The lead of 3.0 stays, over eight macros. Both macros of memory k lead the same 32 read capture registers
+(u_hist_path.g_rmw[k].u_rmw.rd_data) by 0.10 to 0.20 ns at the slow corner, as the timer sees the read path
+(capture early less macro late). Each lead comes from the macro's own gate and branch, never from a latency,
+an ideal clock or an exception in the SDC. With the faster macro the read meets at placement without a lead,
+so the lead now buys margin, not closure.
+
+The tree stage chooses each of the eight leads as in 3.0, nearest 0.15 ns within 0.12 to 0.18 ns on estimated
+wires. Legalization of the lead buffers and the repairs around the capture registers can move a lead by up to
+0.06 ns, so the tree stage measures the leads again after repair and chooses again for any that left that
+window. The ECO stage trims the leads on the extracted layout as in 3.0.
+
+clk_hist now has 24 macro clock pins (A_CLK and B_CLK of eight HIST and four PROF macros). At 3.0's spread and
+this lead we expect about 0.50 to 0.55 ns of clk_hist skew with them counted. ``make clock-check`` reports every
+lead at both corners and the skew with the macro pins counted, and fails on a lead outside 0.10 to 0.20 ns at the
+slow corner, on skew over 0.6 ns or on a macro or clock pin count other than eight and 24. ``make
+clock-lead-broken`` runs it on a copy of 4.0's layout whose HIST gates lose their lead, and must fail on exactly
+those macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, final layout
+     - Release 3.0 (S30b)
+     - Release 4.0
+   * - HIST leads, slow corner
+     - 0.149 to 0.151 ns (four macros)
+     - ``[[TBD: leads of the eight macros, slow]]``
+   * - HIST leads, fast corner
+     - 0.055 to 0.095 ns
+     - ``[[TBD: leads, fast]]``
+   * - clk_hist skew with the macro pins, slow
+     - 0.477 ns (16 pins)
+     - ``[[TBD: skew with 24 pins]]``
+   * - clk_hist insertion, slow
+     - 2.201 ns
+     - ``[[TBD: insertion]]``
+   * - hold cells at the HIST macro inputs
+     - 178
+     - ``[[TBD: make macro-hold-cells count and fast hold there]]``
+
+Clock pairing and frame length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget of Release 3.0, Clock pairing and frame length, gives the readout at 125 MHz as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 125/90 MHz (4.0)
+     - 125/75 MHz
+   * - one shot, 64 clk_hist cycles
+     - 0.512 us
+     - 0.512 us
+   * - 24-shot frame, 1,536 clk_hist cycles
+     - 12.288 us
+     - 12.288 us
+   * - 1,041 beats
+     - 11.567 us
+     - 13.880 us
+   * - fit wait, 32 clk_hist cycles
+     - 0.256 us
+     - 0.256 us
+   * - first word, 7 clk_hist and up to 5 clk_ro cycles
+     - 0.112 us
+     - 0.123 us
+   * - readout in all, by this budget
+     - 11.935 us
+     - 14.259 us
+   * - least frame by this budget
+     - 24 shots (0.353 us in hand)
+     - 28 shots (14.336 us, 0.077 us in hand)
+
+At 125/90 MHz ``make bench-trial`` of 3.0 measured the readout at 11.555 us, with every run passing
+(runs/bench_trial_3_0.rst), so 24-shot frames (12.288 us) run without dead time with 0.733 us in hand.
+
+At 125/75 MHz the margin is thin. 27 shots (13.824 us) are short of the readout, and 28 shots keep under 0.1 us by
+the budget. The least frame is therefore measured, not taken from the budget. ``make review-pairing`` runs
+the review bench at 125/75/50 MHz with the least frame, which must not be extended, and with one shot less,
+which must be, each checked against the model, and ``make review-pairing-broken`` must fail one shot either
+side. ``[[TBD: least frame without dead time at 125/75/50 MHz, measured, with the measured readout and the
+time in hand (runs/bench_trial_4_0.rst)]]``
+
+Floorplan
+~~~~~~~~~
+
+Outline, pins, pin order and the core are those of 3.0 (die 2,364.00 x 1,697.22 um, core 2,343.84 x
+1,674.54 um). Sign-off's frozen table holds ports, pins, pin order and outline against 3.0's final layout, which
+``make release-layout`` builds from ecfc907 and checks by its DEF checksum.
+
+Macros. Both stacks stand against the east core edge, and in each pair of rows the pin edges face a shared
+channel: the upper row keeps R0 (pins on its south edge) and the lower row is mirrored (MX). The eight HIST
+macros form two such pairs, back to back. Each logical memory takes one column of a pair, with its u_lo macro
+above the channel and its u_hi macro below, so that its read selection and its RMW lane sit in the channel
+between them. Bank 0 (memories 0 and 1) takes the northern pair and bank 1 the southern. Positions are the
+lower-left corners in die coordinates (um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - HIST bank 0, u_lo of memories 0 and 1
+     - R0
+     - 962.94 and 1,668.43
+     - 1,466.11
+   * - HIST bank 0, u_hi of memories 0 and 1
+     - MX
+     - 962.94 and 1,668.43
+     - 1,126.34
+   * - HIST bank 1, u_lo of memories 2 and 3
+     - R0
+     - 962.94 and 1,668.43
+     - 866.57
+   * - HIST bank 1, u_hi of memories 2 and 3
+     - MX
+     - 962.94 and 1,668.43
+     - 526.80
+   * - PROF, lanes 0 and 1
+     - R0
+     - 928.26 and 1,651.09
+     - 268.31
+   * - PROF, lanes 2 and 3
+     - MX
+     - 928.26 and 1,651.09
+     - 11.34
+
+The stacks take the core's height as follows (from the LEF sizes):
+
+- HIST, from the core's north edge: 4 x 219.77 + 2 x 120 (channels) + 40 (back to back) = 1,159.08 um, down
+  to y 526.80 um.
+- PROF, from the core's south edge: 2 x 136.97 + 120 (channel) = 393.94 um, up to y 405.28 um.
+- Between them: 1,674.54 - 1,159.08 - 393.94 = 121.52 um. The 20 um halos on both sides leave 81.52 um of rows.
+
+3.0's 200 um band above the PROF rows does not fit. The band is now the whole gap between the stacks, east of
+x 928.26 um, held at 10% density, so that the tracker core stays west of it as in 3.0. The 40 um between the
+HIST pairs lie entirely in the halos. The core west of the macros (about 953 x 1,675 um beside the HIST stack)
+and the channels hold the standard cells. The 81 um of rows between the stacks are checked for congestion at
+global route: ``[[TBD: overflow and worst GCell usage between the stacks and in each channel, with the
+congestion map (runs/floorplan_4_0.rst)]]``
+
+Utilization (R40-1). The outline was fixed at 1.0's RTL freeze at 53% of that netlist's instances, and the
+53% stays the met and recorded figure of that sizing. The derivative keeps the outline, because the chip's
+four placements are the product requirement and the die area is locked. Its instances, counted as the
+floorplan script counts them (every instance, macros included, with each plain flop at the area of its scan
+twin), take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Instances (um2)
+     - Utilization of the 3,924,854 um2 core
+   * - RTL freeze, 4c2e8ea
+     - 21,868
+     - 2,079,664
+     - 53.0%
+   * - release 3.0
+     - 20,858
+     - 2,087,270
+     - 53.2%
+   * - release 4.0
+     - 21,232
+     - 2,238,852
+     - 57.0%
+
+Of the 151,582 um2 that 4.0 adds to 3.0, the macros take 148,532 um2 and the standard cells about 3,050 um2 (the
+read selections, the four extra clock gates and the split enables). At 53% this netlist would need a core of
+2,431.68 x 1,738.80 um, which would break the chip's floorplan and the locked die area, and no cell can be cut
+without cutting function. The floorplan log gives::
+
+  OUTLINE at 53 % of 2238852 um2 would be a core of 2431.68 x 1738.80 um
+  FLOORPLAN instances 2238852 um2, die 2364.00 x 1697.22 um, core 2343.84 x 1674.54 um, utilization 57.0 %
+
+``make floorplan-check`` therefore holds the frozen die and core exactly and the utilization at the floorplan
+at 57.0% ``[[TBD: tolerance of the floorplan check]]``, with twelve macros, their orientations and pin sides.
+``make floorplan-check-broken`` must fail on a floorplan off the outline and on one off the derived utilization.
+With option (b) the figure would be higher by its extra lanes.
+
+Verification of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it covers
+     - Result
+   * - sign-off of the 4.0 build, with the release bars
+     - every limit in both modes at both corners at 125/90/50 MHz, the grade's goals, the frozen boundary
+       against 3.0
+     - ``[[TBD: sign-off run, verdict, setup and hold, goals, frozen items]]``
+   * - the twelve bench runs on the RTL, the synthesized and the final netlist, at 125/90/50 MHz
+     - the locked testbench unchanged at the new periods, ID 0x534306WW
+     - RTL: 12 of 12, 1,953,003 shots/s; ``[[TBD: synthesized and final netlist]]``
+   * - coverage and mutants
+     - 100% line and branch or each gap listed, mutants no worse than 3.0 (29 of 30 and 20 of 20)
+     - ``[[TBD: coverage and mutants (runs/mutants_4_0.rst)]]``
+   * - ``make hist-org-compare`` and its broken copy
+     - the HIST path equal to 3.0's organization cycle for cycle
+     - ``[[TBD: hist-org-compare]]``
+   * - ``make formal``, formal-skips, formal-window-reset, lane-equiv and review-broken, with their broken
+       copies
+     - the proofs and review runs on the 4.0 RTL
+     - ``[[TBD: formal results]]``
+   * - ``make clock-check`` and ``make clock-lead-broken``
+     - eight leads, skew with 24 macro pins, insertion, the five reset margins, and a failure on a copy without
+       the lead
+     - ``[[TBD: clock check (runs/clock_lead_4_0.rst)]]``
+   * - ``make bench-trial``
+     - every run at 103/75/50 and 120/90/50 MHz
+     - ``[[TBD: bench-trial (runs/bench_trial_4_0.rst)]]``
+   * - ``make review-pairing``
+     - the least frame without dead time and one shot less extended at 125/75/50 MHz
+     - ``[[TBD: review-pairing]]``
+   * - ``make floorplan-check`` and floorplan-check-broken
+     - frozen outline, derived utilization, twelve macros
+     - ``[[TBD: floorplan check and its two failures]]``
+   * - scan shift, four-state reset, spare inventory and spare power
+     - the project's own checks at the new grade
+     - ``[[TBD: own checks, ID version 0x06]]``
+   * - ``make sdc-check``, ``make model-check``, ``make lef-compare``
+     - the hand-off views against the flat block and against 3.0's abstract
+     - ``[[TBD: views checks]]``
+   * - ``make antenna-strict``, ``make drc-extra``
+     - the stricter antenna deck and the kit's extra DRC rules on 4.0's GDS with the 512x32 views merged
+     - ``[[TBD: extra DRC and antenna]]``
+   * - ``make speed-scoping`` on 4.0's routed layout at 125, 133 and 120 MHz
+     - the headroom for the next grade, not signed off
+     - ``[[TBD: SC40 (runs/speed_scoping_4_0.rst)]]``
