@@ -31,6 +31,12 @@ model = ["tb/models/scr_sram_2p.sv", "tb/models/scr_sram_2p_512x32.sv"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = "tb/models/scr_sram_2p.sv"
 
+# Release 3.0's HIST macro is no longer placed; it stays listed so that the
+# frozen check can read 3.0's final layout, its start.
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = "tb/models/scr_sram_2p.sv"
+
 # REVIEW BENCH
 # Counts in flight at every bank swap, and the first frames after every kind of
 # reset, checked against the model (review cases of release 2.0)
