@@ -70,13 +70,13 @@ bench-run:
 .PHONY: bench-run
 
 # BENCH AT TRIAL PERIODS
-# make -f tools/sim.mk bench-trial [TRIAL_DIR=DIR] [TRIAL_GRADES="103 125"] [TRIAL_FRAMES=40]
+# make -f tools/sim.mk bench-trial [TRIAL_DIR=DIR] [TRIAL_GRADES="103 120"] [TRIAL_FRAMES=40]
 # Every run of design.json and of the sign-off configuration's extra benches, built in Verilator with the
 # testbench's own SRAM model as sign-off builds them, at each grade's clk_hist, clk_ro and clk_ahb periods.
 # The workload runs TRIAL_FRAMES frames. Every run of every grade is run, and the target fails at the end if
 # one of them failed.
 TRIAL_DIR    ?= $(BUILD)/bench_trial
-TRIAL_GRADES ?= 103 125
+TRIAL_GRADES ?= 103 120
 TRIAL_FRAMES ?= 40
 trial_periods.103 := 9.708 13.333 20.0
 trial_periods.120 := 8.333 11.111 20.0
