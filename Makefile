@@ -26,6 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: release-layout lef-compare all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
+  floorplan-check-broken place-check-broken ir-estimate ir-estimate-broken congestion-map \
   clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
@@ -174,18 +175,83 @@ place-check: $(BUILD)/place.odb
 	  || { grep -e FAIL -e '^Warning' $(LOGS)/place_check.func.log | head -40; exit 1; }
 	DEF=$(BUILD)/place.def SDC=$(SHIFT_SDC) openroad -no_init -exit scripts/place_check.tcl > $(LOGS)/place_check.shift.log 2>&1 \
 	  || { grep -e FAIL -e '^Warning' $(LOGS)/place_check.shift.log | head -40; exit 1; }
-	@grep -h 'PLACE CHECK' $(LOGS)/place_check.func.log $(LOGS)/place_check.shift.log
+	@grep -h -e 'macro supply pins' -e 'PLACE CHECK' $(LOGS)/place_check.func.log $(LOGS)/place_check.shift.log
+
+# The placement check fed a HIST macro moved east by the 8.84 um between its VSS!
+# and VDD! straps after the grid was built, which must fail on its supply pins.
+BROKEN_MACRO = u_hist_path.g_rmw\[2\].u_rmw.u_sram.u_lo.u_macro
+place-check-broken: $(BUILD)/place.odb
+	rm -rf $(BROKEN_DIR)/place && mkdir -p $(BROKEN_DIR)/place
+	python3 tests/cases/macro_supply_faults.py $(BUILD)/place.def $(BROKEN_DIR)/place/moved.def moved '$(BROKEN_MACRO)'
+	DEF=$(BROKEN_DIR)/place/moved.def SDC=$(FUNC_SDC) openroad -no_init -exit scripts/place_check.tcl \
+	  > $(BROKEN_DIR)/place/moved.log 2>&1 && { echo "PLACE CHECK NOT CAUGHT: macro moved off its grid"; exit 1; }; \
+	  grep -h -e FAIL -e 'macro supply pins' $(BROKEN_DIR)/place/moved.log
+	test $$(grep -c -F 'FAIL macro supply pin $(BROKEN_MACRO)/V' $(BROKEN_DIR)/place/moved.log) -eq 3
+	@echo "PLACE CHECK BROKEN: the moved macro fails on its supply pins"
 
 floorplan-check: $(BUILD)/place.odb
 	DEF=$(BUILD)/place.def FLOORPLAN_DEF=$(BUILD)/floorplan.def openroad -no_init -exit scripts/floorplan_check.tcl \
 	  > $(LOGS)/floorplan_check.log 2>&1 || { grep FAIL $(LOGS)/floorplan_check.log; exit 1; }
-	@grep -h -e 'utilization' -e 'CHECK' $(LOGS)/floorplan_check.log
+	@grep -h -e 'frozen outline' -e 'utilization' -e 'CHECK' $(LOGS)/floorplan_check.log
+
+# The floorplan check fed a die grown to the east, which must fail on the outline
+# alone, and a floorplan whose scan flops all take drive 2, which must fail on the
+# starting utilization alone.
+floorplan-check-broken: $(BUILD)/place.odb
+	rm -rf $(BROKEN_DIR)/floorplan && mkdir -p $(BROKEN_DIR)/floorplan
+	python3 tests/cases/floorplan_off_target.py $(BUILD)/floorplan.def $(BROKEN_DIR)/floorplan/die_floorplan.def die
+	python3 tests/cases/floorplan_off_target.py $(BUILD)/place.def $(BROKEN_DIR)/floorplan/die_place.def die
+	python3 tests/cases/floorplan_off_target.py $(BUILD)/floorplan.def $(BROKEN_DIR)/floorplan/flops_floorplan.def flops
+	DEF=$(BROKEN_DIR)/floorplan/die_place.def FLOORPLAN_DEF=$(BROKEN_DIR)/floorplan/die_floorplan.def \
+	  openroad -no_init -exit scripts/floorplan_check.tcl > $(BROKEN_DIR)/floorplan/die.log 2>&1 \
+	  && { echo "FLOORPLAN CHECK NOT CAUGHT: die grown"; exit 1; }; grep -h FAIL $(BROKEN_DIR)/floorplan/die.log
+	DEF=$(BUILD)/place.def FLOORPLAN_DEF=$(BROKEN_DIR)/floorplan/flops_floorplan.def \
+	  openroad -no_init -exit scripts/floorplan_check.tcl > $(BROKEN_DIR)/floorplan/flops.log 2>&1 \
+	  && { echo "FLOORPLAN CHECK NOT CAUGHT: flops at drive 2"; exit 1; }; grep -h FAIL $(BROKEN_DIR)/floorplan/flops.log
+	grep -q '^FAIL floorplan die 2374.08 x 1697.22 um at 0.00 0.00, the frozen outline has 2364.00 x 1697.22' $(BROKEN_DIR)/floorplan/die.log
+	grep -q '^FAIL placement die 2374.08 x 1697.22 um' $(BROKEN_DIR)/floorplan/die.log
+	! grep -q -e '^FAIL starting utilization' -e '^FAIL .* core ' $(BROKEN_DIR)/floorplan/die.log
+	grep -q '^FAIL starting utilization 57\.[7-9][0-9] %, target 57.0 +- 0.5 %' $(BROKEN_DIR)/floorplan/flops.log
+	test $$(grep -c '^FAIL' $(BROKEN_DIR)/floorplan/flops.log) -eq 1
+	@echo "FLOORPLAN CHECK BROKEN: both copies fail as they must"
 
 # Skew and insertion of every domain at both corners and in both modes, and in
 # func mode each HIST macro's clock lead and the events' reset margins.
 clock-check: $(BUILD)/final.odb
 	DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_check.tcl > $(LOGS)/clock_check.log 2>&1; \
 	  status=$$?; grep -e '^CLOCK' -e '^LEAD' -e '^RESET' -e '^\[ERROR' -e '^Error' $(LOGS)/clock_check.log; exit $$status
+
+# Static IR drop of each rail on the final layout against the limits' figure, with
+# every macro supply pin in the solution. IR_CORNER, IR_RES, IR_SOURCES and
+# IR_ACTIVITY choose the conditions (scripts/ir_estimate.tcl).
+IR_DIR ?= $(BUILD)/ir
+ir-estimate: $(BUILD)/final.odb
+	IR_DEF=$(BUILD)/final.def IR_OUT=$(IR_DIR) IR_SPEF=$(BUILD)/eco.spef openroad -no_splash -no_init -threads $(THREADS) \
+	  -exit scripts/ir_estimate.tcl > $(LOGS)/ir_estimate.log 2>&1; \
+	  status=$$?; grep -h -e '^IR' -e '^MACROS' -e '^Error' $(LOGS)/ir_estimate.log; exit $$status
+
+# The same on a copy of the final layout whose VDDARRAY! pins are left off VDD,
+# which the solver takes without a word, so every macro must be missed.
+ir-estimate-broken: $(BUILD)/final.odb
+	rm -rf $(BROKEN_DIR)/ir && mkdir -p $(BROKEN_DIR)/ir
+	python3 tests/cases/macro_supply_faults.py $(BUILD)/final.def $(BROKEN_DIR)/ir/unjoined.def unjoined
+	IR_DEF=$(BROKEN_DIR)/ir/unjoined.def IR_OUT=$(BROKEN_DIR)/ir IR_SPEF=$(BUILD)/eco.spef openroad -no_splash -no_init \
+	  -threads $(THREADS) -exit scripts/ir_estimate.tcl > $(BROKEN_DIR)/ir/unjoined.log 2>&1 \
+	  && { echo "IR ESTIMATE NOT CAUGHT: VDDARRAY! left off VDD"; exit 1; }; grep -h -e '^IR' $(BROKEN_DIR)/ir/unjoined.log
+	test $$(grep -c '^IR VDD: macro supply pin .*/VDDARRAY! is not in the solution$$' $(BROKEN_DIR)/ir/unjoined.log) -eq 12
+	@echo "IR ESTIMATE BROKEN: the twelve VDDARRAY! pins are missed"
+
+# GLOBAL ROUTE CONGESTION
+# A global route of the clock tree stage's layout with the routing stage's layers
+# and adjustments, and the usage of every GCell by region: the channels, the gap
+# between the stacks and the rows inside its halos. CONGESTION_PICTURE names the
+# picture for runs/.
+CONGESTION_DIR ?= $(BUILD)/congestion
+CONGESTION_PICTURE ?= $(CONGESTION_DIR)/congestion.png
+congestion-map: $(BUILD)/cts.odb
+	CONGESTION_DIR=$(CONGESTION_DIR) $(call run_layout,scripts/congestion_map.tcl,$(LOGS)/congestion_map.log)
+	@grep -h '^CONGESTION' $(LOGS)/congestion_map.log
+	python3 scripts/congestion_map.py $(CONGESTION_DIR) --png $(CONGESTION_PICTURE)
 
 own-checks: reset-x floorplan-check clock-check spare-inventory
 	$(MAKE) scan-shift SCAN_NETLIST=final.v
@@ -506,7 +572,7 @@ spare-power:
 # another clock, and a spare gate's enable onto a tie-high; spares that draw
 # 0.5 mW in a small netlist with its report.
 BROKEN_DIR = $(BUILD)/checks_broken
-checks-broken: reset-margin-broken clock-lead-broken spare-inventory-broken spare-power-broken
+checks-broken: reset-margin-broken clock-lead-broken spare-inventory-broken spare-power-broken floorplan-check-broken place-check-broken
 
 reset-margin-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/reset_margin && mkdir -p $(BROKEN_DIR)/reset_margin

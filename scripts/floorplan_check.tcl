@@ -10,12 +10,33 @@ set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set prof_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # TARGETS
-set utilization_target 53.0      ;# all instances over the core, in percent
-set utilization_tolerance 1.0
-set aspect_target 1.4
-set aspect_tolerance 0.05
+# The outline is the one fixed at RTL freeze and kept through release 3.0, held
+# exactly (um), because the chip's four placements and the locked die area are
+# built on it.
+set die_target {0 0 2364.00 1697.22}
+set core_target {10.08 11.34 2353.92 1685.88}
+
+# Utilization at the floorplan, all instances over the core, macros included, in
+# percent. 53 % stays the figure recorded at the freeze. Release 4.0 keeps that
+# core, so its twelve macros set the figure: 1,590,268 um2 of macros and
+# 648,584 um2 of standard cells with every flop at its scan twin's area make
+# 2,238,852 um2 over the core's 3,924,854 um2, or 57.04 %. The tolerance of
+# 0.5 points (19,600 um2, about 3 % of the standard-cell area) leaves room for
+# resynthesis, and a macro more or less (3.8 points for a 512x32) or a netlist
+# that grows by more fails it.
+set utilization_target 57.0
+set utilization_tolerance 0.5
+
 set halo 20.0
-set channel 120.0
+set macro_gap 20.0                 ;# between the two columns of a stack
+
+# Rows of each stack from its core edge inwards: orientation and the space to
+# the next row. An R0 row has its pins on its south edge and an MX row on its
+# north edge, so each R0 row above an MX row faces it across a shared channel.
+set stacks [list \
+  $hist_master {north 8 {{R0 120.0} {MX 40.0} {R0 120.0} {MX {}}}} \
+  $prof_master {south 4 {{MX 120.0} {R0 {}}}}]
+set band_density 10.0              ;# percent, over the whole gap between the stacks
 set chain_count 8
 set chain_balance 0.10           ;# clk_hist chains
 set spare_reach 150.0            ;# um, from every cell to a spare of each function
@@ -47,49 +68,67 @@ foreach macro [list $hist_master $prof_master] {
   read_lef $sram_dir/lef/$macro.lef
 }
 
-proc utilization {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
+proc instance_area {} {
   set area 0.0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  return [expr {100.0 * $area / [um [$core dx]] / [um [$core dy]]}]
+  return $area
+}
+
+proc core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[um [$core dx]] * [um [$core dy]]}]
+}
+
+# OUTLINE
+# Die and core of the layout read last, against the frozen outline to the
+# database unit
+proc check_outline {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name box target} [list die [$block getDieArea] $::die_target core [$block getCoreArea] $::core_target] {
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set wanted [lmap value $target {expr {round($value * $dbu)}}]
+    set text [format "%s %.2f x %.2f um at %.2f %.2f" $name [um [$box dx]] [um [$box dy]] [um [$box xMin]] [um [$box yMin]]]
+    if {$found ne $wanted} {
+      fail [format "%s %s, the frozen outline has %.2f x %.2f um at %.2f %.2f" $stage $text \
+        [expr {[lindex $target 2] - [lindex $target 0]}] [expr {[lindex $target 3] - [lindex $target 1]}] \
+        [lindex $target 0] [lindex $target 1]]
+    } else {
+      puts "$stage $text, the frozen outline"
+    }
+  }
 }
 
 # STARTING UTILIZATION
 # The floorplan is read in a session of its own.
 if {[info exists ::env(CHECK_FLOORPLAN_ONLY)]} {
   read_def $::env(FLOORPLAN_DEF)
-  set start [utilization]
-  puts [format "utilization at the floorplan %.2f %%" $start]
+  check_outline floorplan
+  set area [instance_area]
+  set start [expr {100.0 * $area / [core_area]}]
+  puts [format "utilization at the floorplan %.2f %% (%.0f um2 of instances over %.0f um2)" $start $area [core_area]]
   if {abs($start - $utilization_target) > $utilization_tolerance} {
     fail [format "starting utilization %.2f %%, target %.1f +- %.1f %%" $start $utilization_target $utilization_tolerance]
   }
   exit [llength $failures]
 }
 if {[catch {exec env CHECK_FLOORPLAN_ONLY=1 [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
-  lappend failures "starting utilization"
+  lappend failures "floorplan"
 }
 
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts [format "utilization after placement %.2f %%" [utilization]]
-
-# OUTLINE
-set aspect [expr {double([$core dx]) / [$core dy]}]
-puts [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
-if {abs($aspect - $aspect_target) > $aspect_tolerance} {
-  fail [format "core aspect %.3f (width over height), target %.2f" $aspect $aspect_target]
-}
+check_outline placement
+puts [format "utilization after placement %.2f %%" [expr {100.0 * [instance_area] / [core_area]}]]
 
 # MACROS
-# Each group is two rows of two. The upper row keeps R0 and the lower row is
-# mirrored, so that both pin edges face the channel between them. HIST sits
-# against the north and east core edges, PROF against the south and east ones.
+# Both stacks stand against the east core edge, HIST against the north one and
+# PROF against the south one, each as rows of two.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -104,53 +143,143 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       fail "[$inst getName] is not fixed ([$inst getPlacementStatus])"
     }
-  }
-}
-foreach {master group_edge} [list $hist_master north $prof_master south] {
-  set group {}
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend group $inst
+    if {[[$inst getMaster] getName] ni [list $hist_master $prof_master]} {
+      fail "[$inst getName] is a [[$inst getMaster] getName]"
     }
   }
-  if {[llength $group] != 4} {
-    fail "[llength $group] instances of $master, expected 4"
+}
+if {[llength $macros] != 12} {
+  fail "[llength $macros] macros, 12 expected"
+}
+
+# Every signal pin of a macro must lie on the edge that faces its channel.
+proc pins_on_edge {inst edge} {
+  set box [$inst getBBox]
+  set off 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      set rect [lindex $shape 1]
+      incr count
+      if {$edge eq "south" ? [$rect yMin] != [$box yMin] : [$rect yMax] != [$box yMax]} {
+        incr off
+      }
+    }
+  }
+  if {$count == 0 || $off > 0} {
+    fail "[$inst getName]: $off of $count signal pin shapes off its $edge edge, which faces the channel"
+  }
+  return $count
+}
+
+set dbu [$block getDbUnitsPerMicron]
+array set stack_span {}
+foreach {master plan} $stacks {
+  lassign $plan core_edge count rows
+  set group [lmap inst $macros {expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}}]
+  if {[llength $group] != $count} {
+    fail "[llength $group] instances of $master, expected $count"
     continue
   }
   set bottoms [lsort -integer -unique [lmap inst $group {[$inst getBBox] yMin}]]
-  if {[llength $bottoms] != 2} {
-    fail "$master is not placed in two rows"
+  if {$core_edge eq "north"} {
+    set bottoms [lreverse $bottoms]
+  }
+  if {[llength $bottoms] != [llength $rows]} {
+    fail "$master is placed in [llength $bottoms] rows, expected [llength $rows]"
     continue
   }
-  lassign $bottoms lower_y upper_y
-  set lower_top {}
-  set upper_bottom $upper_y
-  foreach inst $group {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] == $upper_y ? "upper" : "lower"}]
-    set wanted [expr {$row eq "upper" ? "R0" : "MX"}]
-    if {[$inst getOrient] ne $wanted} {
-      fail "[$inst getName] in the $row row of $master is [$inst getOrient], expected $wanted"
+  set lefts [lsort -integer -unique [lmap inst $group {[$inst getBBox] xMin}]]
+  set width [[[lindex $group 0] getMaster] getWidth]
+  if {[llength $lefts] != 2 || [lindex $lefts 1] + $width != [$core xMax] ||
+      [lindex $lefts 1] - [lindex $lefts 0] - $width != round($macro_gap * $dbu)} {
+    fail "$master is not in two columns $macro_gap um apart against the east core edge"
+  }
+
+  # Rows from the core edge inwards
+  array unset row_of
+  set pin_count 0
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    set bottom [lindex $bottoms $index]
+    lassign [lindex $rows $index] orientation space
+    set members [lmap inst $group {expr {[[$inst getBBox] yMin] == $bottom ? $inst : [continue]}}]
+    if {[llength $members] != 2} {
+      fail [format "%s row at %.2f um holds %d macros, expected 2" $master [um $bottom] [llength $members]]
     }
-    if {$row eq "lower"} {
-      set lower_top [$box yMax]
+    foreach inst $members {
+      set row_of([$inst getName]) $index
+      if {[$inst getOrient] ne $orientation} {
+        fail [format "%s in row %d of %s is %s, expected %s" [$inst getName] $index $master [$inst getOrient] $orientation]
+      }
+      incr pin_count [pins_on_edge $inst [expr {$orientation eq "R0" ? "south" : "north"}]]
+    }
+    if {$space ne {}} {
+      set next [lindex $bottoms [expr {$index + 1}]]
+      set height [[[lindex $members 0] getMaster] getHeight]
+      set gap [expr {$core_edge eq "north" ? $bottom - ($next + $height) : $next - ($bottom + $height)}]
+      if {abs([um $gap] - $space) > 0.01} {
+        fail [format "%s rows %d and %d are %.2f um apart, target %.0f um" $master $index [expr {$index + 1}] [um $gap] $space]
+      }
     }
   }
-  set gap [um [expr {$upper_bottom - $lower_top}]]
-  if {abs($gap - $channel) > 0.5} {
-    fail [format "%s channel %.2f um, target %.0f um" $master $gap $channel]
+  set top [tcl::mathfunc::max {*}[lmap inst $group {[$inst getBBox] yMax}]]
+  set low [tcl::mathfunc::min {*}[lmap inst $group {[$inst getBBox] yMin}]]
+  set stack_span($master) [list [tcl::mathfunc::min {*}[lmap inst $group {[$inst getBBox] xMin}]] $low $top]
+  if {$core_edge eq "north" ? $top != [$core yMax] : $low != [$core yMin]} {
+    fail "$master does not stand against the $core_edge core edge"
   }
-  set east [tcl::mathfunc::max {*}[lmap inst $group {[$inst getBBox] xMax}]]
-  if {$east != [$core xMax]} {
-    fail "$master does not reach the east core edge"
+  puts [format "%s: %d macros in %d rows, stack %.2f um, %d signal pin shapes on the channel edges" \
+    $master [llength $group] [llength $rows] [um [expr {$top - $low}]] $pin_count]
+
+  # Each logical HIST memory has its low half above its pair's channel and its
+  # high half below it, in one column; bank 0 (memories 0 and 1) takes the
+  # northern pair.
+  if {$master eq $hist_master} {
+    foreach inst $group {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![regexp {g_rmw\[([0-3])\]\.u_rmw\.u_sram\.u_(lo|hi)\.u_macro$} $name -> memory half]} {
+        fail "$name is no HIST half macro"
+        continue
+      }
+      set wanted [expr {2 * ($memory / 2) + ($half eq "hi")}]
+      if {$row_of([$inst getName]) != $wanted} {
+        fail "$name is in row $row_of([$inst getName]) of the HIST stack, expected $wanted"
+      }
+      set column_of($memory,$half) [[$inst getBBox] xMin]
+    }
+    for {set memory 0} {$memory < 4} {incr memory} {
+      if {[info exists column_of($memory,lo)] && [info exists column_of($memory,hi)] &&
+          $column_of($memory,lo) != $column_of($memory,hi)} {
+        fail "the halves of HIST memory $memory stand in different columns"
+      }
+    }
   }
-  if {$group_edge eq "north"} {
-    set edge_gap [expr {[$core yMax] - [tcl::mathfunc::max {*}[lmap inst $group {[$inst getBBox] yMax}]]}]
+}
+
+# BAND BETWEEN THE STACKS
+# A partial blockage of at most 10 % covers the whole gap between the stacks.
+if {[info exists stack_span($hist_master)] && [info exists stack_span($prof_master)]} {
+  set band_x0 [expr {min([lindex $stack_span($hist_master) 0], [lindex $stack_span($prof_master) 0])}]
+  set band_y0 [lindex $stack_span($prof_master) 2]
+  set band_y1 [lindex $stack_span($hist_master) 1]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $band_x0 && [$box xMax] >= [$core xMax] && [$box yMin] <= $band_y0 && [$box yMax] >= $band_y1 &&
+        [$blockage getMaxDensity] <= $band_density} {
+      set covered 1
+    }
+  }
+  set rows_inside [expr {[um [expr {$band_y1 - $band_y0}]] - 2 * $halo}]
+  if {$covered} {
+    puts [format "band %.2f um between the stacks (%.2f um of rows inside the halos), at most %.0f %% dense" \
+      [um [expr {$band_y1 - $band_y0}]] $rows_inside $band_density]
   } else {
-    set edge_gap [expr {$lower_y - [$core yMin]}]
-  }
-  if {$edge_gap != 0} {
-    fail "$master is [um $edge_gap] um off the $group_edge core edge"
+    fail [format "no blockage of at most %.0f %% covers the %.2f um between the stacks from %.2f um to the east core edge" \
+      $band_density [um [expr {$band_y1 - $band_y0}]] [um $band_x0]]
   }
 }
 

@@ -88,26 +88,95 @@ foreach net_name {VDD VSS} {
   puts "SOURCES $net_name $sources: $kept shapes"
 }
 
+# MACROS
+# Each macro supply pin must appear in the solution of its rail, so that the
+# drop counts the macros' current where it enters the grid.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      lappend macro_pins [expr {$type eq "POWER" ? "VDD" : "VSS"}] [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName]
+    }
+  }
+}
+set macro_count [llength [lsort -unique [lmap {net inst pin} $macro_pins {set inst}]]]
+puts "MACROS $macro_count macros, [expr {[llength $macro_pins] / 3}] supply pins"
+
+# LIMIT
+set handle [open $repo_dir/signoff/magelang_scr.limits.toml]
+set limits [read $handle]
+close $handle
+if {![regexp {(?n)^ir_drop_pct\s*=\s*([0-9.]+)} $limits -> limit_pct]} {
+  puts "IR ESTIMATE FAILED: the limits give no ir_drop_pct"
+  exit 1
+}
+
 # ANALYSIS
+set failures 0
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net_name {VDD VSS} {
   set voltage_file $out_dir/$net_name.voltage.csv
-  analyze_power_grid -net $net_name -voltage_file $voltage_file
+  file delete $voltage_file
+  if {[catch {analyze_power_grid -net $net_name -voltage_file $voltage_file} message] || ![file exists $voltage_file]} {
+    puts "IR $net_name: no solution ($message)"
+    incr failures
+    continue
+  }
 
-  # Worst instance terminal
+  # Worst instance terminal, and the worst of each macro's supply pins
   set stream [open $voltage_file]
   gets $stream
   set worst -1
+  set terminals 0
+  array unset macro_drop
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] inst terminal layer x y voltage
     set drop [expr {$net_name eq "VDD" ? $volts - $voltage : $voltage}]
+    incr terminals
     if {$drop > $worst} {
       set worst $drop
       set place "$inst ($x, $y)"
     }
+    set key [string map {\\ {}} $inst]/$terminal
+    if {![info exists macro_drop($key)] || $drop > $macro_drop($key)} {
+      set macro_drop($key) $drop
+    }
   }
   close $stream
+
+  set missing 0
+  set macro_worst -1
+  foreach {net inst pin} $macro_pins {
+    if {$net ne $net_name} {
+      continue
+    }
+    if {![info exists macro_drop($inst/$pin)]} {
+      puts "IR $net_name: macro supply pin $inst/$pin is not in the solution"
+      incr missing
+    } elseif {$macro_drop($inst/$pin) > $macro_worst} {
+      set macro_worst $macro_drop($inst/$pin)
+      set macro_place $inst/$pin
+    }
+  }
+  set pct [expr {$worst / $volts * 100}]
   puts [format "IR %s %s %s %s: %.3f mV, %.3f %% of %.2f V, at %s" $net_name $corner \
-    $resistances $sources [expr {$worst * 1e3}] [expr {$worst / $volts * 100}] $volts $place]
+    $resistances $sources [expr {$worst * 1e3}] $pct $volts $place]
+  if {$macro_worst >= 0} {
+    puts [format "IR %s macros: worst %.3f mV at %s, %d supply pins missing, %d terminals solved" $net_name \
+      [expr {$macro_worst * 1e3}] $macro_place $missing $terminals]
+  }
+  if {$missing > 0 || $macro_worst < 0 || $pct > $limit_pct} {
+    incr failures
+  }
 }
+
+if {$failures > 0} {
+  puts "IR ESTIMATE FAILED: $failures rails over $limit_pct % or without every macro supply pin"
+  exit 1
+}
+puts "IR ESTIMATE PASSED: both rails within $limit_pct %, with the $macro_count macros' supply pins"

@@ -60,8 +60,14 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 8} {
-  fail "[llength $macros] macros, 8 expected"
+foreach {master count} {RM_IHPSG13_2P_512x32_c2_bm_bist 8 RM_IHPSG13_2P_256x32_c2_bm_bist 4} {
+  set found [llength [lmap inst $macros {expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}}]]
+  if {$found != $count} {
+    fail "$found macros of $master, $count expected"
+  }
+}
+if {[llength $macros] != 12} {
+  fail "[llength $macros] macros, 12 expected"
 }
 set die [$block getDieArea]
 foreach inst $macros {
@@ -107,6 +113,75 @@ foreach net {VDD VSS} {
     fail "supply net $net is not in one piece: $message"
   }
 }
+
+# MACRO SUPPLY PINS
+# Every Metal4 shape of a macro's VDD!, VDDARRAY! and VSS! must lie on its rail
+# and be met by at least one via of that rail's grid, since the shapes of one
+# pin are joined only inside the macro.
+set tech [ord::get_db_tech]
+set metal4 [$tech findLayer Metal4]
+set via_bin 20000
+array set vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      set bottom [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$box getTechVia] getBottomLayer]}]
+      if {$bottom ne $metal4} {
+        continue
+      }
+      for {set bin [expr {[$box xMin] / $via_bin}]} {$bin <= [$box xMax] / $via_bin} {incr bin} {
+        lappend vias($net_name,$bin) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set supply_shapes 0
+set bare_shapes 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net_name [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+      fail "macro supply pin $pin is not on $net_name"
+      continue
+    }
+    set met 0
+    set shapes 0
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {$layer ne $metal4} {
+        continue
+      }
+      incr shapes
+      set found 0
+      set key $net_name,[expr {([$rect xMin] + [$rect xMax]) / 2 / $via_bin}]
+      if {[info exists vias($key)]} {
+        foreach box $vias($key) {
+          lassign $box x0 y0 x1 y1
+          if {$x0 < [$rect xMax] && $x1 > [$rect xMin] && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
+            set found 1
+            break
+          }
+        }
+      }
+      incr met $found
+    }
+    incr supply_shapes $shapes
+    if {$shapes == 0 || $met < $shapes} {
+      incr bare_shapes [expr {$shapes - $met}]
+      fail "macro supply pin $pin: [expr {$shapes - $met}] of $shapes Metal4 shapes without a via of $net_name"
+    }
+  }
+}
+puts "macro supply pins: $supply_shapes Metal4 shapes on [llength $macros] macros, $bare_shapes without a via"
 
 if {$failures != 0} {
   puts "PLACE CHECK FAILED: $failures"
