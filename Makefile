@@ -219,7 +219,7 @@ floorplan-check-broken: $(BUILD)/place.odb
 # func mode each HIST macro's clock lead and the events' reset margins.
 clock-check: $(BUILD)/final.odb
 	DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_check.tcl > $(LOGS)/clock_check.log 2>&1; \
-	  status=$$?; grep -e '^CLOCK' -e '^LEAD' -e '^RESET' -e '^\[ERROR' -e '^Error' $(LOGS)/clock_check.log; exit $$status
+	  status=$$?; grep -e '^CLOCK' -e '^LEAD' -e '^RESET' -e '^CHECK' -e '^\[ERROR' -e '^Error' $(LOGS)/clock_check.log; exit $$status
 
 # Static IR drop of each rail on the final layout against the limits' figure, with
 # every macro supply pin in the solution. IR_CORNER, IR_RES, IR_SOURCES and
@@ -498,13 +498,14 @@ lane-netlist-run:
 	$(call run_lane_equivalence,$(LANE_NETLIST_DIR)/$(LANE_RUN),$(LANE_NETLIST_DIR)/$(LANE_RUN)/lane_2_2.sv,$(LANE_NETLIST_DIR)/$(LANE_RUN)/lane_broken.sv)
 
 # HOLD CELLS AT THE SRAM INPUTS
-# Delay cells and hold buffers in front of each SRAM input pin, by macro class;
+# Delay cells and hold buffers in front of each SRAM input pin, by macro class and
+# for each HIST macro, and the fast corner's hold at the HIST macro inputs;
 # HOLD_DEF names another layout.
 HOLD_DEF ?= $(BUILD)/final.def
 .PHONY: macro-hold-cells
 macro-hold-cells:
 	DEF=$(HOLD_DEF) openroad -no_init -exit scripts/macro_hold_cells.tcl > $(LOGS)/macro_hold_cells.log 2>&1; \
-	  status=$$?; grep -h -e '^HOLD CELLS' -e '^Error' $(LOGS)/macro_hold_cells.log; exit $$status
+	  status=$$?; grep -h -e '^HOLD' -e '^Error' $(LOGS)/macro_hold_cells.log; exit $$status
 
 # TRIAL AT PLACEMENT
 # The placed layout after the setup repair that the tree stage makes, for reading
@@ -515,11 +516,11 @@ place-trial: $(BUILD)/place.odb
 	@grep -h -e '^worst slack' -e '^tns' $(LOGS)/place_trial.log
 
 # SPEED GRADE SCOPING
-# The routed layout at today's periods (clk_hist 120 MHz, clk_ro 90 MHz), at 125 MHz
-# for the next grade and at release 2.2's 103/75 MHz, each corner in a session of its
-# own, outside sign-off. Negative slack is a result here: the target fails only when a
-# session, a period or a class of paths can't be timed. SCOPING_SDC times another
-# constraint file.
+# The routed layout at today's periods (clk_hist 125 MHz, clk_ro 90 MHz), at 133 MHz
+# with clk_ro at 100 MHz for the next grade and at release 3.0's 120/90 MHz, each
+# corner in a session of its own, outside sign-off. Negative slack is a result here:
+# the target fails only when a session, a period or a class of paths can't be timed.
+# SCOPING_SDC times another constraint file.
 SCOPING_DIR ?= $(BUILD)/speed_scoping
 .PHONY: speed-scoping
 speed-scoping: views
@@ -535,7 +536,7 @@ PLACE_CLASSES_DIR ?= $(BUILD)/place_classes
 PLACE_CLASSES_DEF ?= $(BUILD)/place_trial.def
 place-classes: place-trial
 	@mkdir -p $(PLACE_CLASSES_DIR) $(LOGS)
-	SCOPING_DIR=$(PLACE_CLASSES_DIR) DEF=$(PLACE_CLASSES_DEF) SCOPING_GRADES=120 $(if $(SCOPING_SDC),SCOPING_SDC=$(SCOPING_SDC)) \
+	SCOPING_DIR=$(PLACE_CLASSES_DIR) DEF=$(PLACE_CLASSES_DEF) SCOPING_GRADES=125 $(if $(SCOPING_SDC),SCOPING_SDC=$(SCOPING_SDC)) \
 	  openroad -no_init -exit scripts/speed_scoping.tcl > $(LOGS)/place_classes.log 2>&1; \
 	  status=$$?; grep -h -e '^SCOPING' -e '^SPEED SCOPING' $(LOGS)/place_classes.log; exit $$status
 
@@ -590,17 +591,25 @@ reset-margin-broken: $(BUILD)/final.odb
 	grep -q '^RESET func slow SHOT_OVERRUN: margin -.* FAIL$$' $(BROKEN_DIR)/reset_margin/far.log
 	@echo "RESET MARGIN BROKEN: both copies fail as they must"
 
-# Release 2.2's final layout, whose HIST macros lag their capture registers, must
-# fail the clock check on the lead of each of the four.
-clock-lead-broken: release-layout
+# A copy of the final layout in which three HIST macros lose their lead, their
+# gates' clock moved onto a capture register's leaf and their lead buffers
+# removed, must fail the clock check on the lead of exactly those three.
+LEAD_BROKEN_MACROS := 0:hi 2:lo 3:hi
+clock-lead-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/clock_lead && mkdir -p $(BROKEN_DIR)/clock_lead
-	DEF=$(REF_BUILD)/final.def CLOCK_CORNER=slow CLOCK_MODE=func \
-	  openroad -no_init -exit scripts/clock_check.tcl > $(BROKEN_DIR)/clock_lead/release_2_2.log 2>&1 \
-	  && { echo "CLOCK LEAD NOT CAUGHT: release 2.2's layout passes"; exit 1; }; \
-	  grep -e '^LEAD' -e '^\[ERROR' -e '^Error' $(BROKEN_DIR)/clock_lead/release_2_2.log
-	test $$(grep -c -E '^LEAD func slow u_hist_path\.g_rmw\[[0-3]\]: .*, lead -?[0-9.]+ ns FAIL$$' \
-	  $(BROKEN_DIR)/clock_lead/release_2_2.log) -eq 4
-	@echo "CLOCK LEAD BROKEN: release 2.2's layout fails on the lead of all four HIST macros"
+	DEF=$(BUILD)/final.def OUT=$(BROKEN_DIR)/clock_lead/on_leaf.def MACROS="$(LEAD_BROKEN_MACROS)" \
+	  openroad -no_init -exit tests/cases/hist_gate_on_leaf.tcl > $(BROKEN_DIR)/clock_lead/on_leaf.copy.log 2>&1 \
+	  || { tail -5 $(BROKEN_DIR)/clock_lead/on_leaf.copy.log; exit 1; }
+	grep -h '^moved' $(BROKEN_DIR)/clock_lead/on_leaf.copy.log
+	DEF=$(BROKEN_DIR)/clock_lead/on_leaf.def CLOCK_CORNER=slow CLOCK_MODE=func \
+	  openroad -no_init -exit scripts/clock_check.tcl > $(BROKEN_DIR)/clock_lead/on_leaf.log 2>&1 \
+	  && { echo "CLOCK LEAD NOT CAUGHT: the copy passes"; exit 1; }; \
+	  grep -e '^LEAD' -e '^\[ERROR' -e '^Error' $(BROKEN_DIR)/clock_lead/on_leaf.log
+	test "$$(sed -n -E 's/^LEAD func slow u_hist_path\.g_rmw\[([0-3])\] (lo|hi): capture early .*, lead -?[0-9.]+ ns FAIL$$/\1:\2/p' \
+	  $(BROKEN_DIR)/clock_lead/on_leaf.log | sort | xargs)" = "$(LEAD_BROKEN_MACROS)"
+	test $$(grep -c -E '^LEAD func slow u_hist_path\.g_rmw\[[0-3]\] (lo|hi): .*, lead [0-9.]+ ns ok$$' \
+	  $(BROKEN_DIR)/clock_lead/on_leaf.log) -eq 5
+	@echo "CLOCK LEAD BROKEN: the copy fails on the lead of $(LEAD_BROKEN_MACROS) and of no other HIST macro"
 
 spare-inventory-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/spares && mkdir -p $(BROKEN_DIR)/spares

@@ -1,5 +1,6 @@
 # Clock skew and insertion delay of every domain at every corner and mode, and in
-# func mode the reset margin of each interrupt event's gate. DEF names the layout.
+# func mode each HIST macro's clock lead and the reset margin of each interrupt
+# event's gate. DEF names the layout.
 set script [file normalize [info script]]
 set repo_dir [file dirname [file dirname $script]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -8,13 +9,72 @@ set max_skew 0.6
 set max_insertion 2.7
 set domains {clk_hist clk_ro clk_ahb}
 set modes [dict create func $repo_dir/constraints/func.sdc shift $repo_dir/constraints/shift.sdc]
+set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set prof_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Each logical HIST memory is two macros split on the address's top bit, and both
+# feed its 32 read capture registers through the read selection.
+set hist_macros {}
+foreach index {0 1 2 3} {
+  foreach half {lo hi} {
+    lappend hist_macros [list u_hist_path.g_rmw\[$index\] $half]
+  }
+}
+
+# Macro clock pins (A_CLK and B_CLK) expected among each domain's sinks
+set macro_pins_expected {
+  clk_hist {HIST 16 PROF 8}
+  clk_ro   {HIST 0 PROF 0}
+  clk_ahb  {HIST 0 PROF 0}
+}
+
+# Interrupt events, their gates and the two flops of each
+set events {
+  FRAME_SENT     frame_sent     {u_frame_sent_sync.u_toggle_sync.q u_frame_sent_sync.dst_toggle_last}
+  FRAME_EXTENDED frame_extended {u_frame_extended_sync.u_toggle_sync.q u_frame_extended_sync.dst_toggle_last}
+  HIST_STOPPED   hist_stopped   {u_ahb_regs.u_hist_ack_sync.q u_ahb_regs.hist_ack_delay}
+  RO_STOPPED     ro_stopped     {u_ahb_regs.u_ro_ack_sync.q u_ahb_regs.ro_ack_delay}
+  SHOT_OVERRUN   shot_overrun   {u_shot_overrun_sync.u_toggle_sync.q u_shot_overrun_sync.dst_toggle_last}
+}
 
 if {![info exists ::env(CLOCK_CORNER)]} {
   set failed 0
   foreach mode [dict keys $modes] {
     foreach corner {slow fast} {
-      if {[catch {exec env CLOCK_CORNER=$corner CLOCK_MODE=$mode [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr}]} {
+      close [file tempfile session_log clock_check.log]
+      set status [catch {exec env CLOCK_CORNER=$corner CLOCK_MODE=$mode [info nameofexecutable] -no_init -exit $script \
+        > $session_log 2>@1}]
+      set handle [open $session_log]
+      set output [read $handle]
+      close $handle
+      file delete $session_log
+
+      # Copied line by line: this shell repeats pieces of a long string written at once.
+      foreach line [split [string trimright $output "\n"] "\n"] {
+        puts $line
+      }
+      if {$status} {
         set failed 1
+      }
+
+      # Every session must print each of its lines, so that a session cut short or a
+      # line that changed its form fails here as well.
+      set expected [dict create CLOCK [llength $domains] LEAD 0 RESET 0]
+      if {$mode eq "func"} {
+        dict set expected LEAD [llength $hist_macros]
+        dict set expected RESET [expr {[llength $events] / 3}]
+      }
+      set found [dict create CLOCK 0 LEAD 0 RESET 0]
+      foreach line [split $output "\n"] {
+        if {[regexp "^(CLOCK|LEAD|RESET) $mode $corner \\S+.*: .* (ok|not bounded)\$" $line -> kind]} {
+          dict incr found $kind
+        }
+      }
+      dict for {kind count} $expected {
+        if {[dict get $found $kind] != $count} {
+          puts "CHECK $mode $corner: [dict get $found $kind] $kind lines passed, expected $count FAIL"
+          set failed 1
+        }
       }
     }
   }
@@ -34,7 +94,7 @@ set macro_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_liberty $platform_dir/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro [list $hist_master $prof_master] {
   read_lef $sram_dir/lef/$macro.lef
   read_liberty $sram_dir/lib/${macro}_$macro_lib.lib
 }
@@ -79,7 +139,7 @@ foreach domain $domains {
   set latest_pin ""
   set earliest_pin ""
   set count 0
-  set macro_pins 0
+  set macro_pins [dict create HIST 0 PROF 0 other 0]
   set untimed 0
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
@@ -105,8 +165,12 @@ foreach domain $domains {
       continue
     }
     incr count
-    if {[string match RM_* $cell]} {
-      incr macro_pins
+    if {$cell eq $hist_master} {
+      dict incr macro_pins HIST
+    } elseif {$cell eq $prof_master} {
+      dict incr macro_pins PROF
+    } elseif {[string match RM_* $cell]} {
+      dict incr macro_pins other
     }
     if {$arrival > $latest} {
       set latest $arrival
@@ -128,21 +192,29 @@ foreach domain $domains {
     set verdict OVER
     set failed 1
   }
+  set expected [dict merge [dict get $macro_pins_expected $domain] {other 0}]
+  foreach class {HIST PROF other} {
+    if {[dict get $macro_pins $class] != [dict get $expected $class]} {
+      set verdict "FAIL (macro clock pins [join $macro_pins], expected [join $expected])"
+      set failed 1
+    }
+  }
   if {$untimed > 0} {
     set verdict "FAIL ($untimed sinks without an arrival)"
     set failed 1
   }
-  puts [format "CLOCK %s %s %s: %d sinks (%d macro clock pins), insertion %.3f ns (%s), skew %.3f ns (earliest %.3f at %s) %s" \
-    $mode $corner $domain $count $macro_pins $latest $latest_pin $skew $earliest $earliest_pin $verdict]
+  set total [tcl::mathop::+ {*}[dict values $macro_pins]]
+  puts [format "CLOCK %s %s %s: %d sinks (%d macro clock pins: %d HIST, %d PROF), insertion %.3f ns (%s), skew %.3f ns (earliest %.3f at %s) %s" \
+    $mode $corner $domain $count $total [dict get $macro_pins HIST] [dict get $macro_pins PROF] $latest $latest_pin $skew \
+    $earliest $earliest_pin $verdict]
 }
 
 # HIST MACRO LEAD
 # Each HIST macro's clock must lead the 32 registers that capture its read data,
 # measured as the read's setup check sees it but without the reconvergence
 # credit: the earliest capture clock at the early derate less the macro clock at
-# the late derate. The bounds hold at the slow corner, and the fast corner's lead
-# is reported only.
-set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# the late derate. Both macros of a memory lead the same 32 registers. The bounds
+# hold at the slow corner, and the fast corner's lead is reported only.
 set min_lead 0.10
 set max_lead 0.20
 
@@ -151,45 +223,24 @@ proc lead_fail {text} {
   set ::failed 1
 }
 
-# Driver of a pin's net, traced back through buffers
-proc data_source {pin} {
-  while {1} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      return ""
-    }
-    set driver [get_pins -quiet -of_objects $net -filter {direction == output}]
-    if {[llength $driver] != 1} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-      return $driver
-    }
-    set pin [get_pins -of_objects $cell -filter {direction == input}]
-  }
-}
-
 if {$mode eq "func"} {
   if {$corner eq "slow"} {
     puts [format "LEAD func slow: bounds %.2f to %.2f ns" $min_lead $max_lead]
   }
 
-  set macros [dict create]
+  set found {}
   foreach cell [get_cells -quiet -filter "ref_name == $hist_master" *] {
-    set name [get_full_name $cell]
-    if {![regexp {^(u_hist_path\.g_rmw\[([0-9]+)\])\.u_rmw\.u_sram\.} $name -> prefix index]} {
-      lead_fail "$name: $hist_master outside u_hist_path.g_rmw\[*\].u_rmw.u_sram"
-      continue
-    }
-    dict lappend macros $prefix $cell
+    lappend found [get_full_name $cell]
   }
-  if {[lsort [dict keys $macros]] ne [lmap index {0 1 2 3} {string cat u_hist_path.g_rmw\[$index\]}]} {
-    lead_fail "HIST macros found under [lsort [dict keys $macros]], expected u_hist_path.g_rmw\[0\] to \[3\]"
+  set names [lmap item $hist_macros {
+    lassign $item prefix half
+    string cat $prefix .u_rmw.u_sram.u_$half.u_macro
+  }]
+  if {[lsort $found] ne [lsort $names]} {
+    lead_fail "[llength $found] $hist_master macros ([join [lsort $found] {, }]), expected [llength $names] as u_hist_path.g_rmw\[0\] to \[3\].u_rmw.u_sram.u_lo and u_hi.u_macro"
   }
 
-  # Capture registers by name, each with its clock pin and the macro output that feeds it
+  # Capture registers by memory and bit, each with its clock and data pins
   set word_bits {}
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend word_bits $bit
@@ -200,48 +251,46 @@ if {$mode eq "func"} {
       continue
     }
     set clock_pin [get_pins -quiet -of_objects $cell -filter {direction == input && is_clock == 1}]
-    if {[llength $clock_pin] != 1} {
+    set data_pin [get_pins -quiet -of_objects $cell -filter {lib_pin_name == D}]
+    if {[llength $clock_pin] != 1 || [llength $data_pin] != 1} {
       continue
     }
-    dict set captures $prefix $bit [list $cell $clock_pin]
+    dict lappend captures $prefix $bit [list $cell $clock_pin $data_pin]
   }
 
-  foreach prefix [lsort [dict keys $macros]] {
-    set cells [dict get $macros $prefix]
-    if {[llength $cells] != 1} {
-      lead_fail "$prefix: [llength $cells] HIST macros, expected one"
+  foreach item $hist_macros {
+    lassign $item prefix half
+    set name $prefix.u_rmw.u_sram.u_$half.u_macro
+    set macro [get_cells -quiet $name]
+    if {[llength $macro] != 1 || [get_property $macro ref_name] ne $hist_master} {
+      lead_fail "$prefix $half: no $hist_master $name"
       continue
     }
-    set macro [lindex $cells 0]
     set macro_pin [get_pins -quiet -of_objects $macro -filter {lib_pin_name == A_CLK}]
-    set bits {}
-    if {[dict exists $captures $prefix]} {
-      set bits [dict keys [dict get $captures $prefix]]
-    }
-    if {[lsort -integer $bits] ne $word_bits} {
-      lead_fail "$prefix: [llength $bits] capture registers rd_data\[*\], expected bits 0 to 31"
+    set registers [expr {[dict exists $captures $prefix] ? [dict get $captures $prefix] : {}}]
+    if {[lsort -integer [dict keys $registers]] ne $word_bits || [llength $registers] != 64} {
+      lead_fail "$prefix $half: [dict size $registers] capture registers rd_data\[*\], expected one each of bits 0 to 31"
       continue
     }
 
     set capture_early ""
     set broken 0
-    foreach bit $bits {
-      lassign [dict get $captures $prefix $bit] cell clock_pin
-      set source [data_source [get_pins -of_objects $cell -filter {lib_pin_name == D}]]
-      if {$source eq "" || [get_full_name [get_cells -of_objects $source]] ne [get_full_name $macro] \
-          || ![string match A_DOUT* [get_property $source lib_pin_name]]} {
-        lead_fail "$prefix: [get_full_name $cell]/D is not fed by [get_full_name $macro]/A_DOUT"
+    foreach bit $word_bits {
+      lassign [dict get $registers $bit] cell clock_pin data_pin
+      set output [get_pins -quiet $name/A_DOUT\[$bit\]]
+      if {[llength $output] != 1 || ![llength [find_timing_paths -path_delay max -through $output -to $data_pin]]} {
+        lead_fail "$prefix $half: no timed path from $name/A_DOUT\[$bit\] to [get_full_name $data_pin]"
         set broken 1
         break
       }
       if {"clk_hist" ni [lmap clock [get_property $clock_pin clocks] {get_property $clock name}]} {
-        lead_fail "$prefix: [get_full_name $clock_pin] is not clocked by clk_hist"
+        lead_fail "$prefix $half: [get_full_name $clock_pin] is not clocked by clk_hist"
         set broken 1
         break
       }
       set arrival [get_property $clock_pin arrival_min_rise]
       if {$arrival eq "" || [string match *INF $arrival]} {
-        lead_fail "$prefix: no early arrival at [get_full_name $clock_pin]"
+        lead_fail "$prefix $half: no early arrival at [get_full_name $clock_pin]"
         set broken 1
         break
       }
@@ -257,7 +306,7 @@ if {$mode eq "func"} {
       set macro_late [get_property $macro_pin arrival_max_rise]
     }
     if {$macro_late eq "" || [string match *INF $macro_late]} {
-      lead_fail "$prefix: no late arrival at [get_full_name $macro]/A_CLK"
+      lead_fail "$prefix $half: no late arrival at $name/A_CLK"
       continue
     }
 
@@ -273,8 +322,8 @@ if {$mode eq "func"} {
         set failed 1
       }
     }
-    puts [format "LEAD %s %s %s: capture early %.3f ns, macro late %.3f ns, lead %.3f ns %s" \
-      $mode $corner $prefix $capture_early $macro_late $lead $verdict]
+    puts [format "LEAD %s %s %s %s: capture early %.3f ns, macro late %.3f ns, lead %.3f ns %s" \
+      $mode $corner $prefix $half $capture_early $macro_late $lead $verdict]
   }
 }
 
@@ -287,13 +336,6 @@ if {$mode eq "func"} {
 # takes no derate twice: the flops at the early derate, the AND at the late one.
 if {$mode ne "func"} {
   exit $failed
-}
-set events {
-  FRAME_SENT     frame_sent     {u_frame_sent_sync.u_toggle_sync.q u_frame_sent_sync.dst_toggle_last}
-  FRAME_EXTENDED frame_extended {u_frame_extended_sync.u_toggle_sync.q u_frame_extended_sync.dst_toggle_last}
-  HIST_STOPPED   hist_stopped   {u_ahb_regs.u_hist_ack_sync.q u_ahb_regs.hist_ack_delay}
-  RO_STOPPED     ro_stopped     {u_ahb_regs.u_ro_ack_sync.q u_ahb_regs.ro_ack_delay}
-  SHOT_OVERRUN   shot_overrun   {u_shot_overrun_sync.u_toggle_sync.q u_shot_overrun_sync.dst_toggle_last}
 }
 
 # The timer leaves the asynchronous clear arcs out unless told.

@@ -14,11 +14,12 @@ if {[info exists ::env(SCOPING_SDC)]} {
 # GRADES
 # Periods of clk_hist, clk_ro and clk_ahb in ns. The first grade is the one signed
 # off, so that its sessions can be held against the sign-off figures of the same
-# layout. The next grade up and release 2.2's grade are for reference.
+# layout. The next grade up takes clk_ro to 100 MHz, because 24-shot frames at
+# 133 MHz outrun the readout at 90 MHz. Release 3.0's grade is for reference.
 set grades {
-  120 {8.333 11.111 20.0}
   125 {8.0 11.111 20.0}
-  103 {9.708 13.333 20.0}
+  133 {7.5 10.0 20.0}
+  120 {8.333 11.111 20.0}
 }
 if {[info exists ::env(SCOPING_GRADES)]} {
   set grades [dict filter $grades script {grade periods} {expr {$grade in $::env(SCOPING_GRADES)}}]
@@ -247,15 +248,16 @@ foreach clock {clk_hist clk_ro clk_ahb} {
 }
 
 # CLASSES
-set hist_macros [get_cells {u_hist_path.g_rmw*.u_rmw.u_sram.u_macro}]
-set prof_macros [get_cells {u_tracker.g_lane*.u_lane.u_sram.u_macro}]
+# Each logical HIST memory is two macros (u_lo and u_hi), each behind its own gate.
+set hist_macros [get_cells -quiet {u_hist_path.g_rmw*.u_rmw.u_sram.u_*.u_macro}]
+set prof_macros [get_cells -quiet {u_tracker.g_lane*.u_lane.u_sram.u_macro}]
 set macro_classes [dict create hist $hist_macros prof $prof_macros]
 set macro_gates [dict create \
-  hist [get_cells {u_hist_path.g_rmw*.u_rmw.u_sram.u_icg.u_cell}] \
-  prof [get_cells {u_tracker.g_lane*.u_lane.u_sram.u_icg.u_cell}]]
-foreach class {hist prof} {
-  if {[llength [dict get $macro_classes $class]] != 4 || [llength [dict get $macro_gates $class]] != 4} {
-    fail $class macros or their clock gates are not 4 each
+  hist [get_cells -quiet {u_hist_path.g_rmw*.u_rmw.u_sram.u_*.u_icg.u_cell}] \
+  prof [get_cells -quiet {u_tracker.g_lane*.u_lane.u_sram.u_icg.u_cell}]]
+foreach {class count} {hist 8 prof 4} {
+  if {[llength [dict get $macro_classes $class]] != $count || [llength [dict get $macro_gates $class]] != $count} {
+    fail $class macros or their clock gates are not $count each
   }
 }
 
