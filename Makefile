@@ -553,6 +553,7 @@ pictures: finish
 
 # CARRIED-OVER CHECKS
 -include tests/bench/review.mk
+-include tests/hist_org/hist_org.mk
 
 # RELEASE 2.2 OWN CHECKS
 # The spares' share of a sign-off run's power (the spare cells, the spare clock
