@@ -320,6 +320,8 @@ formal-skips:
 	$(call skip_task,hist_clear,after_clear,0)
 	$(call skip_task,hist_clear,witness_read_out,2)
 	grep -q 'failed assertion.*witness_counted_word_read_out' $(FORMAL_DIR)/hist_clear_run_witness_read_out.log
+	$(call skip_task,hist_clear,witness_upper,2)
+	grep -q 'failed assertion.*witness_upper_half_counted' $(FORMAL_DIR)/hist_clear_run_witness_upper.log
 	$(call skip_task,prof_skip,lane,0)
 	$(call skip_task,prof_skip,lane_search,0)
 	$(call skip_task,prof_skip,witness_skip,2)

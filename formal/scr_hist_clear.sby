@@ -5,6 +5,7 @@ unit2 rtl proof
 unit3 rtl proof
 after_clear rtl search
 witness_read_out rtl witness
+witness_upper rtl witness
 low_half low_half search
 one_stage_early early search
 
@@ -23,12 +24,13 @@ search: abc bmc3
 witness: abc bmc3
 
 [script]
-unit0: read_slang -D CHECK_UNIT=0 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
-unit1: read_slang -D CHECK_UNIT=1 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
-unit2: read_slang -D CHECK_UNIT=2 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
-unit3: read_slang -D CHECK_UNIT=3 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
-search: read_slang -D CHECK_UNIT=0 -D SHORT_CLEAR --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
-witness_read_out: read_slang -D CHECK_UNIT=0 -D SHORT_CLEAR -D WITNESS_READ_OUT --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
+unit0: read_slang -D CHECK_UNIT=0 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist_macro.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
+unit1: read_slang -D CHECK_UNIT=1 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist_macro.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
+unit2: read_slang -D CHECK_UNIT=2 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist_macro.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
+unit3: read_slang -D CHECK_UNIT=3 --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist_macro.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
+search: read_slang -D CHECK_UNIT=0 -D SHORT_CLEAR --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist_macro.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
+witness_read_out: read_slang -D CHECK_UNIT=0 -D SHORT_CLEAR -D WITNESS_READ_OUT --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist_macro.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
+witness_upper: read_slang -D CHECK_UNIT=0 -D SHORT_CLEAR -D WITNESS_UPPER --top scr_hist_clear_props scr_hist_clear_models.sv scr_hist_clear_props.sv scr_sync.sv scr_icg.sv scr_sram_hist_macro.sv scr_sram_hist.sv scr_ingress.sv scr_window_shift.sv scr_first_photon.sv scr_hist_rmw.sv scr_header_buf.sv scr_hist_readout.sv scr_hist_ctrl.sv scr_hist_path.sv
 hierarchy -top scr_hist_clear_props
 
 # registers on the global clock step once a global step
@@ -57,6 +59,7 @@ scr_hist_clear_models.sv
 scr_hist_clear_props.sv
 ../rtl/scr_sync.sv
 ../rtl/scr_icg.sv
+../rtl/scr_sram_hist_macro.sv
 ../rtl/scr_sram_hist.sv
 ../rtl/scr_ingress.sv
 ../rtl/scr_window_shift.sv

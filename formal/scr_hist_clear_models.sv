@@ -1,4 +1,4 @@
-// Formal stand-ins for the clock gate cell and the histogram macro, the macro watching one free address.
+// Formal stand-ins for the clock gate cell and the 512x32 histogram macro, the macro watching one free address.
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic CLK,
@@ -24,12 +24,12 @@ endmodule
 
 // Only the word at address watched is kept, from a free start value, since the macros power up unknown.
 // Every other read returns free data, and so does a read of the word that port B writes at the same edge.
-module RM_IHPSG13_2P_1024x32_c2_bm_bist (
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
   input  logic        A_REN,
-  input  logic [9:0]  A_ADDR,
+  input  logic [8:0]  A_ADDR,
   input  logic [31:0] A_DIN,
   input  logic        A_DLY,
   output logic [31:0] A_DOUT,
@@ -39,14 +39,14 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   input  logic        A_BIST_MEN,
   input  logic        A_BIST_WEN,
   input  logic        A_BIST_REN,
-  input  logic [9:0]  A_BIST_ADDR,
+  input  logic [8:0]  A_BIST_ADDR,
   input  logic [31:0] A_BIST_DIN,
   input  logic [31:0] A_BIST_BM,
   input  logic        B_CLK,
   input  logic        B_MEN,
   input  logic        B_WEN,
   input  logic        B_REN,
-  input  logic [9:0]  B_ADDR,
+  input  logic [8:0]  B_ADDR,
   input  logic [31:0] B_DIN,
   input  logic        B_DLY,
   output logic [31:0] B_DOUT,
@@ -56,7 +56,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   input  logic        B_BIST_MEN,
   input  logic        B_BIST_WEN,
   input  logic        B_BIST_REN,
-  input  logic [9:0]  B_BIST_ADDR,
+  input  logic [8:0]  B_BIST_ADDR,
   input  logic [31:0] B_BIST_DIN,
   input  logic [31:0] B_BIST_BM
 );
@@ -64,7 +64,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   (* gclk *) logic global_clock;
 
   // Undriven nets are free at every step. The watched address is a register that keeps its free start value.
-  logic [9:0]  watched;
+  logic [8:0]  watched;
   logic [31:0] free_a;
   logic [31:0] free_b;
 

@@ -126,8 +126,8 @@ module scr_hist_clear_props (
 
   assign busy = u_path.u_ctrl.bank_busy;
   assign accumulating_other = u_path.u_ctrl.accum_bank != u_path.u_ctrl.ro_bank;
-  assign watched = u_path.g_rmw[Unit].u_rmw.u_sram.u_macro.watched;
-  assign word = u_path.g_rmw[Unit].u_rmw.u_sram.u_macro.word;
+  assign watched = u_path.g_rmw[Unit].u_rmw.u_clear_check.watched;
+  assign word = u_path.g_rmw[Unit].u_rmw.u_clear_check.word;
   assign fresh = u_path.g_rmw[Unit].u_rmw.u_clear_check.fresh;
   assign read_out = u_path.g_rmw[Unit].u_rmw.u_clear_check.read_out;
   assign age = u_path.g_rmw[Unit].u_rmw.u_clear_check.age;
@@ -157,7 +157,7 @@ module scr_hist_clear_props (
     assign at_stage[k] = u_path.u_readout.desc_valid[k] && u_path.u_readout.desc_count[k] &&
                          u_path.u_readout.desc_addr[k] == watched && u_path.u_ctrl.ro_bank == Bank && busy;
     assign read_in_flight[k] = at_stage[k] &&
-                               (k == 1 ? u_path.g_rmw[Unit].u_rmw.u_sram.u_macro.A_DOUT == word
+                               (k == 1 ? u_path.g_rmw[Unit].u_rmw.u_sram.a_dout == word
                                        : u_path.g_rmw[Unit].u_rmw.rd_data == word);
   end
 
@@ -293,9 +293,9 @@ module scr_hist_clear_props (
 
 endmodule
 
-// Watches one word of one RMW unit's macro. The word is fresh from the hist reset and from every readout read
-// of it until the next count reads it, and that count must find it zero. A skipped clear that left a count
-// behind, a clear lost behind a closed gate or a reset clear that missed the word all fail here.
+// Watches one word of one RMW unit's logical memory. The word is fresh from the hist reset and from every
+// readout read of it until the next count reads it, and that count must find it zero. A skipped clear that left
+// a count behind, a clear lost behind a closed gate or a reset clear that missed the word all fail here.
 module scr_hist_clear_check #(
   parameter int BANK  = 0,
   parameter int MACRO = 0
@@ -307,9 +307,28 @@ module scr_hist_clear_check #(
   input logic [9:0]  a_addr,
   input logic        b_men,
   input logic [9:0]  b_addr,
-  input logic [9:0]  watched,
-  input logic [31:0] word
+  input logic [8:0]  lo_watched,
+  input logic [31:0] lo_word,
+  input logic [8:0]  hi_watched,
+  input logic [31:0] hi_word
 );
+
+  (* gclk *) logic global_clock;
+
+  // WATCHED WORD
+  // Each macro of the pair watches its own free address. A free bit that keeps its start value picks the
+  // macro, so the logical address covers both halves.
+  logic        watched_high;
+  logic [9:0]  watched;
+  logic [31:0] word;
+
+  always_ff @(posedge global_clock) begin
+    watched_high <= watched_high;
+  end
+
+  assign watched = {watched_high, watched_high ? hi_watched : lo_watched};
+  assign word = watched_high ? hi_word : lo_word;
+
 
   logic fresh;
   logic count_read;
@@ -355,6 +374,13 @@ module scr_hist_clear_check #(
         witness_counted_word_read_out: assert (!(a_men && !read_valid && a_addr == watched && word != 32'd0));
       end
 `endif
+`ifdef WITNESS_UPPER
+      // A readout reaches the upper macro only after 529 beats, too deep for the search, so the upper
+      // macro's witness is the first count of its watched word.
+      if (rst_n) begin
+        witness_upper_half_counted: assert (!(watched_high && fresh && count_read));
+      end
+`endif
     end
   end
 
@@ -371,6 +397,8 @@ bind scr_hist_rmw scr_hist_clear_check #(
   .a_addr     (a_addr),
   .b_men      (b_men),
   .b_addr     (b_addr),
-  .watched    (u_sram.u_macro.watched),
-  .word       (u_sram.u_macro.word)
+  .lo_watched (u_sram.u_lo.u_macro.watched),
+  .lo_word    (u_sram.u_lo.u_macro.word),
+  .hi_watched (u_sram.u_hi.u_macro.watched),
+  .hi_word    (u_sram.u_hi.u_macro.word)
 );
