@@ -13,7 +13,9 @@ review_names = $(basename $(notdir $(wildcard $(REVIEW_CASES)/*.patch)))
 # bench:plusargs, with the review bench's runs as the sign-off configuration lists them
 review_run.bench_expects_a_later_frame_after_ro_reset := review:+test=reset_frames:+seed=1
 review_run.count_frozen_in_readout_bank               := review:+test=swap_in_flight:+seed=1
+review_run.event_pulse_held_from_odd_toggle          := review:+test=swap_in_flight:+seed=1
 review_run.hist_older_copy_unused                     := review:+test=swap_in_flight:+seed=1
+review_run.hist_upper_macro_reads_on_writes           := review:+test=swap_in_flight:+seed=1
 review_run.miss_count_without_bit_3                   := review:+test=swap_in_flight:+seed=1
 review_run.prof_write_back_of_saturated_row           := review:+test=swap_in_flight:+seed=1
 review_run.prof_write_back_of_unchanged_row           := review:+test=swap_in_flight:+seed=1
@@ -115,15 +117,18 @@ formal-window-reset-broken:
 
 # FRAME PAIRING
 # make review-pairing, make review-pairing-broken [PAIRING_DIR=DIR]
-# The review bench at clk_hist 120 MHz with clk_ro 75 MHz, outside sign-off, whose runs take the grade's clk_ro
-# of 90 MHz. 27-shot frames must run without extension and 24-shot frames must each be extended once. The broken
-# runs put each frame length on the other side of the readout time (26 and 28 shots), and each must fail.
+# The review bench at clk_hist 125 MHz with clk_ro 75 MHz, outside sign-off, whose runs take the grade's clk_ro
+# of 90 MHz. 28-shot frames must run without extension and 27-shot frames must each be extended once. The broken
+# runs put each frame length on the other side of the readout time (27 and 28 shots), and each must fail.
 PAIRING_DIR     ?= build/review_pairing
-PAIRING_PERIODS := HIST_PERIOD=8.333 RO_PERIOD=13.333 AHB_PERIOD=20.0
-PAIRING_SEEN    := PERIODS clk_hist 8.333 ns, clk_ro 13.333 ns, clk_ahb 20.000 ns
+PAIRING_PERIODS := HIST_PERIOD=8.0 RO_PERIOD=13.333 AHB_PERIOD=20.0
+PAIRING_GRADE   := 125/75/50 MHz
+PAIRING_SEEN    := PERIODS clk_hist 8.000 ns, clk_ro 13.333 ns, clk_ahb 20.000 ns
 PAIRING_RUNS    := steady_frames extended_frames
-pairing_broken.steady_frames   := +frame_shots=26
-pairing_broken.extended_frames := +frame_shots=28
+pairing_shots.steady_frames    := 28
+pairing_shots.extended_frames  := 27
+pairing_broken.steady_frames   := 27
+pairing_broken.extended_frames := 28
 
 # $(1) plusargs, $(2) log
 pairing_bench = $(MAKE) --no-print-directory -f tools/sim.mk bench-run THREADS=$(REVIEW_THREADS) $(PAIRING_PERIODS) \
@@ -133,13 +138,14 @@ pairing_bench = $(MAKE) --no-print-directory -f tools/sim.mk bench-run THREADS=$
 .PHONY: review-pairing review-pairing-broken
 review-pairing:
 	@rm -rf $(PAIRING_DIR)/runs && mkdir -p $(PAIRING_DIR)/runs
-	@failed=0; for run in $(PAIRING_RUNS); do \
+	@failed=0; for item in $(foreach run,$(PAIRING_RUNS),$(run):$(pairing_shots.$(run))); do \
+	  run=$${item%%:*}; shots=$${item#*:}; \
 	  log=$(PAIRING_DIR)/runs/$$run.log; \
-	  $(call pairing_bench,+test=$$run +seed=1,$$log); status=$$?; \
+	  $(call pairing_bench,+test=$$run +seed=1 +frame_shots=$$shots,$$log); status=$$?; \
 	  last=$$(grep '^BENCH' $$log | tail -1); \
 	  grep -h '^PAIRING' $$log | sed 's/^/  /'; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q '^$(PAIRING_SEEN)$$' $$log; then \
-	    echo "PAIRING $$run passes at 120/75/50 MHz"; \
+	    echo "PAIRING $$run passes with $$shots-shot frames at $(PAIRING_GRADE)"; \
 	  else \
 	    echo "PAIRING $$run FAILED (exit $$status, $${last:-no verdict}, $$(grep -m1 '^PERIODS' $$log || echo 'no periods'))"; \
 	    failed=$$((failed + 1)); \
@@ -151,7 +157,7 @@ review-pairing:
 review-pairing-broken: review-pairing
 	@rm -rf $(PAIRING_DIR)/broken && mkdir -p $(PAIRING_DIR)/broken
 	@failed=0; for item in $(foreach run,$(PAIRING_RUNS),$(run):$(pairing_broken.$(run))); do \
-	  run=$${item%%:*}; args=$${item#*:}; \
+	  run=$${item%%:*}; args=$${item#*:}; args=$${args:+"+frame_shots=$$args"}; \
 	  log=$(PAIRING_DIR)/broken/$$run.log; \
 	  $(call pairing_bench,+test=$$run +seed=1 $$args,$$log); status=$$?; \
 	  frame_miss=$$(grep -m1 '^PAIRING MISS: frame' $$log); \

@@ -5,6 +5,11 @@ package scr_review_check_pkg;
   longint      prof_writes;
   int          prof_failures;
   string       prof_failure;
+  bit          hist_armed;                 // columns are live, so no hist reset drops a write in flight
+  real         hist_period_ns;
+  longint      hist_reads;
+  int          hist_failures;
+  string       hist_failure;
 endpackage
 
 // PROF WRITE-BACK CHECK
@@ -50,6 +55,86 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist scr_prof_write_check u_write_check (
   .B_ADDR (B_ADDR),
   .B_DIN  (B_DIN),
   .B_BM   (B_BM)
+);
+
+// HIST WRITE-BACK CHECK
+// Bound into every HIST macro by module name, as the PROF check is. Port A reads only for a count, whose word is
+// written back three clk_hist cycles later, and for a readout beat, whose word is cleared three cycles later
+// unless it read zero. A read of a word that is not zero must therefore be followed by a port-B write of the
+// same word exactly three periods on. Read data are taken at the falling edge of the macro clock.
+module scr_hist_write_back_check (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DOUT,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic [8:0]  B_ADDR
+);
+  import scr_review_check_pkg::*;
+
+  typedef struct {
+    logic [8:0]  address;
+    realtime     due;
+    logic [31:0] word;
+  } read_t;
+
+  read_t       reads[$];
+  bit          read_open;
+
+  function automatic void judge_overdue();
+    while (reads.size() != 0 && $realtime > reads[0].due + hist_period_ns / 2.0) begin
+      if (!$isunknown(reads[0].word) && reads[0].word != 32'd0) begin
+        if (hist_failures == 0)
+          hist_failure = $sformatf("%m: HIST word %0d read with %h at %0.3f ns, no write-back", reads[0].address,
+                                   reads[0].word, reads[0].due - 3.0 * hist_period_ns);
+        hist_failures++;
+      end
+      void'(reads.pop_front());
+    end
+  endfunction
+
+  always @(posedge A_CLK) begin
+    judge_overdue();
+    read_open = 0;
+    if (hist_armed && A_MEN === 1'b1 && !$isunknown(A_ADDR)) begin
+      reads.push_back('{A_ADDR, $realtime + 3.0 * hist_period_ns, 'x});
+      read_open = 1;
+      hist_reads++;
+    end
+  end
+
+  always @(negedge A_CLK)
+    if (read_open && reads.size() != 0)
+      reads[$].word = A_DOUT;
+
+  always @(posedge B_CLK) begin
+    if (B_MEN === 1'b1 && B_WEN === 1'b1)
+      foreach (reads[i])
+        if (reads[i].address === B_ADDR && $realtime > reads[i].due - hist_period_ns / 4.0 &&
+            $realtime < reads[i].due + hist_period_ns / 4.0) begin
+          reads.delete(i);
+          break;
+        end
+    judge_overdue();
+  end
+
+  // A hist reset drops the writes in flight.
+  always @(hist_armed)
+    if (!hist_armed)
+      reads.delete();
+endmodule
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist scr_hist_write_back_check u_write_back_check (
+  .A_CLK  (A_CLK),
+  .A_MEN  (A_MEN),
+  .A_ADDR (A_ADDR),
+  .A_DOUT (A_DOUT),
+  .B_CLK  (B_CLK),
+  .B_MEN  (B_MEN),
+  .B_WEN  (B_WEN),
+  .B_ADDR (B_ADDR)
 );
 
 module scr_review_tb;
@@ -368,12 +453,17 @@ module scr_review_tb;
   // PROF WRITES
   // The clear after a hist reset writes every PROF word whatever it holds, and it ends long before columns are
   // live again.
-  always @(hist_live)
+  always @(hist_live) begin
     scr_review_check_pkg::prof_armed = hist_live;
+    scr_review_check_pkg::hist_armed = hist_live;
+  end
 
-  always @(posedge clk_hist)
+  always @(posedge clk_hist) begin
     if (scr_review_check_pkg::prof_failures != 0 && failures == 0)
       fail(scr_review_check_pkg::prof_failure);
+    if (scr_review_check_pkg::hist_failures != 0 && failures == 0)
+      fail(scr_review_check_pkg::hist_failure);
+  end
 
   always @(posedge clk_hist) begin : column_monitor
     if (driven_live && hist_live && fe_valid === 1'b1) begin
@@ -742,6 +832,66 @@ module scr_review_tb;
     check(scr_review_check_pkg::prof_writes > 0, "no PROF write-back was checked");
   endtask
 
+  // EXTENSION EVENTS
+  // The readout stalls for two and a half frames under sustained traffic, so boundaries extend the open frame,
+  // each setting FRAME_EXTENDED once. Boundaries are a whole frame (over 12 us) apart, so a bit that reads 1
+  // again right after its clear was not set by a new event. Every boundary that extended a frame is counted
+  // from the shots of the frames that left.
+  int          extension_events;
+
+  task automatic watch_extensions();
+    logic [31:0] status;
+    forever begin
+      wait (ctl_irq === 1'b1);
+      ahb_read(ADDR_IRQ_STATUS, status);
+      check(status[1] === 1'b1, $sformatf("ctl_irq high with IRQ_STATUS %h and only FRAME_EXTENDED enabled",
+                                          status));
+      ahb_write(ADDR_IRQ_STATUS, 32'h2);
+      extension_events++;
+      ahb_read(ADDR_IRQ_STATUS, status);
+      check(status[1] === 1'b0, $sformatf("FRAME_EXTENDED reads 1 again right after its clear (IRQ_STATUS %h)",
+                                          status));
+      @(posedge clk_ahb);
+      check(ctl_irq === 1'b0, "ctl_irq still high after FRAME_EXTENDED was cleared");
+    end
+  endtask
+
+  task automatic extension_events_run(scr_scene scene);
+    logic [31:0] status;
+    int first_frame;
+    int boundaries;
+    real frame_ns;
+
+    frame_ns = FRAME_SHOTS_USED * 64.0 * hist_period;
+    ahb_read(ADDR_IRQ_STATUS, status);
+    check(status[1] === 1'b0, $sformatf("FRAME_EXTENDED set with no frame extended (IRQ_STATUS %h)", status));
+    ahb_write(ADDR_IRQ_ENABLE, 32'h2);
+    extension_events = 0;
+    first_frame = frames_seen;
+    fork
+      watch_extensions();
+    join_none
+
+    // Stall and catch-up
+    start_feed(scene);
+    ready_percent = 0;
+    #(2.5 * frame_ns);
+    ready_percent = 100;
+    wait_frames(first_frame + 6, 30.0 * frame_ns / 1000.0);
+    stop_feed();
+    #(2.0 * frame_ns);
+
+    boundaries = 0;
+    for (int i = first_frame; i < frames_seen; i++)
+      boundaries += shots_of_frame[i] / FRAME_SHOTS_USED - 1;
+    $display("EXTENSIONS %0d FRAME_EXTENDED events, %0d boundaries that extended a frame, %0d frames left",
+             extension_events, boundaries, frames_seen - first_frame);
+    check(boundaries >= 2, $sformatf("the stalled readout extended %0d frames at their boundaries", boundaries));
+    check(extension_events == boundaries, $sformatf("%0d FRAME_EXTENDED events for %0d extending boundaries",
+                                                    extension_events, boundaries));
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_swap_in_flight();
     scr_scene scene;
     int frames;
@@ -800,6 +950,7 @@ module scr_review_tb;
     check(frames_seen >= frames + 2, $sformatf("%0d frames expected, %0d arrived", frames + 2, frames_seen));
     check(sb.frames_aborted == 0, "a frame was aborted without a reset");
     saturate_counts(scene);
+    extension_events_run(scene);
   endtask
 
   // FIRST FRAMES AFTER RESETS
@@ -926,9 +1077,9 @@ module scr_review_tb;
   endtask
 
   // FRAME PAIRING
-  // Frames of +frame_shots shots (27 in steady_frames, 24 in extended_frames) under sustained traffic, with
-  // ro_tready high. A frame is extended when its boundary finds the readout bank busy, so at 120/75/50 MHz
-  // a 27-shot frame (14.40 us) outlasts the readout of the one before and a 24-shot frame (12.80 us) does not.
+  // Frames of +frame_shots shots (28 in steady_frames, 27 in extended_frames) under sustained traffic, with
+  // ro_tready high. A frame is extended when its boundary finds the readout bank busy, so at 125/75/50 MHz
+  // a 28-shot frame (14.34 us) outlasts the readout of the one before and a 27-shot frame (13.82 us) does not.
   int          extensions;                 // FRAME_EXTENDED events taken
   int          misses;
   string       first_miss;
@@ -972,7 +1123,7 @@ module scr_review_tb;
     realtime longest;
     realtime margin;
 
-    length = expect_extended ? 24 : 27;
+    length = expect_extended ? 27 : 28;
     void'($value$plusargs("frame_shots=%d", length));
     shot_ns = 64.0 * hist_period;
     limit_us = (PAIRING_FRAMES + 3) * 2.0 * length * shot_ns / 1000.0 + 100.0;
@@ -1054,6 +1205,7 @@ module scr_review_tb;
       seed = 1;
     void'($urandom(seed));
     read_periods();
+    scr_review_check_pkg::hist_period_ns = hist_period;
     $display("PERIODS clk_hist %0.3f ns, clk_ro %0.3f ns, clk_ahb %0.3f ns", hist_period, ro_period, ahb_period);
     watchdog_us = 2000.0;
     failures = 0;
@@ -1114,6 +1266,7 @@ module scr_review_tb;
              test_name, (sb == null) ? 0 : sb.frames_checked, (sb == null) ? 0 : sb.shots_checked,
              (sb == null) ? 0 : sb.frames_extended, (sb == null) ? 0 : sb.frames_aborted, columns_accepted, checks);
     $display("RESULT %0d PROF write-backs checked", scr_review_check_pkg::prof_writes);
+    $display("RESULT %0d HIST reads checked for their write-back", scr_review_check_pkg::hist_reads);
     if (failures == 0)
       $display("BENCH PASS");
     else
