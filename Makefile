@@ -64,7 +64,7 @@ FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl f
 PLACE_INPUTS  = $(BUILD)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl flow/clock_clusters.tcl
 ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
-ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
+ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl scripts/clock_check.tcl
 FINISH_INPUTS = $(BUILD)/eco.odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/gds_merge.py
 VIEWS_INPUTS  = $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(VIEWS_TIMER) flow/setup.tcl flow/views.tcl
 
@@ -97,9 +97,11 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sha256
 $(BUILD)/route.odb: $(STAMPS)/route.sha256
 	$(call run_layout,flow/route.tcl,$(LOGS)/route.log)
 
-# Timing repair on the extracted routed layout, or the routed database unchanged
+# Timing repair on the extracted routed layout, in two rounds, or the routed database unchanged
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco.sha256
-	SHIFT_SDC=$(SHIFT_SDC) $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log)
+	SHIFT_SDC=$(SHIFT_SDC) ECO_FROM=route ECO_TO=eco_1 $(call run_layout,flow/eco.tcl,$(LOGS)/eco_1.log)
+	@grep -h '^ECO' $(LOGS)/eco_1.log
+	SHIFT_SDC=$(SHIFT_SDC) ECO_FROM=eco_1 ECO_TO=eco $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log)
 	@grep -h '^ECO' $(LOGS)/eco.log
 
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(STAMPS)/finish.sha256

@@ -80,24 +80,37 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_skew 0.25
 
+# WIDE UPPER CLOCK NETS
+# The tree builder gives its upper levels double spacing only. Those nets run
+# up to 1,700 um from the trunk to the HIST and PROF channels, and on the first
+# routed layouts their resistance made the far sinks 0.3 ns later than the
+# estimate, so they take the trunk's double width as well.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set widened 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr widened
+  }
+}
+puts "CLOCK NETS $widened upper nets at double width"
+
 # HIST MACRO CLOCK LEAD
 # Each of the eight HIST macros' clocks must lead the 32 read capture registers
 # that its read data reach, through the memory's read selection, by 0.10 to
 # 0.20 ns at the slow corner, measured as the read path sees it: the capture
 # clock's early arrival less the macro clock's late one, which the hold check at
-# a macro input gives. The macro's gate taps the tree higher up. A tree level
-# moves the lead by 0.11 to 0.27 ns, so the first two levels that lead too much
-# are also tried with one to three buffers in front of the gate, and the choice
-# nearest 0.15 ns within 0.12 to 0.18 ns wins. The capture registers stay where
-# the tree put them.
-set lead_target 0.15
-set lead_low 0.12
-set lead_high 0.18
-set lead_trims {
-  sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-  {sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_8}
-  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
-}
+# a macro input gives. The choice nearest 0.12 ns within 0.08 to 0.17 ns wins
+# here, since extraction has added about 0.04 ns to these leads and a buffer
+# step moves them by up to 0.08 ns, and the ECO stage trims them to 0.15 ns on
+# the routed layout. The capture registers stay
+# where the tree put them.
+set lead_target 0.12
+set lead_low 0.08
+set lead_high 0.17
+set lead_firsts {sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set lead_seconds $lead_firsts
 
 proc lead_of {rmw half} {
   set capture_early 1e9
@@ -119,7 +132,7 @@ proc tree_driver {net} {
   return NULL
 }
 
-# Buffers in series between the tap and the gate's clock pin
+# Buffers in series between the tap and the gate's clock pin, beside the gate
 proc lead_trim {gate_name cells index} {
   set added {}
   foreach cell $cells {
@@ -141,92 +154,100 @@ proc lead_connect {clock_pin tap trims} {
   $clock_pin connect $tap
 }
 
-# One macro's lead: every tap up the tree from its gate, then one to three
-# buffers in front of the gate at the first two taps that lead too much.
-proc choose_lead {index} {
-  global block lead_low lead_high lead_target lead_trims
+# HIST MACRO CLOCK SPINES
+# Taps inside the tree either slowed the registers below them or, isolated by a
+# buffer at the tap, left a long lead net whose detour round the macros put the
+# routed lead up to 0.15 ns off its estimate. Each HIST pair's channel therefore
+# gets a spine of its own: a buffer at the channel's west entrance, fed from the
+# trunk's last net, drives the channel's four macro gates along the channel, and
+# each gate takes its lead from one or two buffers beside it.
+proc channel_spine {pair} {
+  global block dbu trunk_buffer_names
+  set trunk_net [[[$block findInst [lindex $trunk_buffer_names end]] findITerm X] getNet]
+  set pins {}
+  set west 1e9
+  foreach memory [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    foreach half {lo hi} {
+      set name u_hist_path.g_rmw\[$memory\].u_rmw.u_sram.u_$half
+      set clock_pin [[$block findInst $name.u_icg.u_cell] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $trunk_net
+      lappend pins [get_pins $name.u_icg.u_cell/CLK]
+      set box [[$block findInst $name.u_macro] getBBox]
+      set west [expr {min($west, double([$box xMin]) / $dbu)}]
+      if {$half eq "lo"} {
+        set channel_top [expr {double([$box yMin]) / $dbu}]
+      } else {
+        set channel_bottom [expr {double([$box yMax]) / $dbu}]
+      }
+    }
+  }
+  set location [list [expr {$west - 12.0}] [expr {($channel_top + $channel_bottom) / 2}]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+    -buffer_name clk_hist_spine_$pair -net_name clk_hist_spine_$pair]
+  set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_dont_touch [get_cells [get_full_name $buffer]]
+  puts [format "SPINE %d at %.1f %.1f um, driving %d HIST macro gates" $pair {*}$location [llength $pins]]
+  return $net
+}
+
+proc choose_spine_lead {index spine} {
+  global block lead_low lead_high lead_target lead_firsts lead_seconds
   set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
   set half [lindex {lo hi} [expr {$index % 2}]]
   set gate_name $rmw.u_sram.u_$half.u_icg.u_cell
   set gate [$block findInst "u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw.u_sram.u_$half.u_icg.u_cell"]
   set clock_pin [$gate findITerm CLK]
   set chain {}
-  set tap [$clock_pin getNet]
+  set net [$clock_pin getNet]
   while {1} {
-    set driver [tree_driver $tap]
+    set driver [tree_driver $net]
     if {$driver eq "NULL" || ![string match lead_buffer_${index}_* [$driver getName]]} {
       break
     }
     unset_dont_touch [get_cells [$driver getName]]
     lappend chain [$driver getName]
-    set tap [[$driver findITerm A] getNet]
+    set net [[$driver findITerm A] getNet]
   }
-  if {[llength $chain] > 0} {
-    lead_connect $clock_pin $tap $chain
-  }
-  set taps [list [$clock_pin getNet]]
-  while {1} {
-    set driver [tree_driver [lindex $taps end]]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
-    lappend taps [[$driver findITerm A] getNet]
-  }
-  lassign [lead_of $rmw $half] lead capture macro
-  puts [format "LEAD %s %s before: capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw $half $capture $macro $lead]
-
-  set choices {}
-  set over {}
-  foreach tap $taps {
-    lead_connect $clock_pin $tap {}
-    estimate_parasitics -placement
-    lassign [lead_of $rmw $half] lead
-    puts [format "LEAD %s %s tap %s: lead %.3f ns" $rmw $half [$tap getName] $lead]
-    lappend choices [list $tap {} $lead]
-    if {$lead > $lead_high} {
-      lappend over $tap
-      if {[llength $over] == 2} {
-        break
-      }
-    }
-  }
-  foreach over $over {
-    foreach cells $lead_trims {
-      set trims [lead_trim $gate_name $cells $index]
-      estimate_parasitics -placement
-      lassign [lead_of $rmw $half] lead
-      puts [format "LEAD %s %s tap %s through %s: lead %.3f ns" $rmw $half [$over getName] $cells $lead]
-      lappend choices [list $over $cells $lead]
-      lead_connect $clock_pin $over $trims
+  lead_connect $clock_pin $spine $chain
+  set trials [lmap cell $lead_firsts {list $cell}]
+  foreach first $lead_seconds {
+    foreach second $lead_seconds {
+      lappend trials [list $first $second]
     }
   }
   set chosen {}
-  foreach choice $choices {
-    set lead [lindex $choice 2]
-    if {$lead >= $lead_low && $lead <= $lead_high && ($chosen eq {} || abs($lead - $lead_target) < abs([lindex $chosen 2] - $lead_target))} {
-      set chosen $choice
+  foreach cells $trials {
+    set trims [lead_trim $gate_name $cells $index]
+    estimate_parasitics -placement
+    lassign [lead_of $rmw $half] lead
+    lead_connect $clock_pin $spine $trims
+    puts [format "LEAD %s %s spine through %s: lead %.3f ns" $rmw $half $cells $lead]
+    if {$lead >= $lead_low && $lead <= $lead_high && ($chosen eq {} || abs($lead - $lead_target) < abs([lindex $chosen 1] - $lead_target))} {
+      set chosen [list $cells $lead]
     }
   }
   if {$chosen eq {}} {
-    error "no tap of the clk_hist tree gives $rmw $half a lead of $lead_low to $lead_high ns"
+    error "no buffers on its spine give $rmw $half a lead of $lead_low to $lead_high ns"
   }
-  lassign $chosen tap cells
-  lead_connect $clock_pin $tap {}
-  set trims [lead_trim $gate_name $cells $index]
-  if {[llength $trims] > 0} {
-    set_dont_touch [get_cells $trims]
-  }
+  set trims [lead_trim $gate_name [lindex $chosen 0] $index]
+  set_dont_touch [get_cells $trims]
   estimate_parasitics -placement
   lassign [lead_of $rmw $half] lead capture macro
-  puts [format "LEAD %s %s after: tap %s through {%s}, capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw $half \
-    [$tap getName] $cells $capture $macro $lead]
+  puts [format "LEAD %s %s after: spine through {%s}, capture early %.3f ns, macro late %.3f ns, lead %.3f ns" $rmw $half \
+    [lindex $chosen 0] $capture $macro $lead]
 }
 
 # HIST_CLOCK_LEAD=0 leaves the tree as built, for a comparison run.
 estimate_parasitics -placement
 set lead_macros [expr {[setting HIST_CLOCK_LEAD 1] ? 8 : 0}]
+set spines {}
+if {$lead_macros > 0} {
+  set spines [list [channel_spine 0] [channel_spine 1]]
+}
 for {set index 0} {$index < $lead_macros} {incr index} {
-  choose_lead $index
+  choose_spine_lead $index [lindex $spines [expr {$index / 4}]]
 }
 detailed_placement
 
@@ -276,7 +297,7 @@ detailed_placement
 
 # LEAD AFTER REPAIR
 # Legalizing the lead buffers and the repairs around the capture registers
-# move a lead by up to 0.06 ns, so a lead that has left 0.12 to 0.18 ns is
+# move a lead by up to 0.06 ns, so a lead that has left 0.08 to 0.17 ns is
 # chosen again on the repaired layout.
 estimate_parasitics -placement
 set chosen_again 0
@@ -286,7 +307,7 @@ for {set index 0} {$index < $lead_macros} {incr index} {
   set lead [lindex [lead_of $rmw $half] 0]
   if {$lead < $lead_low || $lead > $lead_high} {
     puts [format "LEAD %s %s after repair %.3f ns, chosen again" $rmw $half $lead]
-    choose_lead $index
+    choose_spine_lead $index [lindex $spines [expr {$index / 4}]]
     incr chosen_again
   }
 }

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+
+# The stage runs twice, the second round on the first's extracted result, since
+# a lead trimmed on estimates can land outside its window once routed.
+set eco_from [setting ECO_FROM route]
+set eco_to [setting ECO_TO eco]
+load_stage $eco_from
 load_modes
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]
@@ -24,7 +29,7 @@ proc lef_resistances {lef_file} {
   close $stream
 }
 
-set spef_file $results_dir/eco.spef
+set spef_file $results_dir/$eco_to.spef
 proc extract_routed {} {
   set tech [ord::get_db_tech]
   set kept [lmap layer [$tech getLayers] { list $layer [$layer getResistance] }]
@@ -77,9 +82,9 @@ proc snapshot {} {
 }
 
 proc pass_through {reason} {
-  puts "ECO: nothing to repair ($reason); route.odb is passed through unchanged"
-  file copy -force $::results_dir/route.odb $::results_dir/eco.odb
-  file copy -force $::results_dir/route.def $::results_dir/eco.def
+  puts "ECO: nothing to repair ($reason); $::eco_from.odb is passed through unchanged"
+  file copy -force $::results_dir/$::eco_from.odb $::results_dir/$::eco_to.odb
+  file copy -force $::results_dir/$::eco_from.def $::results_dir/$::eco_to.def
   exit 0
 }
 
@@ -93,9 +98,10 @@ lassign [snapshot] cells_before nets_before
 
 # HIST MACRO CLOCK LEAD
 # The tree stage sets each lead on estimated wires, and extraction moves it by
-# up to 0.06 ns. A lead outside 0.12 to 0.18 ns is trimmed here by sizing that
+# up to 0.09 ns. A lead outside 0.135 to 0.165 ns is trimmed here by sizing that
 # macro's lead buffers, or making one a delay cell where the sizes alone cannot
-# bring the macro clock later, to the choice whose lead comes nearest 0.15 ns.
+# bring the macro clock later, to the choice whose lead comes nearest 0.15 ns,
+# the middle of the clock check's window.
 proc lead_of {rmw half} {
   set capture_early 1e9
   foreach pin [get_pins $rmw.rd_data*/D] {
@@ -112,23 +118,46 @@ proc size_choices {count} {
   }
   set choices {}
   foreach rest [size_choices [expr {$count - 1}]] {
-    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1} {
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
       lappend choices [concat $cell $rest]
     }
   }
   return $choices
 }
 
+# The leads are judged as the clock check times them, on its own extraction of
+# the layout, which reads some of them up to 0.06 ns apart from this stage's.
+proc checked_leads {} {
+  set def $::results_dir/$::eco_to.lead_probe.def
+  write_def $def
+  catch {exec env DEF=$def CLOCK_CORNER=slow CLOCK_MODE=func openroad -no_init -exit \
+    $::repo_dir/scripts/clock_check.tcl > $::results_dir/$::eco_to.lead_probe.log 2>@1}
+  set leads [dict create]
+  set stream [open $::results_dir/$::eco_to.lead_probe.log]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^LEAD func slow u_hist_path\.g_rmw\[(\d)\] (lo|hi): .*, lead (-?[0-9.]+) ns} $line -> memory half lead]} {
+      dict set leads "$memory $half" $lead
+    }
+  }
+  close $stream
+  file delete $def
+  if {[dict size $leads] != 8} {
+    error "the clock check timed [dict size $leads] of the 8 HIST macro leads"
+  }
+  return $leads
+}
+
+set leads_checked [checked_leads]
 set lead_trims {}
 for {set index 0} {$index < 8} {incr index} {
   set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
   set half [lindex {lo hi} [expr {$index % 2}]]
-  set lead [lead_of $rmw $half]
+  set lead [dict get $leads_checked "[expr {$index / 2}] $half"]
   set buffers [lsort [lmap inst [$block getInsts] {
     if {![string match lead_buffer_${index}_* [$inst getName]]} continue
     $inst getName
   }]]
-  if {$lead >= 0.12 && $lead <= 0.18} {
+  if {$lead >= 0.135 && $lead <= 0.165} {
     puts [format "ECO lead %s %s %.3f ns, kept" $rmw $half $lead]
   } elseif {[llength $buffers] == 0} {
     puts [format "ECO lead %s %s %.3f ns, no lead buffer to size" $rmw $half $lead]
@@ -149,7 +178,7 @@ global_route -start_incremental
 
 # Sized cells lose their extracted wires until the next extraction, so each
 # choice is weighed on placement estimates, shifted by the gap between the
-# extracted and the estimated lead of the buffers as routed.
+# checked and the estimated lead of the buffers as routed.
 if {[llength $lead_trims] > 0} {
   estimate_parasitics -placement
 }
@@ -264,9 +293,10 @@ check_antennas -report_file $results_dir/eco_antenna.rpt
 # AFTER
 extract_routed
 report_figures after
+set leads_checked [checked_leads]
 for {set index 0} {$index < 8} {incr index} {
   set half [lindex {lo hi} [expr {$index % 2}]]
-  puts [format "ECO after  lead u_hist_path.g_rmw\[%d\] %s %.3f ns" [expr {$index / 2}] $half \
-    [lead_of u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw $half]]
+  puts [format "ECO after  lead u_hist_path.g_rmw\[%d\] %s %.3f ns, %.3f ns checked" [expr {$index / 2}] $half \
+    [lead_of u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw $half] [dict get $leads_checked "[expr {$index / 2}] $half"]]
 }
-save_stage eco
+save_stage $eco_to

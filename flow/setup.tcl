@@ -50,7 +50,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # balanced on the delays that sign-off will see.
 proc load_stage {stage} {
   read_db $::results_dir/$stage.odb
-  set ::clock_tree_built [expr {$stage in {cts route eco final}}]
+  set ::clock_tree_built [expr {$stage in {cts route eco_1 eco final}}]
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_extraction_rules_file $::platform_dir/rcx_patterns.rules
