@@ -26,7 +26,7 @@ module reset_x_tb;
   logic         ahb_hsel;
   logic [11:0]  ahb_haddr;
   logic [1:0]   ahb_htrans;
-  logic [7:0]   id_version;                // +id_version=NN, 04 unless given
+  logic [7:0]   id_version;                // +id_version=NN, 06 unless given
 
   // Inputs other than clocks and resets are held at known idle values.
   magelang_scr dut (
@@ -146,7 +146,7 @@ module reset_x_tb;
     ahb_haddr = 12'd0;
     ahb_htrans = 2'b00;
     if (!$value$plusargs("id_version=%h", id_version)) begin
-      id_version = 8'h05;
+      id_version = 8'h06;
     end
     rst_hist_n = 1'b0;
     rst_ro_n = 1'b0;
