@@ -673,8 +673,10 @@ two minor ones were shown, each with its failing case, and the plan was correcte
      - ``make floorplan-check`` at the derived utilization on 4.0's floorplan; ``make floorplan-check-broken``
        on two broken inputs, a floorplan off the frozen outline and one off the derived utilization, which
        must both fail
-     - ``[[TBD: floorplan-check figure on 4.0's floorplan, and the two failures of floorplan-check-broken
-       (runs/floorplan_4_0.rst)]]``
+     - passed on the first 4.0 build (the layout of S40a): frozen die and core exact, 57.04% at the
+       floorplan against 57.0 +- 0.5%, 58.88% after placement; floorplan-check-broken fails a die grown east by
+       10.08 um on the outline alone and a floorplan with every scan flop at drive 2 on its 57.73% alone
+       (runs/floorplan_4_0.rst)
    * - R40-2
      - The plan costed organization (a)'s read mux at 0.1 to 0.15 ns, the Liberty's lightest point. At the
        macro's output slew (0.06 to 0.08 ns) and a flop and wire load of 0.005 to 0.02 pF it takes 0.16 to
@@ -682,10 +684,13 @@ two minor ones were shown, each with its failing case, and the plan was correcte
      - minor
      - the mux is costed at 0.2 to 0.3 ns, and the organization is chosen by the HIST read slack measured at
        placement, with the cell count and the congestion
-     - the organization trial at placement at 8.0 ns, ideal clocks, of (a) and (b) (runs/trial_4_0.rst)
-     - measured on (a): the worst read passes a sg13g2_nor2b and a sg13g2_a21o for 0.273 ns after the
-       macro's 6.898 ns late clock-to-output and keeps +0.203 ns with no lead, within the corrected estimate;
-       ``[[TBD: (b)'s read slack, cells and congestion, and the choice]]``
+     - the organization trial at placement at 8.0 ns, ideal clocks, of (a) and (b) (runs/org_trial_4_0.rst)
+     - measured on (a): the worst read passes a sg13g2_nor2b and a sg13g2_a21o for 0.274 ns after the
+       macro's 6.904 ns late clock-to-output and keeps +0.197 ns with no lead, within the corrected estimate;
+       (b) keeps +0.464 ns on the read but takes 1,964 more cells (764 more registers), 58.7% against 57.0% at
+       the floorplan, 19% more wire and about twice as many GCells at 80% or more in the HIST channels; (a) was
+       chosen (runs/org_trial_4_0.rst); on S40a's routed layout the selection takes 0.183 ns
+       (runs/speed_scoping_4_0.rst)
    * - R40-3
      - The plan estimated the readout at 125/90 MHz at about 11.9 us, where 3.0's bench trial measured
        11.555 us at 125/90/50 MHz.

@@ -1180,13 +1180,16 @@ with FRAME_EXTENDED set.
      - 125 MHz (8.0 ns)
      - 75 MHz (13.333 ns)
      - 1,953,125
-     - ``[[TBD: least frame at 125/75 MHz, measured]]``
+     - 28 shots
 
-At 125/90 MHz a 24-shot frame takes 12.288 us against the 11.555 us that the readout measured at 125/90/50 MHz
-(runs/bench_trial_3_0.rst). At 125/75 MHz the readout budget gives 28 shots with under 0.1 us in hand, so the
-least frame is the one that ``make review-pairing`` measured ``[[TBD: review-pairing at 125/75/50 MHz, the least
-frame, one shot less extended, readout time (runs/bench_trial_4_0.rst)]]``. A chip whose packer keeps clk_ro at
-75 MHz sets FRAME_SHOTS to that figure or more.
+At 125/90 MHz a 24-shot frame takes 12.288 us against a readout of 11.555 us, which ``make bench-trial`` and the
+sign-off bench run measured on 4.0's RTL at 125/90/50 MHz with no frame extended (runs/bench_trial_4_0.rst). At
+125/75 MHz the readout budget gives 28 shots with under 0.1 us in hand, so the least frame was measured. ``make
+review-pairing`` at 125/75/50 MHz runs 28-shot frames without extension and extends every 27-shot frame after the
+first to 54 shots, with FRAME_EXTENDED raised, each run checked against the model. The readout takes 14.244 us,
+so a 28-shot frame (14.336 us) keeps 0.092 us, about seven clk_ro cycles, in hand (runs/bench_trial_4_0.rst). A
+chip whose packer keeps clk_ro at 75 MHz sets FRAME_SHOTS to 28 or more, and a packer that holds ro_tready low
+for more than about seven clk_ro cycles in a frame can still extend 28-shot frames.
 
 The external delays stay 4.3 ns on ``fe_``, 6.0 ns on ``ro_`` and 10 ns on ``ahb_``, ``ctl_`` and ``rst_``.
 Rules counted in cycles keep their counts, so at 125 MHz the stop acknowledge comes within 40 clk_hist cycles

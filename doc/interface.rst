@@ -245,7 +245,7 @@ as 1. At FRAME_SHOTS of 24 or more with ro_tready high and no stop, no frame is 
 clock pairs of the releases, clk_hist at 103 MHz with clk_ro at 75 MHz, clk_hist at 120 MHz with clk_ro at
 90 MHz (release 3.0) and clk_hist at 125 MHz with clk_ro at 90 MHz (release 4.0). With clk_hist at 120 MHz and
 clk_ro at 75 MHz it holds from FRAME_SHOTS of 27, and 24-shot frames are extended. With clk_hist at 125 MHz and
-clk_ro at 75 MHz it holds from FRAME_SHOTS of ``[[TBD: least frame at 125/75 MHz, measured]]``, and shorter
+clk_ro at 75 MHz it holds from FRAME_SHOTS of 28, and shorter
 frames are extended.
 
 Readout stream

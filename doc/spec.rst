@@ -2631,7 +2631,8 @@ A HIST bank now holds four macros. We compared two ways of placing the extra add
   gets a wider one after its read data registers, and four more lanes carry their own forwarding logic.
 
 The trials placed each organization at 8.0 ns with scan flops, clock gates, OCV and the locked uncertainties,
-and with ideal clocks (runs/trial_4_0.rst).
+and with ideal clocks, in the twelve-macro floorplan (runs/org_trial_4_0.rst). Slacks are at the slow corner
+with wires estimated from placement.
 
 .. list-table::
    :header-rows: 1
@@ -2640,30 +2641,48 @@ and with ideal clocks (runs/trial_4_0.rst).
      - (a) two macros a memory
      - (b) eight lanes
    * - worst HIST read (macro A_DOUT to its capture register)
-     - +0.203 ns
-     - ``[[TBD: (b) HIST read slack at placement]]``
+     - +0.197 ns
+     - +0.464 ns
+   * - read selection in that path
+     - 0.274 ns
+     - none
    * - worst readout path
-     - ``[[TBD: (a) readout path slack at placement]]``
-     - ``[[TBD: (b) readout path slack at placement]]``
+     - +1.831 ns
+     - +2.024 ns
    * - worst path off the HIST read
-     - +0.95 ns (tracker)
-     - ``[[TBD: (b) worst path off the HIST read]]``
-   * - cells after synthesis
-     - 21,232
-     - ``[[TBD: (b) synthesized cells]]``
-   * - cells after placement
-     - ``[[TBD: (a) placed cells]]``
-     - ``[[TBD: (b) placed cells]]``
-   * - global route overflow
-     - ``[[TBD: (a) overflow after global route]]``
-     - ``[[TBD: (b) overflow after global route]]``
+     - +0.953 ns (tracker)
+     - +0.178 ns (column path, the frame control's header tag)
+   * - cells after synthesis (registers)
+     - 21,232 (7,424)
+     - 23,196 (8,188)
+   * - instances after placement, twelve macros included
+     - 29,973
+     - 32,670
+   * - utilization at the floorplan
+     - 57.0%
+     - 58.7%
+   * - global route overflow, first pass and final
+     - 4,347 and 0
+     - 4,469 and 0
+   * - global route wirelength
+     - 2.868 m
+     - 3.419 m
+   * - GCells at 80% or more in the northern and southern HIST channels
+     - 282 and 419
+     - 690 and 677
 
-We chose (a). ``[[TBD: comparison sentence, for example "(a) keeps +0.20 ns on the read at placement against
-(b)'s ... ns, with ... cells fewer and ... overflow against ..."]]``
+We chose (a). It meets the HIST read at placement by +0.197 ns without a lead, against (b)'s +0.464 ns, with
+1,964 fewer cells (764 fewer registers), 1.7 points less utilization, 16% less wire and about half as many
+GCells at 80% or more in the HIST channels. (b)'s worst path off the read lies in the frame control's header
+tag, whose RTL is the same in both. Small cells drive long wires there in (b)'s placement, and with the flow's
+own placement estimate that path keeps +0.777 ns in (b) against +1.538 ns for (a)'s worst column path, so we
+read it as placement noise rather than a cost of (b). The 0.27 ns that (b) gains on the read is not needed to
+close, and the change of (a) is confined to the memory wrapper.
 
 The read mux was costed at 0.2 to 0.3 ns, at the macro's output slew and the capture load, since the Liberty
-table's lightest point gives only 0.12 ns. At placement the worst read passes a sg13g2_nor2b and a sg13g2_a21o
-for 0.273 ns after the macro's 6.898 ns late clock-to-output, and keeps +0.203 ns with no lead.
+table's lightest point gives only 0.12 ns. At placement the worst read of (a) passes a sg13g2_nor2b and a
+sg13g2_a21o for 0.274 ns after the macro's 6.904 ns late clock-to-output, and keeps +0.197 ns with no lead. On
+the routed layout of S40a the selection took 0.183 ns from A_DOUT to the capture pin (runs/speed_scoping_4_0.rst).
 
 Organization (a) in the RTL. scr_sram_hist is one logical 1024x32 memory, with port A reading and port B
 writing, made of two scr_sram_hist_macro instances, u_lo and u_hi:
@@ -2672,8 +2691,13 @@ writing, made of two scr_sram_hist_macro instances, u_lo and u_hi:
   u_lo holds columns 0 to 31 and u_hi columns 32 to 63 of its memory's bins.
 - The register a_select takes a_addr[9] at every port-A read and keeps its value otherwise. A macro's read data
   hold from one of its reads to the next, so the selection points at the macro whose data are on the outputs
-  until the next read. The RMW captures rd_data in every cycle and the readout's zero-write test uses it, so a
-  selection that followed the address on a cycle without a read would change what it sees.
+  until the next read. A scratch comparison of rd_data with 3.0's over 100,000 cycles found no difference. The
+  RMW captures rd_data at every edge, but a count (at its increment stage) and the readout (its zero-write test
+  and beat data) use only the capture at the edge right after their read. At that edge a_men was high, so a
+  register loaded from a_addr[9] at every edge would select the same macro. Such a register changes rd_data
+  only in captures that are never used, and it cannot be seen at the HIST path's ports or at the block's. A
+  selection taken from the present address without a register does change the used data, on the cycle after
+  each read.
 - Each macro has its own clock gate (u_icg), whose enable is the OR of the port-A and port-B accesses that hit
   that macro. In scan mode the gate is held open, both MEN pins are held low and a_select is not loaded from the
   address.
@@ -2682,31 +2706,94 @@ HIST macro instances are therefore u_hist_path.g_rmw[k].u_rmw.u_sram.u_lo.u_macr
 gates ...u_sram.u_lo.u_icg and ...u_hi.u_icg. The RMW's forwarding compares whole 10-bit addresses, so its write,
 clear and forwarding rules act per physical macro as in 3.0. The block's behaviour at its ports is 3.0's cycle
 for cycle. The locked testbench shows it at the ports, and ``make hist-org-compare`` compares the HIST path with
-3.0's organization cycle for cycle under random stimulus. ``make hist-org-compare-broken`` must fail on a copy
-whose selection follows the address on a cycle without a read (runs/hist_org_4_0.rst).
-``[[TBD: hist-org-compare result (cycles, reads, writes, beats) and the broken copy's first mismatch]]``
+3.0's organization (taken from ecfc907 at run time) cycle for cycle under random stimulus, on the testbench's
+512x32 and 1024x32 models in the four-state simulator. Every output is compared twice a cycle, and unknown
+control outputs, acc_hit or count beats fail as well. Seeds 1 to 4 of a million clk_hist cycles each pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, per seed (runs/hist_org_4_0.rst)
+     - Seeds 1 to 4
+   * - shots
+     - 128,128 to 169,243
+   * - frames read out, beats
+     - 386 to 438, 417,111 to 469,573
+   * - count reads, readout reads, writes
+     - 611,729 to 660,672, 820,454 to 923,552, 798,175 to 843,220
+   * - forwarded counts
+     - 40,760 to 64,945
+   * - same-word read and write at one edge
+     - 23,428 to 36,507
+   * - overruns, extended frames
+     - 1,067 to 1,862, 52,199 to 71,234
+
+``make hist-org-compare-broken`` must fail on a copy whose read data are chosen by the present address in
+every cycle, and it fails at cycle 1475 on push_data. A copy whose a_select is loaded at every edge passes a
+million cycles. It is kept as a listed miss, because no comparison at the ports can fail on it (see above), and
+the hold rule itself would need a check inside scr_sram_hist. Organization (b)'s trial RTL passes seeds 1 to 4
+as well.
 
 The macro model. The testbench simulates the 512x32 with the locked two-port model (scr_sram_2p) instantiated
 at the macro's name with 9 address bits and a depth of 512 (tb/models/scr_sram_2p_512x32.sv), and with nothing
-else. We compared that model with the kit's own behavioural model of the 512x32 by reading both. No simulation
-ran the kit's model against it.
+else. We read the kit's behavioural model of the 512x32 against it and then simulated the two side by side in
+the four-state simulator, both ports on one clock, with directed cases and 20,000 random edges over 16 words
+(a scratch testbench outside the repository). The design reads on port A only, writes on port B only, and
+always writes whole words.
 
-- Read. With MEN and REN high and WEN low, both return the addressed word after the clock edge and hold it until
-  the next read on that port. Both start unknown.
-- Write. With MEN and WEN high both write the word, and with REN also high both return the written word on the
-  same port.
-- Byte mask. BM masks single bits, not bytes, in both: each written bit is DIN where BM is 1 and the old bit
-  where it is 0.
-- Same word from both ports at one edge. The kit's model has no conflict handling. A read of the word that the
-  other port writes at that edge returns the old word, and of two writes to one word the port evaluated last
-  wins. The locked model makes that read unknown in a four-state simulator, and in Verilator a word that differs
-  in every byte from both the old and the new word, because the macro does not define it. Two writes behave as
-  in the kit's model. The design never uses such a read (Column path).
-- Pins. Both switch to the BIST pins when BIST_EN is 1, and the kit's model ignores DLY. The locked model also
-  raises an error at a rising clock with DLY not at 1, BIST_EN not at 0, no access on either port, or an
-  unknown control, address, mask or written data bit.
+.. list-table::
+   :header-rows: 1
 
-The locked model is thus stricter than the kit's at a port conflict and equal to it everywhere else.
+   * - Case
+     - Kit's behavioural model
+     - Locked model
+     - Simulation
+   * - Read (MEN and REN high, WEN low)
+     - A_DOUT or B_DOUT loads the addressed word at the edge and holds it until the port's next read
+     - the same
+     - equal
+   * - Write (MEN and WEN high)
+     - the word takes DIN under the mask at the edge
+     - the same
+     - equal
+   * - Mask
+     - one BM bit per data bit, not per byte
+     - the same
+     - equal
+   * - Write with REN also high
+     - the port's data out returns the merged word
+     - the same
+     - equal
+   * - Two writes to one word from both ports at one edge
+     - the port evaluated last wins, which the language leaves open
+     - the same
+     - equal in this simulator
+   * - Power-up
+     - array and data out unknown until written or read
+     - the same
+     - equal
+   * - Read of the word that the other port writes at the same edge
+     - the old word, because the write lands after both ports have sampled the array
+     - X in a four-state simulator, and in Verilator a word that differs in every byte from both the old and
+       the new word
+     - old word against X
+   * - Pin checks at each edge
+     - none; an unknown enable counts as no access, DLY is ignored, BIST_EN switches to the BIST pins
+     - an error on DLY not at 1, BIST_EN not at 0, an unknown enable, unknown controls, address, mask or
+       written data, and an edge with no access on either port (a clock gating fault)
+     - not exercised
+   * - Random reads and writes without a same-word read during a write
+     -
+     -
+     - equal at every one of 20,000 edges
+
+The two models therefore differ only where the real macro has no defined result. The kit's model is ideal
+there, so a design that used such read data would pass with it and fail on silicon. The locked model makes that
+data unusable, so any use of it shows up as a mismatch in the bench. The RMW reads a word that port B writes
+at the same edge whenever two counts of one word follow each other closely, and it discards that read data in
+favour of the count in flight (Column path). The readout never reads the word that it writes at the same edge,
+since its addresses differ from beat to beat. ``make hist-org-compare`` meets 23,428 to 36,507 such same-word
+reads and writes per million cycles with every compared output known.
 
 Grade and goals
 ~~~~~~~~~~~~~~~
@@ -2876,14 +2963,44 @@ The budget of Release 3.0, Clock pairing and frame length, gives the readout at 
      - 28 shots (14.336 us, 0.077 us in hand)
 
 At 125/90 MHz ``make bench-trial`` of 3.0 measured the readout at 11.555 us, with every run passing
-(runs/bench_trial_3_0.rst), so 24-shot frames (12.288 us) run without dead time with 0.733 us in hand.
+(runs/bench_trial_3_0.rst), so 24-shot frames (12.288 us) run without dead time with 0.733 us in hand. 4.0's
+RTL gives the same 11.555 us at 125/90/50 MHz in ``make bench-trial`` and in the sign-off bench run, and no
+frame is extended (runs/bench_trial_4_0.rst).
 
 At 125/75 MHz the margin is thin. 27 shots (13.824 us) are short of the readout, and 28 shots keep under 0.1 us by
 the budget. The least frame is therefore measured, not taken from the budget. ``make review-pairing`` runs
 the review bench at 125/75/50 MHz with the least frame, which must not be extended, and with one shot less,
 which must be, each checked against the model, and ``make review-pairing-broken`` must fail one shot either
-side. ``[[TBD: least frame without dead time at 125/75/50 MHz, measured, with the measured readout and the
-time in hand (runs/bench_trial_4_0.rst)]]``
+side. The runs measured 28 shots as the least frame without dead time at 125/75/50 MHz
+(runs/bench_trial_4_0.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, make review-pairing, seed 1, four-state
+     - 28 shots
+     - 27 shots
+   * - frame
+     - 14.336 us
+     - 13.824 us
+   * - frames checked, extended
+     - 11, 0
+     - 11, 10 (54 shots each)
+   * - FRAME_EXTENDED events
+     - 0
+     - 11
+   * - readout, boundary to the frame's last beat
+     - 14.244 us
+     - 14.245 us
+   * - last beat to the next boundary, least
+     - +0.092 us
+     - -0.421 us
+
+The two-state build gave the same readout, 14.243 to 14.245 us, at seeds 1 to 8. 28-shot frames therefore keep
+0.092 us, about seven clk_ro cycles, in hand, which the budget's 0.077 us had foreseen. The readout time is set
+by its clk_ro beats and not by the traffic, so a readout stalled by ro_tready for more than about seven clk_ro
+cycles in a frame can extend 28-shot frames. ``make review-pairing-broken`` fails the steady run at 27 shots and
+the extended run at 28 shots, as it must.
 
 Floorplan
 ~~~~~~~~~
@@ -2942,8 +3059,48 @@ The stacks take the core's height as follows (from the LEF sizes):
 x 928.26 um, held at 10% density, so that the tracker core stays west of it as in 3.0. The 40 um between the
 HIST pairs lie entirely in the halos. The core west of the macros (about 953 x 1,675 um beside the HIST stack)
 and the channels hold the standard cells. The 81 um of rows between the stacks are checked for congestion at
-global route: ``[[TBD: overflow and worst GCell usage between the stacks and in each channel, with the
-congestion map (runs/floorplan_4_0.rst)]]``
+global route. ``make congestion-map`` routes the tree stage's layout of the first 4.0 build (the layout of S40a)
+globally with the routing stage's layers and adjustments, and ends without overflow (runs/floorplan_4_0.rst).
+A GCell at 100% is at the most that the router allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, GCells clear of the macros
+     - GCells
+     - Worst usage, Metal2 / 3 / 4 / 5
+     - GCells at 100%
+   * - HIST channel, bank 0
+     - 3,072
+     - 100 / 94 / 100 / 89%
+     - 93
+   * - HIST back-to-back gap
+     - 960
+     - 100 / 41 / 100 / 35%
+     - 22
+   * - HIST channel, bank 1
+     - 3,072
+     - 100 / 100 / 100 / 100%
+     - 116
+   * - whole gap between the stacks
+     - 3,152
+     - 100 / 53 / 100 / 39%
+     - 15
+   * - rows inside the halos between the stacks
+     - 1,970
+     - 80 / 39 / 80 / 39%
+     - 0
+   * - PROF channel
+     - 3,152
+     - 100 / 100 / 100 / 100%
+     - 158
+
+The full GCells of the channels lie mostly on Metal2 toward each channel's west end, where it meets the
+standard-cell area. In the gaps they are the vertical tracks between the two macro columns. The rows between
+the stacks are never full, and they hold no cell in the final layout, because the legalizer keeps every cell
+out of a partial blockage, so the band's 10% acts as a keep-out. The routing stage's own global route of that
+build ended without overflow, with its tightest window at 97% at the PROF channel's west end, where 3.0's had
+ended 32 tracks over. runs/congestion_4_0.png maps the usage.
 
 Utilization (R40-1). The outline was fixed at 1.0's RTL freeze at 53% of that netlist's instances, and the
 53% stays the met and recorded figure of that sizing. The derivative keeps the outline, because the chip's
@@ -2980,9 +3137,15 @@ without cutting function. The floorplan log gives::
   FLOORPLAN instances 2238852 um2, die 2364.00 x 1697.22 um, core 2343.84 x 1674.54 um, utilization 57.0 %
 
 ``make floorplan-check`` therefore holds the frozen die and core exactly and the utilization at the floorplan
-at 57.0% ``[[TBD: tolerance of the floorplan check]]``, with twelve macros, their orientations and pin sides.
-``make floorplan-check-broken`` must fail on a floorplan off the outline and on one off the derived utilization.
-With option (b) the figure would be higher by its extra lanes.
+at 57.0% within 0.5 points, with twelve macros, their orientations and pin sides. The band of 0.5 points is
+19,600 um2, about 3% of the standard-cell area. It leaves room for resynthesis, but a macro more or less (3.8
+points for a 512x32) or a netlist that grows by more than 3% fails, and the derivation must then be made again.
+``make floorplan-check-broken`` must fail on a floorplan off the outline and on one off the derived
+utilization. On the first 4.0 build (the layout of S40a) the check gives 57.04% at the floorplan and 58.88%
+after placement, and the broken target fails a die grown east by one margin (10.08 um) on the outline alone and
+a floorplan with all 7,424 scan flops at drive 2 on its utilization of 57.73% alone (runs/floorplan_4_0.rst).
+That upsizing, 0.69 points, would have passed the freeze's band of 1 point. Organization (b) would have taken
+58.7% at the floorplan (runs/org_trial_4_0.rst).
 
 Verification of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3002,24 +3165,38 @@ Verification of release 4.0
      - RTL: 12 of 12, 1,953,003 shots/s; ``[[TBD: synthesized and final netlist]]``
    * - coverage and mutants
      - 100% line and branch or each gap listed, mutants no worse than 3.0 (29 of 30 and 20 of 20)
-     - ``[[TBD: coverage and mutants (runs/mutants_4_0.rst)]]``
+     - lines 808 of 808 and branches 333 of 333 by the design's own bench alone (runs/bench_trial_4_0.rst);
+       default draw 29 of 30 and 20 of 20 with the review bench, 28 of 30 by the design's own bench alone, one
+       short of 3.0 (mutant 22, FRAME_EXTENDED's pulse, caught by the review bench's swap_in_flight) and listed
+       as a miss; the survivor (window-file entry 17 never reset) listed as in 3.0; seeds 2 to 5 each at least
+       as good as 3.0's draw of the same seed, and none of their 15 mutants in the split memory survives
+       (runs/mutants_4_0.rst)
    * - ``make hist-org-compare`` and its broken copy
      - the HIST path equal to 3.0's organization cycle for cycle
-     - ``[[TBD: hist-org-compare]]``
+     - seeds 1 to 4 of a million cycles pass; the copy with the selection from the present address fails at
+       cycle 1475; a copy whose a_select is loaded at every edge is not caught and stays a listed miss
+       (runs/hist_org_4_0.rst)
    * - ``make formal``, formal-skips, formal-window-reset, lane-equiv and review-broken, with their broken
        copies
      - the proofs and review runs on the 4.0 RTL
-     - ``[[TBD: formal results]]``
+     - HIST clear proofs on the two macros of each memory: unit0 to unit3 and after_clear pass, both
+       witnesses are reached (the upper macro's at step 83), and formal-skips-broken's copies fail; make
+       formal's eight tasks pass and formal-broken's copies fail; formal-window-reset passes and its copies
+       fail; lane-equiv proves 377 of 377 cells and its broken copy leaves 1 unproven (runs/hist_org_4_0.rst);
+       review-broken: 13 copies each fail, the sources pass every run (runs/mutants_4_0.rst); formal-words not
+       run
    * - ``make clock-check`` and ``make clock-lead-broken``
      - eight leads, skew with 24 macro pins, insertion, the five reset margins, and a failure on a copy without
        the lead
      - ``[[TBD: clock check (runs/clock_lead_4_0.rst)]]``
    * - ``make bench-trial``
      - every run at 103/75/50 and 120/90/50 MHz
-     - ``[[TBD: bench-trial (runs/bench_trial_4_0.rst)]]``
+     - 30 of 30 pass, each run with 3.0's check count at the same grade, and 15 of 15 at 125/90/50 MHz for
+       comparison (runs/bench_trial_4_0.rst)
    * - ``make review-pairing``
      - the least frame without dead time and one shot less extended at 125/75/50 MHz
-     - ``[[TBD: review-pairing]]``
+     - at 125/75/50 MHz 28-shot frames run without extension (0.092 us in hand) and 27-shot frames are
+       extended to 54 shots; review-pairing-broken fails both at 27 and 28 shots (runs/bench_trial_4_0.rst)
    * - ``make floorplan-check`` and floorplan-check-broken
      - frozen outline, derived utilization, twelve macros
      - ``[[TBD: floorplan check and its two failures]]``
