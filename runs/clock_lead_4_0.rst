@@ -13,6 +13,40 @@ row says otherwise, with the scripts and make targets of a229519, for example::
 
     make clock-check BUILD=build/h5_main40 -o build/h5_main40/final.odb
 
+
+The release layout is not this one. S40a missed clk_hist skew (below), and the tree and ECO stages were
+changed for S40b (flow of 262d0c9, final DEF 87b0c65f..., runs/layout_4_0.rst). On S40b's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S40a (this record)
+     - S40b (release layout)
+   * - leads, slow, eight macros
+     - 0.110 to 0.171 ns
+     - 0.136 to 0.173 ns
+   * - clk_hist skew, 24 macro clock pins counted, slow / fast
+     - 0.756 / 0.574 ns
+     - 0.582 / 0.427 ns
+   * - clk_hist insertion, slow
+     - 2.618 ns
+     - 2.420 ns
+   * - reset margins, slow / fast
+     - 0.181 to 0.217 / 0.076 to 0.090 ns
+     - 0.176 to 0.217 / 0.074 to 0.090 ns
+   * - hold cells at the HIST inputs
+     - 216 (137 delay cells, 79 hold buffers)
+     - 236 on 159 of 416 pins (143 delay cells, 93 hold buffers)
+   * - fast hold at the HIST inputs: data / enable / gate enable / read
+     - +0.090 / +0.122 / +0.219 / +1.900 ns
+     - +0.066 / +0.086 / +0.297 / +1.965 ns
+   * - make clock-check
+     - CLOCK CHECK FAILED (skew)
+     - CLOCK CHECK PASSED
+
+make clock-lead-broken and reset-margin-broken were run again on S40b's layout (runs/release_4_0.rst).
+
 Build
 -----
 

@@ -8,6 +8,54 @@ the next grade up, clk_hist 133 MHz (7.5 ns) with clk_ro at 100 MHz (10.0 ns), b
 is given for reference. Nothing in the layout or the netlist was changed, so the figures show where 4.0
 as built stands at 133 MHz. They are recorded here and are not signed off.
 
+
+SC40 below was run on S40a's layout. The release layout is S40b's (runs/layout_4_0.rst), whose tree and ECO
+stages changed to bring clk_hist skew under 0.6 ns. SC40b is the same make speed-scoping on S40b's layout
+(final DEF 87b0c65f..., the views' SPEF), outside sign-off, and ended SPEED SCOPING DONE. Slow corner, setup
+slack by class in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 125 MHz (4.0)
+     - 133 MHz, clk_ro 100 MHz
+     - 120 MHz
+   * - hist_read
+     - +0.425
+     - -0.075 (15 endpoints, -0.417 ns in sum)
+     - +0.758
+   * - prof_read
+     - +1.379
+     - +0.879
+     -
+   * - ingress
+     - +1.436
+     - +0.936
+     -
+   * - readout_ready
+     - +1.595
+     - +0.484
+     - +1.595
+   * - column_logic
+     - +1.082
+     - +0.582
+     -
+   * - tracker_logic
+     - +1.047
+     - +0.547
+     -
+   * - clk_hist skew, slow (registers alone)
+     - 0.562 (0.376)
+     - 0.562 (0.376)
+     -
+
+The HIST read splits at 125 MHz into a macro latency of 1.977 ns, a capture latency of 2.144 ns, clock to
+output 6.942 ns, 0.276 ns of read selection and wire, 0.318 ns of setup, 0.292 ns of uncertainty and a
+0.086 ns reconvergence credit. At 133 MHz the read needs up to 0.075 ns more lead; with the leads now at 0.12 to
+0.19 ns by the scoping script's own measure, the clock check's 0.20 ns window and the 0.6 ns skew target leave
+no room for it, so 133 MHz wants a faster read selection or an earlier southern-channel tree, not more lead.
+
 Run SC40
 --------
 
