@@ -7,7 +7,152 @@ is commit 84193de, whose make signoff builds and signs off 1.0 and then the 1.1 
 commit 832fcb2. Release 2.1 is commit 1bdf80a, whose make signoff builds and signs off 2.0 and then the 2.1 ECO
 layout. Release 2.2 is commit c5e5559. Its ``make release-layout`` builds 2.1's final layout from 1bdf80a and
 checks that the DEF comes out as released; the frozen check holds 2.2's boundary against it. Release 3.0 is
-commit ecfc907, whose ``make release-layout`` builds 2.2's final layout from c5e5559 in the same way.
+commit ecfc907, whose ``make release-layout`` builds 2.2's final layout from c5e5559 in the same way. Release
+4.0 is commit d51c219, whose ``make release-layout`` builds 3.0's final layout from ecfc907.
+
+Release 4.0
+-----------
+
+Release 4.0 of Magelang-SCR is commit d51c219, the 125 MHz derivative of 3.0: clk_hist at 125 MHz, clk_ro at
+90 MHz and clk_ahb at 50 MHz, with 3.0's function, register map, ports, pins, pin order and outline and ID
+version 0x06 (Magelang-SCR specification, Release 4.0). Each logical 1024x32 HIST memory is built from two
+512x32 macros with a registered read selection, so the block holds twelve macros, and each HIST macro's clock
+leads its read capture registers from a spine in its channel.
+
+One clean clone of the commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release``, which
+builds 3.0's final layout from its commit for the frozen check, builds 4.0 from RTL to GDS with its views,
+equivalence and own checks, signs it off and measures the spares' power, and then ``make sdc-check model-check
+lef-compare`` (runs/release_4_0.rst, run R40, 22 minutes in all). The sign-off run applied the release bars
+and ended::
+
+  SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
+
+3.0's final DEF came out as released (c37b3c70...), and 4.0's final DEF has the SHA-256 of S40b, the working
+build that recorded the sign-off figures (87b0c65f...). Every view below comes from R40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/magelang_scr
+     - Bytes
+     - SHA-256
+   * - GDS
+     - final.gds
+     - 53,738,928
+     - 01ca18fb00ed31f7764968da0fa72d6bc05960454da92258bcc89a9666e4b7d6
+   * - LEF (outline and pins equal to 3.0's)
+     - views/magelang_scr.lef
+     - 343,843
+     - f1c96788e7b89af894d756e50795175cc4bd8faf042217dc48fc507a41007572
+   * - Liberty, slow (1.08 V, 125 C)
+     - views/magelang_scr_slow.lib
+     - 2,208,295
+     - f5fa38a25a22644ec936edad21131ea7768c9edc2f1a7ae88ddba273675c6c43
+   * - Liberty, fast (1.32 V, -40 C)
+     - views/magelang_scr_fast.lib
+     - 2,209,612
+     - bed53674bba93ce579b9a4f108e1cb4379ecfd4572139b09b74625f9a259217f
+   * - netlist
+     - views/magelang_scr.v
+     - 8,229,378
+     - e5fa06e9766fa0ad4a91d97c5ea429df55ed8e31f9954cbd3167b00e821d6553
+   * - SPEF, slow
+     - views/magelang_scr.slow.spef
+     - 58,202,462
+     - 4b1dd8a53ae35c0e38a25fee3416096433871d6b1a12077f6480865131302503
+   * - SPEF, fast
+     - views/magelang_scr.fast.spef
+     - 58,202,462
+     - 4b1dd8a53ae35c0e38a25fee3416096433871d6b1a12077f6480865131302503
+   * - SDC, func
+     - views/magelang_scr.func.sdc
+     - 447,715
+     - ccc27b05934290f6fbbe8b49d252f6cbe8054925cd768713f6d4ba00ac0a6f3e
+   * - SDC, shift
+     - views/magelang_scr.shift.sdc
+     - 451,307
+     - 4901983c8cb274536bdd6f4089c2ea668eee0e6ce28fb196408a4ce7fe68219a
+   * - final DEF
+     - final.def
+     - 52,306,049
+     - 87b0c65f5ff6ddd96332d39ea1550b5441a45899d14e9db84920b3b846af55e8
+
+The views checks on them::
+
+  SDC func  slow setup +0.425 ns  hold +0.172 ns  router +0.425 / +0.171 ns
+  SDC func  fast setup +2.593 ns  hold +0.081 ns  router +2.593 / +0.081 ns
+  SDC CHECK PASSED
+  MODEL CHECK PASSED
+  LEF COMPARE PASSED: outline 2364.0 x 1697.22 um, 636 pins, 766 shapes equal
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.0 (R32)
+     - 4.0 (R40)
+     - Source
+   * - clk_hist, clk_ro, clk_ahb
+     - 8.333, 11.111, 20 ns
+     - 8.0, 11.111, 20 ns
+     - sign-off goals
+   * - worst setup slack (HIST read, slow)
+     - +0.121 ns
+     - +0.473 ns
+     - sign-off slack
+   * - worst hold slack (func, fast)
+     - +0.047 ns
+     - +0.040 ns
+     - sign-off slack
+   * - throughput on the workload
+     - 1,875,200 shots/s
+     - 1,953,000 shots/s
+     - sign-off bench
+   * - power on the workload (typical corner)
+     - 81.92 mW
+     - 75.68 mW
+     - sign-off power
+   * - spares' power
+     - 0.067 mW
+     - 0.062 mW
+     - make spare-power
+   * - HIST macro clock lead (slow)
+     - 0.149 to 0.151 ns (four macros)
+     - 0.136 to 0.173 ns (eight macros)
+     - make clock-check
+   * - clk_hist skew and insertion (slow)
+     - 0.477, 2.201 ns
+     - 0.582, 2.420 ns
+     - make clock-check
+   * - events' reset margin, worst (slow, fast)
+     - +0.174, +0.072 ns
+     - +0.176, +0.074 ns
+     - make clock-check
+   * - synthesized cells
+     - 20,850
+     - 21,220
+     - sign-off size
+   * - floorplan utilization
+     - 53.18 %
+     - 57.04 % (derived target 57.0 +- 0.5 %)
+     - make floorplan-check
+   * - frozen items (ports, pins, pin order, outline)
+     - 4 of 4 against 2.2's
+     - 4 of 4 against 3.0's
+     - sign-off frozen
+
+Changes since 3.0:
+
+- Clocks: the 125 MHz grade, with the locked uncertainties and port budgets as floors.
+- Registers: ID 0x534306WW; every other register and rule as 3.0.
+- RTL: each logical HIST memory is two 512x32 macros split on address bit 9, each behind its own clock gate,
+  with the read data chosen by a register that keeps the last read's macro; the block's ports behave as 3.0's
+  cycle for cycle (runs/hist_org_4_0.rst).
+- Layout: a new implementation with twelve macros in 3.0's outline, so a full mask set. The HIST macros stand
+  as two back-to-back pairs of rows, each pair's channel has a clock spine for its four macro gates, and the
+  tree's upper nets are wide.
+- Timing model: the grade's periods and every arc can move (Magelang-SCR integration notes, Release 4.0).
 
 Release 3.0
 -----------
