@@ -698,8 +698,9 @@ two minor ones were shown, each with its failing case, and the plan was correcte
      - the plan quotes the measured 11.555 us; the conclusion, 24-shot frames without dead time, stands
      - the specification's pairing (Release 4.0, Clock pairing and frame length), from ``make bench-trial`` of
        3.0 at 125/90/50 MHz (runs/bench_trial_3_0.rst); the bench runs of the 4.0 sign-off at 125/90/50 MHz
-     - quoted: 24 shots take 12.288 us against 11.555 us of readout, 0.733 us in hand; ``[[TBD: 4.0 sign-off
-       bench at 125/90/50 MHz, shots/s and frames extended]]``
+     - quoted: 24 shots take 12.288 us against 11.555 us of readout, 0.733 us in hand; S40b's bench passes 17
+       of 17 at 125/90/50 MHz with 1,953,000 shots/s (runs/layout_4_0.rst), and the sign-off bench run on 4.0's
+       RTL reads each 24-shot frame out in 11.555 us with no frame extended (runs/bench_trial_4_0.rst)
 
 The review also checked these figures by reading alone, without a run:
 
@@ -726,5 +727,33 @@ It did not check:
 - scan chain balance with the organization's new cells;
 - recovery and removal at 125 MHz beyond SC30's +2.104 ns.
 
-``[[TBD: how the 4.0 runs settle the points left unchecked: congestion between the stacks, IR drop with the
-twelve macros, chain balance, recovery and removal at 125 MHz]]``
+The 4.0 runs settle these points:
+
+- Sign-off's own extraction. S40b, the release candidate's layout, passes sign-off's slack check at every corner
+  in both modes (42 of 42), with setup +0.473 ns on the HIST read and hold +0.040 ns in func mode at the fast
+  corner (runs/layout_4_0.rst).
+- PROF, tracker and readout timing. On S40b's layout at 125 MHz the PROF read keeps +1.379 ns, the column path
+  logic +1.082 ns, the tracker lane +1.047 ns and the readout's tready path +1.595 ns (SC40b,
+  runs/speed_scoping_4_0.rst).
+- Congestion between the stacks. The global route of the first 4.0 build ends without overflow, and the 81.52 um
+  of rows inside the halos reach 80% on Metal2 and Metal4 at most and are never full. They hold no cell, since
+  the legalizer keeps every cell out of the band's partial blockage. The channels carry the full GCells, mostly
+  on Metal2 (runs/floorplan_4_0.rst).
+- IR drop. ``make ir-estimate`` on S40b's layout solves all 36 supply pins of the twelve macros and gives 0.220%
+  on VDD and 0.221% on VSS at the typical corner against 3% (runs/layout_4_0.rst), and on the first build 0.173
+  to 0.221% over both corners and both activities (runs/floorplan_4_0.rst). ``make ir-estimate-broken`` fails all
+  twelve macros when VDDARRAY! is left off VDD.
+- Chain balance. S40b's scan shift passes through all eight chains, with 1,210 or 1,211 flops on each of the six
+  clk_hist chains, 139 on the clk_ro chain and 168 on the clk_ahb chain (the scan shift run of S40b).
+- Recovery and removal. On S40a's layout recovery keeps 1.258 ns or more and removal 0.103 ns or more at every
+  grade and corner (SC40, runs/speed_scoping_4_0.rst).
+- The selection's hold rule. The reading above was wrong. rd_data is captured at every edge, but a count and the
+  readout's zero test use only the capture at the edge right after their read, where a register loaded at
+  every edge would select the same macro. The rule keeps rd_data equal to 3.0's, but no comparison at the ports
+  can see it, so such a copy is a listed miss of ``make hist-org-compare``, whose broken copy takes the selection
+  from the present address instead (runs/hist_org_4_0.rst).
+
+The runs found two points that the review had not raised. 3.0's lead taps, moved to eight macros, loaded the
+clk_hist trunk and took skew to 0.756 ns on S40a, which the tree and ECO stages then answered with a spine for
+each HIST channel (runs/clock_lead_4_0.rst, runs/layout_4_0.rst). The mutant draw's FRAME_EXTENDED mutant
+escapes the locked testbench at 125 MHz and is caught only by the review bench (runs/mutants_4_0.rst).

@@ -1134,14 +1134,15 @@ Release 4.0
 
 Release 4.0 is the 125 MHz derivative of release 3.0 (Magelang-SCR specification, Release 4.0). It has 3.0's
 function, and the chip takes it in place of 3.0 in the same four placements with the faster clk_hist. The
-figures below are those of ``[[TBD: sign-off run of the 4.0 release candidate]]`` and of the checks on its layout,
-unless another run is named. For the chip:
+figures below are those of S40b, the release candidate's sign-off run (SIGNOFF PASS, 30 checks, with
+``--record``, runs/layout_4_0.rst), and of the checks on its layout, unless another run is named. The clean
+release build R40 of d51c219 made the same final DEF (runs/release_4_0.rst). For the chip:
 
 - Registers: ID reads 0x534306WW (0x53430606 at W = 6). Every other register and rule is that of 3.0
   (Magelang-SCR interface, Registers).
 - Boundary: ports, pins with their layers and shapes, pin order and outline are those of 3.0, held by sign-off's
-  frozen table against 3.0's final layout rebuilt from ecfc907. ``[[TBD: make lef-compare against 3.0's
-  abstract, outline, pins and shapes]]``
+  frozen table against 3.0's final layout rebuilt from ecfc907 (4 of 4 in S40b and R40). ``make lef-compare``
+  on R40's abstract against 3.0's passes: outline 2364.0 x 1697.22 um, 636 pins and 766 shapes equal.
 - Masks: the macros, placement, clock tree and routing are new, so 4.0 needs a full mask set.
 
 Each grade runs the block at one pair of clk_hist and clk_ro, with clk_ahb at 50 MHz. A frame of the least
@@ -1222,13 +1223,16 @@ TopMetal2 straps.
 
 The outline is the one fixed at 1.0's RTL freeze at 53% utilization. 4.0 keeps it, since the chip's four
 placements depend on it, and its larger macros fill 57.0% of the core at the floorplan (Magelang-SCR
-specification, Release 4.0, Floorplan). ``[[TBD: utilization after placement, from make floorplan-check]]``
+specification, Release 4.0, Floorplan). S40b's floorplan check gives 57.04% at the floorplan and 58.88% after
+placement.
 
 Power
 ~~~~~
 
-Power of release 4.0 on the workload at 125/90/50 MHz, from sign-off's power instance report of ``[[TBD: sign-off
-run with the power analysis]]`` (typical corner, 1.20 V, 25 C). The SRAM share rests on the kit's single-valued
+Power of release 4.0 on the workload at 125/90/50 MHz, from sign-off's power instance report of S40a, the first
+4.0 layout, split by group with the project's scripts (P40, runs/power_4_0.rst, typical corner, 1.20 V, 25 C).
+The release layout S40b gives 75.68 mW in all, 0.03 mW more than S40a, and its spares draw 0.062 mW
+(runs/layout_4_0.rst). S40b's split by group was not taken. The SRAM share rests on the kit's single-valued
 internal power and the activity is zero-delay, so every figure is an estimate. Four copies are four times one
 copy, with each stripe taken to see the workload's traffic.
 
@@ -1236,55 +1240,96 @@ copy, with each stripe taken to see the workload's traffic.
    :header-rows: 1
 
    * - Group
-     - 4.0, one copy
-     - 4.0, four copies
+     - 4.0 (S40a), one copy
+     - 4.0 (S40a), four copies
      - 3.0, one copy
    * - SRAM macros
-     - ``[[TBD: SRAM macros, one copy]]``
-     - ``[[TBD: SRAM macros, four copies]]``
+     - 28.68 mW
+     - 114.7 mW
      - 36.23 mW
    * - clock network (tree buffers, clock gates, lead buffers)
-     - ``[[TBD: clock network, one copy]]``
-     - ``[[TBD: clock network, four copies]]``
+     - 10.01 mW
+     - 40.0 mW
      - 10.03 mW
    * - registers (spare flops included)
-     - ``[[TBD: registers, one copy]]``
-     - ``[[TBD: registers, four copies]]``
+     - 32.17 mW
+     - 128.7 mW
      - 31.13 mW
    * - combinational cells
-     - ``[[TBD: combinational cells, one copy]]``
-     - ``[[TBD: combinational cells, four copies]]``
+     - 4.79 mW
+     - 19.2 mW
      - 4.54 mW
    * - total
-     - ``[[TBD: total, one copy]]``
-     - ``[[TBD: total, four copies]]``
+     - 75.65 mW
+     - 302.6 mW
      - 81.93 mW
    * - spares' share, included above (limit 0.4 mW)
-     - ``[[TBD: spares' share, one copy]]``
-     - ``[[TBD: spares' share, four copies]]``
+     - 0.062 mW
+     - 0.25 mW
      - 0.067 mW
 
-The goal of 4.0 is 99.0 mW a copy, 396 mW for four. ``[[TBD: energy per shot against 3.0's 43.69 nJ, and the
-eight 512x32 macros' share against the four 1024x32's]]`` ``[[TBD: static drop inside the block, worst rail]]``
+The goal of 4.0 is 99.0 mW a copy, 396 mW for four. S40a takes 38.73 nJ a shot against 3.0's 43.69 nJ (11.3%
+less), and S40b's 75.68 mW at 1,953,000 shots/s gives 38.75 nJ. By sign-off's figures the eight 512x32 macros
+draw 5.67 mW, 7.5% of the block, where the four 1024x32 drew 13.99 mW, 17.1%. That drop is partly an artefact:
+the analysis weights each macro's clock energy by the time its enable is high, not by its state at the clock
+rises. Priced at each rise with the Liberty access energies, the eight 512x32 do the same work as the four
+1024x32 for 26% less energy (15.57 against 20.36 mW), and the block would draw about 88.0 mW a copy, 352 mW for
+four, still under the goal (runs/power_4_0.rst). The static drop inside the block, by ``make ir-estimate`` on
+S40b's layout with the supply fed at the TopMetal2 strap ends, is 0.220% on VDD and 0.221% on VSS at the typical
+corner with default activity, with every supply pin of the twelve macros in the solution (runs/layout_4_0.rst).
+Over both corners and both activities on the first 4.0 build it stays within 0.171 to 0.221% (runs/floorplan_4_0.rst),
+and sign-off's own figure on S40a, which holds the straps ideal, is 0.061%.
 
 Timing model
 ~~~~~~~~~~~~
 
 The views are written as in 3.0, and the SDC written for each mode carries 4.0's periods (8.0, 11.111 and
 20 ns). ``make model-check`` takes the grade's periods from the func constraints, so 3.0's views do not pass it
-at 4.0's grade. ``[[TBD: model-check on 4.0's views, the largest difference from the flat block, and
-sdc-check]]``
+at 4.0's grade. On R40's views ``make model-check`` passes, and ``make sdc-check`` agrees with the router within
+1 ps: setup +0.425 ns and hold +0.172 ns at the slow corner, +2.593 and +0.081 ns at the fast one, in func mode
+(runs/release_4_0.rst). The check's figures per port group, the largest difference from the flat block among
+them, were not recorded for 4.0. On S40a's views the check held every port group within its bound in four
+placements at both corners (runs/speed_scoping_4_0.rst).
 
 The model differs from 3.0's in these ways:
 
 - The clk_hist period is 8.0 ns. clk_ro and clk_ahb keep 3.0's periods.
 - The twelve macros and the new placement and clock tree lie inside the block, but each port delay in the
-  hand-off SDC counts from another reference register, at another latency. ``[[TBD: reference registers and
-  latencies of 4.0 against 3.0's (u_tracker.lane_leak[11], u_ro_stream.ro_tdata[4], u_ahb_regs.ro_ack_delay)]]``
+  hand-off SDC can count from another reference register, at another latency. 4.0's reference registers and
+  latencies were not recorded against 3.0's (u_tracker.lane_leak[11], u_ro_stream.ro_tdata[4],
+  u_ahb_regs.ro_ack_delay), so the chip must take them from 4.0's hand-off SDC and not from 3.0's.
 - Each of the eight HIST macros' clocks leads its read capture registers by 0.10 to 0.20 ns inside the block.
 - The slack at the ``fe_`` ports is smaller by the period's loss on clk_hist, since the external delay stays
-  4.3 ns. ``[[TBD: port slack table of the model check, 3.0 against 4.0, setup slow and hold fast]]``
+  4.3 ns. The model check's port slacks were not recorded for 4.0. The flat block's ``fe_`` inputs keep
+  +1.436 ns of setup at the slow corner on S40b's layout (ingress class, SC40b, runs/speed_scoping_4_0.rst),
+  against +1.386 ns on 3.0's layout at 125 MHz (SC30).
 
 Clock insertion and skew (``make clock-check`` on the release candidate's layout, func mode), with the 24 macro
-clock pins counted as clk_hist sinks: ``[[TBD: clk_hist, clk_ro and clk_ahb insertion and skew at both
-corners]]``. The limits are 2.7 ns insertion and 0.6 ns skew per domain.
+clock pins counted as clk_hist sinks, from S40b's clock check (R40 gives the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, slow
+     - Skew, slow
+     - Insertion, fast
+     - Skew, fast
+   * - clk_hist
+     - 2.420 ns
+     - 0.582 ns
+     - 1.295 ns
+     - 0.427 ns
+   * - clk_ro
+     - 1.287 ns
+     - 0.040 ns
+     - 0.574 ns
+     - 0.032 ns
+   * - clk_ahb
+     - 0.656 ns
+     - 0.010 ns
+     - 0.293 ns
+     - 0.008 ns
+
+The limits are 2.7 ns insertion and 0.6 ns skew per domain. clk_hist stays 0.018 ns inside the skew limit with
+the HIST macro clock pins and their lead counted (runs/layout_4_0.rst).

@@ -2893,41 +2893,74 @@ The lead of 3.0 stays, over eight macros. Both macros of memory k lead the same 
 (u_hist_path.g_rmw[k].u_rmw.rd_data) by 0.10 to 0.20 ns at the slow corner, as the timer sees the read path
 (capture early less macro late). Each lead comes from the macro's own gate and branch, never from a latency,
 an ideal clock or an exception in the SDC. With the faster macro the read meets at placement without a lead,
-so the lead now buys margin, not closure.
+so the lead now buys margin, not closure. A build of S40a's flow without the lead routed with +0.13 ns of setup
+slack, against +0.46 ns with it, and needed 421 hold cells at the HIST inputs against 213
+(runs/clock_lead_4_0.rst).
 
-The tree stage chooses each of the eight leads as in 3.0, nearest 0.15 ns within 0.12 to 0.18 ns on estimated
-wires. Legalization of the lead buffers and the repairs around the capture registers can move a lead by up to
-0.06 ns, so the tree stage measures the leads again after repair and chooses again for any that left that
-window. The ECO stage trims the leads on the extracted layout as in 3.0.
+3.0's way of building the lead, which moves each gate up the clk_hist tree to a tap that leads its capture
+registers, did not carry over to eight macros. On the first 4.0 layout (S40a) every lead came out between 0.110
+and 0.171 ns, but the branches from the taps loaded two upper tree nets after the tree builder had balanced
+them, and clk_hist skew with the macro pins reached 0.756 ns against 0.384 ns in a build without the lead
+(runs/clock_lead_4_0.rst). The tree and ECO stages were changed for the release layout (S40b,
+runs/layout_4_0.rst):
 
-clk_hist now has 24 macro clock pins (A_CLK and B_CLK of eight HIST and four PROF macros). At 3.0's spread and
-this lead we expect about 0.50 to 0.55 ns of clk_hist skew with them counted. ``make clock-check`` reports every
-lead at both corners and the skew with the macro pins counted, and fails on a lead outside 0.10 to 0.20 ns at the
-slow corner, on skew over 0.6 ns or on a macro or clock pin count other than eight and 24. ``make
-clock-lead-broken`` runs it on a copy of 4.0's layout whose HIST gates lose their lead, and must fail on exactly
-those macros.
+- Spines. Each HIST pair's channel has its own spine buffer at its west entrance, fed from the trunk's last net,
+  which drives the four macro gates of that channel. Each gate takes its lead from one or two buffers or delay
+  cells beside it, so no lead branch hangs on a trunk net or runs round the macros.
+- Upper nets. The tree's upper nets, which the builder gives double spacing, take the trunk's double width. That
+  brought the latest clk_hist sink from 2.474 to 2.412 ns in a trial build.
+- Choice at the tree stage. The tree stage's estimates read the spine leads about 0.04 ns low, so it aims at
+  0.12 ns within 0.08 to 0.17 ns.
+- Trim at the ECO stage. The ECO stage times the leads with the clock check itself, on a DEF of its database,
+  and sizes the lead buffers and delay cells of any lead outside 0.135 to 0.165 ns toward 0.15 ns, in two
+  rounds. In S40b it left memory 1's two leads at 0.173 and 0.171 ns, the nearest that the sizes reach.
+
+clk_hist has 24 macro clock pins (A_CLK and B_CLK of eight HIST and four PROF macros). ``make clock-check``
+reports every lead at both corners and the skew with the macro pins counted, and fails on a lead outside 0.10 to
+0.20 ns at the slow corner, on skew over 0.6 ns or on a macro or clock pin count other than eight and 24. ``make
+clock-lead-broken`` runs it on a copy of 4.0's final layout in which the gates of g_rmw[0] hi, g_rmw[2] lo and
+g_rmw[3] hi lose their lead (tests/cases/hist_gate_on_leaf.tcl), and must fail on exactly those three.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, final layout
      - Release 3.0 (S30b)
-     - Release 4.0
+     - Release 4.0 (S40a, not released)
+     - Release 4.0 (S40b)
    * - HIST leads, slow corner
      - 0.149 to 0.151 ns (four macros)
-     - ``[[TBD: leads of the eight macros, slow]]``
-   * - HIST leads, fast corner
+     - 0.110 to 0.171 ns
+     - 0.136 to 0.173 ns
+   * - HIST leads, fast corner (not bounded)
      - 0.055 to 0.095 ns
-     - ``[[TBD: leads, fast]]``
-   * - clk_hist skew with the macro pins, slow
-     - 0.477 ns (16 pins)
-     - ``[[TBD: skew with 24 pins]]``
+     - -0.095 to 0.086 ns
+     - -0.011 to 0.144 ns
+   * - clk_hist skew with the macro pins, slow and fast
+     - 0.477 and 0.237 ns (16 pins)
+     - 0.756 and 0.574 ns
+     - 0.582 and 0.427 ns
+   * - clk_hist skew of the registers alone, slow (speed scoping)
+     - 0.222 ns
+     - 0.571 ns
+     - 0.376 ns
    * - clk_hist insertion, slow
      - 2.201 ns
-     - ``[[TBD: insertion]]``
+     - 2.618 ns
+     - 2.420 ns
    * - hold cells at the HIST macro inputs
      - 178
-     - ``[[TBD: make macro-hold-cells count and fast hold there]]``
+     - 216
+     - 236 (143 delay cells, 93 hold buffers) on 159 of 416 pins
+   * - worst fast hold at the HIST inputs, data / enable / gate enable / read
+     - +0.085 ns or more
+     - +0.090 / +0.122 / +0.219 / +1.900 ns
+     - +0.066 / +0.086 / +0.297 / +1.965 ns
+
+S40b's skew holds the 0.6 ns limit with 0.018 ns to spare. Its latest sinks are the gated registers of g_rmw[3]
+in the southern HIST channel, and its earliest a HIST macro with its lead. A lead above about 0.17 ns on bank 0's
+macros, or a tree that brings the southern channel's gated branches no earlier, would break the limit. The fast
+leads of S40b come from its clock check's log, since the records give the slow corner only.
 
 Clock pairing and frame length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3150,6 +3183,11 @@ That upsizing, 0.69 points, would have passed the freeze's band of 1 point. Orga
 Verification of release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Sign-off run S40b passed on the layout of the release candidate with ``--record`` (runs/layout_4_0.rst), and the
+clean release build R40 of the release commit d51c219 applied the release bars, passed and made the same final
+DEF (runs/release_4_0.rst). The other results come from the 4.0 run records, on the RTL of fe09eda, which
+d51c219 still holds.
+
 .. list-table::
    :header-rows: 1
 
@@ -3159,10 +3197,15 @@ Verification of release 4.0
    * - sign-off of the 4.0 build, with the release bars
      - every limit in both modes at both corners at 125/90/50 MHz, the grade's goals, the frozen boundary
        against 3.0
-     - ``[[TBD: sign-off run, verdict, setup and hold, goals, frozen items]]``
+     - S40b: SIGNOFF PASS, 30 checks, setup +0.473 ns (HIST read), hold +0.040 ns (func, fast), goals 6 of
+       6 (8.0 and 11.111 ns, 1,953,000 shots/s, 75.68 mW, the die area), frozen 4 of 4 against 3.0's final
+       layout (runs/layout_4_0.rst); with the release bars: R40 of d51c219, SIGNOFF PASS, 31 checks, S40b's
+       final DEF (runs/release_4_0.rst)
    * - the twelve bench runs on the RTL, the synthesized and the final netlist, at 125/90/50 MHz
      - the locked testbench unchanged at the new periods, ID 0x534306WW
-     - RTL: 12 of 12, 1,953,003 shots/s; ``[[TBD: synthesized and final netlist]]``
+     - RTL: 12 of 12, 1,953,003 shots/s; S40b and R40: bench 17 of 17 with 8.0, 11.11 and 20.0 ns applied,
+       both netlists 24 of 24 (runs/layout_4_0.rst, runs/release_4_0.rst), and the synthesized netlist alone
+       12 of 12 from four starts (runs/bench_trial_4_0.rst)
    * - coverage and mutants
      - 100% line and branch or each gap listed, mutants no worse than 3.0 (29 of 30 and 20 of 20)
      - lines 808 of 808 and branches 333 of 333 by the design's own bench alone (runs/bench_trial_4_0.rst);
@@ -3188,7 +3231,10 @@ Verification of release 4.0
    * - ``make clock-check`` and ``make clock-lead-broken``
      - eight leads, skew with 24 macro pins, insertion, the five reset margins, and a failure on a copy without
        the lead
-     - ``[[TBD: clock check (runs/clock_lead_4_0.rst)]]``
+     - S40b: leads 0.136 to 0.173 ns, clk_hist skew 0.582 ns and insertion 2.420 ns at the slow corner, reset
+       margins +0.176 ns slow and +0.074 ns fast at worst (runs/layout_4_0.rst); S40a's layout failed on skew
+       (0.756 ns) and was not released; the broken copy of S40a's layout fails on exactly its three leads
+       (runs/clock_lead_4_0.rst)
    * - ``make bench-trial``
      - every run at 103/75/50 and 120/90/50 MHz
      - 30 of 30 pass, each run with 3.0's check count at the same grade, and 15 of 15 at 125/90/50 MHz for
@@ -3199,16 +3245,28 @@ Verification of release 4.0
        extended to 54 shots; review-pairing-broken fails both at 27 and 28 shots (runs/bench_trial_4_0.rst)
    * - ``make floorplan-check`` and floorplan-check-broken
      - frozen outline, derived utilization, twelve macros
-     - ``[[TBD: floorplan check and its two failures]]``
+     - S40b: outline exact, 57.04% at the floorplan and 58.88% after placement, as on S40a;
+       floorplan-check-broken fails the die grown east and the scan flops at drive 2 (57.73%) each on its own
+       target (runs/layout_4_0.rst, runs/floorplan_4_0.rst)
    * - scan shift, four-state reset, spare inventory and spare power
      - the project's own checks at the new grade
-     - ``[[TBD: own checks, ID version 0x06]]``
+     - S40b and R40: all eight chains shift, no unknown control output after reset on the RTL and the final
+       netlist (ID version 0x06), 852 spare cells with every logic cell within 135.1 um of a spare of each
+       function, 9 clk_ahb spare flops within 150 um of u_ahb_regs, spares 0.062 mW; every broken input of
+       make checks-broken fails on S40b's layout (runs/layout_4_0.rst, runs/release_4_0.rst)
    * - ``make sdc-check``, ``make model-check``, ``make lef-compare``
      - the hand-off views against the flat block and against 3.0's abstract
-     - ``[[TBD: views checks]]``
+     - R40: all pass; sdc-check +0.425 ns setup and +0.172 ns hold at the slow corner, equal to the router
+       within 1 ps; outline 2364.0 x 1697.22 um, 636 pins and 766 shapes equal to 3.0's (runs/release_4_0.rst);
+       on S40a's views sdc-check missed its 5 ps bound by the router's rounding (runs/speed_scoping_4_0.rst)
    * - ``make antenna-strict``, ``make drc-extra``
      - the stricter antenna deck and the kit's extra DRC rules on 4.0's GDS with the 512x32 views merged
-     - ``[[TBD: extra DRC and antenna]]``
+     - X40b: 862 rules, 0 markers on S40b's GDS; A40b: strict antenna deck, 0 markers; the same on S40a's GDS
+       (X40a, A40a); the SRAMs are black boxes and density is not checked (runs/drc_extra_4_0.rst)
    * - ``make speed-scoping`` on 4.0's routed layout at 125, 133 and 120 MHz
      - the headroom for the next grade, not signed off
-     - ``[[TBD: SC40 (runs/speed_scoping_4_0.rst)]]``
+     - SC40b on S40b's layout: the HIST read keeps +0.425 ns at 125 MHz and misses by 0.075 ns at 133 MHz with
+       clk_ro at 100 MHz (15 endpoints), with the column path (+0.582 ns) and the tracker lane (+0.547 ns) next;
+       at 133 MHz the lead window and the skew limit leave no room, so the read selection or the southern
+       channel's tree must get faster; SC40 on S40a's layout gave +0.465 and -0.035 ns
+       (runs/speed_scoping_4_0.rst)
