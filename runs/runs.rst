@@ -510,6 +510,141 @@ from extracted parasitics.
      - 0
      - 0.765
      - 32,250
+   * - organization (a), trial at placement
+     - place
+     - +0.20
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 29,973
+   * - organization (b), trial at placement
+     - place
+     - +0.47
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 32,670
+   * - hist-org-compare (fe09eda)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - formal (fe09eda)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mutants (fe09eda)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench trial (fe09eda)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - review pairing (fe09eda)
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S40a (release 4.0, lead taps)
+     - final
+     - +0.461
+     - 0
+     - +0.059
+     - -
+     - 0
+     - 0.776
+     - 33,833
+   * - P40 (power of S40a)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - clock check and hold count (S40a)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - SC40 (S40a at 133 MHz)
+     - final
+     - -0.035
+     - -0.367
+     - +0.078
+     - -
+     - -
+     - 0.776
+     - 33,833
+   * - S40b (release 4.0, channel spines)
+     - final
+     - +0.473
+     - 0
+     - +0.040
+     - -
+     - 0
+     - 0.774
+     - 33,547
+   * - clock check and hold count (S40b)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - SC40b (S40b at 133 MHz)
+     - final
+     - -0.075
+     - -0.417
+     - -
+     - -
+     - -
+     - 0.774
+     - 33,547
+   * - R40 (release 4.0, d51c219, clean build)
+     - final
+     - +0.473
+     - 0
+     - +0.040
+     - -
+     - 0
+     - 0.774
+     - 33,547
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -609,6 +744,46 @@ alone equal as well (``lane_3_0.rst``). Every formal target passes and every bro
 extended, and both runs fail at 26 and 28 shots (``bench_trial_3_0.rst``). R30, R31 and R32 are the clean release builds of
 3fba3fc, 5df88ba and the release commit ecfc907 with the release bars: SIGNOFF PASS with 31 checks each, S30b's final
 DEF, and every own check and views check passing (``release_3_0.rst``).
+
+The 4.0 rows are the 125 MHz derivative at 8.0, 11.111 and 20 ns on 3.0's pins and outline, with twelve macros
+in place of eight, so their SRAMs take 1.590 mm2 instead of 1.442 mm2, which the area column leaves out as
+before. The two organization rows place (a), two 512x32 macros a memory with a registered read selection, and
+(b), eight RMW lanes of one macro each, in the twelve-macro floorplan with ideal clocks. Their slack is that of
+the place-trial session, their overflow that of the global route's last pass (4,347 and 4,469 tracks on its
+first), and their cells are placed instances with the macros. (a) was chosen (``org_trial_4_0.rst``). The floorplan,
+placement, IR and congestion checks of the twelve-macro floorplan are in ``floorplan_4_0.rst``.
+
+The RTL rows ran on the RTL of fe09eda, which 4.0 still holds. ``make hist-org-compare`` finds the HIST path equal
+to 3.0's organization over seeds 1 to 4 of a million cycles, its broken copy fails at cycle 1475, and a copy whose
+selection register loads at every edge is not caught. The HIST clear proofs, moved onto the two macros of each
+memory, and every other formal target pass, with every broken copy failing (``hist_org_4_0.rst``). The default
+mutant draw gives 29 of 30 and 20 of 20 with the review bench and 28 of 30 by the locked testbench alone, a
+listed miss (``mutants_4_0.rst``). ``make bench-trial`` passes 30 of 30 runs at 103/75/50 and 120/90/50 MHz, and
+``make review-pairing`` at 125/75/50 MHz runs 28-shot frames without extension, 0.092 us in hand, and extends
+27-shot frames (``bench_trial_4_0.rst``).
+
+S40a (flow of c335f05) and S40b (flow of 262d0c9) are whole sign-off runs, and their slack is sign-off's, worst
+over both modes and the three corners. S40a failed only the record, which still held 3.0's figures, and the
+frozen check, which could not read 3.0's layout until the configuration listed 3.0's macro (389a5d6), after which
+frozen passed 4 of 4 on S40a's layout. Its own clock check then failed on clk_hist skew, 0.756 ns with the lead
+taps loading the trunk (``clock_lead_4_0.rst``). S40b, with a clock spine in each HIST
+channel, passed with ``--record`` (SIGNOFF PASS, 30 checks) and is the release candidate's layout (final DEF
+87b0c65f..., ``layout_4_0.rst``). Both worst holds are in func mode at the fast corner. Cells for S40a and S40b
+are counted from their final DEFs without fill, macros included. P40 is the power analysis of S40a's sign-off run,
+75.65 mW per copy and 302.6 mW for four on the workload at 125/90/50 MHz, with the spares at 0.062 mW
+(``power_4_0.rst``). S40b gives 75.68 mW.
+
+The clock check gives HIST macro leads of 0.110 to 0.171 ns and clk_hist skew of 0.756 ns on S40a, and 0.136 to
+0.173 ns and 0.582 ns on S40b, and ``make clock-lead-broken`` fails on exactly the three leads it removes from a
+copy of the 4.0 layout. ``make macro-hold-cells`` counts 216 hold cells at the HIST macro inputs on S40a and 236
+on S40b, against 421 in a routed build without the lead (``clock_lead_4_0.rst``, ``layout_4_0.rst``). SC40 and
+SC40b time S40a's and S40b's layouts at 133 MHz with clk_ro at 100 MHz and are not signed off. Their rows give the
+slow corner at 7.5 ns, where the HIST read misses on 18 and 15 endpoints, and SC40's hold comes from the flow's
+extraction at the fast corner (``speed_scoping_4_0.rst``). At 125 MHz they keep +0.465 and +0.425 ns. X40a, A40a,
+X40b and A40b ran the kit's extra DRC rules and the strict antenna deck on both layouts' GDS with no marker
+(``drc_extra_4_0.rst``). R40 is the clean release build of the release commit d51c219 with the release bars:
+SIGNOFF PASS with 31 checks, S40b's final DEF, and every own check and views check passing
+(``release_4_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
