@@ -2906,7 +2906,7 @@ runs/layout_4_0.rst):
 
 - Spines. Each HIST pair's channel has its own spine buffer at its west entrance, fed from the trunk's last net,
   which drives the four macro gates of that channel. Each gate takes its lead from one or two buffers or delay
-  cells beside it, so no lead branch hangs on a trunk net or runs round the macros.
+  cells beside it, so the tree nets carry only the two spine buffers and no lead net runs round the macros.
 - Upper nets. The tree's upper nets, which the builder gives double spacing, take the trunk's double width. That
   brought the latest clk_hist sink from 2.474 to 2.412 ns in a trial build.
 - Choice at the tree stage. The tree stage's estimates read the spine leads about 0.04 ns low, so it aims at
