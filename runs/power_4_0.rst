@@ -404,6 +404,44 @@ to 5 and the periods fixed, the lanes' register changes span 2,029,287 to 2,108,
 in the lanes' registers therefore comes from the scene that the workload drew at 3.0's periods, not from the
 lane. Small per-unit differences between two releases whose periods differ carry the same noise.
 
+The release layout (S40b)
+-------------------------
+
+The figures above come from S40a. The release layout is S40b's (runs/layout_4_0.rst), whose tree and ECO stages
+changed, and its sign-off run gave 75.683 mW on the same workload. power_units.py first stopped on S40b::
+
+  power_units.py: clk_hist_spine_013408 is outside the group clock network but on a traced clock path
+
+The two HIST channel spine buffers (``clk_hist_spine_*``) are clock cells that power_groups.py did not name,
+so it counted them as combinational. With that name added to the clock network, S40b by group (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - S40a
+     - S40b
+   * - macros
+     - 28.68
+     - 28.68
+   * - clock network
+     - 10.01
+     - 10.08 (1,764 cells; clk_hist 9.42)
+   * - registers
+     - 32.17
+     - 32.21
+   * - combinational
+     - 4.79
+     - 4.71
+   * - total
+     - 75.65
+     - 75.68
+
+and by unit, the largest (mW): PROF lanes 29.75, HIST RMW lanes 11.72 (macros 5.67), u_shift 10.21, u_tracker
+6.01, u_ingress 5.99, u_divider 2.63, u_tree 2.01, u_readout 1.78. Four copies take 302.7 mW, the spares
+0.062 mW, and the energy per shot is 38.75 nJ (75.683 mW at 1,953,000 shots/s, the same workload run). S40b
+moves no group by more than 0.1 mW.
+
 Not run
 -------
 

@@ -7,7 +7,7 @@ import sys
 def group_of(instance, cell):
     if cell.startswith("RM_IHPSG13_"):
         return "macros"
-    if instance.startswith(("clkbuf_", "clk_hist_trunk", "lead_buffer_")) or "lgcp" in cell:
+    if instance.startswith(("clkbuf_", "clk_hist_trunk", "clk_hist_spine_", "lead_buffer_")) or "lgcp" in cell:
         return "clock network"
     if cell.startswith(("sg13g2_sdfrbp", "sg13g2_dfrbp", "sg13g2_dll", "sg13g2_dlh")):
         return "registers"
