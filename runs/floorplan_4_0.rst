@@ -290,6 +290,24 @@ hold no rows for spares, the gap lying inside the halos and the band under its b
 Every logic cell lies within 135.1 um of an unused spare of each function. check_setup is clean in both modes
 with the tied branches (placement check above, on the placed and the final DEF).
 
+Congestion on the release layout (S40b)
+---------------------------------------
+
+make congestion-map on S40b's tree-stage database (the flow of 262d0c9, whose tree carries the channel spines
+and the wide upper nets) ended with no overflow::
+
+  CONGESTION MAP build/congestion40b: 328 x 235 GCells, overflow 0 tracks
+  HIST channel, bank 0                        worst 100, mean 64, 94 full
+  HIST back-to-back gap                       worst 100, mean 42, 17 full
+  HIST channel, bank 1                        worst 100, mean 68, 134 full
+  between the stacks, whole gap               worst 100, mean 49, 15 full
+  between the stacks, rows inside the halos   Metal2 80, Metal3 39, Metal4 73, Metal5 50; worst 80, 0 full
+  PROF channel                                worst 100, mean 71, 138 full
+
+The rows between the stacks stay at 80 % at most, as on S40a. Bank 1's channel has 18 more full GCells than on
+S40a, most of them on Metal2. The picture is runs/congestion_4_0b.png (make congestion-map
+CONGESTION_PICTURE=runs/congestion_4_0b.png, reduced to 480 pixels).
+
 Not run
 -------
 

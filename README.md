@@ -148,12 +148,14 @@ Open or unchecked in 4.0:
 - The organization comparison runs in the four-state simulator only, with scan_mode low, resets at falling
   edges and random rather than the tracker's sequences at its other inputs. The upper half's readout is reached
   by the HIST clear proofs alone, not by a witness.
-- Power by group and unit was taken on S40a, not on the release layout S40b (75.68 mW against 75.65 mW).
+- Power by group and unit was compared with 3.0's on S40a and repeated on the release layout S40b (75.68 mW
+  against 75.65 mW, no group more than 0.1 mW apart).
   Sign-off's analysis weights each macro's clock energy by its enabled time and so shows the HIST macros low;
   priced at each clock rise the block draws about 88.0 mW, still under the goal. scripts/power_access.py still
   names one HIST macro per lane and was not run on 4.0.
 - The channels' GCells reach 100 % in places (93, 116 and 158 in the three channels) on the first build's global
-  route, and no check bounds channel usage. The congestion map was not redrawn on S40b.
+  route, and no check bounds channel usage. On S40b's layout the counts are 94, 134 and 138, with no overflow
+  (runs/floorplan_4_0.rst).
 - The model check's per-port figures and 4.0's reference registers and latencies in the hand-off SDC were not
   recorded against 3.0's.
 - The kit's 512x32 layout has the same empty bit-cell cells as its 1024x32, so the memories' layout must be
