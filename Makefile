@@ -370,13 +370,13 @@ lane-equiv-broken:
 	$(call lane_equiv_task,saturation,-ne)
 	grep -q "Found [1-9][0-9]* unproven .equiv cells in 'equiv_status -assert'" $(LANE_EQUIV_DIR)/saturation/equiv.log
 
-# RELEASE 3.0 LAYOUT
-# Sign-off holds ports, pins, pin order and outline against the final layout of
-# release 3.0, which kept those of 1.0 to 2.2. It is built with its views from
-# the release commit in a folder of its own and must come out as released.
-REF_COMMIT := ecfc907b508e83a0594569b49ae010b6ec1d1fea
-REF_DEF_SHA := c37b3c709e72bbe94f4bb63cf0fa78c6c414aff238f298062be94a6617dcf653
-REF_DIR := build/release_3_0
+# RELEASE 4.0 LAYOUT
+# Sign-off holds ports and pin order against the final layout of release 4.0,
+# which 5.0 takes into a larger outline. It is built with its views from the
+# release commit in a folder of its own and must come out as released.
+REF_COMMIT := d51c2197099cc95365c89dbd49b9e2de9f54b97c
+REF_DEF_SHA := 87b0c65f5ff6ddd96332d39ea1550b5441a45899d14e9db84920b3b846af55e8
+REF_DIR := build/release_4_0
 REF_BUILD := $(REF_DIR)/build/$(DESIGN)
 release-layout: $(REF_DIR)/passed
 $(REF_DIR)/passed:
@@ -386,7 +386,7 @@ $(REF_DIR)/passed:
 	echo "$(REF_DEF_SHA)  $(REF_BUILD)/final.def" | sha256sum -c
 	touch $@
 
-# The abstract's outline and pins against release 3.0's; LEF_REFERENCE names
+# The abstract's outline and pins against release 4.0's; LEF_REFERENCE names
 # another abstract.
 LEF_REFERENCE ?= $(REF_BUILD)/views/$(DESIGN).lef
 lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)

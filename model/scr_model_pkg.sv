@@ -20,7 +20,7 @@ package scr_model_pkg;
   localparam logic [11:0] ADDR_TRK_CTRL    = 12'h024;
   localparam logic [11:0] ADDR_COMMIT      = 12'h028;
 
-  localparam logic [7:0]  VERSION = 8'h06;
+  localparam logic [7:0]  VERSION = 8'h07;
   localparam logic [15:0] FRAME_SHOTS_RESET = 16'd24;
   localparam logic [31:0] TRK_CTRL_RESET = 32'h0080_4107;
   localparam logic [31:0] TRK_CTRL_MASK = 32'h0FFF_FFFF;

@@ -60,7 +60,7 @@ module scr_ahb_regs #(
   localparam logic [15:0] FRAME_SHOTS_RESET = 16'd24;
   localparam logic [27:0] TRK_CTRL_RESET = 28'h080_4107;
 
-  localparam logic [31:0] ID_VALUE = {16'h5343, 8'h06, 8'(WINDOW_ROWS)};
+  localparam logic [31:0] ID_VALUE = {16'h5343, 8'h07, 8'(WINDOW_ROWS)};
 
   logic [9:0]  address_word;
   logic        access;

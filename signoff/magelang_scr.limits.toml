@@ -75,7 +75,10 @@ figure = "bench_shots_per_second"   # FIGURE shots_per_second of the workload ru
 min = 1600000
 
 # OUTLINE
-# Fixed at RTL freeze: die 2,364.00 x 1,697.22 um, 1.39:1, 53 % of the frozen netlist's instances.
+# 53 % starting utilization at 1.4:1. Releases 1.0 to 4.0: the outline fixed at RTL freeze, die
+# 2,364.00 x 1,697.22 um (4,012,229 um2). Release 5.0: the outline that 53 % gives for release 4.0's
+# twelve-macro instances (2,238,852 um2), core about 2,431.68 x 1,738.80 um, die about 2,451.84 x
+# 1,761.48 um (4,318,867 um2) on the row and site grid, with about one row of headroom.
 [[goal]]
 figure = "die_area_um2"
-max = 4012229
+max = 4330000

@@ -31,12 +31,6 @@ model = ["tb/models/scr_sram_2p.sv", "tb/models/scr_sram_2p_512x32.sv"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = "tb/models/scr_sram_2p.sv"
 
-# Release 3.0's HIST macro is no longer placed; it stays listed so that the
-# frozen check can read 3.0's final layout, its start.
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = "tb/models/scr_sram_2p.sv"
-
 # REVIEW BENCH
 # Counts in flight at every bank swap, and the first frames after every kind of
 # reset, checked against the model (review cases of release 2.0)
@@ -106,16 +100,17 @@ to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed",
 reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
 
 
-# RELEASE 4.0
-# The chip takes 4.0 in place of 3.0 in the same placements, so ports, pins, pin
-# order and outline stay those of release 3.0's final layout, which kept 1.0's
-# (make release-layout).
+# RELEASE 5.0
+# The chip that takes 5.0 builds its floorplan on the larger footprint, so only
+# the ports and the pin order (edge and place along it) stay those of release
+# 4.0's final layout (make release-layout); the outline and the pin positions
+# are new.
 [frozen]
-start = "build/release_3_0/build/magelang_scr/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 4.0 is a derivative of 3.0's function with faster histogram memories: floorplan inside the core, placement, clock tree and routing are free, the chip's view of the block is not"
+start = "build/release_4_0/build/magelang_scr/final.def"
+keep = ["ports", "pin_order"]
+reason = "release 5.0 is release 4.0's function and grade in the outline of the specification's 53 % starting utilization: outline, pin positions, floorplan, placement, clock tree and routing are new, the ports and their order along each edge are not"
 
-# Goals of the 125 MHz derivative (Magelang-SCR specification, Release 4.0):
+# Goals of the 125 MHz grade (Magelang-SCR specification, Releases 4.0 and 5.0):
 # clk_hist at 8.0 ns and clk_ro at 11.111 ns
 [[goal]]
 figure = "period_ns"

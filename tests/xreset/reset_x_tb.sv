@@ -146,7 +146,7 @@ module reset_x_tb;
     ahb_haddr = 12'd0;
     ahb_htrans = 2'b00;
     if (!$value$plusargs("id_version=%h", id_version)) begin
-      id_version = 8'h06;
+      id_version = 8'h07;
     end
     rst_hist_n = 1'b0;
     rst_ro_n = 1'b0;
