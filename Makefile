@@ -25,7 +25,7 @@ export SDC_FILE      := $(FUNC_SDC)
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
-.PHONY: release-layout lef-compare all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
+.PHONY: release-layout lef-compare pin-file pin-file-broken all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
   floorplan-check-broken place-check-broken ir-estimate ir-estimate-broken congestion-map \
   clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
@@ -60,7 +60,7 @@ $(BUILD)/trial/rows%/synth.v: $(SYNTH_INPUTS)
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own .odb and
 # .def under $(BUILD).
-FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_1_1.txt flow/pdn.tcl flow/scan_replace.tcl
+FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_5_0.txt flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS  = $(BUILD)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl flow/clock_clusters.tcl
 ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
@@ -250,8 +250,9 @@ ir-estimate-broken: $(BUILD)/final.odb
 # picture for runs/.
 CONGESTION_DIR ?= $(BUILD)/congestion
 CONGESTION_PICTURE ?= $(CONGESTION_DIR)/congestion.png
-congestion-map: $(BUILD)/cts.odb
-	CONGESTION_DIR=$(CONGESTION_DIR) $(call run_layout,scripts/congestion_map.tcl,$(LOGS)/congestion_map.log)
+CONGESTION_STAGE ?= cts
+congestion-map: $(BUILD)/$(CONGESTION_STAGE).odb
+	CONGESTION_DIR=$(CONGESTION_DIR) CONGESTION_STAGE=$(CONGESTION_STAGE) $(call run_layout,scripts/congestion_map.tcl,$(LOGS)/congestion_map.log)
 	@grep -h '^CONGESTION' $(LOGS)/congestion_map.log
 	python3 scripts/congestion_map.py $(CONGESTION_DIR) --png $(CONGESTION_PICTURE)
 
@@ -392,6 +393,23 @@ LEF_REFERENCE ?= $(REF_BUILD)/views/$(DESIGN).lef
 lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)
 	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
 
+# PIN FILE
+# flow/pins_5_0.txt is generated from the pins of releases 1.1 to 4.0 for the
+# 5.0 die; the committed file must equal the generator's output.
+PIN_ARGS := flow/pins_1_1.txt --die 2451.84 1761.48 --keep clk_hist --source-note " (the pins of releases 1.1 to 4.0)"
+PIN_FILE_UNDER_TEST ?= flow/pins_5_0.txt
+pin-file:
+	mkdir -p $(BUILD)/pin_file
+	python3 scripts/pin_positions.py $(PIN_ARGS) $(BUILD)/pin_file/pins.txt
+	cmp $(BUILD)/pin_file/pins.txt $(PIN_FILE_UNDER_TEST)
+	@echo "PIN FILE $(PIN_FILE_UNDER_TEST) equals its generator's output"
+
+pin-file-broken:
+	mkdir -p $(BUILD)/pin_file
+	sed 's/^clk_ro Metal2 \([0-9]*\)/clk_ro Metal2 1\1/' flow/pins_5_0.txt > $(BUILD)/pin_file/edited.txt
+	! $(MAKE) -s pin-file PIN_FILE_UNDER_TEST=$(BUILD)/pin_file/edited.txt
+	@echo "PIN FILE BROKEN: a pin file with clk_ro moved fails, as it must"
+
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release. The spares' share of
 # the run's power follows, from its instance report.
@@ -419,6 +437,7 @@ drc-extra: finish
 CI_DIR = build/ci
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(MAKE) pin-file pin-file-broken
 	$(MAKE) place place-check floorplan-check spare-inventory SPARE_DEF=$(BUILD)/place.def
 	$(MAKE) scan-shift
 	$(MAKE) equiv EQUIV_NETLIST=place.v

@@ -45,10 +45,10 @@ set core_height [expr {$row_height * round($instance_area / $utilization / $core
 puts [format "OUTLINE at %.0f %% of %.0f um2 would be a core of %.2f x %.2f um" \
   [expr {100.0 * $utilization}] $instance_area $core_width $core_height]
 
-# The outline was fixed at RTL freeze, from 53 % of the frozen netlist's 2,079,664 um2
-# of instances, so later netlists are placed on the same die.
-set core_width 2343.84
-set core_height 1674.54
+# The outline of release 5.0 is fixed from 53 % of release 4.0's 2,238,852 um2 of
+# instances at 1.4:1, so a later netlist is placed on the same die.
+set core_width 2431.68
+set core_height 1738.80
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -84,10 +84,10 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # pair. In a pair the pin edges face a shared channel: the upper row keeps R0
 # (pins on its south edge) and the lower row is mirrored (MX, pins on its north
 # edge). The two HIST pairs stand back to back.
-set macro_gap 20.0
-set hist_channel 120.0
+set macro_gap [setting MACRO_GAP 20.0]
+set hist_channel [setting HIST_CHANNEL 120.0]
 set hist_back_gap 40.0
-set prof_channel 120.0
+set prof_channel [setting PROF_CHANNEL 120.0]
 set macro_halo 20.0
 
 proc snap {value} {

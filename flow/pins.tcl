@@ -1,9 +1,9 @@
-# Every signal pin takes its layer and box from the pin file, which holds the
-# final pins of release 1.1, so the chip takes this block without a change.
+# Every signal pin takes its layer and box from the pin file, generated from the
+# pins of releases 1.1 to 4.0 for this die with each pin's edge and order kept.
 # Pin placement is never run: a second placement after the cells moved them.
 set pin_block [ord::get_db_block]
 set pin_tech [ord::get_db_tech]
-set pin_file [setting PIN_FILE $flow_dir/pins_1_1.txt]
+set pin_file [setting PIN_FILE $flow_dir/pins_5_0.txt]
 set pin_die [$pin_block getDieArea]
 set pin_seen [dict create]
 
