@@ -15,6 +15,7 @@ review_run.bench_expects_a_later_frame_after_ro_reset := review:+test=reset_fram
 review_run.count_frozen_in_readout_bank               := review:+test=swap_in_flight:+seed=1
 review_run.event_pulse_held_from_odd_toggle          := review:+test=swap_in_flight:+seed=1
 review_run.hist_older_copy_unused                     := review:+test=swap_in_flight:+seed=1
+review_run.hist_selection_loaded_every_edge           := review:+test=swap_in_flight:+seed=1
 review_run.hist_upper_macro_reads_on_writes           := review:+test=swap_in_flight:+seed=1
 review_run.miss_count_without_bit_3                   := review:+test=swap_in_flight:+seed=1
 review_run.prof_write_back_of_saturated_row           := review:+test=swap_in_flight:+seed=1

@@ -10,6 +10,13 @@ package scr_review_check_pkg;
   longint      hist_reads;
   int          hist_failures;
   string       hist_failure;
+  int          hist_macros;                // HIST macros with a write-back check bound
+  int          select_memories;            // HIST memory wrappers with a selection check bound
+  string       select_names [8];
+  longint      select_reads [8];
+  longint      select_changes [8];
+  int          select_failures;
+  string       select_failure;
 endpackage
 
 // PROF WRITE-BACK CHECK
@@ -83,6 +90,9 @@ module scr_hist_write_back_check (
   read_t       reads[$];
   bit          read_open;
 
+  initial
+    hist_macros++;
+
   function automatic void judge_overdue();
     while (reads.size() != 0 && $realtime > reads[0].due + hist_period_ns / 2.0) begin
       if (!$isunknown(reads[0].word) && reads[0].word != 32'd0) begin
@@ -135,6 +145,71 @@ bind RM_IHPSG13_2P_512x32_c2_bm_bist scr_hist_write_back_check u_write_back_chec
   .B_MEN  (B_MEN),
   .B_WEN  (B_WEN),
   .B_ADDR (B_ADDR)
+);
+
+// READ SELECTION CHECK
+// Bound into every HIST memory wrapper by module name. The selection register may change only at an edge with
+// a read on port A, and then takes that read's a_addr[9]. The mutant check simulates a flattened netlist, which
+// keeps the macros but not their wrappers, so the check is bound there to nothing and the run says so.
+module scr_hist_select_check (
+  input  logic       clk,
+  input  logic       scan_mode,
+  input  logic       a_men,
+  input  logic [9:0] a_addr,
+  input  logic       a_select
+);
+  import scr_review_check_pkg::*;
+
+  int          slot;
+  bit          started;
+  realtime     edge_before;
+  logic        select_before;
+  logic        read_before;
+  logic        bit_before;
+
+  function automatic void flag(string text);
+    if (select_failures == 0)
+      select_failure = $sformatf("%m: %s", text);
+    select_failures++;
+  endfunction
+
+  initial begin
+    slot = select_memories;
+    select_memories++;
+    if (slot < $size(select_names))
+      select_names[slot] = $sformatf("%m");
+  end
+
+  // Each edge judges the previous one, whose load is now visible. The register has no reset, so its first
+  // load from unknown is judged only if it comes with a read.
+  always @(posedge clk) begin
+    if (started && slot < $size(select_names) && !$isunknown(read_before)) begin
+      if (read_before) begin
+        select_reads[slot]++;
+        if (a_select !== select_before && !$isunknown(select_before))
+          select_changes[slot]++;
+        if (a_select !== bit_before)
+          flag($sformatf("a_select is %b after the read at %0.3f ns with a_addr[9] %b", a_select, edge_before,
+                         bit_before));
+      end else if (a_select !== select_before && !$isunknown(select_before)) begin
+        flag($sformatf("a_select went from %b to %b at %0.3f ns without a read on port A", select_before,
+                       a_select, edge_before));
+      end
+    end
+    started = 1;
+    edge_before = $realtime;
+    select_before = a_select;
+    read_before = a_men & ~scan_mode;
+    bit_before = a_addr[9];
+  end
+endmodule
+
+bind scr_sram_hist scr_hist_select_check u_select_check (
+  .clk       (clk),
+  .scan_mode (scan_mode),
+  .a_men     (a_men),
+  .a_addr    (a_addr),
+  .a_select  (a_select)
 );
 
 module scr_review_tb;
@@ -253,6 +328,26 @@ module scr_review_tb;
     if (!condition)
       fail(text);
   endfunction
+
+  // Every memory must have judged reads and selection changes. A build without the wrappers (the mutant check's
+  // flattened netlist) binds no selection check but still has its eight macros.
+  task automatic select_summary();
+    int memories;
+    memories = scr_review_check_pkg::select_memories;
+    if (memories == 0 && scr_review_check_pkg::hist_macros == 8) begin
+      $display("RESULT read selection not checked: no HIST memory wrapper in this build, %0d HIST macros",
+               scr_review_check_pkg::hist_macros);
+      return;
+    end
+    for (int i = 0; i < memories && i < $size(scr_review_check_pkg::select_names); i++)
+      $display("RESULT %0d reads and %0d selection changes checked in %s", scr_review_check_pkg::select_reads[i],
+               scr_review_check_pkg::select_changes[i], scr_review_check_pkg::select_names[i]);
+    check(memories == 4, $sformatf("read selection check bound to %0d HIST memories, 4 expected", memories));
+    for (int i = 0; i < memories && i < $size(scr_review_check_pkg::select_names); i++)
+      check(scr_review_check_pkg::select_reads[i] > 0 && scr_review_check_pkg::select_changes[i] > 0,
+            $sformatf("%s saw %0d reads and %0d selection changes", scr_review_check_pkg::select_names[i],
+                      scr_review_check_pkg::select_reads[i], scr_review_check_pkg::select_changes[i]));
+  endtask
 
   function automatic void scoreboard_status();
     if (sb != null && sb.failures != 0 && failures == 0)
@@ -463,6 +558,8 @@ module scr_review_tb;
       fail(scr_review_check_pkg::prof_failure);
     if (scr_review_check_pkg::hist_failures != 0 && failures == 0)
       fail(scr_review_check_pkg::hist_failure);
+    if (scr_review_check_pkg::select_failures != 0 && failures == 0)
+      fail(scr_review_check_pkg::select_failure);
   end
 
   always @(posedge clk_hist) begin : column_monitor
@@ -1267,6 +1364,7 @@ module scr_review_tb;
              (sb == null) ? 0 : sb.frames_extended, (sb == null) ? 0 : sb.frames_aborted, columns_accepted, checks);
     $display("RESULT %0d PROF write-backs checked", scr_review_check_pkg::prof_writes);
     $display("RESULT %0d HIST reads checked for their write-back", scr_review_check_pkg::hist_reads);
+    select_summary();
     if (failures == 0)
       $display("BENCH PASS");
     else
