@@ -117,11 +117,13 @@ formal-window-reset-broken:
 	grep -q 'failed assertion.*same_' $(WINDOW_RESET_DIR)/entry_clock.log
 
 # FRAME PAIRING
-# make review-pairing, make review-pairing-broken [PAIRING_DIR=DIR]
+# make review-pairing, make review-pairing-broken [PAIRING_DIR=DIR] [PAIRING_SEEDS="1 2"]
 # The review bench at clk_hist 125 MHz with clk_ro 75 MHz, outside sign-off, whose runs take the grade's clk_ro
-# of 90 MHz. 28-shot frames must run without extension and 27-shot frames must each be extended once. The broken
-# runs put each frame length on the other side of the readout time (27 and 28 shots), and each must fail.
+# of 90 MHz. 28-shot frames must run without extension and 27-shot frames must each be extended once, at every
+# seed. The broken runs put each frame length on the other side of the readout time (27 and 28 shots), and
+# each must fail at every seed.
 PAIRING_DIR     ?= build/review_pairing
+PAIRING_SEEDS   ?= 1 2 3 4
 PAIRING_PERIODS := HIST_PERIOD=8.0 RO_PERIOD=13.333 AHB_PERIOD=20.0
 PAIRING_GRADE   := 125/75/50 MHz
 PAIRING_SEEN    := PERIODS clk_hist 8.000 ns, clk_ro 13.333 ns, clk_ahb 20.000 ns
@@ -138,38 +140,41 @@ pairing_bench = $(MAKE) --no-print-directory -f tools/sim.mk bench-run THREADS=$
 
 .PHONY: review-pairing review-pairing-broken
 review-pairing:
+	@test -n "$(PAIRING_SEEDS)" || { echo "PAIRING no seed"; exit 1; }
 	@rm -rf $(PAIRING_DIR)/runs && mkdir -p $(PAIRING_DIR)/runs
-	@failed=0; for item in $(foreach run,$(PAIRING_RUNS),$(run):$(pairing_shots.$(run))); do \
-	  run=$${item%%:*}; shots=$${item#*:}; \
-	  log=$(PAIRING_DIR)/runs/$$run.log; \
-	  $(call pairing_bench,+test=$$run +seed=1 +frame_shots=$$shots,$$log); status=$$?; \
+	@failed=0; for item in $(foreach run,$(PAIRING_RUNS),$(foreach seed,$(PAIRING_SEEDS),$(run):$(seed):$(pairing_shots.$(run)))); do \
+	  run=$${item%%:*}; seed=$${item#*:}; seed=$${seed%%:*}; shots=$${item##*:}; \
+	  log=$(PAIRING_DIR)/runs/$$run.seed$$seed.log; \
+	  $(call pairing_bench,+test=$$run +seed=$$seed +frame_shots=$$shots,$$log); status=$$?; \
 	  last=$$(grep '^BENCH' $$log | tail -1); \
 	  grep -h '^PAIRING' $$log | sed 's/^/  /'; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q '^$(PAIRING_SEEN)$$' $$log; then \
-	    echo "PAIRING $$run passes with $$shots-shot frames at $(PAIRING_GRADE)"; \
+	    echo "PAIRING $$run seed $$seed passes with $$shots-shot frames at $(PAIRING_GRADE)"; \
 	  else \
-	    echo "PAIRING $$run FAILED (exit $$status, $${last:-no verdict}, $$(grep -m1 '^PERIODS' $$log || echo 'no periods'))"; \
+	    echo "PAIRING $$run seed $$seed FAILED (exit $$status, $${last:-no verdict}, $$(grep -m1 '^PERIODS' $$log || echo 'no periods'))"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	test $$failed -eq 0 || { echo "PAIRING FAIL: $$failed of $(words $(PAIRING_RUNS)) runs failed"; exit 1; }; \
-	echo "PAIRING PASS: $(words $(PAIRING_RUNS)) runs"
+	runs=$$(( $(words $(PAIRING_RUNS)) * $(words $(PAIRING_SEEDS)) )); \
+	test $$failed -eq 0 || { echo "PAIRING FAIL: $$failed of $$runs runs failed"; exit 1; }; \
+	echo "PAIRING PASS: $$runs runs, seeds $(PAIRING_SEEDS)"
 
 review-pairing-broken: review-pairing
 	@rm -rf $(PAIRING_DIR)/broken && mkdir -p $(PAIRING_DIR)/broken
-	@failed=0; for item in $(foreach run,$(PAIRING_RUNS),$(run):$(pairing_broken.$(run))); do \
-	  run=$${item%%:*}; args=$${item#*:}; args=$${args:+"+frame_shots=$$args"}; \
-	  log=$(PAIRING_DIR)/broken/$$run.log; \
-	  $(call pairing_bench,+test=$$run +seed=1 $$args,$$log); status=$$?; \
+	@failed=0; for item in $(foreach run,$(PAIRING_RUNS),$(foreach seed,$(PAIRING_SEEDS),$(run):$(seed):$(pairing_broken.$(run)))); do \
+	  run=$${item%%:*}; seed=$${item#*:}; seed=$${seed%%:*}; args=$${item##*:}; args=$${args:+"+frame_shots=$$args"}; \
+	  log=$(PAIRING_DIR)/broken/$$run.seed$$seed.log; \
+	  $(call pairing_bench,+test=$$run +seed=$$seed $$args,$$log); status=$$?; \
 	  frame_miss=$$(grep -m1 '^PAIRING MISS: frame' $$log); \
 	  event_miss=$$(grep -m1 '^PAIRING MISS: [0-9]* FRAME_EXTENDED' $$log); \
 	  if [ -n "$$args" ] && [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ -n "$$frame_miss" ] && \
 	     [ -n "$$event_miss" ] && grep -q '^$(PAIRING_SEEN)$$' $$log; then \
-	    echo "PAIRING $$run $$args fails as it must:"; echo "  $$frame_miss"; echo "  $$event_miss"; \
+	    echo "PAIRING $$run seed $$seed $$args fails as it must:"; echo "  $$frame_miss"; echo "  $$event_miss"; \
 	  else \
-	    echo "PAIRING $$run $$args NOT CAUGHT (exit $$status, $$(grep -m1 '^BENCH' $$log || echo 'no verdict'))"; \
+	    echo "PAIRING $$run seed $$seed $$args NOT CAUGHT (exit $$status, $$(grep -m1 '^BENCH' $$log || echo 'no verdict'))"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	test $$failed -eq 0 || { echo "PAIRING BROKEN FAIL: $$failed of $(words $(PAIRING_RUNS)) broken runs not caught"; exit 1; }; \
-	echo "PAIRING BROKEN PASS: both runs pass as they are, and both fail at the other frame length"
+	runs=$$(( $(words $(PAIRING_RUNS)) * $(words $(PAIRING_SEEDS)) )); \
+	test $$failed -eq 0 || { echo "PAIRING BROKEN FAIL: $$failed of $$runs broken runs not caught"; exit 1; }; \
+	echo "PAIRING BROKEN PASS: every run passes as it is and fails at the other frame length, seeds $(PAIRING_SEEDS)"
