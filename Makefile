@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
 .PHONY: release-layout lef-compare pin-file pin-file-broken all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
-  floorplan-check-broken place-check-broken ir-estimate ir-estimate-broken congestion-map \
+  floorplan-check-broken place-check-broken ir-estimate ir-estimate-broken congestion-map congestion-check congestion-check-broken \
   clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
 
@@ -194,7 +194,7 @@ place-check-broken: $(BUILD)/place.odb
 floorplan-check: $(BUILD)/place.odb
 	DEF=$(BUILD)/place.def FLOORPLAN_DEF=$(BUILD)/floorplan.def openroad -no_init -exit scripts/floorplan_check.tcl \
 	  > $(LOGS)/floorplan_check.log 2>&1 || { grep FAIL $(LOGS)/floorplan_check.log; exit 1; }
-	@grep -h -e 'frozen outline' -e 'utilization' -e 'CHECK' $(LOGS)/floorplan_check.log
+	@grep -h -e 'fixed outline' -e 'utilization' -e 'CHECK' $(LOGS)/floorplan_check.log
 
 # The floorplan check fed a die grown to the east, which must fail on the outline
 # alone, and a floorplan whose scan flops all take drive 2, which must fail on the
@@ -210,10 +210,10 @@ floorplan-check-broken: $(BUILD)/place.odb
 	DEF=$(BUILD)/place.def FLOORPLAN_DEF=$(BROKEN_DIR)/floorplan/flops_floorplan.def \
 	  openroad -no_init -exit scripts/floorplan_check.tcl > $(BROKEN_DIR)/floorplan/flops.log 2>&1 \
 	  && { echo "FLOORPLAN CHECK NOT CAUGHT: flops at drive 2"; exit 1; }; grep -h FAIL $(BROKEN_DIR)/floorplan/flops.log
-	grep -q '^FAIL floorplan die 2374.08 x 1697.22 um at 0.00 0.00, the frozen outline has 2364.00 x 1697.22' $(BROKEN_DIR)/floorplan/die.log
-	grep -q '^FAIL placement die 2374.08 x 1697.22 um' $(BROKEN_DIR)/floorplan/die.log
+	grep -q '^FAIL floorplan die 2461.92 x 1761.48 um at 0.00 0.00, the fixed outline has 2451.84 x 1761.48' $(BROKEN_DIR)/floorplan/die.log
+	grep -q '^FAIL placement die 2461.92 x 1761.48 um' $(BROKEN_DIR)/floorplan/die.log
 	! grep -q -e '^FAIL starting utilization' -e '^FAIL .* core ' $(BROKEN_DIR)/floorplan/die.log
-	grep -q '^FAIL starting utilization 57\.[7-9][0-9] %, target 57.0 +- 0.5 %' $(BROKEN_DIR)/floorplan/flops.log
+	grep -q '^FAIL starting utilization 53\.[5-9][0-9] %, target 53.0 +- 0.5 %' $(BROKEN_DIR)/floorplan/flops.log
 	test $$(grep -c '^FAIL' $(BROKEN_DIR)/floorplan/flops.log) -eq 1
 	@echo "FLOORPLAN CHECK BROKEN: both copies fail as they must"
 
@@ -255,6 +255,20 @@ congestion-map: $(BUILD)/$(CONGESTION_STAGE).odb
 	CONGESTION_DIR=$(CONGESTION_DIR) CONGESTION_STAGE=$(CONGESTION_STAGE) $(call run_layout,scripts/congestion_map.tcl,$(LOGS)/congestion_map.log)
 	@grep -h '^CONGESTION' $(LOGS)/congestion_map.log
 	python3 scripts/congestion_map.py $(CONGESTION_DIR) --png $(CONGESTION_PICTURE)
+
+# GCells at 100 % in each channel at the tree stage, at most half of release
+# 4.0's (94, 134 and 138 on its release layout). The broken run holds 4.0's own
+# tree-stage layout to the same bounds, which it must fail.
+CONGESTION_BOUNDS := --bound "HIST channel, bank 0=47" --bound "HIST channel, bank 1=67" --bound "PROF channel=69"
+congestion-check: $(BUILD)/cts.odb
+	$(MAKE) congestion-map CONGESTION_STAGE=cts CONGESTION_DIR=$(BUILD)/congestion_check
+	python3 scripts/congestion_map.py $(BUILD)/congestion_check $(CONGESTION_BOUNDS) | grep '^CONGESTION'
+
+congestion-check-broken: release-layout
+	$(MAKE) -C $(REF_DIR) congestion-map THREADS=$(THREADS) > $(REF_DIR).congestion.log 2>&1 || { tail -5 $(REF_DIR).congestion.log; exit 1; }
+	! python3 scripts/congestion_map.py $(REF_BUILD)/congestion $(CONGESTION_BOUNDS) > $(REF_DIR).congestion_check.log
+	grep '^CONGESTION CHECK' $(REF_DIR).congestion_check.log
+	grep -q '^CONGESTION CHECK FAILED: 3 of 3' $(REF_DIR).congestion_check.log
 
 own-checks: reset-x floorplan-check clock-check spare-inventory
 	$(MAKE) scan-shift SCAN_NETLIST=final.v
@@ -597,7 +611,8 @@ spare-power:
 # another clock, and a spare gate's enable onto a tie-high; spares that draw
 # 0.5 mW in a small netlist with its report.
 BROKEN_DIR = $(BUILD)/checks_broken
-checks-broken: reset-margin-broken clock-lead-broken spare-inventory-broken spare-power-broken floorplan-check-broken place-check-broken
+checks-broken: reset-margin-broken clock-lead-broken spare-inventory-broken spare-power-broken floorplan-check-broken place-check-broken \
+  congestion-check-broken pin-file-broken
 
 reset-margin-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/reset_margin && mkdir -p $(BROKEN_DIR)/reset_margin

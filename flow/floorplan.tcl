@@ -84,10 +84,16 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # pair. In a pair the pin edges face a shared channel: the upper row keeps R0
 # (pins on its south edge) and the lower row is mirrored (MX, pins on its north
 # edge). The two HIST pairs stand back to back.
+#
+# The outline's extra height goes to the three channels, each 4.0's 120 um plus
+# six GCells of 7.2 um, which leaves 56.18 um between the stacks. Steps of whole
+# GCells keep the macro edges where they sat on the routing grid: at 144 and
+# 136 um an edge 0.2 um above a GCell boundary made the global router count the
+# whole row of GCells below it as full.
 set macro_gap [setting MACRO_GAP 20.0]
-set hist_channel [setting HIST_CHANNEL 120.0]
+set hist_channel [setting HIST_CHANNEL 163.2]
 set hist_back_gap 40.0
-set prof_channel [setting PROF_CHANNEL 120.0]
+set prof_channel [setting PROF_CHANNEL 163.2]
 set macro_halo 20.0
 
 proc snap {value} {

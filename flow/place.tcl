@@ -42,6 +42,11 @@ foreach port {clk_hist clk_ro} {
 # to the pins from the start, the port logic of the packed fe_ pins leaves the
 # global route with a fifth of the overflow and the detailed route with none.
 set place_density [setting PLACE_DENSITY 0.70]
+set place_padding [setting PLACE_PADDING 0]
+if {$place_padding > 0} {
+  set padded [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : [$inst getName]}}]
+  set_placement_padding -instances [get_cells $padded] -left $place_padding -right $place_padding
+}
 global_placement -density $place_density
 
 # SPARE CELLS

@@ -60,7 +60,15 @@ def main():
     parser.add_argument("folder", help="folder with gcells.csv and macros.csv from scripts/congestion_map.tcl")
     parser.add_argument("--png", help="picture to write")
     parser.add_argument("--scale", type=int, default=2, help="pixels per GCell")
+    parser.add_argument("--bound", action="append", default=[], metavar="REGION=COUNT",
+                        help="most GCells at 100 %% allowed in a region")
     args = parser.parse_args()
+    bounds = {}
+    for text in args.bound:
+        name, _, count = text.rpartition("=")
+        if not name or not count.isdigit():
+            fail(f"unread bound {text}")
+        bounds[name] = int(count)
 
     gcells = read_csv(os.path.join(args.folder, "gcells.csv"))
     macros = read_csv(os.path.join(args.folder, "macros.csv"))
@@ -140,6 +148,7 @@ def main():
     # A region's GCells lie wholly inside it and touch no macro, because a GCell
     # that a macro edge cuts counts the macro's obstruction as usage.
     print(f"  {'region':44s} {'x um':>16s} {'y um':>16s} {'GCells':>6s}  worst usage by layer (%), and where")
+    full_counts = {}
     for name, left, right, bottom, top in regions:
         select = ((numpy.array(xs) >= left) & (x1 <= right))[None, :] & \
             ((numpy.array(ys) >= bottom) & (y1 <= top))[:, None] & ~touches_macro
@@ -155,6 +164,7 @@ def main():
         j, i = numpy.unravel_index(int(values.argmax()), values.shape)
         mean = float(worst[select].mean())
         full = int((worst[select] >= 1.0).sum())
+        full_counts[name] = full
         print(f"  {name:44s} {left:7.2f}-{right:7.2f} {bottom:7.2f}-{top:7.2f} {count:6d}  {', '.join(parts)}; "
               f"worst {100 * values[j, i]:.0f} at ({xs[i]:.1f}, {ys[j]:.1f}), mean {100 * mean:.0f}, {full} full")
     values = numpy.where(touches_macro, -1, worst)
@@ -165,6 +175,15 @@ def main():
     j, i = numpy.unravel_index(int(quiet.argmin()), quiet.shape)
     print(f"  least used GCell clear of the macros, at ({xs[i]:.1f}, {ys[j]:.1f}): " +
           ", ".join(f"{layer} {100 * fraction[layer][j, i]:.0f}" for layer in LAYERS) + " %")
+
+    # BOUNDS
+    over = 0
+    for name, bound in bounds.items():
+        if name not in full_counts:
+            fail(f"no region {name} to bound")
+        verdict = "over" if full_counts[name] > bound else "within"
+        over += verdict == "over"
+        print(f"CONGESTION CHECK {name}: {full_counts[name]} GCells at 100 %, {verdict} the bound of {bound}")
 
     # PICTURE
     # Usage over Metal2 to Metal5 together, north up, one square of scale pixels
@@ -191,6 +210,9 @@ def main():
         image = numpy.concatenate([image, gap, colour(bar)], axis=1)
         write_png(args.png, image)
         print(f"  picture {args.png}: {image.shape[1]} x {image.shape[0]} pixels")
+    if bounds:
+        print(f"CONGESTION CHECK {'FAILED' if over else 'PASSED'}: {over} of {len(bounds)} regions over their bound")
+        sys.exit(1 if over else 0)
 
 
 if __name__ == "__main__":

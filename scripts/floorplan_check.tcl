@@ -10,21 +10,18 @@ set hist_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set prof_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # TARGETS
-# The outline is the one fixed at RTL freeze and kept through release 3.0, held
-# exactly (um), because the chip's four placements and the locked die area are
-# built on it.
-set die_target {0 0 2364.00 1697.22}
-set core_target {10.08 11.34 2353.92 1685.88}
+# Release 5.0's outline, fixed from 53 % of release 4.0's 2,238,852 um2 of
+# instances at 1.4:1 and held exactly (um), because the chip's floorplan and the
+# locked die area are built on it.
+set die_target {0 0 2451.84 1761.48}
+set core_target {10.08 11.34 2441.76 1750.14}
 
 # Utilization at the floorplan, all instances over the core, macros included, in
-# percent. 53 % stays the figure recorded at the freeze. Release 4.0 keeps that
-# core, so its twelve macros set the figure: 1,590,268 um2 of macros and
-# 648,584 um2 of standard cells with every flop at its scan twin's area make
-# 2,238,852 um2 over the core's 3,924,854 um2, or 57.04 %. The tolerance of
-# 0.5 points (19,600 um2, about 3 % of the standard-cell area) leaves room for
-# resynthesis, and a macro more or less (3.8 points for a 512x32) or a netlist
-# that grows by more fails it.
-set utilization_target 57.0
+# percent, with every flop at its scan twin's area. The tolerance of 0.5 points
+# (21,100 um2, about 3 % of the standard-cell area) leaves room for resynthesis;
+# a macro more or less (3.6 points for a 512x32) or a netlist that grows by
+# more fails it.
+set utilization_target 53.0
 set utilization_tolerance 0.5
 
 set halo 20.0
@@ -34,17 +31,17 @@ set macro_gap 20.0                 ;# between the two columns of a stack
 # the next row. An R0 row has its pins on its south edge and an MX row on its
 # north edge, so each R0 row above an MX row faces it across a shared channel.
 set stacks [list \
-  $hist_master {north 8 {{R0 120.0} {MX 40.0} {R0 120.0} {MX {}}}} \
-  $prof_master {south 4 {{MX 120.0} {R0 {}}}}]
+  $hist_master {north 8 {{R0 163.2} {MX 40.0} {R0 163.2} {MX {}}}} \
+  $prof_master {south 4 {{MX 163.2} {R0 {}}}}]
 set band_density 10.0              ;# percent, over the whole gap between the stacks
 set chain_count 8
 set chain_balance 0.10           ;# clk_hist chains
 set spare_reach 150.0            ;# um, from every cell to a spare of each function
 set spare_functions {sg13g2_sdfrbp sg13g2_nand2 sg13g2_nor2 sg13g2_mux2 sg13g2_inv sg13g2_a21o sg13g2_buf}
 set pin_rules {
-  {fe_*              top    60 860}
-  {ro_*              bottom 300 850}
-  {clk_ro            bottom 300 850}
+  {fe_*              top    60 900}
+  {ro_*              bottom 300 900}
+  {clk_ro            bottom 300 900}
   {clk_hist          left   0 50}
   {clk_ahb           left   0 1e9}
   {ahb_*             left   0 1e9}
@@ -83,7 +80,7 @@ proc core_area {} {
 }
 
 # OUTLINE
-# Die and core of the layout read last, against the frozen outline to the
+# Die and core of the layout read last, against the fixed outline to the
 # database unit
 proc check_outline {stage} {
   set block [ord::get_db_block]
@@ -93,11 +90,11 @@ proc check_outline {stage} {
     set wanted [lmap value $target {expr {round($value * $dbu)}}]
     set text [format "%s %.2f x %.2f um at %.2f %.2f" $name [um [$box dx]] [um [$box dy]] [um [$box xMin]] [um [$box yMin]]]
     if {$found ne $wanted} {
-      fail [format "%s %s, the frozen outline has %.2f x %.2f um at %.2f %.2f" $stage $text \
+      fail [format "%s %s, the fixed outline has %.2f x %.2f um at %.2f %.2f" $stage $text \
         [expr {[lindex $target 2] - [lindex $target 0]}] [expr {[lindex $target 3] - [lindex $target 1]}] \
         [lindex $target 0] [lindex $target 1]]
     } else {
-      puts "$stage $text, the frozen outline"
+      puts "$stage $text, the fixed outline"
     }
   }
 }
