@@ -221,7 +221,7 @@ floorplan-check-broken: $(BUILD)/place.odb
 # func mode each HIST macro's clock lead and the events' reset margins.
 clock-check: $(BUILD)/final.odb
 	DEF=$(BUILD)/final.def openroad -no_init -exit scripts/clock_check.tcl > $(LOGS)/clock_check.log 2>&1; \
-	  status=$$?; grep -e '^CLOCK' -e '^LEAD' -e '^RESET' -e '^CHECK' -e '^\[ERROR' -e '^Error' $(LOGS)/clock_check.log; exit $$status
+	  status=$$?; grep -e '^CLOCK' -e '^AIM' -e '^LEAD' -e '^RESET' -e '^CHECK' -e '^\[ERROR' -e '^Error' $(LOGS)/clock_check.log; exit $$status
 
 # Static IR drop of each rail on the final layout against the limits' figure, with
 # every macro supply pin in the solution. IR_CORNER, IR_RES, IR_SOURCES and
@@ -634,6 +634,7 @@ reset-margin-broken: $(BUILD)/final.odb
 # gates' clock moved onto a capture register's leaf and their lead buffers
 # removed, must fail the clock check on the lead of exactly those three.
 LEAD_BROKEN_MACROS := 0:hi 2:lo 3:hi
+LEAD_OVER_MACROS   := 2:lo
 clock-lead-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/clock_lead && mkdir -p $(BROKEN_DIR)/clock_lead
 	DEF=$(BUILD)/final.def OUT=$(BROKEN_DIR)/clock_lead/on_leaf.def MACROS="$(LEAD_BROKEN_MACROS)" \
@@ -649,6 +650,17 @@ clock-lead-broken: $(BUILD)/final.odb
 	test $$(grep -c -E '^LEAD func slow u_hist_path\.g_rmw\[[0-3]\] (lo|hi): .*, lead [0-9.]+ ns ok$$' \
 	  $(BROKEN_DIR)/clock_lead/on_leaf.log) -eq 5
 	@echo "CLOCK LEAD BROKEN: the copy fails on the lead of $(LEAD_BROKEN_MACROS) and of no other HIST macro"
+	DEF=$(BUILD)/final.def OUT=$(BROKEN_DIR)/clock_lead/on_spine.def MACROS="$(LEAD_OVER_MACROS)" TARGET=spine \
+	  openroad -no_init -exit tests/cases/hist_gate_on_leaf.tcl > $(BROKEN_DIR)/clock_lead/on_spine.copy.log 2>&1 \
+	  || { tail -5 $(BROKEN_DIR)/clock_lead/on_spine.copy.log; exit 1; }
+	grep -h '^moved' $(BROKEN_DIR)/clock_lead/on_spine.copy.log
+	DEF=$(BROKEN_DIR)/clock_lead/on_spine.def CLOCK_CORNER=slow CLOCK_MODE=func \
+	  openroad -no_init -exit scripts/clock_check.tcl > $(BROKEN_DIR)/clock_lead/on_spine.log 2>&1 \
+	  && { echo "CLOCK LEAD NOT CAUGHT: the copy on the spine passes"; exit 1; }; \
+	  grep -e '^LEAD' -e '^\[ERROR' -e '^Error' $(BROKEN_DIR)/clock_lead/on_spine.log
+	test "$$(sed -n -E 's/^LEAD func slow u_hist_path\.g_rmw\[([0-3])\] (lo|hi): capture early .*, lead -?[0-9.]+ ns OVER$$/\1:\2/p' \
+	  $(BROKEN_DIR)/clock_lead/on_spine.log | sort | xargs)" = "$(LEAD_OVER_MACROS)"
+	@echo "CLOCK LEAD BROKEN: the copy on the spine leads over its window at $(LEAD_OVER_MACROS) alone"
 
 spare-inventory-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/spares && mkdir -p $(BROKEN_DIR)/spares

@@ -98,10 +98,11 @@ lassign [snapshot] cells_before nets_before
 
 # HIST MACRO CLOCK LEAD
 # The tree stage sets each lead on estimated wires, and extraction moves it by
-# up to 0.09 ns. A lead outside 0.135 to 0.165 ns is trimmed here by sizing that
-# macro's lead buffers, or making one a delay cell where the sizes alone cannot
-# bring the macro clock later, to the choice whose lead comes nearest 0.15 ns,
-# the middle of the clock check's window.
+# up to 0.09 ns. A lead more than 0.015 ns from its bank's target (0.15 ns in
+# bank 0, 0.12 ns in bank 1, so that the skew stays near 0.50 ns) is trimmed
+# here by sizing that macro's lead buffers, or making one a delay cell where the
+# sizes alone cannot bring the macro clock later, to the choice nearest it.
+set lead_targets {0 0.15 1 0.12}
 proc lead_of {rmw half} {
   set capture_early 1e9
   foreach pin [get_pins $rmw.rd_data*/D] {
@@ -157,12 +158,13 @@ for {set index 0} {$index < 8} {incr index} {
     if {![string match lead_buffer_${index}_* [$inst getName]]} continue
     $inst getName
   }]]
-  if {$lead >= 0.135 && $lead <= 0.165} {
+  set target [dict get $lead_targets [expr {$index / 4}]]
+  if {abs($lead - $target) <= 0.015} {
     puts [format "ECO lead %s %s %.3f ns, kept" $rmw $half $lead]
   } elseif {[llength $buffers] == 0} {
     puts [format "ECO lead %s %s %.3f ns, no lead buffer to size" $rmw $half $lead]
   } else {
-    lappend lead_trims [list $rmw $half $lead $buffers]
+    lappend lead_trims [list $rmw $half $lead $buffers $target]
   }
 }
 set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -183,7 +185,7 @@ if {[llength $lead_trims] > 0} {
   estimate_parasitics -placement
 }
 foreach trim $lead_trims {
-  lassign $trim rmw half lead buffers
+  lassign $trim rmw half lead buffers target
   set gap [expr {$lead - [lead_of $rmw $half]}]
   unset_dont_touch [get_cells $buffers]
   set best {}
@@ -192,7 +194,7 @@ foreach trim $lead_trims {
       replace_cell [get_cells $name] $cell
     }
     set trial [expr {[lead_of $rmw $half] + $gap}]
-    if {$best eq {} || abs($trial - 0.15) < abs([lindex $best 1] - 0.15)} {
+    if {$best eq {} || abs($trial - $target) < abs([lindex $best 1] - $target)} {
       set best [list $sizes $trial]
     }
   }

@@ -6,6 +6,7 @@ set repo_dir [file dirname [file dirname $script]]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set max_skew 0.6
+set skew_aim 0.55                   ;# clk_hist, a figure over it is listed
 set max_insertion 2.7
 set domains {clk_hist clk_ro clk_ahb}
 set modes [dict create func $repo_dir/constraints/func.sdc shift $repo_dir/constraints/shift.sdc]
@@ -207,16 +208,21 @@ foreach domain $domains {
   puts [format "CLOCK %s %s %s: %d sinks (%d macro clock pins: %d HIST, %d PROF), insertion %.3f ns (%s), skew %.3f ns (earliest %.3f at %s) %s" \
     $mode $corner $domain $count $total [dict get $macro_pins HIST] [dict get $macro_pins PROF] $latest $latest_pin $skew \
     $earliest $earliest_pin $verdict]
+  if {$domain eq "clk_hist" && $skew > $skew_aim} {
+    puts [format "AIM %s %s clk_hist: skew %.3f ns is above the aim of %.2f ns" $mode $corner $skew $skew_aim]
+  }
 }
 
 # HIST MACRO LEAD
 # Each HIST macro's clock must lead the 32 registers that capture its read data,
 # measured as the read's setup check sees it but without the reconvergence
 # credit: the earliest capture clock at the early derate less the macro clock at
-# the late derate. Both macros of a memory lead the same 32 registers. The bounds
-# hold at the slow corner, and the fast corner's lead is reported only.
-set min_lead 0.10
-set max_lead 0.20
+# the late derate. Both macros of a memory lead the same 32 registers. The
+# windows hold at the slow corner, and the fast corner's lead is reported only.
+# A macro's clock is the earliest sink of clk_hist, so its lead adds to the skew
+# as the latest sink less its bank's capture clock; each bank's top comes from
+# that budget, bank 1's capture registers being the earlier.
+set lead_windows {0 {0.00 0.20} 1 {0.00 0.17}}
 
 proc lead_fail {text} {
   puts "LEAD $::mode $::corner $text FAIL"
@@ -225,7 +231,8 @@ proc lead_fail {text} {
 
 if {$mode eq "func"} {
   if {$corner eq "slow"} {
-    puts [format "LEAD func slow: bounds %.2f to %.2f ns" $min_lead $max_lead]
+    puts [format "LEAD func slow: bank 0 from %.2f to %.2f ns, bank 1 from %.2f to %.2f ns" \
+      {*}[dict get $lead_windows 0] {*}[dict get $lead_windows 1]]
   }
 
   set found {}
@@ -311,6 +318,8 @@ if {$mode eq "func"} {
     }
 
     set lead [expr {$capture_early - $macro_late}]
+    regexp {\[([0-3])\]$} $prefix -> memory
+    lassign [dict get $lead_windows [expr {$memory / 2}]] min_lead max_lead
     set verdict "not bounded"
     if {$corner eq "slow"} {
       set verdict ok

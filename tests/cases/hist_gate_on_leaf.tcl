@@ -4,8 +4,10 @@
 # registers by the gate's delay. MACROS lists the macros as INDEX:HALF (such as
 # "0:hi 2:lo"). The moved pin has no wire of its own, so the extraction leaves
 # it out of the leaf's network and the check times it at the leaf's driver.
+# With TARGET=spine the pin goes instead onto its pair's channel spine, ahead of
+# the lead buffers, so the macro clock leads by more than its window.
 # Usage: openroad -no_init -exit tests/cases/hist_gate_on_leaf.tcl, with DEF (the
-# layout), OUT (the copy) and MACROS in the environment.
+# layout), OUT (the copy), MACROS and optionally TARGET in the environment.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -41,6 +43,12 @@ foreach macro $::env(MACROS) {
   set gate [find_instance $prefix.u_sram.u_$half.u_icg.u_cell]
   set capture [find_instance "$prefix.rd_data\\\[0\\\]*"]
   set leaf [[$capture findITerm CLK] getNet]
+  if {[info exists ::env(TARGET)] && $::env(TARGET) eq "spine"} {
+    set spine [find_instance "clk_hist_spine_[expr {$index / 2}]*"]
+    set leaf [[$spine findITerm X] getNet]
+  } elseif {[info exists ::env(TARGET)] && $::env(TARGET) ne "leaf"} {
+    error "TARGET is leaf or spine, not $::env(TARGET)"
+  }
   set pin [$gate findITerm CLK]
   set from [[$pin getNet] getName]
   $pin disconnect
@@ -60,8 +68,8 @@ foreach macro $::env(MACROS) {
   }
 
   $pin connect $leaf
-  puts "moved u_hist_path.g_rmw\[$index\] $half: [string map {\\ {}} [$gate getName]]/CLK from $from to leaf\
-    [$leaf getName] of [string map {\\ {}} [$capture getName]], lead buffers removed:\
+  puts "moved u_hist_path.g_rmw\[$index\] $half: [string map {\\ {}} [$gate getName]]/CLK from $from to net\
+    [$leaf getName], lead buffers removed:\
     [expr {[llength $removed] ? [join $removed {, }] : "none"}]"
 }
 write_def $::env(OUT)
