@@ -645,6 +645,15 @@ from extracted parasitics.
      - 0
      - 0.774
      - 33,547
+   * - floorplan trial C (5.0, chosen of A to G), at placement
+     - place
+     - +0.19
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 29,983
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -784,6 +793,12 @@ X40b and A40b ran the kit's extra DRC rules and the strict antenna deck on both 
 (``drc_extra_4_0.rst``). R40 is the clean release build of the release commit d51c219 with the release bars:
 SIGNOFF PASS with 31 checks, S40b's final DEF, and every own check and views check passing
 (``release_4_0.rst``).
+
+The 5.0 rows place 4.0's design in the outline of the specification's 53 % starting utilization, die 2,451.84 x
+1,761.48 um. Trials A to G place the design with ideal clocks at 125 MHz in five floorplans, with D and F as
+placement variants of A and C. The row gives C, the chosen one, with the place-trial session's slack, the global
+route's overflow at placement and its placed instances with the macros. C's channels of 163.2 um have 38, 58 and
+101 full GCells at placement against 4.0's 71, 92 and 111, and its classes match 4.0's (``floorplan_5_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
