@@ -654,6 +654,15 @@ from extracted parasitics.
      - -
      - -
      - 29,983
+   * - R40r (release 4.0, d51c219, own limits, clean build)
+     - final
+     - +0.473
+     - 0
+     - +0.040
+     - -
+     - 0
+     - 0.774
+     - 33,547
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -799,6 +808,9 @@ The 5.0 rows place 4.0's design in the outline of the specification's 53 % start
 placement variants of A and C. The row gives C, the chosen one, with the place-trial session's slack, the global
 route's overflow at placement and its placed instances with the macros. C's channels of 163.2 um have 38, 58 and
 101 full GCells at placement against 4.0's 71, 92 and 111, and its classes match 4.0's (``floorplan_5_0.rst``).
+R40r rebuilds the release commit d51c219 in a clean clone with no lock beside it, so that it is signed off against
+its own limits file: SIGNOFF PASS with 30 checks and the lock not applicable, and S40b's final DEF
+(``release_4_0_rebuild.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
