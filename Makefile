@@ -25,7 +25,7 @@ export SDC_FILE      := $(FUNC_SDC)
 export SYNTH_NETLIST := $(BUILD)/synth.v
 export NUM_CORES     := $(THREADS)
 
-.PHONY: release-layout lef-compare pin-file pin-file-broken all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
+.PHONY: release-layout lef-compare lef-compare-broken pin-file pin-file-broken all synth trial floorplan place cts route eco finish views equiv scan-shift reset-x place-check floorplan-check \
   floorplan-check-broken place-check-broken ir-estimate ir-estimate-broken congestion-map congestion-check congestion-check-broken \
   clock-check own-checks formal formal-broken formal-steady formal-link formal-flush formal-cover formal-words drc-extra signoff ci clean sdc-check model-check FORCE
 all: finish views
@@ -405,7 +405,16 @@ $(REF_DIR)/passed:
 # another abstract.
 LEF_REFERENCE ?= $(REF_BUILD)/views/$(DESIGN).lef
 lef-compare: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)
-	python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
+	python3 scripts/lef_compare.py --moved $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
+
+# The same comparison on a copy of the abstract with two ro_ pins exchanged,
+# which must fail on the south edge's order.
+lef-compare-broken: views $(if $(filter $(REF_DIR)/%,$(LEF_REFERENCE)),release-layout)
+	mkdir -p $(BROKEN_DIR)/lef
+	python3 tests/cases/lef_pins_swapped.py $(VIEWS)/$(DESIGN).lef $(BROKEN_DIR)/lef/swapped.lef 'ro_tdata[0]' 'ro_tdata[10]'
+	! python3 scripts/lef_compare.py --moved $(LEF_REFERENCE) $(BROKEN_DIR)/lef/swapped.lef > $(BROKEN_DIR)/lef/swapped.log 2>&1
+	grep -q '^LEF COMPARE FAIL south edge: order differs' $(BROKEN_DIR)/lef/swapped.log
+	@echo "LEF COMPARE BROKEN: the abstract with two ro_ pins exchanged fails on the south edge's order"
 
 # PIN FILE
 # flow/pins_5_0.txt is generated from the pins of releases 1.1 to 4.0 for the
@@ -612,7 +621,7 @@ spare-power:
 # 0.5 mW in a small netlist with its report.
 BROKEN_DIR = $(BUILD)/checks_broken
 checks-broken: reset-margin-broken clock-lead-broken spare-inventory-broken spare-power-broken floorplan-check-broken place-check-broken \
-  congestion-check-broken pin-file-broken
+  congestion-check-broken pin-file-broken lef-compare-broken
 
 reset-margin-broken: $(BUILD)/final.odb
 	rm -rf $(BROKEN_DIR)/reset_margin && mkdir -p $(BROKEN_DIR)/reset_margin

@@ -100,14 +100,15 @@ puts "CLOCK NETS $widened upper nets at double width"
 # Each of the eight HIST macros' clocks must lead the 32 read capture registers
 # that its read data reach, through the memory's read selection, measured as the
 # read path sees it: the capture clock's early arrival less the macro clock's
-# late one, which the hold check at a macro input gives. The macro clocks are
-# the earliest sinks, so a bank's lead adds to the clock's skew, and bank 1,
-# whose capture registers are the earlier, gets the smaller lead. The ECO stage
-# trims the leads to 0.15 ns (bank 0) and 0.12 ns (bank 1) on the routed layout;
-# extraction has added about 0.04 ns to them and a buffer step moves them by up
-# to 0.08 ns, so the choice nearest 0.03 ns below that within its window wins
-# here. The capture registers stay where the tree put them.
-set lead_windows {0 {0.12 0.08 0.17} 1 {0.09 0.05 0.14}}
+# late one, which the hold check at a macro input gives. The choice nearest
+# 0.12 ns within 0.08 to 0.17 ns wins here, since extraction has added about
+# 0.04 ns to these leads and a buffer step moves them by up to 0.08 ns. The ECO
+# stage trims them on the routed layout to 0.15 ns or to less where the skew
+# budget asks, and it can only make a macro clock later, so the lead is set
+# high here. The capture registers stay where the tree put them.
+set lead_target 0.12
+set lead_low 0.08
+set lead_high 0.17
 set lead_firsts {sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set lead_seconds $lead_firsts
 
@@ -192,8 +193,7 @@ proc channel_spine {pair} {
 }
 
 proc choose_spine_lead {index spine} {
-  global block lead_windows lead_firsts lead_seconds
-  lassign [dict get $lead_windows [expr {$index / 4}]] lead_target lead_low lead_high
+  global block lead_low lead_high lead_target lead_firsts lead_seconds
   set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
   set half [lindex {lo hi} [expr {$index % 2}]]
   set gate_name $rmw.u_sram.u_$half.u_icg.u_cell
@@ -305,7 +305,6 @@ for {set index 0} {$index < $lead_macros} {incr index} {
   set rmw u_hist_path.g_rmw\[[expr {$index / 2}]\].u_rmw
   set half [lindex {lo hi} [expr {$index % 2}]]
   set lead [lindex [lead_of $rmw $half] 0]
-  lassign [dict get $lead_windows [expr {$index / 4}]] lead_target lead_low lead_high
   if {$lead < $lead_low || $lead > $lead_high} {
     puts [format "LEAD %s %s after repair %.3f ns, chosen again" $rmw $half $lead]
     choose_spine_lead $index [lindex $spines [expr {$index / 4}]]

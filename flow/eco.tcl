@@ -98,11 +98,14 @@ lassign [snapshot] cells_before nets_before
 
 # HIST MACRO CLOCK LEAD
 # The tree stage sets each lead on estimated wires, and extraction moves it by
-# up to 0.09 ns. A lead more than 0.015 ns from its bank's target (0.15 ns in
-# bank 0, 0.12 ns in bank 1, so that the skew stays near 0.50 ns) is trimmed
-# here by sizing that macro's lead buffers, or making one a delay cell where the
-# sizes alone cannot bring the macro clock later, to the choice nearest it.
-set lead_targets {0 0.15 1 0.12}
+# up to 0.09 ns. The macro clocks are clk_hist's earliest sinks, so a lead adds
+# to the skew as the latest sink less its memory's earliest capture clock. Each
+# lead aims at 0.15 ns, or lower where that sum would pass 0.50 ns, and one more
+# than 0.015 ns off its aim is trimmed here by sizing that macro's lead buffers,
+# or making one a delay cell where the sizes alone cannot bring the macro clock
+# later, to the choice nearest it.
+set lead_aim 0.15
+set lead_skew_budget 0.50
 proc lead_of {rmw half} {
   set capture_early 1e9
   foreach pin [get_pins $rmw.rd_data*/D] {
@@ -136,14 +139,18 @@ proc checked_leads {} {
   set leads [dict create]
   set stream [open $::results_dir/$::eco_to.lead_probe.log]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^LEAD func slow u_hist_path\.g_rmw\[(\d)\] (lo|hi): .*, lead (-?[0-9.]+) ns} $line -> memory half lead]} {
+    if {[regexp {^LEAD func slow u_hist_path\.g_rmw\[(\d)\] (lo|hi): capture early ([0-9.]+) ns, .*, lead (-?[0-9.]+) ns} \
+      $line -> memory half capture lead]} {
       dict set leads "$memory $half" $lead
+      set ::capture_early($memory) $capture
+    } elseif {[regexp {^CLOCK func slow clk_hist: .* insertion ([0-9.]+) ns} $line -> latest]} {
+      set ::latest_sink $latest
     }
   }
   close $stream
   file delete $def
-  if {[dict size $leads] != 8} {
-    error "the clock check timed [dict size $leads] of the 8 HIST macro leads"
+  if {[dict size $leads] != 8 || ![info exists ::latest_sink]} {
+    error "the clock check timed [dict size $leads] of the 8 HIST macro leads or no clk_hist insertion"
   }
   return $leads
 }
@@ -158,9 +165,10 @@ for {set index 0} {$index < 8} {incr index} {
     if {![string match lead_buffer_${index}_* [$inst getName]]} continue
     $inst getName
   }]]
-  set target [dict get $lead_targets [expr {$index / 4}]]
+  set memory [expr {$index / 2}]
+  set target [expr {max(0.03, min($lead_aim, $lead_skew_budget - ($latest_sink - $capture_early($memory))))}]
   if {abs($lead - $target) <= 0.015} {
-    puts [format "ECO lead %s %s %.3f ns, kept" $rmw $half $lead]
+    puts [format "ECO lead %s %s %.3f ns, kept (aim %.3f ns)" $rmw $half $lead $target]
   } elseif {[llength $buffers] == 0} {
     puts [format "ECO lead %s %s %.3f ns, no lead buffer to size" $rmw $half $lead]
   } else {

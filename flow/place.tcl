@@ -55,6 +55,46 @@ source $flow_dir/spares.tcl
 # SCAN CHAINS
 source [setting SCAN_STITCH_TCL $flow_dir/scan_stitch.tcl]
 
+# CHANNEL PADDING
+# Cells that the first placement put in a macro channel (a gap of 100 um or more
+# between two rows of macros) get three sites of padding a side. The channels'
+# logic settles in a band along each channel's middle, between the pins of both
+# rows, and without padding the legalizer packed that band solid; at the tree
+# stage bank 1's channel then had 103 full GCells and the PROF channel 154,
+# with three sites 75 and 97.
+set channel_padding [setting CHANNEL_PADDING 3]
+if {$channel_padding > 0} {
+  set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set channels {}
+  foreach lower $macro_boxes {
+    set gap 1e12
+    foreach upper $macro_boxes {
+      if {[$upper xMin] == [$lower xMin] && [$upper yMin] > [$lower yMax]} {
+        set gap [expr {min($gap, [$upper yMin] - [$lower yMax])}]
+      }
+    }
+    if {$gap >= 100 * $dbu && $gap < 1e12} {
+      lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [expr {[$lower yMax] + $gap}]]
+    }
+  }
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $channels {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 - 20 * $dbu && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend padded [$inst getName]
+        break
+      }
+    }
+  }
+  set_placement_padding -instances [get_cells $padded] -left $channel_padding -right $channel_padding
+  puts "CHANNEL PADDING [llength $padded] cells in [llength $channels] macro channel spans, $channel_padding sites a side"
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
