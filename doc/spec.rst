@@ -3270,3 +3270,379 @@ d51c219 still holds.
        at 133 MHz the lead window and the skew limit leave no room, so the read selection or the southern
        channel's tree must get faster; SC40 on S40a's layout gave +0.465 and -0.035 ns
        (runs/speed_scoping_4_0.rst)
+
+Release 5.0
+-----------
+
+Release 5.0 is release 4.0 in a larger outline, for a chip whose floorplan takes the larger footprint. It keeps
+4.0's function and grade (clk_hist 125 MHz, clk_ro 90 MHz, clk_ahb 50 MHz, scan shift 25 MHz, 1,953,125
+shots/s), its twelve macros with organization (a), its ports and its pin order. The outline is the one that the
+specification's 53% starting utilization at 1.4:1 gives for 4.0's instances. Pin positions, floorplan, power
+grid, placement, clock tree, spares and routing are new, and the ID version becomes 0x07. Release 4.0 stays the
+drop-in for 3.0's placements and stays buildable from d51c219, which ``make release-layout`` builds into
+build/release_4_0.
+
+Release 4.0 holds for 5.0 except where this section says otherwise.
+
+Each release commit keeps the limits file that it was signed off against, and 5.0's lock raises the die-area
+ceiling. An earlier release is therefore rebuilt and signed off in a clone of its own release commit with no
+later lock beside it (R50-1). R40r did this for d51c219 and passed with the release bars, 30 checks with the
+lock not applicable, and made S40b's final DEF again (runs/release_4_0_rebuild.rst).
+
+Outline
+~~~~~~~
+
+In 3.0's core 4.0 starts at 57.0% (R40-1). 5.0 sizes its core from 4.0's instances as the floorplan script
+counts them (every instance, macros included, with each plain flop at the area of its scan twin). They take
+2,238,852 um2, of which the eight HIST 512x32 macros take 1,205,201 um2, the four PROF 256x32 macros 385,067 um2
+and the standard cells 648,584 um2. At 53% and 1.4:1 on the kit's 0.48 um sites and 3.78 um rows:
+
+- The core width is the square root of 2,238,852 / 0.53 x 1.4, which is 2,431.82 um and rounds to 5,066 sites
+  (2,431.68 um).
+- The core height is 2,238,852 / 0.53 / 2,431.68 = 1,737.17 um, which rounds to 460 rows (1,738.80 um).
+- The core then holds 4,228,205 um2, so 4.0's netlist starts at 52.95%.
+- 4.0's core margins (10.08 um east and west, 11.34 um north and south) give a die of 2,451.84 x 1,761.48 um,
+  1.392:1 with the long sides north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 5.0
+   * - die
+     - 2,364.00 x 1,697.22 um
+     - 2,451.84 x 1,761.48 um
+   * - core
+     - 2,343.84 x 1,674.54 um
+     - 2,431.68 x 1,738.80 um
+   * - die area, one copy
+     - 4,012,228 um2
+     - 4,318,867 um2 (+306,639 um2, +7.6%)
+   * - die area, the chip's four copies
+     - 16.049 mm2
+     - 17.275 mm2 (+1.227 mm2)
+   * - utilization at the floorplan
+     - 57.04%
+     - 52.96% (5.0's netlist, L50a)
+
+The outline is fixed in flow/floorplan.tcl at the core above, the derivation from 4.0's instances when 5.0
+started, and is not derived again from each netlist (R50-4). A derived outline would move the die and every pin
+with each resynthesis, and a netlist 0.5% larger than 4.0's would take a 461st row and a die of 4,339,150 um2,
+over the locked ceiling of 4,330,000 um2. The ceiling is the derived die with 11,133 um2 to spare, about one row
+of the die's width (9,268 um2). The script still prints what the derivation would give for the present netlist.
+``make floorplan-check`` holds the die and core exactly and the utilization at the floorplan to 53.0% within
+0.5 points, and ``make floorplan-check-broken`` must fail on a die grown east by one margin and on a floorplan
+with every scan flop at drive 2. The derived 57.0% of 4.0 retires with 4.0. On the first 5.0 build (L50a) the
+netlist takes 2,239,088 um2, 52.96% at the floorplan and 54.70% after placement (runs/outline_pins_5_0.rst,
+runs/floorplan_5_0.rst).
+
+Pins
+~~~~
+
+Ports and pin order (each pin's edge and its place along the edge) are frozen against 4.0's final layout by
+sign-off's frozen table. The positions are new. scripts/pin_positions.py writes flow/pins_5_0.txt from
+flow/pins_1_1.txt, the pin file of releases 1.1 to 4.0, and ``make pin-file`` holds the committed file to the
+generator's output. Every pin keeps its edge, layer and width. Its centre is scaled along its edge by the ratio
+of the die sides (x by 1.03716 on the north and south edges, y by 1.03786 on the west edge) and snapped to the
+track grid, 0.48 um on the vertical layers and 0.42 um on the horizontal ones, which moves it by 0.238 um at
+most. clk_hist is not scaled. It stays at y 20.16 um on the west edge, at the southwest corner beside its root
+gate. The generator fails if an edge changes its order, if two pins of one layer share a track or if a pin
+leaves the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Centres in 4.0 (um)
+     - Centres in 5.0 (um)
+   * - north, ``fe_`` bus
+     - 450
+     - Metal2 (232), Metal4 (218)
+     - x 182.88 to 859.68
+     - x 189.60 to 891.84
+   * - south, ``ro_`` stream
+     - 69
+     - Metal2 (63), Metal4 (6)
+     - x 426.24 to 849.60
+     - x 442.08 to 881.28
+   * - south, clk_ro
+     - 1
+     - Metal2
+     - x 575.04
+     - x 596.64
+   * - west, clk_hist
+     - 1
+     - Metal3
+     - y 20.16
+     - y 20.16
+   * - west, clk_ahb, ``ahb_``, ``ctl_``, ``rst_``, ``scan_``
+     - 113
+     - Metal3
+     - y 60.06 to 1,636.74
+     - y 62.16 to 1,698.90
+   * - east
+     - 0
+     -
+     -
+     -
+
+Both buses stay west of the stacks (PROF from x 1,016.10 um, HIST from 1,050.78 um), so the ``fe_`` bus still lies
+over the ingress and the ``ro_`` stream over the readout. ``make lef-compare`` runs against 4.0's abstract and
+holds names, directions, layers, edges and order equal and lists the moves, and ``make lef-compare-broken`` must
+fail on a copy with ro_tdata[0] and ro_tdata[10] exchanged (runs/outline_pins_5_0.rst).
+
+Floorplan
+~~~~~~~~~
+
+The core is 87.84 um wider and 64.26 um taller than 4.0's. The macros keep 4.0's arrangement against the east
+core edge, so the width goes to the standard-cell area west of the stacks. The height goes to the three macro
+channels, each of which is 4.0's 120 um plus six GCells of 7.2 um, 163.2 um in all. The HIST pairs stay 40 um
+apart back to back, and the columns 20 um apart. Positions are the lower-left corners in die coordinates (um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - HIST bank 0, u_lo of memories 0 and 1
+     - R0
+     - 1,050.78 and 1,756.27
+     - 1,530.37
+   * - HIST bank 0, u_hi of memories 0 and 1
+     - MX
+     - 1,050.78 and 1,756.27
+     - 1,147.40
+   * - HIST bank 1, u_lo of memories 2 and 3
+     - R0
+     - 1,050.78 and 1,756.27
+     - 887.63
+   * - HIST bank 1, u_hi of memories 2 and 3
+     - MX
+     - 1,050.78 and 1,756.27
+     - 504.66
+   * - PROF, lanes 0 and 1
+     - R0
+     - 1,016.10 and 1,738.93
+     - 311.51
+   * - PROF, lanes 2 and 3
+     - MX
+     - 1,016.10 and 1,738.93
+     - 11.34
+
+The stacks take the core's height as follows:
+
+- HIST, from the core's north edge (y 1,750.14 um): 4 x 219.77 + 2 x 163.2 + 40 = 1,245.48 um, down to
+  y 504.66 um.
+- PROF, from the core's south edge: 2 x 136.97 + 163.2 = 437.14 um, up to y 448.48 um.
+- Between them: 1,738.80 - 1,245.48 - 437.14 = 56.18 um, of which 16.18 um of rows lie outside the 20 um halos.
+
+A partial blockage of 10% covers the whole gap between the stacks, from the PROF stack's west edge
+(x 1,016.10 um) to the east core edge, so that the tracker core stays west of it as in 4.0.
+
+We chose this floorplan (C) from seven trials, each synthesized, placed at 8.0 ns with scan flops, clock gates,
+OCV, the locked uncertainties and ideal clocks, timed by class with the scoping script's classes at 125 MHz and
+routed globally with the routing stage's layers and adjustments (runs/floorplan_5_0.rst). 4.0's row comes from
+S40b's own placed database with the same scripts. GCells at 100% on some layer at the placement stage, and the
+worst slack of two classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - HIST / PROF channels, between the stacks (um)
+     - Full GCells, bank 0 / bank 1 / PROF channel
+     - HIST read (ns)
+     - Tracker logic (ns)
+   * - 4.0 (S40b)
+     - 120 / 120, 121.52
+     - 71 / 92 / 111
+     - +0.197
+     - +0.953
+   * - A
+     - 144 / 136, 121.78
+     - 55 / 78 / 275
+     - +0.191
+     - +0.535
+   * - B (column gap 60 um)
+     - 120 / 120, 185.78
+     - 66 / 113 / 114
+     - +0.214
+     - +0.280
+   * - C, chosen
+     - 163.2 / 163.2, 56.18
+     - 38 / 58 / 101
+     - +0.191
+     - +1.241
+   * - E
+     - 148.8 / 177.6, 70.58
+     - 41 / 70 / 118
+     - +0.202
+     - +0.287
+   * - G (C, column gap 40 um)
+     - 163.2 / 163.2, 56.18
+     - 41 / 71 / 93
+     - +0.177
+     - +1.017
+
+C has the fewest full GCells in both HIST channels of the floorplans tried, about half of 4.0's in bank 0, and
+fewer than 4.0 in the PROF channel. Its classes equal 4.0's within the placement noise, which reaches several
+tenths of a nanosecond in the logic classes. A and D (A at a placement density of 0.55) gave their channels
+widths that are not whole GCells. A macro edge 0.20 um above a GCell boundary then made the global router count
+the whole GCell row below it as full, 193 GCells in the back-to-back gap and most of A's 275 in the PROF channel.
+Channels grown by whole GCells keep every macro edge where it sat on the grid, and C and E do not show the effect.
+Every trial routed globally without overflow.
+
+Channel padding. At the tree stage C's channels still carried more full GCells than the bound below (41, 103
+and 154 on L50b). The channel logic settles in a band along each channel's middle, between the pins of both
+rows, and the legalizer packs it solid. Padding every cell spread the whole design, and at two sites a side 84
+clk_hist endpoints failed setup at placement. flow/place.tcl therefore pads only the cells that the first
+placement puts in a macro channel (a gap of 100 um or more between two macro rows), three sites a side
+(``CHANNEL_PADDING``). On L50c that covered 8,705 cells and gave 48, 67 and 74 full GCells at the tree stage.
+
+Congestion bound. ``make congestion-check`` takes the global route of the tree stage's layout and allows at most
+half of S40b's full GCells in each channel: 47 in bank 0's HIST channel, 67 in bank 1's and 69 in the PROF
+channel. It fails on 4.0's own tree-stage layout (94, 134 and 138) and on a map that lacks a bounded region.
+L50c missed bank 0's bound by 1 and the PROF channel's by 5, and L50d, the tree stage run again on L50c's
+placement, gave 48, 70 and 72. Builds with equal settings differ by up to 10 GCells a channel
+(runs/floorplan_5_0.rst). The release layout gives @@FIG@@[final congestion counts, bank 0 / bank 1 / PROF, tree stage].
+
+Utilization after placement on the release layout is @@FIG@@[utilization after placement, release layout].
+
+Clock tree and lead
+~~~~~~~~~~~~~~~~~~~
+
+The spines, the per-macro gates and branches and the lead buffers of 4.0 stay. The HIST stack moves 87.84 um
+east, and its top row 64.26 um north, away from the corner pin, and insertion stays bounded at 2.7 ns from that
+pin.
+
+The HIST macro clocks are clk_hist's earliest sinks, so each lead adds to the skew (R50-2). For bank b::
+
+  skew = latest sink - capture early of bank b + lead of bank b
+
+On S40b this is 2.420 - 1.989 + 0.151 = 0.582 ns, with bank 0 the earliest. The lead windows of the clock check
+come from the first 5.0 tree (L50a), whose latest sink was 2.331 ns (a register of g_rmw[1]'s lane) and whose
+earliest capture registers were at 2.012 ns in bank 0 and 1.955 ns in bank 1. For a skew of 0.55 ns bank 0's lead
+may reach 0.55 - (2.331 - 2.012) = 0.231 ns and bank 1's 0.55 - (2.331 - 1.955) = 0.174 ns. ``make clock-check``
+therefore holds every lead at the slow corner to these windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - HIST macros
+     - Lead window, slow corner
+   * - bank 0 (memories 0 and 1)
+     - 0.00 to 0.20 ns
+   * - bank 1 (memories 2 and 3)
+     - 0.00 to 0.17 ns
+
+The bottom of each window is a built lead of 0 ns, as the clock check measures it, with every macro on its own
+gate and branch. The flow with its lead switched off stays ruled out, since there the macros lag their capture
+registers by 0.09 to 0.37 ns and the read routed at +0.13 ns with 421 hold cells at the HIST inputs
+(runs/clock_lead_4_0.rst). The HIST read must keep at least +0.25 ns at sign-off. Skew is bounded at 0.6 ns
+and aimed at 0.55 ns, and the clock check prints an AIM line for a clk_hist skew over 0.55 ns, which is then
+listed with its cause.
+
+The tree stage builds each lead toward 0.12 ns within 0.08 to 0.17 ns, as in 4.0. The ECO stage runs the clock
+check on its own database and aims each lead at 0.15 ns or at 0.50 ns less (latest sink - its memory's capture
+early), whichever is lower, and never below 0.03 ns. A lead more than 0.015 ns from its aim is trimmed by sizing
+its lead buffers. The budget replaced fixed targets per bank. L50b trimmed bank 0 to 0.15 ns and bank 1 to
+0.12 ns, but on L50c bank 0's capture registers came out the earlier (1.875 ns against 1.911 ns), and the skew
+rose to 0.539 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, slow corner
+     - Lead at the ECO stage
+     - HIST leads
+     - clk_hist skew
+     - clk_hist insertion
+   * - 4.0 (S40b)
+     - 0.15 ns
+     - 0.136 to 0.173 ns
+     - 0.582 ns
+     - 2.420 ns
+   * - L50a
+     - 0.15 ns
+     - 0.140 to 0.167 ns
+     - 0.543 ns
+     - 2.331 ns
+   * - L50b
+     - 0.15 ns (bank 0), 0.12 ns (bank 1)
+     - 0.138 to 0.176 ns, 0.107 to 0.122 ns
+     - 0.488 ns
+     - 2.326 ns
+   * - L50d
+     - budget
+     - 0.073 to 0.149 ns
+     - 0.505 ns
+     - 2.250 ns
+   * - release layout
+     - budget
+     - @@FIG@@[final HIST leads, slow, bank 0 / bank 1]
+     - @@FIG@@[final clk_hist skew, slow]
+     - @@FIG@@[final clk_hist insertion, slow]
+
+On the release layout the HIST read keeps @@FIG@@[HIST read setup slack at sign-off, func slow], with
+@@FIG@@[hold cells at the HIST macro inputs, release layout] hold cells at the HIST macro inputs against
+S40b's 236, and the worst fast hold there is @@FIG@@[worst fast hold at the HIST inputs] against S40b's
++0.066 ns.
+
+``make clock-lead-broken`` runs the clock check on two copies of the final layout and must fail on each. On
+L50a's layout the copy whose gates of g_rmw[0] hi, g_rmw[2] lo and g_rmw[3] hi hang on a capture register's
+leaf failed those three leads (-0.446, -0.630 and -0.419 ns) and no other. The copy whose g_rmw[2] lo gate is
+moved onto its channel's spine ahead of the lead buffers failed that lead alone, at 0.422 ns over bank 1's
+0.17 ns.
+
+ID
+~~
+
+The ID version becomes 0x07, so ID reads 0x534307WW (0x53430706 at W = 6). 5.0 is a new mask set with its own
+placement and scan chain order, and test and software must tell it from 4.0, as 2.2 was told from 2.1 (R50-3).
+The version constant in rtl/scr_ahb_regs.sv and the model's VERSION (8'h07) are the only source changes against
+d51c219. The locked testbench reads the version from the model, and the four-state reset run (``make
+reset-x``) expects 0x07.
+
+Targets
+~~~~~~~
+
+The goals and limits of Release 4.0, Grade and goals, stay, with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Checked by
+   * - outline
+     - die 2,451.84 x 1,761.48 um, core 2,431.68 x 1,738.80 um, fixed
+     - locked die_area_um2 <= 4,330,000; ``make floorplan-check``
+   * - utilization at the floorplan
+     - 53.0% within 0.5 points
+     - ``make floorplan-check``
+   * - ports and pin order
+     - 4.0's
+     - sign-off's frozen table against 4.0's final layout; ``make lef-compare``
+   * - pin positions
+     - flow/pins_5_0.txt, from its generator
+     - ``make pin-file``
+   * - HIST macro clock lead, slow corner
+     - 0.00 to 0.20 ns (bank 0), 0.00 to 0.17 ns (bank 1)
+     - ``make clock-check``
+   * - clk_hist skew with the 24 macro clock pins
+     - 0.6 ns or less, aimed at 0.55 ns
+     - ``make clock-check``, with an AIM line over 0.55 ns
+   * - HIST read at sign-off
+     - +0.25 ns or more
+     - sign-off's setup report, func mode, slow corner
+   * - GCells at 100% in each channel, tree stage
+     - 47 (bank 0), 67 (bank 1), 69 (PROF) or fewer
+     - ``make congestion-check``
+   * - ID
+     - 0x534307WW
+     - the locked testbench; ``make reset-x``
