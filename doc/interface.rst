@@ -25,13 +25,13 @@ Ports
      - in
      - 1
      -
-     - column and histogram clock, 103 MHz (120 MHz in release 3.0, 125 MHz in release 4.0), stoppable between
-       sweeps
+     - column and histogram clock, 103 MHz (120 MHz in release 3.0, 125 MHz in releases 4.0 and 5.0), stoppable
+       between sweeps
    * - clk_ro
      - in
      - 1
      -
-     - readout stream clock, 75 MHz (90 MHz in releases 3.0 and 4.0), stoppable at any time
+     - readout stream clock, 75 MHz (90 MHz in releases 3.0 to 5.0), stoppable at any time
    * - clk_ahb
      - in
      - 1
@@ -243,10 +243,9 @@ Otherwise the open frame is extended, with no gap in the counts, to the next bou
 gives its true shot count. FRAME_SHOTS is taken from the configuration at the frame's start. A value of 0 acts
 as 1. At FRAME_SHOTS of 24 or more with ro_tready high and no stop, no frame is extended. This holds for the
 clock pairs of the releases, clk_hist at 103 MHz with clk_ro at 75 MHz, clk_hist at 120 MHz with clk_ro at
-90 MHz (release 3.0) and clk_hist at 125 MHz with clk_ro at 90 MHz (release 4.0). With clk_hist at 120 MHz and
-clk_ro at 75 MHz it holds from FRAME_SHOTS of 27, and 24-shot frames are extended. With clk_hist at 125 MHz and
-clk_ro at 75 MHz it holds from FRAME_SHOTS of 28, and shorter
-frames are extended.
+90 MHz (release 3.0) and clk_hist at 125 MHz with clk_ro at 90 MHz (releases 4.0 and 5.0). With clk_hist at
+120 MHz and clk_ro at 75 MHz it holds from FRAME_SHOTS of 27, and 24-shot frames are extended. With clk_hist at
+125 MHz and clk_ro at 75 MHz it holds from FRAME_SHOTS of 28, and shorter frames are extended.
 
 Readout stream
 --------------
@@ -296,9 +295,9 @@ rst_hist_n rises, or later, is accepted. Edges one and two may still see the res
 
 The table gives release 1.0, the column Release 1.1 what release 1.1 changes, the column Release 2.1 what
 release 2.1 changes on top of 1.1, the column Release 2.2 what release 2.2 changes on top of 2.1, the column
-Release 3.0 what release 3.0 changes on top of 2.2, and the last column what release 4.0 changes on top of 3.0.
-Release 2.0 has the registers of 1.1. A register with no entry in
-a release column is the same as in the release before.
+Release 3.0 what release 3.0 changes on top of 2.2, the column Release 4.0 what release 4.0 changes on top of
+3.0, and the last column what release 5.0 changes on top of 4.0. Release 2.0 has the registers of 1.1. A
+register with no entry in a release column is the same as in the release before.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +313,7 @@ a release column is the same as in the release before.
      - Release 2.2
      - Release 3.0
      - Release 4.0
+     - Release 5.0
    * - 0x000
      - ID
      - AHB
@@ -325,12 +325,14 @@ a release column is the same as in the release before.
      - reset 0x534304WW, [15:8] version 0x04
      - reset 0x534305WW, [15:8] version 0x05
      - reset 0x534306WW, [15:8] version 0x06
+     - reset 0x534307WW, [15:8] version 0x07
    * - 0x004
      - CTRL
      - AHB
      - RW
      - 0
      - [0] HIST_STOP, [1] RO_STOP, [4] HIST_RESET, [5] RO_RESET
+     -
      -
      -
      -
@@ -347,6 +349,7 @@ a release column is the same as in the release before.
      -
      -
      -
+     -
    * - 0x00C
      - IRQ_STATUS
      - AHB
@@ -355,6 +358,7 @@ a release column is the same as in the release before.
      - [0] FRAME_SENT, [1] FRAME_EXTENDED
      - adds [2] HIST_STOPPED, [3] RO_STOPPED
      - adds [4] SHOT_OVERRUN
+     -
      -
      -
      -
@@ -369,12 +373,14 @@ a release column is the same as in the release before.
      -
      -
      -
+     -
    * - 0x020
      - FRAME_SHOTS
      - hist
      - RW
      - 24
      - [15:0] shots in a frame, staged
+     -
      -
      -
      -
@@ -391,12 +397,14 @@ a release column is the same as in the release before.
      -
      -
      -
+     -
    * - 0x028
      - COMMIT
      - hist
      - WO
      -
      - any write commits the staged configuration
+     -
      -
      -
      -
@@ -452,7 +460,8 @@ crossing's wire delay (up to one clk_hist period) and one cycle of synchronizer 
 simulation the bit is set at the third edge, or at the fourth when the first clk_ahb edge falls at the same
 time as edge 1. ctl_irq, with bit 4 enabled, rises at the clk_ahb edge after the one that sets the bit. At the
 nominal clocks IRQ_STATUS[4] therefore reads 1 within 109.7 ns of edge 0 and ctl_irq is high within 129.7 ns,
-at release 3.0's clocks within 108.3 ns and 128.3 ns, and at release 4.0's within 108.0 ns and 128.0 ns.
+at release 3.0's clocks within 108.3 ns and 128.3 ns, and at the clocks of releases 4.0 and 5.0 within 108.0 ns
+and 128.0 ns.
 Overrun events are at least 64 accepted columns apart, far more than the crossing needs, so none is missed.
 
 Release 2.2 changes only the ID version. Every other register, bit and rule is that of 2.1, and the rule that
@@ -466,6 +475,11 @@ Release 4.0 is the 125 MHz derivative of 3.0. It changes the ID version to 0x06,
 with clk_ro at 90 MHz and clk_ahb at 50 MHz. Its histogram memories are built from other macros, but every
 register, bit, rule and latency at the ports is that of 3.0, cycle for cycle. Rules counted in cycles keep their
 counts, and the minimum reset lengths stay 60 ns.
+
+Release 5.0 is release 4.0 in a larger outline. It changes the ID version to 0x07 (0x534307WW) and keeps 4.0's
+clocks. Every other register, bit, rule and latency is that of 4.0. The ports, their directions and widths and
+the pin order (each pin's edge and its place along the edge) are 4.0's. The pin positions are new and are those
+of flow/pins_5_0.txt (Magelang-SCR integration notes, Release 5.0).
 
 Configuration. FRAME_SHOTS and TRK_CTRL writes land in staging registers, which read back as written. A COMMIT,
 when no commit is pending, copies them into hold registers, increments GEN (modulo 256), and requests the hist
