@@ -1333,3 +1333,135 @@ clock pins counted as clk_hist sinks, from S40b's clock check (R40 gives the sam
 
 The limits are 2.7 ns insertion and 0.6 ns skew per domain. clk_hist stays 0.018 ns inside the skew limit with
 the HIST macro clock pins and their lead counted (runs/layout_4_0.rst).
+
+Release 5.0
+-----------
+
+Release 5.0 is release 4.0 in a larger outline, for a chip whose floorplan gives each copy the larger footprint
+(Magelang-SCR specification, Release 5.0). It has 4.0's function, grade and ports, so the chip runs it as it runs
+4.0, but it does not fit 4.0's placements. For the chip:
+
+- Registers: ID reads 0x534307WW (0x53430706 at W = 6). Every other register and rule is that of 4.0
+  (Magelang-SCR interface, Registers).
+- Boundary: ports and pin order (each pin's edge and its place along it) are 4.0's, held by sign-off's frozen
+  table against 4.0's final layout rebuilt from d51c219. The outline and the pin positions are new.
+- Masks: outline, pins, grid, placement, clock tree and routing are new, so 5.0 needs a full mask set.
+
+Which release fits which chip floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip floorplan
+     - Copy pitch with a 50 um west channel
+     - Releases that fit
+     - Built from
+   * - four placements of 2,364.00 x 1,697.22 um
+     - 2,414 um
+     - 3.0 (120 MHz), 4.0 (125 MHz)
+     - ecfc907 (3.0), d51c219 (4.0)
+   * - four placements of 2,451.84 x 1,761.48 um
+     - 2,501.84 um
+     - 5.0 (125 MHz)
+     - the 5.0 release commit
+
+4.0 stays the drop-in for 3.0's placements and stays buildable from d51c219. Its commit keeps the limits file
+that it was signed off against, so it is rebuilt in a clone of its own with no later lock beside it, which the
+rebuild R40r did with SIGNOFF PASS and S40b's final DEF (runs/release_4_0_rebuild.rst). 5.0's clocks, external
+delays, least frames and reset lengths are those of 4.0 (Release 4.0 above).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 2,451.84 x 1,761.48 um (LEF class BLOCK), with its core of 2,431.68 x 1,738.80 um
+inset by 10.08 um east and west and 11.34 um north and south as before. The outline was fixed when 5.0 started, at 53% starting
+utilization of 4.0's instances, and does not move with later netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die area
+     - Release 4.0
+     - Release 5.0
+   * - one copy
+     - 4.012 mm2 (2,364.00 x 1,697.22 um)
+     - 4.319 mm2 (2,451.84 x 1,761.48 um)
+   * - four copies
+     - 16.049 mm2
+     - 17.275 mm2
+
+With the four copies in one row at R0 and a 50 um channel west of each, as in Placement of the four copies, the
+lower-left corners lie at x 0, 2,501.84, 5,003.68 and 7,505.52 um from copy 0, and the row is 10,007.36 um wide.
+
+The pin positions come from flow/pins_5_0.txt, which scripts/pin_positions.py generates from the pin file of
+1.1 to 4.0 by scaling each pin along its edge. The LEF of the release build is the reference for the chip. The
+placed ranges below are the pin shapes of flow/pins_5_0.txt. Every signal pin is a 0.20 x 0.72 um shape at the
+edge, as in 4.0, and the east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - Placed range (um)
+     - Layers
+   * - ``fe_`` column bus
+     - 450
+     - north
+     - x 189.50 to 891.94
+     - Metal2 (232), Metal4 (218)
+   * - ``ro_`` stream
+     - 69
+     - south
+     - x 441.98 to 881.38
+     - Metal2 (63), Metal4 (6)
+   * - clk_ro
+     - 1
+     - south
+     - x 596.54 to 596.74
+     - Metal2
+   * - clk_hist
+     - 1
+     - west
+     - y 20.06 to 20.26
+     - Metal3
+   * - clk_ahb, ``ahb_``, ``ctl_``, ``rst_``, ``scan_``
+     - 113
+     - west
+     - y 62.06 to 1,699.00
+     - Metal3
+   * - VDD, VSS
+     - straps
+     - full width
+     - see the LEF
+     - TopMetal2
+
+clk_hist stays at (0, 20.16) um, next to the southwest corner. clk_ro moves to (596.64, 0) um and clk_ahb to
+(0, 692.16) um. The ``fe_`` bus and the ``ro_`` stream stay west of the macro stacks, over the ingress and the
+readout.
+
+Macros and utilization
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block contains the twelve SRAM macros of 4.0, four RM_IHPSG13_2P_256x32_c2_bm_bist (PROF) and eight
+RM_IHPSG13_2P_512x32_c2_bm_bist (HIST), all on clk_hist and all inside the outline. The notes of Release 4.0 on
+their GDS and supply pins apply unchanged. The floorplan starts at 52.96% (L50a, runs/floorplan_5_0.rst), and the
+release layout is at @@FIG@@[utilization after placement, release layout] after placement.
+
+Power
+~~~~~
+
+The goal stays 99.0 mW a copy, 396 mW for four. On the workload at 125/90/50 MHz, typical corner, the release
+layout draws @@FIG@@[power per copy, mW] a copy and @@FIG@@[power for four copies, mW] for four copies, against
+4.0's 75.68 mW and 302.7 mW (S40b), with @@FIG@@[spares' power, mW] in its spares. The SRAM share rests on the
+kit's single-valued internal power, so these figures are estimates.
+
+Clocks
+~~~~~~
+
+Insertion and skew from ``make clock-check`` on the release layout, func mode, with the 24 macro clock pins
+counted on clk_hist, are @@FIG@@[clk_hist insertion and skew, slow and fast]. The limits stay 2.7 ns insertion and
+0.6 ns skew per domain. Inside the block the HIST macro clocks lead their read capture registers by 0.00 to
+0.20 ns (bank 0) and 0.00 to 0.17 ns (bank 1) at the slow corner. The chip takes 5.0's own views and hand-off
+SDC, since 4.0's abstract and timing model do not fit the 5.0 outline and clock tree.
