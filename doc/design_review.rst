@@ -757,3 +757,106 @@ The runs found two points that the review had not raised. 3.0's lead taps, moved
 clk_hist trunk and took skew to 0.756 ns on S40a, which the tree and ECO stages then answered with a spine for
 each HIST channel (runs/clock_lead_4_0.rst, runs/layout_4_0.rst). The mutant draw's FRAME_EXTENDED mutant
 escapes the locked testbench at 125 MHz and is caught only by the review bench (runs/mutants_4_0.rst).
+
+Release 5.0 plan
+----------------
+
+The plan for release 5.0, release 4.0 in the outline that the specification's 53% starting utilization gives for
+4.0's instances (die 2,451.84 x 1,761.48 um, ID version 0x07, 4.0's function, grade, ports and pin order), was
+read against the requirements, the whole plan, the new limits and release 4.0's sources and records. The
+outline, stacks, pins, skew and lead budgets were recomputed. Three serious faults and one minor one were
+shown, each with its failing case, and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R50-1
+     - The new lock raises the die-area ceiling to 4,330,000 um2, but the release commits of 2.2, 3.0 and 4.0
+       each hold a limits file with 4,012,229 um2. A rebuild of d51c219 beside the 5.0 lock fails the lock
+       check, so 4.0 would no longer be buildable to SIGNOFF PASS as the plan and the README promise.
+     - serious
+     - an earlier release is rebuilt and signed off with its own limits file and no later lock beside it; the
+       rebuild of 4.0 is run once that way and recorded, and the README says how earlier releases are signed
+       off
+     - the rebuild R40r of d51c219 in a clean clone with no lock beside it, ``make signoff`` with the release
+       bars (runs/release_4_0_rebuild.rst)
+     - passed: SIGNOFF PASS, 30 checks with the lock not applicable; the final DEF equals S40b's and R40's,
+       3.0's layout came out as released, and the spares draw 0.062 mW; the same commit beside the 5.0 lock
+       fails the lock check on its limits file alone
+   * - R50-2
+     - The plan read S40b's skew as the registers' span plus the lead, 0.549 ns against the measured 0.582 ns.
+       Skew is the latest sink (2.420 ns) less the earliest bank's capture-early arrival (1.989 ns, bank 0)
+       plus that bank's lead (0.151 ns), so 0.55 ns allows about 0.12 ns of lead on bank 0 and the plan's
+       window top of 0.20 ns gives 0.631 ns. The plan's figure for a build without the lead also mixed two
+       layouts.
+     - serious
+     - skew budgeted per bank from the latest sink and that bank's capture-early arrival; each bank's lead
+       window set from the budget, its bottom a built lead of 0 ns with every macro on its own gate and branch;
+       the ECO aims each lead at 0.15 ns or at 0.50 ns less the latest sink's lead over its memory's capture
+       registers, whichever is lower; the HIST read keeps +0.25 ns or more at sign-off; the flow's lead
+       switched off stays ruled out (Magelang-SCR specification, Release 5.0, Clock tree and lead)
+     - ``make clock-check`` with the windows 0.00 to 0.20 ns (bank 0) and 0.00 to 0.17 ns (bank 1) at the
+       slow corner and an AIM line over 0.55 ns; ``make clock-lead-broken``, which must fail on gates moved
+       onto a capture leaf and on a gate moved onto its spine ahead of the lead buffers
+     - clock-lead-broken on L50a's layout fails the three leaf copies (-0.446, -0.630 and -0.419 ns) and the
+       spine copy at 0.422 ns over bank 1's 0.17 ns, each on its own lead alone; the clock check passes on
+       L50b (skew 0.488 ns) and L50d (0.505 ns); release layout: skew @@FIG@@[final clk_hist skew, slow],
+       HIST read @@FIG@@[HIST read setup slack at sign-off]
+   * - R50-3
+     - The plan kept ID version 0x06 since the function is 4.0's. 5.0 is a new mask set with its own
+       placement and scan chain order, and a tester reading 0x534306WW could not tell which chain order
+       applies. The ID changed for 2.2 for the same reason.
+     - serious
+     - ID version 0x07 in the RTL and in the model's VERSION; the locked testbench reads it from the model, and
+       the four-state reset run expects 0x07
+     - the locked bench and the review bench on 5.0's RTL; ``make reset-x`` on the RTL and the final netlist
+     - the bench runs on 5.0's RTL read 0x07 through the model's VERSION (runs/bench_trial_5_0.rst,
+       runs/function_5_0.rst); ``make reset-x``: @@FIG@@[make reset-x on the RTL and the release netlist]
+   * - R50-4
+     - The ceiling was described as the derived die with 0.25% for row and site rounding, but the derived
+       die already lies on the grid, and a die derived again from a netlist 0.3% larger would pass the ceiling.
+     - minor
+     - the outline is fixed in flow/floorplan.tcl at the derivation from 4.0's 2,238,852 um2 of instances and
+       not derived again; the ceiling is that die with about one row to spare
+     - ``make floorplan-check``, which holds the fixed die and core exactly and 53.0% within 0.5 points at the
+       floorplan; ``make floorplan-check-broken``, which must fail on a die grown east and on a floorplan off
+       the utilization
+     - floorplan-check passed on L50a: die and core exact, 52.96% at the floorplan, 54.70% after placement
+       (runs/floorplan_5_0.rst); floorplan-check-broken: @@FIG@@[floorplan-check-broken on a 5.0 layout, die
+       grown and drive-2 utilization]
+
+The review also checked these figures by reading alone, without a run:
+
+- the core of 2,431.68 x 1,738.80 um (5,066 sites by 460 rows, 52.95%) and the die of 2,451.84 x 1,761.48 um
+  (4,318,867 um2, 1.392:1), 7.6% more than 4.0 and 1.227 mm2 more for four copies;
+- the stacks' growth by 87.84 and 64.26 um, which leaves 185.78 um between them at 4.0's channel widths;
+- the SRAM supply straps, which are built per macro, so moved stacks keep every supply pin on its own vias;
+- the pins scaled by about 1.037, which keep their order and tracks and stay west of the moved stacks, and a
+  frozen table on ports and pin order, which fits new positions;
+- insertion growing by about 0.05 ns over 2.420 ns;
+- power of 75.68 mW (about 88.0 mW priced at each macro clock rise) against the goal of 99.0 mW.
+
+It did not check:
+
+- whether the congestion bound (half of 4.0's full GCells in each channel) can be met, and congestion in the
+  larger gap between the stacks;
+- IR drop on the larger die, and the spare count;
+- the clock tree beyond a linear extrapolation, and the fast-corner leads at the chosen slow-corner lead;
+- hold in shift mode, and the timing model.
+
+The 5.0 runs so far settle these points:
+
+- Congestion. The floorplan put the height into the channels (163.2 um each) and left 56.18 um between the
+  stacks, where the rows inside the halos reach 80% at most. The bound fails 4.0's tree-stage layout on all
+  three channels (94, 134, 138). The best of three attempts (the floorplan, placement padding on every cell,
+  padding on the channel cells) was L50c, which met bank 1's bound and missed the others by 1 and 5 GCells
+  (48, 67 and 74, runs/floorplan_5_0.rst). The release layout gives @@FIG@@[final congestion counts, bank 0 / bank 1 / PROF, tree stage].
+- Insertion. The first 5.0 trees gave 2.331 ns (L50a) and 2.250 ns (L50d) at the slow corner, below S40b's
+  2.420 ns.
