@@ -829,8 +829,8 @@ shown, each with its failing case, and the plan was corrected.
        floorplan; ``make floorplan-check-broken``, which must fail on a die grown east and on a floorplan off
        the utilization
      - floorplan-check passed on L50a: die and core exact, 52.96% at the floorplan, 54.70% after placement
-       (runs/floorplan_5_0.rst); floorplan-check-broken: @@FIG@@[floorplan-check-broken on a 5.0 layout, die
-       grown and drive-2 utilization]
+       (runs/floorplan_5_0.rst); floorplan-check-broken:
+       @@FIG@@[floorplan-check-broken on a 5.0 layout, die grown and drive-2 utilization]
 
 The review also checked these figures by reading alone, without a run:
 
