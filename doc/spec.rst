@@ -3297,7 +3297,7 @@ counts them (every instance, macros included, with each plain flop at the area o
 2,238,852 um2, of which the eight HIST 512x32 macros take 1,205,201 um2, the four PROF 256x32 macros 385,067 um2
 and the standard cells 648,584 um2. At 53% and 1.4:1 on the kit's 0.48 um sites and 3.78 um rows:
 
-- The core width is the square root of 2,238,852 / 0.53 x 1.4, which is 2,431.82 um and rounds to 5,066 sites
+- The core width is the square root of 2,238,852 / 0.53 x 1.4, which is 2,431.86 um and rounds to 5,066 sites
   (2,431.68 um).
 - The core height is 2,238,852 / 0.53 / 2,431.68 = 1,737.17 um, which rounds to 460 rows (1,738.80 um).
 - The core then holds 4,228,205 um2, so 4.0's netlist starts at 52.95%.
