@@ -3542,7 +3542,7 @@ therefore holds every lead at the slow corner to these windows:
 
 The bottom of each window is a built lead of 0 ns, as the clock check measures it, with every macro on its own
 gate and branch. The flow with its lead switched off stays ruled out, since there the macros lag their capture
-registers by 0.09 to 0.37 ns and the read routed at +0.13 ns with 421 hold cells at the HIST inputs
+registers by 0.108 to 0.373 ns and the read routed at +0.13 ns with 421 hold cells at the HIST inputs
 (runs/clock_lead_4_0.rst). The HIST read must keep at least +0.25 ns at sign-off. Skew is bounded at 0.6 ns
 and aimed at 0.55 ns, and the clock check prints an AIM line for a clk_hist skew over 0.55 ns, which is then
 listed with its cause.
