@@ -645,6 +645,15 @@ from extracted parasitics.
      - 0
      - 0.774
      - 33,547
+   * - outline and pins (5.0, L50a)
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - floorplan trial C (5.0, chosen of A to G), at placement
      - place
      - +0.19
@@ -804,10 +813,11 @@ SIGNOFF PASS with 31 checks, S40b's final DEF, and every own check and views che
 (``release_4_0.rst``).
 
 The 5.0 rows place 4.0's design in the outline of the specification's 53 % starting utilization, die 2,451.84 x
-1,761.48 um. Trials A to G place the design with ideal clocks at 125 MHz in five floorplans, with D and F as
-placement variants of A and C. The row gives C, the chosen one, with the place-trial session's slack, the global
-route's overflow at placement and its placed instances with the macros. C's channels of 163.2 um have 38, 58 and
-101 full GCells at placement against 4.0's 71, 92 and 111, and its classes match 4.0's (``floorplan_5_0.rst``).
+1,761.48 um. The outline row is the derivation and the new pin file, with the floorplan check of L50a at 52.96 %
+(``outline_pins_5_0.rst``). Trials A to G place the design with ideal clocks at 125 MHz in five floorplans, with D
+and F as placement variants of A and C. The row gives C, the chosen one, with the place-trial session's slack, the
+global route's overflow at placement and its placed instances with the macros. C's channels of 163.2 um have 38, 58
+and 101 full GCells at placement against 4.0's 71, 92 and 111, and its classes match 4.0's (``floorplan_5_0.rst``).
 R40r rebuilds the release commit d51c219 in a clean clone with no lock beside it, so that it is signed off against
 its own limits file: SIGNOFF PASS with 30 checks and the lock not applicable, and S40b's final DEF
 (``release_4_0_rebuild.rst``).
