@@ -70,10 +70,13 @@ def compare_moved(old_size, old_pins, new_size, new_pins):
         old, new = old_pins[name], new_pins[name]
         if (old["direction"], old["use"]) != (new["direction"], new["use"]):
             faults.append(f"{name}: {new['direction']} {new['use']}, reference {old['direction']} {old['use']}")
+        # A supply pin's straps scale with the outline, so only their layers must match.
+        if old["use"] in ("POWER", "GROUND") or new["use"] in ("POWER", "GROUND"):
+            if {shape[0] for shape in old["shapes"]} != {shape[0] for shape in new["shapes"]}:
+                faults.append(f"{name}: layers differ")
+            continue
         if sorted(shape[0] for shape in old["shapes"]) != sorted(shape[0] for shape in new["shapes"]):
             faults.append(f"{name}: layers differ")
-        if old["use"] in ("POWER", "GROUND") or new["use"] in ("POWER", "GROUND"):
-            continue
         old_edge, old_place = edge_and_place(old, old_size)
         new_edge, new_place = edge_and_place(new, new_size)
         if old_edge is None or new_edge is None or old_edge != new_edge:
