@@ -163,6 +163,18 @@ foreach inst [concat $hist_macros [macros_of $prof_master 4]] {
   set_macro_halo -macro_name $inst -halo [list $macro_halo $macro_halo]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The router keeps Metal1 only 0.18 um from a macro's obstruction, where the
+# kit's deck asks 0.22 um beside a wide shape, and on the first 5.0 layout two
+# Metal1 wires at the PROF channel's mouth ran 0.21 um below a macro's edge.
+# Metal1 is therefore kept 1 um clear of every macro.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set keepout [expr {round(1.0 * $dbu)}]
+foreach inst [concat $hist_macros [macros_of $prof_master 4]] {
+  set box [[$block findInst $inst] getBBox]
+  odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+}
 puts [format "MACROS HIST rows at %.2f %.2f %.2f %.2f um, PROF rows at %.2f %.2f um, %.2f um between the stacks" \
   $hist_row_y(0) $hist_row_y(1) $hist_row_y(2) $hist_row_y(3) $prof_upper_y $prof_lower_y \
   [expr {$hist_row_y(3) - $prof_upper_y - $prof_height}]]
