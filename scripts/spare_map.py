@@ -100,6 +100,8 @@ def main():
         for _, master, x, y in cells:
             if master.startswith("RM_IHPSG13_2P_1024"):
                 size = (int(685.49 / 5), int(385.37 / 5))
+            elif master.startswith("RM_IHPSG13_2P_512"):
+                size = (int(685.49 / 5), int(219.77 / 5))
             elif master.startswith("RM_IHPSG13_2P_256"):
                 size = (int(702.83 / 5), int(136.97 / 5))
             else:
