@@ -319,9 +319,13 @@ spare reach. ``make floorplan-check`` on the main build's first 5.0 layout (L50a
   FLOORPLAN CHECK PASSED
 
 The eight scan chains (1,212 or 1,213 flops on each clk_hist chain, 137 on clk_ro, 175 on clk_ahb) and the spare
-reach (132.3 to 138.7 um against 150 um) pass on the same run. ``make floorplan-check-broken`` now expects
-5.0's figures (a die grown to 2,461.92 um, a utilization of 53.5 % or more with every scan flop at drive 2),
-but it has not yet been run on a 5.0 layout.
+reach (132.3 to 138.7 um against 150 um) pass on the same run. On the release layout S50b the check passes
+with 54.72 % after placement. ``make floorplan-check-broken`` on S50b's build fails on each bad input alone::
+
+  FAIL floorplan die 2461.92 x 1761.48 um at 0.00 0.00, the fixed outline has 2451.84 x 1761.48 um at 0.00 0.00
+  FAIL placement die 2461.92 x 1761.48 um at 0.00 0.00, the fixed outline has 2451.84 x 1761.48 um at 0.00 0.00
+  FAIL starting utilization 53.59 %, target 53.0 +- 0.5 %
+  FLOORPLAN CHECK BROKEN: both copies fail as they must
 
 Congestion bound
 ----------------
@@ -337,7 +341,8 @@ on all three channels::
   CONGESTION CHECK PROF channel: 138 GCells at 100 %, over the bound of 69
   CONGESTION CHECK FAILED: 3 of 3 regions over their bound
 
-``make congestion-check-broken``, which makes that map again in the release-layout folder, has not been run.
+``make congestion-check-broken``, which makes that map again in the release-layout folder with 4.0's own
+script, gives the same three lines and fails as it must (run on S50b's build with ``make checks-broken``).
 
 The placement figures above are not the bound's stage. On C's trial the tree stage adds 304, 318 and 409 cells
 to the channels of bank 0, bank 1 and PROF (cells counted by their origin): 142, 145 and 242 delay cells at
@@ -425,8 +430,22 @@ channels. We made three attempts:
      - 74
      - fails 2 of 3
    * - 3
-     - as L50c, tree stage run again on L50c's placement
+     - as L50c, channel spans between adjacent rows only (8,665 cells), 4.0's lead window at the tree stage
      - main build L50d
+     - 48
+     - 70
+     - 72
+     - fails 3 of 3
+   * - 4
+     - as L50d, with the four PROF macro gates on a spine of their own leading the lane registers by 0.25 ns
+     - trial R
+     - 48
+     - 63
+     - 77
+     - fails 2 of 3
+   * - release
+     - as L50d, Metal1 kept 1 um clear of the macros (placement and tree unchanged)
+     - S50b
      - 48
      - 70
      - 72
@@ -442,7 +461,8 @@ settles and the legalizer packs it solid. 506 of the channel's GCells are more t
 Padding every cell spreads the whole design. Two sites a side brought the PROF channel to 82 but left bank 0 at
 52, and at placement 84 clk_hist endpoints failed setup (-0.113 ns, -20.908 ns in sum), none of them in a
 scoping class. The third attempt pads only the cells that the first placement put in a macro channel
-(``CHANNEL_PADDING`` in flow/place.tcl, three sites a side by default; on L50c 8,705 cells in 12 channel spans).
+(``CHANNEL_PADDING`` in flow/place.tcl, three sites a side by default; on L50c 8,705 cells, on L50d and the
+release layout 8,665 cells in the six channel spans).
 On L50c it met bank 1's bound exactly and missed bank 0's by 1 and the PROF channel's by 5::
 
   CONGESTION CHECK HIST channel, bank 0: 48 GCells at 100 %, over the bound of 47
@@ -451,11 +471,37 @@ On L50c it met bank 1's bound exactly and missed bank 0's by 1 and the PROF chan
   CONGESTION CHECK FAILED: 2 of 3 regions over their bound
 
 The same setting varies from build to build. F and P1 have equal settings and differ by up to 10 GCells a
-channel, and Q3 and L50c, with the main build's own synthesis and tree stage, differ by up to 23. L50d, which
-ran the tree stage again on L50c's placement, gave 48, 70 and 72 and failed all three bounds, by 1 to 3 GCells. Every run
-above ended its global route without overflow.
+channel, and Q3 and L50c, with the main build's own synthesis and tree stage, differ by up to 23. L50d, whose
+channel spans were taken between adjacent macro rows only and whose tree stage went back to 4.0's single lead
+window, gave 48, 70 and 72 and failed all three bounds, by 1 to 3 GCells. Every run above ended its global
+route without overflow.
 
-Final layout: (to be filled)
+The tree stage adds the hold cells at the macro inputs, so the fourth attempt took them on in the PROF channel,
+where they were most. The four PROF macro gates took their clock from a spine of their own at the channel's
+west entrance, fed from the trunk's last net, each through a chain chosen for a lead of 0.25 ns over the lane's
+read capture registers (0.245 to 0.260 ns at the tree stage). The PROF macros then stayed after the HIST
+macros, clk_hist skew was 0.508 ns and the read and hold met (setup +0.419, fast hold +0.074 ns). The delay
+cells in the PROF channel fell from 208 to 101, but its full GCells went from 72 to 77, within the builds'
+spread, while bank 1 came to 63. The hold cells are therefore not what fills the channels, and the attempt was
+not taken into the flow.
+
+Final layout
+------------
+
+The release layout S50b (final DEF 27bc4aa8...) has L50d's placement and tree, with Metal1 kept clear of the
+macros (runs/layout_5_0.rst). ``make congestion-check`` on it::
+
+  CONGESTION CHECK HIST channel, bank 0: 48 GCells at 100 %, over the bound of 47
+  CONGESTION CHECK HIST channel, bank 1: 70 GCells at 100 %, over the bound of 67
+  CONGESTION CHECK PROF channel: 72 GCells at 100 %, over the bound of 69
+  CONGESTION CHECK FAILED: 3 of 3 regions over their bound
+
+Against 4.0's 94, 134 and 138 that is 51, 52 and 52 % of the full GCells, each channel 1 to 3 GCells over
+half. The bound is missed after four attempts and stays on the pending list with these figures
+(signoff/pending). The global route has no overflow and detailed routing ends without violations, so the
+count bounds the router's crowding, not a failure. ``congestion_5_0.png`` is the release layout's map.
+
+.. image:: congestion_5_0.png
 
 Congestion picture
 ------------------
@@ -469,7 +515,6 @@ right.
 Not checked
 -----------
 
-- ``make floorplan-check-broken`` on a 5.0 layout, and ``make congestion-check-broken`` through make.
 - The trials stop at the tree stage. None was routed in detail or timed with propagated clocks, and their hold
   figures with ideal clocks mean nothing.
 - The 84 failing endpoints of trial P2 were not traced.
