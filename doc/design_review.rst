@@ -807,8 +807,8 @@ shown, each with its failing case, and the plan was corrected.
        onto a capture leaf and on a gate moved onto its spine ahead of the lead buffers
      - clock-lead-broken on L50a's layout fails the three leaf copies (-0.446, -0.630 and -0.419 ns) and the
        spine copy at 0.422 ns over bank 1's 0.17 ns, each on its own lead alone; the clock check passes on
-       L50b (skew 0.488 ns) and L50d (0.505 ns); release layout: skew @@FIG@@[final clk_hist skew, slow],
-       HIST read @@FIG@@[HIST read setup slack at sign-off]
+       L50b (skew 0.488 ns) and L50d (0.505 ns); release layout: skew 0.507 ns,
+       HIST read +0.422 ns (S50b)
    * - R50-3
      - The plan kept ID version 0x06 since the function is 4.0's. 5.0 is a new mask set with its own
        placement and scan chain order, and a tester reading 0x534306WW could not tell which chain order
@@ -818,7 +818,7 @@ shown, each with its failing case, and the plan was corrected.
        the four-state reset run expects 0x07
      - the locked bench and the review bench on 5.0's RTL; ``make reset-x`` on the RTL and the final netlist
      - the bench runs on 5.0's RTL read 0x07 through the model's VERSION (runs/bench_trial_5_0.rst,
-       runs/function_5_0.rst); ``make reset-x``: @@FIG@@[make reset-x on the RTL and the release netlist]
+       runs/function_5_0.rst); ``make reset-x``: passes on the RTL and on S50b's final netlist (254 samples, 12 register reads, ID 0x07)
    * - R50-4
      - The ceiling was described as the derived die with 0.25% for row and site rounding, but the derived
        die already lies on the grid, and a die derived again from a netlist 0.3% larger would pass the ceiling.
@@ -830,7 +830,7 @@ shown, each with its failing case, and the plan was corrected.
        the utilization
      - floorplan-check passed on L50a: die and core exact, 52.96% at the floorplan, 54.70% after placement
        (runs/floorplan_5_0.rst); floorplan-check-broken:
-       @@FIG@@[floorplan-check-broken on a 5.0 layout, die grown and drive-2 utilization]
+       fails on S50b's build on the die grown to 2,461.92 um and on 53.59% with every scan flop at drive 2
 
 The review also checked these figures by reading alone, without a run:
 
@@ -851,12 +851,16 @@ It did not check:
 - the clock tree beyond a linear extrapolation, and the fast-corner leads at the chosen slow-corner lead;
 - hold in shift mode, and the timing model.
 
-The 5.0 runs so far settle these points:
+The 5.0 runs settle these points:
 
 - Congestion. The floorplan put the height into the channels (163.2 um each) and left 56.18 um between the
   stacks, where the rows inside the halos reach 80% at most. The bound fails 4.0's tree-stage layout on all
-  three channels (94, 134, 138). The best of three attempts (the floorplan, placement padding on every cell,
-  padding on the channel cells) was L50c, which met bank 1's bound and missed the others by 1 and 5 GCells
-  (48, 67 and 74, runs/floorplan_5_0.rst). The release layout gives @@FIG@@[final congestion counts, bank 0 / bank 1 / PROF, tree stage].
-- Insertion. The first 5.0 trees gave 2.331 ns (L50a) and 2.250 ns (L50d) at the slow corner, below S40b's
-  2.420 ns.
+  three channels (94, 134, 138). Four attempts (the floorplan, placement padding on every cell, padding on the
+  channel cells, a PROF clock spine that halved the PROF channel's delay cells) came to within 1 to 5 GCells of
+  it, and the release layout S50b gives 48, 70 and 72, 1 to 3 GCells over the bound, which stays on the
+  pending list (runs/floorplan_5_0.rst).
+- Insertion. The trees gave 2.331 ns (L50a) to 2.249 ns (S50b) at the slow corner, below S40b's 2.420 ns.
+- IR drop: 0.308% on VDD and 0.294% on VSS with all 36 macro supply pins solved (make ir-estimate on S50b);
+  spares: 924 cells, reach 138.7 um at most, 11 clk_ahb spare flops within 150 um of the register unit.
+- Fast-corner leads at the chosen slow leads: -0.011 to +0.057 ns (S50b), reported and not bounded, as in 4.0.
+- Hold in shift mode: +0.060 ns at the fast corner in sign-off (S50b).

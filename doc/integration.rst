@@ -1447,21 +1447,21 @@ Macros and utilization
 The block contains the twelve SRAM macros of 4.0, four RM_IHPSG13_2P_256x32_c2_bm_bist (PROF) and eight
 RM_IHPSG13_2P_512x32_c2_bm_bist (HIST), all on clk_hist and all inside the outline. The notes of Release 4.0 on
 their GDS and supply pins apply unchanged. The floorplan starts at 52.96% (L50a, runs/floorplan_5_0.rst), and the
-release layout is at @@FIG@@[utilization after placement, release layout] after placement.
+release layout is at 54.72% after placement.
 
 Power
 ~~~~~
 
 The goal stays 99.0 mW a copy, 396 mW for four. On the workload at 125/90/50 MHz, typical corner, the release
-layout draws @@FIG@@[power per copy, mW] a copy and @@FIG@@[power for four copies, mW] for four copies, against
-4.0's 75.68 mW and 302.7 mW (S40b), with @@FIG@@[spares' power, mW] in its spares. The SRAM share rests on the
+layout draws 76.43 mW a copy and 305.7 mW for four copies, against
+4.0's 75.68 mW and 302.7 mW (S40b), with 0.079 mW in its spares. The SRAM share rests on the
 kit's single-valued internal power, so these figures are estimates.
 
 Clocks
 ~~~~~~
 
 Insertion and skew from ``make clock-check`` on the release layout, func mode, with the 24 macro clock pins
-counted on clk_hist, are @@FIG@@[clk_hist insertion and skew, slow and fast]. The limits stay 2.7 ns insertion and
+counted on clk_hist, are 2.249 ns and 0.507 ns at the slow corner and 1.100 ns and 0.244 ns at the fast one (S50b). The limits stay 2.7 ns insertion and
 0.6 ns skew per domain. Inside the block the HIST macro clocks lead their read capture registers by 0.00 to
 0.20 ns (bank 0) and 0.00 to 0.17 ns (bank 1) at the slow corner. The chip takes 5.0's own views and hand-off
 SDC, since 4.0's abstract and timing model do not fit the 5.0 outline and clock tree.

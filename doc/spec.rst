@@ -3509,9 +3509,9 @@ half of S40b's full GCells in each channel: 47 in bank 0's HIST channel, 67 in b
 channel. It fails on 4.0's own tree-stage layout (94, 134 and 138) and on a map that lacks a bounded region.
 L50c missed bank 0's bound by 1 and the PROF channel's by 5, and L50d, the tree stage run again on L50c's
 placement, gave 48, 70 and 72. Builds with equal settings differ by up to 10 GCells a channel
-(runs/floorplan_5_0.rst). The release layout gives @@FIG@@[final congestion counts, bank 0 / bank 1 / PROF, tree stage].
+(runs/floorplan_5_0.rst). The release layout gives 48, 70 and 72 (S50b), 1 to 3 GCells over the bound, which stays on the pending list.
 
-Utilization after placement on the release layout is @@FIG@@[utilization after placement, release layout].
+Utilization after placement on the release layout is 54.72%.
 
 Clock tree and lead
 ~~~~~~~~~~~~~~~~~~~
@@ -3584,13 +3584,13 @@ rose to 0.539 ns.
      - 2.250 ns
    * - release layout
      - budget
-     - @@FIG@@[final HIST leads, slow, bank 0 / bank 1]
-     - @@FIG@@[final clk_hist skew, slow]
-     - @@FIG@@[final clk_hist insertion, slow]
+     - 0.074 to 0.151 ns, 0.120 to 0.133 ns
+     - 0.507 ns
+     - 2.249 ns
 
-On the release layout the HIST read keeps @@FIG@@[HIST read setup slack at sign-off, func slow], with
-@@FIG@@[hold cells at the HIST macro inputs, release layout] hold cells at the HIST macro inputs against
-S40b's 236, and the worst fast hold there is @@FIG@@[worst fast hold at the HIST inputs] against S40b's
+On the release layout the HIST read keeps +0.422 ns (S50b), with
+254 hold cells at the HIST macro inputs against
+S40b's 236, and the worst fast hold there is +0.064 ns against S40b's
 +0.066 ns.
 
 ``make clock-lead-broken`` runs the clock check on two copies of the final layout and must fail on each. On
