@@ -137,23 +137,31 @@ L50a.
 Abstract against 4.0
 --------------------
 
-We compared the abstract of the main build (L50d's views) with 4.0's, which ``make release-layout`` builds
-from d51c219, with ``scripts/lef_compare.py --moved`` of 7548939, the comparison that ``make lef-compare`` runs::
+``make lef-compare`` compares the abstract of S50b, the release layout, with 4.0's, which ``make
+release-layout`` builds from d51c219. A first version of ``scripts/lef_compare.py --moved`` failed on VDD and
+VSS alone, because 5.0's taller die carries one more TopMetal2 strap of each (70 rectangles against 67) and the
+script counted the layer of every rectangle. A supply pin's straps follow the outline, so the script now
+compares only their layers, and every signal pin keeps its name, direction, layer, edge and order::
 
-  LEF COMPARE FAIL VDD: layers differ
-  LEF COMPARE FAIL VSS: layers differ
-  LEF COMPARE FAILED: 2 differences
+  LEF COMPARE north edge: 450 pins in the same order, moved +6.72 to +32.16 um along it
+  LEF COMPARE south edge: 70 pins in the same order, moved +15.84 to +31.68 um along it
+  LEF COMPARE west edge: 114 pins in the same order, moved +0.00 to +62.16 um along it
+  LEF COMPARE PASSED: outline 2364.0 x 1697.22 um to 2451.84 x 1761.48 um, 636 pins with the same names, directions, layers, edges and order
 
-The comparison fails on the supply pins alone, and no signal pin is reported. Both abstracts draw VDD and VSS
-on TopMetal2 only, but 5.0's taller die carries one more strap of each (70 rectangles against 67), and the
-comparison counts the layer of every rectangle. The moves per edge, which the script prints only when it
-passes, are therefore not yet recorded from the abstract. The pin files give them (table above).
+The moves equal those of the pin files (table above). ``make lef-compare-broken`` swaps the ports of
+ro_tdata[0] and ro_tdata[10] in a copy of the abstract and fails on the south edge's order, as it must::
+
+  LEF COMPARE FAIL south edge: order differs from ro_tdata[0]
+
+The generator's own rules were seen to fail once each, by hand: a source pin moved off the track grid by one
+database unit (``pin_positions: clk_ro is off the vertical track grid``), and a die narrower than 4.0's, 2,300
+um, where the snapped pins could no longer keep their order (``pin_positions: the north edge changes its
+order``).
 
 Not checked
 -----------
 
-- The abstract comparison with its moves per edge, until the script passes on the supply pins.
 - Timing of the new positions beyond the placement trials, whose ingress and readout classes keep +1.49 ns
   and +3.42 ns or more at 125 MHz in trials A to G (runs/floorplan_5_0.rst).
-- ``make pin-file`` proves only that the committed file is the generator's output. The generator's own rules
-  (order, tracks, die) have not been seen to fail on a bad source file.
+- ``make pin-file`` proves only that the committed file is the generator's output; the generator's own rules
+  failed on two bad inputs by hand, which no make target repeats.
