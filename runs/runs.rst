@@ -672,6 +672,33 @@ from extracted parasitics.
      - 0
      - 0.774
      - 33,547
+   * - S50a (5.0, L50d's flow, 7548939)
+     - final
+     - +0.422
+     - 0
+     - +0.043
+     - 0
+     - 2
+     - 0.776
+     - 33,472
+   * - S50b (5.0, Metal1 kept clear of the macros, 6b0f2fa)
+     - final
+     - +0.422
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 0.776
+     - 33,472
+   * - clock check and hold count (S50b)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -821,6 +848,16 @@ and 101 full GCells at placement against 4.0's 71, 92 and 111, and its classes m
 R40r rebuilds the release commit d51c219 in a clean clone with no lock beside it, so that it is signed off against
 its own limits file: SIGNOFF PASS with 30 checks and the lock not applicable, and S40b's final DEF
 (``release_4_0_rebuild.rst``).
+
+S50a and S50b are whole sign-off runs of the 5.0 layout with channel padding and the ECO's skew budget. S50a
+failed DRC alone, on two Metal1 wires 0.21 um below a PROF macro (M1.e); with Metal1 kept 1 um clear of every
+macro S50b passed with ``--record`` (SIGNOFF PASS, 30 checks; final DEF 27bc4aa8...) and is the release
+candidate's layout. Its worst setup path is the HIST read and its worst hold a HIST data input at the fast corner.
+Its global route has no overflow, but the channels keep 48, 70 and 72 full GCells at the tree stage against the
+bound of 47, 67 and 69, which stays on the pending list (``floorplan_5_0.rst``). The clock check gives HIST leads
+of 0.074 to 0.151 ns, clk_hist skew 0.507 ns and insertion 2.249 ns, and ``make macro-hold-cells`` counts 254 hold
+cells at the HIST inputs (236 on S40b) and 251 at the PROF inputs (363) (``layout_5_0.rst``). Cells are counted
+from the final DEF without fill, macros included.
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
