@@ -286,7 +286,7 @@ def macro_section(netlist, tree, activity, macro_views, report, observed):
               f"{'write pJ':>8} {'same mW':>8}")
         names = {"0": "count", "1": "readout", "2": "reset clear"}
         for path, kinds in sorted(observed["counts"].items()):
-            instance = re.sub(r"^[^.]+\.dut\.", "", path).replace(".u_power_observer", "") + ".u_sram.u_macro"
+            instance = observed_macro(path)
             if instance not in netlist.instances:
                 fail(f"observed macro {instance} is not in the netlist")
             cell = netlist.instances[instance][0]
@@ -300,6 +300,15 @@ def macro_section(netlist, tree, activity, macro_views, report, observed):
                       f"{figures['writes']:>7} {figures['write_same']:>7} {rate:>10.4g} {write_energy:>8.2f} "
                       f"{rate * write_energy * 1e-9:>8.3f}")
     print()
+
+
+def observed_macro(path):
+    """Macro of an observer: one per memory (u_power_observer) or one per half of a split HIST memory."""
+    unit, observer = re.sub(r"^[^.]+\.dut\.", "", path).rsplit(".", 1)
+    halves = {"u_power_observer": "", "u_power_observer_lo": ".u_lo", "u_power_observer_hi": ".u_hi"}
+    if observer not in halves:
+        fail(f"observer {path} names no macro")
+    return f"{unit}.u_sram{halves[observer]}.u_macro"
 
 
 def read_observed(path):
@@ -767,6 +776,7 @@ module power_observer_hist (
   // kinds: 0 count, 1 readout, 2 reset clear
   longint reads[3], read_zero[3], writes[3], write_same[3], write_zero_on_zero[3], cycles;
   int kind;
+  string where;
 
   always @(posedge clk) begin
     cycles++;
@@ -783,11 +793,13 @@ module power_observer_hist (
     end
   end
 
+  // Take the path outside the loop, since Verilator adds the loop's own scope to %m inside it.
   final begin
     $display("POWER_OBSERVER %m cycles %0d time_ns %0.3f", cycles, $realtime);
+    where = $sformatf("%m");
     foreach (reads[k])
-      $display("POWER_OBSERVER %m kind %0d reads %0d read_zero %0d writes %0d write_same %0d write_zero_on_zero %0d",
-               k, reads[k], read_zero[k], writes[k], write_same[k], write_zero_on_zero[k]);
+      $display("POWER_OBSERVER %s kind %0d reads %0d read_zero %0d writes %0d write_same %0d write_zero_on_zero %0d",
+               where, k, reads[k], read_zero[k], writes[k], write_same[k], write_zero_on_zero[k]);
   end
 endmodule
 
@@ -826,14 +838,26 @@ endmodule
 
 bind scr_hist_readout power_observer_clear u_power_observer (.clk(clk), .clear_done(clear_done));
 
-bind scr_hist_rmw power_observer_hist u_power_observer (
+// One observer for each 512x32 half of a HIST memory
+bind scr_hist_rmw power_observer_hist u_power_observer_lo (
   .clk         (clk),
-  .a_men       (a_men),
+  .a_men       (a_men & ~a_addr[9]),
   .read_valid  (read_valid),
-  .a_word      (u_sram.u_macro.u_array.words[a_addr]),
-  .b_men       (b_men),
+  .a_word      (u_sram.u_lo.u_macro.u_array.words[a_addr[8:0]]),
+  .b_men       (b_men & ~b_addr[9]),
   .write_valid (write_valid),
-  .b_old       (u_sram.u_macro.u_array.words[b_addr]),
+  .b_old       (u_sram.u_lo.u_macro.u_array.words[b_addr[8:0]]),
+  .b_new       (write_word)
+);
+
+bind scr_hist_rmw power_observer_hist u_power_observer_hi (
+  .clk         (clk),
+  .a_men       (a_men & a_addr[9]),
+  .read_valid  (read_valid),
+  .a_word      (u_sram.u_hi.u_macro.u_array.words[a_addr[8:0]]),
+  .b_men       (b_men & b_addr[9]),
+  .write_valid (write_valid),
+  .b_old       (u_sram.u_hi.u_macro.u_array.words[b_addr[8:0]]),
   .b_new       (write_word)
 );
 
