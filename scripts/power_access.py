@@ -648,6 +648,38 @@ def clock_section(netlist, tree, activity, report, places):
     print()
 
 
+def macro_clock_section(netlist, tree, activity, report):
+    print("MACRO CLOCKS")
+    print("A macro's own branch is its gate and every clock cell above it that drives no other clock pin. Stopped is\n"
+          "the share of the domain's rises that the gate holds back from the macro.")
+    print(f"{'macro':<48} {'gate duty':>9} {'MHz':>7} {'stopped':>7} {'level':>5} {'branch':>6} {'branch mW':>9} "
+          f"{'fed from':<32} cells")
+    for name, (cell, _) in sorted(netlist.instances.items()):
+        if cell not in MACROS:
+            continue
+        sources = {tree.sink_of.get((name, pin)) for pin in ("A_CLK", "B_CLK")}
+        if len(sources) != 1 or None in sources:
+            fail(f"macro {name} has its two clock pins on {len(sources - {None})} clock nets")
+        source = sources.pop()
+        if source not in tree.node:
+            fail(f"macro {name} is clocked straight from the port {source}")
+        branch = []
+        node = source
+        while node in tree.node and {sink for sink, _ in tree.below(node)} == {name}:
+            branch.append(node)
+            node = tree.node[node][1]
+        gate = tree.gate_of(source)
+        duty = pin_activity(activity, gate, "GATE")[1] if gate else 1.0
+        rises = pin_activity(activity, name, "A_CLK")[0] / 2
+        domain_rises = pin_activity(activity, "", tree.domain_of[name])[0] / 2
+        power = sum(report[cell_name][3] for cell_name in branch) if report else 0.0
+        kinds = collections.Counter(netlist.instances[cell_name][0] for cell_name in branch)
+        print(f"{name:<48} {duty:>9.4f} {rises / 1e6:>7.2f} {1 - rises / domain_rises:>7.1%} "
+              f"{tree.node[source][2]:>5} {len(branch):>6} {power * 1e3:>9.4f} {node:<32} "
+              + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    print()
+
+
 def price_section(netlist, tree, report, patterns_wanted):
     print("REGISTER SETS")
     print("Internal power and the share of the leaf buffer's power of each register, the part that a gate saves.")
@@ -740,6 +772,7 @@ def main():
     if "clock" in sections:
         places = read_placement(arguments.placement) if arguments.placement else None
         clock_section(netlist, tree, activity, report, places)
+        macro_clock_section(netlist, tree, activity, report)
     if arguments.price:
         if report is None:
             fail("--price needs --instances")
