@@ -699,6 +699,24 @@ from extracted parasitics.
      - -
      - -
      - -
+   * - P50 (power of S50b)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - SC50b (S50b at 133 MHz)
+     - final
+     - -0.080
+     - -1.094
+     - -
+     - -
+     - -
+     - 0.776
+     - 33,472
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -858,6 +876,12 @@ bound of 47, 67 and 69, which stays on the pending list (``floorplan_5_0.rst``).
 of 0.074 to 0.151 ns, clk_hist skew 0.507 ns and insertion 2.249 ns, and ``make macro-hold-cells`` counts 254 hold
 cells at the HIST inputs (236 on S40b) and 251 at the PROF inputs (363) (``layout_5_0.rst``). Cells are counted
 from the final DEF without fill, macros included.
+
+P50 is the power analysis of S50b's sign-off run: 76.43 mW per copy and 305.7 mW for four on the workload at
+125/90/50 MHz against R40r's 75.68 mW, 39.13 nJ a shot, the spares at 0.079 mW, and the eight HIST macros'
+accesses, gating and clock branches from ``scripts/power_access.py`` (``power_5_0.rst``). SC50b times S50b's
+layout at 133 MHz with clk_ro at 100 MHz and is not signed off. Its row gives the slow corner at 7.5 ns, where
+the HIST read misses on 51 endpoints of six macros, and at 125 MHz it keeps +0.420 ns (``speed_scoping_5_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
