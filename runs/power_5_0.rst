@@ -197,8 +197,8 @@ Macro accesses
 
 ``scripts/power_access.py`` had not been run since 4.0, because its workload observer named one HIST macro
 per RMW lane (``u_sram.u_macro``). The observer now binds one instance to each 512x32 half (``u_sram.u_lo``
-and ``u_sram.u_hi``) with that half's enables and words, and the script maps each back to its macro. A log
-with one observer a memory still reads. An observer that names no macro fails
+and ``u_sram.u_hi``) with that half's enables and words, and the script maps each back to its macro. The old
+name, one observer a memory, still maps to ``u_sram.u_macro``. An observer that names no macro fails
 (``tests/cases/power_access_unknown_observer.log``: ``names no macro``), the bad activity file still fails
 (``tests/cases/power_access_bad_activity.tcl``: ``4: line not read``), and a copy of S50b's netlist with one
 macro's B_CLK moved to the clock port fails the new macro clock table (``has its two clock pins on 2 clock
@@ -215,12 +215,12 @@ uses, with the macro models that sign-off takes (tb/models/scr_sram_2p.sv and sc
 and ended at 192,941.978 ns as sign-off's run did. Each macro's reads equal its A_MEN duty times the cycles
 of the activity (6,041 for g_rmw[0] hi). The project's simulator draws another scene from the same seed
 (1,953,199 shots/s, 24,115 cycles), so its counts differ by macro and were not used. S50b's and R40r's
-activities give the same duty and toggle rate at every macro pin, and the same observer counts serve both.
+activities are equal at all 4,496 macro pins, so the same observer counts serve both.
 
 The eight HIST macros, counts over the run. Clock MHz is the rate of rises at the macro's clock pin, stopped
 the share of clk_hist's rises that its gate holds back. Branch is the gate and the cells above it that drive no
 other clock pin, all fed from the two HIST channel spine buffers. Sign-off's mW is the instance report, and
-Liberty's prices every access at the kit's energy (36.01 pJ a read, 42.32 pJ a write):
+the Liberty column prices every access at the kit's energy (36.01 pJ a read, 42.32 pJ a write):
 
 .. list-table::
    :header-rows: 1
