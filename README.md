@@ -93,9 +93,16 @@ Closed in 5.0:
   30 checks and S40b's final DEF (runs/release_4_0_rebuild.rst).
 - Own checks on S50b: scan shift through the eight chains, four-state reset, clock check, floorplan, spare
   inventory and spare power, placement and IR checks, each with broken inputs that fail (make checks-broken).
-- Power, macro access and headroom at 133 MHz are recorded in runs/power_5_0.rst and runs/speed_scoping_5_0.rst;
+- Power by group and unit against 4.0: 76.43 mW against 75.68 mW, 0.63 mW of the rise in the clock network over
+  the larger die, 39.13 nJ a shot, 305.7 mW for four copies; scripts/power_access.py now reads both halves of
+  each HIST memory and gives the eight macros' accesses and gating (runs/power_5_0.rst). Headroom at 133 MHz is
+  recorded in runs/speed_scoping_5_0.rst;
   the hand-off checks, model-check's per-port figures and the reference registers against 4.0 in
   runs/handoff_5_0.rst; the extra DRC rules and the strict antenna deck in runs/drc_extra_5_0.rst.
+
+- 133 MHz is not met, and this release does not aim at it: on S50b with clk_ro at 100 MHz the HIST read misses by
+  0.080 ns on 51 endpoints (4.0: 0.075 ns). Leads of 0.139 to 0.214 ns would close it at a skew of 0.556 ns, over
+  the aim and over bank 1's window (run SC50b, runs/speed_scoping_5_0.rst).
 
 Still open or unchecked from earlier releases:
 
