@@ -717,6 +717,15 @@ from extracted parasitics.
      - -
      - 0.776
      - 33,472
+   * - V50 (views checks of S50b) and V40 (4.0's on R40's views)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -882,6 +891,15 @@ P50 is the power analysis of S50b's sign-off run: 76.43 mW per copy and 305.7 mW
 accesses, gating and clock branches from ``scripts/power_access.py`` (``power_5_0.rst``). SC50b times S50b's
 layout at 133 MHz with clk_ro at 100 MHz and is not signed off. Its row gives the slow corner at 7.5 ns, where
 the HIST read misses on 51 endpoints of six macros, and at 125 MHz it keeps +0.420 ns (``speed_scoping_5_0.rst``).
+
+V50 runs the views checks on S50b's views, and V40 runs 4.0's own scripts on the views of 4.0's release layout.
+The SDC check passes on both. The model check passes on 4.0 and fails on 5.0 on one row, the removal of
+rst_hist_n at a clk_ahb synchronizer at the slow corner, where the model reads 5.1 ps more slack than the flat
+block against a limit of 5 ps (4.6 ps on 4.0). Most of it (4.2 ps) comes from the derated driving cell at the
+clock port in the flat block, and the row stays a listed miss. The abstract comparison against 4.0's passes with
+every pin on its edge and in its order, and its broken copy fails. The record also gives each group's figures,
+the reference registers with their latencies against 3.0's and 4.0's, and the views' checksums
+(``handoff_5_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
