@@ -726,6 +726,15 @@ from extracted parasitics.
      - -
      - -
      - -
+   * - X50 and A50 (extra DRC rules and strict antenna deck on S50b)
+     - final
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -899,7 +908,8 @@ block against a limit of 5 ps (4.6 ps on 4.0). Most of it (4.2 ps) comes from th
 clock port in the flat block, and the row stays a listed miss. The abstract comparison against 4.0's passes with
 every pin on its edge and in its order, and its broken copy fails. The record also gives each group's figures,
 the reference registers with their latencies against 3.0's and 4.0's, and the views' checksums
-(``handoff_5_0.rst``).
+(``handoff_5_0.rst``). X50 and A50 ran the kit's extra DRC rules and the strict antenna deck on S50b's GDS with
+the macros merged, with no marker (``drc_extra_5_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``
