@@ -239,11 +239,12 @@ clock pins, derated (0.95 early, 1.05 late), in ns:
      - u_ahb_regs.trk_ctrl_hold[12], 0.5629 and 0.6222 / 0.2532 and 0.2798
      - u_ahb_regs.frame_shots_hold[12], 0.5844 and 0.6459 / 0.2623 and 0.2899
 
-In the flat block at the slow corner, with the clock ports driven, each reference register lies within 1 ps of
-its clock's mean register arrival in both releases (5.0: clk_hist 1.9940 against a mean of 1.9944 ns early over
-7,297 clock pins, clk_ro 1.1634 against 1.1635 ns, clk_ahb 0.6243 against 0.6243 ns). The chip must therefore
-take the port delays from 5.0's own hand-off SDC. At the slow corner the early latency of 5.0's clk_hist
-reference is 47 ps below 4.0's, clk_ro's 20 ps above and clk_ahb's 22 ps above.
+A diagnostic session outside make timed the flat block at the slow corner with the clock ports driven. In both
+releases each reference register lies within 1 ps of its clock's mean register arrival (5.0: clk_hist 1.9940
+against a mean of 1.9944 ns early over 7,297 clock pins, clk_ro 1.1634 against 1.1635 ns, clk_ahb 0.6243
+against 0.6243 ns). The registers differ from 4.0's, and at the slow corner the early latency of 5.0's clk_hist
+reference is 47 ps below 4.0's, clk_ro's 20 ps above and clk_ahb's 22 ps above, so the chip must take the port
+delays from 5.0's own hand-off SDC.
 
 Abstract against 4.0's
 ----------------------
