@@ -175,8 +175,11 @@ switch [expr {[info exists ::env(CHECK_STEP)] ? $::env(CHECK_STEP) : "compare"}]
       }
     }
 
-    # The model is written without the clock ports' driving cells, so the reference
-    # pins' latencies are read from an ideal edge at the clock pins as well.
+    # The model is written without the clock ports' driving cells, so the flat block
+    # and the reference pins' latencies are read from an ideal edge at the clock
+    # pins as well. With the driving cells the flat block derated a clock port's
+    # buffer early on one side of a check and late on the other, about 4 ps of
+    # pessimism that the model cannot show.
     set ideal_sdc $work_dir/ideal_clock_pins.sdc
     set handle [open $ideal_sdc w]
     foreach command $commands {
@@ -189,7 +192,7 @@ switch [expr {[info exists ::env(CHECK_STEP)] ? $::env(CHECK_STEP) : "compare"}]
     foreach corner {slow fast} {
       # FLAT BLOCK
       set flat {}
-      foreach record [session CHECK_STEP=flat CHECK_CORNER=$corner CHECK_SDC=$views_dir/$design.func.sdc] {
+      foreach record [session CHECK_STEP=flat CHECK_CORNER=$corner CHECK_SDC=$ideal_sdc] {
         lassign $record kind group clock min_max slack
         dict set flat $group,$clock,$min_max $slack
       }
