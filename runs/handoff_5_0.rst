@@ -19,8 +19,8 @@ for R40. Both runs read their periods from their own func constraints, 8.0, 11.1
    * - V50
      - S50b (6b0f2fa)
      - ``make sdc-check model-check lef-compare lef-compare-broken``
-     - SDC check passes, model check fails on one row (5.1 ps against 5 ps), abstract comparison passes and
-       its broken copy fails
+     - SDC check passes, model check fails on one row (5.1 ps against 5 ps) before the check's fix and passes
+       after it, abstract comparison passes and its broken copy fails
    * - V40
      - R40 (d51c219)
      - ``make sdc-check model-check``
@@ -208,8 +208,28 @@ outside make):
 The term is a tenth of what the driving cell adds ahead of the tree, 42 ps at the slow corner, so 4.2 ps. Every
 input row of both releases leans the same way (the model reads 1.5 to 5.1 ps more at the slow corner and 0.2 to
 1.9 ps more at the fast one), which fits it, but only the row above was taken apart. In the chip each copy's clock
-pin is driven by the chip's own tree, which the chip's timer derates itself. The check is unchanged, and the row
-stays a listed miss: 4.0's worst row of the group read 4.6 ps, and 5.0's is 0.06 ps over the limit.
+pin is driven by the chip's own tree, which the chip's timer derates itself.
+
+The fix
+~~~~~~~
+
+The model and the reference latencies were already read from an ideal edge at the clock pins, and only the flat
+block kept the driving cells, so the check compared unlike sides. ``scripts/model_check.tcl`` now times the flat
+block from the same ideal-edge copy of the hand-off SDC (b944eb0); the bound stays 1 % of the period or 5 ps.
+On the views of R50, the clean release build of da8a597 (the same layout as S50b), every compared row then lies
+within 1.2 ps, and the copy of the slow model with 20 ps added to ro_tready's hold arc
+(``tests/cases/model_arc_edit.tcl``) still fails::
+
+  MODEL ahb_in    clk_ahb  slow setup flat   +7.6236  model   +7.6223  difference    -1.2 ps  ok
+  MODEL ro_tready clk_ro   slow setup flat   +1.5616  model   +1.5605  difference    -1.2 ps  ok
+  MODEL sync_in   clk_ahb  slow hold  flat   +0.3553  model   +0.3561  difference    +0.8 ps  ok
+  MODEL CHECK PASSED
+
+  MODEL ro_tready clk_ro   slow hold  flat   +0.5734  model   +0.5540  difference   -19.4 ps  OVER
+  MODEL CHECK FAILED
+
+The per-group figures in the table above are those of the check before the fix, for both releases; the
+release build's views checks are in runs/release_5_0.rst.
 
 Reference registers
 -------------------
