@@ -1461,7 +1461,34 @@ Clocks
 ~~~~~~
 
 Insertion and skew from ``make clock-check`` on the release layout, func mode, with the 24 macro clock pins
-counted on clk_hist, are 2.249 ns and 0.507 ns at the slow corner and 1.100 ns and 0.244 ns at the fast one (S50b). The limits stay 2.7 ns insertion and
-0.6 ns skew per domain. Inside the block the HIST macro clocks lead their read capture registers by 0.00 to
-0.20 ns (bank 0) and 0.00 to 0.17 ns (bank 1) at the slow corner. The chip takes 5.0's own views and hand-off
-SDC, since 4.0's abstract and timing model do not fit the 5.0 outline and clock tree.
+counted on clk_hist, are 2.249 ns and 0.507 ns at the slow corner and 1.100 ns and 0.244 ns at the fast one
+(S50b). The limits stay 2.7 ns insertion and 0.6 ns skew per domain. Inside the block the HIST macro clocks lead
+their read capture registers by 0.00 to 0.20 ns (bank 0) and 0.00 to 0.17 ns (bank 1) at the slow corner. The
+chip takes 5.0's own views and hand-off SDC, since 4.0's abstract and timing model do not fit the 5.0 outline
+and clock tree.
+
+Timing model
+~~~~~~~~~~~~
+
+Each port delay of 5.0's hand-off SDC counts from a reference register other than 4.0's, at another latency
+(slow corner, early and late, runs/handoff_5_0.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 4.0 reference register, latency (ns)
+     - 5.0 reference register, latency (ns)
+   * - clk_hist
+     - u_hist_path.u_header.g_word[23].word[2], 2.0090 / 2.2204
+     - u_tracker.u_window.g_entry[50].code_q[4], 1.9621 / 2.1686
+   * - clk_ro
+     - u_ro_stream.ro_tvalid, 1.1126 / 1.2297
+     - u_ro_stream.ro_tdata[24], 1.1323 / 1.2515
+   * - clk_ahb
+     - u_ahb_regs.trk_ctrl_hold[12], 0.5629 / 0.6222
+     - u_ahb_regs.frame_shots_hold[12], 0.5844 / 0.6459
+
+``make model-check`` times the model in four placements against the flat block, both from an ideal edge at the
+clock pins, and every compared row of 5.0's release views lies within 1.2 ps. ``make sdc-check`` agrees with the
+router to 1 ps in both modes and at both corners.
