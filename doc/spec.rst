@@ -3507,9 +3507,15 @@ placement puts in a macro channel (a gap of 100 um or more between two macro row
 Congestion bound. ``make congestion-check`` takes the global route of the tree stage's layout and allows at most
 half of S40b's full GCells in each channel: 47 in bank 0's HIST channel, 67 in bank 1's and 69 in the PROF
 channel. It fails on 4.0's own tree-stage layout (94, 134 and 138) and on a map that lacks a bounded region.
-L50c missed bank 0's bound by 1 and the PROF channel's by 5, and L50d, the tree stage run again on L50c's
-placement, gave 48, 70 and 72. Builds with equal settings differ by up to 10 GCells a channel
-(runs/floorplan_5_0.rst). The release layout gives 48, 70 and 72 (S50b), 1 to 3 GCells over the bound, which stays on the pending list.
+L50c missed bank 0's bound by 1 and the PROF channel's by 5, and L50d, placed again with the channel spans
+taken between adjacent rows only, gave 48, 70 and 72. A fourth attempt gave the PROF macros' gates a spine of
+their own with a lead of 0.25 ns, which halved the PROF channel's delay cells but not its full GCells (48, 63
+and 77). Builds with equal settings differ by up to 10 GCells a channel (runs/floorplan_5_0.rst). The release
+layout gives 48, 70 and 72 (S50b), 1 to 3 GCells over the bound, which stays on the pending list.
+
+Metal1 keep-out. The router spaces Metal1 0.18 um from a macro's obstruction, where the kit's deck asks 0.22 um
+beside a wide shape (M1.e), so the floorplan keeps Metal1 1 um clear of every macro. Without it the first 5.0
+sign-off found two Metal1 wires 0.21 um below a PROF macro at the channel's west mouth.
 
 Utilization after placement on the release layout is 54.72%.
 
