@@ -8,7 +8,163 @@ commit 832fcb2. Release 2.1 is commit 1bdf80a, whose make signoff builds and sig
 layout. Release 2.2 is commit c5e5559. Its ``make release-layout`` builds 2.1's final layout from 1bdf80a and
 checks that the DEF comes out as released; the frozen check holds 2.2's boundary against it. Release 3.0 is
 commit ecfc907, whose ``make release-layout`` builds 2.2's final layout from c5e5559 in the same way. Release
-4.0 is commit d51c219, whose ``make release-layout`` builds 3.0's final layout from ecfc907.
+4.0 is commit d51c219, whose ``make release-layout`` builds 3.0's final layout from ecfc907. Release 5.0 is commit
+bbf8b58, whose ``make release-layout`` builds 4.0's final layout from d51c219. Each release commit holds the
+limits file it was signed off against, so an earlier release is rebuilt in a folder with no later lock beside
+it and is judged by its own limits (runs/release_4_0_rebuild.rst).
+
+Release 5.0
+-----------
+
+Release 5.0 of Magelang-SCR is commit bbf8b58: release 4.0's function and grade (clk_hist 125 MHz, clk_ro 90 MHz,
+clk_ahb 50 MHz) in the outline that the specification's 53 % starting utilization gives for 4.0's instances,
+die 2,451.84 x 1,761.48 um, with 4.0's ports and pin order and ID version 0x07 (Magelang-SCR specification,
+Release 5.0). It is for a chip whose floorplan gives each copy the larger footprint; 4.0 stays the drop-in for
+3.0's placements.
+
+One clean clone of the commit beside the repository, with an empty build folder, ran ``make signoff
+SIGNOFF_ARGS=--release``, which builds 4.0's final layout from its commit for the frozen check, builds 5.0 from
+RTL to GDS with its views, equivalence and own checks, signs it off and measures the spares' power, and then
+``make sdc-check model-check lef-compare`` (runs/release_5_0.rst, run R50b, 22 minutes and 1.5 minutes). The
+sign-off run applied the release bars and ended::
+
+  SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
+
+4.0's final DEF came out as released (87b0c65f...), and 5.0's final DEF has the SHA-256 of S50b, the working
+build that recorded the sign-off figures (27bc4aa8...). One target of the release stays open and is listed in
+signoff/pending: the channels keep 48, 70 and 72 GCells at 100 % at the tree stage against the bound of 47, 67
+and 69 (runs/floorplan_5_0.rst). Every view below comes from R50b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under build/magelang_scr
+     - Bytes
+     - SHA-256
+   * - GDS
+     - final.gds
+     - 56,019,840
+     - 1ae164a476f6de1358f085a07146a190d213b25a174ffe9ad6ff634ad8a3b69d
+   * - LEF (pins and order equal to 4.0's, positions moved)
+     - views/magelang_scr.lef
+     - 344,055
+     - e9d9c00438a222d982057b89a201435e77cb894842d000a84c08ef952bb95dfa
+   * - Liberty, slow (1.08 V, 125 C)
+     - views/magelang_scr_slow.lib
+     - 2,216,690
+     - 26b2bdf575d738260566d75efeffd78afcced1a5cfbdcb84bae8f7768351e8b0
+   * - Liberty, fast (1.32 V, -40 C)
+     - views/magelang_scr_fast.lib
+     - 2,216,864
+     - 7e87851cbe6063d400bec62c9d111ea1a60a6c3a677049eb759103c80b863097
+   * - netlist
+     - views/magelang_scr.v
+     - 9,265,516
+     - 09bce0f3b7a2ee2e078cf7f5e4338f21f4eff5e1457cfe7f61c8908233b5c43d
+   * - SPEF, slow
+     - views/magelang_scr.slow.spef
+     - 57,203,234
+     - e2d8103d8aaf6e077de83f1ec2782d2d4866b6420252d155da678c5c47c1d06a
+   * - SPEF, fast
+     - views/magelang_scr.fast.spef
+     - 57,203,234
+     - e2d8103d8aaf6e077de83f1ec2782d2d4866b6420252d155da678c5c47c1d06a
+   * - SDC, func
+     - views/magelang_scr.func.sdc
+     - 451,393
+     - 410c721ae09273253001fb5b3d364e89b1fa82a47b66f7f09c5d9ec6f7077a60
+   * - SDC, shift
+     - views/magelang_scr.shift.sdc
+     - 455,081
+     - 2143d0c61017295aaeaa6a98d5cefb402125beb247e9b039ce9b96e705bc8434
+   * - final DEF
+     - final.def
+     - 55,384,132
+     - 27bc4aa896d74b2e2d5cb81f512eee05d17c598f3b6fdcdcac5c4719055a62a4
+
+The views checks on them::
+
+  SDC func  slow setup +0.420 ns  hold +0.207 ns  router +0.420 / +0.207 ns
+  SDC func  fast setup +2.653 ns  hold +0.074 ns  router +2.653 / +0.074 ns
+  SDC CHECK PASSED
+  MODEL CHECK PASSED
+  LEF COMPARE PASSED: outline 2364.0 x 1697.22 um to 2451.84 x 1761.48 um, 636 pins with the same names, directions, layers, edges and order
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4.0 (R40)
+     - 5.0 (R50b)
+     - Source
+   * - die
+     - 2,364.00 x 1,697.22 um, 4,012,229 um2
+     - 2,451.84 x 1,761.48 um, 4,318,867 um2
+     - sign-off goals
+   * - worst setup slack (HIST read, slow)
+     - +0.473 ns
+     - +0.422 ns
+     - sign-off slack
+   * - worst hold slack (func, fast)
+     - +0.040 ns
+     - +0.043 ns
+     - sign-off slack
+   * - throughput on the workload
+     - 1,953,000 shots/s
+     - 1,953,000 shots/s
+     - sign-off bench
+   * - power on the workload (typical corner)
+     - 75.68 mW
+     - 76.43 mW
+     - sign-off power
+   * - spares' power
+     - 0.062 mW
+     - 0.079 mW
+     - make spare-power
+   * - HIST macro clock lead (slow)
+     - 0.136 to 0.173 ns
+     - 0.074 to 0.151 ns
+     - make clock-check
+   * - clk_hist skew and insertion (slow)
+     - 0.582, 2.420 ns
+     - 0.507, 2.249 ns
+     - make clock-check
+   * - events' reset margin, worst (slow, fast)
+     - +0.176, +0.074 ns
+     - +0.172, +0.071 ns
+     - make clock-check
+   * - synthesized cells
+     - 21,220
+     - 21,244
+     - sign-off size
+   * - floorplan utilization
+     - 57.04 % (derived target 57.0 +- 0.5 %)
+     - 52.96 % (53.0 +- 0.5 %)
+     - make floorplan-check
+   * - full GCells in the channels, tree stage
+     - 94, 134, 138
+     - 48, 70, 72 (bound 47, 67, 69, open)
+     - make congestion-check
+   * - frozen items
+     - ports, pins, pin order, outline: 4 of 4 against 3.0's
+     - ports, pin order: 2 of 2 against 4.0's
+     - sign-off frozen
+
+Changes since 4.0:
+
+- Outline: die 2,451.84 x 1,761.48 um, fixed from 53 % of 4.0's instances; the die-area ceiling of the limits
+  is 4,330,000 um2.
+- Pins: the same ports on the same edges, layers and order, positions scaled along each edge by a committed
+  generator (flow/pins_5_0.txt), clk_hist at the southwest corner.
+- Registers: ID 0x534307WW; every other register and rule as 4.0.
+- RTL and model: the ID version constant alone.
+- Layout: a new implementation, so a full mask set with its own scan chain order. The three channels are
+  163.2 um, channel cells are padded at placement, each HIST lead aims at 0.15 ns or lower within a skew budget,
+  and Metal1 stays 1 um clear of every macro.
+- Timing model: new reference registers and latencies in the hand-off SDC (Magelang-SCR integration notes,
+  Release 5.0).
+
 
 Release 4.0
 -----------

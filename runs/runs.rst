@@ -699,6 +699,24 @@ from extracted parasitics.
      - -
      - -
      - -
+   * - R50 (release 5.0 candidate, da8a597, clean build)
+     - final
+     - +0.422
+     - 0
+     - +0.043
+     - -
+     - 0
+     - 0.776
+     - 33,472
+   * - R50b (release 5.0, bbf8b58, clean build)
+     - final
+     - +0.422
+     - 0
+     - +0.043
+     - -
+     - 0
+     - 0.776
+     - 33,472
    * - P50 (power of S50b)
      - final
      - -
@@ -893,7 +911,9 @@ Its global route has no overflow, but the channels keep 48, 70 and 72 full GCell
 bound of 47, 67 and 69, which stays on the pending list (``floorplan_5_0.rst``). The clock check gives HIST leads
 of 0.074 to 0.151 ns, clk_hist skew 0.507 ns and insertion 2.249 ns, and ``make macro-hold-cells`` counts 254 hold
 cells at the HIST inputs (236 on S40b) and 251 at the PROF inputs (363) (``layout_5_0.rst``). Cells are counted
-from the final DEF without fill, macros included.
+from the final DEF without fill, macros included. R50 and R50b are clean release builds of da8a597 and of
+bbf8b58, the release commit, beside the repository with the release bars: SIGNOFF PASS with 31 checks and S50b's
+final DEF in both; R50b's views checks pass with the model check's fix (``release_5_0.rst``).
 
 P50 is the power analysis of S50b's sign-off run: 76.43 mW per copy and 305.7 mW for four on the workload at
 125/90/50 MHz against R40r's 75.68 mW, 39.13 nJ a shot, the spares at 0.079 mW, and the eight HIST macros'

@@ -23,7 +23,8 @@ and clk_ahb at 50 MHz, ID version 0x07, with 4.0's function, register map, ports
 positions, floorplan, placement, clock tree, spares and routing are new. Release 4.0 stays the drop-in for 3.0's
 placements and is rebuilt from d51c219 (see Building). The figures come from sign-off run S50b, **SIGNOFF PASS**
 with 30 checks and `--record`, on the flow of 6b0f2fa, and from the own checks on its layout (final DEF
-27bc4aa8..., runs/layout_5_0.rst). The flow is unchanged at da8a597, the release commit. Setup is at the slow
+27bc4aa8..., runs/layout_5_0.rst). The flow is unchanged at bbf8b58, the release commit, whose clean release build R50b gave SIGNOFF PASS with the
+release bars (31 checks) and S50b's final DEF (doc/release.rst, runs/release_5_0.rst). Setup is at the slow
 corner (1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics and 5 % OCV.
 
 | Target | Limit | Result (5.0, S50b) | Source |
@@ -50,9 +51,11 @@ corner (1.08 V, 125 C) and hold at every corner, in both modes, with extracted p
 ## What is closed and what is open
 
 Release 5.0 is signed off with one target open. `make signoff SIGNOFF_ARGS=--release` from a clean clone of the
-release commit with an empty build folder (run R50) is recorded in doc/release.rst and runs/release_5_0.rst. It
-also rebuilds 4.0's final layout from d51c219 for the frozen check. signoff/pending holds one row of the
-project's own, the channel congestion bound, which sign-off does not check.
+release commit bbf8b58 with an empty build folder (run R50b) ends SIGNOFF PASS with 31 checks and makes S50b's
+final DEF, and its own checks, spare power and views checks (sdc-check, model-check, lef-compare against 4.0)
+pass. It also rebuilds 4.0's final layout from d51c219 for the frozen check. signoff/pending holds one row of
+the project's own, the channel congestion bound, which sign-off does not check. CI (.ci/run, empty HOME, clean
+clone) passes in about 5 minutes.
 
 Open in 5.0:
 
