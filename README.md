@@ -46,7 +46,7 @@ corner (1.08 V, 125 C) and hold at every corner, in both modes, with extracted p
 | static IR drop per rail | 3 % | 0.308 % (VDD, typical corner), all 36 macro supply pins solved; sign-off ir passes | make ir-estimate; sign-off ir |
 | spare of each function within reach of every cell | 150 um | 138.7 um worst | make spare-inventory |
 | clk_ahb spare flops within 150 um of the register unit | 8 | 11 | make spare-inventory |
-| DRC, LVS | clean | 0 markers, LVS clean, SRAMs as black boxes | sign-off drc, lvs |
+| DRC, LVS | clean | 0 markers, LVS clean, SRAMs as black boxes; extra rules (862) and strict antenna deck 0 markers | sign-off drc, lvs; make drc-extra, antenna-strict |
 
 ## What is closed and what is open
 
