@@ -7,6 +7,7 @@ THREADS    := 8
 RTL_LIST   := rtl/files.f
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
+PERIODS_SDC := constraints/periods.sdc
 WINDOW_ROWS ?=
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -42,7 +43,7 @@ $(or $(5),$(STAMPS))/$(1).sha256: FORCE $(4)
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(PERIODS_SDC) tools/synth.tcl
 $(eval $(call stamp,synth,$$(SYNTH_INPUTS),rows=$(WINDOW_ROWS)))
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(STAMPS)/synth.sha256
@@ -60,13 +61,13 @@ $(BUILD)/trial/rows%/synth.v: $(SYNTH_INPUTS)
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own .odb and
 # .def under $(BUILD).
-FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_5_0.txt flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS  = $(BUILD)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
-CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) flow/setup.tcl flow/cts.tcl flow/clock_clusters.tcl
-ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) flow/setup.tcl flow/route.tcl
-ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl scripts/clock_check.tcl
-FINISH_INPUTS = $(BUILD)/eco.odb $(FUNC_SDC) flow/setup.tcl flow/finish.tcl flow/gds_merge.py
-VIEWS_INPUTS  = $(BUILD)/final.odb $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(VIEWS_TIMER) flow/setup.tcl flow/views.tcl
+FLOOR_INPUTS  = $(BUILD)/synth.v $(FUNC_SDC) $(PERIODS_SDC) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pins_5_0.txt flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS  = $(BUILD)/floorplan.odb $(FUNC_SDC) $(PERIODS_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
+CTS_INPUTS    = $(BUILD)/place.odb $(FUNC_SDC) $(PERIODS_SDC) flow/setup.tcl flow/cts.tcl flow/clock_clusters.tcl
+ROUTE_INPUTS  = $(BUILD)/cts.odb $(FUNC_SDC) $(PERIODS_SDC) flow/setup.tcl flow/route.tcl
+ECO_INPUTS    = $(BUILD)/route.odb $(FUNC_SDC) $(PERIODS_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl scripts/clock_check.tcl
+FINISH_INPUTS = $(BUILD)/eco.odb $(FUNC_SDC) $(PERIODS_SDC) flow/setup.tcl flow/finish.tcl flow/gds_merge.py
+VIEWS_INPUTS  = $(BUILD)/final.odb $(FUNC_SDC) $(PERIODS_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $(VIEWS_TIMER) flow/setup.tcl flow/views.tcl
 
 $(eval $(call stamp,floorplan,$$(FLOOR_INPUTS),threads=$(THREADS),$(BUILD)/synth.v))
 $(eval $(call stamp,place,$$(PLACE_INPUTS),threads=$(THREADS),$(BUILD)/floorplan.odb))

@@ -1,9 +1,6 @@
 # PERIODS
-# Each clock's functional period comes from one variable, which a trial run may set before reading this
-# file, and every crossing bound below is derived from it.
-if {![info exists hist_period]} { set hist_period 8.333 }
-if {![info exists ro_period]} { set ro_period 11.111 }
-if {![info exists ahb_period]} { set ahb_period 20.0 }
+# Every crossing bound below is derived from the functional periods.
+source [file join [file dirname [info script]] periods.sdc]
 # Stop and reset pins carry the AHB side's 10 ns input delay ahead of their bound.
 set pin_input_delay 10.0
 
@@ -69,8 +66,7 @@ set_output_delay {*}$ahb_outside -max 10.0 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # CROSSINGS
-# The functional crossings keep their bounds in shift, since the flops' D inputs stay timed there. The
-# domain resets are held released, so the link flags of the FIFO see no reset crossing here.
+# The functional crossings keep their bounds in shift, since the flops' D inputs stay timed there.
 # Each bound runs from the launching flop or pin to the first capturing flop, without clock skew. Hold
 # is not checked between asynchronous clocks, except from a clocked pin.
 
@@ -107,6 +103,9 @@ set_false_path -hold -from [get_cells {u_ro_clock.stop_ack$* u_frame_sent_sync.s
 # Commit request: a toggle through scr_sync, within one clk_hist period.
 set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_ahb_regs.cfg_req$*}] -to [get_pins u_hist_path.u_ctrl.u_req_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ahb_regs.cfg_req$*}] -to [get_pins u_hist_path.u_ctrl.u_req_sync.stage1*/D]
+# Frame-extended and shot-overrun toggles shown back to their source: single bits through scr_sync, within one clk_hist period.
+set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_frame_extended_sync.u_toggle_sync.q$* u_shot_overrun_sync.u_toggle_sync.q$*}] -to [get_pins {u_frame_extended_sync.u_seen_sync.stage1*/D u_shot_overrun_sync.u_seen_sync.stage1*/D}]
+set_false_path -hold -from [get_cells {u_frame_extended_sync.u_toggle_sync.q$* u_shot_overrun_sync.u_toggle_sync.q$*}] -to [get_pins {u_frame_extended_sync.u_seen_sync.stage1*/D u_shot_overrun_sync.u_seen_sync.stage1*/D}]
 # Configuration hold registers: stable while the request is pending and taken at a frame boundary, within one clk_hist period.
 set_max_delay $hist_period -ignore_clock_latency -from [get_cells {u_ahb_regs.frame_shots_hold[* u_ahb_regs.trk_ctrl_hold[* u_ahb_regs.cfg_gen[*}] -to [get_clocks clk_hist]
 set_false_path -hold -from [get_cells {u_ahb_regs.frame_shots_hold[* u_ahb_regs.trk_ctrl_hold[* u_ahb_regs.cfg_gen[*}] -to [get_clocks clk_hist]
@@ -118,12 +117,19 @@ set_false_path -hold -from [get_cells {u_ahb_regs.hist_stop$*}] -to [get_pins u_
 set_max_delay [expr {$pin_input_delay + $hist_period}] -ignore_clock_latency -from [get_ports ctl_hist_stop_req] -to [get_pins u_hist_clock.u_pin_sync.stage1*/D]
 # Reset pin: its 10 ns input delay plus one clk_hist period before the synchronizer counts its edges.
 set_max_delay [expr {$pin_input_delay + $hist_period}] -ignore_clock_latency -from [get_ports rst_hist_n] -to [get_pins u_hist_reset_sync.u_release.*/RESET_B]
+# Ro reset pin into the clk_hist copy for the FIFO's write-side link flags: its 10 ns input delay plus one clk_hist period.
+set_max_delay [expr {$pin_input_delay + $hist_period}] -ignore_clock_latency -from [get_ports rst_ro_n] -to [get_pins u_ro_reset_hist_sync.u_release.*/RESET_B]
 
 # clk_ahb to clk_ro
 # Soft stop: within one clk_ro period of the CTRL flop's edge.
 set_max_delay $ro_period -ignore_clock_latency -from [get_cells {u_ahb_regs.ro_stop$*}] -to [get_pins u_ro_clock.u_soft_sync.stage1*/D]
 set_false_path -hold -from [get_cells {u_ahb_regs.ro_stop$*}] -to [get_pins u_ro_clock.u_soft_sync.stage1*/D]
+# Frame-sent toggle shown back to its source: within one clk_ro period.
+set_max_delay $ro_period -ignore_clock_latency -from [get_cells {u_frame_sent_sync.u_toggle_sync.q$*}] -to [get_pins u_frame_sent_sync.u_seen_sync.stage1*/D]
+set_false_path -hold -from [get_cells {u_frame_sent_sync.u_toggle_sync.q$*}] -to [get_pins u_frame_sent_sync.u_seen_sync.stage1*/D]
 # Stop pin: its 10 ns input delay plus one clk_ro period.
 set_max_delay [expr {$pin_input_delay + $ro_period}] -ignore_clock_latency -from [get_ports ctl_ro_stop_req] -to [get_pins u_ro_clock.u_pin_sync.stage1*/D]
 # Reset pin: its 10 ns input delay plus one clk_ro period.
 set_max_delay [expr {$pin_input_delay + $ro_period}] -ignore_clock_latency -from [get_ports rst_ro_n] -to [get_pins u_ro_reset_sync.u_release.*/RESET_B]
+# Hist reset pin into the clk_ro copy for the FIFO's read-side link flags: its 10 ns input delay plus one clk_ro period.
+set_max_delay [expr {$pin_input_delay + $ro_period}] -ignore_clock_latency -from [get_ports rst_hist_n] -to [get_pins u_hist_reset_ro_sync.u_release.*/RESET_B]

@@ -65,6 +65,9 @@ module magelang_scr #(
   logic        ahb_rst_n;
   logic        hist_rst_ahb_n;
   logic        ro_rst_ahb_n;
+  logic        hist_rst_ro_n;
+  logic        ro_rst_hist_n;
+  logic        ahb_port_rst_n;
   logic        hist_reset_start;
   logic        ro_reset_start;
 
@@ -184,6 +187,24 @@ module magelang_scr #(
     .rst_sync_n (ro_rst_ahb_n)
   );
 
+  // The readout FIFO's link flags see the other side's reset through copies on their own clock.
+  scr_reset_sync u_hist_reset_ro_sync (
+    .clk        (clk_ro),
+    .rst_n      (hist_reset_request_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (hist_rst_ro_n)
+  );
+
+  scr_reset_sync u_ro_reset_hist_sync (
+    .clk        (clk_hist),
+    .rst_n      (ro_reset_request_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (ro_rst_hist_n)
+  );
+
+  // The register port's transfer flops are released by the pin itself.
+  assign ahb_port_rst_n = ahb_hresetn | scan_mode;
+
   // STOP CONTROLLERS AND ROOT GATES
   scr_clock_ctrl #(
     .DRAIN_CYCLES    (HIST_DRAIN_CYCLES),
@@ -290,24 +311,26 @@ module magelang_scr #(
 
   // READOUT FIFO AND STREAM
   scr_ro_fifo u_ro_fifo (
-    .write_clk   (clk_hist_g),
-    .write_rst_n (hist_rst_n),
-    .write_hold  (hist_restart_hold),
-    .push_valid  (push_valid),
-    .push_data   (push_data),
-    .push_sof    (push_sof),
-    .push_last   (push_last),
-    .push_ready  (push_ready),
-    .read_clk    (clk_ro_g),
-    .read_rst_n  (ro_rst_n),
-    .read_hold   (ro_restart_hold),
-    .pop         (pop),
-    .pop_valid   (pop_valid),
-    .pop_data    (pop_data),
-    .pop_sof     (pop_sof),
-    .pop_last    (pop_last),
-    .read_flush  (fifo_flush),
-    .scan_mode   (scan_mode)
+    .write_clk        (clk_hist_g),
+    .write_rst_n      (hist_rst_n),
+    .read_rst_write_n (ro_rst_hist_n),
+    .write_hold       (hist_restart_hold),
+    .push_valid       (push_valid),
+    .push_data        (push_data),
+    .push_sof         (push_sof),
+    .push_last        (push_last),
+    .push_ready       (push_ready),
+    .read_clk         (clk_ro_g),
+    .read_rst_n       (ro_rst_n),
+    .write_rst_read_n (hist_rst_ro_n),
+    .read_hold        (ro_restart_hold),
+    .pop              (pop),
+    .pop_valid        (pop_valid),
+    .pop_data         (pop_data),
+    .pop_sof          (pop_sof),
+    .pop_last         (pop_last),
+    .read_flush       (fifo_flush),
+    .scan_mode        (scan_mode)
   );
 
   scr_ro_stream u_ro_stream (
@@ -362,6 +385,7 @@ module magelang_scr #(
     .WINDOW_ROWS (WINDOW_ROWS)
   ) u_ahb_regs (
     .clk               (clk_ahb),
+    .port_rst_n        (ahb_port_rst_n),
     .rst_n             (ahb_rst_n),
     .hist_rst_n        (hist_rst_ahb_n),
     .ro_rst_n          (ro_rst_ahb_n),

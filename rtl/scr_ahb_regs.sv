@@ -3,6 +3,7 @@ module scr_ahb_regs #(
   parameter int WINDOW_ROWS = 6
 ) (
   input  logic        clk,
+  input  logic        port_rst_n,            // ahb_hresetn, released at the pin
   input  logic        rst_n,
   input  logic        hist_rst_n,            // hist reset, seen in clk_ahb
   input  logic        ro_rst_n,              // ro reset, seen in clk_ahb
@@ -139,10 +140,13 @@ module scr_ahb_regs #(
   // A COMMIT still in its data phase has not toggled the request yet, but counts as pending.
   assign commit_in_data = data_valid & data_write & (data_word == ADDR_COMMIT);
   assign commit_blocked = ahb_hwrite & (address_word == ADDR_COMMIT) & (cfg_pending | commit_in_data);
-  assign access_error = (ahb_hsize != 3'd2) | (hist_register & ~hist_rst_n) | commit_blocked;
+  assign access_error = (ahb_hsize != 3'd2) | ~rst_n | (hist_register & ~hist_rst_n) | commit_blocked;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // TRANSFER STATE
+  // These flops follow ahb_hresetn itself, which the bus releases after a clk_ahb edge, so the address
+  // phases that a manager presents while the register reset is still in its synchronizer are refused.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       data_valid <= 1'b0;
       data_write <= 1'b0;
       data_word <= '0;

@@ -1,4 +1,4 @@
-// Single-cycle event carried from one clock domain to another as a toggle.
+// Single-cycle event carried from one clock domain to another as an acknowledged toggle.
 module scr_pulse_sync (
   input  logic src_clk,
   input  logic src_rst_n,
@@ -9,17 +9,41 @@ module scr_pulse_sync (
 );
 
   logic src_toggle;
+  logic src_pending;
+  logic src_seen;
+  logic src_busy;
+  logic src_event;
   logic dst_toggle;
   logic dst_toggle_last;
+
+  // SOURCE
+  // A toggle flips only once the destination has shown the last flip back, since two flips inside one
+  // destination period would cancel. Events in the meantime merge into one pending flip.
+  scr_sync #(
+    .WIDTH (1)
+  ) u_seen_sync (
+    .clk   (src_clk),
+    .rst_n (src_rst_n),
+    .d     (dst_toggle),
+    .q     (src_seen)
+  );
+
+  assign src_busy = src_toggle ^ src_seen;
+  assign src_event = src_pulse | src_pending;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       src_toggle <= 1'b0;
-    end else if (src_pulse) begin
-      src_toggle <= ~src_toggle;
+      src_pending <= 1'b0;
+    end else begin
+      src_pending <= src_event & src_busy;
+      if (src_event & ~src_busy) begin
+        src_toggle <= ~src_toggle;
+      end
     end
   end
 
+  // DESTINATION
   // The destination side is reset with the source, so a reset toggle is never taken for an event.
   scr_sync #(
     .WIDTH (1)

@@ -3,6 +3,7 @@ module scr_ro_fifo (
   // write side, clk_hist_g
   input  logic        write_clk,
   input  logic        write_rst_n,
+  input  logic        read_rst_write_n,     // ro reset, released in write_clk
   input  logic        write_hold,           // restart after a stop of clk_hist
   input  logic        push_valid,
   input  logic [63:0] push_data,
@@ -13,6 +14,7 @@ module scr_ro_fifo (
   // read side, clk_ro_g
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        write_rst_read_n,     // hist reset, released in read_clk
   input  logic        read_hold,            // restart after a stop of clk_ro
   input  logic        pop,
   output logic        pop_valid,
@@ -30,7 +32,8 @@ module scr_ro_fifo (
 
   logic [WORD_WIDTH-1:0] word_data [DEPTH];
 
-  logic                 link_clear_n;
+  logic                 write_link_clear_n;
+  logic                 read_link_clear_n;
 
   logic [PTR_WIDTH-1:0] write_bin;
   logic [PTR_WIDTH-1:0] write_bin_next;
@@ -65,15 +68,17 @@ module scr_ro_fifo (
   // LINK PROTOCOL
   // The other side's reset clears a sticky flag asynchronously, so it is seen even while this clock is
   // stopped, and its synchronized copy flushes this pointer. Transfers then wait until the other side has
-  // confirmed its own flush, which keeps both pointers at zero together.
-  assign link_clear_n = write_rst_n & read_rst_n;
+  // confirmed its own flush, which keeps both pointers at zero together. Each side takes the other side's
+  // reset through a synchronizer on its own clock, so every flag is released in the clock that loads it.
+  assign write_link_clear_n = write_rst_n & read_rst_write_n;
+  assign read_link_clear_n = read_rst_n & write_rst_read_n;
 
   // Pointer copies take one stage more than the flag copies. A reset moves the other side's Gray pointer in
   // several bits at once, and the flag must block transfers before a sample of that jump is used.
 
   // WRITE SIDE
-  always_ff @(posedge write_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge write_clk or negedge read_rst_write_n) begin
+    if (!read_rst_write_n) begin
       read_alive <= 1'b0;
     end else begin
       read_alive <= 1'b1;
@@ -89,9 +94,8 @@ module scr_ro_fifo (
     .q     (read_up)
   );
 
-  // Only the read side's synchronizer reads the confirm, so its foreign reset stays out of this domain.
-  always_ff @(posedge write_clk or negedge link_clear_n) begin
-    if (!link_clear_n) begin
+  always_ff @(posedge write_clk or negedge write_link_clear_n) begin
+    if (!write_link_clear_n) begin
       write_flushed <= 1'b0;
       write_confirm <= 1'b0;
     end else begin
@@ -170,8 +174,8 @@ module scr_ro_fifo (
   end
 
   // READ SIDE
-  always_ff @(posedge read_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge read_clk or negedge write_rst_read_n) begin
+    if (!write_rst_read_n) begin
       write_alive <= 1'b0;
     end else begin
       write_alive <= 1'b1;
@@ -187,9 +191,8 @@ module scr_ro_fifo (
     .q     (write_up)
   );
 
-  // Only the write side's synchronizer reads the confirm.
-  always_ff @(posedge read_clk or negedge link_clear_n) begin
-    if (!link_clear_n) begin
+  always_ff @(posedge read_clk or negedge read_link_clear_n) begin
+    if (!read_link_clear_n) begin
       read_flushed <= 1'b0;
       read_confirm <= 1'b0;
     end else begin

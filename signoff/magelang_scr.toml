@@ -64,9 +64,9 @@ reason = "registers are word-wide with no field above bit 27, so byte address bi
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_hist_n", "rst_ro_n", "ahb_hresetn", "u_hist_soft_reset.active", "u_ro_soft_reset.active"]
+from = ["rst_hist_n", "rst_ro_n", "u_hist_soft_reset.active", "u_ro_soft_reset.active"]
 modes = ["func"]
-reason = "each domain reset asserts at once and releases through its own two-flop synchronizer on the raw clock; the soft reset pulse joins its pin ahead of that synchronizer"
+reason = "each domain reset asserts at once and releases through a two-flop synchronizer on the raw clock of every domain that it clears; the soft reset pulse joins its pin ahead of those synchronizers; ahb_hresetn is a clk_ahb input, released after a clk_ahb edge as AHB-Lite requires, and is timed with its input delay"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,8 +75,8 @@ reason = "stop request pins go straight into a two-flop synchronizer on the raw 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.cfg_req", "u_ahb_regs.hist_stop", "u_ahb_regs.ro_stop", "u_frame_extended_sync.src_toggle", "u_frame_sent_sync.src_toggle", "u_shot_overrun_sync.src_toggle", "u_hist_clock.stop_ack", "u_hist_path.u_ctrl.cfg_ack", "u_ro_clock.stop_ack", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
-reason = "single-bit levels and toggles (commit request and acknowledge, soft stops, stop acknowledges, the three event toggles, FIFO flush confirms), each through a two-flop synchronizer"
+from = ["u_ahb_regs.cfg_req", "u_ahb_regs.hist_stop", "u_ahb_regs.ro_stop", "u_frame_extended_sync.src_toggle", "u_frame_sent_sync.src_toggle", "u_shot_overrun_sync.src_toggle", "u_hist_clock.stop_ack", "u_hist_path.u_ctrl.cfg_ack", "u_ro_clock.stop_ack", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm", "u_frame_extended_sync.u_toggle_sync.q", "u_frame_sent_sync.u_toggle_sync.q", "u_shot_overrun_sync.u_toggle_sync.q"]
+reason = "single-bit levels and toggles (commit request and acknowledge, soft stops, stop acknowledges, the three event toggles and their copies shown back to the source, FIFO flush confirms), each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,12 +92,6 @@ reason = "configuration hold registers stay unchanged while the commit request i
 scheme = "qualified"
 from = ["u_ro_fifo.memory[*].word"]
 reason = "FIFO words are written before the Gray write pointer moves and read only where the synchronized pointer shows them"
-
-[[crossing]]
-scheme = "other"
-from = ["u_hist_reset_sync.u_release.q", "u_ro_reset_sync.u_release.q"]
-to = ["u_ro_fifo.read_alive", "u_ro_fifo.write_alive", "u_ro_fifo.read_flushed", "u_ro_fifo.write_flushed", "u_ro_fifo.read_confirm", "u_ro_fifo.write_confirm"]
-reason = "each side's reset clears the other side's link flags at once, so a flush is seen while that clock is stopped; alive flags hold 1 on D and feed a two-flop synchronizer, and the flushed and confirm flags can only change on release while the other side's alive copy is still 0, so a late resolution changes no output; make formal proves the flush and link rules of this protocol with late resolution and missed releases (Magelang-SCR specification, Formal check of the FIFO link)"
 
 
 # RELEASE 5.0
