@@ -251,9 +251,9 @@ delay. A reset of one domain leaves the others running.
      - After the release
    * - rst_hist_n
      - 60 ns
-     - memories are cleared, and a column presented 1,040 or more clk_hist cycles after rst_hist_n rises is
-       not discarded for the clear. A hist-domain register access sampled at the third clk_ahb edge after
-       the release, or later, is accepted.
+     - memories are cleared, and columns are discarded until the clear ends (its bound is in Magelang-SCR
+       interface, Column input). A hist-domain register access sampled at the third clk_ahb edge after the
+       release, or later, is accepted.
    * - rst_ro_n
      - 60 ns
      - the frame on the stream, and any frame with words already in the FIFO, are lost; the stream starts

@@ -165,8 +165,9 @@ In release 2.1 a column that is accepted without fe_first and takes column numbe
 accepted column had number 63) sets SHOT_OVERRUN (see Registers). These are the 65th, 129th, 193rd and every
 further 64th accepted column of a shot.
 
-A column presented 1,040 or more clk_hist cycles after rst_hist_n rises is not discarded for the memory
-clear. The bench may rely on this bound.
+A column presented 1,040 or more clk_hist cycles after rst_hist_n rises is not discarded for the memory clear.
+The bench may rely on this bound. A stop may meet the clear, which then pauses, so the 1,040 cycles count
+clk_hist cycles in which the block runs.
 
 Window and first photon
 -----------------------
@@ -217,7 +218,7 @@ Position word. The 16-bit word of a column is:
    * - Bits
      - Field
    * - 15
-     - VALID: an update of this column retired during the frame's last shot
+     - VALID: an update from a column accepted in the frame's last shot
    * - 14
      - NOFIT: that update had no fit
    * - 13:10
@@ -236,16 +237,26 @@ be the number of shots in the open frame. When a column with fe_first is accepte
 FRAME_SHOTS (a frame boundary), the open frame ends and a new one opens with this shot, provided that both:
 
 - the readout bank is free, that is, the previous frame's counts have all been read and cleared;
-- the position words of the open frame's last shot were all written, that is, the previous frame's position
-  beats had all left the block before the open frame's last shot began.
+- the open frame's last shot was tagged for the header when it began, that is, the header buffer had already
+  given the previous frame's position words to the readout, and no column of an earlier tagged shot had been
+  accepted in the 31 clk_hist cycles before (cycles in which the block runs).
 
 Otherwise the open frame is extended, with no gap in the counts, to the next boundary. The frame's info beat
-gives its true shot count. FRAME_SHOTS is taken from the configuration at the frame's start. A value of 0 acts
-as 1. At FRAME_SHOTS of 24 or more with ro_tready high and no stop, no frame is extended. This holds for the
-clock pairs of the releases, clk_hist at 103 MHz with clk_ro at 75 MHz, clk_hist at 120 MHz with clk_ro at
-90 MHz (release 3.0) and clk_hist at 125 MHz with clk_ro at 90 MHz (releases 4.0 and 5.0). With clk_hist at
-120 MHz and clk_ro at 75 MHz it holds from FRAME_SHOTS of 27, and 24-shot frames are extended. With clk_hist at
-125 MHz and clk_ro at 75 MHz it holds from FRAME_SHOTS of 28, and shorter frames are extended.
+gives its true shot count.
+
+The header buffer is freed when its words are read for the stream. This can be well before the position beats
+leave the block (with the stream stalled or clk_ro stopped), and is always before the first count beat of
+their frame leaves. A last shot that begins after the previous frame's first count beat has left therefore
+finds the buffer free. For a last shot that begins earlier the outcome is free, and the frame may end at the
+boundary or be extended.
+
+FRAME_SHOTS is taken from the configuration at the frame's start. A value of 0 acts as 1. At FRAME_SHOTS of 24
+or more with shots of 64 clk_hist cycles or more, ro_tready high and no stop, no frame is extended. This holds
+for the clock pairs of the releases, clk_hist at 103 MHz with clk_ro at 75 MHz, clk_hist at 120 MHz with
+clk_ro at 90 MHz (release 3.0) and clk_hist at 125 MHz with clk_ro at 90 MHz (releases 4.0 and 5.0). With
+clk_hist at 120 MHz and clk_ro at 75 MHz it holds from FRAME_SHOTS of 27, and 24-shot frames are extended.
+With clk_hist at 125 MHz and clk_ro at 75 MHz it holds from FRAME_SHOTS of 28, and shorter frames are
+extended.
 
 Readout stream
 --------------
@@ -280,18 +291,21 @@ except after a reset (below).
 
 Abort beat. When a hist reset asserts while a frame is in progress on the stream (its info beat has left and
 its last beat has not), the stream ends that frame with one beat that has ro_tdata 0, ro_tlast 1 and ro_tuser
-10, after completing a beat that was already presented. After an abort beat, and after a ro reset, the stream
-sends nothing until the info beat of a frame written after the flush (see Resets).
+10. It follows the words that the ro side pops before it sees the flush (see Resets), which were pushed before
+the reset and leave unchanged. These are the beat being presented and up to two more, or three more when the
+reset meets a clk_ro edge. After an abort beat, and after a ro reset, the stream sends nothing until the info
+beat of a frame written after the flush (see Resets).
 
 Registers
 ---------
 
 Accesses are 32-bit (ahb_hsize 2) to word addresses, with zero wait states. An access with another size gets
-an ERROR response. Unmapped addresses read 0 and ignore writes. Writes to read-only bits are ignored. An ERROR
-response takes two cycles: ahb_hreadyout low with ahb_hresp high, then both high. A register of the hist domain
-is reset by the hist reset, seen in clk_ahb through a synchronizer. While that copy is asserted, every access
-to a hist-domain register gets ERROR. An address phase sampled at the third clk_ahb rising edge after
-rst_hist_n rises, or later, is accepted. Edges one and two may still see the reset.
+an ERROR response. Unmapped addresses read 0 and ignore writes. Bits that the table does not name read 0 and
+ignore writes. Writes to read-only bits are ignored. An ERROR response takes two cycles: ahb_hreadyout low
+with ahb_hresp high, then both high. A register of the hist domain is reset by the hist reset, seen in clk_ahb
+through a synchronizer. While that copy is asserted, every access to a hist-domain register gets ERROR. An
+address phase sampled at the third clk_ahb rising edge after rst_hist_n rises, or later, is accepted. Edges
+one and two may still see the reset.
 
 The table gives release 1.0, the column Release 1.1 what release 1.1 changes, the column Release 2.1 what
 release 2.1 changes on top of 1.1, the column Release 2.2 what release 2.2 changes on top of 2.1, the column
@@ -403,7 +417,7 @@ register with no entry in a release column is the same as in the release before.
      - hist
      - WO
      -
-     - any write commits the staged configuration
+     - any write commits the staged configuration, reads 0
      -
      -
      -
@@ -411,23 +425,23 @@ register with no entry in a release column is the same as in the release before.
      -
      -
 
-CTRL. HIST_STOP and RO_STOP are soft stop requests, ORed with ctl_hist_stop_req and ctl_ro_stop_req after their
-own synchronizers, with the same handshake (see Stops). HIST_STOP is cleared, and held at 0, by the hist reset,
-and RO_STOP by the ro reset. Writing 1 to HIST_RESET or RO_RESET starts a soft reset of that domain. It lasts
-exactly 4 clk_ahb cycles and reads 1 while it runs. Writing 0 has no effect. Once started, a soft reset runs its
-full length. Its counter is cleared only while ahb_hresetn and the target domain's own reset pin are both low,
-so an AHB reset never cuts it short.
+CTRL. HIST_STOP and RO_STOP are soft stop requests, ORed with ctl_hist_stop_req and ctl_ro_stop_req after
+their own synchronizers, with the same handshake (see Stops). HIST_STOP is cleared, and held at 0, by the hist
+reset, and RO_STOP by the ro reset. Writing 1 to HIST_RESET or RO_RESET starts a soft reset of that domain. It
+lasts exactly 4 clk_ahb cycles and reads 1 while it runs. Writing 0 has no effect. A write of 1 while that
+soft reset runs is ignored. Once started, a soft reset runs its full length. Its counter is cleared only while
+ahb_hresetn and the target domain's own reset pin are both low, so an AHB reset never cuts it short.
 
 STATUS. The acknowledges and reset flags are synchronized copies. HIST_STOP_ACK and RO_STOP_ACK are the same
 clk_ahb signals that drive ctl_hist_stop_ack and ctl_ro_stop_ack, so a read shows the pins as they stand in
 the last cycle of its data phase. COMMIT_PENDING is high from a COMMIT until the hist domain has taken the
 configuration. GEN is the generation of the last COMMIT, 0 after a hist reset.
 
-IRQ. FRAME_SENT is set when a frame's last beat leaves the stream. FRAME_EXTENDED is set when a frame boundary
-extends a frame. Writing 1 clears a bit. A bit that is set at the clk_ahb edge that ends a write-1 clear of it
-stays set. ctl_irq is registered. At every clk_ahb rising edge it takes the OR of the enabled bits as they
-stood before that edge, so it rises one cycle after an enabled bit is set and falls one cycle after the last
-enabled bit is cleared or disabled.
+IRQ. FRAME_SENT is set when a frame's last beat leaves the stream. An abort beat does not set FRAME_SENT.
+FRAME_EXTENDED is set when a frame boundary extends a frame. Writing 1 clears a bit. A bit that is set at the
+clk_ahb edge that ends a write-1 clear of it stays set. ctl_irq is registered. At every clk_ahb rising edge it
+takes the OR of the enabled bits as they stood before that edge, so it rises one cycle after an enabled bit is
+set and falls one cycle after the last enabled bit is cleared or disabled.
 
 Release 1.1 adds the stop bits:
 
@@ -492,7 +506,8 @@ Stops
 -----
 
 A stop is a four-phase handshake: request high, acknowledge high, request low, acknowledge low. The request
-may be the pin or the CTRL bit (ORed).
+may be the pin or the CTRL bit (ORed). A request must stay high for at least one period of the clock that it
+stops.
 
 clk_hist. Once the request is seen, no new column is accepted. Every accepted column completes its histogram and
 tracker writes, then the root gate closes and ctl_hist_stop_ack rises, at most 40 clk_hist cycles after the

@@ -127,12 +127,12 @@ normal operation. Magelang-SCR interface fixes the visible rule at 24 cycles, an
 within them skips its update, in the RTL and in the model alike.
 
 Header buffer. The tracker writes each fit of a frame's last shot into the header buffer as it retires. After
-a bank swap the readout engine waits 32 cycles before its info beat, so position beats start well after
-column 63's word is written. The buffer holds one frame. A last shot is tagged for the header only when the
-buffer is free and no tagged column was accepted in the previous 32 cycles, so no late fit of an earlier shot
-lands after the clear. At the start of a last shot, if the frame in readout still has position beats to send,
-the shot's header writes are suppressed and its frame boundary is refused, so the open frame is extended. A
-frame thus never leaves with a later frame's positions.
+a bank swap the readout engine waits 32 cycles before its info beat, so position beats start well after column
+63's word is written. The buffer holds one frame and is freed when the readout engine reads its last position
+word. A last shot is tagged for the header only when the buffer is free and its first column comes 32 or more
+running cycles after the last tagged column was accepted, so no late fit of an earlier shot lands after the
+clear. An untagged last shot writes no header words and its frame boundary is refused, so the open frame is
+extended. A frame thus never leaves with a later frame's positions.
 
 Memories
 --------
