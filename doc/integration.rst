@@ -352,7 +352,9 @@ Scan
 
 The chains are stitched in the layout, each within one clock domain, and contain no lockup latch. A chip
 that joins chains of different domains or copies must add its own. The stitching writes the order of every
-chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt.
+chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt. Every flop of the block is on a
+chain, spare flops included. The lengths below are those of release 5.0's layout, from the floorplan check of
+S50b, and change with each layout.
 
 .. list-table::
    :header-rows: 1
@@ -364,18 +366,18 @@ chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt.
    * - 0 to 5
      - scan_in[0] to [5], scan_out[0] to [5]
      - clk_hist
-     - 1,186 each
+     - 1,212 or 1,213
    * - 6
      - scan_in[6], scan_out[6]
      - clk_ro
-     - 121
+     - in the chain list
    * - 7
      - scan_in[7], scan_out[7]
      - clk_ahb
-     - 146
+     - in the chain list
 
-The chains hold all 7,383 flops. Shift runs at 25 MHz on all three clock pins, and loading the longest chain
-takes 1,186 cycles (47.4 us).
+Shift runs at 25 MHz on all three clock pins, and loading a clk_hist chain takes at most 1,213 cycles
+(48.5 us).
 
 - scan_mode is held high for the whole test. It opens every clock gate, holds the domain resets released,
   keeps the soft resets away from the synchronizers and disables the SRAMs.

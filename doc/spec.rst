@@ -503,23 +503,20 @@ three clock pins.
 
    * - Chains
      - Clock
-     - Flops
      - Content
    * - 0 to 5
      - clk_hist
-     - 1,155 each
      - column path, tracker, readout engine, FIFO write side and data
    * - 6
      - clk_ro
-     - 119
      - FIFO read side, stream output
    * - 7
      - clk_ahb
-     - 146
      - bus interface, registers, synchronized copies
 
-The chains hold all 7,195 flops of the build, and the stitching writes their order to
-build/magelang_scr/scan_chains.txt.
+The chains hold every flop of the build, spare flops included, and the stitching writes their order to
+build/magelang_scr/scan_chains.txt. The chain lengths of the current layout are given in Magelang-SCR
+integration notes, section Scan.
 
 Ports
 -----
