@@ -1295,6 +1295,280 @@ module scr_review_tb;
     check(misses == 0, $sformatf("%0d pairing checks missed, the first: %s", misses, first_miss));
   endtask
 
+  // MERGED EXTENSION EVENTS
+  // FRAME_SHOTS of 1 makes every column with fe_first a frame boundary. clk_ro is stopped during frame 0's
+  // readout, so the readout bank stays busy and each such column is refused and extends frame 1. Two
+  // boundaries closer than the crossing can carry may give one event, so each repeat expects the bit and not
+  // a count. The first column of a pair is placed in each fifth of the clk_ahb period in turn, which at 125
+  // and 50 MHz meets each of the five phases of the two clocks once.
+  localparam int MERGE_PHASES = 5;
+  localparam int MERGE_SETTLE = 20;        // clk_ahb cycles for a later event of a pair to land
+
+  int          merge_shots;                // shots presented while the readout bank was held busy
+
+  // Time from the last clk_ahb rising edge to moment, which is not before that edge
+  function automatic real ahb_phase(realtime moment);
+    real phase;
+    phase = moment - ahb_last_rise;
+    while (phase >= ahb_period - 0.0005)
+      phase -= ahb_period;
+    return phase;
+  endfunction
+
+  // Fifth clk_ahb edge from the first one at or after edge 1 of a column sampled at edge 0, the latency bound
+  // of SHOT_OVERRUN. Called in the cycle after edge 0.
+  function automatic realtime event_deadline(realtime edge_zero);
+    realtime ahb_edge;
+    ahb_edge = ahb_last_rise;
+    while (ahb_edge < edge_zero + hist_period - 0.0005)
+      ahb_edge += ahb_period;
+    return ahb_edge + 4.0 * ahb_period;
+  endfunction
+
+  task automatic refused_boundaries(scr_scene scene, int count, int spacing, int phase_index);
+    string label;
+    int taken;
+    int waited;
+    real phase;
+    realtime edge_first;
+    realtime edge_last;
+    realtime deadline;
+    realtime address_edge;
+    string times;
+    logic [31:0] status;
+
+    if (count == 1)
+      label = "one refused boundary";
+    else
+      label = $sformatf("two refused boundaries %0.3f ns apart, phase %0d", spacing * hist_period, phase_index);
+
+    // Clear and re-arm
+    ahb_write(ADDR_IRQ_STATUS, 32'h2);
+    ahb_read(ADDR_IRQ_STATUS, status);
+    check(status[1] === 1'b0, $sformatf("%s: IRQ_STATUS %h after the clear of FRAME_EXTENDED", label, status));
+    @(posedge clk_ahb);
+    #1;
+    check(ctl_irq === 1'b0, $sformatf("%s: ctl_irq still high after the clear of FRAME_EXTENDED", label));
+
+    // Columns at the phase
+    waited = 0;
+    do begin
+      @(posedge clk_hist);
+      phase = ahb_phase($realtime + hist_period);
+      waited++;
+    end while (int'($floor(phase * MERGE_PHASES / ahb_period)) != phase_index && waited < 1000);
+    check(waited < 1000, $sformatf("bench: %s found no clk_hist edge at its phase", label));
+    taken = shot_times.size();
+    columns.push_back(scene_column(scene, 0, 1));
+    if (count == 2) begin
+      queue_idle(spacing - 1);
+      columns.push_back(scene_column(scene, 0, 1));
+    end
+    shots_queued += count;
+    merge_shots += count;
+    repeat (1 + ((count == 2) ? spacing : 0))
+      @(posedge clk_hist);
+    #0.1;
+    check(shot_times.size() == taken + count, $sformatf("bench: %s took %0d columns", label,
+                                                        shot_times.size() - taken));
+    edge_first = shot_times[taken];
+    edge_last = shot_times[shot_times.size() - 1];
+    deadline = event_deadline(edge_last);
+    if (count == 1)
+      times = $sformatf("column at %0.3f ns", edge_first);
+    else
+      times = $sformatf("columns at %0.3f and %0.3f ns", edge_first, edge_last);
+
+    // FRAME_EXTENDED within the latency bound
+    // The read's address phase is placed at the last edge of the bound, and its data phase shows the bit as set
+    // at that edge.
+    if (deadline - 2.0 * ahb_period + 1.0 > $realtime)
+      #(deadline - 2.0 * ahb_period + 1.0 - $realtime);
+    ahb_read(ADDR_IRQ_STATUS, status);
+    address_edge = $realtime - ahb_period;
+    check(address_edge > deadline - 0.5 * ahb_period && address_edge < deadline + 0.5 * ahb_period,
+          $sformatf("bench: %s read IRQ_STATUS at %0.3f ns, the bound ends at %0.3f ns", label, address_edge,
+                    deadline));
+    check(status[1] === 1'b1,
+          $sformatf("%s: FRAME_EXTENDED not set at %0.3f ns, the end of its latency bound (IRQ_STATUS %h, %s)", label,
+                    address_edge, status, times));
+    #1;
+    check(ctl_irq === 1'b1, $sformatf("%s: ctl_irq low one cycle after FRAME_EXTENDED read 1", label));
+    $display("MERGE %s: %s, the first %0.3f ns after a clk_ahb edge, FRAME_EXTENDED read at %0.3f ns", label,
+             times, phase, address_edge);
+    repeat (MERGE_SETTLE)
+      @(posedge clk_ahb);
+  endtask
+
+  task automatic test_event_merge();
+    scr_scene scene;
+    logic [31:0] status;
+    int frame_shots;
+    watchdog_us = 300.0;
+    start_up();
+    scene = new();
+
+    // FRAME_SHOTS of 1 from frame 0
+    ahb_write(ADDR_IRQ_ENABLE, 32'h2);
+    ahb_write(ADDR_FRAME_SHOTS, 32'h1);
+    ahb_write(ADDR_COMMIT, 32'h0);
+    sb.commit(1, decode_config(16'd1, TRK_CTRL_RESET));
+    repeat (8)
+      @(posedge clk_ahb);
+
+    // Frame 0 closes at shot 1 and is held in readout
+    queue_shot(scene);
+    queue_shot(scene);
+    merge_shots = 1;
+    wait_beat(0);
+    ahb_read(ADDR_STATUS, status);
+    check(status[4] === 1'b0 && status[15:8] === 8'd1, $sformatf("STATUS %h once frame 0 is in readout", status));
+    ro_stop();
+    ahb_read(ADDR_IRQ_STATUS, status);
+    check(status[1] === 1'b0 && ctl_irq === 1'b0,
+          $sformatf("IRQ_STATUS %h, ctl_irq %b before a boundary was refused", status, ctl_irq));
+
+    // Refused boundaries
+    refused_boundaries(scene, 1, 0, 0);
+    for (int spacing = 1; spacing <= 2; spacing++)
+      for (int phase_index = 0; phase_index < MERGE_PHASES; phase_index++)
+        refused_boundaries(scene, 2, spacing, phase_index);
+
+    // Frame 1 leaves extended once the readout runs again. Its last boundary may be refused once more, since
+    // frame 0's position beats leave after the restart.
+    ro_restart();
+    wait_frames(1, 100.0);
+    queue_shot(scene);
+    queue_shot(scene);
+    wait_frames(2, 100.0);
+    check(shots_of_frame[0] == 1 && !extended_of_frame[0],
+          $sformatf("frame 0 has %0d shots (extended %b), 1 expected", shots_of_frame[0], extended_of_frame[0]));
+    frame_shots = shots_of_frame[1];
+    $display("MERGE frame 1 has %0d shots (extended %b), %0d of them while the readout bank was busy", frame_shots,
+             extended_of_frame[1], merge_shots);
+    check(extended_of_frame[1] && frame_shots >= merge_shots && frame_shots <= merge_shots + 1,
+          $sformatf("frame 1 has %0d shots (extended %b), %0d or %0d extended expected", frame_shots,
+                    extended_of_frame[1], merge_shots, merge_shots + 1));
+  endtask
+
+  // ACCESSES AFTER THE AHB RESET
+  // ahb_hresetn is held low for 3 to 5 clk_ahb periods and rises 1 ns after a clk_ahb rising edge, edge 0.
+  // An address phase sampled at edge 1 or 2 is refused with the two-cycle ERROR and changes nothing, and one
+  // at edge 3 is accepted. IDLE and unselected cycles get OKAY at once.
+  typedef enum int {WRITE_ACCESS, READ_ACCESS, IDLE_ACCESS, UNSELECTED_ACCESS} access_kind_t;
+
+  function automatic string access_name(access_kind_t kind);
+    case (kind)
+      WRITE_ACCESS: return "write";
+      READ_ACCESS: return "read";
+      IDLE_ACCESS: return "IDLE";
+      default: return "unselected write";
+    endcase
+  endfunction
+
+  // One access per AHB reset. The response is OKAY, ERROR, or what the port did instead.
+  task automatic access_after_release(int position, access_kind_t kind, logic [11:0] address, logic [31:0] data,
+                                      output string response, output logic [31:0] read_data);
+    int periods;
+    logic ready_at_address;
+
+    while (bus_busy)
+      @(posedge clk_ahb);
+    bus_busy = 1;
+
+    // AHB reset
+    periods = $urandom_range(3, 5);
+    @(posedge clk_ahb);
+    #1;
+    ahb_hresetn = 1'b0;
+    repeat (periods)
+      @(posedge clk_ahb);
+    #1;
+    ahb_hresetn = 1'b1;
+
+    // Address phase at edge position
+    repeat (position - 1)
+      @(posedge clk_ahb);
+    if (position > 1)
+      #1;
+    ahb_hsel = (kind != UNSELECTED_ACCESS);
+    ahb_haddr = address;
+    ahb_htrans = (kind == IDLE_ACCESS) ? 2'b00 : 2'b10;
+    ahb_hwrite = (kind == WRITE_ACCESS || kind == UNSELECTED_ACCESS);
+    ahb_hsize = 3'd2;
+    @(posedge clk_ahb);
+    ready_at_address = ahb_hreadyout;
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = ahb_hwrite ? data : 32'($urandom);
+
+    // Data phase
+    @(posedge clk_ahb);
+    read_data = ahb_hrdata;
+    if (ready_at_address !== 1'b1)
+      response = $sformatf("ahb_hreadyout %b at the address edge", ready_at_address);
+    else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+      response = "OKAY";
+    else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+      @(posedge clk_ahb);
+      if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
+        response = "ERROR";
+      else
+        response = $sformatf("ERROR with ahb_hreadyout %b ahb_hresp %b in its second cycle", ahb_hreadyout,
+                             ahb_hresp);
+    end else
+      response = $sformatf("ahb_hreadyout %b ahb_hresp %b in the first data cycle", ahb_hreadyout, ahb_hresp);
+    $display("RELEASE %0d ns reset, %s at %h with its address phase at edge %0d: %s", periods * int'(ahb_period),
+             access_name(kind), address, position, response);
+    bus_busy = 0;
+  endtask
+
+  task automatic test_ahb_release();
+    string response;
+    string expected;
+    logic [31:0] data;
+    logic [31:0] enable;
+    watchdog_us = 100.0;
+    start_up();
+
+    // Writes of IRQ_ENABLE
+    for (int position = 1; position <= 3; position++) begin
+      expected = (position < 3) ? "ERROR" : "OKAY";
+      access_after_release(position, WRITE_ACCESS, ADDR_IRQ_ENABLE, 32'h15, response, data);
+      repeat (4)
+        @(posedge clk_ahb);
+      ahb_read(ADDR_IRQ_ENABLE, enable);
+      $display("RELEASE IRQ_ENABLE reads %h after the write at edge %0d", enable, position);
+      check(response == expected,
+            $sformatf("write of 15 to IRQ_ENABLE at edge %0d after the AHB reset: %s, %s expected", position,
+                      response, expected));
+      check(enable === ((position < 3) ? 32'h0 : 32'h15),
+            $sformatf("IRQ_ENABLE reads %h after its write at edge %0d got %s", enable, position, response));
+    end
+
+    // Reads of ID
+    for (int position = 1; position <= 3; position++) begin
+      expected = (position < 3) ? "ERROR" : "OKAY";
+      access_after_release(position, READ_ACCESS, ADDR_ID, 32'h0, response, data);
+      check(response == expected, $sformatf("read of ID at edge %0d after the AHB reset: %s, %s expected", position,
+                                            response, expected));
+      if (position == 3)
+        check(data === {16'h5343, VERSION, 8'(window_rows)}, $sformatf("ID reads %h at edge 3", data));
+    end
+
+    // IDLE and unselected cycles
+    for (int position = 1; position <= 2; position++) begin
+      access_after_release(position, IDLE_ACCESS, ADDR_IRQ_ENABLE, 32'h0, response, data);
+      check(response == "OKAY", $sformatf("IDLE at edge %0d after the AHB reset: %s, OKAY expected", position,
+                                          response));
+    end
+    access_after_release(1, UNSELECTED_ACCESS, ADDR_IRQ_ENABLE, 32'h15, response, data);
+    ahb_read(ADDR_IRQ_ENABLE, enable);
+    check(response == "OKAY" && enable === 32'h0,
+          $sformatf("unselected write at edge 1 after the AHB reset: %s, IRQ_ENABLE %h", response, enable));
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "swap_in_flight";
@@ -1355,6 +1629,8 @@ module scr_review_tb;
       "reset_frames":   test_reset_frames();
       "steady_frames":  test_frame_pairing(0);
       "extended_frames": test_frame_pairing(1);
+      "event_merge":    test_event_merge();
+      "ahb_release":    test_ahb_release();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1364,7 +1640,10 @@ module scr_review_tb;
              (sb == null) ? 0 : sb.frames_extended, (sb == null) ? 0 : sb.frames_aborted, columns_accepted, checks);
     $display("RESULT %0d PROF write-backs checked", scr_review_check_pkg::prof_writes);
     $display("RESULT %0d HIST reads checked for their write-back", scr_review_check_pkg::hist_reads);
-    select_summary();
+    if (columns_accepted != 0)
+      select_summary();
+    else
+      $display("RESULT read selection not checked: no columns in this run");
     if (failures == 0)
       $display("BENCH PASS");
     else
