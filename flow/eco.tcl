@@ -103,9 +103,13 @@ lassign [snapshot] cells_before nets_before
 # lead aims at 0.15 ns, or lower where that sum would pass 0.50 ns, and one more
 # than 0.015 ns off its aim is trimmed here by sizing that macro's lead buffers,
 # or making one a delay cell where the sizes alone cannot bring the macro clock
-# later, to the choice nearest it.
+# later, to the choice nearest it. A choice whose estimate leaves the clock
+# check's window for the bank, less 0.02 ns for extraction, is taken only when
+# no choice stays inside, and then only if the present lead is outside too.
 set lead_aim 0.15
 set lead_skew_budget 0.50
+set lead_windows {0 {0.00 0.20} 1 {0.00 0.17}}
+set lead_window_margin 0.02
 proc lead_of {rmw half} {
   set capture_early 1e9
   foreach pin [get_pins $rmw.rd_data*/D] {
@@ -194,9 +198,15 @@ if {[llength $lead_trims] > 0} {
 }
 foreach trim $lead_trims {
   lassign $trim rmw half lead buffers target
+  regexp {g_rmw\[(\d)\]} $rmw -> memory
+  lassign [dict get $lead_windows [expr {$memory / 2}]] window_low window_high
+  set inside_low [expr {$window_low + $lead_window_margin}]
+  set inside_high [expr {$window_high - $lead_window_margin}]
   set gap [expr {$lead - [lead_of $rmw $half]}]
+  set present [lmap name $buffers {get_property [get_cells $name] ref_name}]
   unset_dont_touch [get_cells $buffers]
   set best {}
+  set best_inside {}
   foreach sizes [size_choices [llength $buffers]] {
     foreach name $buffers cell $sizes {
       replace_cell [get_cells $name] $cell
@@ -205,6 +215,15 @@ foreach trim $lead_trims {
     if {$best eq {} || abs($trial - $target) < abs([lindex $best 1] - $target)} {
       set best [list $sizes $trial]
     }
+    if {$trial >= $inside_low && $trial <= $inside_high \
+        && ($best_inside eq {} || abs($trial - $target) < abs([lindex $best_inside 1] - $target))} {
+      set best_inside [list $sizes $trial]
+    }
+  }
+  if {$best_inside ne {}} {
+    set best $best_inside
+  } elseif {$lead >= $window_low && $lead <= $window_high} {
+    set best [list $present $lead]
   }
   foreach name $buffers cell [lindex $best 0] {
     replace_cell [get_cells $name] $cell
