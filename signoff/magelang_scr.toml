@@ -37,7 +37,7 @@ model = "tb/models/scr_sram_2p.sv"
 [[extra_bench]]
 top = "scr_review_tb"
 files = ["model/scr_model_pkg.sv", "tb/scr_scoreboard_pkg.sv", "tb/scr_scene_pkg.sv", "tests/bench/scr_review_tb.sv"]
-plusargs = ["+test=swap_in_flight +ro_period_ns=11.111", "+test=reset_frames +ro_period_ns=11.111", "+test=reset_frames +seed=4 +ro_period_ns=11.111"]
+plusargs = ["+test=swap_in_flight +ro_period_ns=11.111", "+test=reset_frames +ro_period_ns=11.111", "+test=reset_frames +seed=4 +ro_period_ns=11.111", "+test=event_merge +ro_period_ns=11.111", "+test=ahb_release +ro_period_ns=11.111"]
 
 # SCAN
 [[inserted]]

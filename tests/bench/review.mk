@@ -25,6 +25,8 @@ review_run.reset_clear_without_bank1                  := review:+test=reset_fram
 review_run.stream_drops_unready_beat                  := review:+test=reset_frames:+seed=1
 review_run.stream_skips_first_frame_after_flush       := review:+test=reset_frames:+seed=1
 review_run.stream_without_abort_beat                  := review:+test=reset_frames:+seed=4
+review_run.event_toggle_without_acknowledge           := review:+test=event_merge:+seed=1
+review_run.transfer_flops_on_synchronized_reset       := review:+test=ahb_release:+seed=1
 
 review_runs = $(sort $(foreach name,$(review_names),$(review_run.$(name))))
 
