@@ -260,7 +260,9 @@ delay. A reset of one domain leaves the others running.
        again with the info beat of the first frame written after the hist side saw the flush
    * - ahb_hresetn
      - 60 ns
-     - the bus interface and IRQ registers are cleared, and the stop bits of CTRL keep their value
+     - the bus interface and IRQ registers are cleared, and the stop bits of CTRL keep their value. An access
+       whose address phase is sampled at the first or second clk_ahb edge after the release gets the
+       two-cycle ERROR, and one at the third edge or later is accepted.
    * - CTRL soft reset (HIST_RESET, RO_RESET)
      - 4 clk_ahb cycles (80 ns)
      - as for the pin of that domain

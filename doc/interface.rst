@@ -305,7 +305,9 @@ ignore writes. Writes to read-only bits are ignored. An ERROR response takes two
 with ahb_hresp high, then both high. A register of the hist domain is reset by the hist reset, seen in clk_ahb
 through a synchronizer. While that copy is asserted, every access to a hist-domain register gets ERROR. An
 address phase sampled at the third clk_ahb rising edge after rst_hist_n rises, or later, is accepted. Edges
-one and two may still see the reset.
+one and two may still see the reset. After ahb_hresetn rises, every access whose address phase is sampled at the
+first or second clk_ahb rising edge gets the two-cycle ERROR and changes nothing, and from the third edge on
+accesses are accepted. An IDLE transfer at those edges gets OKAY with no wait state.
 
 The table gives release 1.0, the column Release 1.1 what release 1.1 changes, the column Release 2.1 what
 release 2.1 changes on top of 1.1, the column Release 2.2 what release 2.2 changes on top of 2.1, the column
@@ -463,7 +465,9 @@ Release 2.1 adds SHOT_OVERRUN:
   shot's previous accepted column had number 63 (see Column input). No other column sets it.
 - The event crosses into clk_ahb through a pulse synchronizer like FRAME_EXTENDED's: a toggle on clk_hist,
   reset by the hist reset, and two synchronizer stages and a last-value flop on clk_ahb, reset by the hist
-  reset's clk_ahb copy.
+  reset's clk_ahb copy. The toggle flips again only after its last flip has come back to clk_hist through two
+  more synchronizer stages. Events in the meantime are held and merged into one flip, so every event sets its
+  bit however close the next one comes. FRAME_EXTENDED and FRAME_SENT cross in the same way.
 - SHOT_OVERRUN follows the clear, enable, ctl_irq and AHB reset rules of bits 0 to 3. ctl_irq covers all five
   bits.
 
@@ -594,6 +598,11 @@ Where requests meet
      - Outcome
    * - AHB access to a hist-domain register while the hist reset copy is asserted
      - ERROR, nothing changes
+   * - AHB access with its address phase at the first or second clk_ahb edge after ahb_hresetn rises
+     - ERROR, nothing changes
+   * - Two FRAME_EXTENDED, FRAME_SENT or SHOT_OVERRUN events closer than the crossing carries them apart (two
+       refused boundaries one clk_hist cycle apart, say)
+     - the bit is set, as for one event; the second may set it again after a write-1 clear
    * - COMMIT while a commit is pending
      - ERROR, nothing changes
    * - Staging write while a commit is pending

@@ -310,6 +310,12 @@ to every flop of the domain, so that recovery is met within one cycle at the slo
 
 - Registers that configure the hist domain are clk_ahb flops, reset by the hist reset through a clk_ahb
   synchronizer. An AHB reset clears the bus interface and the IRQ registers.
+- The register port's transfer flops (data-phase valid, write and word, and the two ERROR cycles) are cleared
+  by ahb_hresetn itself. AHB-Lite releases HRESETn after a rising clk_ahb edge, and a manager released with it
+  can present an address phase at the first or second edge after, while the synchronized AHB reset still holds
+  the registers. The port answers each such address phase with the two-cycle ERROR, so no transfer ends OKAY
+  without effect. The release of these flops is timed with the pin's 10 ns input delay, and their D inputs are
+  0 at the releasing edge because managers drive IDLE in reset.
 - The CTRL soft stops are cleared only by their own domain's reset, so an AHB reset never releases a stop.
 - A soft reset is a 4-cycle clk_ahb pulse (80 ns, above the 60 ns minimum). Its counter is cleared only while
   ahb_hresetn and the target domain's own reset pin are both low, so an AHB reset cannot cut it short, and no
@@ -320,7 +326,9 @@ to every flop of the domain, so that recovery is met within one cycle at the slo
 
 FIFO flush. Either domain's reset flushes both FIFO pointers. Each side sees the other's reset through a
 synchronizer and a sticky flag, which the reset clears asynchronously and a stopped side reads when its clock
-returns. Pushes and pops stay blocked until both sides are out of reset and each has confirmed its own flush
+returns. The flags of each side are cleared by a copy of the other domain's reset request, released by a reset
+synchronizer on the side's own clock (u_hist_reset_ro_sync, u_ro_reset_hist_sync). Every flag is therefore
+released in the clock that loads it, and recovery and removal are timed on it without an exception. Pushes and pops stay blocked until both sides are out of reset and each has confirmed its own flush
 to the other. The pointer copies have one flop more than the flag copies, so the link flag blocks transfers
 before a sampled pointer jump is used. Columns are still accumulated meanwhile, and the frame is extended as
 for a full FIFO.
@@ -428,14 +436,6 @@ nominal periods. Hold is not checked between the asynchronous clocks, except fro
      - 13.333 (ro_period)
      - a word is written at the edge that moves its pointer and is first read at the third clk_ro edge after
        the pointer's first sample, so one clk_ro period holds with margin
-   * - FIFO link-flag clears by the hist reset
-     - hist reset synchronizer, the read side's flags
-     - 9.708 (hist_period)
-     - only clk_ro synchronizers read these flags, so one source period holds
-   * - FIFO link-flag clears by the ro reset
-     - ro reset synchronizer, the write side's flags
-     - 13.333 (ro_period)
-     - as above, with clk_hist synchronizers
    * - hist stop acknowledge, commit acknowledge, frame-extended toggle
      - clk_hist, clk_ahb
      - 9.708 (hist_period)
@@ -448,6 +448,10 @@ nominal periods. Hold is not checked between the asynchronous clocks, except fro
      - clk_ro, clk_ahb
      - 13.333 (ro_period)
      - as above
+   * - event toggles shown back to their source (u_toggle_sync.q of each scr_pulse_sync)
+     - clk_ahb, clk_hist or clk_ro
+     - hist_period, ro_period
+     - single bits through scr_sync, within one destination period
    * - commit request
      - clk_ahb, clk_hist
      - 9.708 (hist_period)
@@ -480,9 +484,14 @@ nominal periods. Hold is not checked between the asynchronous clocks, except fro
      - pin, ro reset synchronizer
      - 23.333 (10 + ro_period)
      - the 10 ns input delay plus one clk_ro period
+   * - rst_hist_n and the hist soft reset, rst_ro_n and the ro soft reset
+     - pin or clk_ahb pulse, the other side's reset copy for the FIFO link flags
+     - 10 + ro_period or ro_period, 10 + hist_period or hist_period
+     - as for the domain's own synchronizer, in the clock of the copy
 
-constraints/shift.sdc keeps the same bounds, except for the link-flag clears and the soft resets, which have
-no path in shift because scan_mode holds the resets released.
+Both modes take the functional periods from constraints/periods.sdc. constraints/shift.sdc keeps the bounds of
+func.sdc, except for the soft resets, which have no path in shift because scan_mode holds them off the
+synchronizers.
 
 Modes and scan
 --------------
