@@ -10,14 +10,14 @@ set cell_libs {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32
 set macro_libs {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
 # PERIODS
-# The grade's periods are the defaults of the func constraints' period variables.
+# The grade's periods are the defaults of the period variables that both modes read.
 set periods {}
-set handle [open $repo_dir/constraints/func.sdc]
+set handle [open $repo_dir/constraints/periods.sdc]
 set constraints [read $handle]
 close $handle
 foreach {clock variable} {clk_hist hist_period clk_ro ro_period clk_ahb ahb_period} {
   if {![regexp "set $variable (\[0-9.\]+)" $constraints -> period]} {
-    error "no default for $variable in constraints/func.sdc"
+    error "no default for $variable in constraints/periods.sdc"
   }
   dict set periods $clock $period
 }
