@@ -753,6 +753,24 @@ from extracted parasitics.
      - 0
      - -
      - -
+   * - L50r (repaired RTL, 839ac30, 5.0's flow)
+     - final
+     - +0.445
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 0.776
+     - 33,595
+   * - S50r (ECO lead trim held to the bank windows, 41f5d9f)
+     - final
+     - +0.460
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 0.776
+     - 33,583
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -930,6 +948,12 @@ every pin on its edge and in its order, and its broken copy fails. The record al
 the reference registers with their latencies against 3.0's and 4.0's, and the views' checksums
 (``handoff_5_0.rst``). X50 and A50 ran the kit's extra DRC rules and the strict antenna deck on S50b's GDS with
 the macros merged, with no marker (``drc_extra_5_0.rst``).
+
+L50r is the first layout of the repaired RTL (event crossing, register port release, reset copies for the
+FIFO link flags, one periods file for both modes). It failed the clock check on bank 1's macro 2, whose leads the
+ECO had sized to 0.194 and 0.205 ns. S50r reran the ECO with each lead held to its bank's window and passed
+sign-off with ``--record`` (SIGNOFF PASS, 30 checks; final DEF b814cabd...). Its channels keep 34, 58 and 55 full
+GCells at the tree stage, within the bound (``repairs_5_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 magelang_scr,bench_shots_per_second,1.953e+06
-magelang_scr,cell_area_um2,775612
+magelang_scr,cell_area_um2,776090
 magelang_scr,core_area_um2,4.22821e+06
 magelang_scr,die_area_um2,4.31887e+06
-magelang_scr,excepted_endpoints,848
-magelang_scr,exceptions,65
-magelang_scr,hold_slack_ns,0.043269
-magelang_scr,max_delays_ns,84.888
+magelang_scr,excepted_endpoints,864
+magelang_scr,exceptions,77
+magelang_scr,hold_slack_ns,0.051998
+magelang_scr,max_delays_ns,58.222
 magelang_scr,period_ns,8
-magelang_scr,power_mw,76.4301
-magelang_scr,setup_slack_ns,0.421969
-magelang_scr,synth_cells,21244
-magelang_scr,timed_endpoints,34942
-magelang_scr,wire_length_um,2.4642e+06
+magelang_scr,power_mw,75.9805
+magelang_scr,setup_slack_ns,0.46019
+magelang_scr,synth_cells,21283
+magelang_scr,timed_endpoints,35003
+magelang_scr,wire_length_um,2.43888e+06
 magelang_scr_eco1,bench_shots_per_second,1.60946e+06
 magelang_scr_eco1,cell_area_um2,758169
 magelang_scr_eco1,core_area_um2,3.92485e+06
