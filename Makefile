@@ -589,8 +589,8 @@ place-classes: place-trial
 
 # PICTURES
 # The final layout, 640 pixels wide in 32 colours, and the spare map, for runs/.
-PICTURE ?= runs/layout_5_0.png
-SPARE_PICTURE ?= runs/spares_5_0.png
+PICTURE ?= runs/layout_5_0r.png
+SPARE_PICTURE ?= runs/spares_5_0r.png
 .PHONY: pictures
 pictures: finish
 	GDS=$(abspath $(BUILD)/final.gds) PNG=$(abspath $(PICTURE)) klayout -zz -r scripts/layout_picture.py
