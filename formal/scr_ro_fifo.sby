@@ -64,18 +64,9 @@ formalff -clk2ff a:gclk %co1 t:$dff %i
 setattr -unset replaced_by_gclk a:gclk
 
 # free choices: one $anyseq behind every net marked anyseq
-select -assert-count 11 a:anyseq %ci1:+$buf[Y] t:$buf %i
+select -assert-count 10 a:anyseq %ci1:+$buf[Y] t:$buf %i
 setundef -anyseq a:anyseq %ci1:+$buf[Y] t:$buf %i
 
-# foreign clears move onto the harness nets that may miss a coincident edge
-cd scr_ro_fifo_props
-connect -port $driver$u_fifo.read_alive ALOAD read_alive_clear_n
-connect -port $driver$u_fifo.write_flushed ALOAD write_flushed_clear_n
-connect -port $driver$u_fifo.write_confirm ALOAD write_confirm_clear_n
-connect -port $driver$u_fifo.write_alive ALOAD write_alive_clear_n
-connect -port $driver$u_fifo.read_flushed ALOAD read_flushed_clear_n
-connect -port $driver$u_fifo.read_confirm ALOAD read_confirm_clear_n
-cd ..
 prep -top scr_ro_fifo_props
 
 # the flush, word and link rules are proved apart, so that a failure of one leaves the others decided

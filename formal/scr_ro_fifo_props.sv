@@ -1,13 +1,18 @@
 // Link protocol of the readout FIFO under free clocks, resets, stops and synchronizer resolution.
 module scr_ro_fifo_props #(
   parameter int LINK_ROUNDS = 9,
+  parameter int DOMAIN_LINK_ROUNDS = 12,
   parameter int WINDOW_EDGES = 2,
   parameter int RESET_EDGES = 2
 ) (
   input logic        write_clk,
   input logic        read_clk,
+  input logic        write_reset_request_n,  // hist reset request, ahead of both synchronizers
+  input logic        read_reset_request_n,   // ro reset request
   input logic        write_rst_n,
   input logic        read_rst_n,
+  input logic        read_rst_write_n,       // ro reset, released in write_clk
+  input logic        write_rst_read_n,       // hist reset, released in read_clk
   input logic        push_valid,
   input logic [63:0] push_data,
   input logic        push_sof,
@@ -18,7 +23,6 @@ module scr_ro_fifo_props #(
   (* gclk *) logic global_clock;
 
   (* anyseq *) logic       mark;          // the pushed word is the watched one
-  (* anyseq *) logic [5:0] late_release;  // a foreign release misses the coincident edge
   (* anyseq *) logic       long_gap;      // more than the resolution window passes after this step
   (* anyseq *) logic       write_stop;    // root gate of clk_hist closed
   (* anyseq *) logic       read_stop;     // root gate of clk_ro closed
@@ -33,24 +37,26 @@ module scr_ro_fifo_props #(
   logic        read_flush;
 
   scr_ro_fifo u_fifo (
-    .write_clk   (write_clk),
-    .write_rst_n (write_rst_n),
-    .write_hold  (write_hold),
-    .push_valid  (push_valid),
-    .push_data   ({push_data[63:1], mark}),
-    .push_sof    (push_sof),
-    .push_last   (push_last),
-    .push_ready  (push_ready),
-    .read_clk    (read_clk),
-    .read_rst_n  (read_rst_n),
-    .read_hold   (read_hold),
-    .pop         (pop),
-    .pop_valid   (pop_valid),
-    .pop_data    (pop_data),
-    .pop_sof     (pop_sof),
-    .pop_last    (pop_last),
-    .read_flush  (read_flush),
-    .scan_mode   (1'b0)
+    .write_clk        (write_clk),
+    .write_rst_n      (write_rst_n),
+    .read_rst_write_n (read_rst_write_n),
+    .write_hold       (write_hold),
+    .push_valid       (push_valid),
+    .push_data        ({push_data[63:1], mark}),
+    .push_sof         (push_sof),
+    .push_last        (push_last),
+    .push_ready       (push_ready),
+    .read_clk         (read_clk),
+    .read_rst_n       (read_rst_n),
+    .write_rst_read_n (write_rst_read_n),
+    .read_hold        (read_hold),
+    .pop              (pop),
+    .pop_valid        (pop_valid),
+    .pop_data         (pop_data),
+    .pop_sof          (pop_sof),
+    .pop_last         (pop_last),
+    .read_flush       (read_flush),
+    .scan_mode        (1'b0)
   );
 
   // STORED WORDS
@@ -67,8 +73,12 @@ module scr_ro_fifo_props #(
   logic       first_step = 1'b1;
   logic       write_clk_past;
   logic       read_clk_past;
+  logic       write_request_past;
+  logic       read_request_past;
   logic       write_rst_n_past;
   logic       read_rst_n_past;
+  logic       read_rst_write_n_past;
+  logic       write_rst_read_n_past;
   logic       push_valid_past;
   logic       push_ready_past;
   logic       push_sof_past;
@@ -83,8 +93,12 @@ module scr_ro_fifo_props #(
     first_step <= 1'b0;
     write_clk_past <= write_clk;
     read_clk_past <= read_clk;
+    write_request_past <= write_reset_request_n;
+    read_request_past <= read_reset_request_n;
     write_rst_n_past <= write_rst_n;
     read_rst_n_past <= read_rst_n;
+    read_rst_write_n_past <= read_rst_write_n;
+    write_rst_read_n_past <= write_rst_read_n;
     push_valid_past <= push_valid;
     push_ready_past <= push_ready;
     push_sof_past <= push_sof;
@@ -103,35 +117,87 @@ module scr_ro_fifo_props #(
   logic push_event;
   logic pop_event;
   logic link_reset;
+  logic reset_asserts;
 
   assign write_edge = write_clk & ~write_clk_past;
   assign read_edge = read_clk & ~read_clk_past;
   assign push_event = write_edge & push_valid_past & push_ready_past;
   assign pop_event = read_edge & pop_past & pop_valid_past;
   assign link_reset = ~write_rst_n | ~read_rst_n;
+  assign reset_asserts = ~write_reset_request_n & write_request_past
+                         | ~read_reset_request_n & read_request_past;
 
-  // FOREIGN RESET RECOVERY
-  // The flops that the other side's reset clears take each release either at the edge that coincides with it
-  // or one edge later, chosen flop by flop. The script moves their clears onto these nets.
-  logic link_clear_n;
-  logic link_clear_n_past;
+  // RESET REQUESTS AND COPIES
+  // A request asserts its side's reset and the other side's copy in the same step, and neither falls at any
+  // other time. The own reset may be released at any step while the request is released. The copy comes
+  // from a reset synchronizer on the ungated clock of the other side, so it is released at an edge of that
+  // clock from the second edge after the request's release, at the latest at the third, or at any step while
+  // the root gate is closed, when the ungated edges are not seen. Either release may come first.
+  logic [1:0] write_edges_after_read_request;  // write edges since the ro request's release
+  logic [1:0] read_edges_after_write_request;
+  logic       write_closed_after_read_request;
+  logic       read_closed_after_write_request;
 
-  (* keep *) logic read_alive_clear_n;
-  (* keep *) logic write_flushed_clear_n;
-  (* keep *) logic write_confirm_clear_n;
-  (* keep *) logic write_alive_clear_n;
-  (* keep *) logic read_flushed_clear_n;
-  (* keep *) logic read_confirm_clear_n;
+  always_ff @(posedge global_clock) begin
+    if (!read_reset_request_n || !read_request_past) begin
+      write_edges_after_read_request <= 2'd0;
+      write_closed_after_read_request <= 1'b0;
+    end else begin
+      if (write_edge && write_edges_after_read_request != 2'd3) begin
+        write_edges_after_read_request <= write_edges_after_read_request + 2'd1;
+      end
+      write_closed_after_read_request <= write_closed_after_read_request || write_stop;
+    end
 
-  assign link_clear_n = write_rst_n & read_rst_n;
-  assign link_clear_n_past = write_rst_n_past & read_rst_n_past;
+    if (!write_reset_request_n || !write_request_past) begin
+      read_edges_after_write_request <= 2'd0;
+      read_closed_after_write_request <= 1'b0;
+    end else begin
+      if (read_edge && read_edges_after_write_request != 2'd3) begin
+        read_edges_after_write_request <= read_edges_after_write_request + 2'd1;
+      end
+      read_closed_after_write_request <= read_closed_after_write_request || read_stop;
+    end
+  end
 
-  assign read_alive_clear_n = read_rst_n & (read_rst_n_past | ~late_release[0]);
-  assign write_flushed_clear_n = link_clear_n & (link_clear_n_past | ~late_release[1]);
-  assign write_confirm_clear_n = link_clear_n & (link_clear_n_past | ~late_release[2]);
-  assign write_alive_clear_n = write_rst_n & (write_rst_n_past | ~late_release[3]);
-  assign read_flushed_clear_n = link_clear_n & (link_clear_n_past | ~late_release[4]);
-  assign read_confirm_clear_n = link_clear_n & (link_clear_n_past | ~late_release[5]);
+  always_comb begin
+    // assertion
+    if (!write_reset_request_n) begin
+      assume (!write_rst_n && !write_rst_read_n);
+    end
+    if (!read_reset_request_n) begin
+      assume (!read_rst_n && !read_rst_write_n);
+    end
+
+    if (!first_step) begin
+      if (!write_rst_n && write_rst_n_past || !write_rst_read_n && write_rst_read_n_past) begin
+        assume (!write_reset_request_n);
+      end
+      if (!read_rst_n && read_rst_n_past || !read_rst_write_n && read_rst_write_n_past) begin
+        assume (!read_reset_request_n);
+      end
+
+      // release of the copies
+      if (read_rst_write_n && !read_rst_write_n_past) begin
+        assume (read_request_past);
+        assume (write_stop || write_edge && (write_edges_after_read_request != 2'd0
+                                             || write_closed_after_read_request));
+      end
+      if (write_rst_read_n && !write_rst_read_n_past) begin
+        assume (write_request_past);
+        assume (read_stop || read_edge && (read_edges_after_write_request != 2'd0
+                                           || read_closed_after_write_request));
+      end
+      if (read_reset_request_n && read_request_past && write_edge
+          && write_edges_after_read_request >= 2'd2) begin
+        assume (read_rst_write_n);
+      end
+      if (write_reset_request_n && write_request_past && read_edge
+          && read_edges_after_write_request >= 2'd2) begin
+        assume (write_rst_read_n);
+      end
+    end
+  end
 
   // STOPS AND RESTART HOLDS
   // A closed gate gives no edge. The hold rises while the gate is closed, which takes two ungated cycles
@@ -161,6 +227,11 @@ module scr_ro_fifo_props #(
   assign read_hold = read_rst_n && (read_stop || read_restart_edges != 2'd2);
 
   // FLUSH AND CONFIRM SINCE THE LAST RESET
+  // A side's flags count from the release of their clear, which is the own reset and the copy of the other
+  // side's reset. The read side can confirm its flush while the write side is still in its own reset, and the
+  // other way round.
+  logic write_flags_clear;
+  logic read_flags_clear;
   logic write_flush_done;
   logic read_flush_done;
   logic write_confirm_done;
@@ -168,16 +239,22 @@ module scr_ro_fifo_props #(
   logic push_linked;
   logic pop_linked;
 
+  assign write_flags_clear = ~write_rst_n | ~read_rst_write_n;
+  assign read_flags_clear = ~read_rst_n | ~write_rst_read_n;
+
   always_ff @(posedge global_clock) begin
-    if (link_reset) begin
+    if (write_flags_clear) begin
       write_flush_done <= 1'b0;
-      read_flush_done <= 1'b0;
       write_confirm_done <= 1'b0;
-      read_confirm_done <= 1'b0;
     end else begin
       write_flush_done <= write_flush_done | u_fifo.write_flushed;
-      read_flush_done <= read_flush_done | u_fifo.read_flushed;
       write_confirm_done <= write_confirm_done | u_fifo.write_confirm;
+    end
+    if (read_flags_clear) begin
+      read_flush_done <= 1'b0;
+      read_confirm_done <= 1'b0;
+    end else begin
+      read_flush_done <= read_flush_done | u_fifo.read_flushed;
       read_confirm_done <= read_confirm_done | u_fifo.read_confirm;
     end
   end
@@ -186,10 +263,11 @@ module scr_ro_fifo_props #(
   assign pop_linked = read_flush_done & write_confirm_done;
 
   // EDGES SINCE THE OTHER SIDE'S RESET ASSERTED
-  // An edge is exempt from the flush rule when it is one of the first WINDOW_EDGES edges after the assertion,
-  // with the gate open since then. A reset that asserts within the resolution window of an edge counts as
-  // asserted after it, so the edge after the window is exempt too when no long gap came before the first
-  // edge and the gate stayed open from that edge on. Edges behind a closed gate are the restart hold's.
+  // The other side's reset reaches this side through its copy. An edge is exempt from the flush rule when it
+  // is one of the first WINDOW_EDGES edges after the copy asserts, with the gate open since then. A copy that
+  // asserts within the resolution window of an edge counts as asserted after it, so the edge after the window
+  // is exempt too when no long gap came before the first edge and the gate stayed open from that edge on.
+  // Edges behind a closed gate are the restart hold's.
   logic [1:0] write_edges_after_read_reset = 2'd3;
   logic       write_open_since_read_reset = 1'b0;
   logic       write_open_since_first_edge = 1'b0;
@@ -202,7 +280,7 @@ module scr_ro_fifo_props #(
   logic       pop_exempt;
 
   always_ff @(posedge global_clock) begin
-    if (!read_rst_n && read_rst_n_past) begin
+    if (!read_rst_write_n && read_rst_write_n_past) begin
       write_edges_after_read_reset <= 2'd0;
       write_open_since_read_reset <= !write_stop;
       write_open_since_first_edge <= 1'b1;
@@ -222,7 +300,7 @@ module scr_ro_fifo_props #(
       end
     end
 
-    if (!write_rst_n && write_rst_n_past) begin
+    if (!write_rst_read_n && write_rst_read_n_past) begin
       read_edges_after_write_reset <= 2'd0;
       read_open_since_write_reset <= !read_stop;
       read_open_since_first_edge <= 1'b1;
@@ -290,12 +368,12 @@ module scr_ro_fifo_props #(
   end
 
   // ENVIRONMENT
-  // Both resets are asserted at the start. At most one word is watched at a time. A reset lasts at least
-  // 60 ns and a clock period at least 9.7 ns, both far longer than the resolution window, so a long gap lies
-  // between a reset's assertion and its release and between two rising edges of one clock. A clock whose
-  // gate is open runs more than four edges in 60 ns. So at the release of one side's reset, the other clock
-  // has had RESET_EDGES edges since the assertion, or since its gate last opened, unless its gate is closed
-  // at the release, it opened only after a long gap, or its own reset was asserted meanwhile.
+  // Both requests are asserted at the start. At most one word is watched at a time. A request lasts at
+  // least 60 ns and a clock period at least 9.7 ns, both far longer than the resolution window, so a long gap
+  // lies between a request's assertion and its release and between two rising edges of one clock. A clock
+  // whose gate is open runs more than four edges in 60 ns. So at the release of one side's request, the
+  // other clock has had RESET_EDGES edges since the assertion, or since its gate last opened, unless its gate
+  // is closed at the release, it opened only after a long gap, or its own reset was asserted meanwhile.
   logic       write_reset_gap;
   logic       read_reset_gap;
   logic       write_period_gap;
@@ -310,36 +388,36 @@ module scr_ro_fifo_props #(
   logic       read_reset_in_write_reset;
 
   always_ff @(posedge global_clock) begin
-    write_reset_gap <= !write_rst_n && (write_reset_gap || long_gap);
-    read_reset_gap <= !read_rst_n && (read_reset_gap || long_gap);
+    write_reset_gap <= !write_reset_request_n && (write_reset_gap || long_gap);
+    read_reset_gap <= !read_reset_request_n && (read_reset_gap || long_gap);
     write_period_gap <= (write_period_gap && !write_edge) || long_gap;
     read_period_gap <= (read_period_gap && !read_edge) || long_gap;
     write_stop_past <= write_stop;
     read_stop_past <= read_stop;
 
-    if (read_rst_n) begin
+    if (read_reset_request_n) begin
       write_edges_in_read_reset <= 2'd0;
       write_opened_late <= 1'b0;
       write_reset_in_read_reset <= 1'b0;
     end else begin
-      if (!write_stop && write_stop_past && !read_rst_n_past) begin
+      if (!write_stop && write_stop_past && !read_request_past) begin
         write_edges_in_read_reset <= {1'b0, write_edge};
         write_opened_late <= read_reset_gap;
-      end else if (write_edge && !read_rst_n_past && write_edges_in_read_reset != 2'd3) begin
+      end else if (write_edge && !read_request_past && write_edges_in_read_reset != 2'd3) begin
         write_edges_in_read_reset <= write_edges_in_read_reset + 2'd1;
       end
       write_reset_in_read_reset <= write_reset_in_read_reset || !write_rst_n;
     end
 
-    if (write_rst_n) begin
+    if (write_reset_request_n) begin
       read_edges_in_write_reset <= 2'd0;
       read_opened_late <= 1'b0;
       read_reset_in_write_reset <= 1'b0;
     end else begin
-      if (!read_stop && read_stop_past && !write_rst_n_past) begin
+      if (!read_stop && read_stop_past && !write_request_past) begin
         read_edges_in_write_reset <= {1'b0, read_edge};
         read_opened_late <= write_reset_gap;
-      end else if (read_edge && !write_rst_n_past && read_edges_in_write_reset != 2'd3) begin
+      end else if (read_edge && !write_request_past && read_edges_in_write_reset != 2'd3) begin
         read_edges_in_write_reset <= read_edges_in_write_reset + 2'd1;
       end
       read_reset_in_write_reset <= read_reset_in_write_reset || !read_rst_n;
@@ -348,15 +426,15 @@ module scr_ro_fifo_props #(
 
   always_comb begin
     if (first_step) begin
-      assume (!write_rst_n && !read_rst_n);
+      assume (!write_reset_request_n && !read_reset_request_n);
       assume (!write_stop && !read_stop);
     end else begin
-      if (write_rst_n && !write_rst_n_past) begin
+      if (write_reset_request_n && !write_request_past) begin
         assume (write_reset_gap);
         assume (read_stop || read_stop_past || read_opened_late || read_reset_in_write_reset
                 || read_edges_in_write_reset >= RESET_EDGES);
       end
-      if (read_rst_n && !read_rst_n_past) begin
+      if (read_reset_request_n && !read_request_past) begin
         assume (read_reset_gap);
         assume (write_stop || write_stop_past || write_opened_late || write_reset_in_read_reset
                 || write_edges_in_read_reset >= RESET_EDGES);
@@ -421,7 +499,7 @@ module scr_ro_fifo_props #(
 
   always_comb begin
     if (!first_step) begin
-      assume (write_rst_n && read_rst_n);
+      assume (write_reset_request_n && read_reset_request_n && write_rst_n && read_rst_n);
 
       // pointers and counts
       assert (u_fifo.write_gray == (write_bin ^ (write_bin >> 1)));
@@ -429,6 +507,14 @@ module scr_ro_fifo_props #(
       assert (write_bin == push_count_next);
       assert (read_bin == pop_count_next);
       assert (push_count_next - pop_count_next <= 5'd16);
+
+      // a copy still asserted since the start keeps the other side's alive flag and its copies low
+      if (!read_rst_write_n) begin
+        assert (!u_fifo.u_read_up_sync.settled && !u_fifo.u_read_up_sync.stage1 && !u_fifo.read_up);
+      end
+      if (!write_rst_read_n) begin
+        assert (!u_fifo.u_write_up_sync.settled && !u_fifo.u_write_up_sync.stage1 && !u_fifo.write_up);
+      end
 
       // alive flags stay up, and a side that is not up has moved no word
       assert (!u_fifo.read_up || u_fifo.u_read_up_sync.stage1);
@@ -493,6 +579,8 @@ module scr_ro_fifo_props #(
   // carries a tag that is set only when the copy was sampled from a valid pointer through a settled value,
   // and every tag is cleared by either reset. The flag group relates transfers to tags and is decided on
   // abc pdr. The pointer and entry groups are proved by k-induction, each with the groups before it assumed.
+  // Flag and pointer lemmas hold at every step but the one in which a request asserts, because the counts
+  // and the settled tags are cleared one step later.
   function automatic logic [4:0] gray_value(input logic [4:0] gray);
     logic [4:0] value;
     value[4] = gray[4];
@@ -503,6 +591,10 @@ module scr_ro_fifo_props #(
   endfunction
 
   // TAGS
+  // A tag is cleared when the pointer that it copies may move without a count, that is while the flags of
+  // the pointer's side are cleared, and while the copy itself is held in reset.
+  logic write_tags_clear_n;   // read side, copies of the write pointer
+  logic read_tags_clear_n;    // write side, copies of the read pointer
   logic write_settled_valid;  // read side, settled copy of the write pointer
   logic write_stage1_valid;
   logic write_sync_valid;
@@ -512,22 +604,24 @@ module scr_ro_fifo_props #(
   logic read_sync_valid;
   logic read_seen_valid;
 
+  assign write_tags_clear_n = ~write_flags_clear & read_rst_n;
+  assign read_tags_clear_n = ~read_flags_clear & write_rst_n;
+
   always_ff @(posedge global_clock) begin
-    if (link_reset) begin
+    if (write_flags_clear) begin
       write_settled_valid <= 1'b0;
+    end else if (read_edge || long_gap) begin
+      write_settled_valid <= u_fifo.write_flushed;
+    end
+    if (read_flags_clear) begin
       read_settled_valid <= 1'b0;
-    end else begin
-      if (read_edge || long_gap) begin
-        write_settled_valid <= u_fifo.write_flushed;
-      end
-      if (write_edge || long_gap) begin
-        read_settled_valid <= u_fifo.read_flushed;
-      end
+    end else if (write_edge || long_gap) begin
+      read_settled_valid <= u_fifo.read_flushed;
     end
   end
 
-  always_ff @(posedge read_clk or negedge link_clear_n) begin
-    if (!link_clear_n) begin
+  always_ff @(posedge read_clk or negedge write_tags_clear_n) begin
+    if (!write_tags_clear_n) begin
       write_stage1_valid <= 1'b0;
       write_sync_valid <= 1'b0;
       write_seen_valid <= 1'b0;
@@ -538,8 +632,8 @@ module scr_ro_fifo_props #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge link_clear_n) begin
-    if (!link_clear_n) begin
+  always_ff @(posedge write_clk or negedge read_tags_clear_n) begin
+    if (!read_tags_clear_n) begin
       read_stage1_valid <= 1'b0;
       read_sync_valid <= 1'b0;
       read_seen_valid <= 1'b0;
@@ -591,7 +685,7 @@ module scr_ro_fifo_props #(
         flag_pop_flushed : assert (read_flushed_past);
       end
     end
-    if (!first_step && !link_reset) begin
+    if (!first_step && !reset_asserts) begin
       flag_any_linked : assert ((!pushed_any || push_linked) && (!popped_any || pushed_any && pop_linked));
       if (pushed_any) begin
         flag_pushed_up : assert (u_fifo.read_up);
@@ -659,7 +753,7 @@ module scr_ro_fifo_props #(
         pointer_none_popped_yet : assert (pop_count == 5'd0);
       end
     end
-    if (!first_step && !link_reset) begin
+    if (!first_step && !reset_asserts) begin
       pointer_held : assert (held <= 5'd16);
 
       // copies of the write pointer on the read side
@@ -787,13 +881,13 @@ module scr_ro_fifo_props #(
   logic       other_stop;
 
 `ifdef SCENARIO_READ_RESET
-  assign scenario_reset_n = read_rst_n;
-  assign scenario_reset_n_past = read_rst_n_past;
+  assign scenario_reset_n = read_reset_request_n;
+  assign scenario_reset_n_past = read_request_past;
   assign other_edge = write_edge;
   assign other_stop = write_stop;
 `else
-  assign scenario_reset_n = write_rst_n;
-  assign scenario_reset_n_past = write_rst_n_past;
+  assign scenario_reset_n = write_reset_request_n;
+  assign scenario_reset_n_past = write_request_past;
   assign other_edge = read_edge;
   assign other_stop = read_stop;
 `endif
@@ -810,9 +904,9 @@ module scr_ro_fifo_props #(
   always_comb begin
     if (!first_step) begin
 `ifdef SCENARIO_READ_RESET
-      assume (write_rst_n);
+      assume (write_reset_request_n && write_rst_n);
 `else
-      assume (read_rst_n);
+      assume (read_reset_request_n && read_rst_n);
 `endif
       if (!scenario_reset_n) begin
         assume (link_was_up);
@@ -828,13 +922,21 @@ module scr_ro_fifo_props #(
 `endif
 
   // LINK ROUNDS
-  // A round ends once each clock has had an edge, both resets released.
+  // A round ends once each clock has had an edge. Rounds are counted from the release of the last of the
+  // FIFO's four reset inputs, and apart from that from the release of both domain resets. A copy can still
+  // be asserted for three edges of its clock after that.
+  logic       fifo_reset;
   logic       write_ticked;
   logic       read_ticked;
   logic [4:0] rounds;
+  logic       domain_write_ticked;
+  logic       domain_read_ticked;
+  logic [4:0] domain_rounds;
+
+  assign fifo_reset = link_reset | ~read_rst_write_n | ~write_rst_read_n;
 
   always_ff @(posedge global_clock) begin
-    if (link_reset) begin
+    if (fifo_reset) begin
       write_ticked <= 1'b0;
       read_ticked <= 1'b0;
       rounds <= '0;
@@ -847,6 +949,21 @@ module scr_ro_fifo_props #(
     end else begin
       write_ticked <= write_ticked | write_edge;
       read_ticked <= read_ticked | read_edge;
+    end
+
+    if (link_reset) begin
+      domain_write_ticked <= 1'b0;
+      domain_read_ticked <= 1'b0;
+      domain_rounds <= '0;
+    end else if ((domain_write_ticked || write_edge) && (domain_read_ticked || read_edge)) begin
+      domain_write_ticked <= 1'b0;
+      domain_read_ticked <= 1'b0;
+      if (domain_rounds != 5'd31) begin
+        domain_rounds <= domain_rounds + 5'd1;
+      end
+    end else begin
+      domain_write_ticked <= domain_write_ticked | write_edge;
+      domain_read_ticked <= domain_read_ticked | read_edge;
     end
   end
 
@@ -888,7 +1005,7 @@ module scr_ro_fifo_props #(
       end
 
       // the link comes up within a bound
-      if (!link_reset && rounds >= LINK_ROUNDS) begin
+      if (!fifo_reset && rounds >= LINK_ROUNDS || !link_reset && domain_rounds >= DOMAIN_LINK_ROUNDS) begin
         link_up : assert (u_fifo.write_link && u_fifo.read_link);
       end
     end
