@@ -924,31 +924,41 @@ fail.
 The rules:
 
 - flush: after either reset, no push is accepted until write_flushed and read_confirm have both been set
-  since the reset, and no pop until read_flushed and write_confirm have. Exempt are the first two edges of a
+  since the last clear of their side's flags, and no pop until read_flushed and write_confirm have. A side's
+  flags are cleared by its own reset and by its copy of the other side's reset, so the read side can confirm
+  while the write side is still in its own reset. Exempt are the first two edges of a
   side after the other side's reset asserts, with its gate open since then, as the FIFO flush paragraph
   allows. A reset that asserts within the resolution window of an edge counts as asserted after that edge.
 - words: every word pushed while linked is popped exactly once and in order, a pop while linked never reads a
   word that was not pushed, the FIFO never holds more than 16 words, and a start-of-frame word keeps its
   entry and its sof bit until it is popped. A freely chosen word is watched through a marker in data bit 0.
-- link: once both resets are released, write_link and read_link are both up after nine rounds, where a round
-  is any stretch in which each clock has at least one edge. If each clock has an edge in every K global
-  steps, the bound is 9K steps. Eight rounds are not enough.
+- link: write_link and read_link are both up nine rounds after the last of the FIFO's four reset inputs is
+  released, and twelve rounds after both domain resets are released, where a round is any stretch in which
+  each clock has at least one edge. If each clock has an edge in every K global steps, the bounds are 9K and
+  12K steps. Eight and eleven rounds are not enough. The second bound is three rounds longer than before the
+  reset copies, because a copy can release up to three edges of its clock after the request, later than the
+  domain's own reset.
 
 The model rests on these assumptions:
 
 - Clocks: either clock may stop for any number of steps, with its gate closed or not. Between two rising
   edges of one clock, more time passes than the resolution window.
-- Resets: each asserts and releases at any step, alone or with the other, and both are asserted at the first
-  step. A reset lasts longer than the resolution window. At the release of one side's reset, the other clock
-  has had at least two edges since the assertion or since its gate last opened, unless its gate is closed at
-  the release, it opened only after more than the resolution window, or its own reset was asserted meanwhile.
-  An open clk_ro gives more than four edges in the 60 ns minimum, so two is conservative.
+- Resets: the harness drives a reset request for each domain and derives the FIFO's four reset inputs from
+  it. A request asserts its own domain reset and the other side's copy in the same step, neither asserts at
+  any other time, and both requests are asserted at the first step. A request lasts longer than the
+  resolution window. At its release, the other clock has had at least two edges since the assertion or since
+  its gate last opened, unless its gate is closed at the release, it opened only after more than the
+  resolution window, or its own reset was asserted meanwhile. An open clk_ro gives more than four edges in the
+  60 ns minimum, so two is conservative. The own reset may be released at any step after the request, which
+  is wider than its synchronizer.
+- Reset copies: a copy comes from a reset synchronizer on the other side's ungated clock, so it is released
+  at an edge of that clock, from the second edge after the request's release and by the third, or at any step
+  while that side's root gate is closed. The order of the releases is free, and a copy whose clock has no
+  edges stays asserted. A flag released at a step does not take that step's edge, as with recovery and
+  removal met.
 - Synchronizers: each bit of a first stage takes the old or the new value when it has changed since the last
   edge of its clock and since the last gap longer than the resolution window. The second stage and the seen
   copies are plain flops.
-- Foreign releases: each of the six flags that the other side's reset clears (read_alive, write_flushed,
-  write_confirm and their read-side twins) may take or miss the edge that coincides with the release, flag
-  by flag.
 - Restart hold: high while the gate is closed and for the first two gated edges after it opens, and cleared
   by the own reset, as scr_clock_ctrl makes it. A gate stays closed for two ungated cycles at least.
 - Data: one marker bit stands for the data, because the FIFO never looks at it. The other data bits reach no
@@ -971,7 +981,7 @@ The groups rest on one idea. A pointer is valid once its side has flushed since 
 equals the count of its side's transfers made while linked. Each copy of a pointer in the other domain (the
 settled value of the synchronizer model, both stages and the seen register) carries a tag in the harness. The
 tag is set when the copy is sampled from a valid pointer through a settled value that was itself taken from a
-valid pointer, and either reset clears every tag.
+valid pointer, and a clear of the copy's side's flags clears its tags.
 
 - flags (words_flags, abc pdr): a push at an edge after the write side has flushed is linked and reads a
   tagged copy of the read pointer, and a pop after the read side has flushed likewise. Linked implies
@@ -990,7 +1000,8 @@ assumed groups do not exclude the relink.
 
 The proof leaves out:
 
-- the reset synchronizers and the stop controllers, which appear only through the hold and reset rules above;
+- the domain's own reset synchronizers and the stop controllers, which appear only through the hold and reset
+  rules above;
 - the readout engine and the stream;
 - combinational timing and the data-word crossing, which the max-delay constraints cover (Crossings);
 - a first stage that takes a new value one edge early, when its input changes just after an edge;
@@ -1090,6 +1101,22 @@ abc pdr can differ from run to run.
        leaves it there, so it no longer equals the counted pops. In one run the relink then popped a word
        that was never pushed, and the depth rule failed too.
      - 5
+   * - 839ac30 (reset copies for the link flags)
+     - flush, link, words flag group
+     - proved (link with the bounds above; the nine-round bound from both domain resets fails at step 24)
+     - 1 to 5
+   * - 839ac30
+     - steady, words pointer and entry groups
+     - proved by k-induction
+     - 7 to 111
+   * - 839ac30
+     - covers, and covers with every group and word rule assumed
+     - reached at steps 23 and 47, and 23, 37 and 47
+     - 117, 364
+   * - 839ac30, the three broken copies
+     - as for 8c3881d
+     - each fails as required
+     - 4 to 27
 
 With the reset counted as above, a side that sees the other domain's reset one edge late can accept a push
 at the third edge after the assertion, and after a gate opens within that window the third gated edge is past

@@ -6,66 +6,76 @@ A line tracker follows the laser line's row in every column to 1/16 row and stee
 first-photon histogram (64 columns x 64 bins x 16 bits, double-buffered in four logical memories of two SRAM
 macros each). Finished frames stream out on a 64-bit AXI4-Stream at 90 MHz, and an AHB-Lite port at 50 MHz holds
 the tracker, reset and clock-stop controls. Four placements of the block serve the sensor's 256 columns. It is
-one flat level, `magelang_scr`, of about 33,500 placed cells (924 of them spare cells) and twelve SRAM macros.
+one flat level, `magelang_scr`, of about 33,600 placed cells (912 of them spare cells) and twelve SRAM macros.
 
-![Routed layout](runs/layout_5_0.png)
+![Routed layout](runs/layout_5_0r.png)
 
-The picture shows the routed block of release 5.0 (die 2,451.84 x 1,761.48 um, run S50b): the eight HIST
+The picture shows the routed block of release 5.0 with its repairs (die 2,451.84 x 1,761.48 um, run S50r): the eight HIST
 512x32 macros in the northeast as two back-to-back pairs of rows, each pair facing a 163.2 um channel, and the
 four PROF macros in the southeast around their own channel, with the standard cells west of the stacks and in
-the channels. runs/spares_5_0.png maps the spare clusters and the spare branch gates.
+the channels. runs/spares_5_0r.png maps the spare clusters and the spare branch gates.
 
 ## Targets and results
 
-This is **release 5.0**, release 4.0 in the outline that the specification's 53 % starting utilization gives
-for 4.0's instances, for a chip whose floorplan takes the larger footprint: clk_hist at 125 MHz, clk_ro at 90 MHz
-and clk_ahb at 50 MHz, ID version 0x07, with 4.0's function, register map, ports and pin order. The outline, pin
-positions, floorplan, placement, clock tree, spares and routing are new. Release 4.0 stays the drop-in for 3.0's
-placements and is rebuilt from d51c219 (see Building). The figures come from sign-off run S50b, **SIGNOFF PASS**
-with 30 checks and `--record`, on the flow of 6b0f2fa, and from the own checks on its layout (final DEF
-27bc4aa8..., runs/layout_5_0.rst). The flow is unchanged at bbf8b58, the release commit, whose clean release build R50b gave SIGNOFF PASS with the
-release bars (31 checks) and S50b's final DEF (doc/release.rst, runs/release_5_0.rst). Setup is at the slow
-corner (1.08 V, 125 C) and hold at every corner, in both modes, with extracted parasitics and 5 % OCV.
+This is release 5.0 with four repairs, built and signed off again; it is not a new release. Release 5.0 is
+release 4.0 in the outline that the specification's 53 % starting utilization gives for 4.0's instances, for a
+chip whose floorplan takes the larger footprint: clk_hist at 125 MHz, clk_ro at 90 MHz and clk_ahb at 50 MHz, ID
+version 0x07, with 4.0's function, register map, ports and pin order. The repairs change the event crossing into
+clk_ahb, the register port's first cycles after ahb_hresetn, the resets of the FIFO link flags and the shift
+mode's clk_hist period (see below); the ID version stays 0x07. The figures come from sign-off run S50r,
+**SIGNOFF PASS** with 30 checks and `--record`, at commit 637c952 (flow of 41f5d9f), and from the own checks on
+its layout (final DEF b814cabd..., runs/repairs_5_0.rst). Setup is at the slow corner (1.08 V, 125 C) and hold at
+every corner, in both modes, with extracted parasitics and 5 % OCV.
 
-| Target | Limit | Result (5.0, S50b) | Source |
+| Target | Limit | Result (S50r) | Source |
 |---|---|---|---|
-| clk_hist, clk_ro, clk_ahb periods, both modes | 8.0, 11.111, 20.0 ns | met, worst setup slack +0.422 ns (HIST read, g_rmw[2] hi; floor +0.25 ns) | sign-off slack, goals |
-| hold, slow and fast corners | >= 0 | +0.043 ns (func, fast) | sign-off slack |
+| clk_hist, clk_ro, clk_ahb periods, both modes | 8.0, 11.111, 20.0 ns | met, worst setup slack +0.460 ns (func, slow; floor +0.25 ns) | sign-off slack, goals |
+| hold, slow and fast corners | >= 0 | +0.052 ns (func, fast) | sign-off slack |
+| recovery and removal on every asynchronously reset flop, both modes and corners, no exception on a synchronized reset net | >= 0 | recovery +2.520 ns, removal +0.097 ns (func; u_ro_fifo.read_alive at the fast corner) | sign-off slack |
 | throughput | 1,947,000 shots/s (the grade's goal) | 1,953,000 shots/s | bench workload, goals |
-| power on the workload, typical corner | 99.0 mW | 76.43 mW (305.7 mW for four copies) | sign-off power, goals |
-| spares' share of power | 0.4 mW | 0.079 mW | make spare-power |
+| power on the workload, typical corner | 99.0 mW | 75.98 mW (303.9 mW for four copies) | sign-off power, goals |
+| spares' share of power | 0.4 mW | 0.063 mW | make spare-power |
 | die area | 4,330,000 um2 | 4,318,867 um2 (die 2,451.84 x 1,761.48 um, fixed) | sign-off goals; make floorplan-check |
-| utilization at the floorplan | 53.0 +- 0.5 % | 52.96 % (54.72 % after placement) | make floorplan-check |
+| utilization at the floorplan | 53.0 +- 0.5 % | 52.98 % (54.74 % after placement) | make floorplan-check |
 | ports and pin order | 4.0's | equal; 634 signal pins on their edges and in their order, moved 0 to 62 um | sign-off frozen; make lef-compare |
-| HIST macro clock lead over its capture registers, slow | 0.00 to 0.20 ns (bank 0), 0.00 to 0.17 ns (bank 1) | 0.074 to 0.151 ns, 0.120 to 0.133 ns | make clock-check |
-| clock skew per domain, macro clock pins counted | 0.6 ns (aim 0.55 ns) | 0.507 ns worst (clk_hist, slow, 24 macro clock pins) | make clock-check |
-| insertion delay per domain, clk_hist from its corner pin | 2.7 ns | 2.249 ns worst (clk_hist, slow) | make clock-check |
-| interrupt events' reset margin, slow and fast | > 0 | +0.172 ns and +0.071 ns worst | make clock-check |
+| HIST macro clock lead over its capture registers, slow | 0.00 to 0.20 ns (bank 0), 0.00 to 0.17 ns (bank 1) | 0.151 to 0.161 ns, 0.105 to 0.149 ns | make clock-check |
+| clock skew per domain, macro clock pins counted | 0.6 ns (aim 0.55 ns) | 0.488 ns worst (clk_hist, slow, 24 macro clock pins) | make clock-check |
+| insertion delay per domain, clk_hist from its corner pin | 2.7 ns | 2.251 ns worst (clk_hist, slow) | make clock-check |
+| interrupt events' reset margin, slow and fast | > 0 | +0.147 ns and +0.061 ns worst | make clock-check |
 | restart, request to first accepted column | 6 cycles | stop_restart passes on the RTL, the synthesized and the final netlist | bench stop_restart |
-| GCells at 100 % in each channel, tree stage | 47, 67, 69 (half of 4.0's) | **48, 70, 72: not met** (pending) | make congestion-check |
-| static IR drop per rail | 3 % | 0.308 % (VDD, typical corner), all 36 macro supply pins solved; sign-off ir passes | make ir-estimate; sign-off ir |
+| GCells at 100 % in each channel, tree stage | 47, 67, 69 (half of 4.0's) | 34, 58, 55 | make congestion-check |
+| static IR drop per rail | 3 % | 0.269 % (VDD, typical corner), all 36 macro supply pins solved; sign-off ir passes | make ir-estimate; sign-off ir |
 | spare of each function within reach of every cell | 150 um | 138.7 um worst | make spare-inventory |
 | clk_ahb spare flops within 150 um of the register unit | 8 | 11 | make spare-inventory |
-| DRC, LVS | clean | 0 markers, LVS clean, SRAMs as black boxes; extra rules (862) and strict antenna deck 0 markers | sign-off drc, lvs; make drc-extra, antenna-strict |
+| DRC, LVS | clean | 0 markers, LVS clean, SRAMs as black boxes (extra rules and the strict antenna deck were run on 5.0's GDS, not on S50r's) | sign-off drc, lvs; make drc-extra, antenna-strict |
 
 ## What is closed and what is open
 
-Release 5.0 is signed off with one target open. `make signoff SIGNOFF_ARGS=--release` from a clean clone of the
-release commit bbf8b58 with an empty build folder (run R50b) ends SIGNOFF PASS with 31 checks and makes S50b's
-final DEF, and its own checks, spare power and views checks (sdc-check, model-check, lef-compare against 4.0)
-pass. It also rebuilds 4.0's final layout from d51c219 for the frozen check. signoff/pending holds one row of
-the project's own, the channel congestion bound, which sign-off does not check. CI (.ci/run, empty HOME, clean
-clone) passes in about 5 minutes.
+The repaired design is signed off: `make signoff SIGNOFF_ARGS=--record` (run S50r) ends SIGNOFF PASS with 30
+checks, lock included, and its own checks, spare power, IR estimate and views checks (sdc-check, model-check,
+lef-compare against 4.0) pass. signoff/pending is empty. Release 5.0 itself stays bbf8b58, signed off with the
+release bars as it was (run R50b, doc/release.rst), and has the four faults below. The repaired design has had
+no clean release build, and the extra DRC rules and the strict antenna deck have not been run on its GDS.
 
-Open in 5.0:
+Closed by the repairs (runs/repairs_5_0.rst):
 
-- The congestion bound. At the tree stage the HIST channels of bank 0 and bank 1 and the PROF channel keep 48, 70
-  and 72 GCells at 100 % against 47, 67 and 69, half of 4.0's 94, 134 and 138. Four attempts (channels grown by
-  six GCells, padding of every cell, padding of the channel cells, a PROF clock spine that halved the PROF
-  channel's hold cells) came within 1 to 5 GCells, and equal settings move the counts by about 10 from build to
-  build. What remains are the R0 macros' pin ends, about 16 to 19 full GCells a channel, and the band of channel
-  logic between both rows' pins. The global route has no overflow and detailed routing no violation
-  (runs/floorplan_5_0.rst, signoff/pending).
+- FRAME_EXTENDED was lost when two refused frame boundaries fell within one clk_ahb period. The event crossing
+  now waits for each flip to come back before the next, holding events in the meantime, for all three events.
+  The review bench's event_merge run fails on release 5.0 and passes now.
+- An AHB access at the first or second clk_ahb edge after ahb_hresetn rose was answered OKAY and dropped. The
+  port's transfer flops now follow the pin's own reset, and such an access gets the two-cycle ERROR; from the
+  third edge accesses are accepted (Magelang-SCR interface, Registers). The review bench's ahb_release run fails
+  on release 5.0 and passes now.
+- The six link flags of the readout FIFO were cleared by the other domain's synchronized reset under a maximum
+  delay and a hold false path. Each side now takes the other's reset request through a synchronizer on its own
+  clock, so recovery and removal are met and timed on them with no exception on a synchronized reset net, and
+  the crossing entry that sign-off did not verify is gone. The formal check of the link protocol was rerun on
+  the new structure (runs/formal_5_0r.rst).
+- shift.sdc took clk_hist at release 3.0's 8.333 ns, so the hand-off shift SDC bounded every clk_hist crossing
+  at that period. Both modes now read constraints/periods.sdc, and the shift view has func.sdc's bounds.
+- The congestion bound, open on 5.0 after four attempts, is met on S50r (34, 58 and 55 full GCells against 47,
+  67 and 69) with the floorplan and settings unchanged. Builds with equal settings were seen to move these
+  counts by about 10, so a later build may miss again.
 
 Closed in 5.0:
 
@@ -78,34 +88,37 @@ Closed in 5.0:
   generator, and make lef-compare finds 4.0's names, layers, directions, edges and order with the moves listed.
 - Floorplan: seven trials at placement against 4.0; the channels grow by six GCells each to 163.2 um, which
   halves bank 0's full GCells at placement and keeps 4.0's classes (runs/floorplan_5_0.rst).
-- Skew and lead (R50-2): clk_hist skew 0.507 ns against the aim of 0.55 ns, where 4.0 kept 0.018 ns of the limit.
-  Each bank's lead window comes from the skew budget, and the ECO aims each lead at 0.15 ns or lower where the
-  budget asks; the HIST read keeps +0.422 ns. make clock-lead-broken fails on gates moved onto a capture leaf and
-  on a gate moved onto its spine ahead of the lead buffers (runs/layout_5_0.rst).
+- Skew and lead (R50-2): each bank's lead window comes from the skew budget, and the ECO aims each lead at
+  0.15 ns or lower where the budget asks, now only with a buffer size whose estimate stays inside the window.
+  make clock-lead-broken fails on gates moved onto a capture leaf and on a gate moved onto its spine ahead of the
+  lead buffers (runs/layout_5_0.rst).
 - ID version 0x07 (R50-3) in the RTL and the model; the four-state reset run passes on the RTL and the final
   netlist with 0x07.
 - 4.0's open point on the read selection: a check bound into every HIST memory wrapper from the review bench
   holds a_select to change only on a port-A read and fails the copy that loads it at every edge, in make
   review-broken (runs/function_5_0.rst).
 - Function at 125/90/50 MHz: the locked bench's twelve runs on the RTL, the synthesized and the final netlist,
-  coverage 100 % of 808 lines and 333 branches, mutants 29 of 30 and 20 of 20 with the review bench; formal,
+  coverage 100 % of lines and branches, mutants 28 of 30 and 20 of 20 with the review bench on S50r; formal,
   formal-skips, formal-window-reset, lane-equiv, hist-org-compare and review-broken pass and their broken copies
-  fail; make review-pairing at 125/75/50 MHz on seeds 1 to 4 and make bench-trial at 103/75/50 and 120/90/50 MHz
-  pass (runs/function_5_0.rst, runs/mutants_5_0.rst, runs/bench_trial_5_0.rst).
+  fail; make bench-trial at 103/75/50 and 120/90/50 MHz passes on the repaired RTL (runs/function_5_0.rst,
+  runs/mutants_5_0.rst, runs/bench_trial_5_0.rst, runs/repairs_5_0.rst).
 - Release 4.0 rebuilt with its own limits file in a clone with no later lock beside it (R50-1): SIGNOFF PASS with
   30 checks and S40b's final DEF (runs/release_4_0_rebuild.rst).
-- Own checks on S50b: scan shift through the eight chains, four-state reset, clock check, floorplan, spare
-  inventory and spare power, placement and IR checks, each with broken inputs that fail (make checks-broken).
-- Power by group and unit against 4.0: 76.43 mW against 75.68 mW, 0.63 mW of the rise in the clock network over
-  the larger die, 39.13 nJ a shot, 305.7 mW for four copies; scripts/power_access.py now reads both halves of
-  each HIST memory and gives the eight macros' accesses and gating (runs/power_5_0.rst). Headroom at 133 MHz is
-  recorded in runs/speed_scoping_5_0.rst;
-  the hand-off checks, model-check's per-port figures and the reference registers against 4.0 in
-  runs/handoff_5_0.rst; the extra DRC rules and the strict antenna deck in runs/drc_extra_5_0.rst.
+- Own checks on S50r: scan shift through the eight chains, four-state reset, clock check, floorplan, spare
+  inventory and spare power, placement and IR checks, each with broken inputs that fail (make checks-broken, run
+  on 5.0).
+- Power by group and unit against 4.0 on 5.0's layout (runs/power_5_0.rst); headroom at 133 MHz in
+  runs/speed_scoping_5_0.rst; the hand-off checks and the reference registers against 4.0 in
+  runs/handoff_5_0.rst; the extra DRC rules and the strict antenna deck on 5.0's GDS in runs/drc_extra_5_0.rst.
 
-- 133 MHz is not met, and this release does not aim at it: on S50b with clk_ro at 100 MHz the HIST read misses by
+Open:
+
+- 133 MHz is not met, and release 5.0 does not aim at it: on S50b with clk_ro at 100 MHz the HIST read misses by
   0.080 ns on 51 endpoints (4.0: 0.075 ns). Leads of 0.139 to 0.214 ns would close it at a skew of 0.556 ns, over
-  the aim and over bank 1's window (run SC50b, runs/speed_scoping_5_0.rst).
+  the aim and over bank 1's window (run SC50b, runs/speed_scoping_5_0.rst). S50r was not scoped.
+- A new mutant of the default draw survives: the shot-overrun crossing without its wait for the toggle to come
+  back. It differs only for two overrun events within one round trip of the crossing (at most about 90 ns),
+  and overrun events are at least 64 accepted columns apart, so no legal input shows it (runs/repairs_5_0.rst).
 
 Still open or unchecked from earlier releases:
 
@@ -123,19 +136,18 @@ Still open or unchecked from earlier releases:
   figure is an estimate. The static drop is the block's own.
 - The timing model cannot hold the set_max_delay bounds on the stop requests and resets, which the chip must
   bound. Both SPEF views come from the kit's one nominal extraction model.
-- The FIFO link-flag crossing is entered as scheme "other", which sign-off does not verify. make formal proves
-  the protocol within the assumptions that the specification lists.
-- Ten compare points of the tracker's weighted sum rest on the rtl check's random runs instead of its proof in
-  sign-off; make equiv, which make signoff runs, proves them.
+- Nine compare points of the tracker's weighted sum rest on the rtl check's random runs instead of its proof in
+  sign-off (S50r); make equiv, which make signoff runs, proves them.
 - Scan capture has no constraint set of its own and was not timed.
-- By the locked testbench alone the default mutant draw catches 28 of 30 (the FRAME_EXTENDED pulse mutant at
-  125 MHz escapes it; the review bench catches it), and the one survivor of the default draw (window-file entry
-  17 never reset) stays listed as a miss. The mutant check's flattened netlist has no HIST memory wrapper, so the
+- On 5.0 the locked testbench alone caught 28 of 30 mutants of the default draw (the FRAME_EXTENDED pulse
+  mutant at 125 MHz escaped it; the review bench catches it); it was not run alone on S50r. With both benches
+  the draw leaves two survivors on S50r, window-file entry 17 never reset and the shot-overrun crossing's wait
+  (above), both listed as misses. The mutant check's flattened netlist has no HIST memory wrapper, so the
   read-selection check is not bound there (runs/mutants_5_0.rst).
-- The events' reset margin is thin at the fast corner (+0.071 ns on 5.0), and the flops' measured
+- The events' reset margin is thin at the fast corner (+0.061 ns on S50r), and the flops' measured
   reset-to-output lies below the review's reading of the Liberty.
 - The lead is measured only by make clock-check on its own extraction, since sign-off does not report it; at
-  the fast corner the leads are reported and not bounded (-0.011 to +0.057 ns).
+  the fast corner the leads are reported and not bounded (+0.053 to +0.095 ns on S50r).
 - The organization comparison runs in the four-state simulator only, with scan_mode low.
 - Sign-off's power analysis weights each macro's clock energy by its enabled time and so shows the HIST macros
   low.
@@ -178,7 +190,7 @@ build/release_4_0 for the frozen check and checks its DEF checksum.
 | `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 7 minutes, outside CI), and the same rules failing on three broken copies |
 | `make formal-skips`, `make formal-skips-broken` | proofs that every skipped HIST clear (on both macros of each memory) and PROF write-back would have written the value its word holds, and the same proofs failing on four broken copies |
 | `make hist-org-compare`, `make hist-org-compare-broken` | the HIST path against release 3.0's organization, taken from ecfc907 at run time, cycle for cycle under random stimulus (seeds 1 to 4 of a million cycles); and a copy whose read selection follows the present address, which must mismatch |
-| `make review-broken`, `make formal-window-reset`, `make formal-window-reset-broken` | the review bench's fourteen broken copies, each caught (the read-selection check among them); the window-file mutant proved equivalent, and the proof failing on two broken copies |
+| `make review-broken`, `make formal-window-reset`, `make formal-window-reset-broken` | the review bench's sixteen broken copies, each caught (the read-selection check and the two port faults repaired after 5.0 among them); the window-file mutant proved equivalent, and the proof failing on two broken copies |
 | `make lane-equiv`, `make lane-equiv-broken` | the tracker lane proved equal to release 2.2's, and a broken copy left unproven |
 | `make lane-equiv-netlist`, `make lane-equiv-netlist-broken` | the lane synthesized alone, proved equal to release 2.2's lane by equivalence, and the broken copy found unequal |
 | `make bench-trial` | every bench run at 103/75/50 and 120/90/50 MHz (`TRIAL_GRADES=125` for the grade's own), the workload over 40 frames (outside sign-off) |
@@ -187,7 +199,7 @@ build/release_4_0 for the frozen check and checks its DEF checksum.
 | `make macro-hold-cells` | delay cells and hold buffers in front of each SRAM input, for each of the eight HIST macros, and the fast corner's hold at the HIST inputs |
 | `make speed-scoping` | the timer on the routed layout at 125, 133 (clk_ro at 100 MHz) and 120 MHz, worst paths by class and the HIST macro leads (outside sign-off) |
 | `make release-layout` | release 4.0's final layout, built from d51c219 under build/release_4_0 and checked against its DEF checksum |
-| `make pictures` | the layout picture and spare map from the final layout (runs/layout_5_0.png, runs/spares_5_0.png) |
+| `make pictures` | the layout picture and spare map from the final layout (runs/layout_5_0r.png, runs/spares_5_0r.png) |
 | `make signoff` | the flow, views, equivalence, release 4.0's layout, own checks, sign-off and spare power (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `.ci/run` (`make ci`) | the test command: lock, design, bench, coverage and mutants, the pin file against its generator, the flow through placement with its checks and the spare inventory, scan shift, equivalence of the placed netlist, early sign-off |
 
@@ -201,12 +213,12 @@ OpenSTA, KLayout, Verilator, Yosys with SymbiYosys for the formal targets, and t
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, rtl/files.f in order |
 | model/, tb/ | reference model, self-checking testbench (twelve runs, every clock period a plusarg) and its SRAM models (tb/models, the 512x32 at 9 address bits) |
-| constraints/ | SDC for the func and shift modes |
+| constraints/ | SDC for the func and shift modes, and the grade's periods that both read |
 | flow/ | floorplan, scan, grid, placement, clock tree with the HIST macro lead, routing, ECO, finishing and view scripts |
 | scripts/ | own checks (placement, floorplan targets and spare distance, clock skew, insertion, macro lead and reset margin, spare inventory and power, abstract pins), congestion map and bound, static IR estimate, pin files (from a layout, and moved onto a new die), power by group, unit and access, speed-grade scoping, hold cells at the SRAMs, release RTL renaming for the organization comparison, spare map, picture |
 | formal/ | formal checks of the FIFO link protocol, of the HIST clear and PROF write-back skips, and the lane against 2.2's |
 | tests/ | review bench (tests/bench), HIST organization comparison (tests/hist_org), scan shift and four-state reset tests, cases for the own checks and broken copies (tests/cases) |
 | tools/ | synthesis script, make include and notes for the team's tools |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | run table, run records and sign-off excerpts |
