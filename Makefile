@@ -280,7 +280,7 @@ own-checks: reset-x floorplan-check clock-check spare-inventory
 # rules with resets free in three groups (flags, pointers, entries), and the
 # reachability covers, each decided on its own. formal-words runs the word rules with
 # resets free as one abc pdr problem, which has not converged in its 30 minutes, so it
-# stays outside make formal. Outside CI (about 8 minutes).
+# stays outside make formal. Outside CI (about 11 minutes, or 6 with make -j4).
 FORMAL_DIR = build/formal
 FORMAL_TASKS = formal-steady formal-link formal-flush formal-cover formal-words_flags formal-words_pointers \
   formal-words_entries formal-cover_reset

@@ -187,7 +187,7 @@ build/release_4_0 for the frozen check and checks its DEF checksum.
 | `make sdc-check`, `make model-check` | hand-off SDC in a plain timer session; timing model in four placements against the flat block, at the grade's periods |
 | `make lef-compare`, `make lef-compare-broken` | the abstract's pins against release 4.0's: names, directions, layers, edges and order, with the moves listed (`LEF_REFERENCE=` names another); and a copy with two ro_ pins swapped, which must fail |
 | `make drc-extra`, `make antenna-strict` | DRC with the kit's extra rules, and a stricter antenna deck, on the final GDS (outside CI) |
-| `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 7 minutes, outside CI), and the same rules failing on three broken copies |
+| `make formal`, `make formal-broken` | formal check of the FIFO link protocol (about 11 minutes, or 6 with make -j4, outside CI), and the same rules failing on three broken copies |
 | `make formal-skips`, `make formal-skips-broken` | proofs that every skipped HIST clear (on both macros of each memory) and PROF write-back would have written the value its word holds, and the same proofs failing on four broken copies |
 | `make hist-org-compare`, `make hist-org-compare-broken` | the HIST path against release 3.0's organization, taken from ecfc907 at run time, cycle for cycle under random stimulus (seeds 1 to 4 of a million cycles); and a copy whose read selection follows the present address, which must mismatch |
 | `make review-broken`, `make formal-window-reset`, `make formal-window-reset-broken` | the review bench's sixteen broken copies, each caught (the read-selection check and the two port faults repaired after 5.0 among them); the window-file mutant proved equivalent, and the proof failing on two broken copies |
