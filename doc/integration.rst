@@ -355,8 +355,8 @@ Scan
 The chains are stitched in the layout, each within one clock domain, and contain no lockup latch. A chip
 that joins chains of different domains or copies must add its own. The stitching writes the order of every
 chain, from scan_in to scan_out, to build/magelang_scr/scan_chains.txt. Every flop of the block is on a
-chain, spare flops included. The lengths below are those of release 5.0's layout, from the floorplan check of
-S50b, and change with each layout.
+chain, spare flops included. The lengths below are those of the current layout (run S50r, from its scan
+shift check), and change with each layout.
 
 .. list-table::
    :header-rows: 1
@@ -365,21 +365,24 @@ S50b, and change with each layout.
      - Ports
      - Shift clock pin
      - Flops
-   * - 0 to 5
-     - scan_in[0] to [5], scan_out[0] to [5]
+   * - 0, 1, 3, 4, 5
+     - scan_in[k], scan_out[k]
      - clk_hist
-     - 1,212 or 1,213
+     - 1,213
+   * - 2
+     - scan_in[2], scan_out[2]
+     - clk_hist
+     - 1,214
    * - 6
      - scan_in[6], scan_out[6]
      - clk_ro
-     - in the chain list
+     - 141
    * - 7
      - scan_in[7], scan_out[7]
      - clk_ahb
-     - in the chain list
+     - 176
 
-Shift runs at 25 MHz on all three clock pins, and loading a clk_hist chain takes at most 1,213 cycles
-(48.5 us).
+Shift runs at 25 MHz on all three clock pins, and loading the longest chain takes 1,214 cycles (48.6 us).
 
 - scan_mode is held high for the whole test. It opens every clock gate, holds the domain resets released,
   keeps the soft resets away from the synchronizers and disables the SRAMs.

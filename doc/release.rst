@@ -13,6 +13,25 @@ bbf8b58, whose ``make release-layout`` builds 4.0's final layout from d51c219. E
 limits file it was signed off against, so an earlier release is rebuilt in a folder with no later lock beside
 it and is judged by its own limits (runs/release_4_0_rebuild.rst).
 
+Repairs after release 5.0
+-------------------------
+
+Release 5.0 has four faults that the sources after it repair. They are not a release: the ID version stays
+0x07, and the repaired design was signed off at 637c952 (run S50r, SIGNOFF PASS with 30 checks, no clean
+release build). A chip that takes 5.0 should take the repaired design.
+
+- FRAME_EXTENDED is lost when two refused frame boundaries fall within one clk_ahb period. The event crossing
+  now holds a second event until the first has been seen, for FRAME_EXTENDED, FRAME_SENT and SHOT_OVERRUN.
+- An AHB access at the first or second clk_ahb edge after ahb_hresetn rises is answered OKAY and dropped. It now
+  gets the two-cycle ERROR (Magelang-SCR interface, Registers).
+- The six link flags of the readout FIFO had their release bounded by an exception on the synchronized hist and
+  ro resets. They are now released by reset synchronizers on their own clocks, and the hand-off SDC has no
+  exception on a synchronized reset net.
+- The hand-off shift SDC bounded the clk_hist crossings at 8.333 ns. It now has func.sdc's bounds.
+
+The outline and the pin file (flow/pins_5_0.txt) are those of 5.0. The abstract was compared against 4.0's
+(make lef-compare), not against 5.0's. The timing model and the SDC change with the repairs.
+
 Release 5.0
 -----------
 
