@@ -193,6 +193,10 @@ checks, spare power, make ir-estimate, and the views checks (sdc-check, model-ch
 model-check read the grade's periods from func.sdc and failed with "no default for hist_period" until it was
 pointed at constraints/periods.sdc.
 
+On S50r's GDS (7c7ace5f...), make drc-extra (the kit's DRC with its extra rules) passed with no marker in 27
+minutes at -j 4 (``PASS  drc  3 of 3 items passed, 1622 s``), with the SRAMs as black boxes and density not
+checked, and make antenna-strict gave 0 markers in 10 minutes.
+
 The congestion bound is met on S50r: 34, 58 and 55 full GCells against 47, 67 and 69. Neither the floorplan nor
 the placement settings changed. The netlist has 39 more cells, and builds of equal settings were seen to move
 these counts by about 10 (runs/floorplan_5_0.rst), so the pass rests on this build, and a later build may

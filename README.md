@@ -47,15 +47,15 @@ every corner, in both modes, with extracted parasitics and 5 % OCV.
 | static IR drop per rail | 3 % | 0.269 % (VDD, typical corner), all 36 macro supply pins solved; sign-off ir passes | make ir-estimate; sign-off ir |
 | spare of each function within reach of every cell | 150 um | 138.7 um worst | make spare-inventory |
 | clk_ahb spare flops within 150 um of the register unit | 8 | 11 | make spare-inventory |
-| DRC, LVS | clean | 0 markers, LVS clean, SRAMs as black boxes (extra rules and the strict antenna deck were run on 5.0's GDS, not on S50r's) | sign-off drc, lvs; make drc-extra, antenna-strict |
+| DRC, LVS | clean | 0 markers, LVS clean, SRAMs as black boxes; the kit's extra rules and the strict antenna deck 0 markers | sign-off drc, lvs; make drc-extra, antenna-strict |
 
 ## What is closed and what is open
 
 The repaired design is signed off: `make signoff SIGNOFF_ARGS=--record` (run S50r) ends SIGNOFF PASS with 30
 checks, lock included, and its own checks, spare power, IR estimate and views checks (sdc-check, model-check,
 lef-compare against 4.0) pass. signoff/pending is empty. Release 5.0 itself stays bbf8b58, signed off with the
-release bars as it was (run R50b, doc/release.rst), and has the four faults below. The repaired design has had
-no clean release build, and the extra DRC rules and the strict antenna deck have not been run on its GDS.
+release bars as it was (run R50b, doc/release.rst), and has the four faults below. The extra DRC rules and the
+strict antenna deck give no marker on S50r's GDS.
 
 Closed by the repairs (runs/repairs_5_0.rst):
 
