@@ -197,6 +197,11 @@ On S50r's GDS (7c7ace5f...), make drc-extra (the kit's DRC with its extra rules)
 minutes at -j 4 (``PASS  drc  3 of 3 items passed, 1622 s``), with the SRAMs as black boxes and density not
 checked, and make antenna-strict gave 0 markers in 10 minutes.
 
+R50r is a clean clone of 9440dde beside the repository with an empty build folder, which ran ``make signoff
+SIGNOFF_ARGS=--release`` in 23 minutes. It ended ``SIGNOFF PASS magelang_scr: 31 passed; not applicable:
+rebuilt, levels, faults`` (lock and record included), its own checks and spare power passed, and its final DEF
+has S50r's SHA-256 (b814cabd4e03792c...).
+
 The congestion bound is met on S50r: 34, 58 and 55 full GCells against 47, 67 and 69. Neither the floorplan nor
 the placement settings changed. The netlist has 39 more cells, and builds of equal settings were seen to move
 these counts by about 10 (runs/floorplan_5_0.rst), so the pass rests on this build, and a later build may

@@ -771,6 +771,15 @@ from extracted parasitics.
      - 0
      - 0.776
      - 33,583
+   * - R50r (9440dde, clean build, release bars)
+     - final
+     - +0.460
+     - 0
+     - +0.052
+     - -
+     - 0
+     - 0.776
+     - 33,583
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -953,7 +962,8 @@ L50r is the first layout of the repaired RTL (event crossing, register port rele
 FIFO link flags, one periods file for both modes). It failed the clock check on bank 1's macro 2, whose leads the
 ECO had sized to 0.194 and 0.205 ns. S50r reran the ECO with each lead held to its bank's window and passed
 sign-off with ``--record`` (SIGNOFF PASS, 30 checks; final DEF b814cabd...). Its channels keep 34, 58 and 55 full
-GCells at the tree stage, within the bound (``repairs_5_0.rst``).
+GCells at the tree stage, within the bound. R50r, a clean build of 9440dde with the release bars, passed with 31
+checks and S50r's final DEF (``repairs_5_0.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``

@@ -53,7 +53,9 @@ every corner, in both modes, with extracted parasitics and 5 % OCV.
 
 The repaired design is signed off: `make signoff SIGNOFF_ARGS=--record` (run S50r) ends SIGNOFF PASS with 30
 checks, lock included, and its own checks, spare power, IR estimate and views checks (sdc-check, model-check,
-lef-compare against 4.0) pass. signoff/pending is empty. Release 5.0 itself stays bbf8b58, signed off with the
+lef-compare against 4.0) pass. signoff/pending is empty. A clean clone of 9440dde beside the repository, with an empty build folder, ran
+`make signoff SIGNOFF_ARGS=--release` (run R50r, 23 minutes): SIGNOFF PASS with 31 checks under the release
+bars, lock and record included, and S50r's final DEF. Release 5.0 itself stays bbf8b58, signed off with the
 release bars as it was (run R50b, doc/release.rst), and has the four faults below. The extra DRC rules and the
 strict antenna deck give no marker on S50r's GDS.
 
