@@ -17,8 +17,8 @@ Repairs after release 5.0
 -------------------------
 
 Release 5.0 has four faults that the sources after it repair. They are not a release: the ID version stays
-0x07, and the repaired design was signed off at 637c952 (run S50r, SIGNOFF PASS with 30 checks, no clean
-release build). A chip that takes 5.0 should take the repaired design.
+0x07. The repaired design was signed off at 637c952 (run S50r, SIGNOFF PASS with 30 checks), and a clean build
+of 9440dde (run R50r) passes with the release bars. A chip that takes 5.0 should take the repaired design.
 
 - FRAME_EXTENDED is lost when two refused frame boundaries fall within one clk_ahb period. The event crossing
   now holds a second event until the first has been seen, for FRAME_EXTENDED, FRAME_SENT and SHOT_OVERRUN.
