@@ -210,5 +210,29 @@ miss again.
 A new mutant survives in the default draw: '~src_busy' stuck at 1 in u_shot_overrun_sync, which flips the toggle
 at every event as before the repair. It differs from the design only when two overrun events come within one
 round trip of the crossing (at most about 90 ns). Overrun events are at least 64 accepted columns apart (512 ns at
-125 MHz), so no legal input shows it, and it stays a listed miss. The module-wide copy of the change
-(event_toggle_without_acknowledge) fails event_merge on FRAME_EXTENDED. Window-file entry 17 never reset stays the other survivor.
+125 MHz), so no legal input shows it. The module-wide copy of the change (event_toggle_without_acknowledge)
+fails event_merge on FRAME_EXTENDED. Window-file entry 17 never reset stays the other survivor.
+
+Overrun crossing survivor proved equivalent
+-------------------------------------------
+
+The mutant changes only the toggle's flip condition, from ``src_event & ~src_busy`` to ``src_event``. make
+formal-overrun-sync (formal/scr_overrun_sync.sby) proves that the two are equal at every step, since no overrun
+event or pending flip ever meets a busy crossing, and so the mutant gives the same outputs as the design. The
+harness holds scr_ingress and scr_pulse_sync as the top connects them, scan mode off, with every ingress input
+free, clk_hist behind a root gate with a free enable, both clocks free to stop, and the hist reset request free.
+The request asserts both resets at once; the hist reset is released at any step after the request, and its
+clk_ahb copy at the latest after the third clk_ahb edge. Each synchronizer's first stage may resolve either way
+when its input moved since the last edge. The one bound between the clocks is that clk_hist rises at most four
+times between two clk_ahb edges (2.5 at 125/50 MHz). The proof rests on no lemma. Results on 1d087dd's RTL:
+
+- prove (abc pdr): PASS in 3 s.
+- witness (abc bmc3, depth 320): a second overrun after the first has come back is reached at step 259, so the
+  assumptions leave room for two events and the round trip between them.
+- formal-overrun-sync-broken: an ingress copy that raises the overrun every eight columns
+  (tests/cases/formal/overrun_every_eight_columns.patch) fails same_flip_condition at step 44.
+- With the bound raised to six clk_hist edges in a clk_ahb period, on a temporary copy of the harness, the proof
+  also passes (3 s). The harness's count stops at 7, so a bound of 7 binds nothing; elaboration refuses it.
+
+The mutant still survives the draw (28 of 30), since no input can show it; it is now a proved-equivalent
+survivor, as window-file entry 17 is.

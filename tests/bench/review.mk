@@ -118,6 +118,35 @@ formal-window-reset-broken:
 	$(call window_reset_task,entry_clock,2)
 	grep -q 'failed assertion.*same_' $(WINDOW_RESET_DIR)/entry_clock.log
 
+# SHOT-OVERRUN CROSSING
+# make formal-overrun-sync, make formal-overrun-sync-broken
+# The mutant check's survivor, the overrun crossing's toggle flipping without its wait: with the ingress as it
+# is, whatever its inputs, clocks, stops and resets, an overrun event never finds the crossing busy, so the
+# flip condition equals the event and the copy without the wait gives the same outputs. The witness must reach
+# a second overrun after the first has come back, and the broken copy (an overrun every eight columns) must end
+# with a counterexample.
+OVERRUN_SYNC_DIR = $(FORMAL_DIR)/overrun_sync
+
+define overrun_sync_task
+cd formal && sby -f -d ../$(OVERRUN_SYNC_DIR)/run_$(1) scr_overrun_sync.sby $(1) > ../$(OVERRUN_SYNC_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -e 'summary:' -e 'DONE' ../$(OVERRUN_SYNC_DIR)/$(1).log; test $$status -eq $(2)
+endef
+
+.PHONY: formal-overrun-sync formal-overrun-sync-broken
+formal-overrun-sync:
+	@mkdir -p $(OVERRUN_SYNC_DIR)
+	$(call overrun_sync_task,prove,0)
+	grep -q 'engine_0 (abc pdr) returned PASS' $(OVERRUN_SYNC_DIR)/prove.log
+	$(call overrun_sync_task,witness,2)
+	grep -q 'failed assertion.*witness_second_overrun' $(OVERRUN_SYNC_DIR)/witness.log
+
+formal-overrun-sync-broken:
+	rm -rf $(OVERRUN_SYNC_DIR)/spacing && mkdir -p $(OVERRUN_SYNC_DIR)/spacing
+	patch -s -o - rtl/scr_ingress.sv < tests/cases/formal/overrun_every_eight_columns.patch \
+	  > $(OVERRUN_SYNC_DIR)/spacing/scr_ingress.sv
+	$(call overrun_sync_task,spacing,2)
+	grep -q 'failed assertion.*same_flip_condition' $(OVERRUN_SYNC_DIR)/spacing.log
+
 # FRAME PAIRING
 # make review-pairing, make review-pairing-broken [PAIRING_DIR=DIR] [PAIRING_SEEDS="1 2"]
 # The review bench at clk_hist 125 MHz with clk_ro 75 MHz, outside sign-off, whose runs take the grade's clk_ro

@@ -119,8 +119,10 @@ Open:
   0.080 ns on 51 endpoints (4.0: 0.075 ns). Leads of 0.139 to 0.214 ns would close it at a skew of 0.556 ns, over
   the aim and over bank 1's window (run SC50b, runs/speed_scoping_5_0.rst). S50r was not scoped.
 - A new mutant of the default draw survives: the shot-overrun crossing without its wait for the toggle to come
-  back. It differs only for two overrun events within one round trip of the crossing (at most about 90 ns),
-  and overrun events are at least 64 accepted columns apart, so no legal input shows it (runs/repairs_5_0.rst).
+  back. make formal-overrun-sync proves it equivalent: with the ingress as it is, under any inputs, stops,
+  resets and synchronizer resolution, and with clk_hist rising at most four times in a clk_ahb period, no
+  overrun event meets a busy crossing, so the changed condition always equals the original. The proof fails on
+  an ingress copy with an overrun every eight columns. It stays counted as a survivor (runs/repairs_5_0.rst).
 
 Still open or unchecked from earlier releases:
 
@@ -193,6 +195,7 @@ build/release_4_0 for the frozen check and checks its DEF checksum.
 | `make formal-skips`, `make formal-skips-broken` | proofs that every skipped HIST clear (on both macros of each memory) and PROF write-back would have written the value its word holds, and the same proofs failing on four broken copies |
 | `make hist-org-compare`, `make hist-org-compare-broken` | the HIST path against release 3.0's organization, taken from ecfc907 at run time, cycle for cycle under random stimulus (seeds 1 to 4 of a million cycles); and a copy whose read selection follows the present address, which must mismatch |
 | `make review-broken`, `make formal-window-reset`, `make formal-window-reset-broken` | the review bench's sixteen broken copies, each caught (the read-selection check and the two port faults repaired after 5.0 among them); the window-file mutant proved equivalent, and the proof failing on two broken copies |
+| `make formal-overrun-sync`, `make formal-overrun-sync-broken` | the shot-overrun crossing's mutant proved equivalent (no overrun event meets a busy crossing), its witness reached, and the proof failing on an ingress copy with an overrun every eight columns |
 | `make lane-equiv`, `make lane-equiv-broken` | the tracker lane proved equal to release 2.2's, and a broken copy left unproven |
 | `make lane-equiv-netlist`, `make lane-equiv-netlist-broken` | the lane synthesized alone, proved equal to release 2.2's lane by equivalence, and the broken copy found unequal |
 | `make bench-trial` | every bench run at 103/75/50 and 120/90/50 MHz (`TRIAL_GRADES=125` for the grade's own), the workload over 40 frames (outside sign-off) |
