@@ -202,6 +202,20 @@ SIGNOFF_ARGS=--release`` in 23 minutes. It ended ``SIGNOFF PASS magelang_scr: 31
 rebuilt, levels, faults`` (lock and record included), its own checks and spare power passed, and its final DEF
 has S50r's SHA-256 (b814cabd4e03792c...).
 
+S50s is ``make signoff`` of 1d087dd (the RTL, constraints and flow of 9440dde) in an empty build folder on a
+replaced machine, in 14 minutes. It ended SIGNOFF PASS with 31 checks, the same figures and S50r's final DEF::
+
+  PASS  mutants      2 of 2 items passed, 402 s
+          note: all: 93.3% by the design's own bench alone, which is what binds at a release
+          note: survivor 6 (all): rtl/scr_trk_window_file.sv:49: u_tracker.u_window.g_entry[17].code_q is never reset
+          note: survivor 11 (all): rtl/scr_pulse_sync.sv:40: '~src_busy' stuck at 1, in the logic of u_shot_overrun_sync.src_toggle
+          note: control: 100.0% by the design's own bench alone, which is what binds at a release
+  SIGNOFF PASS magelang_scr: 31 passed; not applicable: rebuilt, levels, faults
+  figures: ... power_mw=75.981 period_ns=8 setup_slack_ns=0.46019 hold_slack_ns=0.051998 ...
+
+The locked testbench alone catches 28 of 30 of the default draw and 20 of 20 of the control draw, the same as
+with the review bench; every caught mutant names a locked-bench run, and the two survivors are the proved ones.
+
 The congestion bound is met on S50r: 34, 58 and 55 full GCells against 47, 67 and 69. Neither the floorplan nor
 the placement settings changed. The netlist has 39 more cells, and builds of equal settings were seen to move
 these counts by about 10 (runs/floorplan_5_0.rst), so the pass rests on this build, and a later build may

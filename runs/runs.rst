@@ -780,6 +780,15 @@ from extracted parasitics.
      - 0
      - 0.776
      - 33,583
+   * - S50s (1d087dd, empty build folder on a replaced machine)
+     - final
+     - +0.460
+     - 0
+     - +0.052
+     - -
+     - 0
+     - 0.776
+     - 33,583
 
 L5 repeats L4 with every clock net above the leaves routed on Metal4 and Metal5,
 the trunk among them: routed clk_hist insertion 2.06 ns and skew 0.14 ns at the
@@ -963,7 +972,10 @@ FIFO link flags, one periods file for both modes). It failed the clock check on 
 ECO had sized to 0.194 and 0.205 ns. S50r reran the ECO with each lead held to its bank's window and passed
 sign-off with ``--record`` (SIGNOFF PASS, 30 checks; final DEF b814cabd...). Its channels keep 34, 58 and 55 full
 GCells at the tree stage, within the bound. R50r, a clean build of 9440dde with the release bars, passed with 31
-checks and S50r's final DEF (``repairs_5_0.rst``).
+checks and S50r's final DEF (``repairs_5_0.rst``). S50s, ``make signoff`` of 1d087dd in an empty build folder on
+a replaced machine, passed with 31 checks and S50r's final DEF again. Its power split is in ``power_5_0r.rst``,
+and SC50r times its layout at 133 MHz: the HIST read misses by 0.055 ns on 37 endpoints
+(``speed_scoping_5_0r.rst``).
 
 Records: ``layout_l1_congestion.rst`` (L1 and L2), ``layout_l3_clock.rst`` (L2
 and L3, with the clk_hist insertion of the trial placement), ``layout_l4_grid.rst``

@@ -55,7 +55,8 @@ The repaired design is signed off: `make signoff SIGNOFF_ARGS=--record` (run S50
 checks, lock included, and its own checks, spare power, IR estimate and views checks (sdc-check, model-check,
 lef-compare against 4.0) pass. signoff/pending is empty. A clean clone of 9440dde beside the repository, with an empty build folder, ran
 `make signoff SIGNOFF_ARGS=--release` (run R50r, 23 minutes): SIGNOFF PASS with 31 checks under the release
-bars, lock and record included, and S50r's final DEF. Release 5.0 itself stays bbf8b58, signed off with the
+bars, lock and record included, and S50r's final DEF. On a replaced machine, `make signoff` of 1d087dd in an
+empty build folder (run S50s) passed again with 31 checks and S50r's final DEF. Release 5.0 itself stays bbf8b58, signed off with the
 release bars as it was (run R50b, doc/release.rst), and has the four faults below. The extra DRC rules and the
 strict antenna deck give no marker on S50r's GDS.
 
@@ -109,15 +110,17 @@ Closed in 5.0:
 - Own checks on S50r: scan shift through the eight chains, four-state reset, clock check, floorplan, spare
   inventory and spare power, placement and IR checks, each with broken inputs that fail (make checks-broken, run
   on 5.0).
-- Power by group and unit against 4.0 on 5.0's layout (runs/power_5_0.rst); headroom at 133 MHz in
+- Power by group and unit against 4.0 on 5.0's layout (runs/power_5_0.rst), and on the repaired layout
+  against 5.0 (runs/power_5_0r.rst: 75.98 mW, the clock network 0.34 mW lower); headroom at 133 MHz in
   runs/speed_scoping_5_0.rst; the hand-off checks and the reference registers against 4.0 in
   runs/handoff_5_0.rst; the extra DRC rules and the strict antenna deck on 5.0's GDS in runs/drc_extra_5_0.rst.
 
 Open:
 
-- 133 MHz is not met, and release 5.0 does not aim at it: on S50b with clk_ro at 100 MHz the HIST read misses by
-  0.080 ns on 51 endpoints (4.0: 0.075 ns). Leads of 0.139 to 0.214 ns would close it at a skew of 0.556 ns, over
-  the aim and over bank 1's window (run SC50b, runs/speed_scoping_5_0.rst). S50r was not scoped.
+- 133 MHz is not met, and neither release 5.0 nor its repairs aim at it. On the repaired layout with clk_ro at
+  100 MHz the HIST read misses by 0.055 ns on 37 endpoints of six macros (5.0: 0.080 ns on 51); leads inside both
+  bank windows would close all but g_rmw[0] lo, which would need 0.217 ns against bank 0's 0.20 ns (run SC50r on
+  S50r's layout, runs/speed_scoping_5_0r.rst; 5.0's in runs/speed_scoping_5_0.rst).
 - A new mutant of the default draw survives: the shot-overrun crossing without its wait for the toggle to come
   back. make formal-overrun-sync proves it equivalent: with the ingress as it is, under any inputs, stops,
   resets and synchronizer resolution, and with clk_hist rising at most four times in a clk_ahb period, no
@@ -143,10 +146,10 @@ Still open or unchecked from earlier releases:
 - Nine compare points of the tracker's weighted sum rest on the rtl check's random runs instead of its proof in
   sign-off (S50r); make equiv, which make signoff runs, proves them.
 - Scan capture has no constraint set of its own and was not timed.
-- On 5.0 the locked testbench alone caught 28 of 30 mutants of the default draw (the FRAME_EXTENDED pulse
-  mutant at 125 MHz escaped it; the review bench catches it); it was not run alone on S50r. With both benches
-  the draw leaves two survivors on S50r, window-file entry 17 never reset and the shot-overrun crossing's wait
-  (above), both listed as misses. The mutant check's flattened netlist has no HIST memory wrapper, so the
+- The default draw leaves two survivors on the repaired RTL, window-file entry 17 never reset and the
+  shot-overrun crossing's wait (above), each proved equivalent and both listed as misses. The locked testbench
+  alone catches 28 of 30 and 20 of 20 of the control draw, as both benches do (run S50s); on 5.0 it
+  caught 28 of 30 with the FRAME_EXTENDED pulse mutant escaping it. The mutant check's flattened netlist has no HIST memory wrapper, so the
   read-selection check is not bound there (runs/mutants_5_0.rst).
 - The events' reset margin is thin at the fast corner (+0.061 ns on S50r), and the flops' measured
   reset-to-output lies below the review's reading of the Liberty.
