@@ -122,8 +122,8 @@ Open:
   bank windows would close all but g_rmw[0] lo, which would need 0.217 ns against bank 0's 0.20 ns (run SC50r on
   S50r's layout, runs/speed_scoping_5_0r.rst; 5.0's in runs/speed_scoping_5_0.rst).
 - A new mutant of the default draw survives: the shot-overrun crossing without its wait for the toggle to come
-  back. make formal-overrun-sync proves it equivalent: with the ingress as it is, under any inputs, stops,
-  resets and synchronizer resolution, and with clk_hist rising at most four times in a clk_ahb period, no
+  back. make formal-overrun-sync proves it equivalent: with the ingress as it is, scan mode off, under any inputs,
+  stops, resets and synchronizer resolution, and with clk_hist rising at most four times in a clk_ahb period, no
   overrun event meets a busy crossing, so the changed condition always equals the original. The proof fails on
   an ingress copy with an overrun every eight columns. It stays counted as a survivor (runs/repairs_5_0.rst).
 
